@@ -1,0 +1,46 @@
+#!/bin/bash
+# Checks run on every landing
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name FAILED, last lines of build/ci/$name.log:"
+    tail -n 30 "build/ci/$name.log"
+  fi
+}
+
+# signoff verdicts end in SIGNOFF PASS, OPEN or PARTIAL when nothing unlisted fails
+verdict() {
+  local log=$1
+  shift
+  "$@" | tee "$log"
+  local status=${PIPESTATUS[0]}
+  [ "$status" -eq 0 ] || return 1
+  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+step lock signoff lock
+step docs python3 scripts/check_rst.py doc
+step bench_top verdict build/ci/bench_top.verdict signoff run signoff/itm_top.toml --only lock,design,bench --out build/ci/signoff_bench_top
+step bench_port verdict build/ci/bench_port.verdict signoff run signoff/itm_port.toml --only lock,design,bench --out build/ci/signoff_bench_port
+step port_place make port-place
+step early_port verdict build/ci/early_port.verdict make early-port
+step top_synth make top-synth
+step early_top verdict build/ci/early_top.verdict make early-top
+step floorplan_port make check-floorplan-port
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
