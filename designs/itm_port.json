@@ -48,6 +48,7 @@
       "rtl/top_wr_alloc.sv",
       "rtl/top_wr_xbar.sv",
       "rtl/top_free_list.sv",
+      "rtl/top_link_queue.sv",
       "rtl/top_link_ctrl.sv",
       "rtl/top_port_arb.sv",
       "rtl/top_rd_xbar.sv",

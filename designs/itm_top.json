@@ -19,6 +19,7 @@
     "rtl/top_wr_alloc.sv",
     "rtl/top_wr_xbar.sv",
     "rtl/top_free_list.sv",
+    "rtl/top_link_queue.sv",
     "rtl/top_link_ctrl.sv",
     "rtl/top_port_arb.sv",
     "rtl/top_rd_xbar.sv",
@@ -86,7 +87,8 @@
   "model": "tb/itm_ref_model.sv",
   "macros": [
     "fakeram7_256x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "itm_port"
   ],
   "platform": "asap7",
   "flow": {

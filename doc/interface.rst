@@ -5,7 +5,7 @@ This page defines what is seen at the pins of the slice (``itm_top``) and of the
 port partition (``itm_port``), cycle by cycle, and the registers that the
 register ring reaches. It is written so that a testbench can be built from it
 alone. Where two requests can meet on one address or resource, the outcome is
-stated. The plan behind it is in the Leech-ITM specification (doc/spec.rst).
+stated. The plan behind it is in the Leech-ITM specification.
 
 Edges are counted on ``clk_core`` unless a port says otherwise. "Registered
 output" means the pin is driven straight from a flop of the named clock.
@@ -25,8 +25,10 @@ from an undefined phase.
 The top issues ``div_start`` once after each release of ``rst_core_n`` (see
 Resets). The pulse reaches the top's own divider, the four partitions'
 ``div_start`` pins and the west-edge output ``div_start_out`` after the same
-number of registers, so all ten dividers, and a MAC divider that samples
-``div_start_out`` at its own ``clk_core`` edge, rise on the same edge.
+number of registers, so all ten divider outputs, and a MAC divider that samples
+``div_start_out`` at its own ``clk_core`` edge, rise on the same edge. The
+pulse is high in the cycle that ends at edge 8 of the reset sequence, and the
+dividers rise at edge 8.
 
 In the ``shift`` mode (``test_mode`` = 1) every divider is bypassed and every
 flop of the slice is clocked by ``scan_clk``.
@@ -192,13 +194,19 @@ Egress and credits
 ~~~~~~~~~~~~~~~~~~
 
 The top counts cells granted and not yet credited back. It grants a cell only
-while that count is below ``CREDIT_LIMIT``. Every cell granted appears on the
-egress bus exactly 6 cycles after its grant edge. A pulse on ``egr_credit``
-lowers the count by one in the next cycle. A credit that would take the count
-below zero is ignored and counted in ``CREDIT_ERRORS``. The scheduler's buffer
-and credit logic for this slice must be reset together with ``rst_core_n``, and
-no credit for a cell sent before a reset may arrive after that reset ends,
-because the slice cannot tell an old credit from a new one.
+while that count is below ``CREDIT_LIMIT``, so at most ``CREDIT_LIMIT`` cells
+are outstanding. Every cell granted appears on the egress bus exactly 6 cycles
+after its grant edge. ``egr_credit`` high in the cycle that ends at edge c
+lowers the count by one from edge c, and a grant at edge c+1 can use that
+credit. For example, the scheduler samples a cell granted at edge 0 at edge 7.
+If it drives the credit from a flop at edge 8, the slice samples the credit at
+edge 9 and can use it for a grant at edge 10. A credit that would take the
+count below zero is ignored and counted in ``CREDIT_ERRORS``. A new
+``CREDIT_LIMIT`` applies from the first grant after the register changes, and a
+limit below the count stops grants until enough credits have returned. The
+scheduler's buffer and credit logic for this slice must be reset together with
+``rst_core_n``, and no credit for a cell sent before a reset may arrive after
+that reset ends, because the slice cannot tell an old credit from a new one.
 
 Port partition ports
 --------------------
@@ -385,8 +393,9 @@ the next, alternating, from the first cycle after reset on.
 
 ``wr_ready`` is a promise made one slot ahead. It is high only while at least
 three banks hold prefetched free pointers after the allocations already
-promised, and only while every link-write queue in the top is below its
-watermark. It is low while the core is in reset and in the first 8 cycles after.
+promised, and only while every link-write queue in the top holds no more than
+its watermark. It is low while the core is in reset and in the first 8 cycles
+after.
 
 On the response for queue q, with ``L`` cells of q not yet granted (after any
 grant of q in the same cycle is taken away):
@@ -404,6 +413,15 @@ A partition offers one candidate per cycle: ``cand_queue`` and the byte count
 of its head cell, from queues whose head-queue entry is present and not yet
 granted. The candidate registered at an edge already counts a grant that was on
 the ``grant_*`` pins in the cycle before that edge.
+
+Within a partition, queue 7 and then queue 6 are offered by strict priority,
+and queues 0 to 5 by deficit round-robin with the quanta in ``QUANTUM``, each
+cell charged its byte count. Across the ports, the top serves candidates of
+queue 7, then of queue 6, round-robin among the ports that offer the same
+queue. The other candidates share the egress by deficit round-robin over the
+ports with the quanta in ``PORT_QUANTUM``. A grant also needs a credit (see
+Egress and credits) and every link-write queue at or below its watermark (see
+Freed cells).
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +480,9 @@ and otherwise the head of its bank's free list, by a link write queued at that
 bank. A bank's link-write queue takes link writes from the partitions and these
 free-list writes. Dequeue reads have priority at the link bank. While any
 link-write queue holds more than its watermark, the top lowers ``wr_ready`` and
-holds back all grants, so every queue drains within a few cycles.
+holds back all grants, so every queue drains within a few cycles. The
+watermark and the queue depth are derived in the Leech-ITM specification, Free
+lists.
 
 Resources shared by requests
 ----------------------------
@@ -475,7 +495,7 @@ Resources shared by requests
    * - Write response of queue q and the grant of q's last cell, in one cycle
      - The grant is taken first. The new cell becomes q's head directly, with
        no link write
-   * - Link write to word X and a refill read of X
+   * - Link write to word X and a refill or free-list read of X
      - The read returns the new word (forwarding), wherever the write is
    * - Both write lanes and one data bank
      - Never: the two lanes choose different banks in each cycle
@@ -531,7 +551,8 @@ Resets
        divided domains see at least 4 ``clk_qtr`` edges in reset, and lowers
        every ``macN_ready`` and ``wr_ready`` throughout. Cells in the buffer
        and queues are lost. The ring keeps working, and a ring access to a
-       core register completes with status 2
+       core register, including one already handed to ``clk_qtr`` when the
+       reset begins, completes with status 2
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
      - Resets every flop on ``clk_ring``. A ring frame in flight is lost. A
@@ -544,6 +565,15 @@ in reset, no port in front of it accepts a transfer: ``macN_ready`` is low,
 ``egr_valid`` is low, ``ring_out_valid`` is low and ``ring_in_*`` is ignored.
 The first access after a reset ends may come in the first cycle after the
 reset's stretch ends.
+
+The core reset sequence counts ``clk_core`` edges from the edge at which the
+top's synchronizer first reads ``rst_core_n`` high (edge 0). Every divider
+samples ``div_start`` high at edge 8, the partitions' ``rst_core_n`` pins rise
+at edge 24, and ``wr_ready`` stays low until edge 32 at the earliest.
+
+After either reset, the side of a ring node's handshake that was reset raises
+or answers no request until it has seen the other side's signal low once. An
+access from before a reset is therefore never carried out after it.
 
 Register ring
 -------------
@@ -635,7 +665,11 @@ Partition registers (``node`` 1 to 4):
      - ``STAT_SELECT``
      - RW
      - 0x0002C688
-     - Event of counter k in bits 3k+2:3k: 0 enqueued cells, 1 dropped cells, 2 dequeued cells, 3 enqueued bytes, 4 dropped bytes, 5 dequeued bytes. The reset selects event k for counter k
+     - Event of counter k in bits 3k+2:3k: 0 enqueued cells, 1 dropped
+       cells, 2 dequeued cells, 3 enqueued bytes, 4 dropped bytes, 5 dequeued
+       bytes, 6 and 7 no event. The reset selects event k for counter k. All
+       six fields exist at every ``STATS_PER_QUEUE``, and a field without a
+       counter is stored and selects nothing
    * - 0x07
      - ``STATUS``
      - RO
@@ -656,7 +690,8 @@ Partition registers (``node`` 1 to 4):
      - ``COUNT_q_k``
      - RO, write clears
      - 0
-     - Counter k (0 to ``STATS_PER_QUEUE`` - 1) of queue q
+     - Counter k (0 to ``STATS_PER_QUEUE`` - 1) of queue q. An address with
+       a larger k is answered with status 3
 
 Top registers (``node`` 0):
 

@@ -1,0 +1,217 @@
+Leech-ITM design review
+=======================
+
+The plan was reviewed against the requirements before design work began. Each
+case was worked through the plan step by step, the budgets were recomputed, and
+only faults that could be shown with a failing case were kept. The plan was
+then fixed, and no requirement was eased. A second review covered the later
+changes to the plan and is recorded in the second table.
+
+The last column names the bench run, model, flow run or project script that
+covers each case, and whether it has been run. Results go into runs/ as they
+come.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - One port sends one class at line rate and the other ports are idle. A
+       queue could be granted only once in 7 core cycles, so it drained at
+       1/7 cell per cycle (about 33 Gb/s). Two thirds of its cells were
+       dropped while the egress idled, and strict priority lost 3/7 of the
+       egress to lower queues.
+     - serious
+     - A head queue of four slots per queue, refilled behind the grants, so a
+       queue can be granted at its port's rate of every other cycle.
+     - ``one_class`` and ``strict`` runs, not yet run
+   * - DR-2
+     - Grants in consecutive cycles whose heads are in banks 2 and 5. The
+       write allocator saw the read bank one stage late, avoided bank 2 and
+       picked bank 5, and single-port bank 5 was read and written on one edge.
+     - serious
+     - The data bank is read at edge 5 from a second top register, and the
+       allocator picks its banks from the first.
+     - ``banks`` run, with the bank wrapper's assertion that no bank is read
+       and written in one cycle, not yet run
+   * - DR-3
+     - Start cell A is refused in slot s, cell B of the same packet is
+       launched at s+2 and accepted, and A is sent again at s+4. The egress
+       sends B before A.
+     - serious
+     - ``wr_ready`` is registered one slot ahead and raised only while three
+       banks hold prefetched pointers after the allocations already promised,
+       so a launched request is never refused.
+     - ``banks`` run, with free pointers in two or three banks, not yet run
+   * - DR-4
+     - The MAC and the slice synchronize the release of ``rst_core_n``
+       separately and resolve it one cycle apart. The MAC's clk_half is then
+       half a period off, and the MAC ports have about 44 ps left.
+     - serious
+     - ``div_start_out`` on the west edge, from the same register stage as
+       the partitions' ``div_start``, starts the MAC's divider.
+     - Divider simulation with a model of the MAC's divider and releases at
+       random phases, and the ``resets`` run, not yet run
+   * - DR-5
+     - Through the partition's abstract, ``mac_ready`` is timed from the
+       partition's clk_core pin. Launched at an odd core edge against the
+       1,000 ps output delay, it shows about -0.15 ns where the real slack is
+       about +0.9 ns, and top sign-off fails.
+     - serious
+     - Multicycle exceptions at the top that name the clk_half phase, each
+       with its reason and a testbench assertion. The project's flat timing
+       judges the same paths.
+     - Top ``signoff run`` timing and the flat report of every path between
+       ratio domains, which must agree, not yet run
+   * - DR-6
+     - Queue q holds only X and is granted at edge 0, and the write response
+       for Y arrives at edge 2. The partition writes X.link = Y into a freed
+       cell and leaves q empty with its tail at Y. A cycle earlier, the link
+       read of X can overtake X.link = Y while it is still in a register.
+     - serious
+     - A new cell enters the head queue directly, with no link write, while
+       fewer than four cells of its queue are not yet granted, and a grant in
+       the same cycle counts first. A link read returns a word still in the
+       partition's ``lw_`` register, the top's input stage or the bank's
+       write queue.
+     - ``race`` run with responses at each offset from 0 to 5, and
+       ``make model``, not yet run
+   * - DR-7
+     - Admission decided on the start cell. Four ports admitting 1,500-byte
+       frames together drew 94 cells more than the 62 free at the threshold's
+       equilibrium, and a stream that lost its end took all 2,048 cells.
+     - serious
+     - Every cell is checked. A later cell that fails, or one beyond
+       ``MAX_PKT_CELLS``, is stored as the end with the error flag, and the
+       rest of the packet is dropped. A missing end is closed the same way,
+       and the queue is latched on the start cell.
+     - ``framing`` run, not yet run
+   * - DR-8
+     - With ports 0 and 1, which share a lane, the Murphi models never made
+       two allocations in one cycle. With 4 cells and a four-entry prefetch,
+       no freed cell reached the linked list and no refill read a link word.
+     - serious
+     - Ports 0 and 2, 2 banks of 3 cells, a prefetch depth of 1 and a head
+       queue of 2. The specification states what the models leave out.
+     - ``make model``, not yet run
+   * - DR-9
+     - At FF the SRAM hold of 55 ps with the derate, plus 8 ps of
+       uncertainty, against a flop's clock-to-output of about 40 ps leaves
+       each of about 2,460 SRAM inputs 20 ps short, about 2,500 to 5,000 hold
+       buffers in the bank pin bands.
+     - serious
+     - The SRAM clock pins are placed about 40 ps before the registers that
+       drive them, within the 100 ps skew.
+     - Clock-tree run's latency report at the SRAM pins, FF hold at the top,
+       and the hold-buffer count in the runs table, not yet run
+   * - DR-10
+     - Freed cells go to the bank just read, so a link bank read on
+       consecutive cycles keeps losing its writes to dequeue reads.
+     - minor
+     - Round-robin bank choice, and a link-write queue above its watermark
+       lowers ``wr_ready`` (extended by DR-20).
+     - ``banks`` run with many dequeues of one bank in a row, not yet run
+   * - DR-11
+     - A port can be granted at most every other cycle, so its share of the
+       egress is at most half.
+     - minor
+     - None in hardware. Half equals the port's line rate, and the
+       specification states the limit for the weights.
+     - ``drr`` run with two ports, not yet run
+   * - DR-12
+     - A partition hardened once cannot know whether it owns the even or the
+       odd write slot.
+     - minor
+     - ``wr_slot`` from the top.
+     - ``workload`` run with all four ports at line rate, not yet run
+   * - DR-13
+     - The egress bus cannot cross a macro column on M5 or M7, which are
+       vertical.
+     - minor
+     - The crossings use M6, and the top's M6 straps over the columns leave
+       room for them.
+     - Global-route congestion over the columns in the top's run record, not
+       yet run
+   * - DR-14
+     - The top's 52% had no definition. Counting the partitions gives 61.5%,
+       leaving them out gives 46.6%, on the same die.
+     - minor
+     - A level's own cells and macros over the core area in which it places
+       them, so the partitions' footprints are left out.
+     - The project's utilization script in CI, not yet run
+   * - DR-15
+     - With ``STATS_PER_QUEUE`` = 2 the dequeue counter was lost.
+     - minor
+     - Each counter has an event select.
+     - ``ring`` run, counters with each event select, not yet run
+   * - DR-16
+     - A link parity error had no action, so a flipped pointer could free a
+       live cell.
+     - minor
+     - The parity result travels with ``lr_``. The queue is marked failed and
+       the bad pointer is never used or freed. A free-list error abandons
+       that bank's list, and both are counted.
+     - ``parity`` run with errors injected through the SRAM model, not yet
+       run
+   * - DR-17
+     - Loading the credit counter from the limit register could overrun the
+       scheduler when the limit changed under traffic.
+     - minor
+     - Outstanding cells are counted and compared with the live limit.
+     - ``credits`` run, not yet run
+   * - DR-18
+     - A class-map write in mid-packet split the packet over two queues,
+       because the map was applied per cell.
+     - minor
+     - The queue is latched on the start cell.
+     - ``framing`` run, not yet run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-19
+     - One port sends one class at line rate. With a single list per queue,
+       each refill needed the result of the one before it, so refills of one
+       queue could not overlap and the port ran at half its line rate.
+     - serious
+     - Four interleaved lists per queue. A dequeue reads the link word of the
+       cell it removes, each queue keeps four tails, and head slots are
+       reserved in order.
+     - ``one_class`` run and ``make model``, not yet run
+   * - DR-20
+     - Dequeues in consecutive cycles all take cells of bank 3, whose
+       prefetch FIFO is full. Each freed pointer needs a write at bank 3,
+       which is read in every one of those cycles, so the freed pointers had
+       nowhere to go.
+     - serious
+     - Freed pointers go onto the bank's list by a link write queued at that
+       bank. While any link-write queue is above its watermark, the top
+       lowers ``wr_ready`` and holds every grant. The allocation order moves
+       every cycle.
+     - ``banks`` run, not yet run
+   * - DR-21
+     - The slice is reset with cells outstanding, and the scheduler returns
+       their credits after the reset. The new count is then too low, and the
+       slice can send more cells than the scheduler holds.
+     - serious
+     - The scheduler's buffer and credit logic are reset with
+       ``rst_core_n`` and send no old credit. The testbench's scheduler model
+       does the same.
+     - ``credits`` run, not yet run

@@ -1,0 +1,177 @@
+Leech-ITM integration notes
+===========================
+
+The slice is delivered as one hard block, ``itm_top``, with the four port
+partitions placed inside it along its west edge. The MAC abuts the west edge,
+the scheduler is reached from the east edge, and clk_core enters at the middle
+of the south edge. The planned die is 222 x 354 um, long side north-south
+(est., resized after the first synthesis). The block routes signals up to M7
+and uses M8 and M9 for power only. The cycle-by-cycle behaviour of every pin is
+defined in the Leech-ITM interface.
+
+Pins and budgets
+----------------
+
+Delays are counted from the mean clock arrival at the slice's port registers.
+The MAC and the scheduler build their clk_core trees to the same 595 ps
+insertion limit as the slice, and the pin-latency report (below) gives the
+slice's real arrivals so that they can match them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver and load
+   * - ``macN_valid``, ``macN_data``, ``macN_sop``, ``macN_eop``,
+       ``macN_class``, ``macN_bytes``
+     - West
+     - clk_half
+     - 1,000 ps
+     -
+     - ``BUFx2``, 5 fF
+   * - ``macN_ready``
+     - West
+     - clk_half
+     -
+     - 1,000 ps
+     - ``BUFx2``, 5 fF
+   * - ``div_start_out``
+     - West
+     - clk_core
+     -
+     - 555 ps
+     - ``BUFx2``, 5 fF
+   * - ``egr_valid``, ``egr_data``, ``egr_meta``
+     - East
+     - clk_core
+     -
+     - 555 ps
+     - ``BUFx4``, 10 fF
+   * - ``egr_credit``
+     - East
+     - clk_core
+     - 440 ps
+     -
+     - ``BUFx4``, 10 fF
+   * - ``ring_in_*``, ``ring_out_*``
+     - South
+     - clk_ring
+     - 3.2 ns
+     - 3.2 ns
+     - ``BUFx2``, 5 fF
+   * - ``clk_core``, ``clk_ring``, ``scan_clk``
+     - South
+     -
+     -
+     -
+     - ``BUFx8``, 5 fF
+   * - ``rst_core_n``, ``rst_ring_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - South
+     - asynchronous, static or scan_clk
+     -
+     -
+     - ``BUFx2``, 5 fF
+
+Minimum input and output delays are 0 ps on every port. Each MAC port's 270
+pins sit beside the partition that serves it, port 0 at the south end and
+port 3 at the north end. ``div_start_out`` sits between the groups of ports 1
+and 2. Every output is driven straight from a flop.
+
+``div_start_out`` has no budget of its own in the requirements. We give it
+half the clk_core cycle, 555 ps, like the egress, because both ends are
+registered and the receiver abuts.
+
+MAC divider start
+-----------------
+
+The MAC must start its clk_half divider from ``div_start_out`` and not from its
+own synchronized reset. The MAC samples ``div_start_out`` with a clk_core flop,
+and its divider output rises at the clk_core edge that samples it high, the
+same edge at which all ten divider outputs of the slice rise. After each
+release of ``rst_core_n`` the pulse is high for one cycle, 8 cycles after the
+slice's synchronizer reads the pin high. A MAC divider started any other way
+can run half a clk_half period off, which leaves the MAC ports about 44 ps.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous, active low, and
+synchronized inside the slice. Each must be held low for at least 4 cycles of
+its own clock (4.4 ns and 32 ns). After ``rst_core_n`` rises, the slice keeps
+its core domains in reset for 24 more clk_core cycles. ``macN_ready`` and
+``egr_valid`` stay low for that time, and cells already in the buffer are lost.
+The ring keeps working through a core reset and answers accesses to core
+registers with status 2. A ring reset leaves the core domains running.
+
+The scheduler's reset rule
+--------------------------
+
+The scheduler's buffer and credit logic for this slice must be reset by the
+same ``rst_core_n``, and no credit for a cell sent before a reset may arrive
+after that reset ends. The slice cannot tell an old credit from a new one.
+
+The scheduler returns one pulse on ``egr_credit`` for each cell that it frees,
+and it must be able to hold ``CREDIT_LIMIT`` cells from this slice, 24 after
+reset and at most 63. The round trip from grant to usable credit is 10 cycles
+when the scheduler drives the credit from a flop one cycle after it samples
+the cell. The reset value then keeps the egress busy for a scheduler that
+holds each cell up to 14 cycles longer. A credit that arrives with no cell
+outstanding is ignored and counted in ``CREDIT_ERRORS``.
+
+Clocks and scan
+---------------
+
+clk_core runs at 900 MHz and must be balanced with the MAC's and the
+scheduler's clk_core. clk_ring (125 MHz) is asynchronous to everything else.
+scan_clk (100 MHz) is used only when ``test_mode`` is high. ``test_mode`` is
+static, and in the shift mode every flop of the slice runs on scan_clk with the
+dividers bypassed. The slice has eight scan chains from ``scan_in[k]`` to
+``scan_out[k]``, each through part of the top and one chain of one partition.
+
+Pin-latency report
+------------------
+
+A pin-latency report will come from the routed top, at SS and FF. For each
+group of ports it will list the clock latency from the clk_core pin to the port
+registers (mean, earliest and latest), with clk_half ports counted through
+their divider. It has not been produced yet. The planned values at SS are
+545 ps to the clk_core port registers and 605 ps to the clk_half port
+registers, each within 35 ps.
+
+Power
+-----
+
+VDD and VSS come from the flip-chip bumps on M9. The static IR-drop limit of
+2.5% per rail is shared as 1.7% for the top level, bumps to partition pins,
+and 0.8% inside each partition. The IR analysis counts each 256x256 SRAM at
+2.5 mW and each 256x32 SRAM at 0.8 mW.
+
+Views
+-----
+
+The Makefile builds the hand-off views from a clean checkout. None has been
+built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - The slice with the four partitions and the SRAMs merged in
+   * - LEF
+     - Abstract of the slice, with pins and obstructions up to M7 and the
+       power pins on M9
+   * - Liberty
+     - Timing model of the slice at SS and at FF
+   * - Netlist
+     - Verilog netlist of ``itm_top`` with its four ``itm_port`` instances
+   * - SPEF
+     - Extracted parasitics of both levels
+   * - SDC
+     - Constraints of the ``func`` and ``shift`` modes

@@ -1,0 +1,928 @@
+Leech-ITM specification
+=======================
+
+Leech-ITM is one ingress slice of a 128 x 100GbE top-of-rack switch. Four MAC
+ports deliver 32-byte cells into a shared buffer of 2,048 cells, two cells per
+core cycle for the slice, and one egress port sends one cell per core cycle to
+the scheduler. The slice is therefore 2:1 oversubscribed, and a dynamic
+threshold decides which cells are kept. Each port has eight priority queues,
+kept as linked lists in shared link memory. The egress is shared by strict
+priority and deficit round-robin, first among the queues of a port and then
+among the ports.
+
+We build the slice in ASAP7 at 900 MHz on two levels. The port partition
+``itm_port`` is hardened once and placed four times. The top ``itm_top`` holds
+the 16 SRAMs, the write and read crossbars, the free lists, the port arbiter
+and the ring head. What is seen at the pins and registers of both levels is
+defined in the Leech-ITM interface, and this page does not repeat it. Figures
+marked "est." rest on estimated cell areas, on the SRAM abstracts or on the
+typical-only SRAM model, and are replaced by the first synthesis.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Cell area (est.)
+   * - Port partition
+     - ``itm_port``
+     - ``u_port0`` to ``u_port3``
+     - 24,000 each
+     - 3,300 um2 each
+   * - Top
+     - ``itm_top``
+     - one
+     - 18,000 own, plus 16 SRAMs
+     - 2,700 um2 of logic
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Job
+   * - ``port_ingress``
+     - partition
+     - clk_half
+     - MAC input register, skid FIFO, framing checks, class map
+   * - ``port_admit``
+     - partition
+     - clk_half
+     - Dynamic-threshold admission, truncation and error marking
+   * - ``port_retime``
+     - partition
+     - clk_core
+     - 2:1 transfer of admitted cells into the port's write slot
+   * - ``port_queues``
+     - partition
+     - clk_core
+     - Head queues, tails and lengths of 8 queues, link writes, refills
+   * - ``port_sched``
+     - partition
+     - clk_core
+     - Candidate selection among the 8 queues
+   * - ``port_stats``
+     - partition
+     - clk_qtr
+     - ``STATS_PER_QUEUE`` counters per queue
+   * - ``port_regs``
+     - partition
+     - clk_qtr
+     - Class map, threshold shifts, quanta, status
+   * - ``port_ring_node``
+     - partition
+     - clk_ring
+     - Ring node and its handshake to clk_qtr
+   * - ``clk_div``
+     - both
+     - clk_core
+     - /2 and /4 dividers with synchronous start and scan bypass
+   * - ``top_clk_rst``
+     - top
+     - clk_core
+     - Shift-mode clock muxes, reset synchronizers, divider start sequencer
+   * - ``top_wr_alloc``
+     - top
+     - clk_core
+     - Write lanes, ``wr_ready``, bank choice, write responses
+   * - ``top_wr_xbar``
+     - top
+     - clk_core
+     - 2x8 write crossbar and the write register beside each data bank
+   * - ``top_free_list``
+     - top
+     - clk_core
+     - Free lists, prefetch FIFOs, fresh-cell counters, free count
+   * - ``top_link_ctrl``
+     - top
+     - clk_core
+     - Link bank ports, link-write queues, forwarding, parity
+   * - ``top_port_arb``
+     - top
+     - clk_core
+     - Port arbiter and egress credits
+   * - ``top_rd_xbar``
+     - top
+     - clk_core
+     - 8x1 read crossbar and the egress register
+   * - ``top_ring_head``, ``top_regs``
+     - top
+     - clk_ring, clk_qtr
+     - Ring head and the top's registers
+   * - ``data_bank``, ``link_bank``
+     - top
+     - clk_core
+     - Wrappers of ``fakeram7_256x256`` and ``fakeram7_256x32``
+   * - ``sync_2ff``, ``clock_gate``, ``clock_mux``
+     - both
+     - any
+     - Wrappers of synchronizers, ICG cells and clock muxes
+
+.. list-table:: The specification's targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Clocks
+     - clk_core 900 MHz, clk_half 450 MHz, clk_qtr 225 MHz, clk_ring 125 MHz,
+       scan_clk 100 MHz
+   * - Corners
+     - Setup at SS, 0.63 V, 100 C with 5% OCV. Hold at SS and FF
+   * - Uncertainty
+     - Setup 3% of each clock's period, hold 8 ps
+   * - Clock insertion from the clk_core pin
+     - 595 ps to clk_core flops and SRAM clock pins, 714 ps to divided-clock
+       flops
+   * - Skew
+     - 100 ps within each clock domain, across both levels
+   * - Dequeue loop
+     - Next head pointer in the head register within 6 core cycles of the grant
+   * - Throughput
+     - 2,000 cells in and 1,000 cells out per 1,000 core cycles with every port
+       at line rate
+   * - SLVT share
+     - 28% of cells at most
+   * - Utilization
+     - 58% in the partition, 52% at the top
+   * - Channels between partitions
+     - 12 um at most
+   * - Outline
+     - About 1:1.6, long side north-south, partitions along the west edge
+   * - Routing layers
+     - Partition up to M6, top up to M7
+   * - Static IR drop
+     - 2.5% per rail, shared as 0.8% in the partition and 1.7% at the top
+
+Enqueue path
+------------
+
+Ingress
+~~~~~~~
+
+A MAC port presents a cell on clk_half with 256 data bits and 12 sideband bits.
+The partition takes it into the MAC input register, checks its framing, maps
+its class to a queue when it is a start cell, and writes it into the skid FIFO.
+The queue chosen on the start cell is kept for the whole packet, so a write to
+``CLASS_MAP`` in mid-packet never splits a packet over two queues.
+``macN_ready`` is driven straight from a flop.
+
+The skid FIFO is four cells deep. The ready flop for the next cycle is computed
+from the occupancy during the current cycle, so after it is decided two more
+cells can still arrive: the one taken at the edge where the flop changes and
+the one taken at the following edge. Ready may therefore stay high only while
+the occupancy is at most the depth less 2. At line rate one cell sits in the
+input register and one at the head of the FIFO while it is admitted, an
+occupancy of 2, so a depth of 4 keeps ready high in steady state. A write slot
+that is lost to a low ``wr_ready`` raises the occupancy by one cell for good,
+because the slot rate equals the line rate. Ready then falls for one cycle, and
+a deeper FIFO would only delay that.
+
+Admission
+~~~~~~~~~
+
+Every cell is checked, not only the start cell. Queue q accepts a cell while
+its length (cells admitted and not yet dequeued) is below
+``free_cells >> SHIFT[q]``. The free count comes from the top on clk_half.
+
+With the reset value ``SHIFT`` = 1, n queues held at their thresholds each hold
+F/2 cells, where F is the free count. Then 2,048 - F = nF/2, so
+F = 4,096/(n + 2). One busy queue settles at F = 1,365 with 682 cells, and all
+32 queues at F = 120 with 60 cells each. The free count reaches the partitions
+a few clk_half cycles late, which lets in at most the cells of those cycles
+beyond the threshold, a small number against 120. The rule that ``wr_ready``
+needs three banks with prefetched pointers keeps the buffer from running dry in
+any case.
+
+A start cell that fails drops its whole packet. A later cell that fails, or one
+beyond ``MAX_PKT_CELLS``, is stored as the packet's end with ``err`` set, and
+the rest of the packet is dropped. Ingress holds a packet's latest cell until
+the next one shows whether the packet goes on, so a packet whose end was lost
+is closed the same way when the next start cell arrives. No packet reaches the
+egress without an end, and a broken stream cannot take the buffer. The exact
+cases are listed in the Leech-ITM interface, Admission.
+
+Write lanes and allocation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports 0 and 1 share write lane 0, and ports 2 and 3 share write lane 1. The
+top marks each partition's slot with ``wr_slot``, so the hardened partition
+needs no strap, and ``port_retime`` moves one admitted cell onto clk_core in
+each slot. Two cells per core cycle can therefore be written, one per lane.
+
+The top registers each request in the lane register in the spine (edge e),
+picks a bank and pops a prefetched pointer in the next cycle, returns the
+pointer to the partition (registered at e+1), and writes the data through the
+write register beside the chosen bank at edge e+2. The chosen bank is never
+the bank read at e+2 and never the other lane's bank. The allocator knows the
+read bank two cycles ahead from the first top register of the dequeue loop.
+The round-robin pointer over the banks moves every cycle, so cells spread over
+all banks and no queue settles on one bank.
+
+``wr_ready`` is registered one slot ahead and is high only while at least
+three banks hold prefetched pointers after the allocations already promised.
+Three is the smallest number that always serves both lanes. Lane 0 excludes the
+read bank and still has two banks, and lane 1 excludes the read bank and lane
+0's bank and still has one. A launched request is therefore never refused, and
+cells of a packet keep their order. ``wr_ready`` also falls while a link-write
+queue is above its watermark (see Free lists).
+
+Queues
+------
+
+Each queue is kept as four interleaved linked lists. The link word of the cell
+at position k describes the cell at position k+4, so a dequeue reads the link
+word of the cell that it removes, and the refills of one queue are independent
+of each other. Each queue keeps its four tail pointers (its last four cells),
+its length and a head queue of four slots.
+
+As an example, take a queue that holds cells A to F at positions 0 to 5. The
+link word of A describes E and the link word of B describes F. The head queue
+holds A, B, C and D, and the tails are C, D, E and F. A new cell G takes
+position 6, so the partition writes the link word of C, the oldest tail, with
+G's pointer and metadata. When A is granted, the refill reads A's link word and
+brings E into the slot that the grant freed.
+
+A head slot is reserved in order, either by a refill when it is launched or by
+a direct enqueue, and it is filled when its link word or write response
+arrives. Only a filled slot can be granted. A new cell goes into the head queue
+directly, with no link write, when fewer than four cells of its queue are not
+yet granted, and a grant of the same queue in the same cycle is counted first.
+Order is kept even when a direct enqueue lands while refills are in flight,
+because the slots are reserved in the order of the cells.
+
+Dequeue loop
+------------
+
+Each partition offers one candidate per cycle. ``port_sched`` serves queue 7,
+then queue 6, by strict priority, and queues 0 to 5 by deficit round-robin with
+the quanta in ``QUANTUM``. The grant pins also feed the candidate logic, so the
+candidate registered after a grant already counts it.
+
+The top arbiter serves candidates of queues 7 and 6 first, queue 7 before
+queue 6 and round-robin among ports at the same queue. The remaining candidates
+share the egress by deficit round-robin over the ports, with ``PORT_QUANTUM``
+in bytes and each cell charged its byte count. The arbiter grants one port per
+cycle, never the same port in two cycles in a row, and only while credits are
+available and no link-write queue is above its watermark.
+
+.. list-table:: Dequeue loop, edges counted on clk_core from the grant
+   :header-rows: 1
+
+   * - Edge
+     - Level
+     - Register written
+     - Placed
+   * - 0
+     - top
+     - Grant (port, queue)
+     - West channel, beside the partitions' east pins
+   * - 1
+     - partition
+     - Grant input register, head entry removed
+     - Partition east edge
+   * - 2
+     - partition
+     - ``deq_`` outputs and refill address
+     - Partition east edge
+   * - 3
+     - top
+     - Link bank address, first dequeued-pointer register
+     - Link column and west channel
+   * - 4
+     - top
+     - Link word, parity checked, second dequeued-pointer register
+     - West channel, at the link bank pins
+   * - 5
+     - partition
+     - Link word in its reserved head slot. Data bank read address
+     - Partition east edge, and the spine
+   * - 6
+     - top
+     - Egress register
+     - East strip
+
+The next head pointer is in the head queue at edge 5, one cycle inside the
+6-cycle bound. The spare stage is kept for the leg from the link bank to the
+partition, which carries the SRAM access, the parity tree, the forwarding mux
+and the wire across the west channel. Each leg crosses a partition boundary
+from a register on one side to a register on the other.
+
+Four head slots sustain a queue at the port's line rate. A slot freed by the
+grant at edge 0 is filled at edge 5, the candidate logic sees it at edge 6, and
+its cell can be granted at edge 7 at the earliest. A queue is granted at most
+every other cycle, so a slot must serve one grant every 7 cycles while the
+queue needs one every 2, which takes 7/2, rounded up to 4 slots. With four
+slots the loop has one cycle of margin (8 against 7).
+
+A link word that fails parity marks its queue failed. The queue is no longer
+offered, the bad pointer is never used or freed, and the queue's cells are
+counted in ``LOST_CELLS`` until the next core reset.
+
+Egress and credits
+------------------
+
+The data bank of the dequeued cell is read at edge 5 from the second top
+register, and the cell passes the 8x1 read crossbar in the spine and crosses
+the east data column on M6 into the egress register at edge 6. The 24
+metadata bits travel with the dequeued pointer through the west channel.
+
+The top counts cells granted and not yet credited back, and grants only while
+that count is below ``CREDIT_LIMIT``. The limit has to cover the round trip.
+
+1. A grant at edge 0 puts its cell on the egress bus in the cycle after
+   edge 6, and the scheduler samples it at edge 7.
+2. A scheduler that frees the cell's buffer entry at once drives ``egr_credit``
+   from a flop at edge 8.
+3. The slice samples the credit at edge 9, the count is one lower from
+   edge 9, and the grant at edge 10 can use it.
+
+The round trip is therefore 10 cycles. One of them comes from reading the data
+bank at edge 5 rather than edge 4, which keeps the write allocator one stage
+ahead of the read. If the scheduler holds each cell h cycles longer than the
+minimum, the egress carries at most ``CREDIT_LIMIT``/(10 + h) cells per cycle.
+We keep the reset value of 24. It sends a cell in every cycle for a scheduler
+that holds each cell up to 14 cycles, and it asks the scheduler for 24 cells of
+buffer for this slice. The 6-bit register can be raised to 63.
+
+The scheduler's buffer and credit logic for this slice are reset with
+``rst_core_n``. A credit for a cell sent before a core reset would otherwise be
+counted against the new, empty count.
+
+Free lists
+----------
+
+A cell pointer is 11 bits, the bank in bits 10:8 and the word in bits 7:0, and
+a cell's data and link word share that bank and word. Each bank keeps its free
+cells in three places.
+
+* A fresh-cell counter gives the words never used since reset, so the banks
+  need no initialization.
+* A prefetch FIFO of four pointers feeds the allocator.
+* A linked list through the link words of free cells holds the rest, with its
+  head in a register of the top.
+
+A dequeued cell is freed once its link word has been read. Its pointer goes
+into its bank's prefetch FIFO if there is room and onto the head of the bank's
+list otherwise. The push is a write of the freed cell's link word, queued at
+that bank like a link write from a partition. The prefetch FIFO refills itself
+from the fresh-cell counter and then from its list, by reads of the list head.
+
+A link bank serves, in order of priority, a refill read, then the oldest queued
+write, then a prefetch read. Every link read returns the newest value of its
+word, forwarded from a partition's ``lw_`` pins, the top's link input stage or
+the bank's write queue when a write to that word is still pending.
+
+Link-write queues
+~~~~~~~~~~~~~~~~~
+
+Writes enter a bank's queue from two sources: link writes from the
+partitions, at most two per cycle for the slice (one per lane), and pushes, at
+most one per cycle. A bank whose cells are dequeued in consecutive cycles is
+read in each of them and cannot write. When any queue holds more than its
+watermark W after an edge t, the top lowers ``wr_ready`` and holds back every
+grant. Both flags are registered at edge t from the next-state occupancy, so
+the last launch is at edge t and the last grant at edge t.
+
+What was committed before edge t still arrives. A link write enters the queue
+six cycles after its request was launched, and a push five cycles after its
+grant.
+
+* At most 12 link writes, from launches at edges t-5 to t.
+* At most 5 pushes, from grants at edges t-4 to t.
+* Refill reads of grants at edges t-2 to t take the bank at edges t+1 to t+3,
+  so the bank writes at least at edges t+4, t+5 and t+6.
+
+The queue held at most W+3 after edge t, since three writes can enter at one
+edge. Counting arrivals against those writes edge by edge, the queue peaks at
+edge t+6 at the latest, at no more than W+3+17-3 = W+17, and nothing arrives
+after that while the hold lasts. We set W = 6 and the depth to 23 entries of 33
+bits (word address and link word). In the workload's steady state a bank
+receives about a quarter of a write per cycle and can write in seven cycles out
+of eight, and W = 6 leaves room for the bursts of that random traffic. A hold
+shows as a missing egress cell, so the workload run checks the choice against
+the exact egress goal. The eight queues come to 8 x 23 x 33 = 6,072 flops,
+about 2,200 um2 as scan flops (est.), the largest block of top logic. A
+pipeline longer than the six and five cycles above needs a deeper queue by the
+same count, and so does a ``wr_ready`` decided before the edge that begins its
+slot cycle, by two entries for each cycle of lead.
+
+A parity error on a prefetch read abandons that bank's list. The bank then
+allocates only from its fresh-cell counter and prefetch FIFO, its listed cells
+are lost until the next core reset, and ``LIST_STATUS`` shows the bank.
+
+Statistics and registers
+------------------------
+
+Each queue has ``STATS_PER_QUEUE`` counters of 32 bits on clk_qtr, 4 as
+planned. Each counter has an event select, so enqueued, dropped and dequeued
+cells and bytes stay available at any setting. Events are summed in their own
+domains (enqueues and drops on clk_half, dequeues on clk_core) over one clk_qtr
+period, at most 2 cells or 64 bytes, and added to the counters on clk_qtr. A
+byte counter at line rate wraps after 2^32 / (32 x 450 MHz) = 0.30 s, and a
+cell counter after 9.5 s, so the host must read byte counters more often than
+every 0.3 s.
+
+Each step of ``STATS_PER_QUEUE`` adds or removes one counter in each of the 8
+queues, 256 flops and about 740 cells, or about 140 um2 (est., 4% of the
+partition). The accepted range of 2 to 6 therefore moves the partition by about
+8% either way. We set it after the trial synthesis to the largest value at
+which the partition stays within its planned cell count and closes timing, and
+the outline is then resized from that synthesis. The six event-select fields
+exist at every setting, and only counters 0 to ``STATS_PER_QUEUE`` - 1 have
+addresses.
+
+The ring carries 6-byte frames on clk_ring from the head in the top through the
+nodes of partitions 0 to 3 and back. Each node hands an access to clk_qtr by a
+four-phase request and acknowledge, each side through a two-flop synchronizer,
+and each register access takes effect at most once. The frame format, status
+codes and register map are in the Leech-ITM interface.
+
+Clocks and dividers
+-------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain contents
+   * - clk_core
+     - 1.111 ns
+     - Pin, mid-south
+     - Queues, loop, crossbars, memories, arbiter, egress
+   * - clk_half
+     - 2.222 ns
+     - /2 in the top and in each partition
+     - MAC interface, skid FIFO, admission, free-count broadcast
+   * - clk_qtr
+     - 4.444 ns
+     - /4 in the top and in each partition
+     - Counters and registers
+   * - clk_ring
+     - 8 ns
+     - Pin, asynchronous
+     - Register ring
+   * - scan_clk
+     - 10 ns
+     - Pin
+     - Every flop, shift mode only
+
+The top and each partition carry their own /2 and /4 dividers, ten divider
+outputs in all. One ``div_start`` pulse from the top's sequencer reaches the
+top's dividers, each partition's ``div_start`` pin and the west-edge output
+``div_start_out`` through the same number of registers. Every divider output
+rises on the edge that samples the pulse, and the MAC's divider, started from
+``div_start_out``, rises on the same edge. A divided clock from one copy can
+therefore meet a flop of another copy on the same edges.
+
+A restart can shorten one low phase of clk_qtr to one core cycle when the
+dividers were already running. It happens only inside the reset stretch, while
+the divided domains hold their reset values, so no data path is timed across
+it.
+
+Generated clocks are defined on a gate after each divider register. Every path
+between two of clk_core, clk_half and clk_qtr is timed at its nearest edge
+pair, one cycle of the faster clock, unless a written multicycle reason with a
+testbench assertion covers it. A partition's clk_half ports carry clk_half at
+its boundary. Its abstract times them against its clk_core pin, which at the
+top puts them on the wrong core edge, so the top constrains those pins with
+multicycle exceptions that name the phase, each with its reason. The project's
+flat timing of both levels judges the same paths without the abstract, and the
+two must agree.
+
+Resets
+------
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum at the pin
+     - Internal length
+     - Clears
+   * - ``rst_core_n``
+     - 4 clk_core cycles
+     - Pin length plus 24 clk_core cycles
+     - Every flop on clk_core, clk_half and clk_qtr, the buffer contents, the
+       clk_qtr side of the ring handshakes
+   * - ``rst_ring_n``
+     - 4 clk_ring cycles
+     - Pin length
+     - Every flop on clk_ring, including the ring side of the handshakes
+
+Each reset is asynchronous at its pin and is synchronized to its own clock by
+a two-flop synchronizer in the top. A low level that spans two edges at the
+synchronizer is caught at least once without metastability. The pin's phase
+against the flops is unknown by up to one cycle (insertion of up to 595 ps plus
+100 ps of skew), and we keep one cycle spare, which gives 4 cycles at the pin
+and at least 3 cycles of synchronized reset. Beyond that, the length of the
+pin does not matter, because the top supplies what each domain needs.
+
+Core reset
+~~~~~~~~~~
+
+We count clk_core edges from the edge at which the top's synchronizer first
+reads the pin high (edge 0).
+
+.. list-table:: Core reset sequence
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - before 0
+     - Every core domain is in reset, ``macN_ready``, ``wr_ready`` and
+       ``egr_valid`` are low
+   * - 8
+     - ``div_start`` is sampled high at every divider and at the MAC, and all
+       ten divider outputs of the slice and the MAC's divider rise
+   * - 24
+     - The stretched reset at the partitions' ``rst_core_n`` pins and at the
+       top's units rises
+   * - 32
+     - ``wr_ready`` may rise, after 8 cycles for the prefetch FIFOs to fill
+
+The stretch is long enough for every clock, pipeline and handshake that the
+core reset clears.
+
+* clk_core. The reset reaches the farthest clk_core flop through at most four
+  registers (synchronizer output, stretch, distribution and the partition's
+  input register). A synchronous reset acts at the first edge, and every stage
+  keeps the length, so each flop is reset for at least 27 cycles.
+* Divider start. The sequencer sends the pulse so that the dividers sample it
+  at edge 8, after the reset has cleared every register on its way, so no
+  stale pulse can follow it.
+* clk_half and clk_qtr. From edge 8 to edge 24 the divided domains see 9
+  clk_half edges and 5 clk_qtr edges in reset. Each reaches its flops through
+  its own reset register and one fanout register, so it acts at the third edge
+  of its clock, and 4 clk_qtr edges would already leave one spare.
+* Pipelines. The write lanes, responses, link writes, refills and egress are
+  all on clk_core and at most 6 stages deep. Their valid flops are reset in
+  one edge, and whatever they carried is dropped with the buffer.
+* Ring handshake. The ring side must see the core reset to answer core
+  accesses with status 2 and to drop its request. Its two-flop synchronizer
+  needs at most 3 clk_ring periods (24 ns), and the core reset lasts at least
+  27 x 1.111 = 30 ns. After the reset the clk_qtr side acts on a request only
+  after it has seen the request low once, so no access from before the reset
+  is carried out after it.
+* MAC and scheduler. ``macN_ready`` is low throughout, so no cell is taken
+  while the logic behind it is in reset. The scheduler is reset with the same
+  pin and sends no old credit.
+
+Ring reset
+~~~~~~~~~~
+
+``rst_ring_n`` needs no stretch. Every ring flop is at most two registers from
+the synchronizer (the top's distribution register and the partition's own
+flop), and a synchronous reset acts in one edge. A frame in flight is lost. An
+access that a node had handed to clk_qtr either completes or is abandoned,
+since the clk_qtr side acts once on a rising request. After the reset the ring
+side raises no request until it sees the acknowledge low, so the handshake
+needs no minimum length from either clock. The core domains keep working.
+
+Modes
+-----
+
+The slice has two modes. In ``func``, ``test_mode`` is low and every flop runs
+on its functional clock. In ``shift``, ``test_mode`` and ``scan_en`` are high,
+the clock muxes put ``scan_clk`` on every flop and the dividers are bypassed.
+The top muxes clk_core and clk_ring once, near their pins, and each partition
+muxes only its own divided clocks.
+
+The top has eight scan chains and each partition two. Top chain k runs through
+a segment of the top's own flops and then through chain k mod 2 of partition
+k/2 (integer division), so the eight chains are about equal in length. A chain
+changes clock branch only through a lockup latch and never ends on the first
+stage of a synchronizer.
+
+Clock latency plan
+------------------
+
+All figures are at SS and are the targets for clock tree synthesis. The
+partition's latency is counted from its clk_core pin and added to the top's
+trunk to that pin.
+
+.. list-table:: Insertion delay from the clk_core pin
+   :header-rows: 1
+
+   * - Sinks
+     - Top trunk
+     - Partition
+     - Total target
+     - Limit
+   * - clk_core flops
+     - 315 +/- 10 ps
+     - 230 +/- 25 ps
+     - 545 +/- 35 ps
+     - 595 ps
+   * - SRAM clock pins
+     - 505 +/- 10 ps
+     - none
+     - 505 +/- 10 ps
+     - 595 ps
+   * - clk_half and clk_qtr flops
+     - 315 +/- 10 ps
+     - 290 +/- 25 ps
+     - 605 +/- 35 ps
+     - 714 ps
+
+The top's own clk_core flops take the same 545 +/- 35 ps. The clk_core domain
+then spans 495 to 580 ps, 85 ps against the 100 ps limit, and its latest sink
+has 15 ps to spare. The divided domains span 570 to 640 ps, with 74 ps to spare
+against 714 ps. The four partition pins are balanced within 20 ps so that one
+abstract serves all four.
+
+The divided clocks arrive about 60 ps after clk_core, the delay of the divider
+register and its gate. Paths from clk_core into a divided domain need that much
+more hold, which the flow's hold repair adds, and paths the other way lose it
+from their one core cycle.
+
+The SRAM clock pins are placed about 40 ps before the flops that drive their
+inputs, because the SRAM hold time of 50 ps, 55 ps with the derate for a
+typical-only model, exceeds a flop's clock-to-output at FF. Without the offset
+each of about 2,460 SRAM inputs misses hold by about 20 ps (55 + 8 against
+about 40 ps), and with it each has about 17 ps of slack. Paths into the SRAMs
+lose the same 40 ps of setup, and read paths gain it. We take the SRAM clock
+pins off the macro tree and hang them on the register tree at the planned
+offset.
+
+clk_ring has no insertion limit. Its flops are few and spread along the
+partition column, and its skew is held to 100 ps like every other domain. In
+``shift`` the same trees carry scan_clk through the muxes, and the chains cross
+between branches only through lockup latches.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+At 58% utilization the partition's 3,300 um2 of cells (est.) need
+3,300 / 0.58 = 5,690 um2. The height is set by the stack along the west edge
+(see below) to 72 um, so the width is 5,690 / 72 = 79 um. The outline is
+79 um east-west by 72 um north-south, 5,688 um2, rounded to the 0.27 um rows
+and 0.054 um sites by the floorplan script. The partition holds no macro.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+   * - West
+     - ``mac_*``
+     - 270
+     - M4
+   * - East
+     - ``wr_``, ``lw_``, ``cand_``, ``grant_``, ``deq_``, ``lr_``,
+       ``free_cells``, ``clk_core``, ``rst_core_n``, ``div_start``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 402
+     - M4
+   * - South
+     - ``ring_in_*``, ``clk_ring``, ``rst_ring_n``
+     - 11
+     - M5
+   * - North
+     - ``ring_out_*``
+     - 9
+     - M5
+
+The east edge carries 402 pins on 72 um, one per 3.7 M4 tracks of 48 nm.
+``clk_core`` is at the middle of the east edge. The ring enters at the south
+and leaves at the north, so it runs up the partition column.
+
+Top
+~~~
+
+The top's own cells and macros are 2,700 um2 of logic (est.), 8 data banks of
+33.25 x 84 um (22,344 um2) and 8 link banks of 8.36 x 42 um (2,809 um2), or
+27,853 um2. The SRAM sizes come from the abstracts of the fakeram models and
+are estimates like the cell areas. Utilization is defined as a level's own
+cells and macros over the core area in which it places them, so the partitions'
+footprints are left out. At 52% the top needs 27,853 / 0.52 = 53,563 um2
+outside the partitions, and adding the four footprints of 5,688 um2 gives
+76,315 um2 of core. At 1:1.6 the core is sqrt(76,315 / 1.6) = 218 um wide and
+349 um high. We take 218 x 350 um (ratio 1.61). The top's utilization is then
+27,853 / (76,300 - 22,752) = 52.0%. The die adds 2 um on every side, 222 x 354
+um. The link-write queues alone may take most of the 2,700 um2 logic estimate
+(see Free lists), so the top's logic area is the first figure to check after
+synthesis.
+
+.. list-table:: Columns of the top, west to east
+   :header-rows: 1
+
+   * - Column
+     - Width (um)
+     - Contents
+   * - West strip
+     - 5.00
+     - Buffers of the MAC pins, ``div_start_out`` register
+   * - Partition column
+     - 79.00
+     - Partitions 0 (south) to 3 (north), orientation R0
+   * - West channel
+     - 18.00
+     - Port arbiter, free lists, link control, dequeue pointer registers,
+       ring head, clock and reset logic
+   * - Link column
+     - 12.36
+     - Link banks 0 to 7, R0, pins facing west, 2 um halo
+   * - West data column
+     - 37.25
+     - Data banks 0, 2, 4, 6, mirrored (MY), pins facing east, 2 um halo
+   * - Spine
+     - 22.00
+     - Write lane registers, write registers beside each bank, read crossbar
+   * - East data column
+     - 37.25
+     - Data banks 1, 3, 5, 7, R0, pins facing west, 2 um halo
+   * - East strip
+     - 7.14
+     - Egress register, credit input register, buffers of the egress pins
+
+The eight link banks stand in one column of 8 x 42 = 336 um, and each data
+column holds four banks of 84 um, also 336 um. With their halos they take
+340 um of the 350 um core height. The partitions take 4 x 72 + 3 x 10 =
+318 um, leaving 16 um at each end for the ring and clock routes. The channels
+between partitions are 10 um, 37 rows (9.99 um), so rounding to the row grid
+cannot take them past the 12 um limit. They carry only the ring and the top's
+rails.
+
+.. code-block:: text
+
+          west                                                          east
+     +----+-----------+---------+----+---------+--------+---------+-----+
+     |    |   P3      |         | L7 | D6  MY  |        | D7  R0  |     |
+     | M  +-----------+  west   | .. +---------+ spine  +---------+  e  |
+     | A  |   P2      | channel | .. | D4  MY  | lanes  | D5  R0  |  g  |
+     | C  +-----------+  arb    | .. +---------+ write  +---------+  r  |
+     |    |   P1      |  free   | .. | D2  MY  | regs   | D3  R0  |  e  |
+     | p  +-----------+  link   | .. +---------+ read   +---------+  s  |
+     | i  |   P0      |  ring   | L0 | D0  MY  | xbar   | D1  R0  |  s  |
+     | n  |           |         |    |         |        |         |     |
+     +----+-----------+---------+----+---------+--------+---------+-----+
+        south: ring and test pins, clk_core pin at mid-south
+
+Figure 1. Column plan of ``itm_top``, drawn by hand from the column table
+above. It is not taken from a layout.
+
+The west channel sits against the partitions' east pins because the dequeue
+loop runs there, and the link bank pins face it. The data banks' pins face the
+spine from both sides. M6 is the only horizontal signal layer free over the
+macros (they block M1 to M4, and M5 and M7 are vertical), so every east-west
+signal crosses the bank columns on M6. Over the west data column about 1,085
+wires cross: the four partitions' 1,024 write data bits to the lane registers,
+about 24 bank choices and word addresses, 12 read address bits and 25 egress
+metadata bits. The column is 336 um high, 5,250 M6 tracks, and the top's M6
+straps over the macros at twice the stock pitch (10.8 um) leave about 4,800, so
+the crossings use 23%. Over the east data column the 281 egress bits and the
+credit cross, 6% of the tracks.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Placement
+   * - West
+     - ``mac0_`` to ``mac3_``, ``div_start_out``
+     - 1,081
+     - Each port's 270 pins beside its partition, on M4, one per 5.6 tracks
+   * - East
+     - ``egr_*``
+     - 282
+     - Centred on the east edge, on M4
+   * - South
+     - ``clk_core``, ``clk_ring``, ``scan_clk``, resets, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``, ``ring_*``
+     - 41
+     - ``clk_core`` at mid-south, on M5
+
+The clock enters at mid-south and runs up the spine and the west channel, with
+a branch across the west channel to each partition's clock pin.
+
+Power
+-----
+
+The partition has its grid up to M6, with M1 and M2 rails along the rows, M5
+and M6 straps at the stock pitch of 5.4 um, and its power pins on the M6
+straps. The top uses the same rails and straps in its own areas, a macro grid
+that joins the SRAMs' M4 rails from M5, M6 straps at 10.8 um over the bank
+columns, and M7 straps over the whole core that join the partitions' M6 pins.
+M8 and M9 carry power only, from the flip-chip bump pattern given as
+``power.sources``. Signals stay at or below M6 in the partition and M7 at the
+top.
+
+The static IR-drop limit of 2.5% per rail is shared between the levels, since
+their drops add. At 0.63 V the partition may drop 0.8%, 5.0 mV, from its M6
+pins to any cell, and the top 1.7%, 10.7 mV, from the bumps to its own cells,
+its macros and the partition pins, 15.8 mV in all.
+
+.. list-table:: SRAM power counted in the IR analysis
+   :header-rows: 1
+
+   * - Macro
+     - Each
+     - Count
+     - Total
+     - Current at 0.63 V
+   * - ``fakeram7_256x256``
+     - 2.5 mW
+     - 8
+     - 20.0 mW
+     - 31.7 mA
+   * - ``fakeram7_256x32``
+     - 0.8 mW
+     - 8
+     - 6.4 mW
+     - 10.2 mA
+
+The logic's power comes from the activity of the workload run. A data column
+draws about 16 mA through 336 um of macros, which is why its M6 straps are
+kept even though they take about 9% of the crossing tracks.
+
+Verification
+------------
+
+The self-checking top-level testbench is written from this specification and
+the Leech-ITM interface, with a transaction-level reference model. Each
+partition is tested where it stands, in the top's bench, and all four copies
+are exercised.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - Drives
+     - Checks
+   * - ``workload``
+     - Every port at line rate with mixed classes and packet lengths, over at
+       least 4,000 core cycles
+     - ``FIGURE ingress_cells_per_kcycle`` = 2,000 and
+       ``FIGURE egress_cells_per_kcycle`` = 1,000, ``macN_ready`` never falls
+       in steady state, every cell checked by the reference model. Gives the
+       activity for power
+   * - ``one_class``
+     - One class per port at line rate, with the slice not oversubscribed
+     - No drops, each single-class queue granted at its port's line rate
+   * - ``strict``
+     - Strict-priority traffic on every port
+     - Queues 7 and 6 served before the others, within and across ports
+   * - ``resets``
+     - Each reset alone and both together at their minimum lengths, in
+       mid-traffic, from a random start state, in each cycle of a transfer
+       between clocks
+     - Behaviour in reset, an access in the first cycle after each reset,
+       all divider outputs rising on the MAC's edge
+   * - ``framing``
+     - Jumbo frames over the threshold, missing ends and starts, bad byte
+       counts, class-map writes in mid-packet
+     - Every packet at the egress has an end, ``free_cells`` never reaches
+       zero, queue latched on the start cell
+   * - ``parity``
+     - Errors injected through the SRAM model on refill and free-list reads
+     - Failed queue, ``LOST_CELLS``, ``LIST_STATUS``, no bad pointer used
+   * - ``credits``
+     - Limit changed under traffic, credits exhausted, extra credits, core
+       reset with credits outstanding
+     - Never more than ``CREDIT_LIMIT`` outstanding, ``CREDIT_ERRORS``, no
+       old credit after reset
+   * - ``banks``
+     - Free pointers concentrated in two or three banks, long runs of
+       dequeues from one bank, back-to-back grants under full write load
+     - Cell order in every queue, no bank read and written in one cycle, no
+       lost freed pointer
+   * - ``race``
+     - Write responses at each offset from 0 to 5 cycles around grants of a
+       queue's last cells
+     - Direct enqueue and slot order, no lost or reordered cell
+   * - ``ring``
+     - Every register on every node, ring reset mid-frame, accesses during
+       core reset, overlapping requests
+     - Register behaviour and status codes, counters with each event select
+   * - ``drr``
+     - Quanta set differently on queues and on ports
+     - Shares within a quantum of the weights, a port's share capped at half
+
+Two small Murphi models check the buffer-manager protocol before the RTL of
+``top_link_ctrl``, ``top_free_list`` and ``port_queues`` is written, and
+``make model`` runs them. One has the messages (allocate, write response, link
+write, refill read, dequeue, free), the other the enqueue and dequeue
+pipelines cycle by cycle with the stalls and bypasses stated above. They use
+ports 0 and 2, 2 queues, 2 banks of 3 cells, a prefetch depth of 1, and a head
+queue of 2 slots with two interleaved lists, so that prefetch fills, freed
+cells reach the linked list and a refill reads a word with a write pending.
+They check that every cell is in exactly one place, that each queue keeps its
+order and that nothing deadlocks. They leave out admission, the ring,
+statistics, parity errors and cell data other than the cell's identity.
+
+The project's own scripts cover the divider simulation, scan shift through
+every chain, the four-state reset check, flat timing of both levels, insertion
+delay, skew, SLVT share, utilization, channel width, outline and the loop
+bound.

@@ -1,0 +1,195 @@
+// Free cells of each bank: a four-entry prefetch FIFO, a fresh-cell counter
+// and a linked list through the bank's link words. The FIFO is refilled from
+// a freed cell, else the next fresh cell, else the list head, whose link word
+// is read to find the next head. A freed cell that finds the FIFO full is
+// pushed onto the list by a queued link write. A list read that fails parity
+// abandons the rest of that list.
+module top_free_list (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clk_half,
+
+  // allocation
+  input  logic [7:0]         prefetch_pop,
+  output logic [7:0][2:0]    prefetch_count,
+  output logic [7:0][7:0]    prefetch_word,
+
+  // freed cell, second dequeue register
+  input  logic               freed_valid,
+  input  logic [10:0]        freed_ptr,
+
+  // link banks
+  output logic [7:0]         list_read_request,
+  output logic [7:0][7:0]    list_read_address,
+  input  logic [7:0]         list_read_grant,
+  input  logic [7:0][24:0]   bank_read_word,
+  output logic               list_push_valid,
+  output logic [2:0]         list_push_bank,
+  output logic [7:0]         list_push_address,
+  output logic [24:0]        list_push_word,
+
+  // counts and status
+  output logic [11:0]        free_total,
+  output logic [11:0]        free_cells,
+  output logic [7:0]         list_status
+);
+
+  logic [7:0][3:0][7:0]  fifo_word;
+  logic [7:0][1:0]       fifo_read;
+  logic [7:0][1:0]       fifo_write;
+  logic [7:0][8:0]       fresh_next;
+  logic [7:0][7:0]       list_head;
+  logic [7:0][8:0]       list_length;
+  logic [7:0]            head_pending;
+
+  logic [7:0]            freed_here;
+  logic [7:0]            room;
+  logic [7:0]            fresh_take;
+  logic [7:0]            list_take;
+  logic [7:0]            fifo_push;
+  logic [7:0][7:0]       fifo_input;
+  logic [7:0][7:0]       current_head;
+  logic [7:0]            head_broken;
+  logic [7:0][8:0]       current_length;
+  logic [7:0]            list_push;
+  logic [7:0][8:0]       bank_free;
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+
+    assign freed_here[b] = freed_valid && freed_ptr[10:8] == 3'(b);
+    assign room[b] = prefetch_count[b] != 3'd4;
+
+    // the head read last cycle arrives now
+    assign head_broken[b] = head_pending[b] && ^bank_read_word[b];
+    assign current_head[b] = head_pending[b] ? bank_read_word[b][7:0] : list_head[b];
+    assign current_length[b] = head_broken[b] ? 9'd0 : list_length[b];
+
+    // prefetch refill: freed cell, fresh cell, list head
+    assign fresh_take[b] = room[b] && !freed_here[b] && !fresh_next[b][8];
+    assign list_read_request[b] = room[b] && !freed_here[b] && fresh_next[b][8]
+                                  && !head_pending[b] && list_length[b] > 9'd1;
+    assign list_read_address[b] = list_head[b];
+    assign list_take[b] = list_read_grant[b]
+                          || (room[b] && !freed_here[b] && fresh_next[b][8]
+                              && !head_pending[b] && list_length[b] == 9'd1);
+    assign fifo_push[b] = (freed_here[b] && room[b]) || fresh_take[b] || list_take[b];
+
+    always_comb begin
+      if (freed_here[b]) begin
+        fifo_input[b] = freed_ptr[7:0];
+      end else if (fresh_take[b]) begin
+        fifo_input[b] = fresh_next[b][7:0];
+      end else begin
+        fifo_input[b] = list_head[b];
+      end
+    end
+
+    assign list_push[b] = freed_here[b] && !room[b];
+
+    // prefetch FIFO
+    always_ff @(posedge clk) begin
+      if (fifo_push[b]) begin
+        fifo_word[b][fifo_write[b]] <= fifo_input[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fifo_read[b] <= '0;
+        fifo_write[b] <= '0;
+        prefetch_count[b] <= '0;
+      end else begin
+        fifo_read[b] <= fifo_read[b] + 2'(prefetch_pop[b]);
+        fifo_write[b] <= fifo_write[b] + 2'(fifo_push[b]);
+        prefetch_count[b] <= prefetch_count[b] + 3'(fifo_push[b]) - 3'(prefetch_pop[b]);
+      end
+    end
+
+    assign prefetch_word[b] = fifo_word[b][fifo_read[b]];
+
+    // fresh cells
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fresh_next[b] <= '0;
+      end else if (fresh_take[b]) begin
+        fresh_next[b] <= fresh_next[b] + 9'd1;
+      end
+    end
+
+    // list head and length
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        list_length[b] <= '0;
+        head_pending[b] <= 1'b0;
+        list_status[b] <= 1'b0;
+      end else begin
+        head_pending[b] <= list_read_grant[b];
+        if (head_broken[b]) begin
+          list_status[b] <= 1'b1;
+        end
+        if (list_push[b]) begin
+          list_length[b] <= current_length[b] + 9'd1;
+        end else if (list_take[b]) begin
+          list_length[b] <= list_length[b] - 9'd1;
+        end else begin
+          list_length[b] <= current_length[b];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (list_push[b]) begin
+        list_head[b] <= freed_ptr[7:0];
+      end else begin
+        list_head[b] <= current_head[b];
+      end
+    end
+
+    // free cells of the bank
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_free[b] <= 9'd256;
+      end else begin
+        bank_free[b] <= 9'(prefetch_count[b]) + list_length[b] + (9'd256 - fresh_next[b]);
+      end
+    end
+
+    no_pop_empty : assert property (@(posedge clk) disable iff (!rst_n)
+      !prefetch_pop[b] || prefetch_count[b] != 3'd0);
+  end
+
+  // list push link write: the freed cell's link word names the old head
+  always_comb begin
+    list_push_valid = 1'b0;
+    list_push_bank = freed_ptr[10:8];
+    list_push_address = freed_ptr[7:0];
+    list_push_word = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (list_push[b] && current_length[b] != 9'd0) begin
+        list_push_valid = 1'b1;
+        list_push_word[23:0] = {13'd0, 3'(b), current_head[b]};
+      end
+    end
+    list_push_word[24] = ^list_push_word[23:0];
+  end
+
+  // free count, then its clk_half broadcast
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_total <= 12'd2048;
+    end else begin
+      free_total <= 12'(bank_free[0]) + 12'(bank_free[1]) + 12'(bank_free[2])
+                  + 12'(bank_free[3]) + 12'(bank_free[4]) + 12'(bank_free[5])
+                  + 12'(bank_free[6]) + 12'(bank_free[7]);
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (!rst_n) begin
+      free_cells <= 12'd2048;
+    end else begin
+      free_cells <= free_total;
+    end
+  end
+
+endmodule

@@ -1,0 +1,250 @@
+// Link bank ports. A refill read from a partition's deq_ pins takes its bank
+// first, then the oldest queued link write, then a free-list read. Partition
+// link writes pass an input stage into per-bank write queues, and a refill
+// read returns the newest pending write of its word, checked for parity.
+module top_link_ctrl #(
+  parameter int WATERMARK = 4
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // partition link writes
+  input  logic [3:0]         lw_valid,
+  input  logic [3:0][10:0]   lw_addr,
+  input  logic [3:0][24:0]   lw_word,
+
+  // partition dequeues and refills
+  input  logic [3:0]         deq_valid,
+  input  logic [3:0][10:0]   deq_ptr,
+  input  logic [3:0][2:0]    deq_queue,
+  input  logic [3:0][12:0]   deq_meta,
+  input  logic [3:0]         deq_refill,
+  output logic [3:0]         lr_valid,
+  output logic [2:0]         lr_queue,
+  output logic [24:0]        lr_word,
+  output logic               lr_perr,
+
+  // free list
+  input  logic [7:0]         list_read_request,
+  input  logic [7:0][7:0]    list_read_address,
+  output logic [7:0]         list_read_grant,
+  output logic [7:0][24:0]   bank_read_word,
+  input  logic               list_push_valid,
+  input  logic [2:0]         list_push_bank,
+  input  logic [7:0]         list_push_address,
+  input  logic [24:0]        list_push_word,
+
+  // dequeued cell, first and second register
+  output logic               first_valid,
+  output logic [10:0]        first_ptr,
+  output logic               second_valid,
+  output logic [10:0]        second_ptr,
+  output logic [1:0]         second_port,
+  output logic [2:0]         second_queue,
+  output logic [12:0]        second_meta,
+  output logic               second_parity_error,
+
+  output logic               above_watermark
+);
+
+  logic               refill_valid;
+  logic [10:0]        refill_ptr;
+  logic [10:0]        dequeue_ptr;
+  logic [2:0]         dequeue_queue;
+  logic [12:0]        dequeue_meta;
+  logic [1:0]         dequeue_port;
+
+  logic [1:0]         stage_valid;
+  logic [1:0][10:0]   stage_address;
+  logic [1:0][24:0]   stage_word;
+
+  logic [7:0]         refill_bank;
+  logic [7:0]         queue_write;
+  logic [7:0][7:0]    queue_write_address;
+  logic [7:0][24:0]   queue_write_word;
+  logic [7:0]         queue_hit;
+  logic [7:0][24:0]   queue_word;
+  logic [7:0]         queue_above;
+
+  logic               forward_hit;
+  logic [24:0]        forward_word;
+  logic               forward_hit_registered;
+  logic [24:0]        forward_word_registered;
+
+  logic               first_refill;
+  logic [1:0]         first_port;
+  logic [2:0]         first_queue;
+  logic [12:0]        first_meta;
+  logic [24:0]        bank_word;
+  logic [24:0]        checked_word;
+
+  // one dequeue a cycle, so the ports are ORed
+  always_comb begin
+    refill_valid = 1'b0;
+    refill_ptr = '0;
+    dequeue_ptr = '0;
+    dequeue_queue = '0;
+    dequeue_meta = '0;
+    dequeue_port = '0;
+    for (int p = 0; p < 4; p++) begin
+      refill_valid = refill_valid | (deq_valid[p] & deq_refill[p]);
+      refill_ptr = refill_ptr | (deq_ptr[p] & {11{deq_valid[p] & deq_refill[p]}});
+      dequeue_ptr = dequeue_ptr | (deq_ptr[p] & {11{deq_valid[p]}});
+      dequeue_queue = dequeue_queue | (deq_queue[p] & {3{deq_valid[p]}});
+      dequeue_meta = dequeue_meta | (deq_meta[p] & {13{deq_valid[p]}});
+      dequeue_port = dequeue_port | (2'(p) & {2{deq_valid[p]}});
+    end
+  end
+
+  // input stage, ports 0 and 1 share lane 0, ports 2 and 3 lane 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid[0] <= lw_valid[0] | lw_valid[1];
+      stage_valid[1] <= lw_valid[2] | lw_valid[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_address[0] <= lw_valid[1] ? lw_addr[1] : lw_addr[0];
+    stage_word[0] <= lw_valid[1] ? lw_word[1] : lw_word[0];
+    stage_address[1] <= lw_valid[3] ? lw_addr[3] : lw_addr[2];
+    stage_word[1] <= lw_valid[3] ? lw_word[3] : lw_word[2];
+  end
+
+  // bank ports
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    logic [2:0]       push_valid;
+    logic [2:0][7:0]  push_address;
+    logic [2:0][24:0] push_word;
+    logic             read_enable;
+    logic [7:0]       read_address;
+
+    assign refill_bank[b] = refill_valid && refill_ptr[10:8] == 3'(b);
+
+    assign push_valid[0] = stage_valid[0] && stage_address[0][10:8] == 3'(b);
+    assign push_valid[1] = stage_valid[1] && stage_address[1][10:8] == 3'(b);
+    assign push_valid[2] = list_push_valid && list_push_bank == 3'(b);
+    assign push_address = {list_push_address, stage_address[1][7:0], stage_address[0][7:0]};
+    assign push_word = {list_push_word, stage_word[1], stage_word[0]};
+
+    top_link_queue #(
+      .INDEX_BITS (3),
+      .WATERMARK  (WATERMARK)
+    ) u_queue (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .push_valid      (push_valid),
+      .push_address    (push_address),
+      .push_word       (push_word),
+      .bank_free       (!refill_bank[b]),
+      .write_valid     (queue_write[b]),
+      .write_address   (queue_write_address[b]),
+      .write_word      (queue_write_word[b]),
+      .lookup_address  (refill_ptr[7:0]),
+      .lookup_hit      (queue_hit[b]),
+      .lookup_word     (queue_word[b]),
+      .above_watermark (queue_above[b])
+    );
+
+    // A free-list read goes only to a bank with no write waiting, so it
+    // never needs forwarding: free-list writes are queued at the same bank.
+    assign list_read_grant[b] = list_read_request[b] && !refill_bank[b] && !queue_write[b];
+    assign read_enable = refill_bank[b] || list_read_grant[b];
+    assign read_address = refill_bank[b] ? refill_ptr[7:0] : list_read_address[b];
+
+    link_bank u_link_bank (
+      .clk           (clk),
+      .read_enable   (read_enable),
+      .read_address  (read_address),
+      .write_enable  (queue_write[b] && !refill_bank[b]),
+      .write_address (queue_write_address[b]),
+      .write_word    (queue_write_word[b]),
+      .read_word     (bank_read_word[b])
+    );
+  end
+
+  // forwarding, newest first: lw_ pins, input stage, bank queue
+  always_comb begin
+    forward_hit = 1'b0;
+    forward_word = '0;
+    for (int b = 0; b < 8; b++) begin
+      if (refill_bank[b] && queue_hit[b]) begin
+        forward_hit = 1'b1;
+        forward_word = queue_word[b];
+      end
+    end
+    for (int l = 0; l < 2; l++) begin
+      if (stage_valid[l] && stage_address[l] == refill_ptr) begin
+        forward_hit = 1'b1;
+        forward_word = stage_word[l];
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (lw_valid[p] && lw_addr[p] == refill_ptr) begin
+        forward_hit = 1'b1;
+        forward_word = lw_word[p];
+      end
+    end
+  end
+
+  // first register, edge 3
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+      first_refill <= 1'b0;
+      forward_hit_registered <= 1'b0;
+    end else begin
+      first_valid <= |deq_valid;
+      first_refill <= refill_valid;
+      forward_hit_registered <= forward_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_ptr <= dequeue_ptr;
+    first_port <= dequeue_port;
+    first_queue <= dequeue_queue;
+    first_meta <= dequeue_meta;
+    forward_word_registered <= forward_word;
+  end
+
+  // link word, edge 4
+  assign bank_word = bank_read_word[first_ptr[10:8]];
+  assign checked_word = forward_hit_registered ? forward_word_registered : bank_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lr_valid <= '0;
+      second_valid <= 1'b0;
+      second_parity_error <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        lr_valid[p] <= first_valid && first_refill && first_port == 2'(p);
+      end
+      second_valid <= first_valid;
+      second_parity_error <= first_valid && first_refill && ^checked_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lr_queue <= first_queue;
+    lr_word <= checked_word;
+    lr_perr <= ^checked_word;
+    second_ptr <= first_ptr;
+    second_port <= first_port;
+    second_queue <= first_queue;
+    second_meta <= first_meta;
+  end
+
+  assign above_watermark = |queue_above;
+
+  // ports 0 and 1, and ports 2 and 3, answer in different slots
+  lanes_single : assert property (@(posedge clk) disable iff (!rst_n)
+    !(lw_valid[0] && lw_valid[1]) && !(lw_valid[2] && lw_valid[3]));
+
+  single_dequeue : assert property (@(posedge clk) disable iff (!rst_n)
+    (deq_valid & (deq_valid - 4'd1)) == 4'd0);
+
+endmodule

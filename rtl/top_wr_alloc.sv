@@ -1,0 +1,252 @@
+// Write allocation for the two write lanes. wr_ready is promised one slot
+// ahead, only while three banks would still hold prefetched pointers after
+// every pointer that earlier promises may take. A sampled request picks a bank
+// in the next cycle, avoiding the bank read at the write edge, pops that bank's
+// prefetched pointer and returns it to the partition.
+module top_wr_alloc (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // partitions
+  output logic [3:0]         wr_slot,
+  output logic [3:0]         wr_ready,
+  input  logic [3:0]         wr_valid,
+  input  logic [3:0][255:0]  wr_data,
+  output logic [3:0]         wr_resp_valid,
+  output logic [3:0][10:0]   wr_resp_ptr,
+
+  // prefetched pointers
+  input  logic [7:0][2:0]    prefetch_count,
+  input  logic [7:0][7:0]    prefetch_word,
+  output logic [7:0]         prefetch_pop,
+
+  // data bank read at the write edge
+  input  logic               read_valid,
+  input  logic [2:0]         read_bank,
+
+  // link-write queue above its watermark
+  input  logic               hold,
+
+  // write crossbar
+  output logic [1:0][255:0]  lane_data,
+  output logic [7:0]         bank_write,
+  output logic [7:0]         bank_lane,
+  output logic [7:0][7:0]    bank_word
+);
+
+  localparam int START_WAIT = 8;
+
+  logic             slot_even;
+  logic             slot_odd;
+  logic [1:0]       lane_ready;
+  logic [3:0]       offered;
+  logic [3:0]       accepted;
+  logic [3:0]       start_count;
+  logic             started;
+
+  logic [1:0]       lane_valid;
+  logic [1:0]       lane_valid_previous;
+  logic [1:0]       lane_port;
+
+  logic [5:0]       total_pointers;
+  logic [2:0]       largest;
+  logic [2:0]       second_largest;
+  logic [3:0][7:0]  level_banks;
+  logic [5:0]       total_registered;
+  logic [3:0]       largest_two;
+  logic [5:0]       margin;
+  logic [3:0]       promised;
+  logic             promise;
+
+  logic [2:0]       rotation;
+  logic [7:0]       eligible;
+  logic [2:0]       lane0_bank;
+  logic [2:0]       lane1_bank;
+  logic [1:0][7:0]  lane_select;
+
+  // write slots, ports 0 and 2 first after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_even <= 1'b0;
+      slot_odd <= 1'b0;
+    end else begin
+      slot_even <= ~slot_even;
+      slot_odd <= slot_even;
+    end
+  end
+
+  assign wr_slot = {slot_odd, slot_even, slot_odd, slot_even};
+  assign wr_ready = {lane_ready[1], lane_ready[1], lane_ready[0], lane_ready[0]};
+
+  // offers seen by the partitions at the edge they launch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offered <= '0;
+    end else begin
+      offered <= wr_slot & wr_ready;
+    end
+  end
+
+  assign accepted = wr_valid & offered;
+
+  // lane registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_valid <= '0;
+      lane_valid_previous <= '0;
+      lane_port <= '0;
+    end else begin
+      lane_valid <= {accepted[3] | accepted[2], accepted[1] | accepted[0]};
+      lane_valid_previous <= lane_valid;
+      lane_port <= {accepted[3], accepted[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_data[0] <= accepted[1] ? wr_data[1] : wr_data[0];
+    lane_data[1] <= accepted[3] ? wr_data[3] : wr_data[2];
+  end
+
+  // pointers outside the two largest banks, one cycle old
+  always_comb begin
+    total_pointers = '0;
+    for (int b = 0; b < 8; b++) begin
+      total_pointers = total_pointers + 6'(prefetch_count[b]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 1; k <= 4; k++) begin
+      level_banks[k-1] = '0;
+      for (int b = 0; b < 8; b++) begin
+        level_banks[k-1][b] = prefetch_count[b] >= 3'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    largest = '0;
+    second_largest = '0;
+    for (int k = 1; k <= 4; k++) begin
+      if (level_banks[k-1] != '0) begin
+        largest = 3'(k);
+      end
+      if ((level_banks[k-1] & (level_banks[k-1] - 8'd1)) != '0) begin
+        second_largest = 3'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      total_registered <= '0;
+      largest_two <= '0;
+    end else begin
+      total_registered <= total_pointers;
+      largest_two <= 4'(largest) + 4'(second_largest);
+    end
+  end
+
+  assign margin = total_registered - 6'(largest_two);
+
+  // Pointers that may still leave before the new promise is used: pops of
+  // this and the previous cycle, requests on the pins and the standing
+  // promises. Each may empty a bank of our choice, so three banks stay
+  // nonempty only while the rest outside the two largest exceeds them.
+  assign promised = 4'(lane_valid_previous[0]) + 4'(lane_valid_previous[1])
+                  + 4'(lane_valid[0]) + 4'(lane_valid[1])
+                  + 4'(accepted[0] | accepted[1]) + 4'(accepted[2] | accepted[3])
+                  + 4'(lane_ready[0]) + 4'(lane_ready[1]);
+
+  assign promise = started && !hold && margin > 6'(promised);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_count <= '0;
+    end else if (!started) begin
+      start_count <= start_count + 4'd1;
+    end
+  end
+
+  assign started = start_count == 4'(START_WAIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_ready <= '0;
+    end else begin
+      lane_ready <= {2{promise}};
+    end
+  end
+
+  // bank choice, lane 0 upwards and lane 1 downwards from a moving pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotation <= '0;
+    end else begin
+      rotation <= rotation + 3'd1;
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      eligible[b] = prefetch_count[b] != 3'd0 && !(read_valid && read_bank == 3'(b));
+    end
+  end
+
+  always_comb begin
+    lane0_bank = rotation;
+    for (int k = 7; k >= 0; k--) begin
+      if (eligible[3'(rotation + 3'(k))]) begin
+        lane0_bank = rotation + 3'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    lane1_bank = rotation - 3'd1;
+    for (int k = 7; k >= 0; k--) begin
+      if (eligible[3'(rotation - 3'd1 - 3'(k))]) begin
+        lane1_bank = rotation - 3'd1 - 3'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      lane_select[0][b] = lane_valid[0] && lane0_bank == 3'(b);
+      lane_select[1][b] = lane_valid[1] && lane1_bank == 3'(b);
+    end
+  end
+
+  assign prefetch_pop = lane_select[0] | lane_select[1];
+  assign bank_write = prefetch_pop;
+  assign bank_lane = lane_select[1];
+  assign bank_word = prefetch_word;
+
+  // write responses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_resp_valid <= '0;
+    end else begin
+      wr_resp_valid[0] <= lane_valid[0] && !lane_port[0];
+      wr_resp_valid[1] <= lane_valid[0] && lane_port[0];
+      wr_resp_valid[2] <= lane_valid[1] && !lane_port[1];
+      wr_resp_valid[3] <= lane_valid[1] && lane_port[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_resp_ptr[0] <= {lane0_bank, prefetch_word[lane0_bank]};
+    wr_resp_ptr[1] <= {lane0_bank, prefetch_word[lane0_bank]};
+    wr_resp_ptr[2] <= {lane1_bank, prefetch_word[lane1_bank]};
+    wr_resp_ptr[3] <= {lane1_bank, prefetch_word[lane1_bank]};
+  end
+
+  // a promised request always finds its own bank
+  lane_has_bank : assert property (@(posedge clk) disable iff (!rst_n)
+    (!lane_valid[0] || eligible[lane0_bank]) && (!lane_valid[1] || eligible[lane1_bank]));
+
+  lanes_apart : assert property (@(posedge clk) disable iff (!rst_n)
+    !(lane_valid[0] && lane_valid[1] && lane0_bank == lane1_bank));
+
+endmodule

@@ -1,0 +1,1959 @@
+// Self-checking top-level testbench of the Leech-ITM slice
+module itm_top_tb;
+
+  import itm_tb_pkg::*;
+  import itm_ref_model_pkg::*;
+
+  localparam longint FAR = 64'h0fff_ffff_ffff_ffff;
+
+  // clocks, resets and scan
+  logic clk_core = 1'b0;
+  logic clk_ring = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_core_n;
+  logic rst_ring_n;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'd0;
+  logic [7:0] scan_out;
+
+  // MAC ports
+  logic mac_valid [PORTS];
+  logic [255:0] mac_data [PORTS];
+  logic mac_sop [PORTS];
+  logic mac_eop [PORTS];
+  logic [3:0] mac_class [PORTS];
+  logic [5:0] mac_bytes [PORTS];
+  logic mac_ready [PORTS];
+  logic div_start_out;
+
+  // egress and ring
+  logic egr_valid;
+  logic [255:0] egr_data;
+  logic [23:0] egr_meta;
+  logic egr_credit;
+  logic ring_in_valid;
+  logic [7:0] ring_in_data;
+  logic ring_out_valid;
+  logic [7:0] ring_out_data;
+
+  itm_top dut (
+    .clk_core      (clk_core),
+    .clk_ring      (clk_ring),
+    .scan_clk      (scan_clk),
+    .rst_core_n    (rst_core_n),
+    .rst_ring_n    (rst_ring_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mac0_valid    (mac_valid[0]),
+    .mac0_data     (mac_data[0]),
+    .mac0_sop      (mac_sop[0]),
+    .mac0_eop      (mac_eop[0]),
+    .mac0_class    (mac_class[0]),
+    .mac0_bytes    (mac_bytes[0]),
+    .mac0_ready    (mac_ready[0]),
+    .mac1_valid    (mac_valid[1]),
+    .mac1_data     (mac_data[1]),
+    .mac1_sop      (mac_sop[1]),
+    .mac1_eop      (mac_eop[1]),
+    .mac1_class    (mac_class[1]),
+    .mac1_bytes    (mac_bytes[1]),
+    .mac1_ready    (mac_ready[1]),
+    .mac2_valid    (mac_valid[2]),
+    .mac2_data     (mac_data[2]),
+    .mac2_sop      (mac_sop[2]),
+    .mac2_eop      (mac_eop[2]),
+    .mac2_class    (mac_class[2]),
+    .mac2_bytes    (mac_bytes[2]),
+    .mac2_ready    (mac_ready[2]),
+    .mac3_valid    (mac_valid[3]),
+    .mac3_data     (mac_data[3]),
+    .mac3_sop      (mac_sop[3]),
+    .mac3_eop      (mac_eop[3]),
+    .mac3_class    (mac_class[3]),
+    .mac3_bytes    (mac_bytes[3]),
+    .mac3_ready    (mac_ready[3]),
+    .div_start_out (div_start_out),
+    .egr_valid     (egr_valid),
+    .egr_data      (egr_data),
+    .egr_meta      (egr_meta),
+    .egr_credit    (egr_credit),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data)
+  );
+
+  itm_ref_model model;
+  string test_name;
+  real period_ns;
+  longint core_cycle = 0;
+  longint ring_cycle = 0;
+  bit checks_on = 1'b0;
+
+  // Clocks
+  // clk_core alternates 555 ps and the rest of the period so that the 1 ps grid keeps the period exact.
+  initial begin
+    real high_ns;
+    real ring_start_ns;
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    fork
+      forever begin
+        #(period_ns - high_ns) clk_core = 1'b1;
+        #(high_ns) clk_core = 1'b0;
+      end
+      begin
+        ring_start_ns = 3.37 + $urandom_range(0, 999) / 1000.0;
+        #(ring_start_ns);
+        forever begin
+          #4.0 clk_ring = 1'b1;
+          #4.0 clk_ring = 1'b0;
+        end
+      end
+    join_none
+  end
+
+  // MAC divider model, started from div_start_out like the slice's own copies
+  logic mac_half = 1'b0;
+  bit div_start_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    mac_half <= div_start_seen ? 1'b1 : ~mac_half;
+  end
+
+  // MAC generators and drivers
+  bit gen_on [PORTS];
+  int gen_load [PORTS];
+  int gen_weight [PORTS][CLASSES];
+  int gen_length_max [PORTS];
+  int gen_jumbo_percent [PORTS];
+  bit gen_full_cells [PORTS];
+  int gen_inner_gap [PORTS];
+  packet_t directed [PORTS][$];
+  int unsigned next_uid = 1;
+
+  packet_t current [PORTS];
+  bit current_on [PORTS];
+  int current_index [PORTS];
+  int gap_left [PORTS];
+  bit apply_pending [PORTS];
+  logic next_valid [PORTS];
+  logic [255:0] next_data [PORTS];
+  logic next_sop [PORTS];
+  logic next_eop [PORTS];
+  logic [3:0] next_class [PORTS];
+  logic [5:0] next_bytes [PORTS];
+  bit ready_now [PORTS];
+  bit ready_before [PORTS];
+  bit half_before = 1'b0;
+  bit phase_known = 1'b0;
+  longint transfers_port [PORTS];
+  longint last_transfer_cycle [PORTS];
+  int unsigned last_transfer_uid [PORTS];
+  int last_transfer_index [PORTS];
+
+  function automatic packet_t make_packet(int cls, int cells, int last_bytes);
+    packet_t packet;
+    packet.uid = next_uid;
+    next_uid++;
+    packet.cls = cls;
+    packet.cells = cells;
+    packet.last_bytes = last_bytes;
+    packet.bad_index = -1;
+    packet.bad_bytes = 0;
+    packet.no_start = 1'b0;
+    packet.no_end = 1'b0;
+    packet.gap = 0;
+    return packet;
+  endfunction
+
+  function automatic int pick_class(int port);
+    int total;
+    int draw;
+    total = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      total += gen_weight[port][c];
+    end
+    if (total == 0) begin
+      return 0;
+    end
+    draw = $urandom_range(total - 1, 0);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (draw < gen_weight[port][c]) begin
+        return c;
+      end
+      draw -= gen_weight[port][c];
+    end
+    return 0;
+  endfunction
+
+  // Mixed lengths: mostly short packets, some long ones and a few jumbo frames
+  function automatic packet_t random_packet(int port);
+    packet_t packet;
+    int draw;
+    int cells;
+    int last_bytes;
+    draw = $urandom_range(99, 0);
+    if (draw < 40) begin
+      cells = 1;
+    end else if (draw < 65) begin
+      cells = $urandom_range(4, 2);
+    end else if (draw < 85) begin
+      cells = $urandom_range(16, 5);
+    end else if (draw < 100 - gen_jumbo_percent[port]) begin
+      cells = $urandom_range(64, 17);
+    end else begin
+      cells = $urandom_range(282, 200);
+    end
+    if (cells > gen_length_max[port]) begin
+      cells = $urandom_range(gen_length_max[port], 1);
+    end
+    last_bytes = gen_full_cells[port] ? 32 : $urandom_range(32, 1);
+    packet = make_packet(pick_class(port), cells, last_bytes);
+    if (gen_load[port] < 100) begin
+      packet.gap = (cells * (100 - gen_load[port]) + $urandom_range(gen_load[port] - 1, 0)) / gen_load[port];
+    end
+    return packet;
+  endfunction
+
+  function automatic void present_cell(int port);
+    packet_t packet;
+    int index;
+    packet = current[port];
+    index = current_index[port];
+    next_valid[port] = 1'b1;
+    next_data[port] = cell_data(port, packet.uid, index);
+    next_sop[port] = (index == 0) && !packet.no_start;
+    next_eop[port] = (index == packet.cells - 1) && !packet.no_end;
+    next_class[port] = (index == 0) ? packet.cls[3:0] : 4'($urandom);
+    if (index == packet.bad_index) begin
+      next_bytes[port] = packet.bad_bytes[5:0];
+    end else if (index == packet.cells - 1 && !packet.no_end) begin
+      next_bytes[port] = packet.last_bytes[5:0];
+    end else begin
+      next_bytes[port] = 6'd32;
+    end
+  endfunction
+
+  function automatic void present_idle(int port);
+    next_valid[port] = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      next_data[port][32*k +: 32] = $urandom;
+    end
+    next_sop[port] = 1'($urandom);
+    next_eop[port] = 1'($urandom);
+    next_class[port] = 4'($urandom);
+    next_bytes[port] = 6'($urandom);
+  endfunction
+
+  // At the clk_core negedge before a clk_half rising edge: the transfer, then the next cell.
+  function automatic void mac_decide(int port);
+    bit took;
+    took = mac_valid[port] && ready_now[port];
+    if (took) begin
+      if (checks_on) begin
+        model.mac_cell(port, mac_sop[port], mac_eop[port], int'(mac_class[port]), int'(mac_bytes[port]),
+                       current[port].uid, current_index[port], core_cycle);
+      end
+      transfers_port[port]++;
+      last_transfer_cycle[port] = core_cycle;
+      last_transfer_uid[port] = current[port].uid;
+      last_transfer_index[port] = current_index[port];
+      current_index[port]++;
+      if (current_index[port] >= current[port].cells) begin
+        current_on[port] = 1'b0;
+      end else begin
+        gap_left[port] = gen_inner_gap[port];
+      end
+    end
+    if (mac_valid[port] && !took) begin
+      apply_pending[port] = 1'b0;
+      return;
+    end
+    if (!current_on[port]) begin
+      if (directed[port].size() > 0) begin
+        current[port] = directed[port].pop_front();
+        current_on[port] = 1'b1;
+      end else if (gen_on[port]) begin
+        current[port] = random_packet(port);
+        current_on[port] = 1'b1;
+      end
+      if (current_on[port]) begin
+        current_index[port] = 0;
+        gap_left[port] = current[port].gap;
+      end
+    end
+    if (current_on[port] && gap_left[port] == 0) begin
+      present_cell(port);
+    end else begin
+      if (gap_left[port] > 0) begin
+        gap_left[port]--;
+      end
+      present_idle(port);
+    end
+    apply_pending[port] = 1'b1;
+  endfunction
+
+  function automatic void mac_apply(int port);
+    if (!apply_pending[port]) begin
+      return;
+    end
+    apply_pending[port] = 1'b0;
+    mac_valid[port] = next_valid[port];
+    mac_data[port] = next_data[port];
+    mac_sop[port] = next_sop[port];
+    mac_eop[port] = next_eop[port];
+    mac_class[port] = next_class[port];
+    mac_bytes[port] = next_bytes[port];
+  endfunction
+
+  function automatic bit port_idle(int port);
+    return !current_on[port] && directed[port].size() == 0 && !mac_valid[port];
+  endfunction
+
+  // Scheduler model on egr_credit
+  // Credits leave in order; a held credit waits at FAR until it is released.
+  localparam int CREDIT_AUTO = 0;
+  localparam int CREDIT_HOLD = 1;
+  localparam int CREDIT_SPACED = 2;
+  int credit_mode = CREDIT_AUTO;
+  int credit_delay_min = 1;
+  int credit_delay_max = 4;
+  int credit_spacing = 8;
+  longint credit_due [$];
+  longint credit_last_due = 0;
+  bit credit_spurious = 1'b0;
+  longint credits_given = 0;
+  longint cells_seen = 0;
+  int credit_limit_now = 24;
+  int credit_limit_bound = 24;
+  longint release_at = -1;
+  int release_count = 0;
+
+  function automatic longint next_due();
+    longint due;
+    if (credit_mode == CREDIT_HOLD) begin
+      return FAR;
+    end
+    if (credit_mode == CREDIT_SPACED) begin
+      due = core_cycle + credit_spacing;
+      if (credit_last_due + credit_spacing > due) begin
+        due = credit_last_due + credit_spacing;
+      end
+    end else begin
+      due = core_cycle + $urandom_range(credit_delay_max, credit_delay_min);
+      if (credit_last_due > due) begin
+        due = credit_last_due;
+      end
+    end
+    credit_last_due = due;
+    return due;
+  endfunction
+
+  function automatic void credits_mode(int mode);
+    credit_mode = mode;
+    credit_last_due = core_cycle;
+    foreach (credit_due[k]) begin
+      if (credit_due[k] == FAR) begin
+        credit_due[k] = next_due();
+      end
+    end
+  endfunction
+
+  function automatic void release_credits(int count);
+    int left;
+    left = count;
+    foreach (credit_due[k]) begin
+      if (left > 0 && credit_due[k] == FAR) begin
+        credit_due[k] = core_cycle;
+        left--;
+      end
+    end
+  endfunction
+
+  // Reset tracking
+  bit core_pin_before = 1'b1;
+  longint core_fall = -1000;
+  longint core_rise = -1000;
+  longint flush_at = -1;
+  int div_pulses = 0;
+  bit div_before = 1'b0;
+  bit sched_active = 1'b0;
+  bit ring_pin_before = 1'b1;
+  longint ring_fall = -1000;
+  longint ring_rise = -1000;
+  bit ring_garbage = 1'b0;
+
+  function automatic bit core_quiet();
+    return checks_on && flush_at >= 0 && core_cycle >= flush_at && (!rst_core_n || core_cycle <= core_rise + 22);
+  endfunction
+
+  // Measurement window
+  bit window_on = 1'b0;
+  bit window_ready_rule = 1'b0;
+  bit window_egress_rule = 1'b0;
+  longint window_cycles = 0;
+  longint window_in = 0;
+  longint window_out = 0;
+  longint window_ready_low = 0;
+  longint window_bubbles = 0;
+  longint window_first_low = -1;
+  longint window_first_bubble = -1;
+  longint window_port_cells [PORTS];
+  longint window_port_bytes [PORTS];
+  longint window_queue_bytes [QUEUES];
+  longint egress_cells_total = 0;
+
+  // Every core cycle, at the falling edge: sample, check, then drive.
+  always @(negedge clk_core) begin
+    bit half_rises;
+    core_cycle++;
+    foreach (ready_now[p]) begin
+      ready_now[p] = mac_ready[p];
+      if (!ready_now[p]) begin
+        model.last_ready_low[p] = core_cycle;
+      end
+    end
+
+    // resets
+    if (!rst_core_n && core_pin_before) begin
+      core_fall = core_cycle;
+      flush_at = core_cycle + 10;
+      credit_due.delete();
+    end
+    if (rst_core_n && !core_pin_before) begin
+      core_rise = core_cycle;
+      div_pulses = 0;
+    end
+    core_pin_before = rst_core_n;
+    sched_active = rst_core_n && flush_at >= 0 && core_cycle > flush_at;
+
+    // divider start and the MAC's copy of clk_half
+    if (div_start_out) begin
+      if (checks_on) begin
+        if (div_before) begin
+          model.error($sformatf("div_start_out high for more than one cycle at cycle %0d", core_cycle));
+        end
+        if (!(core_rise > core_fall && core_cycle >= core_rise && core_cycle <= core_rise + 40)) begin
+          model.error($sformatf("div_start_out pulse at cycle %0d outside the reset stretch", core_cycle));
+        end
+        phase_known = 1'b1;
+      end
+      div_pulses++;
+    end
+    div_before = div_start_out;
+    div_start_seen = div_start_out;
+    if (checks_on && core_cycle == core_rise + 41 && core_rise > core_fall && div_pulses != 1) begin
+      model.error($sformatf("%0d div_start_out pulses after the core reset released at cycle %0d, expected one", div_pulses, core_rise));
+    end
+    half_rises = mac_half && !half_before;
+    if (phase_known) begin
+      foreach (ready_now[p]) begin
+        if (ready_now[p] != ready_before[p] && !half_rises) begin
+          model.error($sformatf("mac%0d_ready changed at cycle %0d, not on a rising edge of the MAC's clk_half", p, core_cycle));
+        end
+      end
+    end
+    half_before = mac_half;
+
+    // nothing moves while the core is in reset
+    if (core_quiet()) begin
+      foreach (ready_now[p]) begin
+        if (ready_now[p]) begin
+          model.error($sformatf("mac%0d_ready high at cycle %0d during the core reset", p, core_cycle));
+        end
+      end
+      if (egr_valid) begin
+        model.error($sformatf("egr_valid high at cycle %0d during the core reset", core_cycle));
+      end
+    end
+    if (checks_on && core_cycle == core_rise + 60 && core_rise > core_fall) begin
+      foreach (ready_now[p]) begin
+        if (!ready_now[p]) begin
+          model.error($sformatf("mac%0d_ready still low 60 cycles after the core reset released", p));
+        end
+      end
+    end
+
+    // egress monitor and scheduler
+    if (egr_valid && checks_on && !core_quiet()) begin
+      model.egress_cell(egr_data, egr_meta, core_cycle);
+      egress_cells_total++;
+      if (sched_active) begin
+        cells_seen++;
+        credit_due.push_back(next_due());
+        if (cells_seen - credits_given > credit_limit_bound) begin
+          model.error($sformatf("cycle %0d: %0d cells out and not credited, CREDIT_LIMIT %0d", core_cycle, cells_seen - credits_given,
+                                credit_limit_bound));
+        end
+      end
+    end
+    if (core_cycle == flush_at) begin
+      model.reset(core_cycle);
+      cells_seen = 0;
+      credits_given = 0;
+      credit_limit_now = 24;
+      credit_limit_bound = 24;
+      checks_on = 1'b1;
+    end
+
+    // measurement window
+    if (window_on) begin
+      window_cycles++;
+      if (egr_valid) begin
+        window_out++;
+        window_port_cells[egr_meta[1:0]]++;
+        window_port_bytes[egr_meta[1:0]] += egr_meta[13:8];
+        window_queue_bytes[egr_meta[4:2]] += egr_meta[13:8];
+      end else begin
+        window_bubbles++;
+        if (window_first_bubble < 0) begin
+          window_first_bubble = core_cycle;
+        end
+      end
+      foreach (ready_now[p]) begin
+        if (!ready_now[p]) begin
+          window_ready_low++;
+          if (window_first_low < 0) begin
+            window_first_low = core_cycle;
+          end
+        end
+      end
+    end
+
+    // MAC ports: decide before a clk_half rising edge, drive after it
+    foreach (mac_valid[p]) begin
+      if ((div_start_out || !mac_half) && !mac_half) begin
+        if (window_on && mac_valid[p] && ready_now[p]) begin
+          window_in++;
+        end
+        mac_decide(p);
+      end else begin
+        mac_apply(p);
+      end
+      ready_before[p] = ready_now[p];
+    end
+
+    // credits for the next edge
+    egr_credit = 1'b0;
+    if (!sched_active) begin
+      credit_due.delete();
+      credit_last_due = core_cycle;
+    end else begin
+      if (release_at >= 0 && core_cycle >= release_at) begin
+        release_credits(release_count);
+        release_at = -1;
+      end
+      if (credit_spurious) begin
+        egr_credit = 1'b1;
+        credit_spurious = 1'b0;
+      end else if (credit_due.size() > 0 && credit_due[0] <= core_cycle) begin
+        egr_credit = 1'b1;
+        void'(credit_due.pop_front());
+        credits_given++;
+      end
+    end
+
+    if (checks_on) begin
+      model.tick(core_cycle);
+    end
+    if (model.errors > 40) begin
+      $display("BENCH FAIL %0d errors, first: %s", model.errors, model.first_error);
+      $finish;
+    end
+  end
+
+  // Register ring host
+  typedef struct {
+    logic [47:0] frame;
+    longint first;
+  } ring_frame_t;
+  logic [47:0] ring_tx_q [$];
+  logic [47:0] ring_tx_frame;
+  int ring_tx_pos = 0;
+  longint ring_tx_done = 0;
+  longint ring_tx_next = 0;
+  ring_frame_t ring_rx_q [$];
+  logic [7:0] ring_rx_bytes [6];
+  int ring_rx_count = 0;
+  longint ring_rx_first = 0;
+  bit ring_busy = 1'b0;
+
+  always @(negedge clk_ring) begin
+    ring_cycle++;
+    if (!rst_ring_n && ring_pin_before) begin
+      ring_fall = ring_cycle;
+      ring_rx_count = 0;
+      ring_tx_pos = 0;
+      ring_tx_q.delete();
+    end
+    if (rst_ring_n && !ring_pin_before) begin
+      ring_rise = ring_cycle;
+    end
+    ring_pin_before = rst_ring_n;
+    if (checks_on && !rst_ring_n && ring_cycle >= ring_fall + 3 && ring_out_valid) begin
+      model.error($sformatf("ring_out_valid high at ring cycle %0d during the ring reset", ring_cycle));
+    end
+
+    // responses
+    if (ring_out_valid) begin
+      if (ring_rx_count == 0) begin
+        ring_rx_first = ring_cycle;
+      end
+      ring_rx_bytes[ring_rx_count] = ring_out_data;
+      ring_rx_count++;
+      if (ring_rx_count == 6) begin
+        ring_frame_t response;
+        response.frame = {ring_rx_bytes[0], ring_rx_bytes[1], ring_rx_bytes[2], ring_rx_bytes[3], ring_rx_bytes[4], ring_rx_bytes[5]};
+        response.first = ring_rx_first;
+        if (rst_ring_n && checks_on) begin
+          ring_rx_q.push_back(response);
+        end
+        ring_rx_count = 0;
+      end
+    end else if (ring_rx_count != 0) begin
+      if (checks_on && rst_ring_n && ring_cycle > ring_fall + 3) begin
+        model.error($sformatf("ring response frame of %0d bytes at ring cycle %0d", ring_rx_count, ring_cycle));
+      end
+      ring_rx_count = 0;
+    end
+
+    // requests
+    if (!rst_ring_n) begin
+      ring_in_valid = ring_garbage ? 1'($urandom) : 1'b0;
+      ring_in_data = 8'($urandom);
+    end else if (ring_tx_pos > 0) begin
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_tx_frame[47 - 8*ring_tx_pos -: 8];
+      ring_tx_pos++;
+      if (ring_tx_pos == 6) begin
+        ring_tx_pos = 0;
+        ring_tx_done = ring_cycle;
+        ring_tx_next = ring_cycle + 2;
+      end
+    end else if (ring_tx_q.size() > 0 && ring_cycle >= ring_tx_next) begin
+      ring_tx_frame = ring_tx_q.pop_front();
+      ring_in_valid = 1'b1;
+      ring_in_data = ring_tx_frame[47:40];
+      ring_tx_pos = 1;
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in_data = 8'($urandom);
+    end
+  end
+
+  // Waits
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_ring(int cycles);
+    repeat (cycles) @(negedge clk_ring);
+  endtask
+
+  task automatic ring_send(int op, int node, int address, logic [31:0] data);
+    logic [7:0] address_bits;
+    address_bits = address[7:0];
+    ring_tx_q.push_back({frame_head(op, node, 0), address_bits, data});
+  endtask
+
+  task automatic ring_wait_sent();
+    @(negedge clk_ring);
+    while (ring_tx_q.size() > 0 || ring_tx_pos != 0) begin
+      @(negedge clk_ring);
+    end
+  endtask
+
+  // Wait for the response to the request last sent; status is -1 when none came.
+  task automatic ring_collect(int node, int address, output int status, output logic [31:0] read_data);
+    longint sent;
+    ring_frame_t response;
+    ring_wait_sent();
+    sent = ring_tx_done;
+    while (ring_rx_q.size() == 0 && ring_cycle < sent + 100 && rst_ring_n) begin
+      @(negedge clk_ring);
+    end
+    if (ring_rx_q.size() == 0) begin
+      status = -1;
+      read_data = 32'd0;
+    end else begin
+      response = ring_rx_q.pop_front();
+      status = int'(response.frame[42:40]);
+      read_data = response.frame[31:0];
+      if (response.first - sent > 64) begin
+        model.error($sformatf("ring response to node %0d address 0x%02h came %0d ring cycles after the request", node, address,
+                              response.first - sent));
+      end
+      if (response.frame[39:32] != address[7:0]) begin
+        model.error($sformatf("ring response to node %0d address 0x%02h carries address 0x%02h", node, address, response.frame[39:32]));
+      end
+    end
+  endtask
+
+  task automatic ring_access(int op, int node, int address, logic [31:0] data, output int status, output logic [31:0] read_data);
+    while (ring_busy) begin
+      @(negedge clk_ring);
+    end
+    ring_busy = 1'b1;
+    ring_rx_q.delete();
+    ring_send(op, node, address, data);
+    ring_collect(node, address, status, read_data);
+    ring_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(int node, int address, output logic [31:0] value);
+    int status;
+    ring_access(OP_READ, node, address, 32'd0, status, value);
+    if (status != STATUS_DONE) begin
+      model.error($sformatf("ring read of node %0d address 0x%02h: status %0d", node, address, status));
+    end
+  endtask
+
+  task automatic reg_write(int node, int address, logic [31:0] value);
+    int status;
+    logic [31:0] unused;
+    ring_access(OP_WRITE, node, address, value, status, unused);
+    if (status != STATUS_DONE) begin
+      model.error($sformatf("ring write of node %0d address 0x%02h: status %0d", node, address, status));
+    end
+  endtask
+
+  task automatic expect_reg(int node, int address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    reg_read(node, address, value);
+    if ((value & mask) != (expected & mask)) begin
+      model.error($sformatf("%s: node %0d address 0x%02h reads 0x%08h, expected 0x%08h", what, node, address, value & mask,
+                            expected & mask));
+    end
+  endtask
+
+  // Register writes that the model follows
+  task automatic set_shift(int port, logic [31:0] value);
+    reg_write(port + 1, REG_SHIFT, value);
+    for (int q = 0; q < QUEUES; q++) begin
+      model.shift[port][q] = int'(value[4*q +: 4]);
+    end
+  endtask
+
+  task automatic set_class_map(int port, logic [31:0] low, logic [31:0] high);
+    model.map_guard[port] = 1'b1;
+    reg_write(port + 1, REG_CLASS_MAP_LO, low);
+    reg_write(port + 1, REG_CLASS_MAP_HI, high);
+    model.map_lo[port] = low;
+    model.map_hi[port] = high;
+    model.map_guard[port] = 1'b0;
+  endtask
+
+  task automatic set_max_cells(int port, int value);
+    reg_write(port + 1, REG_MAX_PKT_CELLS, value);
+    model.max_cells[port] = value;
+  endtask
+
+  task automatic set_credit_limit(int value);
+    if (value > credit_limit_bound) begin
+      credit_limit_bound = value;
+    end
+    reg_write(NODE_TOP, REG_CREDIT_LIMIT, value);
+    wait_core(12);
+    credit_limit_now = value;
+    credit_limit_bound = value;
+  endtask
+
+  // Traffic set-up
+  task automatic traffic(int port, int load, logic [15:0] classes, int length_max, int jumbo_percent);
+    for (int c = 0; c < CLASSES; c++) begin
+      gen_weight[port][c] = classes[c] ? 1 : 0;
+    end
+    gen_load[port] = load;
+    gen_length_max[port] = length_max;
+    gen_jumbo_percent[port] = jumbo_percent;
+    gen_full_cells[port] = 1'b0;
+    gen_inner_gap[port] = 0;
+    gen_on[port] = 1'b1;
+  endtask
+
+  task automatic traffic_off();
+    foreach (gen_on[p]) begin
+      gen_on[p] = 1'b0;
+    end
+  endtask
+
+  task automatic wait_ports_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!(port_idle(0) && port_idle(1) && port_idle(2) && port_idle(3)) && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      model.error("MAC ports did not finish their packets");
+    end
+  endtask
+
+  task automatic send(int port, packet_t packet);
+    directed[port].push_back(packet);
+  endtask
+
+  // Stop the MACs, return every credit, and wait until the egress has been idle for a while.
+  task automatic drain();
+    int idle;
+    int waited;
+    traffic_off();
+    wait_ports_idle(40000);
+    credit_delay_min = 1;
+    credit_delay_max = 4;
+    credits_mode(CREDIT_AUTO);
+    idle = 0;
+    waited = 0;
+    while (idle < 300 && waited < 40000) begin
+      @(negedge clk_core);
+      idle = egr_valid ? 0 : idle + 1;
+      waited++;
+    end
+    if (waited >= 40000) begin
+      model.error("the egress did not drain");
+    end
+  endtask
+
+  function automatic logic [31:0] status_expected(int port);
+    logic [31:0] value;
+    value = 32'd0;
+    value[8] = model.missing_start[port];
+    for (int q = 0; q < QUEUES; q++) begin
+      value[q] = model.failed[port][q];
+    end
+    return value;
+  endfunction
+
+  task automatic end_checks(int free_expected);
+    model.final_check();
+    expect_reg(NODE_TOP, REG_FREE_COUNT, free_expected, 32'hffff_ffff, "FREE_COUNT after the drain");
+    expect_reg(NODE_TOP, REG_OUTSTANDING, 0, 32'hffff_ffff, "OUTSTANDING after the drain");
+    expect_reg(NODE_TOP, REG_LIST_STATUS, 0, 32'hffff_ffff, "LIST_STATUS after the drain");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_reg(p + 1, REG_STATUS, status_expected(p), model.missing_start_known[p] ? 32'hffff_ffff : 32'h0000_00ff,
+                 $sformatf("STATUS of port %0d", p));
+    end
+  endtask
+
+  function automatic longint event_count(int port, int queue, int event_select);
+    case (event_select)
+      EVENT_ENQ_CELLS: return model.served_cells[port][queue];
+      EVENT_DROP_CELLS: return model.offered_cells[port][queue] - model.served_cells[port][queue];
+      EVENT_DEQ_CELLS: return model.served_cells[port][queue];
+      EVENT_ENQ_BYTES: return model.served_bytes[port][queue];
+      EVENT_DROP_BYTES: return model.offered_bytes[port][queue] - model.served_bytes[port][queue];
+      default: return model.served_bytes[port][queue];
+    endcase
+  endfunction
+
+  // After a drain the counters of a queue follow from what went in and what came out.
+  task automatic check_counters(int port, int queue, logic [31:0] select, int counters);
+    logic [31:0] value;
+    int event_select;
+    for (int k = 0; k < counters; k++) begin
+      event_select = int'(select[3*k +: 3]);
+      reg_read(port + 1, REG_COUNT + 8*queue + k, value);
+      if (longint'(value) != (event_count(port, queue, event_select) & 64'hffff_ffff)) begin
+        model.error($sformatf("COUNT_%0d_%0d of port %0d (event %0d) reads %0d, expected %0d", queue, k, port, event_select,
+                              value, event_count(port, queue, event_select)));
+      end
+    end
+  endtask
+
+  task automatic window_start();
+    window_cycles = 0;
+    window_in = 0;
+    window_out = 0;
+    window_ready_low = 0;
+    window_bubbles = 0;
+    window_first_low = -1;
+    window_first_bubble = -1;
+    foreach (window_port_cells[p]) begin
+      window_port_cells[p] = 0;
+      window_port_bytes[p] = 0;
+    end
+    foreach (window_queue_bytes[q]) begin
+      window_queue_bytes[q] = 0;
+    end
+    window_on = 1'b1;
+  endtask
+
+  task automatic window_stop();
+    window_on = 1'b0;
+    $display("NOTE window of %0d cycles: %0d cells in, %0d out, %0d port-cycles with ready low (first at %0d), %0d bubbles (first at %0d)",
+             window_cycles, window_in, window_out, window_ready_low, window_first_low, window_bubbles, window_first_bubble);
+    if (window_ready_rule && window_ready_low > 0) begin
+      model.error($sformatf("macN_ready low in %0d port-cycles of a steady-state window, first at cycle %0d", window_ready_low,
+                            window_first_low));
+    end
+    if (window_egress_rule && window_bubbles > 0) begin
+      model.error($sformatf("%0d egress bubbles with backlogged ports and credits available, first at cycle %0d", window_bubbles,
+                            window_first_bubble));
+    end
+    window_ready_rule = 1'b0;
+    window_egress_rule = 1'b0;
+  endtask
+
+  // Resets
+  task automatic core_reset(int cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_core(cycles);
+    rst_core_n = 1'b1;
+  endtask
+
+  // The pin falls at a falling edge and rises 1 ns after a rising edge, so exactly `cycles` rising edges see it low.
+  task automatic ring_reset(int cycles);
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    wait_ring(cycles - 1);
+    @(posedge clk_ring);
+    #1.0ns;
+    rst_ring_n = 1'b1;
+  endtask
+
+  // A read whose first byte is sampled at the first rising edge after the ring reset ends
+  task automatic ring_reset_then_read(int cycles, int node, int address, logic [31:0] expected, string what);
+    int status;
+    logic [31:0] value;
+    while (ring_busy) begin
+      @(negedge clk_ring);
+    end
+    ring_busy = 1'b1;
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    wait_ring(1);
+    ring_rx_q.delete();
+    ring_send(OP_READ, node, address, 0);
+    wait_ring(cycles - 2);
+    @(posedge clk_ring);
+    #1.0ns;
+    rst_ring_n = 1'b1;
+    ring_collect(node, address, status, value);
+    ring_busy = 1'b0;
+    if (status != STATUS_DONE || value != expected) begin
+      model.error($sformatf("%s: node %0d address 0x%02h gives status %0d and 0x%08h, expected 0x%08h", what, node, address, status, value,
+                            expected));
+    end
+  endtask
+
+  // The sampling block sees a pin change at the next negedge at the latest.
+  task automatic wait_core_ready();
+    wait_core(2);
+    while (!rst_core_n || core_cycle < core_rise + 62) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // The ring reset is synchronized in the top, so the first access goes a few ring cycles after the pin rises.
+  localparam int RING_SETTLE = 4;
+
+  task automatic wait_ring_ready();
+    wait_ring(2);
+    while (!rst_ring_n || ring_cycle < ring_rise + RING_SETTLE) begin
+      @(negedge clk_ring);
+    end
+  endtask
+
+  // Random pins, then both resets at their minimum length
+  task automatic start_up(int core_cycles, int ring_cycles);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    foreach (mac_valid[p]) begin
+      gen_on[p] = 1'b0;
+      current_on[p] = 1'b0;
+      apply_pending[p] = 1'b0;
+      transfers_port[p] = 0;
+      gen_load[p] = 100;
+      gen_length_max[p] = 282;
+      gen_jumbo_percent[p] = 0;
+      gen_full_cells[p] = 1'b0;
+      gen_inner_gap[p] = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        gen_weight[p][c] = 1;
+      end
+    end
+    repeat (24) begin
+      @(negedge clk_core);
+      foreach (mac_valid[p]) begin
+        present_idle(p);
+        next_valid[p] = 1'($urandom);
+        apply_pending[p] = 1'b1;
+        mac_apply(p);
+      end
+      egr_credit = 1'($urandom);
+      ring_in_valid = 1'($urandom);
+      ring_in_data = 8'($urandom);
+      rst_core_n = 1'($urandom_range(7, 0) != 0);
+      rst_ring_n = 1'($urandom_range(7, 0) != 0);
+    end
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    foreach (mac_valid[p]) begin
+      present_idle(p);
+      apply_pending[p] = 1'b1;
+      mac_apply(p);
+    end
+    wait_core(4);
+    fork
+      core_reset(core_cycles);
+      ring_reset(ring_cycles);
+    join
+    wait_core_ready();
+    wait_ring_ready();
+  endtask
+
+
+  // Report
+  task automatic report();
+    wait_core(20);
+    $display("NOTE %s: %0d cells out, %0d packets dropped and %0d cut short as judged by the model", test_name, egress_cells_total,
+             model.drops_seen, model.truncations_seen);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, first: %s", model.errors, model.first_error);
+    end
+    $finish;
+  endtask
+
+  function automatic logic [15:0] class_bit(int cls);
+    logic [15:0] bits;
+    bits = 16'd0;
+    bits[cls] = 1'b1;
+    return bits;
+  endfunction
+
+  task automatic check_latency(int port, int queue, int limit, string what);
+    if (model.latency_max[port][queue] > limit) begin
+      model.error($sformatf("%s: port %0d queue %0d cells waited up to %0d cycles", what, port, queue, model.latency_max[port][queue]));
+    end
+  endtask
+
+  // Sustained workload: all four ports at line rate, every class, mixed lengths
+  task automatic test_workload();
+    start_up(8, 4);
+    model.threshold_check = 1'b1;
+    model.strict_check = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 100, 16'hffff, 282, 5);
+    end
+    wait_core(1500);
+    window_ready_rule = 1'b1;
+    window_egress_rule = 1'b1;
+    window_start();
+    wait_core(4000);
+    window_stop();
+    $display("FIGURE ingress_cells_per_kcycle %0d", window_in * 1000 / window_cycles);
+    $display("FIGURE egress_cells_per_kcycle %0d", window_out * 1000 / window_cycles);
+    $display("NOTE workload: %0d truncated packets, %0d dropped packets seen so far", model.truncations_seen, model.drops_seen);
+    drain();
+    model.final_check();
+    for (int q = 0; q < QUEUES; q += 7) begin
+      check_counters(2, q, STAT_SELECT_RESET, 2);
+    end
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // One class per port: not oversubscribed, so nothing may be dropped and the egress keeps up
+  task automatic test_one_class();
+    int classes [PORTS];
+    start_up(8, 4);
+    model.threshold_check = 1'b1;
+    model.strict_check = 1'b1;
+    model.no_drops = 1'b1;
+
+    // two single-class ports at line rate, refills of one queue overlapping
+    traffic(0, 100, class_bit(0), 282, 5);
+    traffic(1, 100, class_bit(14), 282, 5);
+    wait_core(500);
+    window_ready_rule = 1'b1;
+    window_start();
+    wait_core(3000);
+    window_stop();
+    check_latency(0, 0, 150, "two ports at line rate");
+    check_latency(1, 7, 150, "two ports at line rate");
+    traffic_off();
+    wait_ports_idle(2000);
+    wait_core(300);
+
+    traffic(2, 100, class_bit(5), 282, 5);
+    traffic(3, 100, class_bit(9), 282, 5);
+    wait_core(300);
+    window_ready_rule = 1'b1;
+    window_start();
+    wait_core(2000);
+    window_stop();
+    check_latency(2, 2, 150, "two ports at line rate");
+    check_latency(3, 4, 150, "two ports at line rate");
+    traffic_off();
+    wait_ports_idle(2000);
+    wait_core(300);
+
+    // four ports just under half rate, one class each
+    model.clear_egress_totals();
+    classes = '{3, 7, 11, 12};
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 45, class_bit(classes[p]), 282, 2);
+    end
+    wait_core(3000);
+    traffic_off();
+    wait_ports_idle(2000);
+    wait_core(300);
+    for (int p = 0; p < PORTS; p++) begin
+      check_latency(p, model.queue_of(p, classes[p]), 1500, "four ports just under half rate");
+    end
+
+    // four ports at line rate, one class each: oversubscribed, equal port shares
+    model.no_drops = 1'b0;
+    classes = '{0, 6, 8, 10};
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 100, class_bit(classes[p]), 282, 5);
+    end
+    wait_core(1500);
+    window_egress_rule = 1'b1;
+    window_start();
+    wait_core(3000);
+    window_stop();
+    for (int p = 0; p < PORTS; p++) begin
+      if (window_port_cells[p] * 100 < window_out * 21 || window_port_cells[p] * 100 > window_out * 29) begin
+        model.error($sformatf("one class per port at line rate: port %0d got %0d of %0d egress cells", p, window_port_cells[p], window_out));
+      end
+    end
+    drain();
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // Strict priority on every port
+  task automatic test_strict();
+    packet_t packet;
+    int classes [3];
+    start_up(8, 4);
+    model.threshold_check = 1'b1;
+    model.strict_check = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 100, 16'hffff, 64, 0);
+      for (int c = 0; c < 12; c++) begin
+        gen_weight[p][c] = 5;
+      end
+      for (int c = 12; c < 16; c++) begin
+        gen_weight[p][c] = 35;
+      end
+    end
+    wait_core(5000);
+    for (int p = 0; p < PORTS; p++) begin
+      check_latency(p, 7, 200, "queue 7 under strict-priority load");
+    end
+    traffic_off();
+    wait_ports_idle(4000);
+    wait_core(3000);
+
+    // one port with a backlog in queues 7, 6 and 0
+    credits_mode(CREDIT_HOLD);
+    classes = '{14, 12, 0};
+    for (int k = 0; k < 60; k++) begin
+      packet = make_packet(classes[$urandom_range(2, 0)], $urandom_range(6, 1), $urandom_range(32, 1));
+      send(0, packet);
+    end
+    wait_ports_idle(4000);
+    wait_core(200);
+    credits_mode(CREDIT_AUTO);
+    wait_core(800);
+    drain();
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // Resets alone and together, mid-traffic, at their minimum lengths, and during ring transfers
+  task automatic test_resets();
+    int status;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] written;
+    longint start;
+    int latency;
+    start_up(4, 4);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 70, 16'hffff, 64, 0);
+    end
+    wait_core(1500);
+
+    // core reset alone, with a ring access under way
+    fork
+      core_reset(4);
+      begin
+        ring_access(OP_READ, NODE_TOP, REG_FREE_COUNT, 0, status, value);
+        if (status != STATUS_DONE && status != STATUS_IN_RESET) begin
+          model.error($sformatf("ring read across a core reset: status %0d", status));
+        end
+      end
+    join
+    while (core_cycle < core_rise + 27) begin
+      @(negedge clk_core);
+    end
+    expect_reg(1, REG_CLASS_MAP_LO, CLASS_MAP_LO_RESET, 32'hffff_ffff, "first ring access after a core reset");
+    wait_core(1500);
+
+    // ring reset alone, with a frame in flight
+    ring_send(OP_READ, 3, REG_QUANTUM, 0);
+    wait_ring(3);
+    ring_reset(4);
+    wait_ring(80);
+    if (ring_rx_q.size() != 0) begin
+      model.error("a response came for a ring frame lost in the ring reset");
+    end
+    ring_rx_q.delete();
+    ring_reset_then_read(4, 3, REG_QUANTUM, QUANTUM_RESET, "first ring access after a ring reset");
+    wait_core(1000);
+
+    // both together
+    fork
+      core_reset(4);
+      ring_reset(4);
+    join
+    wait_core_ready();
+    fork
+      core_reset(4);
+      ring_reset_then_read(8, 2, REG_SHIFT, SHIFT_RESET, "first ring access after both resets");
+    join
+    wait_core_ready();
+    wait_core(1000);
+
+    // a long core reset: accesses to core registers complete with status 2
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_core(30);
+    ring_access(OP_READ, NODE_TOP, REG_FREE_COUNT, 0, status, value);
+    if (status != STATUS_IN_RESET) begin
+      model.error($sformatf("ring read of the top during a core reset: status %0d, expected 2", status));
+    end
+    ring_access(OP_WRITE, 2, REG_SHIFT, 32'h2222_2222, status, value);
+    if (status != STATUS_IN_RESET) begin
+      model.error($sformatf("ring write of port 1 during a core reset: status %0d, expected 2", status));
+    end
+    ring_access(OP_READ, 4, REG_QLEN, 0, status, value);
+    if (status != STATUS_IN_RESET) begin
+      model.error($sformatf("ring read of port 3 during a core reset: status %0d, expected 2", status));
+    end
+    rst_core_n = 1'b1;
+    wait_core_ready();
+    expect_reg(2, REG_SHIFT, SHIFT_RESET, 32'hffff_ffff, "SHIFT written during a core reset");
+
+    // resets in each cycle of a ring transfer
+    traffic_off();
+    wait_ports_idle(2000);
+    start = ring_cycle;
+    reg_write(2, REG_QUANTUM, 32'h1111_1111);
+    latency = int'(ring_cycle - start);
+    previous = 32'h1111_1111;
+    for (int k = 0; k <= latency; k++) begin
+      written = 32'h0101_0101 * (k + 2);
+      ring_send(OP_WRITE, 2, REG_QUANTUM, written);
+      wait_ring(k + 1);
+      ring_reset(4);
+      wait_ring_ready();
+      wait_ring(70);
+      reg_read(2, REG_QUANTUM, value);
+      if (value != previous && value != written) begin
+        model.error($sformatf("ring reset %0d cycles into a write: QUANTUM reads 0x%08h, expected 0x%08h or 0x%08h", k, value, previous,
+                              written));
+      end
+      previous = value;
+    end
+    for (int k = 0; k <= latency * 2; k++) begin
+      written = 32'h0201_0201 * (k + 2);
+      while (ring_busy) begin
+        @(negedge clk_ring);
+      end
+      ring_busy = 1'b1;
+      ring_rx_q.delete();
+      ring_send(OP_WRITE, 2, REG_QUANTUM, written);
+      while (!(ring_tx_pos != 0)) begin
+        @(negedge clk_core);
+      end
+      wait_core(4 * k);
+      core_reset(4);
+      start = ring_cycle;
+      while (ring_rx_q.size() == 0 && ring_cycle < start + 100) begin
+        @(negedge clk_ring);
+      end
+      status = -1;
+      if (ring_rx_q.size() > 0) begin
+        status = int'(ring_rx_q[0].frame[42:40]);
+      end
+      ring_rx_q.delete();
+      ring_busy = 1'b0;
+      if (status != STATUS_DONE && status != STATUS_IN_RESET && status != STATUS_TIMEOUT) begin
+        model.error($sformatf("core reset %0d cycles into a ring write: status %0d", 4 * k, status));
+      end
+      wait_core_ready();
+      reg_read(2, REG_QUANTUM, value);
+      if (value != QUANTUM_RESET && !(value == written && status == STATUS_DONE)) begin
+        model.error($sformatf("core reset %0d cycles into a ring write (status %0d): QUANTUM reads 0x%08h", 4 * k, status, value));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 50, 16'hffff, 32, 0);
+    end
+    wait_core(1000);
+    drain();
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // Framing faults (DR-7, DR-18)
+  task automatic test_framing();
+    packet_t packet;
+    packet_t long_packet;
+    logic [31:0] value;
+    logic [31:0] map;
+    int lowest;
+    start_up(8, 4);
+    model.threshold_check = 1'b1;
+    model.strict_check = 1'b1;
+
+    // port 0: a short packet limit and every framing fault
+    set_max_cells(0, 24);
+    send(0, make_packet(0, 10, 7));
+    send(0, make_packet(1, 60, 32));
+    send(0, make_packet(2, 3, 12));
+    packet = make_packet(3, 5, 32);
+    packet.no_end = 1'b1;
+    send(0, packet);
+    send(0, make_packet(4, 4, 9));
+    packet = make_packet(5, 3, 20);
+    packet.no_start = 1'b1;
+    send(0, packet);
+    send(0, make_packet(6, 2, 32));
+    packet = make_packet(7, 6, 32);
+    packet.bad_index = 2;
+    packet.bad_bytes = 0;
+    send(0, packet);
+    packet = make_packet(8, 4, 32);
+    packet.bad_index = 0;
+    packet.bad_bytes = 40;
+    send(0, packet);
+    packet = make_packet(9, 8, 32);
+    packet.bad_index = 3;
+    packet.bad_bytes = 20;
+    send(0, packet);
+    packet = make_packet(10, 5, 32);
+    packet.bad_index = 4;
+    packet.bad_bytes = 0;
+    send(0, packet);
+    send(0, make_packet(11, 1, 1));
+    send(0, make_packet(12, 282, 5));
+    send(0, make_packet(13, 24, 32));
+    send(0, make_packet(14, 25, 32));
+    send(0, make_packet(15, 2, 3));
+    wait_ports_idle(4000);
+    wait_core(400);
+
+    // port 1: a class map write lands in mid-packet
+    gen_inner_gap[1] = 3;
+    long_packet = make_packet(6, 282, 32);
+    send(1, long_packet);
+    while (!(last_transfer_uid[1] == long_packet.uid && last_transfer_index[1] >= 8)) begin
+      @(negedge clk_core);
+    end
+    map = set_map_queue(CLASS_MAP_LO_RESET, 6, 5);
+    set_class_map(1, map, CLASS_MAP_HI_RESET);
+    if (!(current_on[1] && current[1].uid == long_packet.uid)) begin
+      model.error("bench: the class map write did not land in mid-packet");
+    end
+    wait_ports_idle(4000);
+    gen_inner_gap[1] = 0;
+    send(1, make_packet(6, 3, 32));
+    send(1, make_packet(6, 40, 32));
+    wait_ports_idle(4000);
+    wait_core(400);
+    set_max_cells(0, 288);
+
+    // jumbo frames over the threshold on every port, and a stream that lost its end
+    packet = make_packet(4, 1500, 32);
+    packet.no_end = 1'b1;
+    send(2, packet);
+    send(2, make_packet(9, 2, 32));
+    // Line-rate jumbo frames alone settle into dropping every other frame whole, so shorter packets vary the start points.
+    traffic(0, 100, class_bit(0) | class_bit(1), 282, 50);
+    traffic(1, 100, class_bit(5), 282, 50);
+    traffic(2, 100, class_bit(8) | class_bit(4), 282, 50);
+    traffic(3, 100, class_bit(10), 282, 50);
+    wait_core(2500);
+    window_ready_rule = 1'b1;
+    window_start();
+    lowest = CELLS;
+    repeat (12) begin
+      reg_read(NODE_TOP, REG_FREE_COUNT, value);
+      if (int'(value) < lowest) begin
+        lowest = int'(value);
+      end
+      if (value == 0) begin
+        model.error("FREE_COUNT reached zero under jumbo frames");
+      end
+    end
+    window_stop();
+    $display("NOTE framing: lowest FREE_COUNT %0d under jumbo frames, %0d truncated packets", lowest, model.truncations_seen);
+    drain();
+    end_checks(CELLS);
+    if (model.truncations_seen + model.drops_seen == 0) begin
+      model.error("jumbo frames on every port never reached the admission threshold");
+    end
+    report();
+  endtask
+
+  // A link word fails parity (DR-16)
+  task automatic test_parity();
+    logic [31:0] value;
+    logic [31:0] list_status;
+    int failed_port;
+    longint lost_cells;
+    packet_t packet;
+    start_up(8, 4);
+    model.strict_check = 1'b1;
+    set_shift(0, 32'h1111_0111);
+    set_shift(1, 32'h1111_0111);
+    credits_mode(CREDIT_HOLD);
+    for (int k = 0; k < 65; k++) begin
+      send(0, make_packet(6, 10, 32));
+      send(1, make_packet(7, 10, 32));
+    end
+    wait_ports_idle(4000);
+    wait_core(200);
+
+    // the flipped word is read when its cell leaves, while the buffer holds about 1300 cells
+    link_flip_bank = 5;
+    link_flip_word = 120;
+    link_flip_armed = 1'b1;
+    model.parity_watch[0][3] = 1'b1;
+    model.parity_watch[1][3] = 1'b1;
+    credits_mode(CREDIT_AUTO);
+    traffic(2, 60, 16'h0fff, 16, 0);
+    traffic(3, 60, 16'h0fff, 16, 0);
+    wait_core(3500);
+    drain();
+    if (link_flip_armed) begin
+      model.error("parity: the armed link word was never read");
+      link_flip_armed = 1'b0;
+    end
+    model.final_check();
+    reg_read(NODE_TOP, REG_LIST_STATUS, list_status);
+    failed_port = -1;
+    for (int p = 0; p < 2; p++) begin
+      if (model.failed[p][3]) begin
+        failed_port = p;
+      end
+    end
+    if (failed_port >= 0) begin
+      lost_cells = model.lost[failed_port][3];
+      $display("NOTE parity: port %0d queue 3 failed with %0d cells lost", failed_port, lost_cells);
+      expect_reg(failed_port + 1, REG_LOST_CELLS, 32'(lost_cells), 32'hffff_ffff, "LOST_CELLS of the failed queue");
+      for (int p = 0; p < PORTS; p++) begin
+        expect_reg(p + 1, REG_STATUS, status_expected(p), 32'hffff_ffff, $sformatf("STATUS of port %0d after the parity error", p));
+      end
+      expect_reg(NODE_TOP, REG_FREE_COUNT, CELLS - 32'(lost_cells), 32'hffff_ffff, "FREE_COUNT with a failed queue");
+      if (list_status != 0) begin
+        model.error($sformatf("LIST_STATUS 0x%02h after a parity error in a queue", list_status));
+      end
+
+      // a failed queue drops every later cell, the rest keeps working
+      for (int k = 0; k < 3; k++) begin
+        send(failed_port, make_packet(6 + failed_port, 4, 32));
+        send(1 - failed_port, make_packet(0, 4, 32));
+      end
+      wait_ports_idle(2000);
+      drain();
+      model.final_check();
+    end else if (list_status != 0) begin
+      $display("NOTE parity: free list of banks 0x%02h abandoned", list_status);
+      if (list_status != 32'h20) begin
+        model.error($sformatf("LIST_STATUS 0x%02h, the flipped word was in bank 5", list_status));
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        expect_reg(p + 1, REG_STATUS, status_expected(p), 32'hffff_ffff, $sformatf("STATUS of port %0d", p));
+      end
+    end else begin
+      model.error("parity: the flipped link word failed no queue and abandoned no free list");
+    end
+
+    // a core reset clears the failure
+    core_reset(4);
+    wait_core_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      expect_reg(p + 1, REG_STATUS, 0, 32'hffff_ffff, "STATUS after the core reset");
+      expect_reg(p + 1, REG_LOST_CELLS, 0, 32'hffff_ffff, "LOST_CELLS after the core reset");
+    end
+    expect_reg(NODE_TOP, REG_FREE_COUNT, CELLS, 32'hffff_ffff, "FREE_COUNT after the core reset");
+    expect_reg(NODE_TOP, REG_LIST_STATUS, 0, 32'hffff_ffff, "LIST_STATUS after the core reset");
+    model.no_drops = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      send(0, make_packet(6, 5, 32));
+      send(1, make_packet(7, 5, 32));
+    end
+    drain();
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // Credits (DR-17)
+  task automatic test_credits();
+    int limits [6];
+    longint previous;
+    logic [31:0] value;
+    start_up(8, 4);
+    model.strict_check = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 40, 16'hffff, 64, 0);
+    end
+    wait_core(1000);
+
+    // the limit changed under traffic
+    limits = '{6, 40, 1, 63, 0, 24};
+    foreach (limits[k]) begin
+      set_credit_limit(limits[k]);
+      previous = egress_cells_total;
+      wait_core(800);
+      if (limits[k] == 0 && egress_cells_total != previous) begin
+        model.error($sformatf("%0d cells left with CREDIT_LIMIT 0", egress_cells_total - previous));
+      end
+    end
+
+    // credits exhausted
+    credits_mode(CREDIT_HOLD);
+    wait_core(400);
+    if (cells_seen - credits_given != credit_limit_now) begin
+      model.error($sformatf("credits withheld: %0d cells outstanding, CREDIT_LIMIT %0d", cells_seen - credits_given, credit_limit_now));
+    end
+    expect_reg(NODE_TOP, REG_OUTSTANDING, credit_limit_now, 32'hffff_ffff, "OUTSTANDING with credits withheld");
+    credits_mode(CREDIT_AUTO);
+    wait_core(600);
+
+    // a core reset with credits outstanding
+    credits_mode(CREDIT_HOLD);
+    wait_core(300);
+    core_reset(4);
+    wait_core_ready();
+    wait_core(600);
+    if (cells_seen != credit_limit_now || credits_given != 0) begin
+      model.error($sformatf("after a reset with credits outstanding: %0d cells out with credits withheld, expected %0d", cells_seen,
+                            credit_limit_now));
+    end
+    expect_reg(NODE_TOP, REG_OUTSTANDING, credit_limit_now, 32'hffff_ffff, "OUTSTANDING after the reset");
+    credits_mode(CREDIT_AUTO);
+    wait_core(600);
+
+    // a credit with nothing outstanding
+    traffic_off();
+    wait_ports_idle(4000);
+    drain();
+    expect_reg(NODE_TOP, REG_OUTSTANDING, 0, 32'hffff_ffff, "OUTSTANDING when idle");
+    reg_write(NODE_TOP, REG_CREDIT_ERRORS, 0);
+    expect_reg(NODE_TOP, REG_CREDIT_ERRORS, 0, 32'hffff_ffff, "CREDIT_ERRORS after a clear");
+    credit_spurious = 1'b1;
+    wait_core(20);
+    expect_reg(NODE_TOP, REG_CREDIT_ERRORS, 1, 32'hffff_ffff, "CREDIT_ERRORS after a stray credit");
+    expect_reg(NODE_TOP, REG_OUTSTANDING, 0, 32'hffff_ffff, "OUTSTANDING after a stray credit");
+    reg_write(NODE_TOP, REG_CREDIT_ERRORS, 32'h1234_5678);
+    expect_reg(NODE_TOP, REG_CREDIT_ERRORS, 0, 32'hffff_ffff, "CREDIT_ERRORS cleared by a write");
+
+    // the count did not go below zero: exactly the limit leaves with credits withheld
+    reg_write(NODE_TOP, REG_EGRESS_CELLS, 0);
+    previous = egress_cells_total;
+    credits_mode(CREDIT_HOLD);
+    previous = cells_seen - credits_given;
+    for (int k = 0; k < 8; k++) begin
+      send(k % 4, make_packet(k, 5, 32));
+    end
+    wait_ports_idle(2000);
+    wait_core(200);
+    if (cells_seen - credits_given != credit_limit_now) begin
+      model.error($sformatf("after a stray credit: %0d cells outstanding with credits withheld, expected %0d",
+                            cells_seen - credits_given, credit_limit_now));
+    end
+    credits_mode(CREDIT_AUTO);
+    drain();
+    expect_reg(NODE_TOP, REG_EGRESS_CELLS, 40, 32'hffff_ffff, "EGRESS_CELLS after 40 cells");
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // Free pointers in few banks and long runs of dequeues (DR-3, DR-10)
+  task automatic test_banks();
+    logic [31:0] value;
+    start_up(8, 4);
+    for (int p = 0; p < PORTS; p++) begin
+      set_shift(p, 32'h0000_0000);
+    end
+    credits_mode(CREDIT_HOLD);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 100, 16'hffff, 8, 0);
+    end
+    wait_core(2500);
+    reg_read(NODE_TOP, REG_FREE_COUNT, value);
+    $display("NOTE banks: FREE_COUNT %0d with the buffer full", value);
+    credit_spacing = 6;
+    credits_mode(CREDIT_SPACED);
+    wait_core(3000);
+    credits_mode(CREDIT_AUTO);
+    wait_core(1500);
+    credits_mode(CREDIT_HOLD);
+    wait_core(800);
+    traffic_off();
+    credits_mode(CREDIT_AUTO);
+    drain();
+    model.final_check();
+    for (int q = 0; q < QUEUES; q++) begin
+      expect_reg(1, REG_QLEN + q, 0, 32'hffff_ffff, "QLEN after the drain");
+    end
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // A one-cell queue meets an enqueue response at every offset around its grant (DR-6)
+  task automatic test_race();
+    packet_t first;
+    packet_t second;
+    start_up(8, 4);
+    model.no_drops = 1'b1;
+    set_credit_limit(1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int offset = 0; offset < 24; offset++) begin
+        credits_mode(CREDIT_HOLD);
+        send((p + 1) % PORTS, make_packet(0, 1, 32));
+        wait_core(60);
+        first = make_packet(2, 1, 32);
+        send(p, first);
+        wait_core(50);
+        second = make_packet(2, 1, 32);
+        send(p, second);
+        while (!(last_transfer_uid[p] == second.uid)) begin
+          @(negedge clk_core);
+        end
+        release_count = 1;
+        release_at = last_transfer_cycle[p] + offset;
+        wait_core(80);
+        credits_mode(CREDIT_AUTO);
+        wait_core(40);
+        if (model.pending_cells(p, 1) != 0) begin
+          model.error($sformatf("port %0d: a cell of the one-cell queue was lost with the credit at offset %0d", p, offset));
+        end
+      end
+    end
+    set_credit_limit(24);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int spacing = 0; spacing < 10; spacing++) begin
+        send(p, make_packet(2, 1, 32));
+        second = make_packet(2, 1, 32);
+        second.gap = spacing;
+        send(p, second);
+        wait_ports_idle(500);
+        wait_core(40);
+      end
+    end
+    drain();
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // Every register kind on every node, counters with each event select (DR-15)
+  task automatic test_ring();
+    int status;
+    int counters;
+    logic [31:0] value;
+    logic [31:0] select;
+    logic [31:0] select_mask;
+    int base;
+    int ports [2];
+    int queues [2];
+    int classes [2];
+    start_up(8, 4);
+    model.no_drops = 1'b1;
+
+    // statistics counters present
+    counters = 0;
+    for (int k = 0; k < 8; k++) begin
+      ring_access(OP_READ, 1, REG_COUNT + k, 0, status, value);
+      if (status == STATUS_DONE && counters == k) begin
+        counters = k + 1;
+      end else if (status != STATUS_NO_SUCH && !(status == STATUS_DONE && counters == k + 1)) begin
+        model.error($sformatf("COUNT_0_%0d: status %0d", k, status));
+      end
+    end
+    if (counters < 2 || counters > 6) begin
+      model.error($sformatf("%0d statistics counters per queue, the specification allows 2 to 6", counters));
+      counters = 2;
+    end
+    $display("NOTE ring: %0d counters per queue", counters);
+    select_mask = 32'h0003_ffff;
+
+    // reset values
+    expect_reg(NODE_TOP, REG_PORT_QUANTUM, PORT_QUANTUM_RESET, 32'hffff_ffff, "reset value");
+    expect_reg(NODE_TOP, REG_CREDIT_LIMIT, CREDIT_LIMIT_RESET, 32'hffff_ffff, "reset value");
+    expect_reg(NODE_TOP, REG_FREE_COUNT, CELLS, 32'hffff_ffff, "reset value");
+    for (int address = REG_LIST_STATUS; address <= REG_RING_STATUS; address++) begin
+      expect_reg(NODE_TOP, address, 0, 32'hffff_ffff, "reset value");
+    end
+    for (int node = 1; node <= PORTS; node++) begin
+      expect_reg(node, REG_CLASS_MAP_LO, CLASS_MAP_LO_RESET, 32'hffff_ffff, "reset value");
+      expect_reg(node, REG_CLASS_MAP_HI, CLASS_MAP_HI_RESET, 32'hffff_ffff, "reset value");
+      expect_reg(node, REG_SHIFT, SHIFT_RESET, 32'hffff_ffff, "reset value");
+      expect_reg(node, REG_QUANTUM, QUANTUM_RESET, 32'hffff_ffff, "reset value");
+      expect_reg(node, REG_QUANTUM_HI, QUANTUM_HI_RESET, 32'hffff_ffff, "reset value");
+      expect_reg(node, REG_MAX_PKT_CELLS, MAX_PKT_CELLS_RESET, 32'hffff_ffff, "reset value");
+      expect_reg(node, REG_STAT_SELECT, STAT_SELECT_RESET, select_mask, "reset value");
+      expect_reg(node, REG_STATUS, 0, 32'hffff_ffff, "reset value");
+      expect_reg(node, REG_LOST_CELLS, 0, 32'hffff_ffff, "reset value");
+      expect_reg(node, REG_QLEN + node + 2, 0, 32'hffff_ffff, "reset value");
+      expect_reg(node, REG_COUNT + 8 * (node + 1) + counters - 1, 0, 32'hffff_ffff, "reset value");
+    end
+
+    // read-write registers
+    for (int node = 1; node <= PORTS; node++) begin
+      reg_write(node, REG_CLASS_MAP_LO, 32'hff12_3456 ^ node);
+      expect_reg(node, REG_CLASS_MAP_LO, (32'hff12_3456 ^ node) & 32'h00ff_ffff, 32'hffff_ffff, "CLASS_MAP_LO written");
+      reg_write(node, REG_CLASS_MAP_LO, CLASS_MAP_LO_RESET);
+      reg_write(node, REG_CLASS_MAP_HI, 32'h00fe_dcba);
+      expect_reg(node, REG_CLASS_MAP_HI, 32'h00fe_dcba, 32'hffff_ffff, "CLASS_MAP_HI written");
+      reg_write(node, REG_CLASS_MAP_HI, CLASS_MAP_HI_RESET);
+      reg_write(node, REG_SHIFT, 32'hba98_7654);
+      expect_reg(node, REG_SHIFT, 32'hba98_7654, 32'hffff_ffff, "SHIFT written");
+      reg_write(node, REG_SHIFT, SHIFT_RESET);
+      reg_write(node, REG_QUANTUM, 32'h0180_ff7f);
+      expect_reg(node, REG_QUANTUM, 32'h0180_ff7f, 32'hffff_ffff, "QUANTUM written");
+      reg_write(node, REG_QUANTUM, QUANTUM_RESET);
+      reg_write(node, REG_QUANTUM_HI, 32'hdead_beef);
+      expect_reg(node, REG_QUANTUM_HI, 32'h0000_beef, 32'hffff_ffff, "QUANTUM_HI written");
+      reg_write(node, REG_QUANTUM_HI, QUANTUM_HI_RESET);
+      reg_write(node, REG_MAX_PKT_CELLS, 32'h0001_2345);
+      expect_reg(node, REG_MAX_PKT_CELLS, 32'h0000_0145, 32'hffff_ffff, "MAX_PKT_CELLS written");
+      reg_write(node, REG_MAX_PKT_CELLS, MAX_PKT_CELLS_RESET);
+      reg_write(node, REG_STAT_SELECT, 32'h0003_5ac1);
+      expect_reg(node, REG_STAT_SELECT, 32'h0003_5ac1, select_mask, "STAT_SELECT written");
+      reg_write(node, REG_STAT_SELECT, STAT_SELECT_RESET);
+    end
+    reg_write(NODE_TOP, REG_PORT_QUANTUM, 32'h1122_3344);
+    expect_reg(NODE_TOP, REG_PORT_QUANTUM, 32'h1122_3344, 32'hffff_ffff, "PORT_QUANTUM written");
+    reg_write(NODE_TOP, REG_PORT_QUANTUM, PORT_QUANTUM_RESET);
+    reg_write(NODE_TOP, REG_CREDIT_LIMIT, 32'hffff_ffc5);
+    expect_reg(NODE_TOP, REG_CREDIT_LIMIT, 32'h0000_0005, 32'hffff_ffff, "CREDIT_LIMIT written");
+    set_credit_limit(24);
+
+    // read-only registers ignore writes
+    ring_access(OP_WRITE, 1, REG_STATUS, 32'hffff_ffff, status, value);
+    ring_access(OP_WRITE, 2, REG_LOST_CELLS, 32'hffff_ffff, status, value);
+    ring_access(OP_WRITE, 3, REG_QLEN + 3, 32'hffff_ffff, status, value);
+    ring_access(OP_WRITE, NODE_TOP, REG_FREE_COUNT, 32'h0000_0001, status, value);
+    ring_access(OP_WRITE, NODE_TOP, REG_OUTSTANDING, 32'h0000_0011, status, value);
+    ring_access(OP_WRITE, NODE_TOP, REG_LIST_STATUS, 32'h0000_00ff, status, value);
+    expect_reg(1, REG_STATUS, 0, 32'hffff_ffff, "STATUS after a write");
+    expect_reg(2, REG_LOST_CELLS, 0, 32'hffff_ffff, "LOST_CELLS after a write");
+    expect_reg(3, REG_QLEN + 3, 0, 32'hffff_ffff, "QLEN3 after a write");
+    expect_reg(NODE_TOP, REG_FREE_COUNT, CELLS, 32'hffff_ffff, "FREE_COUNT after a write");
+    expect_reg(NODE_TOP, REG_OUTSTANDING, 0, 32'hffff_ffff, "OUTSTANDING after a write");
+    expect_reg(NODE_TOP, REG_LIST_STATUS, 0, 32'hffff_ffff, "LIST_STATUS after a write");
+
+    // no such register, node or operation
+    ring_access(OP_READ, 1, 'h09, 0, status, value);
+    if (status != STATUS_NO_SUCH) model.error($sformatf("read of partition address 0x09: status %0d", status));
+    ring_access(OP_READ, 2, 'h3f, 0, status, value);
+    if (status != STATUS_NO_SUCH) model.error($sformatf("read of partition address 0x3f: status %0d", status));
+    ring_access(OP_READ, NODE_TOP, 'h08, 0, status, value);
+    if (status != STATUS_NO_SUCH) model.error($sformatf("read of top address 0x08: status %0d", status));
+    ring_access(OP_READ, 5, 'h00, 0, status, value);
+    if (status != STATUS_NO_SUCH) model.error($sformatf("read of node 5: status %0d", status));
+    ring_access(OP_READ, 7, 'h00, 0, status, value);
+    if (status != STATUS_NO_SUCH) model.error($sformatf("read of node 7: status %0d", status));
+    ring_access(0, 1, 'h00, 0, status, value);
+    if (status != STATUS_NO_SUCH) model.error($sformatf("operation 0: status %0d", status));
+    ring_access(3, NODE_TOP, 'h00, 0, status, value);
+    if (status != STATUS_NO_SUCH) model.error($sformatf("operation 3: status %0d", status));
+
+    // queue length, free count and outstanding cells with cells held
+    set_credit_limit(0);
+    send(1, make_packet(4, 10, 32));
+    wait_ports_idle(500);
+    wait_core(100);
+    expect_reg(2, REG_QLEN + 2, 10, 32'hffff_ffff, "QLEN2 with 10 cells held");
+    expect_reg(NODE_TOP, REG_FREE_COUNT, CELLS - 10, 32'hffff_ffff, "FREE_COUNT with 10 cells held");
+    expect_reg(NODE_TOP, REG_OUTSTANDING, 0, 32'hffff_ffff, "OUTSTANDING with CREDIT_LIMIT 0");
+    set_credit_limit(24);
+    wait_core(200);
+    expect_reg(2, REG_QLEN + 2, 0, 32'hffff_ffff, "QLEN2 after the cells left");
+    expect_reg(NODE_TOP, REG_FREE_COUNT, CELLS, 32'hffff_ffff, "FREE_COUNT after the cells left");
+    expect_reg(NODE_TOP, REG_EGRESS_CELLS, 10, 32'hffff_ffff, "EGRESS_CELLS after 10 cells");
+    reg_write(NODE_TOP, REG_EGRESS_CELLS, 32'hffff_ffff);
+    expect_reg(NODE_TOP, REG_EGRESS_CELLS, 0, 32'hffff_ffff, "EGRESS_CELLS cleared by a write");
+
+    // counters with every event select; a short packet limit gives exact drops
+    model.no_drops = 1'b0;
+    ports = '{0, 3};
+    queues = '{1, 4};
+    classes = '{2, 8};
+    foreach (ports[n]) begin
+      set_max_cells(ports[n], 2);
+      base = 0;
+      while (base < 6) begin
+        select = 32'd0;
+        for (int k = 0; k < counters; k++) begin
+          select[3*k +: 3] = 3'((base + k) % 6);
+        end
+        reg_write(ports[n] + 1, REG_STAT_SELECT, select);
+        for (int k = 0; k < counters; k++) begin
+          reg_write(ports[n] + 1, REG_COUNT + 8 * queues[n] + k, 32'hffff_ffff);
+        end
+        model.clear_stats(ports[n], queues[n]);
+        for (int k = 0; k < 6; k++) begin
+          send(ports[n], make_packet(classes[n], 5, 17));
+        end
+        wait_ports_idle(1000);
+        wait_core(200);
+        check_counters(ports[n], queues[n], select, counters);
+        base += counters;
+      end
+      reg_write(ports[n] + 1, REG_COUNT + 8 * queues[n], 0);
+      expect_reg(ports[n] + 1, REG_COUNT + 8 * queues[n], 0, 32'hffff_ffff, "counter cleared by a write");
+      set_max_cells(ports[n], 288);
+      reg_write(ports[n] + 1, REG_STAT_SELECT, STAT_SELECT_RESET);
+    end
+
+    // a request while another is outstanding is discarded and counted
+    while (ring_busy) begin
+      @(negedge clk_ring);
+    end
+    ring_busy = 1'b1;
+    ring_rx_q.delete();
+    ring_send(OP_READ, 4, REG_SHIFT, 0);
+    ring_send(OP_READ, NODE_TOP, REG_CREDIT_LIMIT, 0);
+    ring_wait_sent();
+    wait_ring(150);
+    if (ring_rx_q.size() != 1) begin
+      model.error($sformatf("two requests in a row gave %0d responses, expected one", ring_rx_q.size()));
+    end else if (ring_rx_q[0].frame[39:32] != REG_SHIFT || ring_rx_q[0].frame[31:0] != SHIFT_RESET) begin
+      model.error($sformatf("two requests in a row: the response 0x%012h is not the first request's", ring_rx_q[0].frame));
+    end
+    ring_busy = 1'b0;
+    expect_reg(NODE_TOP, REG_RING_STATUS, 1, 32'hffff_ffff, "RING_STATUS after a discarded request");
+    reg_write(NODE_TOP, REG_RING_STATUS, 0);
+    expect_reg(NODE_TOP, REG_RING_STATUS, 0, 32'hffff_ffff, "RING_STATUS cleared by a write");
+
+    drain();
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // Deficit round-robin weights with two ports (DR-11)
+  task automatic test_drr();
+    longint ratio;
+    start_up(8, 4);
+    model.threshold_check = 1'b1;
+    model.strict_check = 1'b1;
+
+    // a port's share stays at most half, whatever its weight
+    reg_write(NODE_TOP, REG_PORT_QUANTUM, 32'h4040_01ff);
+    traffic(0, 100, class_bit(0), 64, 0);
+    traffic(1, 100, class_bit(0), 64, 0);
+    gen_full_cells[0] = 1'b1;
+    gen_full_cells[1] = 1'b1;
+    credits_mode(CREDIT_HOLD);
+    wait_core(800);
+    credits_mode(CREDIT_AUTO);
+    wait_core(100);
+    window_egress_rule = 1'b1;
+    window_start();
+    wait_core(1000);
+    window_stop();
+    if (window_port_cells[0] * 100 > window_out * 51 || window_port_cells[1] * 100 < window_out * 49) begin
+      model.error($sformatf("quanta 255 and 1: port 0 got %0d and port 1 %0d of %0d cells", window_port_cells[0], window_port_cells[1],
+                            window_out));
+    end
+    traffic_off();
+    drain();
+
+    // weights 3:1 between ports when credits come slowly
+    reg_write(NODE_TOP, REG_PORT_QUANTUM, 32'h4040_2060);
+    credit_spacing = 8;
+    credits_mode(CREDIT_SPACED);
+    traffic(0, 100, class_bit(0), 64, 0);
+    traffic(1, 100, class_bit(0), 64, 0);
+    gen_full_cells[0] = 1'b1;
+    gen_full_cells[1] = 1'b1;
+    wait_core(1200);
+    window_start();
+    wait_core(4000);
+    window_stop();
+    ratio = window_port_bytes[0] * 100 / (window_port_bytes[1] + 1);
+    $display("NOTE drr: port bytes %0d and %0d", window_port_bytes[0], window_port_bytes[1]);
+    if (ratio < 260 || ratio > 340) begin
+      model.error($sformatf("port quanta 96 and 32: byte ratio %0d.%02d, expected 3", ratio / 100, ratio % 100));
+    end
+    traffic_off();
+    drain();
+    reg_write(NODE_TOP, REG_PORT_QUANTUM, PORT_QUANTUM_RESET);
+
+    // weights 3:1 between two queues of a port
+    reg_write(1, REG_QUANTUM, 32'h4040_2060);
+    credits_mode(CREDIT_SPACED);
+    traffic(0, 100, class_bit(0) | class_bit(2), 64, 0);
+    gen_full_cells[0] = 1'b1;
+    wait_core(1200);
+    window_start();
+    wait_core(4000);
+    window_stop();
+    ratio = window_queue_bytes[0] * 100 / (window_queue_bytes[1] + 1);
+    $display("NOTE drr: queue bytes %0d and %0d", window_queue_bytes[0], window_queue_bytes[1]);
+    if (ratio < 260 || ratio > 340) begin
+      model.error($sformatf("queue quanta 96 and 32: byte ratio %0d.%02d, expected 3", ratio / 100, ratio % 100));
+    end
+    traffic_off();
+    drain();
+    reg_write(1, REG_QUANTUM, QUANTUM_RESET);
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // Watchdog
+  initial begin
+    longint limit_ns;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) begin
+      limit_ns = 400000;
+    end
+    #(limit_ns * 1.0ns);
+    $display("BENCH FAIL watchdog: test %s still running at %0t", test_name, $time);
+    $finish;
+  end
+
+  initial begin
+    wait (model != null);
+    #1;
+    case (test_name)
+      "workload": test_workload();
+      "one_class": test_one_class();
+      "strict": test_strict();
+      "resets": test_resets();
+      "framing": test_framing();
+      "parity": test_parity();
+      "credits": test_credits();
+      "banks": test_banks();
+      "race": test_race();
+      "ring": test_ring();
+      "drr": test_drr();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
