@@ -3,7 +3,11 @@
 // link writes pass an input stage into per-bank write queues, and a refill
 // read returns the newest pending write of its word, checked for parity.
 module top_link_ctrl #(
-  parameter int WATERMARK = 4
+  // A queue above its watermark W stops grants one edge later and launches
+  // two edges later, so up to 16 link writes and 6 pushes still arrive while
+  // four refill reads hold the bank. It peaks at W + 21 entries, so 32.
+  parameter int INDEX_BITS = 5,
+  parameter int WATERMARK = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -130,7 +134,7 @@ module top_link_ctrl #(
     assign push_word = {list_push_word, stage_word[1], stage_word[0]};
 
     top_link_queue #(
-      .INDEX_BITS (3),
+      .INDEX_BITS (INDEX_BITS),
       .WATERMARK  (WATERMARK)
     ) u_queue (
       .clk             (clk),
