@@ -1,7 +1,7 @@
 module itm_port
   import itm_pkg::*;
 #(
-  parameter int STATS_PER_QUEUE = 4
+  parameter int STATS_PER_QUEUE = 2
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

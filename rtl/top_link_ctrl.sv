@@ -6,7 +6,7 @@ module top_link_ctrl #(
   // A queue above its watermark W stops grants one edge later and launches
   // two edges later, so up to 16 link writes and 6 pushes still arrive while
   // four refill reads hold the bank. It peaks at W + 21 entries, so 32.
-  parameter int INDEX_BITS = 5,
+  parameter int INDEX_BITS = 4,
   parameter int WATERMARK = 6
 ) (
   input  logic               clk,

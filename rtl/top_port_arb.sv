@@ -1,9 +1,9 @@
 // Egress arbiter across the four ports. Candidates of queue 7, then of queue
-// 6, win outright; the rest share by deficit round-robin with the per-port
-// quanta. A port is never granted at two edges in a row, and grants stop while
-// the cells granted and not credited reach the credit limit or while a link
-// write queue is above its watermark. The deficit of a grant is charged one
-// cycle later, which is safe because that port cannot win the next cycle.
+// 6, win outright, round-robin among the ports that offer them; the rest share
+// by deficit round-robin with the per-port quanta. A port in credit wins over
+// one that is not, but a port out of credit is still granted when no port in
+// credit can be, so no cycle is lost and the overdraft is charged. Every port
+// gets its quantum again once no backlogged port is left in credit.
 module top_port_arb (
   input  logic              clk,
   input  logic              rst_n,
@@ -23,133 +23,199 @@ module top_port_arb (
   output logic              credit_error
 );
 
-  logic signed [3:0][9:0] deficit;
+  localparam int RECENT_CYCLES = 7;
+
   logic [3:0]             eligible;
   logic [3:0]             strict_high;
   logic [3:0]             strict_low;
-  logic [3:0]             contenders;
-  logic                   strict;
-  logic [3:0]             positive;
-  logic [3:0]             preferred;
-  logic [3:0]             choice;
-  logic [1:0]             pointer;
-  logic [1:0]             winner;
+  logic [3:0]             shared;
+  logic [3:0]             shared_credit;
+  logic [3:0]             pick_high;
+  logic [3:0]             pick_low;
+  logic [3:0]             pick_credit;
+  logic [3:0]             pick_shared;
+  logic [3:0]             winner;
   logic                   grant;
-  logic                   replenish;
+  logic                   grant_shared;
+  logic [3:0]             pointer;
+  logic                   credit_open;
+  logic                   returned;
 
+  logic signed [3:0][9:0] deficit;
+  logic [3:0]             in_credit;
+  logic [3:0][2:0]        recent;
+  logic [3:0]             backlogged;
+  logic                   replenish;
   logic                   charge_valid;
-  logic [1:0]             charge_port;
+  logic [3:0]             charge_port;
   logic [5:0]             charge_bytes;
-  logic                   replenish_pending;
-  logic [3:0]             replenish_ports;
+
+  // First request at or after the pointer, in one-hot form.
+  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [3:0] start);
+    logic [3:0] upper;
+    logic [3:0] pick;
+    upper = request & ~(start - 4'd1);
+    if (upper != '0) begin
+      pick = upper & -upper;
+    end else begin
+      pick = request & -request;
+    end
+    return pick;
+  endfunction
 
   // contenders
-  assign eligible = cand_valid & ~grant_valid & {4{outstanding < credit_limit && !hold}};
+  assign eligible = cand_valid & ~grant_valid & {4{credit_open && !hold}};
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       strict_high[p] = eligible[p] && cand_queue[p] == 3'd7;
       strict_low[p] = eligible[p] && cand_queue[p] == 3'd6;
-      positive[p] = deficit[p] > 10'sd0 || replenish_pending;
+      shared[p] = eligible[p] && cand_queue[p][2:1] != 2'b11;
     end
   end
+
+  assign shared_credit = shared & in_credit;
+
+  // four picks side by side, then the level
+  assign pick_high = round_robin(strict_high, pointer);
+  assign pick_low = round_robin(strict_low, pointer);
+  assign pick_credit = round_robin(shared_credit, pointer);
+  assign pick_shared = round_robin(shared, pointer);
 
   always_comb begin
     if (strict_high != '0) begin
-      contenders = strict_high;
+      winner = pick_high;
     end else if (strict_low != '0) begin
-      contenders = strict_low;
+      winner = pick_low;
+    end else if (shared_credit != '0) begin
+      winner = pick_credit;
     end else begin
-      contenders = eligible;
+      winner = pick_shared;
     end
   end
 
-  assign strict = strict_high != '0 || strict_low != '0;
-  assign preferred = contenders & (positive | {4{strict}});
-  assign choice = preferred != '0 ? preferred : contenders;
-  assign grant = contenders != '0;
-  assign replenish = grant && preferred == '0;
-
-  // round-robin from the port after the last winner
-  always_comb begin
-    winner = pointer;
-    for (int k = 3; k >= 0; k--) begin
-      if (choice[2'(pointer + 2'(k))]) begin
-        winner = pointer + 2'(k);
-      end
-    end
-  end
+  assign grant = eligible != '0;
+  assign grant_shared = strict_high == '0 && strict_low == '0 && shared != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= '0;
-      pointer <= '0;
+      pointer <= 4'd1;
     end else begin
-      for (int p = 0; p < 4; p++) begin
-        grant_valid[p] <= grant && winner == 2'(p);
-      end
+      grant_valid <= winner;
       if (grant) begin
-        pointer <= winner + 2'd1;
+        pointer <= {winner[2:0], winner[3]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    grant_queue <= cand_queue[winner];
+    grant_queue <= (cand_queue[0] & {3{winner[0]}}) | (cand_queue[1] & {3{winner[1]}})
+                 | (cand_queue[2] & {3{winner[2]}}) | (cand_queue[3] & {3{winner[3]}});
   end
 
-  // deficit update, one cycle after the grant
+  // The deficit is charged one cycle after the grant, which is safe because
+  // that port cannot be granted in the next cycle. The one stale in_credit
+  // bit can only delay a replenish by one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       charge_valid <= 1'b0;
-      replenish_pending <= 1'b0;
     end else begin
-      charge_valid <= grant && !strict;
-      replenish_pending <= replenish;
+      charge_valid <= grant_shared;
     end
   end
 
   always_ff @(posedge clk) begin
     charge_port <= winner;
-    charge_bytes <= cand_bytes[winner];
-    replenish_ports <= cand_valid;
+    charge_bytes <= (cand_bytes[0] & {6{winner[0]}}) | (cand_bytes[1] & {6{winner[1]}})
+                  | (cand_bytes[2] & {6{winner[2]}}) | (cand_bytes[3] & {6{winner[3]}});
   end
 
+  // A port granted in the last few cycles still counts as backlogged, so a
+  // candidate that drops while its refill is on the way keeps its deficit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      deficit <= '0;
+      recent <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        logic signed [11:0] next;
-        next = 12'(deficit[p]);
-        if (replenish_pending && replenish_ports[p]) begin
-          next = next + 12'(port_quantum[p]);
-        end
-        if (charge_valid && charge_port == 2'(p)) begin
-          next = next - 12'(charge_bytes);
-        end
-        if (next > 12'sd511) begin
-          deficit[p] <= 10'sd511;
-        end else if (next < -12'sd512) begin
-          deficit[p] <= -10'sd512;
-        end else begin
-          deficit[p] <= 10'(next);
+        if (grant_shared && winner[p]) begin
+          recent[p] <= 3'(RECENT_CYCLES);
+        end else if (recent[p] != '0) begin
+          recent[p] <= recent[p] - 3'd1;
         end
       end
     end
   end
 
-  // cells granted and not credited back
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      backlogged[p] = (cand_valid[p] && cand_queue[p][2:1] != 2'b11) || recent[p] != '0;
+    end
+  end
+
+  assign replenish = (backlogged & in_credit) == '0;
+
+  // Deficits. A replenish tops every port up by its quantum, at most to one
+  // quantum, so an idle port saves no more than one round. A port already
+  // near the floor is not charged, which keeps the deficit within 10 bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deficit <= '0;
+      in_credit <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        logic signed [10:0] quantum;
+        logic signed [10:0] charge;
+        logic signed [10:0] charged;
+        logic signed [10:0] topped;
+        logic               positive;
+        quantum = 11'(port_quantum[p]);
+        charge = '0;
+        if (charge_valid && charge_port[p] && $signed(deficit[p]) >= -10'sd448) begin
+          charge = 11'(charge_bytes);
+        end
+        charged = 11'($signed(deficit[p])) - charge;
+        topped = 11'($signed(deficit[p])) + quantum - charge;
+        positive = charged > 11'sd0;
+        if (!replenish) begin
+          deficit[p] <= 10'(charged);
+          in_credit[p] <= positive;
+        end else if (positive) begin
+          deficit[p] <= 10'(quantum);
+          in_credit[p] <= port_quantum[p] != '0;
+        end else begin
+          deficit[p] <= 10'(topped);
+          in_credit[p] <= topped > 11'sd0;
+        end
+      end
+    end
+  end
+
+  // Cells granted and not credited back. Whether the next count is below
+  // the limit is decided at the same edge, so the grant path starts from a
+  // flop; a new limit therefore acts one cycle after it reaches the arbiter.
+  assign returned = egr_credit && outstanding != '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
+      credit_open <= 1'b0;
       credit_error <= 1'b0;
     end else begin
-      outstanding <= outstanding + 6'(grant) - 6'(egr_credit && outstanding != '0);
+      outstanding <= outstanding + 6'(grant) - 6'(returned);
+      if (grant && !returned) begin
+        credit_open <= 7'(outstanding) + 7'd1 < 7'(credit_limit);
+      end else if (!grant && returned) begin
+        credit_open <= outstanding <= credit_limit;
+      end else begin
+        credit_open <= outstanding < credit_limit;
+      end
       credit_error <= egr_credit && outstanding == '0;
     end
   end
 
   one_grant : assert property (@(posedge clk) disable iff (!rst_n) (grant_valid & (grant_valid - 4'd1)) == 4'd0);
+
+  no_repeat : assert property (@(posedge clk) disable iff (!rst_n) (grant_valid & winner) == 4'd0);
 
 endmodule

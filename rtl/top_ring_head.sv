@@ -46,6 +46,11 @@ module top_ring_head #(
   logic         core_running;
   logic         acknowledged;
 
+  logic         host_delay_valid;
+  logic [7:0]   host_delay_data;
+  logic         host_valid;
+  logic [7:0]   host_data;
+
   logic [2:0]   in_count;
   logic         frame_start;
   logic         frame_end;
@@ -93,19 +98,29 @@ module top_ring_head #(
     .q     (acknowledged)
   );
 
+  // The host bytes pass two flops without reset, as rst_ring_n passes the
+  // reset synchronizer, so a frame that starts in the first cycle after the
+  // pin rises reaches this logic after its reset has ended.
+  always_ff @(posedge clk) begin
+    host_delay_valid <= ring_in_valid;
+    host_delay_data <= ring_in_data;
+    host_valid <= host_delay_valid;
+    host_data <= host_delay_data;
+  end
+
   // host frame bytes; a frame with a gap is dropped
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_count <= '0;
-    end else if (!ring_in_valid || in_count == 3'd5) begin
+    end else if (!host_valid || in_count == 3'd5) begin
       in_count <= '0;
     end else begin
       in_count <= in_count + 3'd1;
     end
   end
 
-  assign frame_start = ring_in_valid && in_count == 3'd0;
-  assign frame_end = ring_in_valid && in_count == 3'd5 && frame_accepted;
+  assign frame_start = host_valid && in_count == 3'd0;
+  assign frame_end = host_valid && in_count == 3'd5 && frame_accepted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -115,11 +130,11 @@ module top_ring_head #(
     end else begin
       if (frame_start) begin
         frame_accepted <= !busy;
-        forwarding <= !busy && ring_in_data[5:3] >= 3'd1 && ring_in_data[5:3] <= 3'd4;
+        forwarding <= !busy && host_data[5:3] >= 3'd1 && host_data[5:3] <= 3'd4;
         if (busy) begin
           discard_toggle <= ~discard_toggle;
         end
-      end else if (!ring_in_valid || in_count == 3'd5) begin
+      end else if (!host_valid || in_count == 3'd5) begin
         frame_accepted <= 1'b0;
         forwarding <= 1'b0;
       end
@@ -129,14 +144,14 @@ module top_ring_head #(
   // request fields
   always_ff @(posedge clk) begin
     if (frame_start && !busy) begin
-      request_op <= ring_in_data[7:6];
-      request_node <= ring_in_data[5:3];
+      request_op <= host_data[7:6];
+      request_node <= host_data[5:3];
     end
-    if (ring_in_valid && frame_accepted && in_count == 3'd1) begin
-      request_address <= ring_in_data;
+    if (host_valid && frame_accepted && in_count == 3'd1) begin
+      request_address <= host_data;
     end
-    if (ring_in_valid && frame_accepted && in_count >= 3'd2) begin
-      request_data <= {request_data[23:0], ring_in_data};
+    if (host_valid && frame_accepted && in_count >= 3'd2) begin
+      request_data <= {request_data[23:0], host_data};
     end
   end
 
@@ -145,14 +160,14 @@ module top_ring_head #(
     if (!rst_n) begin
       node_out_valid <= 1'b0;
     end else begin
-      node_out_valid <= ring_in_valid
-                        && ((frame_start && !busy && ring_in_data[5:3] >= 3'd1 && ring_in_data[5:3] <= 3'd4)
+      node_out_valid <= host_valid
+                        && ((frame_start && !busy && host_data[5:3] >= 3'd1 && host_data[5:3] <= 3'd4)
                             || (!frame_start && forwarding));
     end
   end
 
   always_ff @(posedge clk) begin
-    node_out_data <= ring_in_data;
+    node_out_data <= host_data;
   end
 
   // one request at a time, with a time-out
@@ -260,7 +275,7 @@ module top_ring_head #(
       awaiting_return <= 1'b0;
       returning <= 1'b0;
     end else begin
-      if (frame_start && !busy && ring_in_data[5:3] >= 3'd1 && ring_in_data[5:3] <= 3'd4) begin
+      if (frame_start && !busy && host_data[5:3] >= 3'd1 && host_data[5:3] <= 3'd4) begin
         awaiting_return <= 1'b1;
       end else if (return_start || timed_out) begin
         awaiting_return <= 1'b0;

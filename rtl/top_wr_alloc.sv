@@ -178,12 +178,15 @@ module top_wr_alloc (
     end
   end
 
-  // bank choice, lane 0 upwards and lane 1 downwards from a moving pointer
+  // Bank choice, lane 0 upwards and lane 1 downwards from a moving pointer.
+  // The pointer steps by 1 and 2 in turn, 3 every two cycles, because a step
+  // that is even over the two slots of a lane would keep each port on half
+  // of the banks.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rotation <= '0;
     end else begin
-      rotation <= rotation + 3'd1;
+      rotation <= rotation + 3'd1 + 3'(slot_even);
     end
   end
 

@@ -1,0 +1,127 @@
+# OpenROAD-flow-scripts runs of the port partition and the top, through global placement.
+# A stage reruns when the content of its inputs changes, not their dates.
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+FLOW_PYTHON := python3
+
+PORT_WORK := $(abspath $(BUILD)/flow/itm_port)
+TOP_WORK := $(abspath $(BUILD)/flow/itm_top)
+PORT_RESULTS := $(PORT_WORK)/results/asap7/itm_port/base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/itm_top/base
+PORT_REPORTS := $(PORT_WORK)/reports/asap7/itm_port/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/itm_top/base
+PORT_LOGS := $(PORT_WORK)/logs/asap7/itm_port/base
+TOP_LOGS := $(TOP_WORK)/logs/asap7/itm_top/base
+
+# the views that later stages and signoff read
+PORT_NETLIST := $(PORT_RESULTS)/1_2_yosys.v
+PORT_PLACED := $(PORT_RESULTS)/3_3_place_gp.odb
+PORT_LEF := $(PORT_RESULTS)/itm_port.lef
+PORT_SLOW_LIB := $(PORT_RESULTS)/itm_port_slow.lib
+PORT_FAST_LIB := $(PORT_RESULTS)/itm_port_fast.lib
+TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED := $(TOP_RESULTS)/3_3_place_gp.odb
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin.
+ORFS_PORT = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/itm_port/config.mk) \
+	WORK_HOME=$(PORT_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/itm_top/config.mk) \
+	WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# outline: utilization of the level's own cells, height over width, core margin in um
+PORT_OUTLINE := --utilization 0.58 --aspect 0.82 --margin 1.08
+TOP_OUTLINE := --utilization 0.52 --aspect 1.6 --margin 2.16
+
+PORT_RTL := designs/itm_port.json $(shell $(FLOW_PYTHON) flow/scripts/design_files.py designs/itm_port.json)
+TOP_RTL := designs/itm_top.json $(shell $(FLOW_PYTHON) flow/scripts/design_files.py designs/itm_top.json)
+SYNTH_SCRIPTS := flow/synth/asap7_wrappers.v flow/synth/wrappers.tcl flow/scripts/design_files.py
+PLACE_SCRIPTS := flow/scripts/outline.py flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
+	flow/scripts/check_place.tcl flow/scripts/report_place.tcl
+
+# Content hash of a stage's inputs and settings. The file is rewritten, and its
+# date moves, only when the hash changes.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
+endef
+
+.PHONY: port-synth port-place port-abstract top-synth top-place FORCE
+FORCE:
+
+# port partition: synthesis
+$(PORT_WORK)/stamps/synth.hash: FORCE
+	$(call content_hash,$(PORT_RTL) $(SYNTH_SCRIPTS) flow/itm_port/config.mk flow/sdc/itm_port_func.sdc,$(ORFS_PORT))
+
+$(PORT_WORK)/stamps/synth.done: $(PORT_WORK)/stamps/synth.hash
+	touch $(PORT_WORK)/outline.mk
+	$(ORFS_PORT) clean_synth
+	$(ORFS_PORT) synth
+	$(FLOW_PYTHON) flow/scripts/synth_summary.py $(PORT_REPORTS)/synth_stat.txt | tee $(PORT_REPORTS)/synth_summary.txt
+	touch $@
+
+port-synth: $(PORT_WORK)/stamps/synth.done
+
+# port partition: floorplan, scan swap, placement and scan stitching
+$(PORT_WORK)/stamps/place.hash: FORCE $(PORT_WORK)/stamps/synth.done
+	$(call content_hash,$(PORT_NETLIST) $(PLACE_SCRIPTS) flow/itm_port/config.mk flow/itm_port/pins.tcl flow/itm_port/pdn.tcl flow/sdc/itm_port_func.sdc,$(ORFS_PORT) $(PORT_OUTLINE))
+
+$(PORT_WORK)/stamps/place.done: $(PORT_WORK)/stamps/place.hash
+	$(FLOW_PYTHON) flow/scripts/outline.py --stat $(PORT_REPORTS)/synth_stat.txt \
+		--seq-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		$(PORT_OUTLINE) --out $(PORT_WORK)/outline.mk
+	$(ORFS_PORT) clean_floorplan clean_place
+	$(ORFS_PORT) do-floorplan
+	$(ORFS_PORT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_PORT) run RUN_SCRIPT=$(abspath flow/scripts/check_place.tcl) RUN_LOG_NAME_STEM=check_place \
+		ITM_ODB=$(PORT_PLACED) ITM_SDC_CHECK=$(abspath flow/sdc/itm_port_func.sdc)
+	$(ORFS_PORT) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=report_place \
+		ITM_ODB=$(PORT_PLACED) ITM_SDC_CHECK=$(abspath flow/sdc/itm_port_func.sdc) ITM_REPORT=$(PORT_REPORTS)/timing_place.txt
+	touch $@
+
+port-place: $(PORT_WORK)/stamps/place.done
+
+# port partition views for the top, one session a corner
+$(PORT_WORK)/stamps/abstract.done: $(PORT_WORK)/stamps/place.done
+	$(ORFS_PORT) ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow do-generate_abstract
+	$(ORFS_PORT) ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast do-generate_abstract
+	touch $@
+
+port-abstract: $(PORT_WORK)/stamps/abstract.done
+
+# top: synthesis, with the partition as a hardened block
+$(TOP_WORK)/stamps/synth.hash: FORCE $(PORT_WORK)/stamps/abstract.done
+	$(call content_hash,$(TOP_RTL) $(SYNTH_SCRIPTS) flow/synth/blackboxes.tcl flow/itm_top/config.mk flow/sdc/itm_top_func.sdc $(PORT_LEF) $(PORT_SLOW_LIB) $(PORT_FAST_LIB),$(ORFS_TOP))
+
+$(TOP_WORK)/stamps/synth.done: $(TOP_WORK)/stamps/synth.hash
+	touch $(TOP_WORK)/outline.mk
+	$(ORFS_TOP) clean_synth
+	$(ORFS_TOP) synth
+	$(FLOW_PYTHON) flow/scripts/synth_summary.py $(TOP_REPORTS)/synth_stat.txt | tee $(TOP_REPORTS)/synth_summary.txt
+	touch $@
+
+top-synth: $(TOP_WORK)/stamps/synth.done
+
+# top: floorplan, macros, scan swap, placement and scan stitching
+$(TOP_WORK)/stamps/place.hash: FORCE $(TOP_WORK)/stamps/synth.done
+	$(call content_hash,$(TOP_NETLIST) $(PLACE_SCRIPTS) flow/itm_top/config.mk flow/itm_top/pins.tcl flow/itm_top/macros.tcl flow/itm_top/pdn.tcl flow/sdc/itm_top_func.sdc,$(ORFS_TOP) $(TOP_OUTLINE))
+
+$(TOP_WORK)/stamps/place.done: $(TOP_WORK)/stamps/place.hash
+	$(FLOW_PYTHON) flow/scripts/outline.py --stat $(TOP_REPORTS)/synth_stat.txt \
+		--seq-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		$(TOP_OUTLINE) --partition-lef $(PORT_LEF) --partitions 4 \
+		--out $(TOP_WORK)/outline.mk
+	$(ORFS_TOP) clean_floorplan clean_place
+	$(ORFS_TOP) do-floorplan
+	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/scripts/check_place.tcl) RUN_LOG_NAME_STEM=check_place \
+		ITM_ODB=$(TOP_PLACED) ITM_SDC_CHECK=$(abspath flow/sdc/itm_top_func.sdc)
+	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/scripts/report_place.tcl) RUN_LOG_NAME_STEM=report_place \
+		ITM_ODB=$(TOP_PLACED) ITM_SDC_CHECK=$(abspath flow/sdc/itm_top_func.sdc) ITM_REPORT=$(TOP_REPORTS)/timing_place.txt
+	touch $@
+
+top-place: $(TOP_WORK)/stamps/place.done
