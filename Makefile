@@ -24,4 +24,35 @@ bench-port:
 ci:
 	bash scripts/ci_checks.sh
 
-.PHONY: help model bench bench-port ci
+# sign-off before routing: constraints and taps of each level
+early-port: port-place
+	$(SIGNOFF) run signoff/itm_port.toml --early $(PORT_PLACED) --out $(BUILD)/signoff/early_port
+
+early-top: top-synth
+	$(SIGNOFF) run signoff/itm_top.toml --early $(TOP_NETLIST) --out $(BUILD)/signoff/early_top
+
+early-top-placed: top-place
+	$(SIGNOFF) run signoff/itm_top.toml --early $(TOP_PLACED) --out $(BUILD)/signoff/early_top_placed
+
+# floorplan and scan targets of the placed levels
+FLOORPLAN_CHECK = openroad -python -exit scripts/check_floorplan.py
+
+check-floorplan-port: port-place
+	$(FLOORPLAN_CHECK) --level port --odb $(PORT_PLACED) --config flow/itm_port/config.mk
+
+check-floorplan-top: top-place
+	$(FLOORPLAN_CHECK) --level top --odb $(TOP_PLACED) --config flow/itm_top/config.mk
+
+# the check must refuse a partition whose top layer is M7
+check-floorplan-refuses: port-place
+	! $(FLOORPLAN_CHECK) --level port --odb $(PORT_PLACED) --config tests/cases/port_config_wrong_layer.mk
+
+# own simulations
+sim-divider:
+	bash scripts/sim_divider.sh
+
+sim-fourstate:
+	bash scripts/sim_fourstate.sh
+
+.PHONY: help model bench bench-port ci early-port early-top early-top-placed check-floorplan-port \
+	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate

@@ -40,6 +40,8 @@ step early_port verdict build/ci/early_port.verdict make early-port
 step top_synth make top-synth
 step early_top verdict build/ci/early_top.verdict make early-top
 step floorplan_port make check-floorplan-port
+step floorplan_refuses make check-floorplan-refuses
+step divider make sim-divider
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

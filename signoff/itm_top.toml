@@ -58,9 +58,3 @@ reason = "scan flops and the top's chain segments are added after the floorplan"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain moves to another clock branch"
-
-[[macro]]
-name = "itm_port"
-lef = "build/views/itm_port.lef"
-gds = "build/views/itm_port.gds"
-lib = { slow = "build/views/itm_port_slow.lib", fast = "build/views/itm_port_fast.lib", typical = "build/views/itm_port_typical.lib" }
