@@ -93,10 +93,12 @@ module itm_port
   // Everything handed to those clocks therefore changes only at core edges
   // where the receiving clock has none.
   logic half_middle;
+  logic half_edge;
   logic core_snapshot_edge;
   logic half_snapshot_edge;
 
   assign half_middle = !phase[0];
+  assign half_edge = phase[0];
   assign core_snapshot_edge = phase == 2'd0;
 
   always_ff @(posedge clk_core) begin
@@ -104,6 +106,13 @@ module itm_port
       half_snapshot_edge <= phase == 2'd0;
     end
   end
+
+  // The MAC and free-count pins are registered by clk_core flops that load on
+  // half_edge, and the partition's constraints time those pins over two core
+  // cycles on that proof. From the first div_start on, half_edge is high
+  // exactly before the core edges where clk_half rises.
+  half_edge_phase : assert property (@(posedge clk_core) disable iff (test_mode)
+    (div_start || half_edge == !clk_half) |=> half_edge == !clk_half);
 
   // resets per clock
   logic rst_local_n;
@@ -144,6 +153,9 @@ module itm_port
   logic [BYTE_BITS-1:0]  cell_bytes;
 
   port_ingress u_ingress (
+    .clk_core      (clk_core),
+    .half_edge     (half_edge),
+    .half_middle   (half_middle),
     .clk_half      (clk_half),
     .rst_half_n    (rst_half_n),
     .mac_valid     (mac_valid),
@@ -184,6 +196,9 @@ module itm_port
   logic                         no_start_seen;
 
   port_admit u_admit (
+    .clk_core      (clk_core),
+    .half_edge     (half_edge),
+    .half_middle   (half_middle),
     .clk_half      (clk_half),
     .rst_half_n    (rst_half_n),
     .cell_valid    (cell_valid),

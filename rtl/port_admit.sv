@@ -7,6 +7,9 @@
 module port_admit
   import itm_pkg::*;
 (
+  input  logic                         clk_core,
+  input  logic                         half_edge,
+  input  logic                         half_middle,
   input  logic                         clk_half,
   input  logic                         rst_half_n,
 
@@ -51,8 +54,25 @@ module port_admit
     PACKET_DROP
   } packet_mode_t;
 
+  // The free count input register is a clk_core flop that loads where clk_half
+  // rises. A clk_half flop would take its new value there in RTL simulation and
+  // its old one in silicon, so clk_half reads a copy from mid-cycle.
+  logic [COUNT_BITS-1:0] free_input;
+  logic [COUNT_BITS-1:0] free_sampled;
+
+  always_ff @(posedge clk_core) begin
+    if (half_edge) begin
+      free_input <= free_cells;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (half_middle) begin
+      free_sampled <= free_input;
+    end
+  end
+
   // inputs from other clocks
-  logic [COUNT_BITS-1:0]        free_sampled;
   logic [QUEUES*SHIFT_BITS-1:0] shift_sampled;
   logic [PKT_CELL_BITS-1:0]     max_sampled;
   logic [QUEUES-1:0]            failed_sampled;
@@ -61,7 +81,6 @@ module port_admit
   logic                         credit_seen;
 
   always_ff @(posedge clk_half) begin
-    free_sampled <= free_cells;
     shift_sampled <= shift;
     max_sampled <= max_pkt_cells;
     failed_sampled <= failed;

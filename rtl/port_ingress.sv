@@ -1,12 +1,15 @@
-// MAC cell input of one port on clk_half. Cells are registered at the pins,
-// kept in a skid FIFO behind a registered ready, and passed on through a
-// holding register that keeps a packet's latest non-end cell until the next
-// cell shows whether the packet continues. Framing is checked when a cell
-// enters the holding register, and the queue from the class map is latched on
-// the start cell for the whole packet.
+// MAC cell input of one port. The pins are registered by clk_core flops that
+// load only where clk_half rises, and the cells are handed to clk_half in the
+// middle of its cycle, into a skid FIFO behind a registered ready. A holding
+// register keeps a packet's latest non-end cell until the next cell shows
+// whether the packet continues. Framing is checked when a cell enters it, and
+// the class map's queue is latched on the start cell.
 module port_ingress
   import itm_pkg::*;
 (
+  input  logic                      clk_core,
+  input  logic                      half_edge,
+  input  logic                      half_middle,
   input  logic                      clk_half,
   input  logic                      rst_half_n,
 
@@ -43,20 +46,46 @@ module port_ingress
   logic [CLASS_BITS-1:0] input_class;
   logic [BYTE_BITS-1:0]  input_bytes;
 
-  always_ff @(posedge clk_half) begin
-    if (!rst_half_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= mac_valid & mac_ready;
+  always_ff @(posedge clk_core) begin
+    if (half_edge) begin
+      if (!rst_half_n) begin
+        input_valid <= 1'b0;
+      end else begin
+        input_valid <= mac_valid & mac_ready;
+      end
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    input_data <= mac_data;
-    input_sop <= mac_sop;
-    input_eop <= mac_eop;
-    input_class <= mac_class;
-    input_bytes <= mac_bytes;
+  always_ff @(posedge clk_core) begin
+    if (half_edge) begin
+      input_data <= mac_data;
+      input_sop <= mac_sop;
+      input_eop <= mac_eop;
+      input_class <= mac_class;
+      input_bytes <= mac_bytes;
+    end
+  end
+
+  // The input register changes on the core edges where clk_half rises, where a
+  // clk_half flop would take its new value in RTL simulation and its old one in
+  // silicon. The cell is therefore copied in the middle of the clk_half cycle,
+  // and only the copy feeds clk_half.
+  logic                  handoff_valid;
+  logic [DATA_BITS-1:0]  handoff_data;
+  logic                  handoff_sop;
+  logic                  handoff_eop;
+  logic [CLASS_BITS-1:0] handoff_class;
+  logic [BYTE_BITS-1:0]  handoff_bytes;
+
+  always_ff @(posedge clk_core) begin
+    if (half_middle) begin
+      handoff_valid <= input_valid;
+      handoff_data <= input_data;
+      handoff_sop <= input_sop;
+      handoff_eop <= input_eop;
+      handoff_class <= input_class;
+      handoff_bytes <= input_bytes;
+    end
   end
 
   // skid FIFO
@@ -73,35 +102,45 @@ module port_ingress
   logic                    pop;
 
   assign fifo_valid = level != '0;
-  assign level_next = level + LEVEL_BITS'(input_valid) - LEVEL_BITS'(pop);
+  assign level_next = level + LEVEL_BITS'(handoff_valid) - LEVEL_BITS'(pop);
 
   always_ff @(posedge clk_half) begin
-    if (input_valid) begin
-      fifo_data[write_pointer] <= input_data;
-      fifo_sop[write_pointer] <= input_sop;
-      fifo_eop[write_pointer] <= input_eop;
-      fifo_class[write_pointer] <= input_class;
-      fifo_bytes[write_pointer] <= input_bytes;
+    if (handoff_valid) begin
+      fifo_data[write_pointer] <= handoff_data;
+      fifo_sop[write_pointer] <= handoff_sop;
+      fifo_eop[write_pointer] <= handoff_eop;
+      fifo_class[write_pointer] <= handoff_class;
+      fifo_bytes[write_pointer] <= handoff_bytes;
     end
   end
 
-  // Ready assumes a cell in every cycle that it stays high, so the FIFO holds
-  // the cell in the input register and one more taken after this edge.
+  // FIFO pointers and level
   always_ff @(posedge clk_half) begin
     if (!rst_half_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       level <= '0;
-      mac_ready <= 1'b0;
     end else begin
-      if (input_valid) begin
+      if (handoff_valid) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
       level <= level_next;
-      mac_ready <= ({1'b0, level_next} + (LEVEL_BITS + 1)'(mac_ready) + 1'b1) <= (LEVEL_BITS + 1)'(SKID_DEPTH);
+    end
+  end
+
+  // Ready assumes a cell in every cycle that it stays high, so the FIFO holds
+  // the cell in the input register and one more taken after this edge. Like
+  // the input register it is a clk_core flop that loads where clk_half rises.
+  always_ff @(posedge clk_core) begin
+    if (half_edge) begin
+      if (!rst_half_n) begin
+        mac_ready <= 1'b0;
+      end else begin
+        mac_ready <= ({1'b0, level_next} + (LEVEL_BITS + 1)'(mac_ready) + 1'b1) <= (LEVEL_BITS + 1)'(SKID_DEPTH);
+      end
     end
   end
 

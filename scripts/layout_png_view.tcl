@@ -10,4 +10,4 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 500.0}] $::env(ITM_PNG)
+save_image -resolution [expr {$height / $::env(ITM_PNG_PIXELS)}] $::env(ITM_PNG)

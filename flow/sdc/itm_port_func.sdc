@@ -66,18 +66,34 @@ set_input_delay {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max 444 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
-# MAC interface on clk_half: the MAC's 1000 ps plus 60 ps for the top's port
-# buffers and wire
+# MAC interface. The pins are registered by clk_core flops that load only on
+# the core edges where clk_half rises, so they are timed against clk_core with
+# the MAC's 1000 ps plus 60 ps for the top's port buffers and wire.
 set mac_inputs [get_ports {mac_valid mac_data* mac_sop mac_eop mac_class* mac_bytes*}]
-set half_clock [at_mean_arrival clk_half]
-set_input_delay {*}$half_clock -max 1060 $mac_inputs
-set_input_delay {*}$half_clock -min 0 $mac_inputs
-set_output_delay {*}$half_clock -max 1060 [get_ports mac_ready]
-set_output_delay {*}$half_clock -min 0 [get_ports mac_ready]
+set_input_delay {*}$core_clock -max 1060 $mac_inputs
+set_input_delay {*}$core_clock -min 0 $mac_inputs
+set_output_delay {*}$core_clock -max 1060 [get_ports mac_ready]
+set_output_delay {*}$core_clock -min 0 [get_ports mac_ready]
 
-# free count, from a clk_half register in the top
-set_input_delay {*}$half_clock -max 889 [get_ports free_cells*]
-set_input_delay {*}$half_clock -min 0 [get_ports free_cells*]
+# free count, from a clk_half register in the top into a clk_core flop like the MAC's
+set_input_delay {*}$core_clock -max 889 [get_ports free_cells*]
+set_input_delay {*}$core_clock -min 0 [get_ports free_cells*]
+
+# The MAC and the top launch these pins on clk_half, which rises on the even
+# clk_core edges counted from div_start, and the pins' registers load only on
+# those edges (assertion half_edge_phase in itm_port). An input is therefore
+# captured on the second clk_core edge after its launch.
+set half_inputs [get_ports {mac_valid mac_data* mac_sop mac_eop mac_class* mac_bytes* free_cells*}]
+set_multicycle_path -setup 2 -from $half_inputs
+# Hold of those inputs is checked against their launch edge, as between two
+# clk_half registers.
+set_multicycle_path -hold 1 -from $half_inputs
+# mac_ready's register loads only on the even clk_core edges (assertion
+# half_edge_phase in itm_port), and the MAC samples it on its clk_half, which
+# rises on the same edges, so it has two core cycles.
+set_multicycle_path -setup 2 -to [get_ports mac_ready]
+# Hold of mac_ready is checked against the MAC's clk_half edge at its launch.
+set_multicycle_path -hold 1 -to [get_ports mac_ready]
 
 # register ring on clk_ring, from and to the neighbouring nodes
 set ring_clock [at_mean_arrival clk_ring]

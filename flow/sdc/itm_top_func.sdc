@@ -107,18 +107,24 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 # clk_ring is asynchronous to clk_core, so no hold relation between them exists.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 
-# Partition pins on clk_half. A partition's Liberty times these pins against its
-# clk_core pin, but inside they are sampled and launched on clk_half, whose
-# rising edges fall on the even clk_core edges counted from div_start in every
-# copy. Data from the MAC and from the top's clk_half registers is therefore
-# captured on the second clk_core edge after launch, and held against the
-# launch edge.
+# Partition pins on clk_half. A partition registers its MAC and free-count pins
+# with clk_core flops that load only on the core edges where clk_half rises
+# (assertion half_edge_phase in itm_port) and drives mac_ready from such a flop,
+# so its Liberty times these pins against its clk_core pin. clk_half rises on
+# the even clk_core edges counted from div_start in the top, in every partition
+# and in the MAC.
 set half_pins [get_pins {u_port*/mac_valid u_port*/mac_data* u_port*/mac_sop u_port*/mac_eop u_port*/mac_class* u_port*/mac_bytes* u_port*/free_cells*}]
-set_multicycle_path -setup -end 2 -to $half_pins
-set_multicycle_path -hold -end 1 -to $half_pins
+# Data that the MAC or the top's free-count register launches on clk_half is
+# captured at the partition on the second clk_core edge after launch, which is
+# the next clk_half edge.
+set_multicycle_path -setup -end 2 -from [get_clocks clk_half] -to $half_pins
+# Hold of that data is checked against its launch edge, as between two clk_half
+# registers.
+set_multicycle_path -hold -end 1 -from [get_clocks clk_half] -to $half_pins
 
-# mac_ready leaves a partition register on a clk_half edge, which is an even
-# clk_core edge, so it is launched one clk_core period before the clk_core edge
-# that its Liberty arc assumes.
-set_multicycle_path -setup -start 2 -through [get_pins u_port*/mac_ready]
-set_multicycle_path -hold -start 1 -through [get_pins u_port*/mac_ready]
+# mac_ready leaves a partition on an even clk_core edge, where clk_half rises,
+# and the MAC samples it on the next clk_half edge, two clk_core cycles later.
+set ready_pins [get_pins u_port*/mac_ready]
+set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -through $ready_pins -to [get_clocks clk_half]
+# Hold of mac_ready is checked against the clk_half edge at its launch.
+set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -through $ready_pins -to [get_clocks clk_half]
