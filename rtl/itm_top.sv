@@ -85,16 +85,16 @@ module itm_top (
   logic [3:0][2:0]    cand_queue;
   logic [3:0][5:0]    cand_bytes;
   logic [3:0]         grant_valid;
-  logic [2:0]         grant_queue;
+  logic [3:0][2:0]    grant_queue;
   logic [3:0]         deq_valid;
   logic [3:0][10:0]   deq_ptr;
   logic [3:0][2:0]    deq_queue;
   logic [3:0][12:0]   deq_meta;
   logic [3:0]         deq_refill;
   logic [3:0]         lr_valid;
-  logic [2:0]         lr_queue;
-  logic [24:0]        lr_word;
-  logic               lr_perr;
+  logic [3:0][2:0]    lr_queue;
+  logic [3:0][24:0]   lr_word;
+  logic [3:0]         lr_perr;
   logic [4:0]         ring_valid;
   logic [4:0][7:0]    ring_data;
 
@@ -120,8 +120,10 @@ module itm_top (
   logic [2:0]         list_push_bank;
   logic [7:0]         list_push_address;
   logic [24:0]        list_push_word;
+  logic               dequeue_valid;
+  logic [2:0]         dequeue_bank;
   logic               first_valid;
-  logic [10:0]        first_ptr;
+  logic [2:0]         first_bank;
   logic               second_valid;
   logic [10:0]        second_ptr;
   logic [1:0]         second_port;
@@ -197,16 +199,16 @@ module itm_top (
     .cand_queue     (cand_queue[0]),
     .cand_bytes     (cand_bytes[0]),
     .grant_valid    (grant_valid[0]),
-    .grant_queue    (grant_queue),
+    .grant_queue    (grant_queue[0]),
     .deq_valid      (deq_valid[0]),
     .deq_ptr        (deq_ptr[0]),
     .deq_queue      (deq_queue[0]),
     .deq_meta       (deq_meta[0]),
     .deq_refill     (deq_refill[0]),
     .lr_valid       (lr_valid[0]),
-    .lr_queue       (lr_queue),
-    .lr_word        (lr_word),
-    .lr_perr        (lr_perr),
+    .lr_queue       (lr_queue[0]),
+    .lr_word        (lr_word[0]),
+    .lr_perr        (lr_perr[0]),
     .ring_in_valid  (ring_valid[0]),
     .ring_in_data   (ring_data[0]),
     .ring_out_valid (ring_valid[1]),
@@ -245,16 +247,16 @@ module itm_top (
     .cand_queue     (cand_queue[1]),
     .cand_bytes     (cand_bytes[1]),
     .grant_valid    (grant_valid[1]),
-    .grant_queue    (grant_queue),
+    .grant_queue    (grant_queue[1]),
     .deq_valid      (deq_valid[1]),
     .deq_ptr        (deq_ptr[1]),
     .deq_queue      (deq_queue[1]),
     .deq_meta       (deq_meta[1]),
     .deq_refill     (deq_refill[1]),
     .lr_valid       (lr_valid[1]),
-    .lr_queue       (lr_queue),
-    .lr_word        (lr_word),
-    .lr_perr        (lr_perr),
+    .lr_queue       (lr_queue[1]),
+    .lr_word        (lr_word[1]),
+    .lr_perr        (lr_perr[1]),
     .ring_in_valid  (ring_valid[1]),
     .ring_in_data   (ring_data[1]),
     .ring_out_valid (ring_valid[2]),
@@ -293,16 +295,16 @@ module itm_top (
     .cand_queue     (cand_queue[2]),
     .cand_bytes     (cand_bytes[2]),
     .grant_valid    (grant_valid[2]),
-    .grant_queue    (grant_queue),
+    .grant_queue    (grant_queue[2]),
     .deq_valid      (deq_valid[2]),
     .deq_ptr        (deq_ptr[2]),
     .deq_queue      (deq_queue[2]),
     .deq_meta       (deq_meta[2]),
     .deq_refill     (deq_refill[2]),
     .lr_valid       (lr_valid[2]),
-    .lr_queue       (lr_queue),
-    .lr_word        (lr_word),
-    .lr_perr        (lr_perr),
+    .lr_queue       (lr_queue[2]),
+    .lr_word        (lr_word[2]),
+    .lr_perr        (lr_perr[2]),
     .ring_in_valid  (ring_valid[2]),
     .ring_in_data   (ring_data[2]),
     .ring_out_valid (ring_valid[3]),
@@ -341,16 +343,16 @@ module itm_top (
     .cand_queue     (cand_queue[3]),
     .cand_bytes     (cand_bytes[3]),
     .grant_valid    (grant_valid[3]),
-    .grant_queue    (grant_queue),
+    .grant_queue    (grant_queue[3]),
     .deq_valid      (deq_valid[3]),
     .deq_ptr        (deq_ptr[3]),
     .deq_queue      (deq_queue[3]),
     .deq_meta       (deq_meta[3]),
     .deq_refill     (deq_refill[3]),
     .lr_valid       (lr_valid[3]),
-    .lr_queue       (lr_queue),
-    .lr_word        (lr_word),
-    .lr_perr        (lr_perr),
+    .lr_queue       (lr_queue[3]),
+    .lr_word        (lr_word[3]),
+    .lr_perr        (lr_perr[3]),
     .ring_in_valid  (ring_valid[3]),
     .ring_in_data   (ring_data[3]),
     .ring_out_valid (ring_valid[4]),
@@ -370,8 +372,8 @@ module itm_top (
     .prefetch_count (prefetch_count),
     .prefetch_word  (prefetch_word),
     .prefetch_pop   (prefetch_pop),
-    .read_valid     (first_valid),
-    .read_bank      (first_ptr[10:8]),
+    .read_valid     (dequeue_valid),
+    .read_bank      (dequeue_bank),
     .hold           (above_watermark),
     .lane_data      (lane_data),
     .bank_write     (bank_write),
@@ -415,6 +417,8 @@ module itm_top (
     .prefetch_word     (prefetch_word),
     .freed_valid       (second_valid),
     .freed_ptr         (second_ptr),
+    .freed_next_valid  (first_valid),
+    .freed_next_bank   (first_bank),
     .list_read_request (list_read_request),
     .list_read_address (list_read_address),
     .list_read_grant   (list_read_grant),
@@ -451,8 +455,10 @@ module itm_top (
     .list_push_bank      (list_push_bank),
     .list_push_address   (list_push_address),
     .list_push_word      (list_push_word),
+    .dequeue_valid       (dequeue_valid),
+    .dequeue_bank        (dequeue_bank),
     .first_valid         (first_valid),
-    .first_ptr           (first_ptr),
+    .first_bank          (first_bank),
     .second_valid        (second_valid),
     .second_ptr          (second_ptr),
     .second_port         (second_port),

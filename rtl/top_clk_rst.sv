@@ -74,6 +74,9 @@ module top_clk_rst (
     end
   end
 
+  // One reset and one divider start register per receiver, each placed at
+  // its receiver. keep stops synthesis from merging the equal copies.
+  (* keep *)
   always_ff @(posedge core_clock) begin
     if (!core_pin_synced) begin
       core_reset_n <= 1'b0;
@@ -93,7 +96,8 @@ module top_clk_rst (
     end
   end
 
-  // divider start, second stage, one register per receiver
+  // divider start, second stage
+  (* keep *)
   always_ff @(posedge core_clock) begin
     if (!core_pin_synced) begin
       top_div_start <= 1'b0;

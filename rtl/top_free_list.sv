@@ -1,9 +1,10 @@
 // Free cells of each bank: a four-entry prefetch FIFO, a fresh-cell counter
 // and a linked list through the bank's link words. The FIFO is refilled from
 // a freed cell, else the next fresh cell, else the list head, whose link word
-// is read to find the next head. A freed cell that finds the FIFO full is
-// pushed onto the list by a queued link write. A list read that fails parity
-// abandons the rest of that list.
+// is read to find the next head. The head enters the FIFO when that read
+// returns, so no state here waits on the grant of the link bank. A freed cell that finds the FIFO full is
+// pushed onto the list by a queued link write, which leaves through a
+// register. A list read that fails parity abandons the rest of that list.
 module top_free_list (
   input  logic               clk,
   input  logic               rst_n,
@@ -14,9 +15,11 @@ module top_free_list (
   output logic [7:0][2:0]    prefetch_count,
   output logic [7:0][7:0]    prefetch_word,
 
-  // freed cell, second dequeue register
+  // freed cell, second dequeue register, and the next one in the first
   input  logic               freed_valid,
   input  logic [10:0]        freed_ptr,
+  input  logic               freed_next_valid,
+  input  logic [2:0]         freed_next_bank,
 
   // link banks
   output logic [7:0]         list_read_request,
@@ -43,6 +46,7 @@ module top_free_list (
   logic [7:0]            head_pending;
 
   logic [7:0]            freed_here;
+  logic [7:0]            freed_next;
   logic [7:0]            room;
   logic [7:0]            fresh_take;
   logic [7:0]            list_take;
@@ -53,10 +57,14 @@ module top_free_list (
   logic [7:0][8:0]       current_length;
   logic [7:0]            list_push;
   logic [7:0][8:0]       bank_free;
+  logic [7:0][7:0]       previous_head;
+  logic                  push_valid;
+  logic [7:0]            push_head;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
 
     assign freed_here[b] = freed_valid && freed_ptr[10:8] == 3'(b);
+    assign freed_next[b] = freed_next_valid && freed_next_bank == 3'(b);
     assign room[b] = prefetch_count[b] != 3'd4;
 
     // the head read last cycle arrives now
@@ -64,12 +72,14 @@ module top_free_list (
     assign current_head[b] = head_pending[b] ? bank_read_word[b][7:0] : list_head[b];
     assign current_length[b] = head_broken[b] ? 9'd0 : list_length[b];
 
-    // prefetch refill: freed cell, fresh cell, list head
+    // Prefetch refill: freed cell, fresh cell, list head. A list read is not
+    // asked for when a freed cell of the bank comes next cycle, because the
+    // head takes the FIFO input when the read returns.
     assign fresh_take[b] = room[b] && !freed_here[b] && !fresh_next[b][8];
-    assign list_read_request[b] = room[b] && !freed_here[b] && fresh_next[b][8]
+    assign list_read_request[b] = room[b] && !freed_here[b] && !freed_next[b] && fresh_next[b][8]
                                   && !head_pending[b] && list_length[b] > 9'd1;
     assign list_read_address[b] = list_head[b];
-    assign list_take[b] = list_read_grant[b]
+    assign list_take[b] = head_pending[b]
                           || (room[b] && !freed_here[b] && fresh_next[b][8]
                               && !head_pending[b] && list_length[b] == 9'd1);
     assign fifo_push[b] = (freed_here[b] && room[b]) || fresh_take[b] || list_take[b];
@@ -129,10 +139,10 @@ module top_free_list (
         end
         if (list_push[b]) begin
           list_length[b] <= current_length[b] + 9'd1;
+        end else if (head_broken[b]) begin
+          list_length[b] <= 9'd0;
         end else if (list_take[b]) begin
           list_length[b] <= list_length[b] - 9'd1;
-        end else begin
-          list_length[b] <= current_length[b];
         end
       end
     end
@@ -156,22 +166,41 @@ module top_free_list (
 
     no_pop_empty : assert property (@(posedge clk) disable iff (!rst_n)
       !prefetch_pop[b] || prefetch_count[b] != 3'd0);
+
+    head_has_room : assert property (@(posedge clk) disable iff (!rst_n)
+      !head_pending[b] || (room[b] && !freed_here[b]));
   end
 
-  // list push link write: the freed cell's link word names the old head
+  // List push link write: the freed cell's link word names the old head. The
+  // word is put together after the output register, from a copy of each
+  // head, so the link bank's read data does not reach it in the same cycle.
+  // The link controller grants no list read of the bank while the write is in
+  // the output register, as for any write waiting at the bank.
   always_comb begin
-    list_push_valid = 1'b0;
-    list_push_bank = freed_ptr[10:8];
-    list_push_address = freed_ptr[7:0];
-    list_push_word = '0;
+    push_valid = 1'b0;
     for (int b = 0; b < 8; b++) begin
       if (list_push[b] && current_length[b] != 9'd0) begin
-        list_push_valid = 1'b1;
-        list_push_word[23:0] = {13'd0, 3'(b), current_head[b]};
+        push_valid = 1'b1;
       end
     end
-    list_push_word[24] = ^list_push_word[23:0];
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_push_valid <= 1'b0;
+    end else begin
+      list_push_valid <= push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    previous_head <= current_head;
+    list_push_bank <= freed_ptr[10:8];
+    list_push_address <= freed_ptr[7:0];
+  end
+
+  assign push_head = previous_head[list_push_bank];
+  assign list_push_word = {^{list_push_bank, push_head}, 13'd0, list_push_bank, push_head};
 
   // free count, then its clk_half broadcast
   always_ff @(posedge clk) begin

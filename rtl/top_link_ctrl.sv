@@ -24,9 +24,9 @@ module top_link_ctrl #(
   input  logic [3:0][12:0]   deq_meta,
   input  logic [3:0]         deq_refill,
   output logic [3:0]         lr_valid,
-  output logic [2:0]         lr_queue,
-  output logic [24:0]        lr_word,
-  output logic               lr_perr,
+  output logic [3:0][2:0]    lr_queue,
+  output logic [3:0][24:0]   lr_word,
+  output logic [3:0]         lr_perr,
 
   // free list
   input  logic [7:0]         list_read_request,
@@ -38,9 +38,11 @@ module top_link_ctrl #(
   input  logic [7:0]         list_push_address,
   input  logic [24:0]        list_push_word,
 
-  // dequeued cell, first and second register
+  // dequeued cell on the pins, and its first and second register
+  output logic               dequeue_valid,
+  output logic [2:0]         dequeue_bank,
   output logic               first_valid,
-  output logic [10:0]        first_ptr,
+  output logic [2:0]         first_bank,
   output logic               second_valid,
   output logic [10:0]        second_ptr,
   output logic [1:0]         second_port,
@@ -75,12 +77,14 @@ module top_link_ctrl #(
   logic               forward_hit_registered;
   logic [24:0]        forward_word_registered;
 
+  logic [10:0]        first_ptr;
   logic               first_refill;
   logic [1:0]         first_port;
   logic [2:0]         first_queue;
   logic [12:0]        first_meta;
   logic [24:0]        bank_word;
   logic [24:0]        checked_word;
+  logic               checked_parity;
 
   // one dequeue a cycle, so the ports are ORed
   always_comb begin
@@ -99,6 +103,9 @@ module top_link_ctrl #(
       dequeue_port = dequeue_port | (2'(p) & {2{deq_valid[p]}});
     end
   end
+
+  assign dequeue_valid = deq_valid != '0;
+  assign dequeue_bank = dequeue_ptr[10:8];
 
   // input stage, ports 0 and 1 share lane 0, ports 2 and 3 lane 1
   always_ff @(posedge clk) begin
@@ -214,9 +221,12 @@ module top_link_ctrl #(
     forward_word_registered <= forward_word;
   end
 
+  assign first_bank = first_ptr[10:8];
+
   // link word, edge 4
   assign bank_word = bank_read_word[first_ptr[10:8]];
   assign checked_word = forward_hit_registered ? forward_word_registered : bank_word;
+  assign checked_parity = ^checked_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -228,14 +238,22 @@ module top_link_ctrl #(
         lr_valid[p] <= first_valid && first_refill && first_port == 2'(p);
       end
       second_valid <= first_valid;
-      second_parity_error <= first_valid && first_refill && ^checked_word;
+      second_parity_error <= first_valid && first_refill && checked_parity;
+    end
+  end
+
+  // refill registers, one set at each partition's pins
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (first_port == 2'(p)) begin
+        lr_queue[p] <= first_queue;
+        lr_word[p] <= checked_word;
+        lr_perr[p] <= checked_parity;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    lr_queue <= first_queue;
-    lr_word <= checked_word;
-    lr_perr <= ^checked_word;
     second_ptr <= first_ptr;
     second_port <= first_port;
     second_queue <= first_queue;

@@ -12,7 +12,7 @@ module top_port_arb (
   input  logic [3:0][2:0]   cand_queue,
   input  logic [3:0][5:0]   cand_bytes,
   output logic [3:0]        grant_valid,
-  output logic [2:0]        grant_queue,
+  output logic [3:0][2:0]   grant_queue,
 
   input  logic              egr_credit,
   input  logic [5:0]        credit_limit,
@@ -37,6 +37,7 @@ module top_port_arb (
   logic [3:0]             winner;
   logic                   grant;
   logic                   grant_shared;
+  logic [3:0]             granted;
   logic [3:0]             pointer;
   logic                   credit_open;
   logic                   returned;
@@ -48,7 +49,7 @@ module top_port_arb (
   logic                   replenish;
   logic                   charge_valid;
   logic [3:0]             charge_port;
-  logic [5:0]             charge_bytes;
+  logic [3:0][5:0]        offered_bytes;
 
   // First request at or after the pointer, in one-hot form.
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [3:0] start);
@@ -64,7 +65,7 @@ module top_port_arb (
   endfunction
 
   // contenders
-  assign eligible = cand_valid & ~grant_valid & {4{credit_open && !hold}};
+  assign eligible = cand_valid & ~granted & {4{credit_open && !hold}};
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -99,19 +100,30 @@ module top_port_arb (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      grant_valid <= '0;
+      granted <= '0;
       pointer <= 4'd1;
     end else begin
-      grant_valid <= winner;
+      granted <= winner;
       if (grant) begin
         pointer <= {winner[2:0], winner[3]};
       end
     end
   end
 
+  // Each partition gets its own grant register, placed at its pins. keep
+  // stops synthesis from merging them with the arbiter's copy.
+  (* keep *)
   always_ff @(posedge clk) begin
-    grant_queue <= (cand_queue[0] & {3{winner[0]}}) | (cand_queue[1] & {3{winner[1]}})
-                 | (cand_queue[2] & {3{winner[2]}}) | (cand_queue[3] & {3{winner[3]}});
+    if (!rst_n) begin
+      grant_valid <= '0;
+    end else begin
+      grant_valid <= winner;
+    end
+  end
+
+  // a port's queue matters only when that port is granted
+  always_ff @(posedge clk) begin
+    grant_queue <= cand_queue;
   end
 
   // The deficit is charged one cycle after the grant, which is safe because
@@ -127,8 +139,7 @@ module top_port_arb (
 
   always_ff @(posedge clk) begin
     charge_port <= winner;
-    charge_bytes <= (cand_bytes[0] & {6{winner[0]}}) | (cand_bytes[1] & {6{winner[1]}})
-                  | (cand_bytes[2] & {6{winner[2]}}) | (cand_bytes[3] & {6{winner[3]}});
+    offered_bytes <= cand_bytes;
   end
 
   // A port granted in the last few cycles still counts as backlogged, so a
@@ -172,7 +183,7 @@ module top_port_arb (
         quantum = 11'(port_quantum[p]);
         charge = '0;
         if (charge_valid && charge_port[p] && $signed(deficit[p]) >= -10'sd448) begin
-          charge = 11'(charge_bytes);
+          charge = 11'(offered_bytes[p]);
         end
         charged = 11'($signed(deficit[p])) - charge;
         topped = 11'($signed(deficit[p])) + quantum - charge;
@@ -214,8 +225,10 @@ module top_port_arb (
     end
   end
 
-  one_grant : assert property (@(posedge clk) disable iff (!rst_n) (grant_valid & (grant_valid - 4'd1)) == 4'd0);
+  one_grant : assert property (@(posedge clk) disable iff (!rst_n) (granted & (granted - 4'd1)) == 4'd0);
 
-  no_repeat : assert property (@(posedge clk) disable iff (!rst_n) (grant_valid & winner) == 4'd0);
+  no_repeat : assert property (@(posedge clk) disable iff (!rst_n) (granted & winner) == 4'd0);
+
+  pins_follow : assert property (@(posedge clk) disable iff (!rst_n) grant_valid == granted);
 
 endmodule

@@ -1,8 +1,8 @@
 // Write allocation for the two write lanes. wr_ready is promised one slot
 // ahead, only while three banks would still hold prefetched pointers after
 // every pointer that earlier promises may take. A sampled request picks a bank
-// in the next cycle, avoiding the bank read at the write edge, pops that bank's
-// prefetched pointer and returns it to the partition.
+// in the next cycle, avoiding the bank read at the write edge two cycles later,
+// pops that bank's prefetched pointer and returns it to the partition.
 module top_wr_alloc (
   input  logic               clk,
   input  logic               rst_n,
@@ -20,7 +20,7 @@ module top_wr_alloc (
   input  logic [7:0][7:0]    prefetch_word,
   output logic [7:0]         prefetch_pop,
 
-  // data bank read at the write edge
+  // dequeue on the deq_ pins, whose data bank is read at the write edge
   input  logic               read_valid,
   input  logic [2:0]         read_bank,
 
@@ -35,6 +35,19 @@ module top_wr_alloc (
 );
 
   localparam int START_WAIT = 8;
+
+  // First set bit at or above position start, wrapping round, in one-hot form.
+  function automatic logic [7:0] first_from(input logic [7:0] request, input logic [2:0] start);
+    logic [7:0] upper;
+    logic [7:0] pick;
+    upper = request & ~((8'd1 << start) - 8'd1);
+    if (upper != '0) begin
+      pick = upper & -upper;
+    end else begin
+      pick = request & -request;
+    end
+    return pick;
+  endfunction
 
   logic             slot_even;
   logic             slot_odd;
@@ -59,10 +72,18 @@ module top_wr_alloc (
   logic             promise;
 
   logic [2:0]       rotation;
-  logic [7:0]       eligible;
-  logic [2:0]       lane0_bank;
-  logic [2:0]       lane1_bank;
+  logic [7:0]       available;
+  logic [7:0]       available_reversed;
+  logic [7:0]       read_onehot;
+  logic [7:0]       upward_first;
+  logic [7:0]       upward_second;
+  logic [7:0]       downward_first_reversed;
+  logic [7:0]       downward_second_reversed;
+  logic [7:0]       downward_first;
+  logic [7:0]       downward_second;
+  logic [1:0][7:0]  lane_bank;
   logic [1:0][7:0]  lane_select;
+  logic [1:0][10:0] lane_ptr;
 
   // write slots, ports 0 and 2 first after reset
   always_ff @(posedge clk) begin
@@ -75,15 +96,26 @@ module top_wr_alloc (
     end
   end
 
-  assign wr_slot = {slot_odd, slot_even, slot_odd, slot_even};
-  assign wr_ready = {lane_ready[1], lane_ready[1], lane_ready[0], lane_ready[0]};
+  // Each partition gets its own slot and ready registers, placed at its pins.
+  // keep stops synthesis from merging the copies that carry equal values.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_slot <= '0;
+      wr_ready <= '0;
+    end else begin
+      wr_slot <= {slot_even, ~slot_even, slot_even, ~slot_even};
+      wr_ready <= {4{promise}};
+    end
+  end
 
   // offers seen by the partitions at the edge they launch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       offered <= '0;
     end else begin
-      offered <= wr_slot & wr_ready;
+      offered <= {slot_odd, slot_even, slot_odd, slot_even}
+                 & {lane_ready[1], lane_ready[1], lane_ready[0], lane_ready[0]};
     end
   end
 
@@ -102,9 +134,10 @@ module top_wr_alloc (
     end
   end
 
+  // the lane takes the data of the port whose slot it was
   always_ff @(posedge clk) begin
-    lane_data[0] <= accepted[1] ? wr_data[1] : wr_data[0];
-    lane_data[1] <= accepted[3] ? wr_data[3] : wr_data[2];
+    lane_data[0] <= offered[1] ? wr_data[1] : wr_data[0];
+    lane_data[1] <= offered[3] ? wr_data[3] : wr_data[2];
   end
 
   // pointers outside the two largest banks, one cycle old
@@ -190,34 +223,36 @@ module top_wr_alloc (
     end
   end
 
+  // Banks with pointers, searched from the pointer before the read bank is
+  // known: the first two upwards for lane 0 and downwards for lane 1. The
+  // read bank comes from the partition pins late in the cycle, so it only
+  // moves a lane from its first bank to its second.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      eligible[b] = prefetch_count[b] != 3'd0 && !(read_valid && read_bank == 3'(b));
+      available[b] = prefetch_count[b] != 3'd0;
+      available_reversed[b] = prefetch_count[7 - b] != 3'd0;
+      read_onehot[b] = read_valid && read_bank == 3'(b);
     end
   end
 
-  always_comb begin
-    lane0_bank = rotation;
-    for (int k = 7; k >= 0; k--) begin
-      if (eligible[3'(rotation + 3'(k))]) begin
-        lane0_bank = rotation + 3'(k);
-      end
-    end
-  end
-
-  always_comb begin
-    lane1_bank = rotation - 3'd1;
-    for (int k = 7; k >= 0; k--) begin
-      if (eligible[3'(rotation - 3'd1 - 3'(k))]) begin
-        lane1_bank = rotation - 3'd1 - 3'(k);
-      end
-    end
-  end
+  assign upward_first = first_from(available, rotation);
+  assign upward_second = first_from(available & ~upward_first, rotation);
+  assign downward_first_reversed = first_from(available_reversed, 3'd0 - rotation);
+  assign downward_second_reversed = first_from(available_reversed & ~downward_first_reversed, 3'd0 - rotation);
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      lane_select[0][b] = lane_valid[0] && lane0_bank == 3'(b);
-      lane_select[1][b] = lane_valid[1] && lane1_bank == 3'(b);
+      downward_first[b] = downward_first_reversed[7 - b];
+      downward_second[b] = downward_second_reversed[7 - b];
+    end
+  end
+
+  assign lane_bank[0] = (upward_first & read_onehot) != '0 ? upward_second : upward_first;
+  assign lane_bank[1] = (downward_first & read_onehot) != '0 ? downward_second : downward_first;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_select[l] = lane_bank[l] & {8{lane_valid[l]}};
     end
   end
 
@@ -225,6 +260,18 @@ module top_wr_alloc (
   assign bank_write = prefetch_pop;
   assign bank_lane = lane_select[1];
   assign bank_word = prefetch_word;
+
+  // popped pointers
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      lane_ptr[l] = '0;
+      for (int b = 0; b < 8; b++) begin
+        if (lane_bank[l][b]) begin
+          lane_ptr[l] = lane_ptr[l] | {3'(b), prefetch_word[b]};
+        end
+      end
+    end
+  end
 
   // write responses
   always_ff @(posedge clk) begin
@@ -239,17 +286,17 @@ module top_wr_alloc (
   end
 
   always_ff @(posedge clk) begin
-    wr_resp_ptr[0] <= {lane0_bank, prefetch_word[lane0_bank]};
-    wr_resp_ptr[1] <= {lane0_bank, prefetch_word[lane0_bank]};
-    wr_resp_ptr[2] <= {lane1_bank, prefetch_word[lane1_bank]};
-    wr_resp_ptr[3] <= {lane1_bank, prefetch_word[lane1_bank]};
+    wr_resp_ptr[0] <= lane_ptr[0];
+    wr_resp_ptr[1] <= lane_ptr[0];
+    wr_resp_ptr[2] <= lane_ptr[1];
+    wr_resp_ptr[3] <= lane_ptr[1];
   end
 
   // a promised request always finds its own bank
   lane_has_bank : assert property (@(posedge clk) disable iff (!rst_n)
-    (!lane_valid[0] || eligible[lane0_bank]) && (!lane_valid[1] || eligible[lane1_bank]));
+    (!lane_valid[0] || (lane_bank[0] & ~read_onehot) != '0) && (!lane_valid[1] || (lane_bank[1] & ~read_onehot) != '0));
 
   lanes_apart : assert property (@(posedge clk) disable iff (!rst_n)
-    !(lane_valid[0] && lane_valid[1] && lane0_bank == lane1_bank));
+    !(lane_valid[0] && lane_valid[1] && lane_bank[0] == lane_bank[1]));
 
 endmodule

@@ -1,4 +1,7 @@
-// Write crossbar from the two lanes to the write registers beside the data banks
+// Write crossbar from the two lanes to the write registers beside the data
+// banks. The bank choice is registered before the data registers load, so
+// their clock enables and lane selects come straight from flops, and the
+// data bank is written three edges after the lane register.
 module top_wr_xbar (
   input  logic                clk,
   input  logic                rst_n,
@@ -14,25 +17,35 @@ module top_wr_xbar (
   output logic [7:0][255:0]   write_data
 );
 
-  logic [7:0] data_clock;
+  logic [7:0]         pending_write;
+  logic [7:0]         pending_lane;
+  logic [7:0][7:0]    pending_word;
+  logic [1:0][255:0]  lane_late;
+  logic [7:0]         data_clock;
 
+  // bank choice and lane data, one cycle on
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pending_write <= '0;
       write_enable <= '0;
     end else begin
-      write_enable <= bank_write;
+      pending_write <= bank_write;
+      write_enable <= pending_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_address <= bank_word;
+    pending_lane <= bank_lane;
+    pending_word <= bank_word;
+    lane_late <= lane_data;
+    write_address <= pending_word;
   end
 
   // data registers load only for a write
   for (genvar b = 0; b < 8; b++) begin : g_bank
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (bank_write[b]),
+      .enable      (pending_write[b]),
       .test_enable (scan_en),
       .gclk        (data_clock[b])
     );
@@ -40,7 +53,7 @@ module top_wr_xbar (
     logic [255:0] data_register;
 
     always_ff @(posedge data_clock[b]) begin
-      data_register <= bank_lane[b] ? lane_data[1] : lane_data[0];
+      data_register <= pending_lane[b] ? lane_late[1] : lane_late[0];
     end
 
     assign write_data[b] = data_register;
