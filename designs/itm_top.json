@@ -80,7 +80,8 @@
       "+test=banks",
       "+test=race",
       "+test=ring",
-      "+test=drr"
+      "+test=drr",
+      "+test=handshake"
     ]
   },
   "spec": "doc/spec.rst",

@@ -8,8 +8,9 @@ then fixed, and no requirement was eased. A second review covered the later
 changes to the plan and is recorded in the second table.
 
 The last column names the bench run, model, flow run or project script that
-covers each case, and whether it has been run. Results go into runs/ as they
-come.
+covers each case, with its result and the run that gave it, or "not yet run".
+Bench r2, model r1, partition p2 and top t1 are described in runs/. Two faults
+found after integration are still open and are listed at the end.
 
 First review
 ------------
@@ -32,7 +33,7 @@ First review
      - serious
      - A head queue of four slots per queue, refilled behind the grants, so a
        queue can be granted at its port's rate of every other cycle.
-     - ``one_class`` and ``strict`` runs, not yet run
+     - ``one_class`` and ``strict`` runs, pass (bench r2)
    * - DR-2
      - Grants in consecutive cycles whose heads are in banks 2 and 5. The
        write allocator saw the read bank one stage late, avoided bank 2 and
@@ -41,7 +42,7 @@ First review
      - The data bank is read at edge 5 from a second top register, and the
        allocator picks its banks from the first.
      - ``banks`` run, with the bank wrapper's assertion that no bank is read
-       and written in one cycle, not yet run
+       and written in one cycle, pass (bench r2)
    * - DR-3
      - Start cell A is refused in slot s, cell B of the same packet is
        launched at s+2 and accepted, and A is sent again at s+4. The egress
@@ -50,7 +51,8 @@ First review
      - ``wr_ready`` is registered one slot ahead and raised only while three
        banks hold prefetched pointers after the allocations already promised,
        so a launched request is never refused.
-     - ``banks`` run, with free pointers in two or three banks, not yet run
+     - ``banks`` run, with free pointers in two or three banks, pass (bench
+       r2)
    * - DR-4
      - The MAC and the slice synchronize the release of ``rst_core_n``
        separately and resolve it one cycle apart. The MAC's clk_half is then
@@ -58,18 +60,24 @@ First review
      - serious
      - ``div_start_out`` on the west edge, from the same register stage as
        the partitions' ``div_start``, starts the MAC's divider.
-     - Divider simulation with a model of the MAC's divider and releases at
-       random phases, and the ``resets`` run, not yet run
+     - ``scripts/sim_divider.sh`` with a model of the MAC's divider and
+       releases at random phases, passes on 4 seeds. ``resets`` run, pass
+       (bench r2)
    * - DR-5
      - Through the partition's abstract, ``mac_ready`` is timed from the
        partition's clk_core pin. Launched at an odd core edge against the
        1,000 ps output delay, it shows about -0.15 ns where the real slack is
        about +0.9 ns, and top sign-off fails.
      - serious
-     - Multicycle exceptions at the top that name the clk_half phase, each
-       with its reason and a testbench assertion. The project's flat timing
-       judges the same paths.
-     - Top ``signoff run`` timing and the flat report of every path between
+     - The partition registers ``mac_*``, ``mac_ready`` and ``free_cells``
+       with clk_core flops that load on the clk_half phase, so its abstract
+       has arcs for them to its clk_core pin. Multicycle exceptions (setup 2,
+       hold 1) in both levels' constraints name the phase. The assertion
+       ``half_edge_phase`` ties the enable to the divider phase and is their
+       written reason. The project's flat timing judges the same paths.
+     - Abstract arcs on these pins, for example setup 106.6 ps and hold
+       -85.2 ps on ``mac_valid`` at slow (partition flow after the change). Top
+       ``signoff run`` timing and the flat report of every path between
        ratio domains, which must agree, not yet run
    * - DR-6
      - Queue q holds only X and is granted at edge 0, and the write response
@@ -81,9 +89,10 @@ First review
        fewer than four cells of its queue are not yet granted, and a grant in
        the same cycle counts first. A link read returns a word still in the
        partition's ``lw_`` register, the top's input stage or the bank's
-       write queue.
-     - ``race`` run with responses at each offset from 0 to 5, and
-       ``make model``, not yet run
+       write queue. The protocol model needs only the last of these, and the
+       other two stay as margin (model r1).
+     - ``race`` run with responses at each offset from 0 to 5, pass (bench
+       r2). ``make model``, no error found (model r1)
    * - DR-7
      - Admission decided on the start cell. Four ports admitting 1,500-byte
        frames together drew 94 cells more than the 62 free at the threshold's
@@ -93,7 +102,7 @@ First review
        ``MAX_PKT_CELLS``, is stored as the end with the error flag, and the
        rest of the packet is dropped. A missing end is closed the same way,
        and the queue is latched on the start cell.
-     - ``framing`` run, not yet run
+     - ``framing`` run, pass (bench r2)
    * - DR-8
      - With ports 0 and 1, which share a lane, the Murphi models never made
        two allocations in one cycle. With 4 cells and a four-entry prefetch,
@@ -101,7 +110,9 @@ First review
      - serious
      - Ports 0 and 2, 2 banks of 3 cells, a prefetch depth of 1 and a head
        queue of 2. The specification states what the models leave out.
-     - ``make model``, not yet run
+     - ``make model``, no error found at 2 cells per bank (model r1). At 3
+       cells both models ran past five minutes, so a freed cell never meets
+       a free-list read in flight (DR-23)
    * - DR-9
      - At FF the SRAM hold of 55 ps with the derate, plus 8 ps of
        uncertainty, against a flop's clock-to-output of about 40 ps leaves
@@ -111,27 +122,30 @@ First review
      - The SRAM clock pins are placed about 40 ps before the registers that
        drive them, within the 100 ps skew.
      - Clock-tree run's latency report at the SRAM pins, FF hold at the top,
-       and the hold-buffer count in the runs table, not yet run
+       and the hold-buffer count in the runs table, not yet run (nothing is
+       routed)
    * - DR-10
      - Freed cells go to the bank just read, so a link bank read on
        consecutive cycles keeps losing its writes to dequeue reads.
      - minor
      - Round-robin bank choice, and a link-write queue above its watermark
        lowers ``wr_ready`` (extended by DR-20).
-     - ``banks`` run with many dequeues of one bank in a row, not yet run
+     - ``banks`` run with many dequeues of one bank in a row, pass (bench
+       r2). The worst case is open (DR-22)
    * - DR-11
      - A port can be granted at most every other cycle, so its share of the
        egress is at most half.
      - minor
      - None in hardware. Half equals the port's line rate, and the
        specification states the limit for the weights.
-     - ``drr`` run with two ports, not yet run
+     - ``drr`` run with two ports, pass (bench r2)
    * - DR-12
      - A partition hardened once cannot know whether it owns the even or the
        odd write slot.
      - minor
      - ``wr_slot`` from the top.
-     - ``workload`` run with all four ports at line rate, not yet run
+     - ``workload`` run with all four ports at line rate, pass, 2,000 cells
+       in and 1,000 out per 1,000 core cycles (bench r2)
    * - DR-13
      - The egress bus cannot cross a macro column on M5 or M7, which are
        vertical.
@@ -139,19 +153,21 @@ First review
      - The crossings use M6, and the top's M6 straps over the columns leave
        room for them.
      - Global-route congestion over the columns in the top's run record, not
-       yet run
+       yet run (nothing is routed)
    * - DR-14
      - The top's 52% had no definition. Counting the partitions gives 61.5%,
        leaving them out gives 46.6%, on the same die.
      - minor
      - A level's own cells and macros over the core area in which it places
        them, so the partitions' footprints are left out.
-     - The project's utilization script in CI, not yet run
+     - ``scripts/check_floorplan.py`` in CI, passes, top utilization 52.9%
+       (t1)
    * - DR-15
      - With ``STATS_PER_QUEUE`` = 2 the dequeue counter was lost.
      - minor
      - Each counter has an event select.
-     - ``ring`` run, counters with each event select, not yet run
+     - ``ring`` run, counters with each event select at ``STATS_PER_QUEUE``
+       = 2, pass (bench r2)
    * - DR-16
      - A link parity error had no action, so a flipped pointer could free a
        live cell.
@@ -159,20 +175,20 @@ First review
      - The parity result travels with ``lr_``. The queue is marked failed and
        the bad pointer is never used or freed. A free-list error abandons
        that bank's list, and both are counted.
-     - ``parity`` run with errors injected through the SRAM model, not yet
-       run
+     - ``parity`` run with errors injected through the SRAM model, pass
+       (bench r2)
    * - DR-17
      - Loading the credit counter from the limit register could overrun the
        scheduler when the limit changed under traffic.
      - minor
      - Outstanding cells are counted and compared with the live limit.
-     - ``credits`` run, not yet run
+     - ``credits`` run, pass (bench r2)
    * - DR-18
      - A class-map write in mid-packet split the packet over two queues,
        because the map was applied per cell.
      - minor
      - The queue is latched on the start cell.
-     - ``framing`` run, not yet run
+     - ``framing`` run, pass (bench r2)
 
 Second review
 -------------
@@ -194,7 +210,8 @@ Second review
      - Four interleaved lists per queue. A dequeue reads the link word of the
        cell it removes, each queue keeps four tails, and head slots are
        reserved in order.
-     - ``one_class`` run and ``make model``, not yet run
+     - ``one_class`` run, pass (bench r2). ``make model``, no error found
+       (model r1)
    * - DR-20
      - Dequeues in consecutive cycles all take cells of bank 3, whose
        prefetch FIFO is full. Each freed pointer needs a write at bank 3,
@@ -203,9 +220,10 @@ Second review
      - serious
      - Freed pointers go onto the bank's list by a link write queued at that
        bank. While any link-write queue is above its watermark, the top
-       lowers ``wr_ready`` and holds every grant. The allocation order moves
-       every cycle.
-     - ``banks`` run, not yet run
+       lowers ``wr_ready`` and holds every grant. The allocation order is
+       varied, the bank pointer stepping 1 and 2 in turn.
+     - ``banks`` run, pass (bench r2). The queue depth does not cover the
+       worst case (DR-22)
    * - DR-21
      - The slice is reset with cells outstanding, and the scheduler returns
        their credits after the reset. The new count is then too low, and the
@@ -214,4 +232,39 @@ Second review
      - The scheduler's buffer and credit logic are reset with
        ``rst_core_n`` and send no old credit. The testbench's scheduler model
        does the same.
-     - ``credits`` run, not yet run
+     - ``credits`` run, pass (bench r2)
+
+Open after integration
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-22
+     - Every link write in the window targets one bank while that bank is
+       read on consecutive cycles. The hold stops grants one edge and
+       launches two edges after the queue passes its watermark of 5, so
+       what was committed before it can take the queue to 5 + 21 = 26
+       entries, against 8.
+     - serious
+     - Open. Planned, not built: the partition sends the old tail with its
+       write request, so the top makes the link write at allocation and the
+       window shortens to about six cycles. Until then the assertion
+       ``no_overflow`` flags an overflow, and the specification lists the
+       weakness.
+     - No run reaches it. The bench has not filled a queue beyond 5 entries
+   * - DR-23
+     - A freed pointer meets a free-list read in flight at a prefetch FIFO
+       with one free entry. The protocol model at 2 cells per bank never
+       reaches this case.
+     - serious
+     - The specification requires that the freed pointer take the entry and
+       the read's result be dropped. The RTL has not been checked against
+       this rule.
+     - Not yet run

@@ -4,10 +4,12 @@ Leech-ITM integration notes
 The slice is delivered as one hard block, ``itm_top``, with the four port
 partitions placed inside it along its west edge. The MAC abuts the west edge,
 the scheduler is reached from the east edge, and clk_core enters at the middle
-of the south edge. The planned die is 222 x 354 um, long side north-south
-(est., resized after the first synthesis). The block routes signals up to M7
-and uses M8 and M9 for power only. The cycle-by-cycle behaviour of every pin is
-defined in the Leech-ITM interface.
+of the south edge. The die is long side north-south, at about 1:1.6, and the
+flow sizes it from each synthesis. The planned 222 x 354 um rests on estimated
+areas, and the synthesized logic is larger (48,109 cells of the top's own logic
+at top t1), so the die will be larger than planned. The block routes signals up
+to M7 and uses M8 and M9 for power only. The cycle-by-cycle behaviour of every
+pin is defined in the Leech-ITM interface.
 
 Pins and budgets
 ----------------
@@ -82,6 +84,11 @@ pins sit beside the partition that serves it, port 0 at the south end and
 port 3 at the north end. ``div_start_out`` sits between the groups of ports 1
 and 2. Every output is driven straight from a flop.
 
+Inside the slice the MAC pins go to clk_core flops in each partition that
+load only at the clk_core edges where clk_half rises, and ``macN_ready`` comes
+from such a flop. The MAC still sees a clk_half interface, on the edges that
+its divider takes from ``div_start_out``.
+
 ``div_start_out`` has no budget of its own in the requirements. We give it
 half the clk_core cycle, 555 ps, like the egress, because both ends are
 registered and the receiver abuts.
@@ -106,7 +113,10 @@ its own clock (4.4 ns and 32 ns). After ``rst_core_n`` rises, the slice keeps
 its core domains in reset for 24 more clk_core cycles. ``macN_ready`` and
 ``egr_valid`` stay low for that time, and cells already in the buffer are lost.
 The ring keeps working through a core reset and answers accesses to core
-registers with status 2. A ring reset leaves the core domains running.
+registers with status 2. A ring reset leaves the core domains running, and a
+ring frame may start in the first clk_ring cycle after ``rst_ring_n`` rises. A
+request left unanswered gets a time-out response (status 4) about 61 clk_ring
+cycles after its first byte, within 64.
 
 The scheduler's reset rule
 --------------------------
@@ -138,10 +148,9 @@ Pin-latency report
 
 A pin-latency report will come from the routed top, at SS and FF. For each
 group of ports it will list the clock latency from the clk_core pin to the port
-registers (mean, earliest and latest), with clk_half ports counted through
-their divider. It has not been produced yet. The planned values at SS are
-545 ps to the clk_core port registers and 605 ps to the clk_half port
-registers, each within 35 ps.
+registers (mean, earliest and latest). It has not been produced yet. Every
+MAC and egress port register is a clk_core flop, and the MAC ones load only on
+the clk_half phase. The planned value at SS is 545 ps, within 35 ps.
 
 Power
 -----

@@ -202,7 +202,7 @@ credit. For example, the scheduler samples a cell granted at edge 0 at edge 7.
 If it drives the credit from a flop at edge 8, the slice samples the credit at
 edge 9 and can use it for a grant at edge 10. A credit that would take the
 count below zero is ignored and counted in ``CREDIT_ERRORS``. A new
-``CREDIT_LIMIT`` applies from the first grant after the register changes, and a
+``CREDIT_LIMIT`` takes effect one cycle after it reaches the arbiter, and a
 limit below the count stops grants until enough credits have returned. The
 scheduler's buffer and credit logic for this slice must be reset together with
 ``rst_core_n``, and no credit for a cell sent before a reset may arrive after
@@ -214,6 +214,12 @@ Port partition ports
 The partition is hardened once and placed four times, so it carries no strap.
 Its write slot and its ring position come from the top. Every output below is
 registered in the partition, and every input is driven by a register in the top.
+
+The ``mac_*`` pins and ``free_cells`` change and are sampled only at clk_half
+edges, as the table says. Inside the partition their registers are clk_core
+flops that load only at the clk_core edges where clk_half rises, so the
+partition's timing abstract relates them to its ``clk_core`` pin. Their
+behaviour is the same as for clk_half registers.
 
 .. list-table::
    :header-rows: 1
@@ -423,6 +429,25 @@ ports with the quanta in ``PORT_QUANTUM``. A grant also needs a credit (see
 Egress and credits) and every link-write queue at or below its watermark (see
 Freed cells).
 
+The port arbiter chooses among the ports that offer a candidate and were not
+granted at the edge before:
+
+1. A candidate of queue 7, then of queue 6, round-robin among the ports at
+   that level. Such a grant is never charged.
+2. A candidate of queues 0 to 5 from a port in credit (deficit above zero),
+   round-robin.
+3. Otherwise a candidate of queues 0 to 5 from a port out of credit,
+   round-robin. A cycle with a candidate, a credit and no hold is never idle.
+
+Every grant of queues 0 to 5 charges the port's deficit with ``cand_bytes``,
+except when the deficit is already below -448.
+A new round starts only when no backlogged port is in credit, and adds each
+port's ``PORT_QUANTUM`` to its deficit, capped at one quantum. A port is
+backlogged while it offers a candidate of queues 0 to 5, and for 7 cycles
+after a grant of queues 0 to 5. A port whose candidate drops for a cycle while
+its refill is on the way therefore keeps its deficit. All levels share one
+round-robin pointer, which moves past each granted port.
+
 .. list-table::
    :header-rows: 1
 
@@ -481,8 +506,14 @@ bank. A bank's link-write queue takes link writes from the partitions and these
 free-list writes. Dequeue reads have priority at the link bank. While any
 link-write queue holds more than its watermark, the top lowers ``wr_ready`` and
 holds back all grants, so every queue drains within a few cycles. The
-watermark and the queue depth are derived in the Leech-ITM specification, Free
-lists.
+watermark is 5 and each queue has 8 entries. The hold acts on grants one edge
+and on launches two edges after the queue passes its watermark. The
+Leech-ITM specification, Link-write queues, derives the worst case, which these
+8 entries do not cover.
+
+A freed pointer can meet a free-list read in flight at a prefetch FIFO with
+one free entry. The freed pointer takes that entry and the result of the read
+is dropped.
 
 Resources shared by requests
 ----------------------------
@@ -503,6 +534,9 @@ Resources shared by requests
      - Never: the allocator avoids the bank read in the write cycle
    * - A freed pointer and a full prefetch FIFO
      - The pointer goes onto the bank's free list by a link write
+   * - A freed pointer and a free-list read in flight, at a prefetch FIFO
+       with one free entry
+     - The freed pointer takes the entry, and the read's result is dropped
    * - Refill read, link write and free-list read at one link bank
      - Refill read first, then the oldest queued write, then the prefetch read
    * - Two ring requests
@@ -564,7 +598,8 @@ Each reset is synchronized to its own clock inside the top. While a domain is
 in reset, no port in front of it accepts a transfer: ``macN_ready`` is low,
 ``egr_valid`` is low, ``ring_out_valid`` is low and ``ring_in_*`` is ignored.
 The first access after a reset ends may come in the first cycle after the
-reset's stretch ends.
+reset's stretch ends. ``rst_ring_n`` has no stretch, and a ring frame whose
+first byte is at the first ``clk_ring`` edge after the pin rises is taken.
 
 The core reset sequence counts ``clk_core`` edges from the edge at which the
 top's synchronizer first reads ``rst_core_n`` high (edge 0). Every divider
@@ -612,7 +647,9 @@ frame through the nodes of partitions 0, 1, 2 and 3 in that order and back.
 A node hands an access to ``clk_qtr`` through a four-phase request and
 acknowledge between ``clk_ring`` and ``clk_qtr``, each side through a two-flop
 synchronizer. A response leaves the top at most 64 ``clk_ring`` cycles after
-its request entered, or it carries status 4.
+its request entered, or it carries status 4. The time-out response leaves about
+61 cycles after the request's first byte. ``ring_in_*`` pass two flops in the
+top before the ring head, which adds 2 ``clk_ring`` cycles to every response.
 
 Registers
 ~~~~~~~~~

@@ -16,7 +16,8 @@ the 16 SRAMs, the write and read crossbars, the free lists, the port arbiter
 and the ring head. What is seen at the pins and registers of both levels is
 defined in the Leech-ITM interface, and this page does not repeat it. Figures
 marked "est." rest on estimated cell areas, on the SRAM abstracts or on the
-typical-only SRAM model, and are replaced by the first synthesis.
+typical-only SRAM model. A measured figure names the run that made it (bench
+r1 and r2, partition p1 and p2, top t1, model r1).
 
 .. list-table:: Levels
    :header-rows: 1
@@ -26,16 +27,25 @@ typical-only SRAM model, and are replaced by the first synthesis.
      - Instances
      - Planned cells
      - Cell area (est.)
+     - Synthesized cells
    * - Port partition
      - ``itm_port``
      - ``u_port0`` to ``u_port3``
      - 24,000 each
      - 3,300 um2 each
+     - 36,670 each, ``STATS_PER_QUEUE`` = 2 (partition flow after the DR-5
+       change)
    * - Top
      - ``itm_top``
      - one
      - 18,000 own, plus 16 SRAMs
      - 2,700 um2 of logic
+     - 48,109 own (t1)
+
+Both levels are larger than planned, and nothing was padded or cut to meet
+the plan. The partition is about 53% over its 24,000 cells with
+``STATS_PER_QUEUE`` at 2 (see Statistics and registers). Most of the top's
+difference is the link-write queues and the two 256-bit crossbars.
 
 .. list-table:: Units
    :header-rows: 1
@@ -46,11 +56,11 @@ typical-only SRAM model, and are replaced by the first synthesis.
      - Job
    * - ``port_ingress``
      - partition
-     - clk_half
+     - clk_half, pin registers on clk_core
      - MAC input register, skid FIFO, framing checks, class map
    * - ``port_admit``
      - partition
-     - clk_half
+     - clk_half, free-count register on clk_core
      - Dynamic-threshold admission, truncation and error marking
    * - ``port_retime``
      - partition
@@ -169,6 +179,17 @@ The queue chosen on the start cell is kept for the whole packet, so a write to
 ``CLASS_MAP`` in mid-packet never splits a packet over two queues.
 ``macN_ready`` is driven straight from a flop.
 
+The MAC input register and the ready flop are clk_core flops that load only
+at the core edges where clk_half rises (enable ``half_edge``), so the
+partition's abstract times these pins against its clk_core pin (see Clocks and
+dividers). A clk_half flop cannot read such a register directly. Both load on
+the same edge, so in RTL simulation the clk_half flop would take the new value
+and in silicon the old one. The cell is therefore copied in the middle of the
+clk_half cycle (enable ``half_middle``), and only the copy feeds clk_half
+logic. The copy is written at the odd core edge between two clk_half edges, so
+a cell still reaches the skid FIFO at the next clk_half edge, as it would from
+a clk_half input register.
+
 The skid FIFO is four cells deep. The ready flop for the next cycle is computed
 from the occupancy during the current cycle, so after it is decided two more
 cells can still arrive: the one taken at the edge where the flop changes and
@@ -185,7 +206,9 @@ Admission
 
 Every cell is checked, not only the start cell. Queue q accepts a cell while
 its length (cells admitted and not yet dequeued) is below
-``free_cells >> SHIFT[q]``. The free count comes from the top on clk_half.
+``free_cells >> SHIFT[q]``. The free count comes from a clk_half register in
+the top. The partition registers it like the MAC pins, with a clk_core flop on
+``half_edge`` and a copy on ``half_middle`` for the admission logic.
 
 With the reset value ``SHIFT`` = 1, n queues held at their thresholds each hold
 F/2 cells, where F is the free count. Then 2,048 - F = nF/2, so
@@ -218,8 +241,17 @@ pointer to the partition (registered at e+1), and writes the data through the
 write register beside the chosen bank at edge e+2. The chosen bank is never
 the bank read at e+2 and never the other lane's bank. The allocator knows the
 read bank two cycles ahead from the first top register of the dequeue loop.
-The round-robin pointer over the banks moves every cycle, so cells spread over
-all banks and no queue settles on one bank.
+Lane 0 takes the first bank with a prefetched pointer at or above the
+round-robin pointer, and lane 1 the first at or below the bank under it. Each
+lane moves to its second choice when its first is the bank read in the write
+cycle.
+
+The round-robin pointer steps by 1 and by 2 in turn, 3 banks every two
+cycles. A lane writes for one port in alternate cycles, so with a step of 1
+each port used only four of the eight banks (bench r1). The free cells then
+collected on the lists of the other four, and a list refills its prefetch FIFO
+at most every other cycle, which starved the FIFOs and dropped ``macN_ready``.
+With the odd step every port spreads its cells over all eight banks.
 
 ``wr_ready`` is registered one slot ahead and is high only while at least
 three banks hold prefetched pointers after the allocations already promised.
@@ -253,6 +285,12 @@ yet granted, and a grant of the same queue in the same cycle is counted first.
 Order is kept even when a direct enqueue lands while refills are in flight,
 because the slots are reserved in the order of the cells.
 
+Two of these rules come from counterexamples of the protocol model (model
+r1). The refill decision (``deq_refill``) and the direct-enqueue decision must
+take a grant and a response of the same queue in the same order, grant first.
+With the refill deciding grant first and the enqueue response first, the model
+lost a cell. Granting a filled slot behind a reserved one broke queue order.
+
 Dequeue loop
 ------------
 
@@ -261,12 +299,27 @@ then queue 6, by strict priority, and queues 0 to 5 by deficit round-robin with
 the quanta in ``QUANTUM``. The grant pins also feed the candidate logic, so the
 candidate registered after a grant already counts it.
 
-The top arbiter serves candidates of queues 7 and 6 first, queue 7 before
-queue 6 and round-robin among ports at the same queue. The remaining candidates
-share the egress by deficit round-robin over the ports, with ``PORT_QUANTUM``
-in bytes and each cell charged its byte count. The arbiter grants one port per
-cycle, never the same port in two cycles in a row, and only while credits are
-available and no link-write queue is above its watermark.
+The top arbiter (``top_port_arb``) grants one port per cycle, never the same
+port in two cycles in a row, and only while credits are available and no
+link-write queue is above its watermark. Among the eligible candidates it
+chooses in this order:
+
+1. Candidates of queue 7, then of queue 6, round-robin among the ports at the
+   same level. These grants are never charged.
+2. Candidates of queues 0 to 5 from ports in credit, round-robin.
+3. If no port in credit can be granted, a port out of credit is still granted,
+   round-robin, so no cycle idles. It is charged like any other.
+
+A grant of queues 0 to 5 charges the port's deficit with the cell's byte count.
+A new round starts only when no backlogged port is in credit. It adds each
+port's ``PORT_QUANTUM`` to its deficit, capped at one quantum, so an idle port
+saves no more than one round. A port counts as backlogged while it offers a
+candidate of queues 0 to 5 or has had a grant of those queues in the last 7
+cycles. A candidate that drops for a cycle after each grant, while its refill
+is on the way, therefore keeps its deficit. Bench r1 showed the cost of the
+earlier rule, which started rounds only for ports with a candidate in that
+cycle. A port whose candidate fell after each grant lost its rounds, and port
+quanta of 96 and 32 gave a byte ratio of 0.99 instead of 3.
 
 .. list-table:: Dequeue loop, edges counted on clk_core from the grant
    :header-rows: 1
@@ -330,7 +383,9 @@ the east data column on M6 into the egress register at edge 6. The 24
 metadata bits travel with the dequeued pointer through the west channel.
 
 The top counts cells granted and not yet credited back, and grants only while
-that count is below ``CREDIT_LIMIT``. The limit has to cover the round trip.
+that count is below ``CREDIT_LIMIT``. The comparison is registered so that the
+grant path starts from a flop, and a new limit therefore takes effect one
+cycle after it reaches the arbiter. The limit has to cover the round trip.
 
 1. A grant at edge 0 puts its cell on the egress bus in the cycle after
    edge 6, and the scheduler samples it at edge 7.
@@ -370,10 +425,19 @@ list otherwise. The push is a write of the freed cell's link word, queued at
 that bank like a link write from a partition. The prefetch FIFO refills itself
 from the fresh-cell counter and then from its list, by reads of the list head.
 
+A freed pointer can meet a free-list read in flight at a prefetch FIFO with
+one free entry. The freed pointer then takes that entry, and the result of the
+read is dropped. The protocol model cannot reach this case at 2 cells per bank
+(see Verification), and the RTL has not yet been checked against this rule.
+
 A link bank serves, in order of priority, a refill read, then the oldest queued
 write, then a prefetch read. Every link read returns the newest value of its
 word, forwarded from a partition's ``lw_`` pins, the top's link input stage or
-the bank's write queue when a write to that word is still pending.
+the bank's write queue when a write to that word is still pending. The protocol
+model needs the forwarding from the link-write queue. Without it a refill read
+a link word that was never written, because the response came two cycles
+before the grant. Forwarding from the ``lw_`` pins and the input stage was
+never needed under the specified timing, and it is kept as margin.
 
 Link-write queues
 ~~~~~~~~~~~~~~~~~
@@ -381,33 +445,45 @@ Link-write queues
 Writes enter a bank's queue from two sources: link writes from the
 partitions, at most two per cycle for the slice (one per lane), and pushes, at
 most one per cycle. A bank whose cells are dequeued in consecutive cycles is
-read in each of them and cannot write. When any queue holds more than its
-watermark W after an edge t, the top lowers ``wr_ready`` and holds back every
-grant. Both flags are registered at edge t from the next-state occupancy, so
-the last launch is at edge t and the last grant at edge t.
+read in each of them and cannot write. Each queue has 8 entries of 33 bits
+(word address and link word) and a watermark W of 5 (``top_link_ctrl``). The
+queue registers its flag from its occupancy, and while any flag is up the top
+lowers ``wr_ready`` and holds back every grant. When a queue first holds more
+than W after edge t, the hold stops grants one edge late and launches two
+edges late, so the last grant is at edge t+1 and the last launch at edge t+2.
 
-What was committed before edge t still arrives. A link write enters the queue
-six cycles after its request was launched, and a push five cycles after its
-grant.
+What was committed before the hold still arrives. A link write enters the
+queue six cycles after its request was launched, and a push five cycles after
+its grant.
 
-* At most 12 link writes, from launches at edges t-5 to t.
-* At most 5 pushes, from grants at edges t-4 to t.
-* Refill reads of grants at edges t-2 to t take the bank at edges t+1 to t+3,
-  so the bank writes at least at edges t+4, t+5 and t+6.
+* At most 16 link writes, from launches at edges t-5 to t+2.
+* At most 6 pushes, from grants at edges t-4 to t+1.
+* Refill reads of grants at edges t-2 to t+1 take the bank at edges t+1 to
+  t+4, so the bank writes at least at edges t+5 to t+8.
 
 The queue held at most W+3 after edge t, since three writes can enter at one
-edge. Counting arrivals against those writes edge by edge, the queue peaks at
-edge t+6 at the latest, at no more than W+3+17-3 = W+17, and nothing arrives
-after that while the hold lasts. We set W = 6 and the depth to 23 entries of 33
-bits (word address and link word). In the workload's steady state a bank
-receives about a quarter of a write per cycle and can write in seven cycles out
-of eight, and W = 6 leaves room for the bursts of that random traffic. A hold
-shows as a missing egress cell, so the workload run checks the choice against
-the exact egress goal. The eight queues come to 8 x 23 x 33 = 6,072 flops,
-about 2,200 um2 as scan flops (est.), the largest block of top logic. A
-pipeline longer than the six and five cycles above needs a deeper queue by the
-same count, and so does a ``wr_ready`` decided before the edge that begins its
-slot cycle, by two entries for each cycle of lead.
+edge. Counting arrivals against those writes, it peaks at edge t+8 at the
+latest, at no more than W+3+22-4 = W+21, or 26 entries, and nothing arrives
+after that while the hold lasts. The worst case needs every link write in the
+window to target the one bank, and 8 entries do not cover it. This is a known
+weakness of the design as it stands (DR-22 in the Leech-ITM design review). The
+assertion ``no_overflow`` in ``top_link_queue`` fails if a queue overflows, and
+no bench run has filled a queue beyond 5 entries.
+
+In the workload's steady state a bank receives about a quarter of a write per
+cycle and can write in seven cycles out of eight, and W = 5 leaves room for the
+bursts of that random traffic. A hold shows as a missing egress cell, so the
+workload run checks the choice against the exact egress goal. Bench r1 saw one
+hold in the workload in one seed with 8 entries and a watermark of 4. Queues of
+16 entries took the top from 48,109 to 72,107 cells (top synthesis t2), above
+the specification's 36,000-cell plan by half again, mostly in the search for the
+newest queued write of a word, so the queues went back to 8 entries with a
+watermark of 5 (bench r3). The eight queues come to 8 x 8 x 33 = 2,112 flops.
+
+The fix that would close the weakness is planned and not built. The partition
+sends the old tail with its write request, so the top makes the link write at
+allocation. The window from a held request to its link write then shortens to
+about six cycles, and the worst case falls within the queue.
 
 A parity error on a prefetch read abandons that bank's list. The bank then
 allocates only from its fresh-cell counter and prefetch FIFO, its listed cells
@@ -416,8 +492,8 @@ are lost until the next core reset, and ``LIST_STATUS`` shows the bank.
 Statistics and registers
 ------------------------
 
-Each queue has ``STATS_PER_QUEUE`` counters of 32 bits on clk_qtr, 4 as
-planned. Each counter has an event select, so enqueued, dropped and dequeued
+Each queue has ``STATS_PER_QUEUE`` counters of 32 bits on clk_qtr, 2 in
+this design. Each counter has an event select, so enqueued, dropped and dequeued
 cells and bytes stay available at any setting. Events are summed in their own
 domains (enqueues and drops on clk_half, dequeues on clk_core) over one clk_qtr
 period, at most 2 cells or 64 bytes, and added to the counters on clk_qtr. A
@@ -428,11 +504,25 @@ every 0.3 s.
 Each step of ``STATS_PER_QUEUE`` adds or removes one counter in each of the 8
 queues, 256 flops and about 740 cells, or about 140 um2 (est., 4% of the
 partition). The accepted range of 2 to 6 therefore moves the partition by about
-8% either way. We set it after the trial synthesis to the largest value at
-which the partition stays within its planned cell count and closes timing, and
-the outline is then resized from that synthesis. The six event-select fields
-exist at every setting, and only counters 0 to ``STATS_PER_QUEUE`` - 1 have
-addresses.
+8% either way. No setting brings the partition to its planned 24,000 cells.
+
+.. list-table:: Partition size against ``STATS_PER_QUEUE``
+   :header-rows: 1
+
+   * - ``STATS_PER_QUEUE``
+     - Cells
+     - Run
+   * - 4
+     - 38,713
+     - Partition p2
+   * - 2
+     - 36,670
+     - Partition flow after the DR-5 change
+
+We set it to 2, the value nearest the plan. The partition is still about 53%
+over its planned cell count, and nothing was padded or cut to change that. The
+outline is sized from the synthesis. The six event-select fields exist at
+every setting, and only counters 0 and 1 have addresses.
 
 The ring carries 6-byte frames on clk_ring from the head in the top through the
 nodes of partitions 0 to 3 and back. Each node hands an access to clk_qtr by a
@@ -487,12 +577,54 @@ it.
 Generated clocks are defined on a gate after each divider register. Every path
 between two of clk_core, clk_half and clk_qtr is timed at its nearest edge
 pair, one cycle of the faster clock, unless a written multicycle reason with a
-testbench assertion covers it. A partition's clk_half ports carry clk_half at
-its boundary. Its abstract times them against its clk_core pin, which at the
-top puts them on the wrong core edge, so the top constrains those pins with
-multicycle exceptions that name the phase, each with its reason. The project's
-flat timing of both levels judges the same paths without the abstract, and the
-two must agree.
+testbench assertion covers it. The project's flat timing of both levels judges
+the same paths without the abstracts, and the two must agree.
+
+A partition's MAC pins, ``mac_ready`` and ``free_cells`` behave as clk_half
+pins. The MAC and the top's free-count register launch on clk_half, and the
+MAC samples ``mac_ready`` on clk_half. Inside the partition, though, their
+boundary registers are clk_core flops that load only at the core edges where
+clk_half rises (``half_edge`` in ``itm_port``), with the copy on ``half_middle``
+described under Ingress. An abstract written from clk_half flops had no arc
+for these pins, so the top's exceptions on them matched nothing (partition p2
+and top t1). With clk_core flops the abstract has arcs to the partition's
+clk_core pin, for example setup 106.6 ps and hold -85.2 ps on ``mac_valid`` at
+the slow corner (partition flow after the DR-5 change).
+
+clk_half rises on the even clk_core edges counted from ``div_start`` in the
+top, in every partition and in the MAC. The assertion ``half_edge_phase`` in
+``itm_port`` checks that, from the first ``div_start`` on, ``half_edge`` is high
+exactly in the core cycles that end with a rising clk_half edge. It is the
+written reason for the multicycle exceptions below. Data launched on clk_half
+is captured at the second core edge after its launch, and its hold is checked
+against the launch edge, as between two clk_half registers.
+
+.. list-table:: Multicycle exceptions on the clk_half pins
+   :header-rows: 1
+
+   * - Constraints
+     - Paths
+     - Setup
+     - Hold
+   * - Partition, ``func``
+     - From the ``mac_*`` inputs and ``free_cells``
+     - 2
+     - 1
+   * - Partition, ``func``
+     - To ``mac_ready``
+     - 2
+     - 1
+   * - Top, ``func``
+     - From clk_half to ``u_port*/mac_*`` and ``u_port*/free_cells*``
+     - 2 (end)
+     - 1 (end)
+   * - Top, ``func``
+     - From clk_core through ``u_port*/mac_ready`` to clk_half
+     - 2 (start)
+     - 1 (start)
+
+What the MAC sees at the pins is unchanged. It still exchanges cells and
+ready on clk_half edges.
 
 Resets
 ------
@@ -583,6 +715,16 @@ since the clk_qtr side acts once on a rising request. After the reset the ring
 side raises no request until it sees the acknowledge low, so the handshake
 needs no minimum length from either clock. The core domains keep working.
 
+``ring_in_valid`` and ``ring_in_data`` pass two flops without reset before the
+ring head, as ``rst_ring_n`` passes its two-flop synchronizer. The head
+therefore sees the end of the reset and the data from the same pin edge, and
+a frame that starts in the first clk_ring cycle after the pin rises is taken.
+Before this change the head was still in reset for the two synchronizer
+cycles, and the first two bytes of such a frame were lost (bench r1). The two
+flops delay every response by 2 clk_ring cycles. A request left unanswered
+gets its time-out response about 61 cycles after its first byte, within the
+64 cycles of the Leech-ITM interface, Register ring.
+
 Modes
 -----
 
@@ -657,6 +799,14 @@ between branches only through lockup latches.
 Floorplan
 ---------
 
+The sizes below are the plan, derived from the estimated areas. The flow sizes
+each outline from its own synthesis at the target utilization and a fixed
+shape for each level (``flow/scripts/outline.py``), and keeps the pin sides,
+column order and macro orientations of the plan. Partition p2 synthesized to
+4,955 um2 of cells against the estimated 3,300 um2, and top t1 to 5,415 um2 of
+its own cells against 2,700 um2. At t1 the top's utilization is 52.9%,
+measured by ``scripts/check_floorplan.py``.
+
 Partition
 ~~~~~~~~~
 
@@ -709,9 +859,8 @@ outside the partitions, and adding the four footprints of 5,688 um2 gives
 76,315 um2 of core. At 1:1.6 the core is sqrt(76,315 / 1.6) = 218 um wide and
 349 um high. We take 218 x 350 um (ratio 1.61). The top's utilization is then
 27,853 / (76,300 - 22,752) = 52.0%. The die adds 2 um on every side, 222 x 354
-um. The link-write queues alone may take most of the 2,700 um2 logic estimate
-(see Free lists), so the top's logic area is the first figure to check after
-synthesis.
+um. The top's own logic came to 48,109 cells and 5,415 um2 at t1, about twice
+the estimate, mostly in the link-write queues and the two 256-bit crossbars.
 
 .. list-table:: Columns of the top, west to east
    :header-rows: 1
@@ -861,6 +1010,7 @@ are exercised.
    * - Run
      - Drives
      - Checks
+     - Bench r2
    * - ``workload``
      - Every port at line rate with mixed classes and packet lengths, over at
        least 4,000 core cycles
@@ -868,61 +1018,141 @@ are exercised.
        ``FIGURE egress_cells_per_kcycle`` = 1,000, ``macN_ready`` never falls
        in steady state, every cell checked by the reference model. Gives the
        activity for power
+     - pass
    * - ``one_class``
      - One class per port at line rate, with the slice not oversubscribed
      - No drops, each single-class queue granted at its port's line rate
+     - pass
    * - ``strict``
      - Strict-priority traffic on every port
      - Queues 7 and 6 served before the others, within and across ports
+     - pass
    * - ``resets``
      - Each reset alone and both together at their minimum lengths, in
        mid-traffic, from a random start state, in each cycle of a transfer
        between clocks
      - Behaviour in reset, an access in the first cycle after each reset,
        all divider outputs rising on the MAC's edge
+     - pass
    * - ``framing``
      - Jumbo frames over the threshold, missing ends and starts, bad byte
        counts, class-map writes in mid-packet
      - Every packet at the egress has an end, ``free_cells`` never reaches
        zero, queue latched on the start cell
+     - pass
    * - ``parity``
      - Errors injected through the SRAM model on refill and free-list reads
      - Failed queue, ``LOST_CELLS``, ``LIST_STATUS``, no bad pointer used
+     - pass
    * - ``credits``
      - Limit changed under traffic, credits exhausted, extra credits, core
        reset with credits outstanding
      - Never more than ``CREDIT_LIMIT`` outstanding, ``CREDIT_ERRORS``, no
        old credit after reset
+     - pass
    * - ``banks``
      - Free pointers concentrated in two or three banks, long runs of
        dequeues from one bank, back-to-back grants under full write load
      - Cell order in every queue, no bank read and written in one cycle, no
        lost freed pointer
+     - pass
    * - ``race``
      - Write responses at each offset from 0 to 5 cycles around grants of a
        queue's last cells
      - Direct enqueue and slot order, no lost or reordered cell
+     - pass
    * - ``ring``
      - Every register on every node, ring reset mid-frame, accesses during
        core reset, overlapping requests
      - Register behaviour and status codes, counters with each event select
+     - pass
    * - ``drr``
      - Quanta set differently on queues and on ports
      - Shares within a quantum of the weights, a port's share capped at half
+     - pass
 
-Two small Murphi models check the buffer-manager protocol before the RTL of
-``top_link_ctrl``, ``top_free_list`` and ``port_queues`` is written, and
-``make model`` runs them. One has the messages (allocate, write response, link
-write, refill read, dequeue, free), the other the enqueue and dequeue
-pipelines cycle by cycle with the stalls and bypasses stated above. They use
-ports 0 and 2, 2 queues, 2 banks of 3 cells, a prefetch depth of 1, and a head
-queue of 2 slots with two interleaved lists, so that prefetch fills, freed
-cells reach the linked list and a refill reads a word with a write pending.
-They check that every cell is in exactly one place, that each queue keeps its
-order and that nothing deadlocks. They leave out admission, the ring,
-statistics, parity errors and cell data other than the cell's identity.
+All eleven runs pass in bench r2, 88 of 88 over seeds 2 to 9, and the workload
+measures 2,000 cells in and 1,000 cells out per 1,000 core cycles. Bench r1
+passed seven of them, and its four faults are described with the changes they
+led to (port arbiter, bank pointer step, ring inputs and link-write queues).
+The runs are on RTL only. Gate-level runs have not been made, and no run forces
+free pointers into chosen banks, so the worst case of the link-write queues is
+reached by reasoning only.
 
-The project's own scripts cover the divider simulation, scan shift through
-every chain, the four-state reset check, flat timing of both levels, insertion
-delay, skew, SLVT share, utilization, channel width, outline and the loop
-bound.
+The mutant check caught 20 of 30 mutants in the general draw and 16 of 20 in
+the control logic on its first run. Checks aimed at the survivors (exact
+counters after drains and resets, every writable register written and read
+back, stray credits, short ring frames, small MAX_PKT_CELLS, deficits above
+128, and a core reset at each offset into a ring write in the handshake run)
+raised that to 27 of 30 and 19 of 20, against bars of 26 and 14. Of the
+survivors, forwarding from the partitions' ``lw_`` pins cannot be reached
+under the specified timing, as the protocol model also found, and the divider
+bypass is used only with ``test_mode`` high, which no bench run sets.
+
+Two small Murphi models check the buffer-manager protocol, and ``make model``
+runs them outside CI. One has the messages (allocate, write response, link
+write, refill read, dequeue, free), each delivered after any delay. The other
+has the enqueue and dequeue pipelines cycle by cycle, with the link-write
+queues, forwarding and the watermark stall. Both use ports 0 and 2 with one
+queue each, 2 banks, a prefetch of one pointer per bank, and a head queue of 2
+slots with two interleaved lists. They check that every cell is in exactly one
+place, that each queue keeps its order and that nothing deadlocks.
+
+.. list-table:: Protocol models (model r1)
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - messages
+     - 122,924
+     - 4 s
+     - No error found
+   * - pipeline
+     - 123,983
+     - 10 s
+     - No error found
+
+Banks hold 2 cells rather than the planned 3, because at 3 cells both models
+ran past five minutes. A free list therefore never holds two cells, and a freed
+cell never meets a free-list read in flight, so the rule for that case under
+Free lists is not checked. The pipeline model sets the watermark to 0 so that
+so few cells still reach the stall, and its allocator does not avoid the bank
+read in the write cycle, which two banks cannot do for two lanes. Both leave
+out admission, credits, parity errors, reset, the ring, statistics and cell
+data other than the cell's identity. The counterexamples met while the models
+were written are rules under Queues and Free lists, and the ``race`` run
+covers offsets around the grant. With forwarding from the link-write queue
+removed, the pipeline model fails after 42,199 states.
+
+The project's own scripts are listed below. Scan shift through every chain,
+flat timing of both levels, insertion delay, skew, SLVT share, channel width,
+outline and the loop bound have no script yet.
+
+.. list-table:: Project scripts
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Status
+   * - ``scripts/sim_divider.sh``
+     - Verilator from random start states and reset release phases. The ten
+       divider outputs and a model of the MAC's copy rise on one clk_core edge
+       and stay equal
+     - Passes on 4 seeds. Fails when the start of partition 3 is delayed by
+       one cycle
+   * - ``scripts/sim_fourstate.sh``
+     - Icarus on the RTL as Yosys reads it. No control output is unknown after
+       the reset stretch
+     - Passes
+   * - ``scripts/check_floorplan.py``
+     - Placed-level floorplan and scan targets (utilization, keep-outs, pin
+       sides, macro orientation, chains, routing layers)
+     - Passes on both levels, top utilization 52.9% at t1. Refuses a
+       partition configured for M7
+
+The four-state check starts after the reset stretch because before
+``div_start`` the divided-clock flops are unknown in four-state simulation. The
+dividers run from an undefined phase until their first start, and only the
+start gives them a known one.

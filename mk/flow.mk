@@ -89,6 +89,7 @@ port-place: $(PORT_WORK)/stamps/place.done
 $(PORT_WORK)/stamps/abstract.done: $(PORT_WORK)/stamps/place.done
 	$(ORFS_PORT) ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow do-generate_abstract
 	$(ORFS_PORT) ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast do-generate_abstract
+	$(ORFS_PORT) ABSTRACT_SOURCE=3_3_place_gp CORNERS=typical do-generate_abstract
 	touch $@
 
 port-abstract: $(PORT_WORK)/stamps/abstract.done

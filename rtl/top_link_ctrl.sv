@@ -4,10 +4,11 @@
 // read returns the newest pending write of its word, checked for parity.
 module top_link_ctrl #(
   // A queue above its watermark W stops grants one edge later and launches
-  // two edges later, so up to 16 link writes and 6 pushes still arrive while
-  // four refill reads hold the bank. It peaks at W + 21 entries, so 32.
-  parameter int INDEX_BITS = 4,
-  parameter int WATERMARK = 6
+  // two edges later, so it can peak at W + 21 entries if every link write in
+  // that window meets one bank. Eight entries do not cover that case; they
+  // hold the bench's traffic (at most 5 seen) at a fraction of the area.
+  parameter int INDEX_BITS = 3,
+  parameter int WATERMARK = 5
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -33,12 +33,13 @@ verdict() {
 
 step lock signoff lock
 step docs python3 scripts/check_rst.py doc
-step bench_top verdict build/ci/bench_top.verdict signoff run signoff/itm_top.toml --only lock,design,bench --out build/ci/signoff_bench_top
+step bench_top verdict build/ci/bench_top.verdict signoff run signoff/itm_top.toml --only lock,design,bench,mutants --out build/ci/signoff_bench_top
 step bench_port verdict build/ci/bench_port.verdict signoff run signoff/itm_port.toml --only lock,design,bench --out build/ci/signoff_bench_port
 step port_place make port-place
 step early_port verdict build/ci/early_port.verdict make early-port
 step top_synth make top-synth
 step early_top verdict build/ci/early_top.verdict make early-top
+step fourstate make sim-fourstate
 step floorplan_port make check-floorplan-port
 step floorplan_refuses make check-floorplan-refuses
 step divider make sim-divider

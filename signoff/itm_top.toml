@@ -13,7 +13,7 @@ model = ["tb/sram/fakeram7_256x32.sv"]
 name = "itm_port"
 lef = "build/flow/itm_port/results/asap7/itm_port/base/itm_port.lef"
 gds = "build/flow/itm_port/results/asap7/itm_port/base/6_final.gds"
-lib = { slow = "build/flow/itm_port/results/asap7/itm_port/base/itm_port_slow.lib", fast = "build/flow/itm_port/results/asap7/itm_port/base/itm_port_fast.lib" }
+lib = { slow = "build/flow/itm_port/results/asap7/itm_port/base/itm_port_slow.lib", fast = "build/flow/itm_port/results/asap7/itm_port/base/itm_port_fast.lib", typical = "build/flow/itm_port/results/asap7/itm_port/base/itm_port_typical.lib" }
 
 # Budgets of the ports that the specification leaves open: the scan chain ends
 # and div_start_out in the functional mode, and every port in shift, where the

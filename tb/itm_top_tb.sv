@@ -142,6 +142,7 @@ module itm_top_tb;
   int unsigned next_uid = 1;
 
   packet_t current [PORTS];
+  bit mac_abandon = 1'b0;
   bit current_on [PORTS];
   int current_index [PORTS];
   int gap_left [PORTS];
@@ -275,7 +276,7 @@ module itm_top_tb;
         gap_left[port] = gen_inner_gap[port];
       end
     end
-    if (mac_valid[port] && !took) begin
+    if (mac_valid[port] && !took && !mac_abandon) begin
       apply_pending[port] = 1'b0;
       return;
     end
@@ -411,6 +412,7 @@ module itm_top_tb;
   longint window_port_cells [PORTS];
   longint window_port_bytes [PORTS];
   longint window_queue_bytes [QUEUES];
+  longint window_port_queue_bytes [PORTS][QUEUES];
   longint egress_cells_total = 0;
 
   // Every core cycle, at the falling edge: sample, check, then drive.
@@ -515,6 +517,7 @@ module itm_top_tb;
         window_port_cells[egr_meta[1:0]]++;
         window_port_bytes[egr_meta[1:0]] += egr_meta[13:8];
         window_queue_bytes[egr_meta[4:2]] += egr_meta[13:8];
+        window_port_queue_bytes[egr_meta[1:0]][egr_meta[4:2]] += egr_meta[13:8];
       end else begin
         window_bubbles++;
         if (window_first_bubble < 0) begin
@@ -581,6 +584,8 @@ module itm_top_tb;
   logic [47:0] ring_tx_q [$];
   logic [47:0] ring_tx_frame;
   int ring_tx_pos = 0;
+  int ring_tx_length = 6;
+  longint ring_tx_first = 0;
   longint ring_tx_done = 0;
   longint ring_tx_next = 0;
   ring_frame_t ring_rx_q [$];
@@ -636,13 +641,15 @@ module itm_top_tb;
       ring_in_valid = 1'b1;
       ring_in_data = ring_tx_frame[47 - 8*ring_tx_pos -: 8];
       ring_tx_pos++;
-      if (ring_tx_pos == 6) begin
+      if (ring_tx_pos >= ring_tx_length) begin
         ring_tx_pos = 0;
+        ring_tx_length = 6;
         ring_tx_done = ring_cycle;
         ring_tx_next = ring_cycle + 2;
       end
     end else if (ring_tx_q.size() > 0 && ring_cycle >= ring_tx_next) begin
       ring_tx_frame = ring_tx_q.pop_front();
+      ring_tx_first = ring_cycle;
       ring_in_valid = 1'b1;
       ring_in_data = ring_tx_frame[47:40];
       ring_tx_pos = 1;
@@ -871,6 +878,44 @@ module itm_top_tb;
     end
   endtask
 
+  // Counters present per queue: addresses beyond the last answer with status 3.
+  task automatic find_counters(output int counters);
+    int status;
+    logic [31:0] value;
+    counters = 0;
+    for (int k = 0; k < 8; k++) begin
+      ring_access(OP_READ, 1, REG_COUNT + k, 0, status, value);
+      if (status == STATUS_DONE && counters == k) begin
+        counters = k + 1;
+      end else if (status != STATUS_NO_SUCH && !(status == STATUS_DONE && counters == k + 1)) begin
+        model.error($sformatf("COUNT_0_%0d: status %0d", k, status));
+      end
+    end
+    if (counters < 2 || counters > 6) begin
+      model.error($sformatf("%0d statistics counters per queue, the specification allows 2 to 6", counters));
+      counters = 2;
+    end
+  endtask
+
+  // Each port's counters start at another event, so the four ports together count all six.
+  function automatic logic [31:0] rotated_select(int port, int counters, int offset);
+    logic [31:0] select;
+    select = STAT_SELECT_RESET;
+    for (int k = 0; k < counters; k++) begin
+      select[3*k +: 3] = 3'((k + 2 * port + offset) % 6);
+    end
+    return select & 32'h0003_ffff;
+  endfunction
+
+  // Every counter of every queue and port, after a drain
+  task automatic check_all_counters(logic [31:0] select [PORTS], int counters);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        check_counters(p, q, select[p], counters);
+      end
+    end
+  endtask
+
   task automatic window_start();
     window_cycles = 0;
     window_in = 0;
@@ -885,6 +930,9 @@ module itm_top_tb;
     end
     foreach (window_queue_bytes[q]) begin
       window_queue_bytes[q] = 0;
+    end
+    foreach (window_port_queue_bytes[p, q]) begin
+      window_port_queue_bytes[p][q] = 0;
     end
     window_on = 1'b1;
   endtask
@@ -1043,9 +1091,16 @@ module itm_top_tb;
 
   // Sustained workload: all four ports at line rate, every class, mixed lengths
   task automatic test_workload();
+    logic [31:0] select [PORTS];
+    int counters;
     start_up(8, 4);
     model.threshold_check = 1'b1;
     model.strict_check = 1'b1;
+    find_counters(counters);
+    for (int p = 0; p < PORTS; p++) begin
+      select[p] = rotated_select(p, counters, 0);
+      reg_write(p + 1, REG_STAT_SELECT, select[p]);
+    end
     for (int p = 0; p < PORTS; p++) begin
       traffic(p, 100, 16'hffff, 282, 5);
     end
@@ -1060,9 +1115,7 @@ module itm_top_tb;
     $display("NOTE workload: %0d truncated packets, %0d dropped packets seen so far", model.truncations_seen, model.drops_seen);
     drain();
     model.final_check();
-    for (int q = 0; q < QUEUES; q += 7) begin
-      check_counters(2, q, STAT_SELECT_RESET, 2);
-    end
+    check_all_counters(select, counters);
     end_checks(CELLS);
     report();
   endtask
@@ -1185,6 +1238,8 @@ module itm_top_tb;
     logic [31:0] written;
     longint start;
     int latency;
+    int counters;
+    logic [31:0] select [PORTS];
     start_up(4, 4);
     for (int p = 0; p < PORTS; p++) begin
       traffic(p, 70, 16'hffff, 64, 0);
@@ -1305,11 +1360,101 @@ module itm_top_tb;
         model.error($sformatf("core reset %0d cycles into a ring write (status %0d): QUANTUM reads 0x%08h", 4 * k, status, value));
       end
     end
+    // A core reset in mid-traffic, with the MACs reset alongside, then exact counts of the traffic after it
+    find_counters(counters);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 50, 16'hffff, 32, 0);
+    end
+    wait_core(800);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    traffic_off();
+    mac_abandon = 1'b1;
+    foreach (current_on[p]) begin
+      current_on[p] = 1'b0;
+      directed[p].delete();
+    end
+    wait_core(4);
+    rst_core_n = 1'b1;
+    wait_core(4);
+    mac_abandon = 1'b0;
+    wait_core_ready();
+    for (int p = 0; p < PORTS; p++) begin
+      select[p] = rotated_select(p, counters, 1);
+      reg_write(p + 1, REG_STAT_SELECT, select[p]);
+    end
     for (int p = 0; p < PORTS; p++) begin
       traffic(p, 50, 16'hffff, 32, 0);
     end
     wait_core(1000);
     drain();
+    model.final_check();
+    check_all_counters(select, counters);
+    end_checks(CELLS);
+    report();
+  endtask
+
+  // A core reset at every offset into a ring write, on the nodes that the resets run leaves out. A write that
+  // completes with status 2 changes no register. Once a reset has given status 2, the node held the request
+  // before every reset that begins 16 steps (64 core cycles) later: the node can see the core in reset until
+  // the 4-cycle pin, the 24-cycle stretch, the reset and core-ready registers on clk_qtr and two synchronizers
+  // have passed, under 64 cycles in all. Such a write never takes effect after the reset, so QUANTUM must read
+  // its reset value.
+  task automatic test_handshake();
+    int nodes [3];
+    int status;
+    int first_in_reset;
+    logic [31:0] value;
+    logic [31:0] written;
+    longint start;
+    start_up(8, 4);
+    nodes = '{1, 3, 4};
+    foreach (nodes[n]) begin
+      first_in_reset = -1;
+      for (int k = 0; k <= 44; k++) begin
+        written = 32'h0102_0304 * (k + 2);
+        while (ring_busy) begin
+          @(negedge clk_ring);
+        end
+        ring_busy = 1'b1;
+        ring_rx_q.delete();
+        ring_send(OP_WRITE, nodes[n], REG_QUANTUM, written);
+        while (!(ring_tx_pos != 0)) begin
+          @(negedge clk_core);
+        end
+        wait_core(4 * k);
+        core_reset(4);
+        start = ring_cycle;
+        while (ring_rx_q.size() == 0 && ring_cycle < start + 100) begin
+          @(negedge clk_ring);
+        end
+        status = -1;
+        if (ring_rx_q.size() > 0) begin
+          status = int'(ring_rx_q[0].frame[42:40]);
+        end
+        ring_rx_q.delete();
+        ring_busy = 1'b0;
+        wait_core_ready();
+        reg_read(nodes[n], REG_QUANTUM, value);
+        if (status == STATUS_IN_RESET && first_in_reset < 0) begin
+          first_in_reset = k;
+        end
+        if (status != STATUS_DONE && status != STATUS_IN_RESET && status != STATUS_TIMEOUT) begin
+          model.error($sformatf("node %0d: core reset %0d cycles into a ring write: status %0d", nodes[n], 4 * k, status));
+        end
+        if (value != QUANTUM_RESET && !(value == written && status == STATUS_DONE)) begin
+          model.error($sformatf("node %0d: core reset %0d cycles into a ring write (status %0d): QUANTUM reads 0x%08h", nodes[n], 4 * k,
+                                status, value));
+        end
+        if (first_in_reset >= 0 && k >= first_in_reset + 16 && value != QUANTUM_RESET) begin
+          model.error($sformatf("node %0d: a write held before a core reset %0d cycles into it took effect after the reset (status %0d, QUANTUM 0x%08h)",
+                                nodes[n], 4 * k, status, value));
+        end
+      end
+      if (first_in_reset < 0 || first_in_reset + 16 > 44) begin
+        model.error($sformatf("bench: no core reset fell inside a ring write to node %0d", nodes[n]));
+      end
+    end
     end_checks(CELLS);
     report();
   endtask
@@ -1321,6 +1466,7 @@ module itm_top_tb;
     logic [31:0] value;
     logic [31:0] map;
     int lowest;
+    int lengths [8];
     start_up(8, 4);
     model.threshold_check = 1'b1;
     model.strict_check = 1'b1;
@@ -1381,6 +1527,22 @@ module itm_top_tb;
     wait_ports_idle(4000);
     wait_core(400);
     set_max_cells(0, 288);
+
+    // every port: a short packet limit, with idle cycles between the cells of a packet
+    lengths = '{5, 6, 7, 8, 13, 1, 2, 11};
+    for (int p = 0; p < PORTS; p++) begin
+      set_max_cells(p, 6);
+      gen_inner_gap[p] = (p % 2 == 0) ? 1 : 3;
+      foreach (lengths[k]) begin
+        send(p, make_packet((3 * k + p) % 12, lengths[k], 32));
+      end
+    end
+    wait_ports_idle(6000);
+    wait_core(400);
+    for (int p = 0; p < PORTS; p++) begin
+      set_max_cells(p, 288);
+      gen_inner_gap[p] = 0;
+    end
 
     // jumbo frames over the threshold on every port, and a stream that lost its end
     packet = make_packet(4, 1500, 32);
@@ -1568,6 +1730,14 @@ module itm_top_tb;
     expect_reg(NODE_TOP, REG_OUTSTANDING, 0, 32'hffff_ffff, "OUTSTANDING after a stray credit");
     reg_write(NODE_TOP, REG_CREDIT_ERRORS, 32'h1234_5678);
     expect_reg(NODE_TOP, REG_CREDIT_ERRORS, 0, 32'hffff_ffff, "CREDIT_ERRORS cleared by a write");
+    for (int k = 1; k <= 13; k++) begin
+      credit_spurious = 1'b1;
+      wait_core(3 + k % 4);
+    end
+    wait_core(20);
+    expect_reg(NODE_TOP, REG_CREDIT_ERRORS, 13, 32'hffff_ffff, "CREDIT_ERRORS after 13 stray credits");
+    expect_reg(NODE_TOP, REG_OUTSTANDING, 0, 32'hffff_ffff, "OUTSTANDING after 13 stray credits");
+    reg_write(NODE_TOP, REG_CREDIT_ERRORS, 0);
 
     // the count did not go below zero: exactly the limit leaves with credits withheld
     reg_write(NODE_TOP, REG_EGRESS_CELLS, 0);
@@ -1676,26 +1846,15 @@ module itm_top_tb;
     logic [31:0] select;
     logic [31:0] select_mask;
     int base;
-    int ports [2];
-    int queues [2];
-    int classes [2];
+    int ports [4];
+    int queues [4];
+    int classes [4];
+    longint first;
     start_up(8, 4);
     model.no_drops = 1'b1;
 
     // statistics counters present
-    counters = 0;
-    for (int k = 0; k < 8; k++) begin
-      ring_access(OP_READ, 1, REG_COUNT + k, 0, status, value);
-      if (status == STATUS_DONE && counters == k) begin
-        counters = k + 1;
-      end else if (status != STATUS_NO_SUCH && !(status == STATUS_DONE && counters == k + 1)) begin
-        model.error($sformatf("COUNT_0_%0d: status %0d", k, status));
-      end
-    end
-    if (counters < 2 || counters > 6) begin
-      model.error($sformatf("%0d statistics counters per queue, the specification allows 2 to 6", counters));
-      counters = 2;
-    end
+    find_counters(counters);
     $display("NOTE ring: %0d counters per queue", counters);
     select_mask = 32'h0003_ffff;
 
@@ -1720,29 +1879,31 @@ module itm_top_tb;
       expect_reg(node, REG_COUNT + 8 * (node + 1) + counters - 1, 0, 32'hffff_ffff, "reset value");
     end
 
-    // read-write registers
+    // Read-write registers, written upwards with odd values and then downwards back to their resets, and
+    // read back in full after each pass, so a write that also lands on another register shows.
     for (int node = 1; node <= PORTS; node++) begin
-      reg_write(node, REG_CLASS_MAP_LO, 32'hff12_3456 ^ node);
-      expect_reg(node, REG_CLASS_MAP_LO, (32'hff12_3456 ^ node) & 32'h00ff_ffff, 32'hffff_ffff, "CLASS_MAP_LO written");
-      reg_write(node, REG_CLASS_MAP_LO, CLASS_MAP_LO_RESET);
-      reg_write(node, REG_CLASS_MAP_HI, 32'h00fe_dcba);
-      expect_reg(node, REG_CLASS_MAP_HI, 32'h00fe_dcba, 32'hffff_ffff, "CLASS_MAP_HI written");
-      reg_write(node, REG_CLASS_MAP_HI, CLASS_MAP_HI_RESET);
-      reg_write(node, REG_SHIFT, 32'hba98_7654);
-      expect_reg(node, REG_SHIFT, 32'hba98_7654, 32'hffff_ffff, "SHIFT written");
-      reg_write(node, REG_SHIFT, SHIFT_RESET);
-      reg_write(node, REG_QUANTUM, 32'h0180_ff7f);
-      expect_reg(node, REG_QUANTUM, 32'h0180_ff7f, 32'hffff_ffff, "QUANTUM written");
-      reg_write(node, REG_QUANTUM, QUANTUM_RESET);
-      reg_write(node, REG_QUANTUM_HI, 32'hdead_beef);
-      expect_reg(node, REG_QUANTUM_HI, 32'h0000_beef, 32'hffff_ffff, "QUANTUM_HI written");
-      reg_write(node, REG_QUANTUM_HI, QUANTUM_HI_RESET);
-      reg_write(node, REG_MAX_PKT_CELLS, 32'h0001_2345);
-      expect_reg(node, REG_MAX_PKT_CELLS, 32'h0000_0145, 32'hffff_ffff, "MAX_PKT_CELLS written");
-      reg_write(node, REG_MAX_PKT_CELLS, MAX_PKT_CELLS_RESET);
-      reg_write(node, REG_STAT_SELECT, 32'h0003_5ac1);
-      expect_reg(node, REG_STAT_SELECT, 32'h0003_5ac1, select_mask, "STAT_SELECT written");
-      reg_write(node, REG_STAT_SELECT, STAT_SELECT_RESET);
+      logic [31:0] written [7];
+      logic [31:0] kept [7];
+      logic [31:0] reset_values [7];
+      written = '{32'hff12_3456 ^ node, 32'h00fe_dcba ^ (node << 4), 32'hba98_7654, 32'h0180_ff7f ^ node, 32'hdead_beef ^ node,
+                  32'h0001_2345 + node, 32'h0003_5ac1};
+      kept = '{32'h00ff_ffff, 32'h00ff_ffff, 32'hffff_ffff, 32'hffff_ffff, 32'h0000_ffff, 32'h0000_01ff, select_mask};
+      reset_values = '{CLASS_MAP_LO_RESET, CLASS_MAP_HI_RESET, SHIFT_RESET, QUANTUM_RESET, QUANTUM_HI_RESET, MAX_PKT_CELLS_RESET,
+                       STAT_SELECT_RESET};
+      for (int address = REG_CLASS_MAP_LO; address <= REG_STAT_SELECT; address++) begin
+        reg_write(node, address, written[address]);
+      end
+      for (int address = REG_CLASS_MAP_LO; address <= REG_STAT_SELECT; address++) begin
+        expect_reg(node, address, written[address] & kept[address], address == REG_STAT_SELECT ? select_mask : 32'hffff_ffff,
+                   "register written upwards");
+      end
+      for (int address = REG_STAT_SELECT; address >= REG_CLASS_MAP_LO; address--) begin
+        reg_write(node, address, reset_values[address]);
+      end
+      for (int address = REG_CLASS_MAP_LO; address <= REG_STAT_SELECT; address++) begin
+        expect_reg(node, address, reset_values[address], address == REG_STAT_SELECT ? select_mask : 32'hffff_ffff,
+                   "register written downwards");
+      end
     end
     reg_write(NODE_TOP, REG_PORT_QUANTUM, 32'h1122_3344);
     expect_reg(NODE_TOP, REG_PORT_QUANTUM, 32'h1122_3344, 32'hffff_ffff, "PORT_QUANTUM written");
@@ -1799,9 +1960,9 @@ module itm_top_tb;
 
     // counters with every event select; a short packet limit gives exact drops
     model.no_drops = 1'b0;
-    ports = '{0, 3};
-    queues = '{1, 4};
-    classes = '{2, 8};
+    ports = '{0, 1, 2, 3};
+    queues = '{1, 2, 5, 4};
+    classes = '{2, 5, 11, 8};
     foreach (ports[n]) begin
       set_max_cells(ports[n], 2);
       base = 0;
@@ -1849,6 +2010,34 @@ module itm_top_tb;
     reg_write(NODE_TOP, REG_RING_STATUS, 0);
     expect_reg(NODE_TOP, REG_RING_STATUS, 0, 32'hffff_ffff, "RING_STATUS cleared by a write");
 
+    // A request cut short after three bytes ends within the time-out, with status 4 if it is answered, and the
+    // ring serves the next request.
+    for (int node = 0; node <= PORTS; node++) begin
+      while (ring_busy) begin
+        @(negedge clk_ring);
+      end
+      ring_busy = 1'b1;
+      ring_rx_q.delete();
+      ring_tx_length = 3;
+      ring_send(OP_READ, node, REG_SHIFT, 0);
+      ring_wait_sent();
+      first = ring_tx_first;
+      wait_ring(72);
+      if (ring_rx_q.size() > 1) begin
+        model.error($sformatf("a request to node %0d cut short gave %0d responses", node, ring_rx_q.size()));
+      end else if (ring_rx_q.size() == 1) begin
+        if (ring_rx_q[0].frame[42:40] != STATUS_TIMEOUT || ring_rx_q[0].first - first > 64) begin
+          model.error($sformatf("a request to node %0d cut short: status %0d after %0d ring cycles, expected 4 within 64", node,
+                                ring_rx_q[0].frame[42:40], ring_rx_q[0].first - first));
+        end
+      end
+      ring_rx_q.delete();
+      ring_busy = 1'b0;
+      expect_reg(node, REG_SHIFT, node == NODE_TOP ? 32'd0 : SHIFT_RESET, node == NODE_TOP ? 32'd0 : 32'hffff_ffff,
+                 "the request after one cut short");
+    end
+    expect_reg(NODE_TOP, REG_RING_STATUS, 0, 32'hffff_ffff, "RING_STATUS after requests cut short");
+
     drain();
     end_checks(CELLS);
     report();
@@ -1857,6 +2046,9 @@ module itm_top_tb;
   // Deficit round-robin weights with two ports (DR-11)
   task automatic test_drr();
     longint ratio;
+    int quanta_base [6];
+    int quanta [PORTS][6];
+    int quantum_sum [PORTS];
     start_up(8, 4);
     model.threshold_check = 1'b1;
     model.strict_check = 1'b1;
@@ -1920,6 +2112,59 @@ module itm_top_tb;
     traffic_off();
     drain();
     reg_write(1, REG_QUANTUM, QUANTUM_RESET);
+
+    // Six queues on every port, with quanta from 128 to 240 bytes so that deficits pass 128, cells of any
+    // length so that deficits also go below zero, and queues 4 and 5 weighted through QUANTUM_HI: each
+    // queue's bytes follow its quantum.
+    quanta_base = '{128, 144, 160, 176, 208, 240};
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] low;
+      logic [31:0] high;
+      quantum_sum[p] = 0;
+      for (int q = 0; q < 6; q++) begin
+        quanta[p][q] = quanta_base[(q + p) % 6];
+        quantum_sum[p] += quanta[p][q];
+      end
+      low = {8'(quanta[p][3]), 8'(quanta[p][2]), 8'(quanta[p][1]), 8'(quanta[p][0])};
+      high = {16'd0, 8'(quanta[p][5]), 8'(quanta[p][4])};
+      reg_write(p + 1, REG_QUANTUM, low);
+      reg_write(p + 1, REG_QUANTUM_HI, high);
+      expect_reg(p + 1, REG_QUANTUM_HI, high, 32'hffff_ffff, "QUANTUM_HI written");
+    end
+    // one credit every other cycle, so every queue stays backlogged
+    credit_spacing = 2;
+    credits_mode(CREDIT_SPACED);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 100, 16'h0fff, 64, 0);
+    end
+    wait_core(1500);
+    window_start();
+    wait_core(6000);
+    window_stop();
+    for (int p = 0; p < PORTS; p++) begin
+      longint total;
+      longint expected;
+      total = 0;
+      for (int q = 0; q < 6; q++) begin
+        total += window_port_queue_bytes[p][q];
+      end
+      $display("NOTE drr: port %0d queue bytes %0d %0d %0d %0d %0d %0d", p, window_port_queue_bytes[p][0],
+               window_port_queue_bytes[p][1], window_port_queue_bytes[p][2], window_port_queue_bytes[p][3],
+               window_port_queue_bytes[p][4], window_port_queue_bytes[p][5]);
+      for (int q = 0; q < 6; q++) begin
+        expected = total * quanta[p][q] / quantum_sum[p];
+        if (window_port_queue_bytes[p][q] < expected - quanta[p][q] - 64 || window_port_queue_bytes[p][q] > expected + quanta[p][q] + 64) begin
+          model.error($sformatf("port %0d queue %0d with quantum %0d of %0d: %0d of %0d bytes, expected %0d", p, q, quanta[p][q],
+                                quantum_sum[p], window_port_queue_bytes[p][q], total, expected));
+        end
+      end
+    end
+    traffic_off();
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(p + 1, REG_QUANTUM, QUANTUM_RESET);
+      reg_write(p + 1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
+    end
     end_checks(CELLS);
     report();
   endtask
@@ -1950,6 +2195,7 @@ module itm_top_tb;
       "race": test_race();
       "ring": test_ring();
       "drr": test_drr();
+      "handshake": test_handshake();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

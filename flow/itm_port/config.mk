@@ -27,6 +27,7 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan
 -include $(ITM_WORK)/outline.mk

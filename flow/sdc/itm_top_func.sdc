@@ -124,7 +124,8 @@ set_multicycle_path -hold -end 1 -from [get_clocks clk_half] -to $half_pins
 
 # mac_ready leaves a partition on an even clk_core edge, where clk_half rises,
 # and the MAC samples it on the next clk_half edge, two clk_core cycles later.
-set ready_pins [get_pins u_port*/mac_ready]
-set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -through $ready_pins -to [get_clocks clk_half]
+# Each top port macN_ready is driven only from partition N's mac_ready pin.
+set ready_ports [get_ports {mac0_ready mac1_ready mac2_ready mac3_ready}]
+set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to $ready_ports
 # Hold of mac_ready is checked against the clk_half edge at its launch.
-set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -through $ready_pins -to [get_clocks clk_half]
+set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to $ready_ports

@@ -1,0 +1,153 @@
+Runs
+====
+
+Each row is one run of the flow or the bench. Records of the runs that
+decided something are beside this table. Timing is at global placement, slow
+corner, with 5% derates and the specification's uncertainty; hold, overflow
+and DRC need a clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - clk_core WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells (synthesized)
+     - Area (um2)
+     - Record
+   * - p1
+     - partition
+     - global placement
+     - -25.9
+     - -0.146
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - 4,980 cells
+     - place_r1.rst
+   * - p2
+     - partition
+     - global placement
+     - +75.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 38,713
+     - 4,955 cells
+     - place_r1.rst
+   * - p3
+     - partition
+     - global placement
+     - +101.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 36,670
+     - 4,685 cells
+     - this table
+   * - t1
+     - top
+     - global placement
+     - -413.1
+     - -236.0
+     - not run
+     - not run
+     - not run
+     - 48,109
+     - 5,415 cells plus 25,153 SRAM
+     - place_r1.rst
+   * - t2
+     - top
+     - synthesis
+     - not placed
+     -
+     -
+     -
+     -
+     - 72,107
+     - 8,287 cells plus 25,153 SRAM
+     - bench_r3.rst
+   * - t3
+     - top
+     - global placement
+     - -426.9
+     - -9.729
+     - not run
+     - not run
+     - not run
+     - 48,295
+     - 5,585 cells plus 25,153 SRAM
+     - this table
+   * - bench r1
+     - top bench
+     - 11 runs
+     - 
+     -
+     -
+     -
+     -
+     -
+     - 7 of 11 passed
+     - bench_r1.rst
+   * - bench r2
+     - top bench
+     - 11 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11, 88 of 88 over 8 seeds
+     - bench_r1.rst
+   * - bench r3
+     - top bench
+     - 11 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11, 71 of 72 over 12 seeds
+     - bench_r3.rst
+   * - model r1
+     - protocol
+     - both models
+     -
+     -
+     -
+     -
+     -
+     -
+     - no error found
+     - model_r1.rst
+
+Own checks, each seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Failed on
+   * - ``scripts/sim_divider.sh``
+     - pass, 4 seeds, 3 releases each
+     - partition 3's start delayed one cycle (copies differ from the MAC)
+   * - ``scripts/sim_fourstate.sh``
+     - pass, 12 cells out, no unknown control output
+     - the egress sequence counter without its reset (unknown egr_meta)
+   * - ``scripts/check_floorplan.py``
+     - pass on p3 and t1
+     - a partition configured for M7 (``tests/cases/port_config_wrong_layer.mk``)
+   * - ``make model``
+     - pass
+     - forwarding from the link-write queue removed
