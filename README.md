@@ -21,8 +21,8 @@ columns around the write and read spine.
 
 This is a trial netlist: both levels are synthesized at full size and placed
 on their designed floorplans. Nothing has been routed yet, and the design is
-**not signed off**. Figures below come from commit FIGURES_COMMIT unless a row
-says otherwise.
+**not signed off**. Figures below come from the RTL and scripts of commit 9012f0d (runs p3, t3
+and bench r3) unless a row says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
