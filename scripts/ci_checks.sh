@@ -28,7 +28,7 @@ verdict() {
   "$@" | tee "$log"
   local status=${PIPESTATUS[0]}
   [ "$status" -eq 0 ] || return 1
-  tail -n 1 "$log" | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+  grep -E '^SIGNOFF ' "$log" | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
 step lock signoff lock
