@@ -151,3 +151,8 @@ Own checks, each seen to fail once on a bad input:
    * - ``make model``
      - pass
      - forwarding from the link-write queue removed
+
+A clean checkout ran ``bash .ci/run`` with an empty HOME in 21 minutes on this
+machine (8 flow threads). All steps passed but the two early sign-off steps,
+whose verdicts were SIGNOFF PARTIAL at both levels but were judged on the line
+that make printed after them; the script was fixed and the run repeated.
