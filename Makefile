@@ -54,5 +54,8 @@ sim-divider:
 sim-fourstate:
 	bash scripts/sim_fourstate.sh
 
+sim-link-worst:
+	bash scripts/sim_link_worst.sh
+
 .PHONY: help model bench bench-port ci early-port early-top early-top-placed check-floorplan-port \
-	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate
+	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate sim-link-worst

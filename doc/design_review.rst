@@ -250,15 +250,19 @@ Open after integration
      - Every link write in the window targets one bank while that bank is
        read on consecutive cycles. The hold stops grants one edge and
        launches two edges after the queue passes its watermark of 5, so
-       what was committed before it can take the queue to 5 + 21 = 26
+       what was committed before it can take the queue to 5 + 22 = 27
        entries, against 8.
      - serious
-     - Open. Planned, not built: the partition sends the old tail with its
-       write request, so the top makes the link write at allocation and the
-       window shortens to about six cycles. Until then the assertion
-       ``no_overflow`` flags an overflow, and the specification lists the
-       weakness.
-     - No run reaches it. The bench has not filled a queue beyond 5 entries
+     - Open. Making the link write at allocation, with the old tail sent
+       with the write request, was worked through and still leaves 5 + 19 =
+       24 entries, because launches and grants go on for two edges and one
+       edge after the flag. A fix must stop link writes before they are
+       committed or give the queues room for the whole window. Until then
+       the assertion ``no_overflow`` flags an overflow, and the
+       specification lists the weakness.
+     - ``scripts/sim_link_worst.sh`` fails: ``no_overflow`` fails with 8
+       entries, and 32 entries measure a peak of 27. No bench run reaches
+       the case
    * - DR-23
      - A freed pointer meets a free-list read in flight at a prefetch FIFO
        with one free entry. The protocol model at 2 cells per bank never

@@ -453,22 +453,31 @@ than W after edge t, the hold stops grants one edge late and launches two
 edges late, so the last grant is at edge t+1 and the last launch at edge t+2.
 
 What was committed before the hold still arrives. A link write enters the
-queue six cycles after its request was launched, and a push five cycles after
-its grant.
+queue six edges after its request was launched (response, ``lw_`` register,
+input stage), and a push six edges after its grant (``deq_`` pins, two dequeue
+registers, push register).
 
 * At most 16 link writes, from launches at edges t-5 to t+2.
-* At most 6 pushes, from grants at edges t-4 to t+1.
+* At most 7 pushes, from grants at edges t-5 to t+1.
 * Refill reads of grants at edges t-2 to t+1 take the bank at edges t+1 to
-  t+4, so the bank writes at least at edges t+5 to t+8.
+  t+4, so the bank writes at edges t+5 to t+8 and no earlier.
 
 The queue held at most W+3 after edge t, since three writes can enter at one
-edge. Counting arrivals against those writes, it peaks at edge t+8 at the
-latest, at no more than W+3+22-4 = W+21, or 26 entries, and nothing arrives
-after that while the hold lasts. The worst case needs every link write in the
-window to target the one bank, and 8 entries do not cover it. This is a known
-weakness of the design as it stands (DR-22 in the Leech-ITM design review). The
-assertion ``no_overflow`` in ``top_link_queue`` fails if a queue overflows, and
-no bench run has filled a queue beyond 5 entries.
+edge. All 23 arrivals have entered by edge t+8, against four bank writes, so
+the queue peaks at W+3+23-4 = W+22, or 27 entries, at edge t+8. Nothing
+arrives after that while the hold lasts. The worst case needs every link write
+in the window to target the one bank, and 8 entries do not cover it. This is a
+known weakness of the design as it stands (DR-22 in the Leech-ITM design
+review). The assertion ``no_overflow`` in ``top_link_queue`` fails if a queue
+overflows, and no bench run has filled a queue beyond 5 entries.
+
+``scripts/sim_link_worst.sh`` drives this case into ``top_link_ctrl`` alone. A
+small bench stands in for the rest of the slice and sends two link writes and
+a push to bank 3 in every cycle while a refill reads bank 3 in every cycle. It
+stops grants and launches with the latencies above and counts the bank's
+queue from the writes that enter it and leave it. With the design's 8 entries
+``no_overflow`` fails and writes are lost. Built with 32 entries, the same case
+peaks at 27 entries at edge t+8, as counted above.
 
 In the workload's steady state a bank receives about a quarter of a write per
 cycle and can write in seven cycles out of eight, and W = 5 leaves room for the
@@ -480,10 +489,21 @@ the specification's 36,000-cell plan by half again, mostly in the search for the
 newest queued write of a word, so the queues went back to 8 entries with a
 watermark of 5 (bench r3). The eight queues come to 8 x 8 x 33 = 2,112 flops.
 
-The fix that would close the weakness is planned and not built. The partition
-sends the old tail with its write request, so the top makes the link write at
-allocation. The window from a held request to its link write then shortens to
-about six cycles, and the worst case falls within the queue.
+Making the link write at allocation does not close the weakness on its own.
+If the partition sent the old tail with its write request, the link write
+would enter the queue four edges after its launch, through the same input
+stage. The count above then gives 12 link writes from launches at edges t-3
+to t+2 and the same 7 pushes against three bank writes, a peak of W+19 or 24
+entries, and W+17 or 22 without the input stage. The latency of the hold is
+what sets the peak. Launches stop two edges and grants one edge after the
+flag, so even a flag that counted every write already on its way would leave
+6 link writes and 3 pushes unseen. With the link write made at allocation
+that keeps the queue within T+6 for a flag threshold T, so 8 entries allow
+T = 2. In the workload, the writes queued at or on their way to the busiest
+bank already exceed 2 in 4 to 7% of cycles (seeds 1 to 3, counted from the
+``lw_`` pins with a temporary probe), and every hold costs an egress cell
+against the run's exact goal. A fix that keeps 8 entries has to stop link
+writes before they are committed, not only shorten their path.
 
 A parity error on a prefetch read abandons that bank's list. The bank then
 allocates only from its fresh-cell counter and prefetch FIFO, its listed cells
@@ -1076,8 +1096,9 @@ measures 2,000 cells in and 1,000 cells out per 1,000 core cycles. Bench r1
 passed seven of them, and its four faults are described with the changes they
 led to (port arbiter, bank pointer step, ring inputs and link-write queues).
 The runs are on RTL only. Gate-level runs have not been made, and no run forces
-free pointers into chosen banks, so the worst case of the link-write queues is
-reached by reasoning only.
+free pointers into chosen banks, so no run of this bench reaches the worst case
+of the link-write queues. ``scripts/sim_link_worst.sh`` drives it into the link
+controller alone (see Link-write queues).
 
 The mutant check caught 20 of 30 mutants in the general draw and 16 of 20 in
 the control logic on its first run. Checks aimed at the survivors (exact
@@ -1146,6 +1167,11 @@ outline and the loop bound have no script yet.
      - Icarus on the RTL as Yosys reads it. No control output is unknown after
        the reset stretch
      - Passes
+   * - ``scripts/sim_link_worst.sh``
+     - Verilator on ``top_link_ctrl`` with every link write and push of the
+       hold window sent to one bank while it is read in every cycle. No
+       ``no_overflow`` failure and no lost write
+     - Fails with 8 entries (DR-22). Passes with 32 entries, peak 27
    * - ``scripts/check_floorplan.py``
      - Placed-level floorplan and scan targets (utilization, keep-outs, pin
        sides, macro orientation, chains, routing layers)

@@ -4,7 +4,7 @@
 // read returns the newest pending write of its word, checked for parity.
 module top_link_ctrl #(
   // A queue above its watermark W stops grants one edge later and launches
-  // two edges later, so it can peak at W + 21 entries if every link write in
+  // two edges later, so it can peak at W + 22 entries if every link write in
   // that window meets one bank. Eight entries do not cover that case; they
   // hold the bench's traffic (at most 5 seen) at a fraction of the area.
   parameter int INDEX_BITS = 3,
