@@ -272,3 +272,19 @@ Open after integration
        the read's result be dropped. The RTL has not been checked against
        this rule.
      - Not yet run
+   * - DR-24
+     - The free count falls to about 60 cells and nearly all free cells sit
+       on the lists of three banks. Each list refills its prefetch FIFO at
+       most every other cycle, so the write-pointer promise fails and
+       ``wr_ready`` falls. The lost slots fill the partitions' skid FIFOs
+       and ``macN_ready`` falls, although the Verification table says it
+       never does in steady state.
+     - serious
+     - Open. The RTL follows the promise rule of the interface. An exact
+       rule on current counts was tried in a scratch copy and still lowered
+       ``wr_ready`` in 10 cycles. A faster refill (a second FIFO input, so
+       that a freed cell and a list read enter together) or a stated free
+       count below which ready may fall must be chosen.
+     - Workload at seed 6 fails: ``wr_ready`` low in 15 of 4,000 cycles,
+       ``macN_ready`` low in 44 port-cycles, 1,994 cells in per 1,000
+       cycles. Seeds 1 to 5 and 7 to 30 pass
