@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 BUILD := build
 
 help:
-	@echo "targets: model bench bench-port early ci signoff port-synth port-place top-synth top-place"
+	@echo "targets: model formal bench bench-port coverage early ci signoff port-synth port-place top-synth top-place"
 
 include mk/flow.mk
 
@@ -14,12 +14,26 @@ include mk/flow.mk
 model:
 	$(MAKE) -C model
 
+# proofs of the free list, one task a bank and a cover run, outside CI
+FORMAL_TASKS := bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 cover
+
+formal:
+	mkdir -p $(BUILD)/formal
+	cd formal && for task in $(FORMAL_TASKS); do \
+	  sby -f -d $(abspath $(BUILD))/formal/free_list_$$task free_list.sby $$task || exit 1; \
+	done
+
 # testbench at both levels
 bench:
 	$(SIGNOFF) run signoff/itm_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
 
 bench-port:
 	$(SIGNOFF) run signoff/itm_port.toml --only lock,design,bench --out $(BUILD)/signoff/bench_port
+
+# coverage of all bench runs together, at both levels
+coverage:
+	$(SIGNOFF) run signoff/itm_top.toml --only lock,design,coverage --out $(BUILD)/signoff/coverage_top
+	$(SIGNOFF) run signoff/itm_port.toml --only lock,design,coverage --out $(BUILD)/signoff/coverage_port
 
 ci:
 	bash scripts/ci_checks.sh
@@ -57,5 +71,8 @@ sim-fourstate:
 sim-link-worst:
 	bash scripts/sim_link_worst.sh
 
-.PHONY: help model bench bench-port ci early-port early-top early-top-placed check-floorplan-port \
-	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate sim-link-worst
+sim-free-list:
+	bash scripts/sim_free_list.sh
+
+.PHONY: help model bench bench-port coverage ci early-port early-top early-top-placed check-floorplan-port \
+	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate sim-link-worst sim-free-list formal

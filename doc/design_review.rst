@@ -268,10 +268,23 @@ Open after integration
        with one free entry. The protocol model at 2 cells per bank never
        reaches this case.
      - serious
-     - The specification requires that the freed pointer take the entry and
-       the read's result be dropped. The RTL has not been checked against
-       this rule.
-     - Not yet run
+     - The RTL starts no list read of a bank in the cycle before a freed
+       cell of that bank arrives, so the freed pointer takes the entry and
+       the list is left as it was. The specification now states this rule.
+     - ``make formal`` (one 1-induction proof a bank, 33 s) and
+       ``make sim-free-list`` pass; both fail on a copy whose read can start
+       into the collision
+   * - DR-25
+     - After a core reset, the ring node's clk_qtr side read its request
+       synchronizer's reset value as the request falling, and then carried
+       out a register access raised before the reset, against the interface
+       (Resets). Found from a line that coverage did not reach.
+     - serious
+     - Fixed. The request synchronizer is no longer reset with the core, so
+       the clk_qtr side waits for the ring's real request to fall.
+     - ``handshake`` run, now checking the response within three 4-cycle
+       steps after a status-2 response: fails 9 times on the old RTL, passes
+       on the fixed RTL
    * - DR-24
      - The free count falls to about 60 cells and nearly all free cells sit
        on the lists of three banks. Each list refills its prefetch FIFO at

@@ -425,10 +425,17 @@ list otherwise. The push is a write of the freed cell's link word, queued at
 that bank like a link write from a partition. The prefetch FIFO refills itself
 from the fresh-cell counter and then from its list, by reads of the list head.
 
-A freed pointer can meet a free-list read in flight at a prefetch FIFO with
-one free entry. The freed pointer then takes that entry, and the result of the
-read is dropped. The protocol model cannot reach this case at 2 cells per bank
-(see Verification), and the RTL has not yet been checked against this rule.
+A freed pointer must never meet a free-list read in flight at a prefetch FIFO
+with one free entry, since the read would then take the list head into a full
+FIFO. A list read of a bank is therefore not started in the cycle before a
+freed cell of that bank arrives (the dequeue loop's first register announces
+it). The freed pointer then takes the free entry, and the list is left as it
+was. ``make formal`` proves this for ``top_free_list`` alone, one task a bank,
+by 1-induction: no pointer is lost or duplicated, no FIFO is written when full,
+and no freed cell meets a read in flight. It assumes that a list read returns
+the newest link word, which the link controller's forwarding provides.
+``make sim-free-list`` drives the collision itself and fails on a copy of the
+module that starts the read.
 
 A link bank serves, in order of priority, a refill read, then the oldest queued
 write, then a prefetch read. Every link read returns the newest value of its
@@ -1137,8 +1144,8 @@ place, that each queue keeps its order and that nothing deadlocks.
 
 Banks hold 2 cells rather than the planned 3, because at 3 cells both models
 ran past five minutes. A free list therefore never holds two cells, and a freed
-cell never meets a free-list read in flight, so the rule for that case under
-Free lists is not checked. The pipeline model sets the watermark to 0 so that
+cell never meets a free-list read in flight. That case is covered by the proof
+and the directed simulation under Free lists. The pipeline model sets the watermark to 0 so that
 so few cells still reach the stall, and its allocator does not avoid the bank
 read in the write cycle, which two banks cannot do for two lanes. Both leave
 out admission, credits, parity errors, reset, the ring, statistics and cell

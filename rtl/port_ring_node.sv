@@ -49,9 +49,12 @@ module port_ring_node
   logic core_ready;
   logic core_ready_seen;
 
+  // The request synchronizer is left out of the core reset. Reset to 0, it
+  // let the clk_qtr side see the request low at once after a core reset and
+  // then carry out a request raised before it.
   sync_2ff #(.WIDTH(1)) u_request_sync (
     .clk   (clk_qtr),
-    .rst_n (rst_qtr_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_seen)
   );

@@ -31,9 +31,24 @@ verdict() {
   grep -E '^SIGNOFF ' "$log" | tail -n 1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
+# Coverage at both levels. --only leaves the verdict at SIGNOFF PARTIAL at best, so the coverage check's own
+# line must read PASS and the last verdict line PASS or PARTIAL.
+coverage_verdict() {
+  local level
+  local log
+  for level in itm_top itm_port; do
+    log=build/ci/coverage_$level.verdict
+    signoff run signoff/$level.toml --only lock,design,coverage --out build/ci/signoff_coverage_$level | tee "$log"
+    [ "${PIPESTATUS[0]}" -eq 0 ] || return 1
+    grep -Eq '^PASS +coverage ' "$log" || return 1
+    grep -E '^SIGNOFF ' "$log" | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL) ' || return 1
+  done
+}
+
 step lock signoff lock
 step docs python3 scripts/check_rst.py doc
 step bench_top verdict build/ci/bench_top.verdict signoff run signoff/itm_top.toml --only lock,design,bench,mutants --out build/ci/signoff_bench_top
+step coverage coverage_verdict
 step bench_port verdict build/ci/bench_port.verdict signoff run signoff/itm_port.toml --only lock,design,bench --out build/ci/signoff_bench_port
 step port_place make port-place
 step early_port verdict build/ci/early_port.verdict make early-port

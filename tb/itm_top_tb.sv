@@ -860,7 +860,8 @@ module itm_top_tb;
       EVENT_DEQ_CELLS: return model.served_cells[port][queue];
       EVENT_ENQ_BYTES: return model.served_bytes[port][queue];
       EVENT_DROP_BYTES: return model.offered_bytes[port][queue] - model.served_bytes[port][queue];
-      default: return model.served_bytes[port][queue];
+      EVENT_DEQ_BYTES: return model.served_bytes[port][queue];
+      default: return 0;
     endcase
   endfunction
 
@@ -1404,6 +1405,7 @@ module itm_top_tb;
     int nodes [3];
     int status;
     int first_in_reset;
+    int last_in_reset;
     logic [31:0] value;
     logic [31:0] written;
     longint start;
@@ -1411,6 +1413,7 @@ module itm_top_tb;
     nodes = '{1, 3, 4};
     foreach (nodes[n]) begin
       first_in_reset = -1;
+      last_in_reset = -1;
       for (int k = 0; k <= 44; k++) begin
         written = 32'h0102_0304 * (k + 2);
         while (ring_busy) begin
@@ -1445,6 +1448,16 @@ module itm_top_tb;
         if (value != QUANTUM_RESET && !(value == written && status == STATUS_DONE)) begin
           model.error($sformatf("node %0d: core reset %0d cycles into a ring write (status %0d): QUANTUM reads 0x%08h", nodes[n], 4 * k,
                                 status, value));
+        end
+        // Status 2 at step j means the node took the frame at least two clk_ring cycles after the core reset had
+        // reached clk_qtr. A reset up to three steps (13 ns) later therefore still began before the node took the
+        // frame, so the write arrived during the reset and must change no register.
+        if (last_in_reset >= 0 && k <= last_in_reset + 3 && value != QUANTUM_RESET) begin
+          model.error($sformatf("node %0d: a write that arrived during a core reset %0d cycles into it took effect (status %0d, QUANTUM 0x%08h)",
+                                nodes[n], 4 * k, status, value));
+        end
+        if (status == STATUS_IN_RESET) begin
+          last_in_reset = k;
         end
         if (first_in_reset >= 0 && k >= first_in_reset + 16 && value != QUANTUM_RESET) begin
           model.error($sformatf("node %0d: a write held before a core reset %0d cycles into it took effect after the reset (status %0d, QUANTUM 0x%08h)",
@@ -1582,6 +1595,7 @@ module itm_top_tb;
     logic [31:0] value;
     logic [31:0] list_status;
     int failed_port;
+    bit list_failed;
     longint lost_cells;
     packet_t packet;
     start_up(8, 4);
@@ -1664,6 +1678,84 @@ module itm_top_tb;
     for (int k = 0; k < 5; k++) begin
       send(0, make_packet(6, 5, 32));
       send(1, make_packet(7, 5, 32));
+    end
+    drain();
+    end_checks(CELLS);
+
+    // A free-list read fails parity. The first fill uses up the fresh cells and its drain puts every cell but
+    // the prefetched ones on its bank's list. With CREDIT_LIMIT at 0 nothing is granted, so during the next fill
+    // the only link reads are list reads, and they walk each list from its head.
+    model.no_drops = 1'b0;
+    // The model does not know how many cells the abandoned list takes, so drops are allowed a list's worth early.
+    model.free_margin += 256;
+    for (int p = 0; p < PORTS; p++) begin
+      set_shift(p, 32'h0000_0000);
+    end
+    set_credit_limit(0);
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 100, 16'hffff, 8, 0);
+    end
+    wait_core(2000);
+    set_credit_limit(24);
+    drain();
+    model.final_check();
+    expect_reg(NODE_TOP, REG_FREE_COUNT, CELLS, 32'hffff_ffff, "FREE_COUNT after the first fill");
+    set_credit_limit(0);
+    list_failed = 1'b0;
+    for (int round = 0; round < 4 && !list_failed; round++) begin
+      link_flip_bank = 5;
+      link_flip_word = 128;
+      link_flip_armed = 1'b1;
+      for (int p = 0; p < PORTS; p++) begin
+        traffic(p, 100, 16'hffff, 8, 0);
+      end
+      wait_core(2000);
+      list_failed = !link_flip_armed;
+      // The word was prefetched or last on the list, so it was allocated without a list read. The flip is
+      // disarmed before the drain, whose refill reads would otherwise find it, and the fill is repeated.
+      if (!list_failed) begin
+        link_flip_armed = 1'b0;
+        set_credit_limit(24);
+        drain();
+        model.final_check();
+        set_credit_limit(0);
+      end
+    end
+    if (!list_failed) begin
+      model.error("parity: the armed free-list word was never read in four fills");
+    end
+    expect_reg(NODE_TOP, REG_LIST_STATUS, 32'h20, 32'hffff_ffff, "LIST_STATUS after a list read failed parity in bank 5");
+    for (int p = 0; p < PORTS; p++) begin
+      expect_reg(p + 1, REG_STATUS, status_expected(p), 32'hffff_ffff, $sformatf("STATUS of port %0d after a list read failed", p));
+    end
+    set_credit_limit(24);
+    drain();
+    model.final_check();
+    reg_read(NODE_TOP, REG_FREE_COUNT, value);
+    lost_cells = CELLS - longint'(value);
+    $display("NOTE parity: free list of bank 5 abandoned with %0d cells", lost_cells);
+    if (lost_cells < 1 || lost_cells > 255) begin
+      model.error($sformatf("FREE_COUNT %0d after bank 5's list was abandoned, expected 1 to 255 cells fewer than %0d", value, CELLS));
+    end
+
+    // the abandoned cells stay lost until a core reset, and the slice keeps working
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 60, 16'hffff, 16, 0);
+    end
+    wait_core(3000);
+    drain();
+    model.final_check();
+    expect_reg(NODE_TOP, REG_FREE_COUNT, CELLS - 32'(lost_cells), 32'hffff_ffff, "FREE_COUNT after more traffic with a list abandoned");
+    expect_reg(NODE_TOP, REG_LIST_STATUS, 32'h20, 32'hffff_ffff, "LIST_STATUS after more traffic");
+    core_reset(4);
+    wait_core_ready();
+    model.free_margin -= 256;
+    expect_reg(NODE_TOP, REG_LIST_STATUS, 0, 32'hffff_ffff, "LIST_STATUS after the core reset");
+    expect_reg(NODE_TOP, REG_FREE_COUNT, CELLS, 32'hffff_ffff, "FREE_COUNT after the core reset");
+    model.no_drops = 1'b1;
+    for (int k = 0; k < 5; k++) begin
+      send(2, make_packet(3, 5, 32));
+      send(3, make_packet(12, 5, 32));
     end
     drain();
     end_checks(CELLS);
@@ -1984,6 +2076,23 @@ module itm_top_tb;
         check_counters(ports[n], queues[n], select, counters);
         base += counters;
       end
+
+      // selects 6 and 7 count nothing
+      select = 32'd0;
+      for (int k = 0; k < counters; k++) begin
+        select[3*k +: 3] = 3'(6 + (k + n) % 2);
+      end
+      reg_write(ports[n] + 1, REG_STAT_SELECT, select);
+      for (int k = 0; k < counters; k++) begin
+        reg_write(ports[n] + 1, REG_COUNT + 8 * queues[n] + k, 32'hffff_ffff);
+      end
+      model.clear_stats(ports[n], queues[n]);
+      for (int k = 0; k < 6; k++) begin
+        send(ports[n], make_packet(classes[n], 5, 17));
+      end
+      wait_ports_idle(1000);
+      wait_core(200);
+      check_counters(ports[n], queues[n], select, counters);
       reg_write(ports[n] + 1, REG_COUNT + 8 * queues[n], 0);
       expect_reg(ports[n] + 1, REG_COUNT + 8 * queues[n], 0, 32'hffff_ffff, "counter cleared by a write");
       set_max_cells(ports[n], 288);

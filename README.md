@@ -57,7 +57,6 @@ Open, each listed in signoff/pending or the design review with its figure:
 
 - Top clk_core at placement is -427 ps, all at partition pins but one internal path at -6 ps. The partition abstract was written before a clock tree and shifts its pins by its 595 ps clock path under ideal clocks; a post-tree abstract, and the project's flat timing, must judge these paths.
 - Link-write queues of 8 entries do not cover the worst case of W + 22 = 27 entries (DR-22, `scripts/sim_link_worst.sh`); moving the link write to allocation time alone leaves W + 19 = 24.
-- A freed pointer that meets a free-list read in flight at a prefetch FIFO with one free entry: the rule is specified, the RTL has not been checked against it (DR-23).
 - Mutant survivors: forwarding from the partitions' lw_ pins (unreachable under the specified timing), the retime launch toggle, the divider bypass in test mode and one ring synchronizer reset.
 - One of 72 extra-seed bench runs (seed 6 of the workload) drops macN_ready for 44 port-cycles (DR-24): with about 60 free cells, nearly all in three banks, the write-pointer promise of the interface lowers wr_ready. The rule itself is open; the bench is unchanged and the run stays a listed miss.
 - Both levels are above the planned cell counts (partition 36,670 against 24,000; top 48,295 against 18,000).
