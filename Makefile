@@ -68,6 +68,36 @@ sim-divider:
 sim-fourstate:
 	bash scripts/sim_fourstate.sh
 
+# scan shift through every chain of both routed levels
+sim-scan: sim-scan-port sim-scan-top
+
+sim-scan-port:
+	bash scripts/sim_scan.sh port
+
+sim-scan-top:
+	bash scripts/sim_scan.sh top
+
+# CI: the placed partition's chains, and a refusal of a chain with two
+# registers swapped, seen on the failing chain only
+sim-scan-placed: port-place
+	bash scripts/sim_scan.sh --odb $(PORT_PLACED) --out $(BUILD)/scan/placed port
+
+sim-scan-refuses: port-place
+	@mkdir -p $(BUILD)/scan
+	! bash scripts/sim_scan.sh --odb $(PORT_PLACED) --out $(BUILD)/scan/refuses --break tests/cases/scan_break_port.txt port > $(BUILD)/scan/refuses.log 2>&1
+	grep -q '^chain 1, reset low: FAIL' $(BUILD)/scan/refuses.log
+	! grep -q '^chain 0, .*FAIL' $(BUILD)/scan/refuses.log
+
+# both levels to GDS, then signoff and the own checks (scripts/make_signoff.sh)
+signoff:
+	bash scripts/make_signoff.sh
+
+# bump feed points for the top's IR-drop analysis, from its floorplan
+power-sources: top-place
+	ITM_ODB=$(TOP_RESULTS)/2_floorplan.odb ITM_OUT=$(abspath $(BUILD))/power_sources.toml \
+		openroad -no_init -no_splash -exit flow/scripts/power_sources.tcl
+	python3 scripts/splice_power.py $(BUILD)/power_sources.toml signoff/itm_top.toml
+
 sim-link-worst:
 	bash scripts/sim_link_worst.sh
 
@@ -75,4 +105,5 @@ sim-free-list:
 	bash scripts/sim_free_list.sh
 
 .PHONY: help model bench bench-port coverage ci early-port early-top early-top-placed check-floorplan-port \
-	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate sim-link-worst sim-free-list formal
+	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate sim-link-worst sim-free-list formal \
+	sim-scan sim-scan-port sim-scan-top sim-scan-placed sim-scan-refuses signoff power-sources

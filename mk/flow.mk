@@ -21,6 +21,7 @@ PORT_PLACED := $(PORT_RESULTS)/3_3_place_gp.odb
 PORT_LEF := $(PORT_RESULTS)/itm_port.lef
 PORT_SLOW_LIB := $(PORT_RESULTS)/itm_port_slow.lib
 PORT_FAST_LIB := $(PORT_RESULTS)/itm_port_fast.lib
+PORT_TYPICAL_LIB := $(PORT_RESULTS)/itm_port_typical.lib
 TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED := $(TOP_RESULTS)/3_3_place_gp.odb
 
@@ -50,7 +51,7 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
 endef
 
-.PHONY: port-synth port-place port-abstract top-synth top-place FORCE
+.PHONY: port-synth port-place port-cts port-route port-views top-synth top-place top-cts top-route FORCE
 FORCE:
 
 # port partition: synthesis
@@ -85,31 +86,81 @@ $(PORT_WORK)/stamps/place.done: $(PORT_WORK)/stamps/place.hash
 
 port-place: $(PORT_WORK)/stamps/place.done
 
-# port partition views for the top, one session a corner
-$(PORT_WORK)/stamps/abstract.done: $(PORT_WORK)/stamps/place.done
-	$(ORFS_PORT) ABSTRACT_SOURCE=3_3_place_gp CORNERS=slow do-generate_abstract
-	$(ORFS_PORT) ABSTRACT_SOURCE=3_3_place_gp CORNERS=fast do-generate_abstract
-	$(ORFS_PORT) ABSTRACT_SOURCE=3_3_place_gp CORNERS=typical do-generate_abstract
+# port partition: resizing, detailed placement and clock tree
+CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/divider_taps.tcl flow/scripts/repair_hold.tcl \
+	flow/scripts/report_clocks.tcl
+ROUTE_SCRIPTS := flow/scripts/pre_grt.tcl
+
+$(PORT_WORK)/stamps/cts.hash: FORCE $(PORT_WORK)/stamps/place.done
+	$(call content_hash,$(PORT_WORK)/stamps/place.hash $(CTS_SCRIPTS) flow/itm_port/backend.mk flow/sdc/itm_port_func.sdc,$(ORFS_PORT))
+
+$(PORT_WORK)/stamps/cts.done: $(PORT_WORK)/stamps/cts.hash
+	rm -f $(PORT_RESULTS)/3_4_* $(PORT_RESULTS)/3_5_* $(PORT_RESULTS)/3_place.*
+	$(ORFS_PORT) clean_cts
+	$(ORFS_PORT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_PORT) do-cts
+	$(ORFS_PORT) run RUN_SCRIPT=$(abspath flow/scripts/repair_hold.tcl) RUN_LOG_NAME_STEM=4_2_repair_hold \
+		ITM_ODB=$(PORT_RESULTS)/4_1_cts.odb ITM_OUT=$(PORT_RESULTS)/4_cts.odb
+	$(ORFS_PORT) run RUN_SCRIPT=$(abspath flow/scripts/report_clocks.tcl) RUN_LOG_NAME_STEM=report_clocks \
+		ITM_ODB=$(PORT_RESULTS)/4_cts.odb ITM_SDC_CHECK=$(abspath flow/sdc/itm_port_func.sdc) ITM_REPORT=$(PORT_REPORTS)/clocks_cts.txt
 	touch $@
 
-port-abstract: $(PORT_WORK)/stamps/abstract.done
+port-cts: $(PORT_WORK)/stamps/cts.done
+
+# port partition: global and detailed routing, fill and GDS
+$(PORT_WORK)/stamps/route.hash: FORCE $(PORT_WORK)/stamps/cts.done
+	$(call content_hash,$(PORT_WORK)/stamps/cts.hash $(ROUTE_SCRIPTS) flow/itm_port/backend.mk,$(ORFS_PORT))
+
+$(PORT_WORK)/stamps/route.done: $(PORT_WORK)/stamps/route.hash
+	$(ORFS_PORT) clean_route clean_finish
+	$(ORFS_PORT) do-route
+	$(ORFS_PORT) do-finish
+	$(ORFS_PORT) do-gds
+	touch $@
+
+port-route: $(PORT_WORK)/stamps/route.done
+
+# port partition views for the top, one session a corner. CI writes them from
+# the placed partition (PORT_VIEW_SOURCE = place), which gives the top's early
+# checks pin timing under ideal clocks only.
+PORT_VIEW_SOURCE ?= final
+ifeq ($(PORT_VIEW_SOURCE),final)
+PORT_VIEW_STAGE := route
+PORT_VIEW_INPUTS := ITM_ODB=$(PORT_RESULTS)/6_final.odb ITM_SPEF=$(PORT_RESULTS)/6_final.spef
+else
+PORT_VIEW_STAGE := place
+PORT_VIEW_INPUTS := ITM_ODB=$(PORT_PLACED)
+endif
+VIEW_SCRIPT = $(ORFS_PORT) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+	$(PORT_VIEW_INPUTS) ITM_SDC_CHECK=$(abspath flow/sdc/itm_port_func.sdc)
+
+$(PORT_WORK)/stamps/views.hash: FORCE $(PORT_WORK)/stamps/$(PORT_VIEW_STAGE).done
+	$(call content_hash,$(PORT_WORK)/stamps/$(PORT_VIEW_STAGE).hash flow/scripts/write_views.tcl flow/sdc/itm_port_func.sdc,$(VIEW_SCRIPT))
+
+$(PORT_WORK)/stamps/views.done: $(PORT_WORK)/stamps/views.hash
+	$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_slow ITM_CORNER=slow ITM_LIB=$(PORT_SLOW_LIB) ITM_LEF=$(PORT_LEF)
+	$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_fast ITM_CORNER=fast ITM_LIB=$(PORT_FAST_LIB)
+	$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_typical ITM_CORNER=typical ITM_LIB=$(PORT_TYPICAL_LIB)
+	touch $@
+
+port-views: $(PORT_WORK)/stamps/views.done
 
 # top: synthesis, with the partition as a hardened block
-$(TOP_WORK)/stamps/synth.hash: FORCE $(PORT_WORK)/stamps/abstract.done
-	$(call content_hash,$(TOP_RTL) $(SYNTH_SCRIPTS) flow/synth/blackboxes.tcl flow/itm_top/config.mk flow/sdc/itm_top_func.sdc $(PORT_LEF) $(PORT_SLOW_LIB) $(PORT_FAST_LIB),$(ORFS_TOP))
+$(TOP_WORK)/stamps/synth.hash: FORCE
+	$(call content_hash,$(TOP_RTL) $(SYNTH_SCRIPTS) flow/synth/blackboxes.tcl flow/itm_top/config.mk flow/sdc/itm_top_func.sdc,$(ORFS_TOP))
 
 $(TOP_WORK)/stamps/synth.done: $(TOP_WORK)/stamps/synth.hash
 	touch $(TOP_WORK)/outline.mk
 	$(ORFS_TOP) clean_synth
-	$(ORFS_TOP) synth
+	$(ORFS_TOP) $(TOP_NETLIST)
 	$(FLOW_PYTHON) flow/scripts/synth_summary.py $(TOP_REPORTS)/synth_stat.txt | tee $(TOP_REPORTS)/synth_summary.txt
 	touch $@
 
 top-synth: $(TOP_WORK)/stamps/synth.done
 
 # top: floorplan, macros, scan swap, placement and scan stitching
-$(TOP_WORK)/stamps/place.hash: FORCE $(TOP_WORK)/stamps/synth.done
-	$(call content_hash,$(TOP_NETLIST) $(PLACE_SCRIPTS) flow/itm_top/config.mk flow/itm_top/pins.tcl flow/itm_top/macros.tcl flow/itm_top/pdn.tcl flow/sdc/itm_top_func.sdc,$(ORFS_TOP) $(TOP_OUTLINE))
+$(TOP_WORK)/stamps/place.hash: FORCE $(TOP_WORK)/stamps/synth.done $(PORT_WORK)/stamps/views.done
+	$(call content_hash,$(TOP_NETLIST) $(PORT_LEF) $(PORT_SLOW_LIB) $(PORT_FAST_LIB) $(PLACE_SCRIPTS) flow/itm_top/config.mk flow/itm_top/pins.tcl flow/itm_top/macros.tcl flow/itm_top/pdn.tcl flow/sdc/itm_top_func.sdc,$(ORFS_TOP) $(TOP_OUTLINE))
 
 $(TOP_WORK)/stamps/place.done: $(TOP_WORK)/stamps/place.hash
 	$(FLOW_PYTHON) flow/scripts/outline.py --stat $(TOP_REPORTS)/synth_stat.txt \
@@ -126,3 +177,35 @@ $(TOP_WORK)/stamps/place.done: $(TOP_WORK)/stamps/place.hash
 	touch $@
 
 top-place: $(TOP_WORK)/stamps/place.done
+
+# top: resizing, detailed placement and clock tree
+TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/itm_top/pre_cts.tcl flow/itm_top/post_cts.tcl
+
+$(TOP_WORK)/stamps/cts.hash: FORCE $(TOP_WORK)/stamps/place.done
+	$(call content_hash,$(TOP_WORK)/stamps/place.hash $(TOP_CTS_SCRIPTS) flow/itm_top/backend.mk flow/sdc/itm_top_func.sdc,$(ORFS_TOP))
+
+$(TOP_WORK)/stamps/cts.done: $(TOP_WORK)/stamps/cts.hash
+	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.*
+	$(ORFS_TOP) clean_cts
+	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_TOP) do-cts
+	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/scripts/repair_hold.tcl) RUN_LOG_NAME_STEM=4_2_repair_hold \
+		ITM_ODB=$(TOP_RESULTS)/4_1_cts.odb ITM_OUT=$(TOP_RESULTS)/4_cts.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/scripts/report_clocks.tcl) RUN_LOG_NAME_STEM=report_clocks \
+		ITM_ODB=$(TOP_RESULTS)/4_cts.odb ITM_SDC_CHECK=$(abspath flow/sdc/itm_top_func.sdc) ITM_REPORT=$(TOP_REPORTS)/clocks_cts.txt
+	touch $@
+
+top-cts: $(TOP_WORK)/stamps/cts.done
+
+# top: global and detailed routing, fill and GDS
+$(TOP_WORK)/stamps/route.hash: FORCE $(TOP_WORK)/stamps/cts.done
+	$(call content_hash,$(TOP_WORK)/stamps/cts.hash $(ROUTE_SCRIPTS) flow/itm_top/layer_rc.tcl flow/itm_top/backend.mk,$(ORFS_TOP))
+
+$(TOP_WORK)/stamps/route.done: $(TOP_WORK)/stamps/route.hash
+	$(ORFS_TOP) clean_route clean_finish
+	$(ORFS_TOP) do-route
+	$(ORFS_TOP) do-finish
+	$(ORFS_TOP) do-gds
+	touch $@
+
+top-route: $(TOP_WORK)/stamps/route.done

@@ -53,11 +53,16 @@ step bench_port verdict build/ci/bench_port.verdict signoff run signoff/itm_port
 step port_place make port-place
 step early_port verdict build/ci/early_port.verdict make early-port
 step top_synth make top-synth
+step port_views make port-views PORT_VIEW_SOURCE=place
 step early_top verdict build/ci/early_top.verdict make early-top
 step fourstate make sim-fourstate
 step floorplan_port make check-floorplan-port
 step floorplan_refuses make check-floorplan-refuses
 step divider make sim-divider
+step scan_port make sim-scan-placed
+step scan_refuses make sim-scan-refuses
+step formal make formal
+step free_list make sim-free-list
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -42,8 +42,5 @@ export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(ITM_FLOW)/scripts/scan_stitch.tcl
 export ITM_SCAN_CHAINS = 2
 
-# clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ITM_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-export SKIP_REPORT_METRICS = 1
+# clock tree, routing and finishing
+include $(ITM_FLOW)/itm_port/backend.mk

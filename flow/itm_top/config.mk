@@ -29,6 +29,7 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	$(ITM_PORT_RESULTS)/itm_port.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_GDS = $(ITM_PORT_RESULTS)/6_final.gds
 
 # slow and fast corners for every repair, with the macros' views in both
 export CORNERS = slow fast
@@ -51,11 +52,5 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(ITM_FLOW)/scripts/scan_stitch.tcl
 export ITM_SCAN_CHAINS = 8
 
-# clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(ITM_FLOW)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-export SKIP_REPORT_METRICS = 1
-
-# M8 and M9 carry straps, and the platform gives them no resistance
-export PRE_FINAL_REPORT_TCL = $(ITM_FLOW)/itm_top/layer_rc.tcl
+# clock tree, routing and finishing
+include $(ITM_FLOW)/itm_top/backend.mk

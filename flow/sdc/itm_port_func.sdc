@@ -37,8 +37,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_core clk_ring}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The partition's timing views are written without drivers (ITM_VIEW), since
+# write_timing_model would count the clock driver into every arc.
+if {![info exists ::env(ITM_VIEW)]} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk_core clk_ring}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -1,0 +1,50 @@
+#!/bin/bash
+# Both levels from RTL to GDS, then signoff and the project's own checks.
+# Each stage's wall time goes to build/signoff/stage_times.txt.
+cd "$(dirname "$0")/.."
+mkdir -p build/signoff
+times=build/signoff/stage_times.txt
+: > "$times"
+status=0
+
+stage() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "=== $name: $*"
+  "$@" > "build/signoff/$name.log" 2>&1
+  local result=$?
+  local seconds=$(( $(date +%s) - start ))
+  printf '%-20s %6d s  exit %d\n' "$name" "$seconds" "$result" | tee -a "$times"
+  return $result
+}
+
+# a check's failure is recorded and the run goes on; a flow stage's stops it
+check() {
+  stage "$@" || status=1
+}
+
+stage port_synth make port-synth || exit 1
+stage port_place make port-place || exit 1
+stage port_cts make port-cts || exit 1
+stage port_route make port-route || exit 1
+stage port_views make port-views || exit 1
+stage top_synth make top-synth || exit 1
+stage top_place make top-place || exit 1
+stage top_cts make top-cts || exit 1
+stage top_route make top-route || exit 1
+
+check signoff_port signoff run signoff/itm_port.toml --out build/signoff/itm_port
+check signoff_top signoff run signoff/itm_top.toml --out build/signoff/itm_top
+check flat_timing make flat-timing
+check clock_insertion make clock-insertion
+check targets make check-targets
+check scan_port make sim-scan-port
+check scan_top make sim-scan-top
+check divider make sim-divider
+check fourstate make sim-fourstate
+
+for level in itm_port itm_top; do
+  grep -E '^SIGNOFF ' "build/signoff/signoff_${level#itm_}.log" | tail -n 1
+done
+exit $status
