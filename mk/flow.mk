@@ -88,7 +88,7 @@ port-place: $(PORT_WORK)/stamps/place.done
 
 # port partition: resizing, detailed placement and clock tree
 CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/divider_taps.tcl flow/scripts/repair_hold.tcl \
-	flow/scripts/report_clocks.tcl
+	flow/scripts/report_clocks.tcl flow/sdc/itm_port_shift.sdc flow/sdc/itm_top_shift.sdc
 ROUTE_SCRIPTS := flow/scripts/pre_grt.tcl
 
 $(PORT_WORK)/stamps/cts.hash: FORCE $(PORT_WORK)/stamps/place.done
@@ -101,6 +101,8 @@ $(PORT_WORK)/stamps/cts.done: $(PORT_WORK)/stamps/cts.hash
 	$(ORFS_PORT) do-cts
 	$(ORFS_PORT) run RUN_SCRIPT=$(abspath flow/scripts/repair_hold.tcl) RUN_LOG_NAME_STEM=4_2_repair_hold \
 		ITM_ODB=$(PORT_RESULTS)/4_1_cts.odb ITM_OUT=$(PORT_RESULTS)/4_cts.odb
+	$(ORFS_PORT) run RUN_SCRIPT=$(abspath flow/scripts/repair_hold.tcl) RUN_LOG_NAME_STEM=4_3_repair_hold_shift \
+		ITM_ODB=$(PORT_RESULTS)/4_cts.odb ITM_OUT=$(PORT_RESULTS)/4_cts.odb ITM_SDC=$(abspath flow/sdc/itm_port_shift.sdc)
 	$(ORFS_PORT) run RUN_SCRIPT=$(abspath flow/scripts/report_clocks.tcl) RUN_LOG_NAME_STEM=report_clocks \
 		ITM_ODB=$(PORT_RESULTS)/4_cts.odb ITM_SDC_CHECK=$(abspath flow/sdc/itm_port_func.sdc) ITM_REPORT=$(PORT_REPORTS)/clocks_cts.txt
 	touch $@
@@ -191,6 +193,8 @@ $(TOP_WORK)/stamps/cts.done: $(TOP_WORK)/stamps/cts.hash
 	$(ORFS_TOP) do-cts
 	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/scripts/repair_hold.tcl) RUN_LOG_NAME_STEM=4_2_repair_hold \
 		ITM_ODB=$(TOP_RESULTS)/4_1_cts.odb ITM_OUT=$(TOP_RESULTS)/4_cts.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/scripts/repair_hold.tcl) RUN_LOG_NAME_STEM=4_3_repair_hold_shift \
+		ITM_ODB=$(TOP_RESULTS)/4_cts.odb ITM_OUT=$(TOP_RESULTS)/4_cts.odb ITM_SDC=$(abspath flow/sdc/itm_top_shift.sdc)
 	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/scripts/report_clocks.tcl) RUN_LOG_NAME_STEM=report_clocks \
 		ITM_ODB=$(TOP_RESULTS)/4_cts.odb ITM_SDC_CHECK=$(abspath flow/sdc/itm_top_func.sdc) ITM_REPORT=$(TOP_REPORTS)/clocks_cts.txt
 	touch $@

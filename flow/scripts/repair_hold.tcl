@@ -1,4 +1,5 @@
-# Hold repair at the fast corner alone, after the tree
+# Hold repair at the fast corner alone, after the tree, in the mode whose
+# SDC is ITM_SDC (func, then shift)
 #
 # Loaded with the slow corner as well, the divided clocks take the slow
 # latency up to their divider, and the repair chases misses that the fast

@@ -10,6 +10,12 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift: every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# Shift never captures. The scan flops' checks on D are conditioned on SE in
+# their Liberty, which the timer does not apply to checks, so they are
+# disabled here; otherwise paths between clock branches that only capture
+# would be timed as shift paths.
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
