@@ -823,6 +823,35 @@ partition column, and its skew is held to 100 ps like every other domain. In
 ``shift`` the same trees carry scan_clk through the muxes, and the chains cross
 between branches only through lockup latches.
 
+Clock tree implementation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder (TritonCTS, BUFx12 buffers, wires estimated on M5) builds
+one tree for each clock net. Three steps around it put the sinks where the
+plan wants them.
+
+* The divider registers and the bypass inputs of the clock muxes are moved
+  to the root of the core clock (the clk_core pin in the partition, the core
+  clock mux's output at the top), and the registers and the inverters behind
+  them are upsized and placed beside their mux. Left on the register tree,
+  they were clocked at its full insertion, and the divided domains arrived
+  about 300 ps after clk_core (partition, SS: 567 ps against 257 ps). Moved,
+  they arrive 55 ps after it, as planned (303 ps against 247 ps).
+* At the top the SRAM clock pins are taken off the clock before the tree is
+  built and connected afterwards to the net above the nearest leaf buffer of
+  the ungated core tree, about one buffer delay before the flops that drive
+  them. A leaf behind a clock gate is never used, since the SRAM must see
+  every edge.
+* Hold is repaired at the fast corner alone, first in ``func`` and then in
+  ``shift``. With both corners loaded, a divided clock takes the slow corner's
+  latency up to its divider at the fast corner too, and the repair chased
+  about 2,000 misses of up to 87 ps that the fast corner alone does not have.
+  The repair after global routing keeps both corners and fixes only misses
+  beyond 60 ps.
+
+``flow/scripts/report_clocks.tcl`` reports the mean arrival, slack and latency
+range of each clock after the tree, one corner a session.
+
 Floorplan
 ---------
 

@@ -107,11 +107,21 @@ module itm_port
     end
   end
 
+  // Simulation only: the checks start once a reset has acted, since a start
+  // from random state has registers that no reset has set yet.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The MAC and free-count pins are registered by clk_core flops that load on
   // half_edge, and the partition's constraints time those pins over two core
   // cycles on that proof. From the first div_start on, half_edge is high
   // exactly before the core edges where clk_half rises.
-  half_edge_phase : assert property (@(posedge clk_core) disable iff (test_mode)
+  half_edge_phase : assert property (@(posedge clk_core) disable iff (test_mode || !checks_on)
     (div_start || half_edge == !clk_half) |=> half_edge == !clk_half);
 
   // resets per clock

@@ -546,12 +546,22 @@ module itm_top (
     .credit_error_event (credit_error)
   );
 
+  // Simulation only: the checks start once a reset has acted, since a start
+  // from random state has registers that no reset has set yet.
+  bit checks_on = 1'b0;
+
+  always @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // dequeue loop bound: grant pins at edge 0, deq_ at edge 2, lr_ at edge 4,
   // so the partition writes its head slot at edge 5, within 6
   for (genvar p = 0; p < 4; p++) begin : g_loop
-    deq_follows_grant : assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    deq_follows_grant : assert property (@(posedge core_clock) disable iff (!core_reset_n || !checks_on)
       $past(grant_valid[p], 2) |-> deq_valid[p]);
-    refill_follows_deq : assert property (@(posedge core_clock) disable iff (!core_reset_n)
+    refill_follows_deq : assert property (@(posedge core_clock) disable iff (!core_reset_n || !checks_on)
       $past(deq_valid[p] && deq_refill[p], 2) |-> lr_valid[p]);
   end
 

@@ -164,10 +164,20 @@ module top_free_list (
       end
     end
 
-    no_pop_empty : assert property (@(posedge clk) disable iff (!rst_n)
+  // Simulation only: the checks start once a reset has acted, since a start
+  // from random state has registers that no reset has set yet.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+    no_pop_empty : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !prefetch_pop[b] || prefetch_count[b] != 3'd0);
 
-    head_has_room : assert property (@(posedge clk) disable iff (!rst_n)
+    head_has_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !head_pending[b] || (room[b] && !freed_here[b]));
   end
 

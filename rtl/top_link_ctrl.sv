@@ -263,11 +263,21 @@ module top_link_ctrl #(
 
   assign above_watermark = |queue_above;
 
+  // Simulation only: the checks start once a reset has acted, since a start
+  // from random state has registers that no reset has set yet.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ports 0 and 1, and ports 2 and 3, answer in different slots
-  lanes_single : assert property (@(posedge clk) disable iff (!rst_n)
+  lanes_single : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(lw_valid[0] && lw_valid[1]) && !(lw_valid[2] && lw_valid[3]));
 
-  single_dequeue : assert property (@(posedge clk) disable iff (!rst_n)
+  single_dequeue : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (deq_valid & (deq_valid - 4'd1)) == 4'd0);
 
 endmodule

@@ -133,7 +133,17 @@ module top_link_queue #(
     end
   end
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+  // Simulation only: the checks start once a reset has acted, since a start
+  // from random state has registers that no reset has set yet.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     32'(count) + 32'(pushes) - 32'(pop) <= DEPTH);
 
 endmodule

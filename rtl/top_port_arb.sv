@@ -225,10 +225,20 @@ module top_port_arb (
     end
   end
 
-  one_grant : assert property (@(posedge clk) disable iff (!rst_n) (granted & (granted - 4'd1)) == 4'd0);
+  // Simulation only: the checks start once a reset has acted, since a start
+  // from random state has registers that no reset has set yet.
+  bit checks_on = 1'b0;
 
-  no_repeat : assert property (@(posedge clk) disable iff (!rst_n) (granted & winner) == 4'd0);
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
 
-  pins_follow : assert property (@(posedge clk) disable iff (!rst_n) grant_valid == granted);
+  one_grant : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (granted & (granted - 4'd1)) == 4'd0);
+
+  no_repeat : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (granted & winner) == 4'd0);
+
+  pins_follow : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) grant_valid == granted);
 
 endmodule

@@ -292,11 +292,21 @@ module top_wr_alloc (
     wr_resp_ptr[3] <= lane_ptr[1];
   end
 
+  // Simulation only: the checks start once a reset has acted, since a start
+  // from random state has registers that no reset has set yet.
+  bit checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // a promised request always finds its own bank
-  lane_has_bank : assert property (@(posedge clk) disable iff (!rst_n)
+  lane_has_bank : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (!lane_valid[0] || (lane_bank[0] & ~read_onehot) != '0) && (!lane_valid[1] || (lane_bank[1] & ~read_onehot) != '0));
 
-  lanes_apart : assert property (@(posedge clk) disable iff (!rst_n)
+  lanes_apart : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(lane_valid[0] && lane_valid[1] && lane_bank[0] == lane_bank[1]));
 
 endmodule

@@ -67,6 +67,15 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
+[[timing.offset]]
+name = ["u_clk_div.half_phase*", "u_clk_div.qtr_phase*"]
+reason = "divider registers clocked one buffer below the clk_core pin, ahead of the register tree, so that the divided clocks arrive as the latency plan sets out; div_start reaches them from a top register with 1111 ps less the top's 444 ps"
+
+[[allow]]
+what = "unread_input"
+names = ["lr_word[24]"]
+reason = "parity bit of the link word; the top checks it and drives lr_perr, so the partition does not read it"
+
 [files]
 synth = "build/flow/itm_port/results/asap7/itm_port/base/1_2_yosys.v"
 odb = "build/flow/itm_port/results/asap7/itm_port/base/6_final.odb"
@@ -95,3 +104,13 @@ reason = "lockup latches where a scan chain moves to another clock branch"
 scheme = "synchroniser"
 from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_ready"]
 reason = "four-phase request and acknowledge between clk_ring and clk_qtr, each side behind sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_op", "u_ring_node.request_addr", "u_ring_node.request_data"]
+reason = "held on the clk_ring side while the request is high; the clk_qtr side loads them only once u_request_sync shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.qtr_data", "u_ring_node.qtr_status"]
+reason = "held on the clk_qtr side while the acknowledge is high; the clk_ring side loads them only once u_acknowledge_sync shows it"

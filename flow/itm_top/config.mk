@@ -14,6 +14,9 @@ export VERILOG_FILES = $(addprefix $(ITM_ROOT)/,$(shell python3 $(ITM_FLOW)/scri
 export SDC_FILE = $(ITM_FLOW)/sdc/itm_top_func.sdc
 export ITM_SDC = $(SDC_FILE)
 export SYNTH_HDL_FRONTEND = slang
+# Arrays stay registers with their names, so that the netlist can be matched
+# with the RTL register by register.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SYNTH_CANONICALIZE_TCL = $(ITM_FLOW)/synth/blackboxes.tcl
 export SYNTH_BLACKBOXES = itm_port
 export SYNTH_HIERARCHICAL = 0

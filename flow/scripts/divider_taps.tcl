@@ -1,4 +1,4 @@
-# Divider registers and clock-mux bypass inputs on the clock root
+# Divider registers and clock-mux bypass inputs one buffer below the clock root
 #
 # The tree builder clocks the divider registers at the full insertion of the
 # register tree, and each divided clock then gets a tree of its own behind the
@@ -16,6 +16,15 @@ foreach inst [$block getInsts] {
   }
 }
 set moved 0
+
+# One buffer from the root drives the divider registers and the bypass
+# inputs, so that the root net meets no register directly and its slew stays
+# within the clock limit. It is placed beside the first mux found.
+set tap_net [odb::dbNet_create $block divider_clock]
+set tap_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] divider_clock_buffer]
+[$tap_buffer findITerm A] connect $root
+[$tap_buffer findITerm Y] connect $tap_net
+$tap_net setSigType CLOCK
 
 foreach mux [$block getInsts] {
   if {![regexp {u_(half|qtr)_mux\.mux$} [$mux getName]]} {
@@ -49,8 +58,13 @@ foreach mux [$block getInsts] {
     error "divider_taps: no divider register behind [$mux getName]"
   }
 
-  [$register findITerm CLK] connect $root
-  [$mux findITerm A1] connect $root
+  [$register findITerm CLK] connect $tap_net
+  [$mux findITerm A1] connect $tap_net
+  if {$moved == 0} {
+    lassign [$mux getLocation] x y
+    $tap_buffer setLocation [expr {$x - 2160}] $y
+    $tap_buffer setPlacementStatus PLACED
+  }
 
   # The scan flop has only QN, so an inverter stands between it and the mux.
   # Both are upsized and moved beside the mux, which sits at its tree's root.
@@ -62,7 +76,7 @@ foreach mux [$block getInsts] {
     $first setLocation [expr {$x - 540}] $y
   }
   incr moved
-  puts "divider_taps: [$register getName] and [$mux getName]/A1 on [$root getName]"
+  puts "divider_taps: [$register getName] and [$mux getName]/A1 on [$tap_net getName], buffered from [$root getName]"
 }
 if {$moved == 0} {
   error "divider_taps: no divided-clock mux found"
