@@ -439,12 +439,18 @@ module that starts the read.
 
 A link bank serves, in order of priority, a refill read, then the oldest queued
 write, then a prefetch read. Every link read returns the newest value of its
-word, forwarded from a partition's ``lw_`` pins, the top's link input stage or
-the bank's write queue when a write to that word is still pending. The protocol
-model needs the forwarding from the link-write queue. Without it a refill read
-a link word that was never written, because the response came two cycles
-before the grant. Forwarding from the ``lw_`` pins and the input stage was
-never needed under the specified timing, and it is kept as margin.
+word, forwarded from the pending writes when a write to that word is still
+pending. The search for a pending write runs in the cycle of the SRAM access,
+from the registered pointer (edge 3 to 4), over the top's link input stage and
+the bank's write queue. Writes that were on the ``lw_`` pins in the request
+cycle are in the input stage by then, and the bank's queue loses no entry at
+edge 3 because the bank is busy with the read, so the search sees the same
+writes as one made behind the pins. Made behind the pins, it was about 1.3 ns
+deep and missed the core period by 390 ps at placement. The protocol model
+needs the forwarding from the link-write queue. Without it a refill read a
+link word that was never written, because the response came two cycles before
+the grant. Forwarding from the input stage was never needed under the
+specified timing, and it is kept as margin.
 
 Link-write queues
 ~~~~~~~~~~~~~~~~~
@@ -831,12 +837,17 @@ one tree for each clock net. Three steps around it put the sinks where the
 plan wants them.
 
 * The divider registers and the bypass inputs of the clock muxes are moved
-  to the root of the core clock (the clk_core pin in the partition, the core
-  clock mux's output at the top), and the registers and the inverters behind
-  them are upsized and placed beside their mux. Left on the register tree,
-  they were clocked at its full insertion, and the divided domains arrived
-  about 300 ps after clk_core (partition, SS: 567 ps against 257 ps). Moved,
-  they arrive 55 ps after it, as planned (303 ps against 247 ps).
+  to one clock buffer below the root of the core clock (the clk_core pin in
+  the partition, the core clock mux's output at the top), and the registers
+  and the inverters behind them are upsized and placed beside their mux. Left
+  on the register tree, they were clocked at its full insertion, and the
+  divided domains arrived about 300 ps after clk_core (partition, SS: 567 ps
+  against 257 ps). Moved, they arrive 55 ps after it when driven from the pin
+  (303 ps against 247 ps) and about 90 ps after it behind the buffer, which
+  the sign-off's clock checks need (327 ps against 234 ps, CTS stage). The
+  divider registers are listed as timing offsets in the sign-off
+  configurations, since ``div_start`` reaches them about 200 ps before the
+  mean clock arrival.
 * At the top the SRAM clock pins are taken off the clock before the tree is
   built and connected afterwards to the net above the nearest leaf buffer of
   the ungated core tree, about one buffer delay before the flops that drive
@@ -1142,8 +1153,9 @@ counters after drains and resets, every writable register written and read
 back, stray credits, short ring frames, small MAX_PKT_CELLS, deficits above
 128, and a core reset at each offset into a ring write in the handshake run)
 raised that to 27 of 30 and 19 of 20, against bars of 26 and 14. Of the
-survivors, forwarding from the partitions' ``lw_`` pins cannot be reached
-under the specified timing, as the protocol model also found, and the divider
+survivors, forwarding from the partitions' ``lw_`` pins (now from the input
+stage) cannot be reached under the specified timing, as the protocol model
+also found, and the divider
 bypass is used only with ``test_mode`` high, which no bench run sets.
 
 Two small Murphi models check the buffer-manager protocol, and ``make model``

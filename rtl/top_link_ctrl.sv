@@ -1,7 +1,9 @@
 // Link bank ports. A refill read from a partition's deq_ pins takes its bank
 // first, then the oldest queued link write, then a free-list read. Partition
 // link writes pass an input stage into per-bank write queues, and a refill
-// read returns the newest pending write of its word, checked for parity.
+// read returns the newest pending write of its word, checked for parity. The
+// pending writes are searched in the cycle of the SRAM access, from the
+// registered pointer, since the search did not fit behind the deq_ pins.
 module top_link_ctrl #(
   // A queue above its watermark W stops grants one edge later and launches
   // two edges later, so it can peak at W + 22 entries if every link write in
@@ -75,8 +77,6 @@ module top_link_ctrl #(
 
   logic               forward_hit;
   logic [24:0]        forward_word;
-  logic               forward_hit_registered;
-  logic [24:0]        forward_word_registered;
 
   logic [10:0]        first_ptr;
   logic               first_refill;
@@ -154,7 +154,7 @@ module top_link_ctrl #(
       .write_valid     (queue_write[b]),
       .write_address   (queue_write_address[b]),
       .write_word      (queue_write_word[b]),
-      .lookup_address  (refill_ptr[7:0]),
+      .lookup_address  (first_ptr[7:0]),
       .lookup_hit      (queue_hit[b]),
       .lookup_word     (queue_word[b]),
       .above_watermark (queue_above[b])
@@ -177,26 +177,24 @@ module top_link_ctrl #(
     );
   end
 
-  // forwarding, newest first: lw_ pins, input stage, bank queue
+  // Forwarding in the cycle after the request, newest first: input stage,
+  // then the refill bank's queue. The bank was busy with the read at edge 3,
+  // so its queue lost no entry there, and the writes on the lw_ pins in the
+  // request cycle are in the input stage now. The search therefore sees the
+  // same writes as one made behind the pins.
   always_comb begin
     forward_hit = 1'b0;
     forward_word = '0;
     for (int b = 0; b < 8; b++) begin
-      if (refill_bank[b] && queue_hit[b]) begin
+      if (first_refill && first_ptr[10:8] == 3'(b) && queue_hit[b]) begin
         forward_hit = 1'b1;
         forward_word = queue_word[b];
       end
     end
     for (int l = 0; l < 2; l++) begin
-      if (stage_valid[l] && stage_address[l] == refill_ptr) begin
+      if (first_refill && stage_valid[l] && stage_address[l] == first_ptr) begin
         forward_hit = 1'b1;
         forward_word = stage_word[l];
-      end
-    end
-    for (int p = 0; p < 4; p++) begin
-      if (lw_valid[p] && lw_addr[p] == refill_ptr) begin
-        forward_hit = 1'b1;
-        forward_word = lw_word[p];
       end
     end
   end
@@ -206,11 +204,9 @@ module top_link_ctrl #(
     if (!rst_n) begin
       first_valid <= 1'b0;
       first_refill <= 1'b0;
-      forward_hit_registered <= 1'b0;
     end else begin
       first_valid <= |deq_valid;
       first_refill <= refill_valid;
-      forward_hit_registered <= forward_hit;
     end
   end
 
@@ -219,14 +215,13 @@ module top_link_ctrl #(
     first_port <= dequeue_port;
     first_queue <= dequeue_queue;
     first_meta <= dequeue_meta;
-    forward_word_registered <= forward_word;
   end
 
   assign first_bank = first_ptr[10:8];
 
   // link word, edge 4
   assign bank_word = bank_read_word[first_ptr[10:8]];
-  assign checked_word = forward_hit_registered ? forward_word_registered : bank_word;
+  assign checked_word = forward_hit ? forward_word : bank_word;
   assign checked_parity = ^checked_word;
 
   always_ff @(posedge clk) begin
