@@ -15,3 +15,7 @@ export PRE_FINAL_REPORT_TCL = $(ITM_FLOW)/itm_top/layer_rc.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(ITM_FLOW)/scripts/pre_grt.tcl
+
+# Timing repair works on the worst fifth of the failing endpoints. On the
+# whole set it ran past ten minutes at the tree without converging.
+export TNS_END_PERCENT = 20
