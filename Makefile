@@ -9,6 +9,7 @@ help:
 	@echo "targets: model formal bench bench-port coverage early ci signoff port-synth port-place top-synth top-place"
 
 include mk/flow.mk
+include mk/checks.mk
 
 # protocol models, outside CI
 model:

@@ -1195,9 +1195,9 @@ were written are rules under Queues and Free lists, and the ``race`` run
 covers offsets around the grant. With forwarding from the link-write queue
 removed, the pipeline model fails after 42,199 states.
 
-The project's own scripts are listed below. Scan shift through every chain,
-flat timing of both levels, insertion delay, skew, SLVT share, channel width,
-outline and the loop bound have no script yet.
+The project's own scripts are listed below. Each was seen to fail once on a
+bad input, as the table says. Their results on the final layouts are in the
+README and runs/.
 
 .. list-table:: Project scripts
    :header-rows: 1
@@ -1220,6 +1220,36 @@ outline and the loop bound have no script yet.
        hold window sent to one bank while it is read in every cycle. No
        ``no_overflow`` failure and no lost write
      - Fails with 8 entries (DR-22). Passes with 32 entries, peak 27
+   * - ``scripts/sim_scan.sh``
+     - Traces every chain of a level's database (through the partitions at
+       the top) and shifts a pseudo-random sequence through all chains at
+       once in Verilator, at each chain's traced length and polarity
+     - Fails on a chain with two registers swapped (``make
+       sim-scan-refuses``, in CI), on a database without chains and on a
+       missing tool or file
+   * - ``scripts/flat_timing.tcl``
+     - OpenSTA on both levels' final netlists and SPEFs, one session for each
+       mode and corner, with the partitions' divided clocks from
+       ``scripts/flat_clocks.sdc``. Setup at SS, hold at SS and FF, the
+       report of every path between ratio domains with its edge pair and
+       exceptions, and the partition pins against the abstract-based run
+     - Fails with the flat clocks left out (13,104 registers without a
+       clock) and on a missing SPEF
+   * - ``scripts/clock_insertion.tcl``
+     - Insertion from the clk_core pin to every clk_core flop and SRAM clock
+       pin (595 ps) and to every divided-clock flop (714 ps), and the skew
+       of each domain across both levels (100 ps), at SS
+     - Fails on a top without a clock tree
+   * - ``scripts/check_targets.py``
+     - SLVT share of each level and of the hierarchy (28%), utilization at
+       global placement (58% and 52%), channels (12 um), outline ratio and
+       long side, the partitions on the west edge, and the dequeue loop's
+       register stages from the grant to the head slot (edge 5, bound 6)
+     - Fails on a partition with 30% of its cells swapped to SLVT and on one
+       with two extra stages on the ``lr_`` pins
+   * - ``make formal``, ``scripts/sim_free_list.sh``
+     - The free-list rule of DR-23 (see Free lists)
+     - Fail on a copy whose list read can start into the collision
    * - ``scripts/check_floorplan.py``
      - Placed-level floorplan and scan targets (utilization, keep-outs, pin
        sides, macro orientation, chains, routing layers)
