@@ -16,6 +16,9 @@ export PRE_FINAL_REPORT_TCL = $(ITM_FLOW)/itm_top/layer_rc.tcl
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(ITM_FLOW)/scripts/pre_grt.tcl
 
-# Timing repair works on the worst fifth of the failing endpoints. On the
-# whole set it ran past ten minutes at the tree without converging.
+# Timing repair works on the worst fifth of the failing endpoints, 300
+# iterations at most. The link controller's forwarding search misses the
+# period by about 390 ps at placement, and the repair ran past 15 minutes at
+# the tree without converging.
 export TNS_END_PERCENT = 20
+export ITM_REPAIR_ITERATIONS = 300

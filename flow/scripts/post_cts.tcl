@@ -49,7 +49,11 @@ estimate_parasitics -placement
 # corner's latency up to its divider at the fast corner too, which showed
 # 2,000 hold misses of up to 87 ps that the fast corner alone does not have.
 # Hold is repaired in a session of its own (repair_hold.tcl).
-repair_timing_helper -setup
+if {[info exists ::env(ITM_REPAIR_ITERATIONS)]} {
+  repair_timing_helper -setup -max_iterations $::env(ITM_REPAIR_ITERATIONS)
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 
 # supplies of the cells added here
