@@ -170,6 +170,7 @@ $(TOP_WORK)/stamps/place.done: $(TOP_WORK)/stamps/place.hash
 		$(TOP_OUTLINE) --partition-lef $(PORT_LEF) --partitions 4 \
 		--out $(TOP_WORK)/outline.mk
 	$(ORFS_TOP) clean_floorplan clean_place
+	$(ORFS_TOP) do-1_synth
 	$(ORFS_TOP) do-floorplan
 	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/scripts/check_place.tcl) RUN_LOG_NAME_STEM=check_place \
