@@ -392,7 +392,6 @@ module itm_top_tb;
   bit ring_pin_before = 1'b1;
   longint ring_fall = -1000;
   longint ring_rise = -1000;
-  bit ring_reset_done = 1'b0;
   bit ring_garbage = 1'b0;
 
   function automatic bit core_quiet();
@@ -415,6 +414,13 @@ module itm_top_tb;
   longint window_queue_bytes [QUEUES];
   longint window_port_queue_bytes [PORTS][QUEUES];
   longint egress_cells_total = 0;
+
+  // Turns of one queue of one port: bytes of its cells at the egress between cells of the port's other queues
+  bit turn_watch = 1'b0;
+  int turn_port = 0;
+  int turn_queue = 0;
+  int turn_bytes = 0;
+  int turn_run_bytes [$];
 
   // Every core cycle, at the falling edge: sample, check, then drive.
   always @(negedge clk_core) begin
@@ -492,6 +498,14 @@ module itm_top_tb;
     if (egr_valid && checks_on && !core_quiet()) begin
       model.egress_cell(egr_data, egr_meta, core_cycle);
       egress_cells_total++;
+      if (turn_watch && int'(egr_meta[1:0]) == turn_port) begin
+        if (int'(egr_meta[4:2]) == turn_queue) begin
+          turn_bytes += int'(egr_meta[13:8]);
+        end else if (turn_bytes > 0) begin
+          turn_run_bytes.push_back(turn_bytes);
+          turn_bytes = 0;
+        end
+      end
       if (sched_active) begin
         cells_seen++;
         credit_due.push_back(next_due());
@@ -605,11 +619,6 @@ module itm_top_tb;
     end
     if (rst_ring_n && !ring_pin_before) begin
       ring_rise = ring_cycle;
-      // The random pins of the start-up give pulses below the 4-cycle minimum, which leave
-      // the ring in its power-up state, so frames are judged only after a full-length reset.
-      if (ring_rise - ring_fall >= 3) begin
-        ring_reset_done = 1'b1;
-      end
     end
     ring_pin_before = rst_ring_n;
     if (checks_on && !rst_ring_n && ring_cycle >= ring_fall + 3 && ring_out_valid) begin
@@ -633,7 +642,7 @@ module itm_top_tb;
         ring_rx_count = 0;
       end
     end else if (ring_rx_count != 0) begin
-      if (checks_on && ring_reset_done && rst_ring_n && ring_cycle > ring_fall + 3) begin
+      if (checks_on && rst_ring_n && ring_cycle > ring_fall + 3) begin
         model.error($sformatf("ring response frame of %0d bytes at ring cycle %0d", ring_rx_count, ring_cycle));
       end
       ring_rx_count = 0;
@@ -810,6 +819,19 @@ module itm_top_tb;
     end
     if (waited >= limit) begin
       model.error("MAC ports did not finish their packets");
+    end
+  endtask
+
+  // Wait until a given number of cells is out and not credited back
+  task automatic wait_outstanding(int count, int limit);
+    int waited;
+    waited = 0;
+    while (cells_seen - credits_given != count && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      model.error($sformatf("bench: %0d cells outstanding after %0d cycles, expected %0d", cells_seen - credits_given, limit, count));
     end
   endtask
 
@@ -1478,6 +1500,9 @@ module itm_top_tb;
     report();
   endtask
 
+  // The free count reaches admission a few clk_half cycles late, and each of those cycles can let in one cell.
+  localparam int FREE_LAG_CELLS = 4;
+
   // Framing faults (DR-7, DR-18)
   task automatic test_framing();
     packet_t packet;
@@ -1486,6 +1511,11 @@ module itm_top_tb;
     logic [31:0] map;
     int lowest;
     int lengths [8];
+    int shifts [QUEUES];
+    logic [31:0] shift_word;
+    int held;
+    int expected;
+    int cls;
     start_up(8, 4);
     model.threshold_check = 1'b1;
     model.strict_check = 1'b1;
@@ -1562,6 +1592,42 @@ module itm_top_tb;
       set_max_cells(p, 288);
       gen_inner_gap[p] = 0;
     end
+
+    // Each queue of port 0 its own SHIFT. With nothing granted, each queue in turn is offered more cells than
+    // it may take, and its length settles where it meets the free count shifted by that queue's SHIFT.
+    shifts = '{3, 5, 4, 6, 2, 7, 8, 1};
+    shift_word = 32'd0;
+    foreach (shifts[q]) begin
+      shift_word[4*q +: 4] = 4'(shifts[q]);
+    end
+    set_shift(0, shift_word);
+    set_credit_limit(0);
+    held = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      expected = 0;
+      while (expected < ((CELLS - held - expected) >> shifts[q])) begin
+        expected++;
+      end
+      cls = 0;
+      while (model.queue_of(0, cls) != q) begin
+        cls++;
+      end
+      repeat (expected + 12) begin
+        send(0, make_packet(cls, 1, 32));
+      end
+      wait_ports_idle(4000);
+      wait_core(100);
+      reg_read(1, REG_QLEN + q, value);
+      $display("NOTE framing: queue %0d with SHIFT %0d holds %0d cells, threshold reached at %0d", q, shifts[q], value, expected);
+      if (int'(value) < expected || int'(value) > expected + FREE_LAG_CELLS) begin
+        model.error($sformatf("port 0 queue %0d with SHIFT %0d holds %0d cells with %0d in other queues, expected %0d", q, shifts[q],
+                              value, held, expected));
+      end
+      held += int'(value);
+    end
+    set_credit_limit(24);
+    drain();
+    set_shift(0, SHIFT_RESET);
 
     // jumbo frames over the threshold on every port, and a stream that lost its end
     packet = make_packet(4, 1500, 32);
@@ -2228,6 +2294,68 @@ module itm_top_tb;
     drain();
     reg_write(1, REG_QUANTUM, QUANTUM_RESET);
 
+    // A queue that runs empty keeps no credit, so its next turn starts from one quantum. Port 0 holds a cell of
+    // queue 0 and a lone cell of queue 4, and their two credits are released at each offset from the transfer of
+    // a second queue-0 cell, so that queue 4 runs empty at every point of the turn moving on. Queue 4 then gets
+    // 16 full cells against a backlogged queue 0, and no turn of it may pass its quantum of 255 bytes by more
+    // than one cell. Queue 0 has a quantum of one cell while the lone cells leave, so that its turn ends with its
+    // first cell, and 96 bytes afterwards, so that it sends a cell in each of its turns.
+    reg_write(1, REG_QUANTUM_HI, 32'h0000_40ff);
+    turn_port = 0;
+    turn_queue = 4;
+    for (int offset = 0; offset < 16; offset++) begin
+      packet_t second;
+      int longest;
+      wait_outstanding(0, 1000);
+      credits_mode(CREDIT_HOLD);
+      repeat (6) begin
+        send(1, make_packet(2, 4, 32));
+      end
+      wait_ports_idle(1000);
+      wait_outstanding(credit_limit_now, 1000);
+      reg_write(1, REG_QUANTUM, 32'h4040_4020);
+      send(0, make_packet(0, 1, 32));
+      send(0, make_packet(8, 1, 32));
+      wait_core(60);
+      second = make_packet(0, 1, 32);
+      send(0, second);
+      while (!(last_transfer_uid[0] == second.uid)) begin
+        @(negedge clk_core);
+      end
+      release_count = 2;
+      release_at = last_transfer_cycle[0] + offset;
+      wait_core(80);
+
+      reg_write(1, REG_QUANTUM, 32'h4040_4060);
+      repeat (2) begin
+        send(0, make_packet(0, 4, 32));
+      end
+      repeat (16) begin
+        send(0, make_packet(8, 1, 32));
+      end
+      wait_ports_idle(1000);
+      turn_run_bytes.delete();
+      turn_bytes = 0;
+      turn_watch = 1'b1;
+      credit_spacing = 8;
+      credits_mode(CREDIT_SPACED);
+      wait_core(260);
+      turn_watch = 1'b0;
+      longest = 0;
+      foreach (turn_run_bytes[k]) begin
+        if (turn_run_bytes[k] > longest) begin
+          longest = turn_run_bytes[k];
+        end
+      end
+      if (longest > 255 + 32) begin
+        model.error($sformatf("queue 4 of port 0, empty at offset %0d: a turn of %0d bytes with a quantum of 255", offset, longest));
+      end
+      credits_mode(CREDIT_AUTO);
+    end
+    drain();
+    reg_write(1, REG_QUANTUM, QUANTUM_RESET);
+    reg_write(1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
+
     // Six queues on every port, with quanta from 128 to 240 bytes so that deficits pass 128, cells of any
     // length so that deficits also go below zero, and queues 4 and 5 weighted through QUANTUM_HI: each
     // queue's bytes follow its quantum.
@@ -2246,13 +2374,11 @@ module itm_top_tb;
       reg_write(p + 1, REG_QUANTUM_HI, high);
       expect_reg(p + 1, REG_QUANTUM_HI, high, 32'hffff_ffff, "QUANTUM_HI written");
     end
-    // One credit every other cycle against four ports at line rate, and packets of at most 4 cells:
-    // each queue then fills to its threshold and is refilled every few dozen cycles, so every queue
-    // stays backlogged. Long packets leave the buffer to a few queues, which starves the others.
+    // one credit every other cycle, so every queue stays backlogged
     credit_spacing = 2;
     credits_mode(CREDIT_SPACED);
     for (int p = 0; p < PORTS; p++) begin
-      traffic(p, 100, 16'h0fff, 4, 0);
+      traffic(p, 100, 16'h0fff, 64, 0);
     end
     wait_core(1500);
     window_start();
