@@ -167,4 +167,32 @@ foreach entry $::sram_clocks {
     [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# MAC pins: left to sign-off's hold check, not repaired. Their hold misses
+# (about 100 ps at FF on some 1,100 pins) come from the partitions' internal
+# clock latency against the budget at the top's clk_half mean, and the
+# repair's buffers did not fit the 6.5 um strip west of the partitions
+# (DPL-0036). The nets from the MAC ports to the partition pins are marked
+# dont_touch, which the hold repair respects.
+set untouched 0
+foreach bterm [$block getBTerms] {
+  if {![string match mac* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  $net setDoNotTouch 1
+  incr untouched
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          [$other getNet] setDoNotTouch 1
+          incr untouched
+        }
+      }
+    }
+  }
+}
+puts "post_cts: $untouched MAC nets left to sign-off's hold check"
+
 source $::env(ITM_FLOW)/scripts/post_cts.tcl
