@@ -274,17 +274,6 @@ Open after integration
      - ``make formal`` (one 1-induction proof a bank, 33 s) and
        ``make sim-free-list`` pass; both fail on a copy whose read can start
        into the collision
-   * - DR-25
-     - After a core reset, the ring node's clk_qtr side read its request
-       synchronizer's reset value as the request falling, and then carried
-       out a register access raised before the reset, against the interface
-       (Resets). Found from a line that coverage did not reach.
-     - serious
-     - Fixed. The request synchronizer is no longer reset with the core, so
-       the clk_qtr side waits for the ring's real request to fall.
-     - ``handshake`` run, now checking the response within three 4-cycle
-       steps after a status-2 response: fails 9 times on the old RTL, passes
-       on the fixed RTL
    * - DR-24
      - The free count falls to about 60 cells and nearly all free cells sit
        on the lists of three banks. Each list refills its prefetch FIFO at
@@ -301,3 +290,45 @@ Open after integration
      - Workload at seed 6 fails: ``wr_ready`` low in 15 of 4,000 cycles,
        ``macN_ready`` low in 44 port-cycles, 1,994 cells in per 1,000
        cycles. Seeds 1 to 5 and 7 to 30 pass
+   * - DR-25
+     - After a core reset, the ring node's clk_qtr side read its request
+       synchronizer's reset value as the request falling, and then carried
+       out a register access raised before the reset, against the interface
+       (Resets). Found from a line that coverage did not reach.
+     - serious
+     - Fixed. The request synchronizer is no longer reset with the core, so
+       the clk_qtr side waits for the ring's real request to fall.
+     - ``handshake`` run, now checking the response within three 4-cycle
+       steps after a status-2 response: fails 9 times on the old RTL, passes
+       on the fixed RTL
+   * - DR-26
+     - The top's stock clock tree crosses the 400 um core from the south pin
+       in about 450 ps. Across the hierarchy clk_core reaches flops at 311 to
+       770 ps and the SRAM pins at up to 667 ps, against 595 ps, and the skew
+       in each domain is 265 to 459 ps against 100 ps.
+     - serious
+     - Open. A trunk of large buffers on the upper layers from the pin to the
+       column centres, and the gated write-data branches balanced to the
+       free tree, are planned.
+     - ``make clock-insertion`` on run t4 at its clock-tree stage fails
+       (runs/signoff_r1.rst)
+   * - DR-27
+     - The link controller's search of the pending writes for a refill is
+       about 1.3 ns deep. Behind the ``deq_`` pins it missed the period by
+       390 ps, and moved into the SRAM access cycle it misses by about 240 ps
+       into ``lr_perr``.
+     - serious
+     - Open. The parity of each queued word can be kept with it, and the
+       address compare started from the ``deq_`` pins with only the select
+       after the register.
+     - Flat timing of run t4, -241 ps at SS (estimated)
+   * - DR-28
+     - The MAC pins meet the partitions' input registers about 100 ps inside
+       the hold window at FF, because the registers' clock arrives after the
+       top's clk_half mean that the MAC budget counts from. Hold buffers for
+       1,100 pins did not fit the 6.5 um strip west of the partitions.
+     - serious
+     - Open. Nets from the MAC ports are kept out of hold repair so that the
+       misses stay visible. A wider west strip, or MAC input registers
+       clocked early, are the candidates.
+     - Flat timing of run t4, -128 ps at FF on 1,099 pins

@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow or the bench. Records of the runs that
-decided something are beside this table. Timing is at global placement, slow
-corner, with 5% derates and the specification's uncertainty; hold, overflow
-and DRC need a clock tree and routing, which no run has reached yet.
+decided something are beside this table. Timing is at the slow corner, with
+5% derates and the specification's uncertainty, at global placement up to t3
+and from the routed and extracted layout from p4 on.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +86,39 @@ and DRC need a clock tree and routing, which no run has reached yet.
      - 48,295
      - 5,585 cells plus 25,153 SRAM
      - this table
+   * - p4
+     - partition
+     - GDS, sign-off FAIL
+     - +58.5
+     - 0
+     - func passes, shift -146 ps
+     - 0
+     - clean
+     - 35,725
+     - 5,562 cells
+     - flow_r1.rst
+   * - p5
+     - partition
+     - GDS, sign-off FAIL (gatesim, rtl)
+     - +45.8
+     - 0
+     - +9.7 ps func, +5.3 ps shift
+     - 0
+     - clean
+     - 35,569
+     - 5,671 cells
+     - signoff_r1.rst
+   * - t4
+     - top
+     - global routing; detailed routing not finished
+     - -241.1 (flat, CTS stage, estimated)
+     - -23.7
+     - -128 ps at the MAC pins
+     - 0
+     - not run
+     - 47,152
+     - 5,469 cells plus 25,153 SRAM
+     - signoff_r1.rst
    * - bench r1
      - top bench
      - 11 runs
