@@ -1156,7 +1156,15 @@ raised that to 27 of 30 and 19 of 20, against bars of 26 and 14. Of the
 survivors, forwarding from the partitions' ``lw_`` pins (now from the input
 stage) cannot be reached under the specified timing, as the protocol model
 also found, and the divider
-bypass is used only with ``test_mode`` high, which no bench run sets.
+bypass is used only with ``test_mode`` high, which no bench run sets. The
+top now catches 27 of 30 and 20 of 20. The partition's own draw caught 24 of
+30 until two checks were added: each queue's admission threshold with its own
+SHIFT in the ``framing`` run, and a queue emptied between two turns that may
+not keep its credit in the ``drr`` run. It now catches 26 of 30 and 18 of 20.
+Its survivors cannot change a pin in any run: a statistics sum that is always
+zero when read, a stale sum cleared before any counter can be read after a
+reset, a ring wait state that the specified clocks never reach, and clk_half
+inverted, which moves only the cycle at which ready falls.
 
 Two small Murphi models check the buffer-manager protocol, and ``make model``
 runs them outside CI. One has the messages (allocate, write response, link
