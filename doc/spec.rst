@@ -1161,10 +1161,12 @@ top now catches 27 of 30 and 20 of 20. The partition's own draw caught 24 of
 30 until two checks were added: each queue's admission threshold with its own
 SHIFT in the ``framing`` run, and a queue emptied between two turns that may
 not keep its credit in the ``drr`` run. It now catches 26 of 30 and 18 of 20.
-Its survivors cannot change a pin in any run: a statistics sum that is always
-zero when read, a stale sum cleared before any counter can be read after a
-reset, a ring wait state that the specified clocks never reach, and clk_half
-inverted, which moves only the cycle at which ready falls.
+Three of its survivors changed no pin in any run (a statistics sum that is
+always zero when read, a stale sum cleared before any counter can be read
+after a reset, and a ring wait state that the specified clocks never reach).
+The fourth, clk_half inverted, moves only the cycle at which ready falls,
+which no rule here fixes; the ``half_edge_phase`` assertion and the divider
+simulation cover it.
 
 Two small Murphi models check the buffer-manager protocol, and ``make model``
 runs them outside CI. One has the messages (allocate, write response, link
