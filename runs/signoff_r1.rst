@@ -48,8 +48,9 @@ Stage times
      - not finished
      - global routing and its repair took about 20 minutes with no
        overflow. Detailed routing was still running when this record was
-       written: 19,152 violations after the first pass, mostly end-of-line
-       keep-out, spacing and shorts on M2 and M3
+       written: 19,152 violations after the first pass (mostly end-of-line
+       keep-out, spacing and shorts on M2 and M3), 2,951 after the second
+       and 2,090 after the third, about ten minutes a pass
    * - signoff, partition
      - 500
      - run alone, in parallel with the top's routing
