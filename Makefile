@@ -15,14 +15,31 @@ include mk/checks.mk
 model:
 	$(MAKE) -C model
 
-# proofs of the free list, one task a bank and a cover run, outside CI
+# proofs of the free list, one task a bank and a cover run, and of the link
+# queue's lookup (design review DR-23 and DR-27)
 FORMAL_TASKS := bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 cover
+LINK_QUEUE_TASKS := prove cover
 
-formal:
+formal: formal-link-queue-refuses
 	mkdir -p $(BUILD)/formal
 	cd formal && for task in $(FORMAL_TASKS); do \
 	  sby -f -d $(abspath $(BUILD))/formal/free_list_$$task free_list.sby $$task || exit 1; \
 	done
+	cd formal && for task in $(LINK_QUEUE_TASKS); do \
+	  sby -f -d $(abspath $(BUILD))/formal/link_queue_$$task link_queue.sby $$task || exit 1; \
+	done
+
+# The link-queue proof must fail on a copy whose lookup takes the oldest match.
+LINK_QUEUE_BAD := $(BUILD)/formal/link_queue_bad
+formal-link-queue-refuses:
+	rm -rf $(LINK_QUEUE_BAD) && mkdir -p $(LINK_QUEUE_BAD)
+	sed 's/(matching \& newer\[k\]) == .0;/(matching \& ~newer[k] \& ~(DEPTH'"'"'(1) << k)) == '"'"'0;/' \
+	  rtl/top_link_queue.sv > $(LINK_QUEUE_BAD)/top_link_queue.sv
+	! cmp -s rtl/top_link_queue.sv $(LINK_QUEUE_BAD)/top_link_queue.sv
+	cp formal/link_queue_props.sv $(LINK_QUEUE_BAD)/
+	sed 's|^\.\./rtl/top_link_queue.sv|top_link_queue.sv|' formal/link_queue.sby > $(LINK_QUEUE_BAD)/link_queue.sby
+	cd $(LINK_QUEUE_BAD) && ! sby -f -d run link_queue.sby prove
+	grep -q "Assert failed" $(LINK_QUEUE_BAD)/run/logfile.txt
 
 # testbench at both levels
 bench:

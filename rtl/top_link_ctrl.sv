@@ -4,6 +4,9 @@
 // read returns the newest pending write of its word, checked for parity. The
 // pending writes are searched in the cycle of the SRAM access, from the
 // registered pointer, since the search did not fit behind the deq_ pins.
+// The parity is formed beside each source (a bank's read word, a queued
+// word's stored parity, an input-stage word) and selected with the word, so
+// that no parity tree follows the search (design review DR-27).
 module top_link_ctrl #(
   // A queue above its watermark W stops grants one edge later and launches
   // two edges later, so it can peak at W + 22 entries if every link write in
@@ -73,10 +76,18 @@ module top_link_ctrl #(
   logic [7:0][24:0]   queue_write_word;
   logic [7:0]         queue_hit;
   logic [7:0][24:0]   queue_word;
+  logic [7:0]         queue_parity;
   logic [7:0]         queue_above;
 
+  logic [7:0]         queue_select;
+  logic [1:0]         stage_hit;
+  logic [1:0]         stage_parity;
+  logic [24:0]        queue_forward_word;
+  logic               queue_forward_parity;
   logic               forward_hit;
   logic [24:0]        forward_word;
+  logic               forward_parity;
+  logic [7:0]         bank_parity;
 
   logic [10:0]        first_ptr;
   logic               first_refill;
@@ -157,6 +168,7 @@ module top_link_ctrl #(
       .lookup_address  (first_ptr[7:0]),
       .lookup_hit      (queue_hit[b]),
       .lookup_word     (queue_word[b]),
+      .lookup_parity   (queue_parity[b]),
       .above_watermark (queue_above[b])
     );
 
@@ -183,19 +195,27 @@ module top_link_ctrl #(
   // request cycle are in the input stage now. The search therefore sees the
   // same writes as one made behind the pins.
   always_comb begin
-    forward_hit = 1'b0;
-    forward_word = '0;
+    queue_forward_word = '0;
+    queue_forward_parity = 1'b0;
     for (int b = 0; b < 8; b++) begin
-      if (first_refill && first_ptr[10:8] == 3'(b) && queue_hit[b]) begin
-        forward_hit = 1'b1;
-        forward_word = queue_word[b];
-      end
+      queue_select[b] = first_refill && first_ptr[10:8] == 3'(b) && queue_hit[b];
+      queue_forward_word = queue_forward_word | (queue_word[b] & {25{queue_select[b]}});
+      queue_forward_parity = queue_forward_parity | (queue_parity[b] & queue_select[b]);
     end
     for (int l = 0; l < 2; l++) begin
-      if (first_refill && stage_valid[l] && stage_address[l] == first_ptr) begin
-        forward_hit = 1'b1;
-        forward_word = stage_word[l];
-      end
+      stage_hit[l] = first_refill && stage_valid[l] && stage_address[l] == first_ptr;
+      stage_parity[l] = ^stage_word[l];
+    end
+    forward_hit = queue_select != '0 || stage_hit != '0;
+    if (stage_hit[1]) begin
+      forward_word = stage_word[1];
+      forward_parity = stage_parity[1];
+    end else if (stage_hit[0]) begin
+      forward_word = stage_word[0];
+      forward_parity = stage_parity[0];
+    end else begin
+      forward_word = queue_forward_word;
+      forward_parity = queue_forward_parity;
     end
   end
 
@@ -222,7 +242,10 @@ module top_link_ctrl #(
   // link word, edge 4
   assign bank_word = bank_read_word[first_ptr[10:8]];
   assign checked_word = forward_hit ? forward_word : bank_word;
-  assign checked_parity = ^checked_word;
+  for (genvar b = 0; b < 8; b++) begin : g_parity
+    assign bank_parity[b] = ^bank_read_word[b];
+  end
+  assign checked_parity = forward_hit ? forward_parity : bank_parity[first_ptr[10:8]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -2,6 +2,8 @@
 // partition lanes and one free-list push) and gives the oldest to the bank.
 // With the queue empty and the bank free, the first new write goes straight
 // to the bank. A refill read looks up the newest queued write of its word.
+// Each entry keeps the parity of its word, written with it, so that a lookup
+// gives the parity beside the word and no parity tree follows the search.
 module top_link_queue #(
   parameter int INDEX_BITS = 3,
   parameter int WATERMARK = 4
@@ -21,6 +23,7 @@ module top_link_queue #(
   input  logic [7:0]          lookup_address,
   output logic                lookup_hit,
   output logic [24:0]         lookup_word,
+  output logic                lookup_parity,
 
   output logic                above_watermark
 );
@@ -29,6 +32,7 @@ module top_link_queue #(
 
   logic [DEPTH-1:0][7:0]   entry_address;
   logic [DEPTH-1:0][24:0]  entry_word;
+  logic [DEPTH-1:0]        entry_parity;
   logic [INDEX_BITS-1:0]   read_index;
   logic [INDEX_BITS-1:0]   write_index;
   logic [INDEX_BITS:0]     count;
@@ -38,8 +42,11 @@ module top_link_queue #(
   logic                    head_valid;
   logic                    pop;
   logic                    direct;
+  logic [DEPTH-1:0][INDEX_BITS-1:0] age;
+  logic [DEPTH-1:0]        live;
   logic [DEPTH-1:0]        matching;
-  logic [INDEX_BITS-1:0]   newest;
+  logic [DEPTH-1:0][DEPTH-1:0] newer;
+  logic [DEPTH-1:0]        newest;
 
   // bank write: oldest queued, else the first new write
   assign head_valid = count != '0;
@@ -88,6 +95,7 @@ module top_link_queue #(
         if (queued[i] && slot[i] == INDEX_BITS'(k)) begin
           entry_address[k] <= push_address[i];
           entry_word[k] <= push_word[i];
+          entry_parity[k] <= ^push_word[i];
         end
       end
     end
@@ -106,24 +114,34 @@ module top_link_queue #(
   end
 
   // newest queued write of the looked-up word
+  // An entry's age counts from the oldest (read_index), so the newest match
+  // is the one of greatest age. Ages, liveness and the order between entries
+  // come from registers alone and are ready before the address compare; the
+  // match then selects one entry directly, without a chain through the ages.
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      matching[k] = (INDEX_BITS+1)'(INDEX_BITS'(INDEX_BITS'(k) - read_index)) < count
-                    && entry_address[k] == lookup_address;
+      age[k] = INDEX_BITS'(INDEX_BITS'(k) - read_index);
+      live[k] = (INDEX_BITS+1)'(age[k]) < count;
+      matching[k] = live[k] && entry_address[k] == lookup_address;
     end
-  end
-
-  always_comb begin
-    newest = read_index;
-    for (int age = 0; age < DEPTH; age++) begin
-      if (matching[INDEX_BITS'(read_index + INDEX_BITS'(age))]) begin
-        newest = read_index + INDEX_BITS'(age);
+    for (int k = 0; k < DEPTH; k++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        newer[k][j] = age[j] > age[k];
       end
     end
   end
 
+  always_comb begin
+    lookup_word = '0;
+    lookup_parity = 1'b0;
+    for (int k = 0; k < DEPTH; k++) begin
+      newest[k] = matching[k] && (matching & newer[k]) == '0;
+      lookup_word = lookup_word | (entry_word[k] & {25{newest[k]}});
+      lookup_parity = lookup_parity | (entry_parity[k] & newest[k]);
+    end
+  end
+
   assign lookup_hit = matching != '0;
-  assign lookup_word = entry_word[newest];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
