@@ -437,20 +437,32 @@ the newest link word, which the link controller's forwarding provides.
 ``make sim-free-list`` drives the collision itself and fails on a copy of the
 module that starts the read.
 
-A link bank serves, in order of priority, a refill read, then the oldest queued
-write, then a prefetch read. Every link read returns the newest value of its
-word, forwarded from the pending writes when a write to that word is still
-pending. The search for a pending write runs in the cycle of the SRAM access,
-from the registered pointer (edge 3 to 4), over the top's link input stage and
-the bank's write queue. Writes that were on the ``lw_`` pins in the request
-cycle are in the input stage by then, and the bank's queue loses no entry at
-edge 3 because the bank is busy with the read, so the search sees the same
-writes as one made behind the pins. Made behind the pins, it was about 1.3 ns
-deep and missed the core period by 390 ps at placement. The protocol model
-needs the forwarding from the link-write queue. Without it a refill read a
-link word that was never written, because the response came two cycles before
-the grant. Forwarding from the input stage was never needed under the
+A link bank serves, in order of priority, a refill read, then the oldest
+queued write, then a prefetch read. Every link read returns the newest value
+of its word, forwarded from the pending writes when a write to that word is
+still pending. The search for a pending write runs in the cycle of the SRAM
+access, from the registered pointer (edge 3 to 4), over the top's link input
+stage and the bank's write queue. Writes that were on the ``lw_`` pins in the
+request cycle are in the input stage by then, and the bank's queue loses no
+entry at edge 3 because the bank is busy with the read, so the search sees the
+same writes as one made behind the pins. Made behind the pins, it was about
+1.3 ns deep and missed the core period by 390 ps at placement. The protocol
+model needs the forwarding from the link-write queue. Without it a refill read
+a link word that was never written, because the response came two cycles
+before the grant. Forwarding from the input stage was never needed under the
 specified timing, and it is kept as margin.
+
+The search is kept shallow in two ways. A queue entry holds the parity of its
+word, computed when the word is queued, and the parity of each bank's read
+word and of each input-stage word is formed beside it, so that the parity is
+selected with the word and no parity tree follows the search. Within a queue
+the newest matching entry is found in one step: the age of each entry, counted
+from the oldest, comes from registers alone, and an entry is selected when it
+matches and no newer entry matches. ``make formal`` proves this lookup equal
+to a walk from the oldest entry to the newest that keeps the last match, and
+proves the stored parity equal to the word's parity in every live entry. With
+both changes the link controller's worst path at placement went from -348 ps
+(run t4) to -140 ps (run t5).
 
 Link-write queues
 ~~~~~~~~~~~~~~~~~
@@ -859,6 +871,27 @@ plan wants them.
   about 2,000 misses of up to 87 ps that the fast corner alone does not have.
   The repair after global routing keeps both corners and fixes only misses
   beyond 60 ps.
+
+At the top three more steps follow the tree (run t5).
+
+* A BUFx16f beside the core clock mux drives the tree's roots, and the
+  divider tap's buffer stands beside it on its output
+  (``flow/itm_top/clock_root.tcl``). The mux, an AO22x2, had driven the
+  roots and the long wire to the dividers, about 34 fF with a 220 ps slew,
+  and cost every clk_core path about 100 ps.
+* The tree builder's clusters hold up to 30 registers within 80 um, with a
+  BUFx24 root and BUFx16f buffers beside BUFx12. On run t4's placement this
+  took the tree from 1,485 to 544 buffers and the partitions' clock pins from
+  375 to 420 ps down to 330 to 345 ps (slow corner, estimated).
+* The top's divided clocks are aligned with the partitions'. Each partition
+  divides clk_core itself, and its clk_half and clk_qtr flops follow its
+  clock pin by about 396 and 366 ps, while the top's divider registers hang
+  one buffer below the root. The top's own clk_half and clk_qtr flops then
+  came about 250 ps before the partitions' (run t4), and the MAC inputs'
+  budget counted from that early clk_half mean. A chain of BUFx4f buffers
+  now stands between the divider tap and the top's divider registers, added
+  one at a time until the top's divided flops reach the partitions' mean
+  (``flow/itm_top/divided_align.tcl``, 13 buffers in run t5).
 
 ``flow/scripts/report_clocks.tcl`` reports the mean arrival, slack and latency
 range of each clock after the tree, one corner a session.

@@ -182,7 +182,8 @@ $(TOP_WORK)/stamps/place.done: $(TOP_WORK)/stamps/place.hash
 top-place: $(TOP_WORK)/stamps/place.done
 
 # top: resizing, detailed placement and clock tree
-TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/itm_top/pre_cts.tcl flow/itm_top/post_cts.tcl
+TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/itm_top/pre_cts.tcl flow/itm_top/post_cts.tcl flow/itm_top/clock_root.tcl \
+	flow/itm_top/divided_align.tcl
 
 $(TOP_WORK)/stamps/cts.hash: FORCE $(TOP_WORK)/stamps/place.done
 	$(call content_hash,$(TOP_WORK)/stamps/place.hash $(TOP_CTS_SCRIPTS) flow/itm_top/backend.mk flow/sdc/itm_top_func.sdc,$(ORFS_TOP))
@@ -214,3 +215,4 @@ $(TOP_WORK)/stamps/route.done: $(TOP_WORK)/stamps/route.hash
 	touch $@
 
 top-route: $(TOP_WORK)/stamps/route.done
+

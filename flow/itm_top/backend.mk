@@ -2,9 +2,19 @@
 
 # clock tree and repair
 export PRE_CTS_TCL = $(ITM_FLOW)/itm_top/pre_cts.tcl
-# Gated and free branches are balanced by level. CTS_ARGS replaces the
-# flow's own tree options, so they are repeated here.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+# CTS_ARGS replaces the flow's own tree options, so they are repeated here.
+# Clusters of up to 30 registers within 80 um, a BUFx24 root and BUFx16f
+# beside BUFx12: on run t4's placement this gave 544 tree buffers against
+# 1,485, the partitions' clock pins 330 to 345 ps against 375 to 420, and
+# the registers 511 to 641 ps against 530 to 710 (slow corner, estimated,
+# with the root buffer of clock_root.tcl in both).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+	-sink_clustering_max_diameter 80 -root_buf BUFx24_ASAP7_75t_L -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
+# The partitions' divided-clock flops follow their clk_core pin by these
+# times (slow corner, flat timing of run t4); divided_align.tcl aligns the
+# top's divided clocks to them.
+export ITM_PORT_HALF_OFFSET_PS = 396
+export ITM_PORT_QTR_OFFSET_PS = 366
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ITM_FLOW)/itm_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

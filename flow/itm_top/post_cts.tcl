@@ -6,6 +6,8 @@
 # write-data clock gate's input (see below). The SRAMs need 50 ps of hold, more than a
 # flop's clock-to-output at FF (the specification, Clock latency plan).
 
+source $::env(ITM_FLOW)/itm_top/clock_root.tcl
+
 set block [ord::get_db_block]
 # The core clock's root: the core clock mux's output where the level has one
 # (the top selects scan_clk there in shift mode), else the clk_core port.
@@ -167,15 +169,18 @@ foreach entry $::sram_clocks {
     [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
-# MAC pins: left to sign-off's hold check, not repaired. Their hold misses
-# (about 100 ps at FF on some 1,100 pins) come from the partitions' internal
-# clock latency against the budget at the top's clk_half mean, and the
-# repair's buffers did not fit the 6.5 um strip west of the partitions
-# (DPL-0036). The nets from the MAC ports to the partition pins are marked
-# dont_touch, which the hold repair respects.
+# MAC input pins: left to sign-off's hold check, not repaired. In run t4
+# they missed hold by about 100 ps at FF on some 1,100 pins, because the
+# top's clk_half mean, which their budget counts from, came about 250 ps
+# before the partitions' registers; the repair's buffers did not fit the
+# 6.5 um strip west of the partitions (DPL-0036). The top's divided clocks
+# are now aligned with the partitions' (divided_align.tcl), which should
+# clear those misses; the input nets stay marked dont_touch, which the hold
+# repair respects, so that any miss left shows at sign-off instead of
+# filling the strip. The four mac_ready outputs are repaired as usual.
 set untouched 0
 foreach bterm [$block getBTerms] {
-  if {![string match mac* [$bterm getName]]} {
+  if {![string match mac* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
     continue
   }
   set net [$bterm getNet]
@@ -193,6 +198,8 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "post_cts: $untouched MAC nets left to sign-off's hold check"
+puts "post_cts: $untouched MAC input nets left to sign-off's hold check"
 
 source $::env(ITM_FLOW)/scripts/post_cts.tcl
+
+source $::env(ITM_FLOW)/itm_top/divided_align.tcl
