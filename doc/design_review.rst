@@ -307,28 +307,40 @@ Open after integration
        770 ps and the SRAM pins at up to 667 ps, against 595 ps, and the skew
        in each domain is 265 to 459 ps against 100 ps.
      - serious
-     - Open. A trunk of large buffers on the upper layers from the pin to the
-       column centres, and the gated write-data branches balanced to the
-       free tree, are planned.
-     - ``make clock-insertion`` on run t4 at its clock-tree stage fails
-       (runs/signoff_r1.rst)
+     - Partly fixed. A BUFx16f after the core clock mux (which had driven
+       34 fF at a 220 ps slew), tree clusters of 30 registers within 80 um
+       with BUFx24 and BUFx16f buffers, and the top's divided clocks delayed
+       to the partitions' (spec, Clock tree implementation). At run t5's
+       clock-tree stage the SRAM pins pass (542 ps), clk_half and clk_qtr
+       skew is 74 and 78 ps, and the partitions' clk_core flops reach at
+       most 587 ps. Open: the top's gated and channel registers reach
+       648 ps, the top's divided flops 738 and 717 ps (offsets corrected
+       for run t6), and clk_core skew is 250 ps because the partitions'
+       divider registers are clocked one buffer below their pin by design.
+     - ``make clock-insertion`` on run t5 at its clock-tree stage fails 4
+       of 9 checks (estimated), against 7 of 9 on run t4
    * - DR-27
      - The link controller's search of the pending writes for a refill is
        about 1.3 ns deep. Behind the ``deq_`` pins it missed the period by
        390 ps, and moved into the SRAM access cycle it misses by about 240 ps
        into ``lr_perr``.
      - serious
-     - Open. The parity of each queued word can be kept with it, and the
-       address compare started from the ``deq_`` pins with only the select
-       after the register.
-     - Flat timing of run t4, -241 ps at SS (estimated)
+     - Fixed. Each queued word keeps its parity, the parity of every
+       forwarding source is formed beside it, and the queue's newest match
+       is selected in one step. ``make formal`` proves the lookup equal to
+       the old oldest-to-newest walk and fails on a copy that takes the
+       oldest match.
+     - Top bench passes; run t5's worst path at placement -140 ps against
+       -348 ps (t4), flat setup -19.7 ps at its clock-tree stage against
+       -241 ps (estimated)
    * - DR-28
      - The MAC pins meet the partitions' input registers about 100 ps inside
        the hold window at FF, because the registers' clock arrives after the
        top's clk_half mean that the MAC budget counts from. Hold buffers for
        1,100 pins did not fit the 6.5 um strip west of the partitions.
      - serious
-     - Open. Nets from the MAC ports are kept out of hold repair so that the
-       misses stay visible. A wider west strip, or MAC input registers
-       clocked early, are the candidates.
-     - Flat timing of run t4, -128 ps at FF on 1,099 pins
+     - Fixed by the divided-clock alignment of DR-26, which moves the top's
+       clk_half mean to the partitions' divided flops. The MAC input nets
+       stay out of hold repair, so any miss shows at sign-off.
+     - Flat timing of run t5 at its clock-tree stage: MAC pins +176 ps at
+       SS and no hold miss at FF (estimated), against -128 ps in run t4

@@ -92,9 +92,12 @@ causes.
      - 0 and 0 (14,110 stock markers not judged)
 
 The gate-level drr run from random start 3 of the final netlist gives port 3
-queue 2 4,753 of 22,600 bytes against 5,136 expected. The same run passes on
-the RTL and on the synthesized netlist from every start, and its cause was
-not found. The rtl check fails on 137 registers because read_slang flattens
+queue 2 4,753 of 22,600 bytes against 5,136 expected. It was first thought to
+pass on the RTL and the synthesized netlist from every start, which is wrong.
+The cause was found later in the bench (see signoff_r2.rst): its drr packets
+of up to 64 cells let a queue run empty in the measuring window, and the same
+start gives each netlist different random state, so the failing starts
+differ between them. The rtl check fails on 137 registers because read_slang flattens
 register arrays into vectors whose bits the check cannot pair, and opt_merge
 folds a few equal registers; a synthesis hook that names the array elements
 was tried once and is not in the flow.

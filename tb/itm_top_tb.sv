@@ -392,6 +392,7 @@ module itm_top_tb;
   bit ring_pin_before = 1'b1;
   longint ring_fall = -1000;
   longint ring_rise = -1000;
+  bit ring_reset_done = 1'b0;
   bit ring_garbage = 1'b0;
 
   function automatic bit core_quiet();
@@ -619,6 +620,11 @@ module itm_top_tb;
     end
     if (rst_ring_n && !ring_pin_before) begin
       ring_rise = ring_cycle;
+      // The random pins of the start-up give pulses below the 4-cycle minimum, which leave
+      // the ring in its power-up state, so frames are judged only after a full-length reset.
+      if (ring_rise - ring_fall >= 3) begin
+        ring_reset_done = 1'b1;
+      end
     end
     ring_pin_before = rst_ring_n;
     if (checks_on && !rst_ring_n && ring_cycle >= ring_fall + 3 && ring_out_valid) begin
@@ -642,7 +648,7 @@ module itm_top_tb;
         ring_rx_count = 0;
       end
     end else if (ring_rx_count != 0) begin
-      if (checks_on && rst_ring_n && ring_cycle > ring_fall + 3) begin
+      if (checks_on && ring_reset_done && rst_ring_n && ring_cycle > ring_fall + 3) begin
         model.error($sformatf("ring response frame of %0d bytes at ring cycle %0d", ring_rx_count, ring_cycle));
       end
       ring_rx_count = 0;
@@ -2374,11 +2380,13 @@ module itm_top_tb;
       reg_write(p + 1, REG_QUANTUM_HI, high);
       expect_reg(p + 1, REG_QUANTUM_HI, high, 32'hffff_ffff, "QUANTUM_HI written");
     end
-    // one credit every other cycle, so every queue stays backlogged
+    // One credit every other cycle, and packets of at most 4 cells, so that every queue stays
+    // backlogged. Packets of up to 64 cells left a queue empty in the window from some random
+    // starts, and its share fell short.
     credit_spacing = 2;
     credits_mode(CREDIT_SPACED);
     for (int p = 0; p < PORTS; p++) begin
-      traffic(p, 100, 16'h0fff, 64, 0);
+      traffic(p, 100, 16'h0fff, 4, 0);
     end
     wait_core(1500);
     window_start();
