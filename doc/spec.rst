@@ -885,7 +885,7 @@ At the top three more steps follow the tree (run t5).
   375 to 420 ps down to 330 to 345 ps (slow corner, estimated).
 * The top's divided clocks are aligned with the partitions'. Each partition
   divides clk_core itself, and its clk_half and clk_qtr flops follow its
-  clock pin by about 350 and 320 ps, while the top's divider registers hang
+  clock pin by about 396 and 366 ps, while the top's divider registers hang
   one buffer below the root. The top's own clk_half and clk_qtr flops then
   came about 250 ps before the partitions' (run t4), and the MAC inputs'
   budget counted from that early clk_half mean. A chain of BUFx4f buffers

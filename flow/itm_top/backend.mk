@@ -11,12 +11,10 @@ export PRE_CTS_TCL = $(ITM_FLOW)/itm_top/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
 	-sink_clustering_max_diameter 80 -root_buf BUFx24_ASAP7_75t_L -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
 # The partitions' divided-clock flops follow their clk_core pin by these
-# times: their mean in flat timing of run t5 at its clock-tree stage, less
-# the pin arrival that divided_align.tcl estimates in the flow (336 ps). The
-# offsets read against flat pin arrivals (396 and 366 ps, run t4) put the
-# top's divided flops 50 ps after the partitions' in run t5.
-export ITM_PORT_HALF_OFFSET_PS = 350
-export ITM_PORT_QTR_OFFSET_PS = 320
+# times (slow corner, flat timing of run t4); divided_align.tcl aligns the
+# top's divided clocks to them.
+export ITM_PORT_HALF_OFFSET_PS = 396
+export ITM_PORT_QTR_OFFSET_PS = 366
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ITM_FLOW)/itm_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -1,15 +1,16 @@
 # The top's divided clocks aligned with the partitions'
 #
 # Each partition divides clk_core itself, and its clk_half and clk_qtr flops
-# follow its clk_core pin by ITM_PORT_HALF_OFFSET_PS and ITM_PORT_QTR_OFFSET_PS
-# as this script estimates the pin. The top's divider registers hang one
-# buffer below the clock root, so the top's own clk_half and clk_qtr flops
-# (the free-count registers and the register file) came about 250 ps before
-# the partitions' in run t4, against the specification's 100 ps of skew in
-# each domain across the hierarchy, and the MAC input budget counted from that
-# early clk_half mean (design review DR-26 and DR-28). A chain of buffers now
-# stands between the divider tap and the top's divider registers, added one
-# at a time until the top's divided flops reach the partitions' mean.
+# are clocked about 396 and 366 ps after its clk_core pin (slow corner, flat
+# timing of run t4; ITM_PORT_HALF_OFFSET_PS and ITM_PORT_QTR_OFFSET_PS). The
+# top's divider registers hang one buffer below the clock root, so the top's
+# own clk_half and clk_qtr flops (the free-count registers and the register
+# file) came about 250 ps before the partitions' in run t4, against the
+# specification's 100 ps of skew in each domain across the hierarchy, and the
+# MAC input budget counted from that early clk_half mean (design review DR-26
+# and DR-28). A chain of buffers now stands between the divider tap and the
+# top's divider registers, one buffer at a time, until the top's clk_half
+# flops reach the partitions' mean.
 
 set block [ord::get_db_block]
 set half_offset $::env(ITM_PORT_HALF_OFFSET_PS)

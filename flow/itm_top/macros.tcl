@@ -90,30 +90,23 @@ if {$free < 40} {
 set west_channel [expr {0.40 * $free}]
 set spine [expr {0.42 * $free}]
 
-# Stacked SRAMs are 1.08 um apart. Abutted, each bank's lowest pin stood on
-# the edge of the bank below, and the router left 13 M4 spacing violations
-# there that no iteration cleared (run t4).
-set stack_gap 1.08
-
 # link banks: one column, pins on the west edge towards the channel
 set link_west [snap [expr {$partition_east + $west_channel}] 0.432]
-set link_pitch [expr {$link_height + $stack_gap}]
-set column [expr {[llength $links] * $link_pitch - $stack_gap}]
+set column [expr {[llength $links] * $link_height}]
 set link_south [snap [expr {$core_south + ($core_north - $core_south - $column) / 2}] 2.16]
 foreach link $links {
-  place $link $link_west [expr {$link_south + [index_of $link] * $link_pitch}] R0
+  place $link $link_west [expr {$link_south + [index_of $link] * $link_height}] R0
 }
 
 # Data banks: even banks west of the spine, mirrored so their pins face east,
 # odd banks east of it with their pins facing west. Bank 0 and 1 are south.
 set bank_west [snap [expr {$link_west + $link_width + $halo}] 0.432]
 set bank_east [snap [expr {$bank_west + $bank_width + $spine}] 0.432]
-set bank_pitch [expr {$bank_height + $stack_gap}]
-set column [expr {[llength $banks] / 2 * $bank_pitch - $stack_gap}]
+set column [expr {[llength $banks] / 2 * $bank_height}]
 set bank_south [snap [expr {$core_south + ($core_north - $core_south - $column) / 2}] 2.16]
 foreach bank $banks {
   set index [index_of $bank]
-  set y [expr {$bank_south + ($index / 2) * $bank_pitch}]
+  set y [expr {$bank_south + ($index / 2) * $bank_height}]
   if {$index % 2} {
     place $bank $bank_east $y R0
   } else {
