@@ -110,7 +110,7 @@ and from the routed and extracted layout from p4 on.
      - signoff_r1.rst
    * - t4
      - top
-     - global routing; detailed routing not finished
+     - detailed routing, stopped (out of memory in its 39th round)
      - -241.1 (flat, CTS stage, estimated)
      - -23.7
      - -128 ps at the MAC pins
@@ -119,6 +119,28 @@ and from the routed and extracted layout from p4 on.
      - 47,152
      - 5,469 cells plus 25,153 SRAM
      - signoff_r1.rst
+   * - t5
+     - top
+     - GDS, sign-off FAIL (16 checks pass)
+     - -66.6
+     - -1.215 (60 endpoints; flat -5.26)
+     - -126 ps func, -217 ps shift (FF)
+     - 0
+     - 14 router violations
+     - 46,245
+     - 7,475 cells plus 25,153 SRAM
+     - signoff_r2.rst
+   * - t6
+     - top
+     - clock tree, stopped
+     - -65.6 (tree stage)
+     -
+     - 6,150 hold buffers
+     - not run
+     - not run
+     - 46,245
+     - not recorded
+     - signoff_r2.rst
    * - bench r1
      - top bench
      - 11 runs

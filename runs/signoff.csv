@@ -15,3 +15,19 @@ itm_port,setup_slack_ns,0.04578
 itm_port,synth_cells,35569
 itm_port,timed_endpoints,13866
 itm_port,wire_length_um,170183
+itm_top,bench_egress_cells_per_kcycle,1000
+itm_top,bench_ingress_cells_per_kcycle,2000
+itm_top,cell_area_um2,7474.58
+itm_top,core_area_um2,98308.7
+itm_top,die_area_um2,101112
+itm_top,excepted_endpoints,2544
+itm_top,exceptions,20
+itm_top,hold_slack_ns,-0.217217
+itm_top,max_delays_ns,1.111
+itm_top,multicycles,3
+itm_top,period_ns,1.111
+itm_top,power_mw,138.605
+itm_top,setup_slack_ns,-0.066576
+itm_top,synth_cells,46245
+itm_top,timed_endpoints,22890
+itm_top,wire_length_um,1.20924e+06

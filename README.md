@@ -11,52 +11,48 @@ once and placed four times under the top `itm_top`, which holds 8 data banks
 (`fakeram7_256x256`), 8 link banks (`fakeram7_256x32`), the crossbars, the
 free lists, the port arbiter and the ring head.
 
-![Top level layout](runs/top_grt.png)
+![Top level layout](runs/top_final.png)
 
-The top after global routing (run t4), cells and macros only: the four
-partitions stacked on the west edge, the west channel, the link-bank column
-and the two data-bank columns around the write and read spine.
+The routed top (run t5), cells and macros only: the four partitions stacked
+on the west edge, the west channel, the link-bank column and the two
+data-bank columns around the write and read spine.
 
 ## Status
 
-RTL is frozen (see below). Both levels are built from RTL to GDS by
-`make signoff` and judged by the machine's `signoff` command. **Neither level
-is signed off.** The figures below come from run p5 (partition) and t4 (top) of
-`make signoff` from a clean checkout, RTL at commit 37a2fa6 and flow at
-b08d124, recorded in runs/signoff_r1.rst. The top's detailed routing had not
-finished when this was written, so the top's figures are from its clock-tree
-stage and global routing, with estimated parasitics, and the top has no
-sign-off run yet.
+**Neither level is signed off.** The partition (run p5, RTL 37a2fa6) gives
+SIGNOFF OPEN with rtl its one open item. The top (run t5, RTL 3612ce7, flow
+75a053a) reaches GDS and gives SIGNOFF FAIL with 16 checks passing; the
+misses stand in signoff/pending. Figures below are from those runs,
+recorded in runs/signoff_r2.rst. Run t5 was built by the flow's make stages
+in a working tree, not by `make signoff` from a clean checkout (that run of
+t4 ran out of memory in detailed routing).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +45.8 ps (signoff, extracted); top -241 ps flat at its clock-tree stage, -246.6 ps at global routing | p5, t4 |
-| Hold at FF, both modes | partition +9.7 ps func, +5.3 ps shift (signoff); top -128 ps at the MAC pins, other groups pass (flat, estimated) | p5, t4 |
-| Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000 on RTL; gate level passes at the partition except one random start of drr on the final netlist | bench, p5 |
-| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partition alone: mean 214 ps, worst register 309 ps; across the hierarchy 311 to 770 ps, SRAM 482 to 667 ps, divided up to 847 ps | p5, t4 (estimated) |
-| Skew 100 ps in each domain, across both levels | clk_core 459, clk_half 306, clk_qtr 265, clk_ring 78 ps | t4 (estimated) |
-| Dequeue loop within 6 cycles | head slot written at edge 5 (netlist register stages, `check_targets.py`) | t4 |
-| SLVT at most 28% of cells | 5.2% partition, 5.4% top, 5.2% over the hierarchy | p5, t4 |
-| Utilization 58% partition, 52% top (at global placement) | 56.7%, 53.1% | p5, t4 |
-| Channels between partitions at most 12 um | 8.75 um | t4 |
-| Outline about 1:1.6, long side north-south | core 248.0 x 396.9 um (1.60) | t4 |
-| Routing layers M6 partition, M7 top | partition passes `signoff` routing; top routing not finished | p5 |
-| IR drop 0.8% partition, 1.7% top | partition 0.25% (1.75 mV); top not run | p5 |
-| DRC, LVS, antenna | partition clean (ASAP7 has no antenna rules); top not run | p5 |
-| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 27/30, 20/20 | p5, CI |
-| Coverage 90% of lines and branches | partition 99.7% / 99.0%; top 99.7% / 99.3% | p5, CI |
-| Cells about 24,000 (partition) and 18,000 (top) | 35,569 and 47,152 (42,660 logic) | p5, t4 |
-| Ten divider outputs rise on one clk_core edge; no control output unknown after reset | pass, pass | `sim-divider`, `sim-fourstate` |
-| Scan shift through every chain | partition passes on its final layout (2 chains of 3,289 and 3,291); top not run on a routed layout | p5 |
-| Sign-off | partition SIGNOFF FAIL (gatesim, rtl; 23 checks pass); top not run | p5 |
+| clk_core 900 MHz at SS with 5% OCV | partition +45.8 ps; top -66.6 ps (60 endpoints, signoff), flat -66.6 ps | p5, t5 |
+| Hold at FF, both modes | partition +9.7 / +5.3 ps; top -126 ps func, -217 ps shift (routed clock spread, no post-route ECO) | p5, t5 |
+| Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p5, t5 |
+| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | SRAM pins 582 ps pass; partitions' flops up to 613 ps, top's up to 794 ps; divided up to 742 ps | t5 |
+| Skew 100 ps in each domain, across both levels | clk_half 60, clk_qtr 71 ps pass; clk_core 384, clk_ring 104 ps | t5 |
+| Dequeue loop within 6 cycles | head slot written at edge 5 | t5 |
+| SLVT at most 28% of cells | 4.9% over the hierarchy | t5 |
+| Utilization 58% partition, 52% top | 56.7%, 53.1% | p5, t5 |
+| Channels at most 12 um, outline about 1:1.6 | 8.75 um, 1.60 | t5 |
+| Routing layers, DRC, LVS | partition clean; top LVS and DRC pass, router leaves 14 violations (13 at abutted SRAMs) | p5, t5 |
+| IR drop 0.8% partition, 1.7% top | 0.25%; top 3.18% VDD, 4.85% VSS | p5, t5 |
+| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 27/30, 20/20 | p5, t5 |
+| Coverage 90% of lines and branches | 99.7% / 99.0% partition, 99.7% / 99.3% top | p5, CI |
+| Scan shift through every chain | pass on both routed levels | p5, t5 |
+| Ten divider outputs on one clk_core edge; no unknown control output after reset | pass, pass | `sim-divider`, `sim-fourstate` |
 
 ## RTL freeze
 
-The RTL is frozen at commit 37a2fa6, the last commit that touches rtl/.
-Later RTL changes need a reason from a report, a review finding or a failing
-test, and the runs record that gives it. Two such reasons are already known:
-the top's forwarding search misses the core period (see below) and the
-link-write queues do not cover their worst case (DR-22).
+The RTL was frozen at commit 37a2fa6. Later RTL changes need a reason from a
+report, a review finding or a failing test, and the runs record that gives
+it. One has been made since: the link controller's forwarding search
+(commit 3612ce7, DR-27), for the -241 ps of flat timing in run t4; the
+partition's RTL is unchanged. The link-write queues' worst case (DR-22) is
+still a known reason for a change.
 
 The outlines that the specification's utilization targets give at this
 freeze, from the synthesized netlists of run p5/t4 (`flow/scripts/outline.py`):
@@ -72,24 +68,24 @@ These outlines are proposed to join the specification's limits.
 
 Closed:
 
-- Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-23 (freed pointer against a free-list read in flight) is proven per bank by `make formal` and driven by `make sim-free-list`. DR-25 (ring request acted on after a core reset) was found through coverage and fixed.
-- Full-size RTL of both levels, frozen. The bench passes all 12 runs at both levels with the exact throughput goals; coverage 99.7% of lines and 99.0% of branches at the partition, 99.7% and 99.3% at the top; mutants 26 of 30 and 18 of 20 at the partition, 27 of 30 and 20 of 20 at the top.
-- The partition from RTL to GDS by `make signoff` from a clean checkout: setup, hold, clocks, electrical, crossings, equivalence, LVS, DRC, routing, power and IR drop all pass in `signoff` (runs/signoff_r1.rst).
-- Clock trees designed from the latency plan: divider registers one buffer below the clock root (the divided domains had arrived 300 ps late), SRAM clock pins taken off the tree and hung on the register tree or the write-data gate's input, hold repaired at the fast corner alone in both modes (doc/spec.rst, Clock tree implementation).
-- Own checks, each seen to fail once on a bad input: scan shift through every chain (`sim-scan`, partition passes on its final layout), flat timing with the ratio-domain report, clock insertion and skew, SLVT/utilization/outline/channel/loop targets, divider start, four-state reset, free-list proof, floorplan check.
+- Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-23 is proven by `make formal`, DR-25 and DR-27 are fixed; the link queue's one-step lookup (DR-27) is proven against the walk it replaced.
+- Both levels from RTL to GDS. The partition passes every sign-off check but rtl; the top passes lock, design, structure, grid, bench, coverage, mutants, gatesim, equivalence of macros, LVS, DRC, power, corners, parasitics, constrained and macros.
+- Top clock tree: a root buffer after the core mux, clustered tree, and the top's divided clocks aligned with the partitions' (doc/spec.rst, Clock tree implementation). The MAC pins' hold miss (DR-28) is gone and the divided domains' skew passes.
+- The partition's gate-level miss was a bench fault (drr packets of up to 64 cells), now fixed.
+- Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list and link-queue proofs, floorplan.
 - CI (`bash .ci/run`, 18 steps) passes from a clean checkout.
 
-Open, each in signoff/pending or the design review with its figure:
+Open, each in signoff/pending with its figure:
 
-- The top is not routed to GDS and has no sign-off run: detailed routing was still running at this record (signoff/pending).
-- Top timing: clk_core -241 ps (flat, clock-tree stage); the link controller's forwarding search feeding `lr_perr` and the `deq_` pins into the free list are too deep for one cycle. Hold at the MAC pins -128 ps, left out of hold repair because its buffers did not fit the 6.5 um strip west of the partitions.
-- Top clock tree: insertion up to 770 ps and skew up to 459 ps against 595 and 100 ps. The stock tree builder crosses the 400 um core from the south pin in about 450 ps; a trunk of large buffers on the upper layers is not built.
-- The abstract-based top timing is 10 to 63 ps optimistic at the partition pins against flat timing (DR-5 comparison, runs/signoff_r1.rst).
-- Partition `rtl` check: 137 registers differ because read_slang flattens register arrays into vectors whose bits cannot be paired, and opt_merge folds a few equal registers (signoff/pending).
-- Partition gatesim: the drr run of the final netlist from random start 3 gives a queue 7% under its share; the RTL and the synthesized netlist pass (signoff/pending).
-- Link-write queues of 8 entries do not cover the worst case of W + 22 = 27 entries (DR-22, `make sim-link-worst` fails by design).
-- Seed 6 of the workload drops macN_ready for 44 port-cycles (DR-24): the write-pointer promise lowers wr_ready when the free cells sit in three banks.
-- Both levels are above the planned cell counts (partition 35,569 against 24,000; top 47,152 against 18,000).
+- Top timing after routing: setup -66.6 ps, hold -126 ps func and -217 ps shift. The routed tree spreads the top's registers over 439 to 794 ps. A post-route timing ECO is the next step; a first script crashed in detailed routing on a test and is not in the flow.
+- Top clocks: port-register skew 162 ps against 55.5 ps, clock-pin slew 125 ps on the gated write-data branches, insertion over 595/714 ps, clk_core skew 384 ps (the partitions' divider registers are clocked early by design).
+- Top electrical: the test_mode net is unbuffered (2.4 ns slew at the clock muxes).
+- Top routing: 13 M4 spacing violations at abutted SRAMs and one short at a partition pin. A 1.08 um gap was tried in run t6 and moved the tree, so it waits for the next full run.
+- Top IR drop 3.18% / 4.85% against 1.7%.
+- rtl at both levels (read_slang flattens register arrays), the shift mode's reset constraints at the top.
+- DR-22 link-write queue depth (`make sim-link-worst` fails by design), DR-24 seed 6 of the workload.
+- From random start 14 the top's RTL bench trips an assertion before the bench's reset, because `checks_on` in rtl/itm_top.sv arms on an early low reset level; not traced further.
+- Both levels are above the planned cell counts (partition 35,569 against 24,000; top 46,245 against 18,000).
 
 ## Using it
 
