@@ -314,9 +314,10 @@ Open after integration
        clock-tree stage the SRAM pins pass (542 ps), clk_half and clk_qtr
        skew is 74 and 78 ps, and the partitions' clk_core flops reach at
        most 587 ps. Open: the top's gated and channel registers reach
-       648 ps, the top's divided flops 738 and 717 ps (offsets corrected
-       for run t6), and clk_core skew is 250 ps because the partitions'
-       divider registers are clocked one buffer below their pin by design.
+       648 ps, the top's divided flops 738 and 717 ps, and clk_core skew is
+       250 ps because the partitions' divider registers are clocked one
+       buffer below their pin by design. After routing (t5) the top's
+       registers spread to 439 to 794 ps.
      - ``make clock-insertion`` on run t5 at its clock-tree stage fails 4
        of 9 checks (estimated), against 7 of 9 on run t4
    * - DR-27

@@ -69,7 +69,7 @@ These outlines are proposed to join the specification's limits.
 Closed:
 
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-23 is proven by `make formal`, DR-25 and DR-27 are fixed; the link queue's one-step lookup (DR-27) is proven against the walk it replaced.
-- Both levels from RTL to GDS. The partition passes every sign-off check but rtl; the top passes lock, design, structure, grid, bench, coverage, mutants, gatesim, equivalence of macros, LVS, DRC, power, corners, parasitics, constrained and macros.
+- Both levels from RTL to GDS. The partition passes every sign-off check but rtl; the top passes lock, design, structure, grid, bench, coverage, mutants, gatesim, LVS, DRC, power, corners, parasitics, constrained, macros and goals in its full run, and crossings and equiv in runs with `--only` after the configuration gained its crossing entries and the partitions' rewired scan inputs.
 - Top clock tree: a root buffer after the core mux, clustered tree, and the top's divided clocks aligned with the partitions' (doc/spec.rst, Clock tree implementation). The MAC pins' hold miss (DR-28) is gone and the divided domains' skew passes.
 - The partition's gate-level miss was a bench fault (drr packets of up to 64 cells), now fixed.
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list and link-queue proofs, floorplan.
