@@ -88,11 +88,11 @@ port-place: $(PORT_WORK)/stamps/place.done
 
 # port partition: resizing, detailed placement and clock tree
 CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/divider_taps.tcl flow/scripts/repair_hold.tcl \
-	flow/scripts/report_clocks.tcl flow/sdc/itm_port_shift.sdc flow/sdc/itm_top_shift.sdc
+	flow/scripts/report_clocks.tcl
 ROUTE_SCRIPTS := flow/scripts/pre_grt.tcl
 
 $(PORT_WORK)/stamps/cts.hash: FORCE $(PORT_WORK)/stamps/place.done
-	$(call content_hash,$(PORT_WORK)/stamps/place.hash $(CTS_SCRIPTS) flow/itm_port/backend.mk flow/sdc/itm_port_func.sdc,$(ORFS_PORT))
+	$(call content_hash,$(PORT_WORK)/stamps/place.hash $(CTS_SCRIPTS) flow/itm_port/backend.mk flow/sdc/itm_port_func.sdc flow/sdc/itm_port_shift.sdc,$(ORFS_PORT))
 
 $(PORT_WORK)/stamps/cts.done: $(PORT_WORK)/stamps/cts.hash
 	rm -f $(PORT_RESULTS)/3_4_* $(PORT_RESULTS)/3_5_* $(PORT_RESULTS)/3_place.*
@@ -182,7 +182,7 @@ $(TOP_WORK)/stamps/place.done: $(TOP_WORK)/stamps/place.hash
 top-place: $(TOP_WORK)/stamps/place.done
 
 # top: resizing, detailed placement and clock tree
-TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/itm_top/pre_cts.tcl flow/itm_top/post_cts.tcl flow/itm_top/clock_root.tcl \
+TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/sdc/itm_top_shift.sdc flow/itm_top/pre_cts.tcl flow/itm_top/post_cts.tcl flow/itm_top/clock_root.tcl \
 	flow/itm_top/divided_align.tcl
 
 $(TOP_WORK)/stamps/cts.hash: FORCE $(TOP_WORK)/stamps/place.done

@@ -29,13 +29,20 @@ stage port_place make port-place || exit 1
 stage port_cts make port-cts || exit 1
 stage port_route make port-route || exit 1
 stage port_views make port-views || exit 1
-stage top_synth make top-synth || exit 1
-stage top_place make top-place || exit 1
-stage top_cts make top-cts || exit 1
-stage top_route make top-route || exit 1
 
-check signoff_port signoff run signoff/itm_port.toml --out build/signoff/itm_port
-check signoff_top signoff run signoff/itm_top.toml --out build/signoff/itm_top
+# The partition's sign-off reads only the partition's files, so it runs
+# beside the top's flow (about half an hour saved).
+stage signoff_port signoff run signoff/itm_port.toml --out build/signoff/itm_port &
+port_signoff=$!
+
+stage top_synth make top-synth || { wait; exit 1; }
+stage top_place make top-place || { wait; exit 1; }
+stage top_cts make top-cts || { wait; exit 1; }
+stage top_route make top-route || { wait; exit 1; }
+
+# The top's sign-off and the own checks read the finished layouts only.
+stage signoff_top signoff run signoff/itm_top.toml --out build/signoff/itm_top &
+top_signoff=$!
 check flat_timing make flat-timing
 check clock_insertion make clock-insertion
 check targets make check-targets
@@ -43,6 +50,10 @@ check scan_port make sim-scan-port
 check scan_top make sim-scan-top
 check divider make sim-divider
 check fourstate make sim-fourstate
+
+# a background check's failure is its exit status
+wait $port_signoff || status=1
+wait $top_signoff || status=1
 
 for level in itm_port itm_top; do
   grep -E '^SIGNOFF ' "build/signoff/signoff_${level#itm_}.log" | tail -n 1

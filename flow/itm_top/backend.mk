@@ -24,6 +24,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FINAL_REPORT_TCL = $(ITM_FLOW)/itm_top/layer_rc.tcl
 
 # routing
+# In run t5, rounds 6 to 64 of detailed routing (an hour of its 111 minutes)
+# left the same 14 violations; 24 rounds end it sooner.
+export DETAILED_ROUTE_END_ITERATION = 24
 export PRE_GLOBAL_ROUTE_TCL = $(ITM_FLOW)/scripts/pre_grt.tcl
 
 # Timing repair works on the worst fifth of the failing endpoints, 300

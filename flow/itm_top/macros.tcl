@@ -83,6 +83,11 @@ set banks [by_index [macros_of $block fakeram7_256x256]]
 lassign [size_of [lindex $links 0] $dbu] link_width link_height
 lassign [size_of [lindex $banks 0] $dbu] bank_width bank_height
 set halo 2.16
+# Stacked SRAMs keep 0.144 um (three M4 tracks) between them. Abutted, each
+# bank's lowest pin (rd_out[0], 0.048 um above its edge) broke the M4 spacing
+# to the bank below once routed: 13 violations in run t5, one per abutment,
+# left after 64 rounds of detailed routing.
+set sram_gap 0.144
 set free [expr {$core_east - $partition_east - $link_width - $halo - 2 * $bank_width}]
 if {$free < 40} {
   error "macros: only $free um left for the channel, spine and egress strip"
@@ -92,21 +97,21 @@ set spine [expr {0.42 * $free}]
 
 # link banks: one column, pins on the west edge towards the channel
 set link_west [snap [expr {$partition_east + $west_channel}] 0.432]
-set column [expr {[llength $links] * $link_height}]
+set column [expr {[llength $links] * ($link_height + $sram_gap) - $sram_gap}]
 set link_south [snap [expr {$core_south + ($core_north - $core_south - $column) / 2}] 2.16]
 foreach link $links {
-  place $link $link_west [expr {$link_south + [index_of $link] * $link_height}] R0
+  place $link $link_west [expr {$link_south + [index_of $link] * ($link_height + $sram_gap)}] R0
 }
 
 # Data banks: even banks west of the spine, mirrored so their pins face east,
 # odd banks east of it with their pins facing west. Bank 0 and 1 are south.
 set bank_west [snap [expr {$link_west + $link_width + $halo}] 0.432]
 set bank_east [snap [expr {$bank_west + $bank_width + $spine}] 0.432]
-set column [expr {[llength $banks] / 2 * $bank_height}]
+set column [expr {[llength $banks] / 2 * ($bank_height + $sram_gap) - $sram_gap}]
 set bank_south [snap [expr {$core_south + ($core_north - $core_south - $column) / 2}] 2.16]
 foreach bank $banks {
   set index [index_of $bank]
-  set y [expr {$bank_south + ($index / 2) * $bank_height}]
+  set y [expr {$bank_south + ($index / 2) * ($bank_height + $sram_gap)}]
   if {$index % 2} {
     place $bank $bank_east $y R0
   } else {

@@ -8,6 +8,14 @@
 
 source $::env(ITM_FLOW)/itm_top/clock_root.tcl
 
+# Tree nets longer than 100 um get buffers. In run t5 the tree branched in
+# the west channel, and one level-4 net (clknet_4_7) crossed the link and data
+# bank columns to eight leaf buffers in the spine and the egress strip: once
+# routed it carried 76 fF, with 162 ps of wire delay and a 537 ps slew at a
+# leaf buffer's input, which put its registers at up to 794 ps against a tree
+# estimate of 648 ps.
+repair_clock_nets -max_wire_length 100
+
 set block [ord::get_db_block]
 # The core clock's root: the core clock mux's output where the level has one
 # (the top selects scan_clk there in shift mode), else the clk_core port.
@@ -199,6 +207,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "post_cts: $untouched MAC input nets left to sign-off's hold check"
+
+# test_mode selects scan_clk at every clock mux (211 select pins). Held by
+# case analysis, it was never buffered in run t5 (2.4 ns slew at SS), so the
+# case is lifted for the repair_design of the common script, as for scan_en.
+unset_case_analysis [get_ports test_mode]
 
 source $::env(ITM_FLOW)/scripts/post_cts.tcl
 

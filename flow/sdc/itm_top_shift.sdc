@@ -41,10 +41,10 @@ set_input_delay {*}$scan_clock -min 0 $data_inputs
 set_output_delay {*}$scan_clock -max 4000 [all_outputs]
 set_output_delay {*}$scan_clock -min 0 [all_outputs]
 
-# The resets are asynchronous at the pins and enter two-flop synchronizers.
-# The input delay only starts their paths; the bound keeps their wire within
-# one core cycle.
-set_input_delay 0 -clock scan_clk [get_ports {rst_core_n rst_ring_n}]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_core_n rst_ring_n}]
-# No hold relation exists for an asynchronous pin.
-set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+# The resets reach only the synchronizers' D pins, whose checks are off in
+# shift (above), so they have no timed path here. They get the data inputs'
+# budget, as at the partition, and none of the functional mode's exceptions:
+# in run t5 those matched no path, and the budget counted from scan_clk's
+# edge instead of its mean arrival.
+set_input_delay {*}$scan_clock -max 4000 [get_ports {rst_core_n rst_ring_n}]
+set_input_delay {*}$scan_clock -min 0 [get_ports {rst_core_n rst_ring_n}]
