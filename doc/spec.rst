@@ -893,6 +893,21 @@ At the top three more steps follow the tree (run t5).
   one at a time until the top's divided flops reach the partitions' mean
   (``flow/itm_top/divided_align.tcl``, 13 buffers in run t5).
 
+Two steps were added for run t7.
+
+* Tree nets longer than 100 um are buffered after the tree
+  (``repair_clock_nets -max_wire_length 100`` in ``flow/itm_top/post_cts.tcl``).
+  The tree branches at the die's middle, in the west channel, and in run t5
+  one level-4 net crossed the link and data bank columns on M6 to eight leaf
+  buffers in the spine and the egress strip. Once routed it carried 76 fF,
+  with 162 ps of wire delay and a 537 ps slew at a leaf buffer's input, and
+  its registers were clocked at up to 794 ps against 648 ps estimated at the
+  tree stage.
+* ``test_mode`` selects scan_clk at every clock mux. The functional SDC holds
+  it by case analysis, which kept repair_design from buffering it (2.4 ns
+  slew at SS in run t5), so the case is lifted for that repair, as for
+  ``scan_en``.
+
 ``flow/scripts/report_clocks.tcl`` reports the mean arrival, slack and latency
 range of each clock after the tree, one corner a session.
 
@@ -995,7 +1010,10 @@ the estimate, mostly in the link-write queues and the two 256-bit crossbars.
      - Egress register, credit input register, buffers of the egress pins
 
 The eight link banks stand in one column of 8 x 42 = 336 um, and each data
-column holds four banks of 84 um, also 336 um. With their halos they take
+column holds four banks of 84 um, also 336 um. The flow leaves 0.144 um (three
+M4 tracks) between stacked banks: each bank's lowest pin sits 0.048 um above
+its edge, and abutted banks left one M4 spacing violation at every abutment
+once routed (13 in run t5). With their halos they take
 340 um of the 350 um core height. The partitions take 4 x 72 + 3 x 10 =
 318 um, leaving 16 um at each end for the ring and clock routes. The channels
 between partitions are 10 um, 37 rows (9.99 um), so rounding to the row grid

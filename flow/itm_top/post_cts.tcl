@@ -14,6 +14,9 @@ source $::env(ITM_FLOW)/itm_top/clock_root.tcl
 # routed it carried 76 fF, with 162 ps of wire delay and a 537 ps slew at a
 # leaf buffer's input, which put its registers at up to 794 ps against a tree
 # estimate of 648 ps.
+# (The root buffer above changed the netlist, so parasitics are estimated
+# again first.)
+estimate_parasitics -placement
 repair_clock_nets -max_wire_length 100
 
 set block [ord::get_db_block]
