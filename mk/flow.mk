@@ -39,7 +39,8 @@ TOP_OUTLINE := --utilization 0.52 --aspect 1.6 --margin 2.16
 
 PORT_RTL := designs/itm_port.json $(shell $(FLOW_PYTHON) flow/scripts/design_files.py designs/itm_port.json)
 TOP_RTL := designs/itm_top.json $(shell $(FLOW_PYTHON) flow/scripts/design_files.py designs/itm_top.json)
-SYNTH_SCRIPTS := flow/synth/asap7_wrappers.v flow/synth/wrappers.tcl flow/scripts/design_files.py
+SYNTH_SCRIPTS := flow/synth/asap7_wrappers.v flow/synth/wrappers.tcl flow/synth/port.tcl flow/synth/array_names.tcl \
+	flow/scripts/design_files.py
 PLACE_SCRIPTS := flow/scripts/outline.py flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/check_place.tcl flow/scripts/report_place.tcl
 

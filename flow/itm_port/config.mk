@@ -16,7 +16,7 @@ export SYNTH_HDL_FRONTEND = slang
 # Arrays stay registers with their names, so that the netlist can be matched
 # with the RTL register by register.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
-export SYNTH_CANONICALIZE_TCL = $(ITM_FLOW)/synth/wrappers.tcl
+export SYNTH_CANONICALIZE_TCL = $(ITM_FLOW)/synth/port.tcl
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
