@@ -1079,12 +1079,16 @@ Power
 
 The partition has its grid up to M6, with M1 and M2 rails along the rows, M5
 and M6 straps at the stock pitch of 5.4 um, and its power pins on the M6
-straps. The top uses the same rails and straps in its own areas, a macro grid
-that joins the SRAMs' M4 rails from M5, M6 straps at 10.8 um over the bank
-columns, and M7 straps over the whole core that join the partitions' M6 pins.
-M8 and M9 carry power only, from the flip-chip bump pattern given as
-``power.sources``. Signals stay at or below M6 in the partition and M7 at the
-top.
+straps. The top uses the same rails in its own areas, M5 straps at 2.7 um so
+that the rows ending beside an SRAM column stay close to a via stack, M6
+straps at 10.8 um, a macro grid that joins the SRAMs' M4 rails from M5 with a
+halo of half the rows' halo, and M7 straps over the whole core that join the
+partitions' M6 pins. M8 and M9 carry power only and run to the die's edges.
+They are fed from the flip-chip bumps given as ``power.sources``. The hand-off
+gives no bump pitch, so the pattern assumes a full-area array at 25 um with VDD and VSS
+in a checkerboard, a bump of each rail every 50 um along rows and columns,
+with its columns over the M9 strap pairs. Signals stay at or below M6 in the
+partition and M7 at the top.
 
 The static IR-drop limit of 2.5% per rail is shared between the levels, since
 their drops add. At 0.63 V the partition may drop 0.8%, 5.0 mV, from its M6
