@@ -14,10 +14,37 @@ source $::env(ITM_FLOW)/itm_top/clock_root.tcl
 # routed it carried 76 fF, with 162 ps of wire delay and a 537 ps slew at a
 # leaf buffer's input, which put its registers at up to 794 ps against a tree
 # estimate of 648 ps.
-# (The root buffer above changed the netlist, so parasitics are estimated
-# again first.)
+# The buffers that this repair puts on leaf nets, between a leaf buffer and
+# its registers, are taken out again: in run t7 it put a BUFx4f at the far
+# end of a 54 fF leaf net, and that buffer alone took 167 ps to the latest
+# register (777 ps). (The root buffer above changed the netlist, so
+# parasitics are estimated again first.)
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] 1
+}
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 100
+set on_leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+      lappend on_leaves [$inst getName]
+    }
+  }
+}
+# remove_buffers with no argument would strip every buffer, the tree too
+if {[llength $on_leaves]} {
+  remove_buffers {*}$on_leaves
+}
+puts "post_cts: [llength $on_leaves] long-net buffers on leaf nets taken out"
 
 set block [ord::get_db_block]
 # The core clock's root: the core clock mux's output where the level has one
