@@ -141,6 +141,17 @@ and from the routed and extracted layout from p4 on.
      - 46,245
      - not recorded
      - signoff_r2.rst
+   * - t7
+     - top
+     - GDS, sign-off FAIL (20 checks pass; 4 more fail only on stale pending rows)
+     - -57.3
+     - -5.279 (380 endpoints)
+     - -118 ps func, -156 ps shift
+     - 0
+     - 0 router violations
+     - 46,245
+     - 7,504 cells plus 25,153 SRAM
+     - signoff_r3.rst
    * - bench r1
      - top bench
      - 11 runs

@@ -13,36 +13,44 @@ free lists, the port arbiter and the ring head.
 
 ![Top level layout](runs/top_final.png)
 
-The routed top (run t5), cells and macros only: the four partitions stacked
+The routed top (run t7), cells and macros only: the four partitions stacked
 on the west edge, the west channel, the link-bank column and the two
 data-bank columns around the write and read spine.
 
 ## Status
 
-**Neither level is signed off.** The partition (run p5, RTL 37a2fa6) gives
-SIGNOFF OPEN with rtl its one open item. The top (run t5, RTL 3612ce7, flow
-75a053a) reaches GDS and gives SIGNOFF FAIL with 16 checks passing; the
-misses stand in signoff/pending. Figures below are from those runs,
-recorded in runs/signoff_r2.rst. Run t5 was built by the flow's make stages
-in a working tree, not by `make signoff` from a clean checkout (that run of
-t4 ran out of memory in detailed routing).
+**Neither level is signed off.** The top (run t7, RTL 3612ce7, flow 8b0ac50)
+reaches GDS with a clean detailed route; its full sign-off run gives
+SIGNOFF FAIL, with 20 checks passing and four more (routing, rtl, sdc,
+exceptions) failing only on their stale pending rows, which are removed. The
+misses left are timing, clocks, electrical, IR drop and the partition's
+verdict, each in signoff/pending. The partition (run p5, RTL 37a2fa6) gives
+SIGNOFF OPEN with rtl its one open item; its rtl check passes on the placed
+partition with the synthesis change of commit cfe16c1, but no routed partition with that change has been through a full sign-off run. Figures
+below are from those runs, recorded in runs/signoff_r2.rst (p5) and
+runs/signoff_r3.rst (t7). No run yet was built by `make signoff` from a clean
+checkout: t5 and t7 were built by the flow's make stages in the working tree.
+
+The flow at HEAD differs from t7's in two steps that no run has used yet: the
+top's power grid (commit 5c50b44, for the IR drop) and the long-net repair of
+the clock tree, which now takes its buffers off the leaf nets again.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +45.8 ps; top -66.6 ps (60 endpoints, signoff), flat -66.6 ps | p5, t5 |
-| Hold at FF, both modes | partition +9.7 / +5.3 ps; top -126 ps func, -217 ps shift (routed clock spread, no post-route ECO) | p5, t5 |
-| Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p5, t5 |
-| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | SRAM pins 582 ps pass; partitions' flops up to 613 ps, top's up to 794 ps; divided up to 742 ps | t5 |
-| Skew 100 ps in each domain, across both levels | clk_half 60, clk_qtr 71 ps pass; clk_core 384, clk_ring 104 ps | t5 |
-| Dequeue loop within 6 cycles | head slot written at edge 5 | t5 |
-| SLVT at most 28% of cells | 4.9% over the hierarchy | t5 |
-| Utilization 58% partition, 52% top | 56.7%, 53.1% | p5, t5 |
-| Channels at most 12 um, outline about 1:1.6 | 8.75 um, 1.60 | t5 |
-| Routing layers, DRC, LVS | partition clean; top LVS and DRC pass, router leaves 14 violations (13 at abutted SRAMs) | p5, t5 |
-| IR drop 0.8% partition, 1.7% top | 0.25%; top 3.18% VDD, 4.85% VSS | p5, t5 |
-| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 27/30, 20/20 | p5, t5 |
+| clk_core 900 MHz at SS with 5% OCV | partition +45.8 ps; top -57.3 ps (380 endpoints, signoff), flat -57.3 ps | p5, t7 |
+| Hold at FF, both modes | partition +9.7 / +5.3 ps; top -118 ps func, -156 ps shift (routed clock spread, no post-route ECO) | p5, t7 |
+| Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p5, t7 |
+| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 594 ps, top's up to 777 ps, SRAM pins up to 651 ps; divided up to 731 ps | t7 |
+| Skew 100 ps in each domain, across both levels | clk_half 88, clk_qtr 97 ps pass; clk_core 394, clk_ring 132 ps | t7 |
+| Dequeue loop within 6 cycles | head slot written at edge 5 | t7 |
+| SLVT at most 28% of cells | 5.1% over the hierarchy | t7 |
+| Utilization 58% partition, 52% top | 56.7%, 53.1% | p5, t7 |
+| Channels at most 12 um, outline about 1:1.6 | 8.75 um, 1.59 | t7 |
+| Routing layers, DRC, LVS | partition clean; top routing clean, LVS passes, DRC passes (the deck on 214 of the die's 1,066 windows) | p5, t7 |
+| IR drop 0.8% partition, 1.7% top | 0.25%; top 2.97% VDD, 4.39% VSS | p5, t7 |
+| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 27/30, 20/20 | p5, t7 |
 | Coverage 90% of lines and branches | 99.7% / 99.0% partition, 99.7% / 99.3% top | p5, CI |
-| Scan shift through every chain | pass on both routed levels | p5, t5 |
+| Scan shift through every chain | pass on both routed levels | p5, t7 |
 | Ten divider outputs on one clk_core edge; no unknown control output after reset | pass, pass | `sim-divider`, `sim-fourstate` |
 
 ## RTL freeze
@@ -69,23 +77,26 @@ These outlines are proposed to join the specification's limits.
 Closed:
 
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-23 is proven by `make formal`, DR-25 and DR-27 are fixed; the link queue's one-step lookup (DR-27) is proven against the walk it replaced.
-- Both levels from RTL to GDS. The partition passes every sign-off check but rtl; the top passes lock, design, structure, grid, bench, coverage, mutants, gatesim, LVS, DRC, power, corners, parasitics, constrained, macros and goals in its full run, and crossings and equiv in runs with `--only` after the configuration gained its crossing entries and the partitions' rewired scan inputs.
-- Top clock tree: a root buffer after the core mux, clustered tree, and the top's divided clocks aligned with the partitions' (doc/spec.rst, Clock tree implementation). The MAC pins' hold miss (DR-28) is gone and the divided domains' skew passes.
-- The partition's gate-level miss was a bench fault (drr packets of up to 64 cells), now fixed.
+- Both levels from RTL to GDS. The partition passes every sign-off check but rtl. The top (t7) passes lock, design, size, placement, structure, grid, bench, crossings, coverage, macros, parasitics, corners, equiv, constrained, LVS, power, gatesim, mutants, DRC and goals in its full run, and nothing fails under routing, rtl, sdc and exceptions.
+- Top routing: 0.144 um between stacked SRAMs cleared the 13 M4 spacing violations of t5, and detailed routing ends clean after 7 rounds (capped at 24).
+- Top electrical: test_mode is buffered (t5: 2.4 ns at the clock muxes).
+- Top shift-mode constraints: the resets' budget counts from scan_clk's mean arrival and the exceptions that matched no path are gone.
+- Partition rtl check: register arrays are named word by word in synthesis (`flow/synth/array_names.tcl`); the check passes on the placed partition (`--only rtl`).
+- Top clock tree: a root buffer after the core mux, clustered tree, the top's divided clocks aligned with the partitions', long tree nets buffered (doc/spec.rst, Clock tree implementation).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list and link-queue proofs, floorplan.
-- CI (`bash .ci/run`, 18 steps) passes from a clean checkout.
+- CI (`bash .ci/run`) passes from a clean checkout.
 
 Open, each in signoff/pending with its figure:
 
-- Top timing after routing: setup -66.6 ps, hold -126 ps func and -217 ps shift. The routed tree spreads the top's registers over 439 to 794 ps. A post-route timing ECO is the next step; a first script crashed in detailed routing on a test and is not in the flow.
-- Top clocks: port-register skew 162 ps against 55.5 ps, clock-pin slew 125 ps on the gated write-data branches, insertion over 595/714 ps, clk_core skew 384 ps (the partitions' divider registers are clocked early by design).
-- Top electrical: the test_mode net is unbuffered (2.4 ns slew at the clock muxes).
-- Top routing: 13 M4 spacing violations at abutted SRAMs and one short at a partition pin. A 1.08 um gap was tried in run t6 and moved the tree, so it waits for the next full run.
-- Top IR drop 3.18% / 4.85% against 1.7%.
-- rtl at both levels (read_slang flattens register arrays), the shift mode's reset constraints at the top.
+- Not yet built by `make signoff` from a clean checkout. The flow's stage times from t7 and p5 (about 80 minutes for the partition, two hours for the top, 40 minutes for the top's sign-off beside the own checks) put a clean run at about four hours.
+- Top timing after routing: setup -57.3 ps, hold -118 ps func and -156 ps shift. The routed tree spreads the top's registers over 383 to 777 ps against up to 662 ps estimated at the tree. A post-route timing ECO is the next step; a first script crashed in detailed routing on a test and is not in the flow.
+- Top clocks: port-register skew 73 ps against 55.5 ps, clock-pin slew 211 ps at TT on 143 pins, insertion over 595/714 ps, clk_core skew 394 ps, clk_ring skew 132 ps.
+- Top electrical: 182 pins over the slew limit at SS, long signal nets across the bank columns (worst 770 ps); no repair after detailed routing.
+- Top IR drop 2.97% / 4.39% against 1.7%. The grid change at HEAD (commit 5c50b44) is estimated at 1.27% / 1.22% and has not been through the flow or signoff.
 - DR-22 link-write queue depth (`make sim-link-worst` fails by design), DR-24 seed 6 of the workload.
+- Three mutants survive the top's bench in t5 and t7 (a ring-node timer bit stuck at 1, the retime launch toggle inverted, a clock-mux input inverted in the divider); the check passes at 27 of 30, but no better test has been written for them.
 - From random start 14 the top's RTL bench trips an assertion before the bench's reset, because `checks_on` in rtl/itm_top.sv arms on an early low reset level; not traced further.
-- Both levels are above the planned cell counts (partition 35,569 against 24,000; top 46,245 against 18,000).
+- Both levels are above the planned cell counts (partition 35,569 against 24,000, 36,460 with the array naming; top 46,245 against 18,000).
 
 ## Using it
 
