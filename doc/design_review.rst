@@ -317,9 +317,13 @@ Open after integration
        648 ps, the top's divided flops 738 and 717 ps, and clk_core skew is
        250 ps because the partitions' divider registers are clocked one
        buffer below their pin by design. After routing (t5) the top's
-       registers spread to 439 to 794 ps.
+       registers spread to 439 to 794 ps. Run t7 buffered the tree nets
+       over 100 um and spread them over 383 to 777 ps; its latest register
+       hangs behind a small buffer that this repair put on a leaf net, and
+       such buffers are now taken off again (not yet routed).
      - ``make clock-insertion`` on run t5 at its clock-tree stage fails 4
-       of 9 checks (estimated), against 7 of 9 on run t4
+       of 9 checks (estimated), against 7 of 9 on run t4; on routed t7 it
+       fails 6 of 9
    * - DR-27
      - The link controller's search of the pending writes for a refill is
        about 1.3 ns deep. Behind the ``deq_`` pins it missed the period by

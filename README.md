@@ -31,9 +31,11 @@ below are from those runs, recorded in runs/signoff_r2.rst (p5) and
 runs/signoff_r3.rst (t7). No run yet was built by `make signoff` from a clean
 checkout: t5 and t7 were built by the flow's make stages in the working tree.
 
-The flow at HEAD differs from t7's in two steps that no run has used yet: the
-top's power grid (commit 5c50b44, for the IR drop) and the long-net repair of
-the clock tree, which now takes its buffers off the leaf nets again.
+The flow at HEAD differs from t7's in three steps that no run has used yet: the
+top's power grid (commit 5c50b44, for the IR drop), the long-net repair of
+the clock tree, which now takes its buffers off the leaf nets again (commit
+557ae3d), and the partition's synthesis with its register arrays named by
+word (commit cfe16c1).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
