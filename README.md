@@ -94,7 +94,7 @@ Open, each in signoff/pending with its figure:
 - Top timing after routing: setup -57.3 ps, hold -118 ps func and -156 ps shift. The routed tree spreads the top's registers over 383 to 777 ps against up to 662 ps estimated at the tree. A post-route timing ECO is the next step; a first script crashed in detailed routing on a test and is not in the flow.
 - Top clocks: port-register skew 73 ps against 55.5 ps, clock-pin slew 211 ps at TT on 143 pins, insertion over 595/714 ps, clk_core skew 394 ps, clk_ring skew 132 ps.
 - Top electrical: 182 pins over the slew limit at SS, long signal nets across the bank columns (worst 770 ps); no repair after detailed routing.
-- Top IR drop 2.97% / 4.39% against 1.7%. The grid change at HEAD (commit 5c50b44) is estimated at 1.27% / 1.22% and has not been through the flow or signoff.
+- Top IR drop 2.97% / 4.39% against 1.7% (t7, 375 bump points a rail). The grid change at HEAD (commit 5c50b44) is estimated at 1.27% / 1.22% with `analyze_power_grid` on t5 rebuilt with it, and has not been through the flow or signoff. The bump points at HEAD (400 a rail) are generated for that grid; the specification gives no bump pitch, so the 25 um array is an assumption.
 - DR-22 link-write queue depth (`make sim-link-worst` fails by design), DR-24 seed 6 of the workload.
 - Three mutants survive the top's bench in t5 and t7 (a ring-node timer bit stuck at 1, the retime launch toggle inverted, a clock-mux input inverted in the divider); the check passes at 27 of 30, but no better test has been written for them.
 - From random start 14 the top's RTL bench trips an assertion before the bench's reset, because `checks_on` in rtl/itm_top.sv arms on an early low reset level; not traced further.
