@@ -141,6 +141,17 @@ and from the routed and extracted layout from p4 on.
      - 46,245
      - not recorded
      - signoff_r2.rst
+   * - p6
+     - partition
+     - GDS, SIGNOFF PASS (26 checks)
+     - +37.5
+     - 0
+     - +4.2 ps
+     - 0
+     - clean
+     - 36,460
+     - 5,741 cells
+     - signoff_r3.rst
    * - t7
      - top
      - GDS, sign-off FAIL (20 checks pass; 4 more fail only on stale pending rows)

@@ -176,8 +176,32 @@ run --only rtl`` passes 5 of 5 items (scratch configuration pointing at the
 placed database). Synthesis gives 36,460 cells against 35,569 (ABC maps
 differently once the names change; the netlists before ABC differ by one
 gate), and the die grows from 106.596 x 88.020 to 107.028 x 88.290 um.
-No routed partition with this change has been through a full sign-off run
-yet; the top still uses p5's views.
+Partition run p6
+----------------
+
+Run p6 took the partition with this change from synthesis to GDS (make
+stages ``port-synth`` to ``port-views`` on 4 threads, in a checkout of
+bdf3b77 with the change applied; its partition inputs are HEAD's but for
+comment lines). Stage times, beside other runs: global placement 2.0 min,
+clock tree 1.1 min plus two hold repairs, global routing 8.5 min, detailed
+routing 44 min (0 violations), final report 1.6 min.
+
+``signoff run signoff/itm_port.toml --record`` on p6, from the project's
+root, with the ``itm_port:rtl`` row removed from the pending list:
+SIGNOFF PASS, 26 checks
+passed (lock among them) and 8 not applicable (frozen, macros, antenna,
+rebuilt, levels, goals, faults, record). Mutants: 26 of 30 and 18 of 20
+caught, with six survivors listed in the run's notes (two stats-memory
+address bits, a clock-mux input, a ring state bit, ``half_edge`` and
+``rst_half_n``); IR 0.23% / 0.28% against 0.8%. Figures: setup +37.5 ps at SS, hold +4.2 ps, 36,460 synthesized
+cells, cell area 5,741 um2, die 9,449.5 um2, power 11.94 mW at TT, 13,868
+timed endpoints. A first run with the row still listed failed only on that
+row (nothing failed under it) and on ``record``, whose figures were p5's.
+
+Hold inside the partition is 4.2 ps, less than the 4 to 6 ps by which flat
+timing has read a block's hold worse than the block alone; flat timing has
+not been run with p6. The top (t7) was built on p5's views and has not been
+run with p6.
 
 At the top the same failure of run t5 (687 of 7,318 registers) came from the
 configuration of that run: with the partitions' scan inputs held low under

@@ -19,40 +19,41 @@ data-bank columns around the write and read spine.
 
 ## Status
 
-**Neither level is signed off.** The top (run t7, RTL 3612ce7, flow 8b0ac50)
+**The partition is signed off; the top is not.** The partition (run p6,
+flow at cfe16c1, RTL 37a2fa6) gives SIGNOFF PASS with 26 checks passing. The
+top (run t7, RTL 3612ce7, flow 8b0ac50)
 reaches GDS with a clean detailed route; its full sign-off run gives
 SIGNOFF FAIL, with 20 checks passing and four more (routing, rtl, sdc,
-exceptions) failing only on their stale pending rows, which are removed. The
-misses left are timing, clocks, electrical, IR drop and the partition's
-verdict, each in signoff/pending. The partition (run p5, RTL 37a2fa6) gives
-SIGNOFF OPEN with rtl its one open item; its rtl check passes on the placed
-partition with the synthesis change of commit cfe16c1, but no routed partition with that change has been through a full sign-off run. Figures
-below are from those runs, recorded in runs/signoff_r2.rst (p5) and
-runs/signoff_r3.rst (t7). No run yet was built by `make signoff` from a clean
-checkout: t5 and t7 were built by the flow's make stages in the working tree.
+exceptions) failing only on their stale pending rows, which are removed
+(they pass in a later run with `--only`). The misses left are timing,
+clocks, electrical, IR drop and, in t7's run, the partition's verdict (then
+p5's OPEN), each in signoff/pending. t7 was built on p5's views; no top has
+been built on p6 yet. Figures below are from those runs, recorded in
+runs/signoff_r3.rst. No run yet was built by `make signoff` from a clean
+checkout: t5, t7 and p6 were built by the flow's make stages.
 
-The flow at HEAD differs from t7's in three steps that no run has used yet: the
-top's power grid (commit 5c50b44, for the IR drop), the long-net repair of
-the clock tree, which now takes its buffers off the leaf nets again (commit
-557ae3d), and the partition's synthesis with its register arrays named by
-word (commit cfe16c1).
+The flow at HEAD differs from t7's in three steps. Two have not been used by
+any run: the top's power grid (commit 5c50b44, for the IR drop) and the
+long-net repair of the clock tree, which now takes its buffers off the leaf
+nets again (commit 557ae3d). The third, the partition's synthesis with its
+register arrays named by word (commit cfe16c1), is p6's.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +45.8 ps; top -57.3 ps (380 endpoints, signoff), flat -57.3 ps | p5, t7 |
-| Hold at FF, both modes | partition +9.7 / +5.3 ps; top -118 ps func, -156 ps shift (routed clock spread, no post-route ECO) | p5, t7 |
-| Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p5, t7 |
+| clk_core 900 MHz at SS with 5% OCV | partition +37.5 ps; top -57.3 ps (380 endpoints, signoff), flat -57.3 ps | p6, t7 |
+| Hold at FF, both modes | partition +4.2 ps (signoff's worst hold); top -118 ps func, -156 ps shift (routed clock spread, no post-route ECO) | p6, t7 |
+| Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p6, t7 |
 | Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 594 ps, top's up to 777 ps, SRAM pins up to 651 ps; divided up to 731 ps | t7 |
 | Skew 100 ps in each domain, across both levels | clk_half 88, clk_qtr 97 ps pass; clk_core 394, clk_ring 132 ps | t7 |
 | Dequeue loop within 6 cycles | head slot written at edge 5 | t7 |
 | SLVT at most 28% of cells | 5.1% over the hierarchy | t7 |
-| Utilization 58% partition, 52% top | 56.7%, 53.1% | p5, t7 |
+| Utilization 58% partition, 52% top | 56.7% (p5), 53.1% | p5, t7 |
 | Channels at most 12 um, outline about 1:1.6 | 8.75 um, 1.59 | t7 |
-| Routing layers, DRC, LVS | partition clean; top routing clean, LVS passes, DRC passes (the deck on 214 of the die's 1,066 windows) | p5, t7 |
-| IR drop 0.8% partition, 1.7% top | 0.25%; top 2.97% VDD, 4.39% VSS | p5, t7 |
-| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 27/30, 20/20 | p5, t7 |
+| Routing layers, DRC, LVS | partition clean; top routing clean, LVS passes, DRC passes (the deck on 214 of the die's 1,066 windows) | p6, t7 |
+| IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 2.97% VDD, 4.39% VSS | p6, t7 |
+| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 27/30, 20/20 | p6, t7 |
 | Coverage 90% of lines and branches | 99.7% / 99.0% partition, 99.7% / 99.3% top | p5, CI |
-| Scan shift through every chain | pass on both routed levels | p5, t7 |
+| Scan shift through every chain | pass on both routed levels (not run on p6) | p5, t7 |
 | Ten divider outputs on one clk_core edge; no unknown control output after reset | pass, pass | `sim-divider`, `sim-fourstate` |
 
 ## RTL freeze
@@ -79,18 +80,18 @@ These outlines are proposed to join the specification's limits.
 Closed:
 
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-23 is proven by `make formal`, DR-25 and DR-27 are fixed; the link queue's one-step lookup (DR-27) is proven against the walk it replaced.
-- Both levels from RTL to GDS. The partition passes every sign-off check but rtl. The top (t7) passes lock, design, size, placement, structure, grid, bench, crossings, coverage, macros, parasitics, corners, equiv, constrained, LVS, power, gatesim, mutants, DRC and goals in its full run, and nothing fails under routing, rtl, sdc and exceptions.
+- Both levels from RTL to GDS. The partition (p6) passes every sign-off check: SIGNOFF PASS. The top (t7) passes lock, design, size, placement, structure, grid, bench, crossings, coverage, macros, parasitics, corners, equiv, constrained, LVS, power, gatesim, mutants, DRC and goals in its full run, and nothing fails under routing, rtl, sdc and exceptions.
 - Top routing: 0.144 um between stacked SRAMs cleared the 13 M4 spacing violations of t5, and detailed routing ends clean after 7 rounds (capped at 24).
 - Top electrical: test_mode is buffered (t5: 2.4 ns at the clock muxes).
 - Top shift-mode constraints: the resets' budget counts from scan_clk's mean arrival and the exceptions that matched no path are gone.
-- Partition rtl check: register arrays are named word by word in synthesis (`flow/synth/array_names.tcl`); the check passes on the placed partition (`--only rtl`).
+- Partition rtl check: register arrays are named word by word in synthesis (`flow/synth/array_names.tcl`); the check passes in p6's full run.
 - Top clock tree: a root buffer after the core mux, clustered tree, the top's divided clocks aligned with the partitions', long tree nets buffered (doc/spec.rst, Clock tree implementation).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list and link-queue proofs, floorplan.
 - CI (`bash .ci/run`) passes from a clean checkout.
 
 Open, each in signoff/pending with its figure:
 
-- Not yet built by `make signoff` from a clean checkout. The flow's stage times from t7 and p5 (about 80 minutes for the partition, two hours for the top, 40 minutes for the top's sign-off beside the own checks) put a clean run at about four hours.
+- Not yet built by `make signoff` from a clean checkout. The flow's stage times from t7, p5 and p6 (about 80 minutes for the partition, two hours for the top, 40 minutes for the top's sign-off beside the own checks) put a clean run at about four hours.
 - Top timing after routing: setup -57.3 ps, hold -118 ps func and -156 ps shift. The routed tree spreads the top's registers over 383 to 777 ps against up to 662 ps estimated at the tree. A post-route timing ECO is the next step; a first script crashed in detailed routing on a test and is not in the flow.
 - Top clocks: port-register skew 73 ps against 55.5 ps, clock-pin slew 211 ps at TT on 143 pins, insertion over 595/714 ps, clk_core skew 394 ps, clk_ring skew 132 ps.
 - Top electrical: 182 pins over the slew limit at SS, long signal nets across the bank columns (worst 770 ps); no repair after detailed routing.
