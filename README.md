@@ -73,7 +73,9 @@ freeze, from the synthesized netlists of run p5/t4 (`flow/scripts/outline.py`):
 | `itm_port` | 106.596 x 88.020 | 104.436 x 85.860, from (1.080, 1.080) | 58% | 56.7% |
 | `itm_top` | 252.342 x 401.220 | 248.022 x 396.900, from (2.160, 2.160) | 52% (own cells and macros, partitions left out) | 53.1% |
 
-These outlines are proposed to join the specification's limits.
+These outlines are proposed to join the specification's limits. The
+partition's synthesis with its register arrays named by word (p6) gives a
+slightly larger outline, a die of 107.028 x 88.290 um, from the same script.
 
 ## Closed and open
 
@@ -98,6 +100,8 @@ Open, each in signoff/pending with its figure:
 - Top IR drop 2.97% / 4.39% against 1.7% (t7, 375 bump points a rail). The grid change at HEAD (commit 5c50b44) is estimated at 1.27% / 1.22% with `analyze_power_grid` on t5 rebuilt with it, and has not been through the flow or signoff. The bump points at HEAD (400 a rail) are generated for that grid; the specification gives no bump pitch, so the 25 um array is an assumption.
 - DR-22 link-write queue depth (`make sim-link-worst` fails by design), DR-24 seed 6 of the workload.
 - Three mutants survive the top's bench in t5 and t7 (a ring-node timer bit stuck at 1, the retime launch toggle inverted, a clock-mux input inverted in the divider); the check passes at 27 of 30, but no better test has been written for them.
+- Six mutants survive the partition's bench in p6 (26 of 30 and 18 of 20 caught: two stats-memory address bits, a clock-mux input, a ring state bit, `half_edge` and `rst_half_n` stuck at 1); no better test has been written for them.
+- The partition's hold margin is 4.2 ps (p6), less than the 4 to 6 ps by which flat timing has read a block's hold worse than the block alone; flat timing has not been run with p6.
 - From random start 14 the top's RTL bench trips an assertion before the bench's reset, because `checks_on` in rtl/itm_top.sv arms on an early low reset level; not traced further.
 - Both levels are above the planned cell counts (partition 35,569 against 24,000, 36,460 with the array naming; top 46,245 against 18,000).
 
