@@ -201,7 +201,7 @@ row (nothing failed under it) and on ``record``, whose figures were p5's.
 Hold inside the partition is 4.2 ps, less than the 4 to 6 ps by which flat
 timing has read a block's hold worse than the block alone; flat timing has
 not been run with p6. The top (t7) was built on p5's views and has not been
-run with p6.
+run with p6. ``port_final.png`` is now the routed p6 partition (cells only).
 
 At the top the same failure of run t5 (687 of 7,318 registers) came from the
 configuration of that run: with the partitions' scan inputs held low under
