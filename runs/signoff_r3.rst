@@ -157,9 +157,18 @@ of a 54 fF leaf net, and that one buffer takes 167 ps. The repair helps the
 upper tree nets and hurts on leaf nets, where it picks small buffers, so the
 next run should restrict it to the levels above the leaves. The other late
 registers were not traced. Hold after routing is the larger miss. Two steps
-are planned for the next run and neither has been tried: a scripted timing
-ECO on the routed database (hold and slew repair at one corner a session,
-the touched nets rerouted), and the restricted long-net repair.
+are planned for the next run: a scripted timing ECO on the routed database
+(hold and slew repair at one corner a session, the touched nets rerouted),
+and the long-net repair kept off the leaf nets (commit 557ae3d, tried only
+to the tree stage).
+
+A first try of that ECO on t7 (``repair_timing -hold`` at the fast corner
+alone, in func, on parasitics from ``extract_parasitics`` in the same
+session) read the worst hold as -7.7 ps on 200 endpoints, where signoff and
+flat timing read -118 ps on 675 to 678. It added 6 buffers, counted 126 new or
+resized cells, and was stopped in detailed routing's pin access; its own count of
+nets to route again was 0, which is itself wrong. Neither difference has
+been explained.
 
 Partition rtl check
 -------------------

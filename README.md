@@ -94,7 +94,7 @@ Closed:
 Open, each in signoff/pending with its figure:
 
 - Not yet built by `make signoff` from a clean checkout. The flow's stage times from t7, p5 and p6 (about 80 minutes for the partition, two hours for the top, 40 minutes for the top's sign-off beside the own checks) put a clean run at about four hours.
-- Top timing after routing: setup -57.3 ps, hold -118 ps func and -156 ps shift. The routed tree spreads the top's registers over 383 to 777 ps against up to 662 ps estimated at the tree. A post-route timing ECO is the next step; a first script crashed in detailed routing on a test and is not in the flow.
+- Top timing after routing: setup -57.3 ps, hold -118 ps func and -156 ps shift. The routed tree spreads the top's registers over 383 to 777 ps against up to 662 ps estimated at the tree. A post-route timing ECO is the next step and is not in the flow: a first script crashed in detailed routing on a partition test, and a second try on t7 (hold at FF in one session, its own extraction) read the worst hold as -7.7 ps where signoff and flat timing read -118 ps; that difference is not explained, and the try was stopped before its routing.
 - Top clocks: port-register skew 73 ps against 55.5 ps, clock-pin slew 211 ps at TT on 143 pins, insertion over 595/714 ps, clk_core skew 394 ps, clk_ring skew 132 ps.
 - Top electrical: 182 pins over the slew limit at SS, long signal nets across the bank columns (worst 770 ps); no repair after detailed routing.
 - Top IR drop 2.97% / 4.39% against 1.7% (t7, 375 bump points a rail). The grid change at HEAD (commit 5c50b44) is estimated at 1.27% / 1.22% with `analyze_power_grid` on t5 rebuilt with it, and has not been through the flow or signoff. The bump points at HEAD (400 a rail) are generated for that grid; the specification gives no bump pitch, so the 25 um array is an assumption.
