@@ -52,7 +52,7 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
 endef
 
-.PHONY: port-synth port-place port-cts port-route port-views top-synth top-place top-cts top-route FORCE
+.PHONY: port-synth port-place port-cts port-route port-views top-synth top-place top-cts top-route top-eco FORCE
 FORCE:
 
 # port partition: synthesis
@@ -209,11 +209,45 @@ $(TOP_WORK)/stamps/route.hash: FORCE $(TOP_WORK)/stamps/cts.done
 	$(call content_hash,$(TOP_WORK)/stamps/cts.hash $(ROUTE_SCRIPTS) flow/itm_top/layer_rc.tcl flow/itm_top/backend.mk,$(ORFS_TOP))
 
 $(TOP_WORK)/stamps/route.done: $(TOP_WORK)/stamps/route.hash
+	rm -f $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(ORFS_TOP) clean_route clean_finish
 	$(ORFS_TOP) do-route
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(ORFS_TOP) do-finish
 	$(ORFS_TOP) do-gds
 	touch $@
 
 top-route: $(TOP_WORK)/stamps/route.done
+
+# top: timing ECO on the routed database (flow/itm_top/eco.tcl), one corner
+# and mode a session, a new route, then fill, the final report and GDS. It
+# replaces the top's 5_route.odb and 6_final files. Not yet part of
+# `make signoff`: it has not been run through to sign-off.
+TOP_ECO_SCRIPTS := flow/itm_top/eco.tcl flow/itm_top/eco_sram_taps.tcl flow/itm_top/layer_rc.tcl \
+	flow/sdc/itm_top_func.sdc flow/sdc/itm_top_shift.sdc
+ECO_RUN = $(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/itm_top/eco.tcl) ITM_NETS=$(TOP_RESULTS)/eco_nets.txt
+ECO_STEPS := fast_func fast_shift slow_shift slow_hold slow_setup
+
+$(TOP_WORK)/stamps/eco.hash: FORCE $(TOP_WORK)/stamps/route.done
+	$(call content_hash,$(TOP_WORK)/stamps/route.hash $(TOP_ECO_SCRIPTS) flow/itm_top/backend.mk,$(ECO_RUN) $(ECO_STEPS))
+
+$(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
+	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+	rm -f $(TOP_RESULTS)/eco_nets.txt $(TOP_RESULTS)/5_eco_*
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_slow_func ITM_ECO_STEP=slow_func \
+		ITM_ODB=$(TOP_RESULTS)/5_route_pre_eco.odb ITM_OUT=$(TOP_RESULTS)/5_eco_0.odb
+	last=$(TOP_RESULTS)/5_eco_0.odb; \
+	for step in $(ECO_STEPS); do \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$$step ITM_ECO_STEP=$$step \
+			ITM_ODB=$$last ITM_OUT=$(TOP_RESULTS)/5_eco_$$step.odb || exit 1; \
+		last=$(TOP_RESULTS)/5_eco_$$step.odb; \
+	done; \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route ITM_ECO_STEP=route ITM_ECO_DRC=$(TOP_REPORTS)/eco_drc.rpt \
+		ITM_ODB=$$last ITM_OUT=$(TOP_RESULTS)/5_route.odb
+	grep -h '^eco:' $(TOP_LOGS)/5_4_eco_*.log > $(TOP_REPORTS)/eco_summary.txt
+	$(ORFS_TOP) do-finish
+	$(ORFS_TOP) do-gds
+	touch $@
+
+top-eco: $(TOP_WORK)/stamps/eco.done
 

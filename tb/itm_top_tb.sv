@@ -1268,6 +1268,7 @@ module itm_top_tb;
   // Resets alone and together, mid-traffic, at their minimum lengths, and during ring transfers
   task automatic test_resets();
     int status;
+    int invalid_ops [2] = '{0, 3};
     logic [31:0] value;
     logic [31:0] previous;
     logic [31:0] written;
@@ -1337,6 +1338,15 @@ module itm_top_tb;
     ring_access(OP_READ, 4, REG_QLEN, 0, status, value);
     if (status != STATUS_IN_RESET) begin
       model.error($sformatf("ring read of port 3 during a core reset: status %0d, expected 2", status));
+    end
+    // operations 0 and 3 reach no register, so they are answered with status 3 in a core reset too
+    for (int node = 0; node <= PORTS; node++) begin
+      foreach (invalid_ops[k]) begin
+        ring_access(invalid_ops[k], node, REG_SHIFT, 0, status, value);
+        if (status != STATUS_NO_SUCH) begin
+          model.error($sformatf("operation %0d to node %0d during a core reset: status %0d, expected 3", invalid_ops[k], node, status));
+        end
+      end
     end
     rst_core_n = 1'b1;
     wait_core_ready();

@@ -35,3 +35,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(ITM_FLOW)/scripts/pre_grt.tcl
 # the tree without converging.
 export TNS_END_PERCENT = 20
 export ITM_REPAIR_ITERATIONS = 300
+
+# timing ECO on the routed database (eco.tcl): hold margin in ps, and how far
+# an SRAM clock pin may stand from its target before it gets a tap of its own
+export ITM_ECO_HOLD_MARGIN = 10
+export ITM_SRAM_TAP_TOLERANCE = 25

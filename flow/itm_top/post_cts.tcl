@@ -17,8 +17,14 @@ source $::env(ITM_FLOW)/itm_top/clock_root.tcl
 # The buffers that this repair puts on leaf nets, between a leaf buffer and
 # its registers, are taken out again: in run t7 it put a BUFx4f at the far
 # end of a 54 fF leaf net, and that buffer alone took 167 ps to the latest
-# register (777 ps). (The root buffer above changed the netlist, so
-# parasitics are estimated again first.)
+# register (777 ps). Only nets whose loads are all register clock pins count
+# as leaf nets here. The macro tree's leaves drive the write-data clock gates
+# and, after the hook-up below, data banks: in the clean run of commit
+# 0c9c300, which took out the buffers on every net below a clkbuf_leaf_*,
+# clkbuf_leaf_1_core_clock drove 159 fF and bank 5's gate passed its clock
+# 248 ps late (816 ps to its registers at the tree, slow corner, estimated).
+# (The root buffer above changed the netlist, so parasitics are estimated
+# again first.)
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
@@ -34,10 +40,26 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$input eq "NULL" || [$input getNet] eq "NULL"} {
     continue
   }
+  set from_leaf 0
+  set registers_only 1
   foreach iterm [[$input getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal] && [string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
-      lappend on_leaves [$inst getName]
+      set from_leaf 1
+    } elseif {[$iterm isInputSignal] && [$iterm getInst] ne $inst \
+        && !([[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]])} {
+      set registers_only 0
     }
+  }
+  # the buffer's own loads count too
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && !([[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [$master getName]])} {
+      set registers_only 0
+    }
+  }
+  if {$from_leaf && $registers_only} {
+    lappend on_leaves [$inst getName]
   }
 }
 # remove_buffers with no argument would strip every buffer, the tree too

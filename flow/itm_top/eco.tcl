@@ -1,0 +1,232 @@
+# Timing ECO on the routed top: one corner and one mode a session
+#
+# ITM_ECO_STEP names the session:
+#   slow_func    SS, func: SRAM clock pins moved to a tap of their own, slew and
+#                capacitance repair, setup repair
+#   fast_func    FF, func: hold repair
+#   fast_shift   FF, shift: hold repair
+#   slow_shift   SS, shift: hold repair
+#   slow_hold    SS, func: hold repair
+#   slow_setup   SS, func: setup repair again, buffers kept (the hold
+#                buffers took run t7's estimated setup from +0.6 to -24 ps)
+#   route        every signal net routed again, antennas repaired, fillers put back
+#
+# A repair session reads ITM_ODB, extracts the routed nets with the kit's
+# rules (rcx_patterns.rules, model 0), changes cells, legalizes the new and
+# changed ones with all others locked, takes the wires off every net whose
+# pins changed or moved, appends those nets to ITM_NETS and writes ITM_OUT.
+# The sessions after the first find those nets without wires; they get
+# placement estimates before the extracted SPEF is read. Whether the timer
+# keeps the estimates for nets that the SPEF leaves out has not been checked:
+# without them such a net has only its pin loads, which makes its paths
+# faster, so hold repair errs on the safe side and setup on the other. The
+# route session routes every signal net again.
+#
+# One corner a session: with both loaded, the divided clocks take the slow
+# latency up to their divider at the fast corner too (the flow's hold repair
+# after the tree has the same note).
+
+set step $::env(ITM_ECO_STEP)
+set block_time [clock seconds]
+proc note {text} {
+  puts "eco: $text"
+}
+
+if {$step eq "route"} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
+  read_db $::env(ITM_ODB)
+  set block [ord::get_db_block]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+    source $::env(FASTROUTE_TCL)
+  }
+  # Every signal net is routed again from a new global route. Read from a
+  # database, the detailed router does not keep the wires of nets that the
+  # ECO left alone: on run t7 it reported 1.3 million violations by 30% of
+  # its first round, with the guides of those nets or without them.
+  set listed 0
+  if {[file exists $::env(ITM_NETS)]} {
+    set listed [llength [split [string trim [exec cat $::env(ITM_NETS)]] \n]]
+  }
+  set unrouted 0
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        incr unrouted
+      }
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    $net clearGuides
+  }
+  note "route: $listed nets listed by the repair sessions, $unrouted without a wire, $cleared wires taken off"
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(ITM_ECO_DRC).congestion.rpt
+  repair_antennas -iterations 5
+  check_placement -verbose
+  detailed_route -output_drc $::env(ITM_ECO_DRC) -verbose 1 -drc_report_iter_step 5 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  check_antennas
+  if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $::env(ITM_OUT)
+  note "route: [expr {[clock seconds] - $block_time}] s"
+  return
+}
+
+set corner [dict get {slow_func slow fast_func fast fast_shift fast slow_shift slow slow_hold slow slow_setup slow} $step]
+set mode [dict get {slow_func func fast_func func fast_shift shift slow_shift shift slow_hold func slow_setup func} $step]
+foreach lib $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]) {
+  read_liberty $lib
+}
+read_db $::env(ITM_ODB)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ITM_FLOW)/itm_top/layer_rc.tcl
+set ::clock_tree_built 1
+read_sdc $::env(ITM_FLOW)/sdc/itm_top_$mode.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# parasitics of the routed nets, as the sign-off extraction makes them. The
+# timer reads them from a SPEF: extract_parasitics alone leaves it without
+# (run t7's first try read hold -7.7 ps where sign-off read -118 ps).
+# (not in the first session, whose database is routed in full: there
+# repair_design stops with EST-0104 after the estimate and the SPEF)
+if {$step ne "slow_func"} {
+  estimate_parasitics -placement
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ITM_OUT).spef
+read_spef $::env(ITM_OUT).spef
+
+proc worst {} {
+  note [format "%s: worst setup %.1f ps, worst hold %.1f ps" $::step \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+worst
+
+# cells and net pins as they stand before the repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+remove_fillers
+
+if {$step eq "slow_func"} {
+  source $::env(ITM_FLOW)/itm_top/eco_sram_taps.tcl
+  repair_design -verbose
+  worst
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(ITM_REPAIR_ITERATIONS) -skip_buffer_removal -verbose
+} elseif {$step eq "slow_setup"} {
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(ITM_REPAIR_ITERATIONS) -skip_buffer_removal -verbose
+} else {
+  # Delay cells serve hold here: the shift-mode misses of run t7 were up to
+  # 156 ps on some 970 scan inputs, a dozen BUFx2 each. The flow bars them
+  # with every other *xp* cell.
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+  # The MAC input nets were left to sign-off's hold check after the tree
+  # (post_cts.tcl). In run t7, 112 of partition 3's MAC data pins still missed
+  # hold in shift mode (worst -28 ps at FF after this ECO's other repairs), so
+  # they are repaired here, where all other cells are locked.
+  set freed 0
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      incr freed
+    }
+  }
+  note "$step: $freed nets no longer marked dont_touch"
+  repair_timing -hold -hold_margin $::env(ITM_ECO_HOLD_MARGIN) -verbose
+}
+worst
+
+# new and changed cells move, all others are locked while they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets whose pins changed, or that meet a cell that was changed or moved
+set changed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set iname [$inst getName]
+      if {![dict exists $before $iname] || [dict get $before $iname] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    lappend changed $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set new_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr new_cells
+  }
+}
+note "$step: $new_cells new cells, [llength $changed] nets to route again"
+set out [open $::env(ITM_NETS) a]
+foreach name $changed {
+  puts $out $name
+}
+close $out
+write_db $::env(ITM_OUT)
+note "$step: [expr {[clock seconds] - $block_time}] s"
