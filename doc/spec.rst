@@ -1221,7 +1221,10 @@ always zero when read, a stale sum cleared before any counter can be read
 after a reset, and a ring wait state that the specified clocks never reach).
 The fourth, clk_half inverted, moves only the cycle at which ready falls,
 which no rule here fixes; the ``half_edge_phase`` assertion and the divider
-simulation cover it.
+simulation check that phase, but neither has been run against the mutant.
+From p6 on the partition's draw leaves six survivors and the top's three; the
+README gives the reasoning for each, which for the ring-node timer and the
+ring wait state rests on a count of cycles, not a proof.
 
 Two small Murphi models check the buffer-manager protocol, and ``make model``
 runs them outside CI. One has the messages (allocate, write response, link

@@ -82,7 +82,7 @@ if {$step eq "route"} {
   check_placement -verbose
   write_db $::env(ITM_OUT)
   note "route: [expr {[clock seconds] - $block_time}] s"
-  return
+  exit
 }
 
 set corner [dict get {slow_func slow fast_func fast fast_shift fast slow_shift slow slow_hold slow slow_setup slow} $step]

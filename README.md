@@ -99,8 +99,8 @@ Open, each in signoff/pending with its figure:
 - Top electrical: 182 pins over the slew limit at SS, long signal nets across the bank columns (worst 770 ps); no repair after detailed routing.
 - Top IR drop 2.97% / 4.39% against 1.7% (t7, 375 bump points a rail). The grid change at HEAD (commit 5c50b44) is estimated at 1.27% / 1.22% with `analyze_power_grid` on t5 rebuilt with it, and has not been through the flow or signoff. The bump points at HEAD (400 a rail) are generated for that grid; the specification gives no bump pitch, so the 25 um array is an assumption.
 - DR-22 link-write queue depth (`make sim-link-worst` fails by design), DR-24 seed 6 of the workload.
-- Three mutants survive the top's bench in t5 and t7 (a ring-node timer bit stuck at 1, the retime launch toggle inverted, a clock-mux input inverted in the divider); the check passes at 27 of 30, but no better test has been written for them.
-- Six mutants survive the partition's bench in p6 (26 of 30 and 18 of 20 caught: two stats-memory address bits, a clock-mux input, a ring state bit, `half_edge` and `rst_half_n` stuck at 1); no better test has been written for them.
+- Three mutants survive the top's bench (27 of 30 and 20 of 20 caught). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A new bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) was written while looking at them and catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 24 after the start at edge 8. The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
+- Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, moves internal latencies by one core cycle, and no rule at the pins fixes those. The `half_edge_phase` assertion (which the mutant check leaves out) and `make sim-divider` check that phase; neither has been run against this mutant.
 - The partition's hold margin is 4.2 ps (p6), less than the 4 to 6 ps by which flat timing has read a block's hold worse than the block alone; flat timing has not been run with p6.
 - From random start 14 the top's RTL bench trips an assertion before the bench's reset, because `checks_on` in rtl/itm_top.sv arms on an early low reset level; not traced further.
 - Both levels are above the planned cell counts (partition 35,569 against 24,000, 36,460 with the array naming; top 46,245 against 18,000).
