@@ -61,9 +61,12 @@ if {[info exists ::env(SCAN_PARTITION_CHAINS)]} {
 # Scan loads of a net, reached through buffers and inverters, each with the
 # parity of the inverters and the count of cells on its way. A register's
 # output also drives its functional loads, and only these are left out.
+# The bound is a safeguard against loops: run t8's shift-mode hold repair
+# put more than 16 buffers between scan_in[2] and its first register, which
+# the earlier bound of 16 reported as a broken chain.
 proc scan_loads {net parity depth} {
   set loads {}
-  if {$depth > 16} {
+  if {$depth > 64} {
     return $loads
   }
   foreach bterm [$net getBTerms] {
