@@ -902,7 +902,11 @@ Two steps were added for run t7.
   buffers in the spine and the egress strip. Once routed it carried 76 fF,
   with 162 ps of wire delay and a 537 ps slew at a leaf buffer's input, and
   its registers were clocked at up to 794 ps against 648 ps estimated at the
-  tree stage.
+  tree stage. From run t8 the buffers that this repair puts on a leaf net
+  whose loads are all register clock pins are taken out again (in t7 one
+  such buffer alone added 167 ps to the latest register); the macro tree's
+  leaves, which drive the write-data clock gates and the data banks, keep
+  theirs.
 * ``test_mode`` selects scan_clk at every clock mux. The functional SDC holds
   it by case analysis, which kept repair_design from buffering it (2.4 ns
   slew at SS in run t5), so the case is lifted for that repair, as for
@@ -910,6 +914,15 @@ Two steps were added for run t7.
 
 ``flow/scripts/report_clocks.tcl`` reports the mean arrival, slack and latency
 range of each clock after the tree, one corner a session.
+
+After routing, ``make top-eco`` (``flow/itm_top/eco.tcl``, not yet part of
+``make signoff``) can move an SRAM's clock pin to a buffer of its own beside
+the pin, fed from the free tree net whose estimated arrival comes nearest
+to 40 ps before the SRAM's earliest input register
+(``flow/itm_top/eco_sram_taps.tcl``), and then repairs slew, setup and hold
+one corner and mode a session before routing every net again. Tried on t7
+(run t7e), the SRAM clock pins' insertion passed; hold in shift mode did not
+close (runs table, run t7e).
 
 Floorplan
 ---------

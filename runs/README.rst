@@ -163,6 +163,39 @@ and from the routed and extracted layout from p4 on.
      - 46,245
      - 7,504 cells plus 25,153 SRAM
      - signoff_r3.rst
+   * - t7e
+     - top
+     - t7 with the timing ECO (make top-eco's commands, p5 views, 6 threads), GDS; sign-off of timing and routing only
+     - -52.1
+     - -0.676 (35 endpoints)
+     - -36 ps func, -147 ps shift
+     - 0
+     - 0 router violations
+     - 46,245
+     - not recorded
+     - signoff_r4.rst
+   * - p7
+     - partition
+     - make signoff from a clean checkout; GDS, SIGNOFF PASS (26 checks)
+     - +37.5
+     - 0
+     - +4.2 ps
+     - 0
+     - clean
+     - 36,460
+     - 5,741 cells
+     - signoff_r4.rst
+   * - t8
+     - top
+     - make signoff from a clean checkout (restarted at the tree); GDS, SIGNOFF FAIL (24 checks pass)
+     - -78.8
+     - -7.9 (342 endpoints)
+     - -146 ps func, -190 ps shift
+     - 0
+     - 0 router violations, DRC 0
+     - 46,245
+     - 7,561 cells
+     - signoff_r4.rst
    * - bench r1
      - top bench
      - 11 runs

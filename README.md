@@ -13,47 +13,52 @@ free lists, the port arbiter and the ring head.
 
 ![Top level layout](runs/top_final.png)
 
-The routed top (run t7), cells and macros only: the four partitions stacked
+The routed top (run t8), cells and macros only: the four partitions stacked
 on the west edge, the west channel, the link-bank column and the two
 data-bank columns around the write and read spine.
 
 ## Status
 
-**The partition is signed off; the top is not.** The partition (run p6,
-flow at cfe16c1, RTL 37a2fa6) gives SIGNOFF PASS with 26 checks passing. The
-top (run t7, RTL 3612ce7, flow 8b0ac50)
-reaches GDS with a clean detailed route; its full sign-off run gives
-SIGNOFF FAIL, with 20 checks passing and four more (routing, rtl, sdc,
-exceptions) failing only on their stale pending rows, which are removed
-(they pass in a later run with `--only`). The misses left are timing,
-clocks, electrical, IR drop and, in t7's run, the partition's verdict (then
-p5's OPEN), each in signoff/pending. t7 was built on p5's views; no top has
-been built on p6 yet. Figures below are from those runs, recorded in
-runs/signoff_r3.rst. No run yet was built by `make signoff` from a clean
-checkout: t5, t7 and p6 were built by the flow's make stages.
+**The partition is signed off; the top is not.** `make signoff` has now run
+from a clean checkout (runs p7 and t8, runs/signoff_r4.rst): the partition
+gives SIGNOFF PASS with 26 checks passing and the same figures as p6; the
+top reaches GDS with no router or DRC violation and gives SIGNOFF FAIL with
+24 checks passing. The top's run was stopped once at the tree stage and
+restarted from it at bc92fda in the same checkout (the stages before it
+matched their inputs and were not run again); flow and sign-off took about
+4 h 40 min on 8 threads. IR drop now passes (1.27% against 1.7%). Open at
+the top: timing, clocks and electrical, each in signoff/pending, and the
+record check, since t8's figures moved from the recorded t7 run. The top's
+clock tree is the cause of most of it: the latest register is at 872 ps
+against a budget of 595 ps, and hold misses follow from the spread.
 
-The flow at HEAD differs from t7's in three steps. Two have not been used by
-any run: the top's power grid (commit 5c50b44, for the IR drop) and the
-long-net repair of the clock tree, which now takes its buffers off the leaf
-nets again (commit 557ae3d). The third, the partition's synthesis with its
-register arrays named by word (commit cfe16c1), is p6's.
+A scripted timing ECO on the routed top (`make top-eco`, not yet part of
+`make signoff`) was tried on t7 (run t7e): func hold went from -118 to
+-36 ps and the SRAM clock pins' insertion passed, but shift hold stayed at
+-147 ps. Two causes are recorded: the flow's timer most likely leaves the
+registers behind the clock gates untimed in shift mode (the kit's ICG
+arcs carry `when` conditions that sign-off's Liberty copy drops), and the
+session routes every net again, which moves the clock arrivals it repaired
+against.
+
+Figures below are from p6/p7 and t8 unless the run column says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +37.5 ps; top -57.3 ps (380 endpoints, signoff), flat -57.3 ps | p6, t7 |
-| Hold at FF, both modes | partition +4.2 ps (signoff's worst hold); top -118 ps func, -156 ps shift (routed clock spread, no post-route ECO) | p6, t7 |
-| Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p6, t7 |
-| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 594 ps, top's up to 777 ps, SRAM pins up to 651 ps; divided up to 731 ps | t7 |
-| Skew 100 ps in each domain, across both levels | clk_half 88, clk_qtr 97 ps pass; clk_core 394, clk_ring 132 ps | t7 |
-| Dequeue loop within 6 cycles | head slot written at edge 5 | t7 |
-| SLVT at most 28% of cells | 5.1% over the hierarchy | t7 |
-| Utilization 58% partition, 52% top | 56.7% (p5), 53.1% | p5, t7 |
-| Channels at most 12 um, outline about 1:1.6 | 8.75 um, 1.59 | t7 |
-| Routing layers, DRC, LVS | partition clean; top routing clean, LVS passes, DRC passes (the deck on 214 of the die's 1,066 windows) | p6, t7 |
-| IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 2.97% VDD, 4.39% VSS | p6, t7 |
-| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 27/30, 20/20 | p6, t7 |
-| Coverage 90% of lines and branches | 99.7% / 99.0% partition, 99.7% / 99.3% top | p5, CI |
-| Scan shift through every chain | pass on both routed levels (not run on p6) | p5, t7 |
+| clk_core 900 MHz at SS with 5% OCV | partition +37.5 ps; top -78.8 ps (342 endpoints, signoff), flat -95.1 ps; t7e -52.1 ps | p7, t8, t7e |
+| Hold at FF, both modes | partition +4.2 ps (signoff's worst hold); top -146 ps func, -190 ps shift (routed clock spread); t7e -36 ps func, -147 ps shift | p7, t8, t7e |
+| Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p7, t8 |
+| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 653 ps, top's up to 872 ps, SRAM pins up to 748 ps (t7e: 581 ps, passes); divided up to 800 ps | t8, t7e |
+| Skew 100 ps in each domain, across both levels | clk_half 75, clk_ring 47 ps pass; clk_core 430, clk_qtr 110 ps | t8 |
+| Dequeue loop within 6 cycles | head slot written at edge 5 | t8 |
+| SLVT at most 28% of cells | 4.1% over the hierarchy | t8 |
+| Utilization 58% partition, 52% top | 56.8%, 52.8% | p7, t8 |
+| Channels at most 12 um, outline about 1:1.6 | 8.67 um, 1.59 | t8 |
+| Routing layers, DRC, LVS | partition clean; top routing clean, LVS and DRC pass | p7, t8 |
+| IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 1.27% (400 bump points a rail, an assumed 25 um array) | p7, t8 |
+| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 27/30, 20/20 | p7, t8 |
+| Coverage 90% of lines and branches | 99.7% / 99.0% partition (p5), 99.5% / 99.1% top (t8) | p5, t8, CI |
+| Scan shift through every chain | pass on both routed levels (the top's with the trace bound of 044e439) | p7, t8 |
 | Ten divider outputs on one clk_core edge; no unknown control output after reset | pass, pass | `sim-divider`, `sim-fourstate` |
 
 ## RTL freeze
@@ -82,7 +87,8 @@ slightly larger outline, a die of 107.028 x 88.290 um, from the same script.
 Closed:
 
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-23 is proven by `make formal`, DR-25 and DR-27 are fixed; the link queue's one-step lookup (DR-27) is proven against the walk it replaced.
-- Both levels from RTL to GDS. The partition (p6) passes every sign-off check: SIGNOFF PASS. The top (t7) passes lock, design, size, placement, structure, grid, bench, crossings, coverage, macros, parasitics, corners, equiv, constrained, LVS, power, gatesim, mutants, DRC and goals in its full run, and nothing fails under routing, rtl, sdc and exceptions.
+- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8; the top restarted once at the tree stage, see Status). The partition passes every sign-off check: SIGNOFF PASS. The top passes 24 checks, among them routing, DRC, LVS, rtl, equiv, gatesim, mutants, levels, goals and now IR drop.
+- Top IR drop: 1.27% against 1.7% with the grid of commit 5c50b44 (t7: 2.97% / 4.39%).
 - Top routing: 0.144 um between stacked SRAMs cleared the 13 M4 spacing violations of t5, and detailed routing ends clean after 7 rounds (capped at 24).
 - Top electrical: test_mode is buffered (t5: 2.4 ns at the clock muxes).
 - Top shift-mode constraints: the resets' budget counts from scan_clk's mean arrival and the exceptions that matched no path are gone.
@@ -93,15 +99,16 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- Not yet built by `make signoff` from a clean checkout. The flow's stage times from t7, p5 and p6 (about 80 minutes for the partition, two hours for the top, 40 minutes for the top's sign-off beside the own checks) put a clean run at about four hours.
-- Top timing after routing: setup -57.3 ps, hold -118 ps func and -156 ps shift. The routed tree spreads the top's registers over 383 to 777 ps against up to 662 ps estimated at the tree. A post-route timing ECO is the next step and is not in the flow: a first script crashed in detailed routing on a partition test, and a second try on t7 (hold at FF in one session, its own extraction) read the worst hold as -7.7 ps where signoff and flat timing read -118 ps; that difference is not explained, and the try was stopped before its routing.
-- Top clocks: port-register skew 73 ps against 55.5 ps, clock-pin slew 211 ps at TT on 143 pins, insertion over 595/714 ps, clk_core skew 394 ps, clk_ring skew 132 ps.
-- Top electrical: 182 pins over the slew limit at SS, long signal nets across the bank columns (worst 770 ps); no repair after detailed routing.
-- Top IR drop 2.97% / 4.39% against 1.7% (t7, 375 bump points a rail). The grid change at HEAD (commit 5c50b44) is estimated at 1.27% / 1.22% with `analyze_power_grid` on t5 rebuilt with it, and has not been through the flow or signoff. The bump points at HEAD (400 a rail) are generated for that grid; the specification gives no bump pitch, so the 25 um array is an assumption.
+- Top timing after routing (t8): setup -78.8 ps, hold -146 ps func and -190 ps shift. The tree spreads the top's registers over 504 to 872 ps (the latest already at 813 ps at the tree stage, estimated); its depth is the next step. The timing ECO (`make top-eco`) is not in `make signoff`; on t7 it did not hold shift-mode hold (runs/signoff_r4.rst).
+- The flow's timer, and the project's flat timing, most likely do not time the registers behind the clock gates in shift mode: the kit's ICG Liberty gives the clock arcs `when` conditions, which sign-off's copy drops. Flat timing reads shift hold at FF as -169 ps where sign-off reads -185 ps on t8 (t7e: -10.8 against -127.6 ps). Not yet checked in a session of its own, and no Liberty copy without the conditions is in the flow.
+- Top clocks: port-register skew 132 ps against 55.5 ps, clock-pin slew 148 ps at TT on 47 pins, insertion over 595/714 ps, clk_core skew 430 ps, clk_qtr skew 110 ps.
+- Top electrical: 173 pins over the slew limit at SS (worst 506 ps at two register-tree leaf buffers' inputs); no repair after detailed routing in `make signoff`.
+- Top record check: t8's figures moved from the recorded t7 run, and t8 was not recorded.
+- The long-net repair change of 557ae3d (buffers off leaf nets) took them off the macro tree's leaves too and made a write-data gate's branch 248 ps late in the first start of the clean run; commit bc92fda limits it to nets that drive registers only, and t8 used that.
 - DR-22 link-write queue depth (`make sim-link-worst` fails by design), DR-24 seed 6 of the workload.
 - Three mutants survive the top's bench (27 of 30 and 20 of 20 caught). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A new bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) was written while looking at them and catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 24 after the start at edge 8. The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
 - Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, moves internal latencies by one core cycle, and no rule at the pins fixes those. The `half_edge_phase` assertion (which the mutant check leaves out) and `make sim-divider` check that phase; neither has been run against this mutant.
-- The partition's hold margin is 4.2 ps (p6), less than the 4 to 6 ps by which flat timing has read a block's hold worse than the block alone; flat timing has not been run with p6.
+- The partition's hold margin is 4.2 ps (p6, p7), less than the 4 to 6 ps by which flat timing has read a block's hold worse than the block alone; flat timing ran with p7 in t8, but the partition-internal hold has not been read out of its report.
 - From random start 14 the top's RTL bench trips an assertion before the bench's reset, because `checks_on` in rtl/itm_top.sv arms on an early low reset level; not traced further.
 - Both levels are above the planned cell counts (partition 35,569 against 24,000, 36,460 with the array naming; top 46,245 against 18,000).
 
@@ -118,6 +125,7 @@ flow; a link to a cache folder is fine.
 | `bash .ci/run` | The CI test command: `make ci` after installing what it uses |
 | `make signoff` | Both levels from RTL to GDS, `signoff run` on both, and the own checks below; stage times in `build/signoff/stage_times.txt` |
 | `make port-route`, `make port-views`, `make top-route` | Flow stages; each reruns when the content of its inputs changes |
+| `make top-eco` | The top's timing ECO on its routed database, then fill, report and GDS (not part of `make signoff`) |
 | `make bench`, `make coverage` | `signoff` bench and coverage checks |
 | `make flat-timing`, `make clock-insertion`, `make check-targets` | Flat timing with the ratio-domain report, insertion and skew across both levels, and the targets `signoff` does not measure |
 | `make sim-scan`, `make sim-divider`, `make sim-fourstate` | Scan shift through every chain, divider start, four-state reset |
