@@ -147,8 +147,8 @@ at FF -10.8 ps; targets pass.
 
 What the try showed:
 
-* The timer the flow uses most likely does not see the registers behind the
-  clock gates in shift mode. The kit's ICG Liberty puts a ``when`` condition
+* The timer the flow uses does not see the registers behind the clock
+  gates in shift mode. The kit's ICG Liberty puts a ``when`` condition
   on the gate's clock arcs (``(ENA) + (!ENA * SE)``), and sign-off reads a
   copy without them; by the sign-off command's notes, an ICG whose ENA or SE
   is held at 1 passes no rising edge in OpenSTA, so such registers go
@@ -157,8 +157,11 @@ What the try showed:
   repaired; the FF shift session read -91.6 ps (after the func sessions)
   where sign-off read -139 ps on t7 and -127.6 ps on the result, and the
   project's flat timing reads -10.8 ps. The same would hold for the flow's
-  shift-mode hold repair after the tree. Not yet checked in a session of its
-  own.
+  shift-mode hold repair after the tree. Checked afterwards on t8 at FF in
+  shift, one session each with its sign-off SPEF: with the kit's Liberty,
+  ``u_wr_xbar.g_bank[3].data_register[181]`` has no clock arrival and the
+  worst hold reads -169.3 ps (flat timing's figure); with sign-off's copy it
+  arrives at 509 ps and the worst hold reads -184.6 ps (sign-off's).
 * Routing every net again moves the clock tree's arrivals, so hold fixed on
   t7's wires did not stay fixed. Read from a database, the detailed router
   did not keep the wires of untouched nets (1.3 million violations by 30% of

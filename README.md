@@ -35,8 +35,8 @@ against a budget of 595 ps, and hold misses follow from the spread.
 A scripted timing ECO on the routed top (`make top-eco`, not yet part of
 `make signoff`) was tried on t7 (run t7e): func hold went from -118 to
 -36 ps and the SRAM clock pins' insertion passed, but shift hold stayed at
--147 ps. Two causes are recorded: the flow's timer most likely leaves the
-registers behind the clock gates untimed in shift mode (the kit's ICG
+-147 ps. Two causes are recorded: the flow's timer leaves the registers behind
+the clock gates untimed in shift mode (the kit's ICG
 arcs carry `when` conditions that sign-off's Liberty copy drops), and the
 session routes every net again, which moves the clock arrivals it repaired
 against.
@@ -100,7 +100,7 @@ Closed:
 Open, each in signoff/pending with its figure:
 
 - Top timing after routing (t8): setup -78.8 ps, hold -146 ps func and -190 ps shift. The tree spreads the top's registers over 504 to 872 ps (the latest already at 813 ps at the tree stage, estimated); its depth is the next step. The timing ECO (`make top-eco`) is not in `make signoff`; on t7 it did not hold shift-mode hold (runs/signoff_r4.rst).
-- The flow's timer, and the project's flat timing, most likely do not time the registers behind the clock gates in shift mode: the kit's ICG Liberty gives the clock arcs `when` conditions, which sign-off's copy drops. Flat timing reads shift hold at FF as -169 ps where sign-off reads -185 ps on t8 (t7e: -10.8 against -127.6 ps). Not yet checked in a session of its own, and no Liberty copy without the conditions is in the flow.
+- The flow's timer, and the project's flat timing, do not time the registers behind the clock gates in shift mode: the kit's ICG Liberty gives the clock arcs `when` conditions, which sign-off's copy drops. Checked on t8 at FF in shift, one session each: with the kit's Liberty a write-data register behind bank 3's gate has no clock arrival and the worst hold reads -169.3 ps (as flat timing does); with sign-off's copy it arrives at 509 ps and the worst hold reads -184.6 ps (as sign-off does). No Liberty copy without the conditions is in the flow yet, so the flow's shift-mode hold repair never saw these registers.
 - Top clocks: port-register skew 132 ps against 55.5 ps, clock-pin slew 148 ps at TT on 47 pins, insertion over 595/714 ps, clk_core skew 430 ps, clk_qtr skew 110 ps.
 - Top electrical: 173 pins over the slew limit at SS (worst 506 ps at two register-tree leaf buffers' inputs); no repair after detailed routing in `make signoff`.
 - Top record check: t8's figures moved from the recorded t7 run, and t8 was not recorded.
