@@ -35,18 +35,18 @@ against a budget of 595 ps, and hold misses follow from the spread.
 A scripted timing ECO on the routed top (`make top-eco`, not yet part of
 `make signoff`) was tried on t7 (run t7e): func hold went from -118 to
 -36 ps and the SRAM clock pins' insertion passed, but shift hold stayed at
--147 ps. Two causes are recorded: the flow's timer leaves the registers behind
+-147 ps (SS). Two causes are recorded: the flow's timer leaves the registers behind
 the clock gates untimed in shift mode (the kit's ICG
 arcs carry `when` conditions that sign-off's Liberty copy drops), and the
 session routes every net again, which moves the clock arrivals it repaired
 against.
 
-Figures below are from p6/p7 and t8 unless the run column says otherwise.
+Figures below are from p6/p7 and t8 (flow at bc92fda, RTL at 3612ce7) unless the run column says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
 | clk_core 900 MHz at SS with 5% OCV | partition +37.5 ps; top -78.8 ps (342 endpoints, signoff), flat -95.1 ps; t7e -52.1 ps | p7, t8, t7e |
-| Hold at FF, both modes | partition +4.2 ps (signoff's worst hold); top -146 ps func, -190 ps shift (routed clock spread); t7e -36 ps func, -147 ps shift | p7, t8, t7e |
+| Hold at FF, both modes | partition +4.2 ps (signoff's worst hold); top -146 ps func, -185 ps shift (-190 ps at SS; routed clock spread); t7e -36 ps func, -128 ps shift (-147 ps at SS) | p7, t8, t7e |
 | Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p7, t8 |
 | Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 653 ps, top's up to 872 ps, SRAM pins up to 748 ps (t7e: 581 ps, passes); divided up to 800 ps | t8, t7e |
 | Skew 100 ps in each domain, across both levels | clk_half 75, clk_ring 47 ps pass; clk_core 430, clk_qtr 110 ps | t8 |
