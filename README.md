@@ -95,7 +95,7 @@ Closed:
 - Partition rtl check: register arrays are named word by word in synthesis (`flow/synth/array_names.tcl`); the check passes in p6's full run.
 - Top clock tree: a root buffer after the core mux, clustered tree, the top's divided clocks aligned with the partitions', long tree nets buffered (doc/spec.rst, Clock tree implementation).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list and link-queue proofs, floorplan.
-- CI (`bash .ci/run`) passes from a clean checkout.
+- CI (`bash .ci/run`) passes from a clean checkout with an empty HOME (last run at 044e439: 18 steps, 20 min 51 s; the commits after it change only records and documents).
 
 Open, each in signoff/pending with its figure:
 
