@@ -46,3 +46,8 @@ uncertainty_ns = [0.008, 0.3]
 name = "*"
 period_ns = 1.111
 uncertainty_ns = [0.008, 0.0333]
+
+# Outline at RTL freeze: 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9450

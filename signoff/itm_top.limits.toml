@@ -98,3 +98,8 @@ min = 2000
 [[goal]]
 figure = "bench_egress_cells_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: 52% utilization of the top's own cells and macros, partitions' footprints added
+[[goal]]
+figure = "die_area_um2"
+max = 101250
