@@ -116,12 +116,32 @@ power-sources: top-place
 		openroad -no_init -no_splash -exit flow/scripts/power_sources.tcl
 	python3 scripts/splice_power.py $(BUILD)/power_sources.toml signoff/itm_top.toml
 
-sim-link-worst:
-	bash scripts/sim_link_worst.sh
+sim-link-worst: sim-link-worst-refuses
+	LINK_WORST_OUT=$(BUILD)/link_worst bash scripts/sim_link_worst.sh
+
+# The worst case must fail on a copy whose forecast never sets the hold (a
+# bank queue overflows) and on one whose refills skip the lane history (a
+# refill reads a stale word while writes spill).
+LINK_WORST_BAD := $(BUILD)/link_worst_bad
+sim-link-worst-refuses:
+	rm -rf $(LINK_WORST_BAD) && mkdir -p $(LINK_WORST_BAD)
+	sed 's/assign crowded\[b\] = forecast > .*;/assign crowded[b] = 1'"'"'b0;/' \
+	  rtl/top_link_ctrl.sv > $(LINK_WORST_BAD)/no_forecast.sv
+	! cmp -s rtl/top_link_ctrl.sv $(LINK_WORST_BAD)/no_forecast.sv
+	! LINK_CTRL_RTL=$(LINK_WORST_BAD)/no_forecast.sv LINK_WORST_OUT=$(LINK_WORST_BAD)/no_forecast \
+	  bash scripts/sim_link_worst.sh > $(LINK_WORST_BAD)/no_forecast.log 2>&1
+	grep -q 'Assertion failed in .*no_overflow' $(LINK_WORST_BAD)/no_forecast.log
+	sed 's/recent_valid\[2 \* a + 3 - l\] = history_valid\[l\]\[a\];/recent_valid[2 * a + 3 - l] = 1'"'"'b0;/' \
+	  rtl/top_link_ctrl.sv > $(LINK_WORST_BAD)/no_history.sv
+	! cmp -s rtl/top_link_ctrl.sv $(LINK_WORST_BAD)/no_history.sv
+	! LINK_CTRL_RTL=$(LINK_WORST_BAD)/no_history.sv LINK_WORST_OUT=$(LINK_WORST_BAD)/no_history \
+	  bash scripts/sim_link_worst.sh > $(LINK_WORST_BAD)/no_history.log 2>&1
+	grep -q 'stale word' $(LINK_WORST_BAD)/no_history.log
 
 sim-free-list:
 	bash scripts/sim_free_list.sh
 
 .PHONY: help model bench bench-port coverage ci early-port early-top early-top-placed check-floorplan-port \
-	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate sim-link-worst sim-free-list formal \
+	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate sim-link-worst sim-link-worst-refuses \
+	sim-free-list formal \
 	sim-scan sim-scan-port sim-scan-top sim-scan-placed sim-scan-refuses signoff power-sources

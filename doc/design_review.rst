@@ -9,8 +9,8 @@ changes to the plan and is recorded in the second table.
 
 The last column names the bench run, model, flow run or project script that
 covers each case, with its result and the run that gave it, or "not yet run".
-Bench r2, model r1, partition p2 and top t1 are described in runs/. Two faults
-found after integration are still open and are listed at the end.
+Bench r2, model r1, partition p2 and top t1 are described in runs/. Faults
+found after integration are listed at the end, each with its state.
 
 First review
 ------------
@@ -131,7 +131,7 @@ First review
      - Round-robin bank choice, and a link-write queue above its watermark
        lowers ``wr_ready`` (extended by DR-20).
      - ``banks`` run with many dequeues of one bank in a row, pass (bench
-       r2). The worst case is open (DR-22)
+       r2). The worst case is DR-22
    * - DR-11
      - A port can be granted at most every other cycle, so its share of the
        egress is at most half.
@@ -222,8 +222,7 @@ Second review
        bank. While any link-write queue is above its watermark, the top
        lowers ``wr_ready`` and holds every grant. The allocation order is
        varied, the bank pointer stepping 1 and 2 in turn.
-     - ``banks`` run, pass (bench r2). The queue depth does not cover the
-       worst case (DR-22)
+     - ``banks`` run, pass (bench r2). The worst case is DR-22
    * - DR-21
      - The slice is reset with cells outstanding, and the scheduler returns
        their credits after the reset. The new count is then too low, and the
@@ -253,16 +252,20 @@ Open after integration
        what was committed before it can take the queue to 5 + 22 = 27
        entries, against 8.
      - serious
-     - Open. Making the link write at allocation, with the old tail sent
-       with the write request, was worked through and still leaves 5 + 19 =
-       24 entries, because launches and grants go on for two edges and one
-       edge after the flag. A fix must stop link writes before they are
-       committed or give the queues room for the whole window. Until then
-       the assertion ``no_overflow`` flags an overflow, and the
-       specification lists the weakness.
-     - ``scripts/sim_link_worst.sh`` fails: ``no_overflow`` fails with 8
-       entries, and 32 entries measure a peak of 27. No bench run reaches
-       the case
+     - Fixed in the top. The top learns a link write's bank only two edges
+       before it arrives, so it keeps the committed writes instead of
+       stopping them. A forecast of each bank queue two edges ahead sets
+       the hold before any queue passes 8. While the hold is up, arriving
+       writes go to a spill queue of 20 entries shared by the banks, which
+       covers the 14 link writes and 6 pushes that can still come. Refills
+       search the bank queue and the lanes' link writes of the last four
+       edges only, and the hold rule puts every word a refill can need in
+       one of them (specification, Link-write queues).
+     - ``make sim-link-worst`` at 8 entries passes: bank queue peak 8,
+       spill queue peak 17 of 20, no lost write, every refill word checked.
+       It fails on a copy without the forecast (``no_overflow``) and on one
+       whose refills skip the history (stale word). Top bench passes, and no
+       run of it sets the hold (workload seeds 1 to 9, forecast at most 6)
    * - DR-23
      - A freed pointer meets a free-list read in flight at a prefetch FIFO
        with one free entry. The protocol model at 2 cells per bank never

@@ -399,8 +399,8 @@ the next, alternating, from the first cycle after reset on.
 
 ``wr_ready`` is a promise made one slot ahead. It is high only while at least
 three banks hold prefetched free pointers after the allocations already
-promised, and only while every link-write queue in the top holds no more than
-its watermark. It is low while the core is in reset and in the first 8 cycles
+promised, and only while the top's link-write hold is low (see Freed cells). It
+is low while the core is in reset and in the first 8 cycles
 after.
 
 On the response for queue q, with ``L`` cells of q not yet granted (after any
@@ -426,8 +426,7 @@ cell charged its byte count. Across the ports, the top serves candidates of
 queue 7, then of queue 6, round-robin among the ports that offer the same
 queue. The other candidates share the egress by deficit round-robin over the
 ports with the quanta in ``PORT_QUANTUM``. A grant also needs a credit (see
-Egress and credits) and every link-write queue at or below its watermark (see
-Freed cells).
+Egress and credits) and the top's link-write hold low (see Freed cells).
 
 The port arbiter chooses among the ports that offer a candidate and were not
 granted at the edge before:
@@ -503,13 +502,14 @@ A cell is freed when it is dequeued, after its link word has been read. The
 freed pointer enters its bank's prefetch FIFO (four entries) if there is room,
 and otherwise the head of its bank's free list, by a link write queued at that
 bank. A bank's link-write queue takes link writes from the partitions and these
-free-list writes. Dequeue reads have priority at the link bank. While any
-link-write queue holds more than its watermark, the top lowers ``wr_ready`` and
-holds back all grants, so every queue drains within a few cycles. The
-watermark is 5 and each queue has 8 entries. The hold acts on grants one edge
-and on launches two edges after the queue passes its watermark. The
-Leech-ITM specification, Link-write queues, derives the worst case, which these
-8 entries do not cover.
+free-list writes. Dequeue reads have priority at the link bank. The top sets a
+hold when a forecast of any bank's queue two edges ahead passes its 8 entries,
+and keeps it until the writes already committed have left a shared spill queue
+of 20 entries. While the hold is set, the top lowers ``wr_ready`` and holds back
+all grants. The hold acts on grants one edge and on launches two edges after
+the forecast. No link write is lost, and every refill returns the newest value
+of its word. The Leech-ITM specification, Link-write queues, derives the worst
+case.
 
 A freed pointer can meet a free-list read in flight at a prefetch FIFO with
 one free entry. The freed pointer takes that entry and the result of the read

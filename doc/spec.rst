@@ -258,8 +258,8 @@ three banks hold prefetched pointers after the allocations already promised.
 Three is the smallest number that always serves both lanes. Lane 0 excludes the
 read bank and still has two banks, and lane 1 excludes the read bank and lane
 0's bank and still has one. A launched request is therefore never refused, and
-cells of a packet keep their order. ``wr_ready`` also falls while a link-write
-queue is above its watermark (see Free lists).
+cells of a packet keep their order. ``wr_ready`` also falls while the link
+controller's ``hold`` is high (see Link-write queues).
 
 Queues
 ------
@@ -300,8 +300,8 @@ the quanta in ``QUANTUM``. The grant pins also feed the candidate logic, so the
 candidate registered after a grant already counts it.
 
 The top arbiter (``top_port_arb``) grants one port per cycle, never the same
-port in two cycles in a row, and only while credits are available and no
-link-write queue is above its watermark. Among the eligible candidates it
+port in two cycles in a row, and only while credits are available and the
+link controller's ``hold`` is low. Among the eligible candidates it
 chooses in this order:
 
 1. Candidates of queue 7, then of queue 6, round-robin among the ports at the
@@ -437,98 +437,159 @@ the newest link word, which the link controller's forwarding provides.
 ``make sim-free-list`` drives the collision itself and fails on a copy of the
 module that starts the read.
 
-A link bank serves, in order of priority, a refill read, then the oldest
-queued write, then a prefetch read. Every link read returns the newest value
-of its word, forwarded from the pending writes when a write to that word is
-still pending. The search for a pending write runs in the cycle of the SRAM
-access, from the registered pointer (edge 3 to 4), over the top's link input
-stage and the bank's write queue. Writes that were on the ``lw_`` pins in the
-request cycle are in the input stage by then, and the bank's queue loses no
-entry at edge 3 because the bank is busy with the read, so the search sees the
-same writes as one made behind the pins. Made behind the pins, it was about
-1.3 ns deep and missed the core period by 390 ps at placement. The protocol
-model needs the forwarding from the link-write queue. Without it a refill read
-a link word that was never written, because the response came two cycles
-before the grant. Forwarding from the input stage was never needed under the
-specified timing, and it is kept as margin.
+A link bank serves, in order of priority, a refill read, then the oldest queued
+write, then a prefetch read. Every link read returns the newest value of its
+word, forwarded from the pending writes when a write to that word is still
+pending. The search for a pending write runs in the cycle of the SRAM access,
+from the registered pointer (edge 3 to 4), over the lanes' link writes of the
+last four edges (the input stage and three history registers) and the bank's
+write queue. Writes that were on the ``lw_`` pins in the request cycle are in
+the input stage by then, and the bank's queue loses no entry at edge 3 because
+the bank is busy with the read, so the search sees the same writes as one made
+behind the pins. Made behind the pins, it was about 1.3 ns deep and missed the
+core period by 390 ps at placement. The protocol model needs the forwarding
+from the link-write queue. Without it a refill read a link word that was never
+written, because the response came two cycles before the grant. Forwarding from
+the input stage and the first history register was never needed under the
+specified timing, and it is kept as margin. The other two history registers are
+needed only while writes spill, and Link-write queues explains why the spill
+queue behind the bank queues never needs to be searched.
 
 The search is kept shallow in two ways. A queue entry holds the parity of its
-word, computed when the word is queued, and the parity of each bank's read
-word and of each input-stage word is formed beside it, so that the parity is
-selected with the word and no parity tree follows the search. Within a queue
-the newest matching entry is found in one step: the age of each entry, counted
-from the oldest, comes from registers alone, and an entry is selected when it
-matches and no newer entry matches. ``make formal`` proves this lookup equal
-to a walk from the oldest entry to the newest that keeps the last match, and
-proves the stored parity equal to the word's parity in every live entry. With
-both changes the link controller's worst path at placement went from -348 ps
-(run t4) to -140 ps (run t5).
+word, computed when the word is queued, and so does a history register. The
+parity of each bank's read word and of each input-stage word is formed beside
+it, so that the parity is selected with the word and no parity tree follows the
+search. Within a queue the newest matching entry is found in one step: the age
+of each entry, counted from the oldest, comes from registers alone, and an
+entry is selected when it matches and no newer entry matches. ``make formal``
+proves this lookup equal to a walk from the oldest entry to the newest that
+keeps the last match, and proves the stored parity equal to the word's parity
+in every live entry. With both changes the link controller's worst path at
+placement went from -348 ps (run t4) to -140 ps (run t5).
 
 Link-write queues
 ~~~~~~~~~~~~~~~~~
 
-Writes enter a bank's queue from two sources: link writes from the
-partitions, at most two per cycle for the slice (one per lane), and pushes, at
-most one per cycle. A bank whose cells are dequeued in consecutive cycles is
-read in each of them and cannot write. Each queue has 8 entries of 33 bits
-(word address and link word) and a watermark W of 5 (``top_link_ctrl``). The
-queue registers its flag from its occupancy, and while any flag is up the top
-lowers ``wr_ready`` and holds back every grant. When a queue first holds more
-than W after edge t, the hold stops grants one edge late and launches two
-edges late, so the last grant is at edge t+1 and the last launch at edge t+2.
+Writes for a link bank come from two sources: link writes from the
+partitions, at most two per cycle for the slice (one per lane), and pushes,
+at most one per cycle. A bank whose cells are dequeued in consecutive cycles
+is read in each of them and cannot write. Each bank has a queue of 8 entries of
+33 bits (word address and link word) in ``top_link_queue``, and these 8
+entries are what a refill searches. Behind them, ``top_link_ctrl`` keeps one
+spill queue of 20 entries of 36 bits (bank, word address and link word),
+shared by the eight banks and never searched. It takes the writes that are
+already committed when a bank queue runs full.
 
-What was committed before the hold still arrives. A link write enters the
-queue six edges after its request was launched (response, ``lw_`` register,
-input stage), and a push six edges after its grant (``deq_`` pins, two dequeue
-registers, push register).
+.. list-table:: Link-write storage
+   :header-rows: 1
 
-* At most 16 link writes, from launches at edges t-5 to t+2.
-* At most 7 pushes, from grants at edges t-5 to t+1.
-* Refill reads of grants at edges t-2 to t+1 take the bank at edges t+1 to
-  t+4, so the bank writes at edges t+5 to t+8 and no earlier.
+   * - Storage
+     - Entries
+     - Searched by a refill
+     - Flops
+   * - Bank queues (``top_link_queue``)
+     - 8 per bank
+     - the refill bank's queue
+     - 8 x 8 x 33 = 2,112
+   * - Input stage (``top_link_ctrl``)
+     - 1 per lane
+     - yes, newest first
+     - 2 x 37 = 74
+   * - History registers (``top_link_ctrl``)
+     - 3 per lane
+     - yes, after the input stage
+     - 2 x 3 x 38 = 228
+   * - Spill queue (``top_link_ctrl``)
+     - 20, shared
+     - no
+     - 20 x 36 = 720
 
-The queue held at most W+3 after edge t, since three writes can enter at one
-edge. All 23 arrivals have entered by edge t+8, against four bank writes, so
-the queue peaks at W+3+23-4 = W+22, or 27 entries, at edge t+8. Nothing
-arrives after that while the hold lasts. The worst case needs every link write
-in the window to target the one bank, and 8 entries do not cover it. This is a
-known weakness of the design as it stands (DR-22 in the Leech-ITM design
-review). The assertion ``no_overflow`` in ``top_link_queue`` fails if a queue
-overflows, and no bench run has filled a queue beyond 5 entries.
+A link write is committed six edges before it reaches a queue (launch,
+response, ``lw_`` register, input stage), and the top learns its bank only
+from the ``lw_`` pins, two edges before it arrives. The bank is the one of the
+queue's old tail, which the write request does not carry. Stopping link
+writes before they are committed would therefore need a change of the
+partition's pins. Instead the top keeps every bank queue within its 8
+entries and parks whatever is already on its way in the spill queue.
 
-``scripts/sim_link_worst.sh`` drives this case into ``top_link_ctrl`` alone. A
-small bench stands in for the rest of the slice and sends two link writes and
-a push to bank 3 in every cycle while a refill reads bank 3 in every cycle. It
-stops grants and launches with the latencies above and counts the bank's
-queue from the writes that enter it and leave it. With the design's 8 entries
-``no_overflow`` fails and writes are lost. Built with 32 entries, the same case
-peaks at 27 entries at edge t+8, as counted above.
+**The hold.** In every cycle the link controller forecasts each bank queue two
+edges ahead. The forecast adds the entries in the queue, the writes entering
+it at the next edge, the link writes for that bank on the ``lw_`` pins, and a
+freed cell of that bank in the second dequeue register, which becomes a push
+two edges later if its prefetch FIFO is full. Writes leaving for the bank are
+not subtracted. The ``hold`` register is set at the next edge when any bank's
+forecast exceeds 8, or when the spill queue will not be empty after that
+edge. While ``hold`` is high:
 
-In the workload's steady state a bank receives about a quarter of a write per
-cycle and can write in seven cycles out of eight, and W = 5 leaves room for the
-bursts of that random traffic. A hold shows as a missing egress cell, so the
-workload run checks the choice against the exact egress goal. Bench r1 saw one
-hold in the workload in one seed with 8 entries and a watermark of 4. Queues of
-16 entries took the top from 48,109 to 72,107 cells (top synthesis t2), above
-the specification's 36,000-cell plan by half again, mostly in the search for the
-newest queued write of a word, so the queues went back to 8 entries with a
-watermark of 5 (bench r3). The eight queues come to 8 x 8 x 33 = 2,112 flops.
+* ``top_port_arb`` grants nothing and ``top_wr_alloc`` lowers ``wr_ready``.
+* Every write that arrives (input stage or push register) enters the spill
+  queue, in order, instead of its bank queue.
+* At each edge the spill queue moves its oldest write into its bank queue if
+  that queue holds fewer than 8 entries.
+* No free-list read is granted, since a push still in the spill queue may be
+  the word that the read would fetch.
 
-Making the link write at allocation does not close the weakness on its own.
-If the partition sent the old tail with its write request, the link write
-would enter the queue four edges after its launch, through the same input
-stage. The count above then gives 12 link writes from launches at edges t-3
-to t+2 and the same 7 pushes against three bank writes, a peak of W+19 or 24
-entries, and W+17 or 22 without the input stage. The latency of the hold is
-what sets the peak. Launches stop two edges and grants one edge after the
-flag, so even a flag that counted every write already on its way would leave
-6 link writes and 3 pushes unseen. With the link write made at allocation
-that keeps the queue within T+6 for a flag threshold T, so 8 entries allow
-T = 2. In the workload, the writes queued at or on their way to the busiest
-bank already exceed 2 in 4 to 7% of cycles (seeds 1 to 3, counted from the
-``lw_`` pins with a temporary probe), and every hold costs an egress cell
-against the run's exact goal. A fix that keeps 8 entries has to stop link
-writes before they are committed, not only shorten their path.
+The hold falls only with the spill queue empty. A bank queue therefore always
+holds the oldest pending writes of its bank, in order, and the spill queue
+holds only writes newer than all of them.
+
+**Worst case.** Let the forecast first exceed 8 in the cycle after edge t, so
+that ``hold`` is high from edge t+1. The forecast of the cycle before was
+within 8 and covered every write entering at edges t and t+1, so no bank
+queue passes 8 entries, and the spill queue is empty after edge t+1. The last
+grant is at edge t+1 and the last launch at edge t+2. A link write enters six
+edges after its launch and a push six edges after its grant (``deq_`` pins,
+two dequeue registers, push register), so what enters after edge t+1 is at
+most:
+
+* 14 link writes, from launches at edges t-4 to t+2.
+* 6 pushes, from grants at edges t-4 to t+1.
+
+That is 20 writes, the spill queue's depth, without counting any write that
+moves out, so a bank's pending writes can reach 8 + 20 = 28. Nothing arrives
+after that while the hold lasts. The bank is free again from edge t+5, when the
+refill reads of the last grants are done, and the spill queue drains into it.
+
+**Refills.** A refill of cell X at grant edge g looks up X's link word. The
+partition launches the refill only when more than four cells of the queue
+wait, so the response of the cell four places after X, which sent X's link
+write, came before the grant, and that write was on the ``lw_`` pins at edge g
+or earlier. The lookup runs from edge g+3 to g+4 over, newest first, each
+lane's link writes from the last four edges (the input stage and three history
+registers, on the ``lw_`` pins at edges g-1 to g+2) and the refill bank's 8
+queue entries. A link write sent at edge g-1 or g is in the history. One sent
+at edge g-2 or earlier entered a queue by edge g. The grant at g needed
+``hold`` low at edge g-1, which means the spill queue was empty after edge g-1
+and the writes entering at edge g went to their bank queues. The word is
+therefore in its bank queue, or already in the bank, and the spill queue never
+has to be searched. The assertion ``refill_not_spilled`` in ``top_link_ctrl``
+checks this in simulation, and the queue search keeps the depth of 8 that
+DR-27 timed.
+
+``scripts/sim_link_worst.sh`` drives the worst case into ``top_link_ctrl``
+alone, at the design's depths. A small bench stands in for the rest of the
+slice. While the hold lets it, it launches two link writes to bank 3 at every
+edge and grants at every edge a refill of bank 3 and a push to bank 3, with
+the latencies above. Each refill reads a word written by one of the last link
+writes before its grant, at offsets of 0 to 3 edges, and the bench checks the
+returned word. It checks that no assertion fails, that the bank queue stays
+within 8 and the spill queue within 20, that every write reaches the bank and
+that every refill returns the newest word. The hold is set again each time
+the attack resumes. The bank queue peaks at 8 entries and the spill queue at
+17, when all 20 writes of a window arrive and three of them have already moved
+on. ``make sim-link-worst`` also runs the bench on two broken copies of the
+controller, one whose forecast never sets the hold and one whose refills do
+not search the history, and requires the first to overflow a bank queue and
+the second to return a stale word.
+
+In the workload a bank receives about a quarter of a write per cycle and can
+write in seven cycles out of eight. In the workload runs at seeds 1 to 9 the
+forecast of the busiest bank reached 6 at most (counted with a temporary
+probe), so the hold was never set, and no other run of the top's bench set it
+either. A hold in the workload would show as a missing egress cell against the
+run's exact goal. Queues of 16 entries, searched in full, took the top from
+48,109 to 72,107 cells (top synthesis t2), mostly in the search, which is why
+the searched depth stays at 8 and the extra room is an unsearched spill queue.
 
 A parity error on a prefetch read abandons that bank's list. The bank then
 allocates only from its fresh-cell counter and prefetch FIFO, its listed cells
@@ -1269,9 +1330,13 @@ ran past five minutes. A free list therefore never holds two cells, and a freed
 cell never meets a free-list read in flight. That case is covered by the proof
 and the directed simulation under Free lists. The pipeline model sets the watermark to 0 so that
 so few cells still reach the stall, and its allocator does not avoid the bank
-read in the write cycle, which two banks cannot do for two lanes. Both leave
-out admission, credits, parity errors, reset, the ring, statistics and cell
-data other than the cell's identity. The counterexamples met while the models
+read in the write cycle, which two banks cannot do for two lanes. It keeps one
+searched queue per bank and stalls on that queue alone. The forecast, the
+spill queue and the history registers act only when a bank queue nears 8
+entries, which two banks of two cells never reach, so they are covered by
+``scripts/sim_link_worst.sh`` and the assertion ``refill_not_spilled``
+instead. Both leave out admission, credits, parity errors, reset, the ring,
+statistics and cell data other than the cell's identity. The counterexamples met while the models
 were written are rules under Queues and Free lists, and the ``race`` run
 covers offsets around the grant. With forwarding from the link-write queue
 removed, the pipeline model fails after 42,199 states.
@@ -1299,8 +1364,11 @@ README and runs/.
    * - ``scripts/sim_link_worst.sh``
      - Verilator on ``top_link_ctrl`` with every link write and push of the
        hold window sent to one bank while it is read in every cycle. No
-       ``no_overflow`` failure and no lost write
-     - Fails with 8 entries (DR-22). Passes with 32 entries, peak 27
+       assertion failure, bank queue within 8 and spill queue within 20, no
+       lost write, every refill returns the newest word
+     - Passes at the design's depths (DR-22). Fails on a copy whose forecast
+       never sets the hold (``no_overflow``) and on one whose refills skip the
+       history registers (stale word), both run by ``make sim-link-worst``
    * - ``scripts/sim_scan.sh``
      - Traces every chain of a level's database (through the partitions at
        the top) and shifts a pseudo-random sequence through all chains at

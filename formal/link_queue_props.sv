@@ -48,8 +48,8 @@ module link_queue_props #(
     end
   end
 
-  // The queue is not driven past its depth here. Whether traffic can do so
-  // is the open worst case of design review DR-22, with its own check.
+  // The queue is not driven past its depth here. The link controller's
+  // forecast keeps it there (design review DR-22, with its own check).
   always_comb begin
     assume (32'(count) + 32'(pushes) - 32'(pop) <= DEPTH);
   end

@@ -130,7 +130,7 @@ module itm_top (
   logic [2:0]         second_queue;
   logic [12:0]        second_meta;
   logic               second_parity_error;
-  logic               above_watermark;
+  logic               link_hold;
 
   logic [11:0]        free_total;
   logic [7:0]         list_status;
@@ -374,7 +374,7 @@ module itm_top (
     .prefetch_pop   (prefetch_pop),
     .read_valid     (dequeue_valid),
     .read_bank      (dequeue_bank),
-    .hold           (above_watermark),
+    .hold           (link_hold),
     .lane_data      (lane_data),
     .bank_write     (bank_write),
     .bank_lane      (bank_lane),
@@ -465,7 +465,7 @@ module itm_top (
     .second_queue        (second_queue),
     .second_meta         (second_meta),
     .second_parity_error (second_parity_error),
-    .above_watermark     (above_watermark)
+    .hold                (link_hold)
   );
 
   // egress
@@ -480,7 +480,7 @@ module itm_top (
     .egr_credit   (egr_credit),
     .credit_limit (credit_limit),
     .port_quantum (port_quantum),
-    .hold         (above_watermark),
+    .hold         (link_hold),
     .outstanding  (outstanding),
     .credit_error (credit_error)
   );

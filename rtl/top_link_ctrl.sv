@@ -7,13 +7,16 @@
 // The parity is formed beside each source (a bank's read word, a queued
 // word's stored parity, an input-stage word) and selected with the word, so
 // that no parity tree follows the search (design review DR-27).
+//
+// The hold register stops grants and launches when a forecast of any bank
+// queue two edges ahead passes its depth. While it is high, every arriving
+// write goes to a shared spill queue, which feeds the bank queues as they
+// drain and covers every write already committed (DR-22). The spill queue is
+// never searched, because the hold rule leaves a refill's word in its bank
+// queue or among the lanes' link writes of the last four edges.
 module top_link_ctrl #(
-  // A queue above its watermark W stops grants one edge later and launches
-  // two edges later, so it can peak at W + 22 entries if every link write in
-  // that window meets one bank. Eight entries do not cover that case; they
-  // hold the bench's traffic (at most 5 seen) at a fraction of the area.
   parameter int INDEX_BITS = 3,
-  parameter int WATERMARK = 5
+  parameter int SPILL_DEPTH = 20
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -56,8 +59,11 @@ module top_link_ctrl #(
   output logic [12:0]        second_meta,
   output logic               second_parity_error,
 
-  output logic               above_watermark
+  output logic               hold
 );
+
+  localparam int DEPTH = 1 << INDEX_BITS;
+  localparam int SPILL_BITS = $clog2(SPILL_DEPTH + 1);
 
   logic               refill_valid;
   logic [10:0]        refill_ptr;
@@ -69,6 +75,26 @@ module top_link_ctrl #(
   logic [1:0]         stage_valid;
   logic [1:0][10:0]   stage_address;
   logic [1:0][24:0]   stage_word;
+  logic [1:0][2:0]        history_valid;
+  logic [1:0][2:0][10:0]  history_address;
+  logic [1:0][2:0][24:0]  history_word;
+  logic [1:0][2:0]        history_parity;
+
+  logic [2:0]         arrival_valid;
+  logic [2:0][10:0]   arrival_address;
+  logic [2:0][24:0]   arrival_word;
+  logic [SPILL_DEPTH-1:0][10:0] spill_address;
+  logic [SPILL_DEPTH-1:0][24:0] spill_word;
+  logic [SPILL_BITS-1:0]        spill_count;
+  logic [SPILL_BITS-1:0]        spill_count_next;
+  logic [SPILL_BITS-1:0]        spill_base;
+  logic [2:0]                   spill_in;
+  logic [2:0][SPILL_BITS-1:0]   spill_slot;
+  logic [1:0]                   spill_arrivals;
+  logic               move;
+  logic [7:0]         first_address;
+  logic [24:0]        first_word;
+  logic [7:0]         crowded;
 
   logic [7:0]         refill_bank;
   logic [7:0]         queue_write;
@@ -77,11 +103,18 @@ module top_link_ctrl #(
   logic [7:0]         queue_hit;
   logic [7:0][24:0]   queue_word;
   logic [7:0]         queue_parity;
-  logic [7:0]         queue_above;
+  logic [7:0][INDEX_BITS:0] queue_occupancy;
+  logic [7:0]         queue_full;
 
   logic [7:0]         queue_select;
-  logic [1:0]         stage_hit;
-  logic [1:0]         stage_parity;
+  logic [7:0]         recent_valid;
+  logic [7:0][10:0]   recent_address;
+  logic [7:0][24:0]   recent_word;
+  logic [7:0]         recent_parity;
+  logic [7:0]         recent_hit;
+  logic [7:0]         recent_pick;
+  logic [24:0]        recent_forward_word;
+  logic               recent_forward_parity;
   logic [24:0]        queue_forward_word;
   logic               queue_forward_parity;
   logic               forward_hit;
@@ -136,6 +169,73 @@ module top_link_ctrl #(
     stage_word[1] <= lw_valid[3] ? lw_word[3] : lw_word[2];
   end
 
+  // Lane history: the link writes of the three edges before the input
+  // stage. A refill needs them only while writes spill, when its word may be
+  // in the spill queue rather than in a bank queue.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        history_valid[l] <= {history_valid[l][1:0], stage_valid[l]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      history_address[l] <= {history_address[l][1:0], stage_address[l]};
+      history_word[l] <= {history_word[l][1:0], stage_word[l]};
+      history_parity[l] <= {history_parity[l][1:0], ^stage_word[l]};
+    end
+  end
+
+  // writes arriving for the queues: lane 0, lane 1, free-list push
+  assign arrival_valid = {list_push_valid, stage_valid[1], stage_valid[0]};
+  assign arrival_address = {{list_push_bank, list_push_address}, stage_address[1], stage_address[0]};
+  assign arrival_word = {list_push_word, stage_word[1], stage_word[0]};
+
+  // Spill queue, written only while the hold is up. It shifts towards entry
+  // 0, so that its oldest write comes from a register and not from a wide
+  // mux in front of the bank queues and the SRAM write port.
+  assign move = hold && spill_count != '0 && !queue_full[spill_address[0][10:8]];
+  assign spill_in = arrival_valid & {3{hold}};
+  assign spill_arrivals = 2'(spill_in[0]) + 2'(spill_in[1]) + 2'(spill_in[2]);
+  assign spill_base = spill_count - SPILL_BITS'(move);
+  assign spill_slot[0] = spill_base;
+  assign spill_slot[1] = spill_base + SPILL_BITS'(spill_in[0]);
+  assign spill_slot[2] = spill_base + SPILL_BITS'(spill_in[0]) + SPILL_BITS'(spill_in[1]);
+  assign spill_count_next = spill_base + SPILL_BITS'(spill_arrivals);
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SPILL_DEPTH - 1; k++) begin
+      if (move) begin
+        spill_address[k] <= spill_address[k + 1];
+        spill_word[k] <= spill_word[k + 1];
+      end
+    end
+    for (int k = 0; k < SPILL_DEPTH; k++) begin
+      for (int i = 0; i < 3; i++) begin
+        if (spill_in[i] && spill_slot[i] == SPILL_BITS'(k)) begin
+          spill_address[k] <= arrival_address[i];
+          spill_word[k] <= arrival_word[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_count <= '0;
+    end else begin
+      spill_count <= spill_count_next;
+    end
+  end
+
+  // a bank queue's first input is lane 0, or the moved write during a hold
+  assign first_address = hold ? spill_address[0][7:0] : stage_address[0][7:0];
+  assign first_word = hold ? spill_word[0] : stage_word[0];
+
   // bank ports
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic [2:0]       push_valid;
@@ -144,17 +244,21 @@ module top_link_ctrl #(
     logic             read_enable;
     logic [7:0]       read_address;
 
+    logic [1:0]       entering;
+    logic [1:0]       pinned;
+    logic [4:0]       forecast;
+
     assign refill_bank[b] = refill_valid && refill_ptr[10:8] == 3'(b);
 
-    assign push_valid[0] = stage_valid[0] && stage_address[0][10:8] == 3'(b);
-    assign push_valid[1] = stage_valid[1] && stage_address[1][10:8] == 3'(b);
-    assign push_valid[2] = list_push_valid && list_push_bank == 3'(b);
-    assign push_address = {list_push_address, stage_address[1][7:0], stage_address[0][7:0]};
-    assign push_word = {list_push_word, stage_word[1], stage_word[0]};
+    assign push_valid[0] = hold ? move && spill_address[0][10:8] == 3'(b)
+                                : stage_valid[0] && stage_address[0][10:8] == 3'(b);
+    assign push_valid[1] = !hold && stage_valid[1] && stage_address[1][10:8] == 3'(b);
+    assign push_valid[2] = !hold && list_push_valid && list_push_bank == 3'(b);
+    assign push_address = {list_push_address, stage_address[1][7:0], first_address};
+    assign push_word = {list_push_word, stage_word[1], first_word};
 
     top_link_queue #(
-      .INDEX_BITS (INDEX_BITS),
-      .WATERMARK  (WATERMARK)
+      .INDEX_BITS (INDEX_BITS)
     ) u_queue (
       .clk             (clk),
       .rst_n           (rst_n),
@@ -169,12 +273,25 @@ module top_link_ctrl #(
       .lookup_hit      (queue_hit[b]),
       .lookup_word     (queue_word[b]),
       .lookup_parity   (queue_parity[b]),
-      .above_watermark (queue_above[b])
+      .occupancy       (queue_occupancy[b])
     );
+
+    assign queue_full[b] = queue_occupancy[b] == (INDEX_BITS+1)'(DEPTH);
+
+    // Forecast two edges ahead: the queue, the writes entering at the next
+    // edge, and those entering at the edge after (link writes on the pins and
+    // a freed cell that may become a push). Writes leaving are not counted.
+    assign entering = 2'(push_valid[0]) + 2'(push_valid[1]) + 2'(push_valid[2]);
+    assign pinned = 2'(lw_valid[0] && lw_addr[0][10:8] == 3'(b)) + 2'(lw_valid[1] && lw_addr[1][10:8] == 3'(b))
+                  + 2'(lw_valid[2] && lw_addr[2][10:8] == 3'(b)) + 2'(lw_valid[3] && lw_addr[3][10:8] == 3'(b));
+    assign forecast = 5'(queue_occupancy[b]) + 5'(entering) + 5'(pinned)
+                    + 5'(second_valid && second_ptr[10:8] == 3'(b));
+    assign crowded[b] = forecast > 5'(DEPTH);
 
     // A free-list read goes only to a bank with no write waiting, so it
     // never needs forwarding: free-list writes are queued at the same bank.
-    assign list_read_grant[b] = list_read_request[b] && !refill_bank[b] && !queue_write[b];
+    // During a hold a push may still wait in the spill queue.
+    assign list_read_grant[b] = list_read_request[b] && !refill_bank[b] && !queue_write[b] && !hold;
     assign read_enable = refill_bank[b] || list_read_grant[b];
     assign read_address = refill_bank[b] ? refill_ptr[7:0] : list_read_address[b];
 
@@ -189,11 +306,35 @@ module top_link_ctrl #(
     );
   end
 
+  // hold, two edges ahead of the writes it diverts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= crowded != '0 || spill_count_next != '0;
+    end
+  end
+
   // Forwarding in the cycle after the request, newest first: input stage,
-  // then the refill bank's queue. The bank was busy with the read at edge 3,
-  // so its queue lost no entry there, and the writes on the lw_ pins in the
-  // request cycle are in the input stage now. The search therefore sees the
-  // same writes as one made behind the pins.
+  // history, then the refill bank's queue. The bank was busy with the read at
+  // edge 3, so its queue lost no entry there, and the writes on the lw_ pins
+  // in the request cycle are in the input stage now. The search therefore
+  // sees the same writes as one made behind the pins.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      recent_valid[1 - l] = stage_valid[l];
+      recent_address[1 - l] = stage_address[l];
+      recent_word[1 - l] = stage_word[l];
+      recent_parity[1 - l] = ^stage_word[l];
+      for (int a = 0; a < 3; a++) begin
+        recent_valid[2 * a + 3 - l] = history_valid[l][a];
+        recent_address[2 * a + 3 - l] = history_address[l][a];
+        recent_word[2 * a + 3 - l] = history_word[l][a];
+        recent_parity[2 * a + 3 - l] = history_parity[l][a];
+      end
+    end
+  end
+
   always_comb begin
     queue_forward_word = '0;
     queue_forward_parity = 1'b0;
@@ -202,17 +343,20 @@ module top_link_ctrl #(
       queue_forward_word = queue_forward_word | (queue_word[b] & {25{queue_select[b]}});
       queue_forward_parity = queue_forward_parity | (queue_parity[b] & queue_select[b]);
     end
-    for (int l = 0; l < 2; l++) begin
-      stage_hit[l] = first_refill && stage_valid[l] && stage_address[l] == first_ptr;
-      stage_parity[l] = ^stage_word[l];
+    for (int i = 0; i < 8; i++) begin
+      recent_hit[i] = first_refill && recent_valid[i] && recent_address[i] == first_ptr;
     end
-    forward_hit = queue_select != '0 || stage_hit != '0;
-    if (stage_hit[1]) begin
-      forward_word = stage_word[1];
-      forward_parity = stage_parity[1];
-    end else if (stage_hit[0]) begin
-      forward_word = stage_word[0];
-      forward_parity = stage_parity[0];
+    recent_pick = recent_hit & (~recent_hit + 8'd1);
+    recent_forward_word = '0;
+    recent_forward_parity = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      recent_forward_word = recent_forward_word | (recent_word[i] & {25{recent_pick[i]}});
+      recent_forward_parity = recent_forward_parity | (recent_parity[i] & recent_pick[i]);
+    end
+    forward_hit = queue_select != '0 || recent_hit != '0;
+    if (recent_hit != '0) begin
+      forward_word = recent_forward_word;
+      forward_parity = recent_forward_parity;
     end else begin
       forward_word = queue_forward_word;
       forward_parity = queue_forward_parity;
@@ -279,8 +423,6 @@ module top_link_ctrl #(
     second_meta <= first_meta;
   end
 
-  assign above_watermark = |queue_above;
-
   // Simulation only: the checks start once a reset has acted, since a start
   // from random state has registers that no reset has set yet.
   bit checks_on = 1'b0;
@@ -297,5 +439,23 @@ module top_link_ctrl #(
 
   single_dequeue : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     (deq_valid & (deq_valid - 4'd1)) == 4'd0);
+
+  spill_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    32'(spill_count) + 32'(spill_arrivals) - 32'(move) <= SPILL_DEPTH);
+
+  // a live spilled write of the refill's word
+  function automatic logic spilled(input logic [10:0] address);
+    logic found;
+    found = 1'b0;
+    for (int k = 0; k < SPILL_DEPTH; k++) begin
+      if (k < int'(spill_count) && spill_address[k] == address) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
+  refill_not_spilled : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    !first_refill || recent_hit != '0 || !spilled(first_ptr));
 
 endmodule

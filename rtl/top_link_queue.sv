@@ -4,9 +4,9 @@
 // to the bank. A refill read looks up the newest queued write of its word.
 // Each entry keeps the parity of its word, written with it, so that a lookup
 // gives the parity beside the word and no parity tree follows the search.
+// The link controller never sends more writes than the queue has room for.
 module top_link_queue #(
-  parameter int INDEX_BITS = 3,
-  parameter int WATERMARK = 4
+  parameter int INDEX_BITS = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -25,7 +25,7 @@ module top_link_queue #(
   output logic [24:0]         lookup_word,
   output logic                lookup_parity,
 
-  output logic                above_watermark
+  output logic [INDEX_BITS:0] occupancy
 );
 
   localparam int DEPTH = 1 << INDEX_BITS;
@@ -142,14 +142,7 @@ module top_link_queue #(
   end
 
   assign lookup_hit = matching != '0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      above_watermark <= 1'b0;
-    end else begin
-      above_watermark <= count > (INDEX_BITS+1)'(WATERMARK);
-    end
-  end
+  assign occupancy = count;
 
   // Simulation only: the checks start once a reset has acted, since a start
   // from random state has registers that no reset has set yet.

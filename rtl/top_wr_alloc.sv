@@ -24,7 +24,7 @@ module top_wr_alloc (
   input  logic               read_valid,
   input  logic [2:0]         read_bank,
 
-  // link-write queue above its watermark
+  // link-write hold
   input  logic               hold,
 
   // write crossbar

@@ -1,28 +1,26 @@
-// Link-write queue worst case: every link write and every free-list push goes
-// to one bank while that bank is read by a refill in every cycle. The bench
-// stands in for the rest of the slice around top_link_ctrl. It stops grants
-// and launches with the latencies of the top (a grant at edge g needs the
-// hold low after edge g-1, a launch at edge l needs it low after edge l-2) and
-// reports the highest occupancy of the bank's queue, counted from the writes
-// that reach the queue and the writes that leave it for the bank.
+// Link-write worst case: every link write and every free-list push goes to
+// one bank while that bank is read by a refill in every cycle. The bench
+// stands in for the rest of the slice around top_link_ctrl. It grants and
+// launches whenever the hold lets it, with the top's latencies (a grant at
+// edge g needs the hold low after edge g-1, a launch at edge l needs it low
+// after edge l-2), and each refill reads the word of a recent link write.
+// It reports the peaks of the bank queue and of the spill queue, and checks
+// every refill's word and the bank's contents at the end.
 `timescale 1ps/1ps
-module link_worst_tb #(
-  parameter int INDEX_BITS = 3,
-  parameter int WATERMARK = 5
-);
+module link_worst_tb;
 
   localparam int BANK = 3;
-  localparam int DEPTH = 1 << INDEX_BITS;
 
-  // the hold is first raised by the queue passing its watermark after edge CROSS
-  localparam int CROSS = 40;
-  localparam int ATTACK_END = 120;
-  localparam int LAST_EDGE = 200;
+  localparam int ATTACK_START = 20;
+  localparam int ATTACK_END = 160;
+  localparam int LAST_EDGE = 260;
 
-  // launch to lw_ pins, grant to deq_ pins, grant to list push register
+  // launch to lw_ pins, grant to deq_ pins, grant to list push register,
+  // grant to lr_ pins
   localparam int LINK_DELAY = 4;
   localparam int DEQUEUE_DELAY = 2;
   localparam int PUSH_DELAY = 5;
+  localparam int REFILL_DELAY = 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -36,18 +34,18 @@ module link_worst_tb #(
   logic [3:0][2:0]    deq_queue;
   logic [3:0][12:0]   deq_meta;
   logic [3:0]         deq_refill;
+  logic [3:0]         lr_valid;
+  logic [3:0][24:0]   lr_word;
+  logic [3:0]         lr_perr;
   logic               list_push_valid;
   logic [2:0]         list_push_bank;
   logic [7:0]         list_push_address;
   logic [24:0]        list_push_word;
-  logic               above_watermark;
+  logic               hold;
 
   always #555 clk = ~clk;
 
-  top_link_ctrl #(
-    .INDEX_BITS (INDEX_BITS),
-    .WATERMARK  (WATERMARK)
-  ) dut (
+  top_link_ctrl dut (
     .clk                 (clk),
     .rst_n               (rst_n),
     .lw_valid            (lw_valid),
@@ -58,10 +56,10 @@ module link_worst_tb #(
     .deq_queue           (deq_queue),
     .deq_meta            (deq_meta),
     .deq_refill          (deq_refill),
-    .lr_valid            (),
+    .lr_valid            (lr_valid),
     .lr_queue            (),
-    .lr_word             (),
-    .lr_perr             (),
+    .lr_word             (lr_word),
+    .lr_perr             (lr_perr),
     .list_read_request   (8'd0),
     .list_read_address   ('0),
     .list_read_grant     (),
@@ -80,36 +78,45 @@ module link_worst_tb #(
     .second_queue        (),
     .second_meta         (),
     .second_parity_error (),
-    .above_watermark     (above_watermark)
+    .hold                (hold)
   );
 
-  // hold after each edge, and the grants and launches it let through
+  // a link word with even parity over all 25 bits, as the partitions send it
+  function automatic logic [24:0] link_word(logic [23:0] value);
+    return {^value, value};
+  endfunction
+
+  // hold after each edge, the grants and launches it let through, and the
+  // link writes on the lw_ pins at each edge
   bit hold_after [LAST_EDGE + 8];
   bit granted [LAST_EDGE + 8];
   bit launched [LAST_EDGE + 8];
-  bit push_wanted [LAST_EDGE + 8];
+  bit lw_sent [LAST_EDGE + 8];
+  logic [1:0][7:0] lw_words_at [LAST_EDGE + 8];
+  logic [1:0][24:0] lw_values_at [LAST_EDGE + 8];
   int arrivals [LAST_EDGE + 8];
-  int occupancy = 0;
-  int peak = 0;
-  int peak_edge = 0;
+
+  // refills: address read and the newest word of it, by grant edge
+  bit refill_checked [LAST_EDGE + 8];
+  logic [7:0] refill_address [LAST_EDGE + 8];
+  logic [24:0] refill_expected [LAST_EDGE + 8];
+
+  // newest word written to each address of the bank
+  bit written [256];
+  logic [24:0] newest [256];
+
+  int pending = 0;
+  int pending_peak = 0;
+  int queue_peak = 0;
+  int spill_peak = 0;
+  int spill_peak_edge = 0;
   int first_hold = -1;
+  int hold_edges = 0;
   int last_grant = -1;
   int last_launch = -1;
-
-  // Arrivals at CROSS-3 (two link writes and a push) and CROSS-2 (two link
-  // writes) bring the queue to the watermark, and from CROSS on three writes
-  // arrive at every edge the hold lets through.
-  function automatic bit launch_wanted(int launch_edge);
-    int arrival;
-    arrival = launch_edge + LINK_DELAY + 2;
-    return arrival == CROSS - 3 || arrival == CROSS - 2 || (arrival >= CROSS && launch_edge <= ATTACK_END);
-  endfunction
-
-  function automatic bit push_planned(int grant_edge);
-    int arrival;
-    arrival = grant_edge + PUSH_DELAY + 1;
-    return arrival == CROSS - 3 || (arrival >= CROSS && grant_edge <= ATTACK_END);
-  endfunction
+  int refills_checked = 0;
+  int stale = 0;
+  int errors = 0;
 
   logic bank_writing;
 
@@ -122,28 +129,37 @@ module link_worst_tb #(
   // pins set there act as registers loaded at edge n.
   always @(negedge clk) begin
     int n;
+    int queue_count;
+    int spill_count;
     n = edge_count;
-    hold_after[n] = above_watermark;
-    if (above_watermark && first_hold < 0) begin
-      first_hold = n;
+    hold_after[n] = hold;
+    if (hold) begin
+      hold_edges = hold_edges + 1;
+      if (first_hold < 0) begin
+        first_hold = n;
+      end
     end
-    // A write on the lw_ pins reaches the queue two edges later, through the
-    // input stage, and a push one edge later. The bank writes at edge n when
-    // its enable is up in the cycle before.
-    occupancy = occupancy + arrivals[n];
+
+    // A write on the lw_ pins reaches the controller's queues two edges later,
+    // through the input stage, and a push one edge later. The bank writes at
+    // edge n when its enable is up in the cycle before.
+    pending = pending + arrivals[n];
     if (bank_writing) begin
-      occupancy = occupancy - 1;
+      pending = pending - 1;
     end
-    if (occupancy > peak) begin
-      peak = occupancy;
-      peak_edge = n;
+    pending_peak = pending > pending_peak ? pending : pending_peak;
+    queue_count = int'(dut.g_bank[BANK].u_queue.count);
+    spill_count = int'(dut.spill_count);
+    queue_peak = queue_count > queue_peak ? queue_count : queue_peak;
+    if (spill_count > spill_peak) begin
+      spill_peak = spill_count;
+      spill_peak_edge = n;
     end
 
     // grants and launches at edge n
-    if (n >= 10 && n <= ATTACK_END + 8) begin
+    if (n >= ATTACK_START && n <= ATTACK_END) begin
       granted[n] = !hold_after[n - 1];
-      launched[n] = !hold_after[n - 2] && launch_wanted(n);
-      push_wanted[n] = granted[n] && push_planned(n);
+      launched[n] = !hold_after[n - 2];
       if (granted[n]) begin
         last_grant = n;
       end
@@ -159,20 +175,63 @@ module link_worst_tb #(
     list_push_valid = 1'b0;
     if (n - LINK_DELAY >= 0 && launched[n - LINK_DELAY]) begin
       arrivals[n + 2] = arrivals[n + 2] + 2;
-      lw_valid[n % 2] = 1'b1;
-      lw_valid[2 + n % 2] = 1'b1;
-      lw_addr[n % 2] = {3'(BANK), 8'(2 * n)};
-      lw_addr[2 + n % 2] = {3'(BANK), 8'(2 * n + 1)};
+      lw_sent[n] = 1'b1;
+      for (int l = 0; l < 2; l++) begin
+        lw_words_at[n][l] = 8'((2 * n + l) % 128);
+        lw_values_at[n][l] = link_word(24'(2 * n + l));
+        lw_valid[2 * l + n % 2] = 1'b1;
+        lw_addr[2 * l + n % 2] = {3'(BANK), lw_words_at[n][l]};
+        lw_word[2 * l + n % 2] = lw_values_at[n][l];
+        written[lw_words_at[n][l]] = 1'b1;
+        newest[lw_words_at[n][l]] = lw_values_at[n][l];
+      end
+    end
+
+    // A refill of the grant at edge n reads a word whose link write was on
+    // the lw_ pins at edge n - n % 4 or before, as the protocol allows.
+    if (granted[n]) begin
+      for (int m = n - n % 4; m >= n - 40 && m >= 0; m--) begin
+        if (lw_sent[m] && !refill_checked[n]) begin
+          refill_checked[n] = 1'b1;
+          refill_address[n] = lw_words_at[m][(n / 4) % 2];
+          refill_expected[n] = lw_values_at[m][(n / 4) % 2];
+        end
+      end
+      if (!refill_checked[n]) begin
+        refill_address[n] = 8'(128 + n % 64);
+      end
     end
     if (n - DEQUEUE_DELAY >= 0 && granted[n - DEQUEUE_DELAY]) begin
       deq_valid[n % 4] = 1'b1;
       deq_refill[n % 4] = 1'b1;
-      deq_ptr[n % 4] = {3'(BANK), 8'(128 + n % 64)};
+      deq_ptr[n % 4] = {3'(BANK), refill_address[n - DEQUEUE_DELAY]};
     end
-    if (n - PUSH_DELAY >= 0 && push_wanted[n - PUSH_DELAY]) begin
+    if (n - PUSH_DELAY >= 0 && granted[n - PUSH_DELAY]) begin
       arrivals[n + 1] = arrivals[n + 1] + 1;
       list_push_valid = 1'b1;
       list_push_address = 8'(192 + n % 64);
+      list_push_word = link_word(24'h800000 | 24'(n));
+      written[list_push_address] = 1'b1;
+      newest[list_push_address] = list_push_word;
+    end
+
+    // refill data of the grant at edge n - REFILL_DELAY
+    if (n - REFILL_DELAY >= 0 && granted[n - REFILL_DELAY]) begin
+      int g;
+      int port;
+      g = n - REFILL_DELAY;
+      port = (g + DEQUEUE_DELAY) % 4;
+      if (!lr_valid[port]) begin
+        $display("LINK WORST FAIL no refill data on port %0d at edge %0d", port, n);
+        errors = errors + 1;
+      end else if (refill_checked[g]) begin
+        refills_checked = refills_checked + 1;
+        if (lr_word[port] != refill_expected[g] || lr_perr[port]) begin
+          $display("LINK WORST FAIL refill of word %0d granted at edge %0d read %h, newest is %h (stale word)",
+                   refill_address[g], g, lr_word[port], refill_expected[g]);
+          stale = stale + 1;
+        end
+      end
     end
   end
 
@@ -192,15 +251,34 @@ module link_worst_tb #(
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
     wait (edge_count == LAST_EDGE + 1);
-    $display("NOTE hold first seen after edge %0d, last grant at edge %0d, last launch at edge %0d",
-             first_hold, last_grant, last_launch);
-    $display("FIGURE link_queue_peak %0d", peak);
-    $display("NOTE peak at edge %0d, queue of %0d entries, watermark %0d, %0d left at the end",
-             peak_edge, DEPTH, WATERMARK, occupancy);
-    if (occupancy != 0) begin
-      $display("LINK WORST FAIL %0d writes never reached the bank", occupancy);
-    end else if (peak > DEPTH) begin
-      $display("LINK WORST FAIL peak of %0d entries in a queue of %0d", peak, DEPTH);
+
+    // what the bank holds at the end
+    for (int a = 0; a < 256; a++) begin
+      if (written[a] && dut.g_bank[BANK].u_link_bank.u_ram.memory[a][24:0] != newest[a]) begin
+        if (errors < 10) begin
+          $display("LINK WORST FAIL word %0d of bank %0d holds %h, newest write %h", a, BANK,
+                   dut.g_bank[BANK].u_link_bank.u_ram.memory[a][24:0], newest[a]);
+        end
+        errors = errors + 1;
+      end
+    end
+
+    $display("NOTE hold first seen after edge %0d, high after %0d edges, last grant at edge %0d, last launch at edge %0d",
+             first_hold, hold_edges, last_grant, last_launch);
+    $display("FIGURE link_queue_peak %0d", queue_peak);
+    $display("FIGURE spill_queue_peak %0d", spill_peak);
+    $display("FIGURE pending_peak %0d", pending_peak);
+    $display("NOTE spill peak at edge %0d, bank queue of %0d entries, spill queue of %0d, %0d refills checked",
+             spill_peak_edge, dut.DEPTH, dut.SPILL_DEPTH, refills_checked);
+    if (pending != 0) begin
+      $display("LINK WORST FAIL %0d writes never reached the bank", pending);
+    end else if (queue_peak > dut.DEPTH || spill_peak > dut.SPILL_DEPTH) begin
+      $display("LINK WORST FAIL peaks of %0d and %0d entries in queues of %0d and %0d", queue_peak, spill_peak,
+               dut.DEPTH, dut.SPILL_DEPTH);
+    end else if (stale != 0 || errors != 0) begin
+      $display("LINK WORST FAIL %0d stale refills, %0d other errors", stale, errors);
+    end else if (first_hold < 0 || spill_peak == 0) begin
+      $display("LINK WORST FAIL the case was not reached: no hold or nothing spilled");
     end else begin
       $display("LINK WORST PASS");
     end

@@ -67,8 +67,10 @@ The RTL was frozen at commit 37a2fa6. Later RTL changes need a reason from a
 report, a review finding or a failing test, and the runs record that gives
 it. One has been made since: the link controller's forwarding search
 (commit 3612ce7, DR-27), for the -241 ps of flat timing in run t4; the
-partition's RTL is unchanged. The link-write queues' worst case (DR-22) is
-still a known reason for a change.
+partition's RTL is unchanged. The top's link controller was then changed for
+DR-22, whose worst case `make sim-link-worst` showed losing link writes at 8
+entries a bank, so that a forecast sets the hold before any bank queue fills
+and a shared spill queue of 20 entries keeps the writes already committed.
 
 The outlines that the specification's utilization targets give at this
 freeze, from the synthesized netlists of run p5/t4 (`flow/scripts/outline.py`):
