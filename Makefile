@@ -10,6 +10,7 @@ help:
 
 include mk/flow.mk
 include mk/checks.mk
+include mk/handoff.mk
 
 # protocol models, outside CI
 model:
