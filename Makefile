@@ -120,9 +120,11 @@ power-sources: top-place
 sim-link-worst: sim-link-worst-refuses
 	LINK_WORST_OUT=$(BUILD)/link_worst bash scripts/sim_link_worst.sh
 
-# The worst case must fail on a copy whose forecast never sets the hold (a
-# bank queue overflows) and on one whose refills skip the lane history (a
-# refill reads a stale word while writes spill).
+# The worst case must fail on a copy whose forecast never sets the hold and
+# on one whose forecast leaves out the spill queue's move (a bank queue
+# overflows in the directed case), and on copies whose refills skip the lane
+# history or only its first register (a refill reads a stale word while
+# writes spill).
 LINK_WORST_BAD := $(BUILD)/link_worst_bad
 sim-link-worst-refuses:
 	rm -rf $(LINK_WORST_BAD) && mkdir -p $(LINK_WORST_BAD)
@@ -138,6 +140,18 @@ sim-link-worst-refuses:
 	! LINK_CTRL_RTL=$(LINK_WORST_BAD)/no_history.sv LINK_WORST_OUT=$(LINK_WORST_BAD)/no_history \
 	  bash scripts/sim_link_worst.sh > $(LINK_WORST_BAD)/no_history.log 2>&1
 	grep -q 'stale word' $(LINK_WORST_BAD)/no_history.log
+	sed 's/assign entering = 2'"'"'(push_valid\[0\])/assign entering = 2'"'"'(push_valid[0] \&\& !hold)/' \
+	  rtl/top_link_ctrl.sv > $(LINK_WORST_BAD)/no_move.sv
+	! cmp -s rtl/top_link_ctrl.sv $(LINK_WORST_BAD)/no_move.sv
+	! LINK_CTRL_RTL=$(LINK_WORST_BAD)/no_move.sv LINK_WORST_OUT=$(LINK_WORST_BAD)/no_move \
+	  bash scripts/sim_link_worst.sh > $(LINK_WORST_BAD)/no_move.log 2>&1
+	grep -q 'Assertion failed in .*no_overflow' $(LINK_WORST_BAD)/no_move.log
+	sed 's/recent_valid\[2 \* a + 3 - l\] = history_valid\[l\]\[a\];/recent_valid[2 * a + 3 - l] = history_valid[l][a] \&\& a != 0;/' \
+	  rtl/top_link_ctrl.sv > $(LINK_WORST_BAD)/no_history_first.sv
+	! cmp -s rtl/top_link_ctrl.sv $(LINK_WORST_BAD)/no_history_first.sv
+	! LINK_CTRL_RTL=$(LINK_WORST_BAD)/no_history_first.sv LINK_WORST_OUT=$(LINK_WORST_BAD)/no_history_first \
+	  bash scripts/sim_link_worst.sh > $(LINK_WORST_BAD)/no_history_first.log 2>&1
+	grep -q 'stale word' $(LINK_WORST_BAD)/no_history_first.log
 
 sim-free-list:
 	bash scripts/sim_free_list.sh

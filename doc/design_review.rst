@@ -260,12 +260,20 @@ Open after integration
        covers the 14 link writes and 6 pushes that can still come. Refills
        search the bank queue and the lanes' link writes of the last four
        edges only, and the hold rule puts every word a refill can need in
-       one of them (specification, Link-write queues).
+       one of them (specification, Link-write queues). The forecast counts
+       a move from the spill queue, so the hold cannot fall while the last
+       spilled write enters a queue of 7 whose bank is read and a freed
+       cell's push follows.
      - ``make sim-link-worst`` at 8 entries passes: bank queue peak 8,
-       spill queue peak 17 of 20, no lost write, every refill word checked.
-       It fails on a copy without the forecast (``no_overflow``) and on one
-       whose refills skip the history (stale word). Top bench passes, and no
-       run of it sets the hold (workload seeds 1 to 9, forecast at most 6)
+       spill queue peak 17 of 20, longest hold 24 cycles, 0.245 grants per
+       cycle under the attack, no lost write, every refill word checked.
+       Its directed case is that move, and refill words sent one edge after
+       the grant are found while writes spill. It fails on a copy without
+       the forecast and on one whose forecast leaves out the move, only in
+       the directed case (``no_overflow``), and on copies whose refills skip
+       the history or only its first register (stale word). Top bench
+       passes, and no run of it sets the hold (workload seeds 1 to 9,
+       forecast at most 6)
    * - DR-23
      - A freed pointer meets a free-list read in flight at a prefetch FIFO
        with one free entry. The protocol model at 2 cells per bank never

@@ -464,7 +464,8 @@ round-robin pointer, which moves past each granted port.
      - partition
      - ``deq_*`` outputs: the removed cell's pointer, queue and metadata, and
        ``deq_refill`` = 1 if the queue held more than 4 cells not yet granted
-       before the grant
+       before the grant, counting the responses sampled at edge -1 or
+       earlier (a response sampled at edge 0 counts after the grant)
    * - 3
      - top
      - Link bank of ``deq_ptr`` samples the read address when ``deq_refill``
@@ -487,8 +488,9 @@ when its link word or response arrives. Only a filled head slot can be granted,
 so cells leave each queue in the order they were written.
 
 A refill reads a link word whose write may still be on its way. The top returns
-the newest value of that word: from a partition's ``lw_*`` pins, the top's link
-input stage, or the link bank's write queue, in that order of preference.
+the newest value of that word, counting every link write that was on a
+partition's ``lw_*`` pins at edge 2 or earlier. The link write that a refill
+needs is sent at edge 0 or earlier.
 
 A link word that fails parity returns ``lr_perr`` = 1. The partition then marks
 that queue failed. A failed queue is never offered again, drops every later
@@ -506,10 +508,13 @@ free-list writes. Dequeue reads have priority at the link bank. The top sets a
 hold when a forecast of any bank's queue two edges ahead passes its 8 entries,
 and keeps it until the writes already committed have left a shared spill queue
 of 20 entries. While the hold is set, the top lowers ``wr_ready`` and holds back
-all grants. The hold acts on grants one edge and on launches two edges after
-the forecast. No link write is lost, and every refill returns the newest value
-of its word. The Leech-ITM specification, Link-write queues, derives the worst
-case.
+all grants. When the hold register is loaded high at edge h, the grant
+registers and ``wr_ready`` loaded at edge h+1 are the first it holds low, so
+the last grant is at edge h and the last launch at edge h+1. When it is loaded
+low at edge h, grants resume at edge h+1 and launches at edge h+2. A hold lasts
+at most 24 cycles. No link write is lost, and every refill returns the newest
+value of its word. The Leech-ITM specification, Link-write queues, derives the
+worst case.
 
 A freed pointer can meet a free-list read in flight at a prefetch FIFO with
 one free entry. The freed pointer takes that entry and the result of the read

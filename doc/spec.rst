@@ -449,11 +449,9 @@ the bank is busy with the read, so the search sees the same writes as one made
 behind the pins. Made behind the pins, it was about 1.3 ns deep and missed the
 core period by 390 ps at placement. The protocol model needs the forwarding
 from the link-write queue. Without it a refill read a link word that was never
-written, because the response came two cycles before the grant. Forwarding from
-the input stage and the first history register was never needed under the
-specified timing, and it is kept as margin. The other two history registers are
-needed only while writes spill, and Link-write queues explains why the spill
-queue behind the bank queues never needs to be searched.
+written, because the response came two cycles before the grant. Link-write
+queues works out which history registers a refill needs while writes spill,
+and why the spill queue behind the bank queues never needs to be searched.
 
 The search is kept shallow in two ways. A queue entry holds the parity of its
 word, computed when the word is queued, and so does a history register. The
@@ -474,10 +472,10 @@ Writes for a link bank come from two sources: link writes from the
 partitions, at most two per cycle for the slice (one per lane), and pushes,
 at most one per cycle. A bank whose cells are dequeued in consecutive cycles
 is read in each of them and cannot write. Each bank has a queue of 8 entries of
-33 bits (word address and link word) in ``top_link_queue``, and these 8
-entries are what a refill searches. Behind them, ``top_link_ctrl`` keeps one
-spill queue of 20 entries of 36 bits (bank, word address and link word),
-shared by the eight banks and never searched. It takes the writes that are
+34 bits (word address, link word and the word's parity) in
+``top_link_queue``, and these 8 entries are what a refill searches. Behind
+them, ``top_link_ctrl`` keeps one spill queue of 20 entries of 36 bits (bank,
+word address and link word), shared by the eight banks and never searched. It takes the writes that are
 already committed when a bank queue runs full.
 
 .. list-table:: Link-write storage
@@ -490,7 +488,7 @@ already committed when a bank queue runs full.
    * - Bank queues (``top_link_queue``)
      - 8 per bank
      - the refill bank's queue
-     - 8 x 8 x 33 = 2,112
+     - 8 x 8 x 34 = 2,176
    * - Input stage (``top_link_ctrl``)
      - 1 per lane
      - yes, newest first
@@ -514,12 +512,22 @@ entries and parks whatever is already on its way in the spill queue.
 
 **The hold.** In every cycle the link controller forecasts each bank queue two
 edges ahead. The forecast adds the entries in the queue, the writes entering
-it at the next edge, the link writes for that bank on the ``lw_`` pins, and a
-freed cell of that bank in the second dequeue register, which becomes a push
-two edges later if its prefetch FIFO is full. Writes leaving for the bank are
-not subtracted. The ``hold`` register is set at the next edge when any bank's
+it at the next edge (a move from the spill queue among them), the link writes
+for that bank on the ``lw_`` pins, and a freed cell of that bank in the second
+dequeue register. The last two enter at the edge after next. A freed cell
+becomes a push only if its prefetch FIFO is full in that cycle, and the
+forecast counts it either way. Writes leaving for the bank are not
+subtracted. The ``hold`` register is set at the next edge when any bank's
 forecast exceeds 8, or when the spill queue will not be empty after that
-edge. While ``hold`` is high:
+edge.
+
+Let the ``hold`` register be loaded at edge h. ``top_port_arb`` and
+``top_wr_alloc`` read it directly, so the grant register and the ``wr_ready``
+registers loaded at edge h+1 are the first that it stops. ``wr_ready`` is the
+only register between the hold and the partition, and a partition launches at
+the edge after it sees ``wr_ready`` high, so the first launch stopped is at
+edge h+2. A hold that falls at edge h lets grants resume at edge h+1 and
+launches at edge h+2. While ``hold`` is high:
 
 * ``top_port_arb`` grants nothing and ``top_wr_alloc`` lowers ``wr_ready``.
 * Every write that arrives (input stage or push register) enters the spill
@@ -531,7 +539,12 @@ edge. While ``hold`` is high:
 
 The hold falls only with the spill queue empty. A bank queue therefore always
 holds the oldest pending writes of its bank, in order, and the spill queue
-holds only writes newer than all of them.
+holds only writes newer than all of them. The forecast must count the move of
+the last spilled write. Take a bank queue of 7 in the cycle in which its last
+spilled write moves in, the bank read in that cycle and the next, and a freed
+cell of that bank in the second dequeue register. Without the move the
+forecast reads 8, the hold falls, and the push of the freed cell enters the
+full queue at the next edge while the bank is read: 9 entries.
 
 **Worst case.** Let the forecast first exceed 8 in the cycle after edge t, so
 that ``hold`` is high from edge t+1. The forecast of the cycle before was
@@ -547,40 +560,82 @@ most:
 
 That is 20 writes, the spill queue's depth, without counting any write that
 moves out, so a bank's pending writes can reach 8 + 20 = 28. Nothing arrives
-after that while the hold lasts. The bank is free again from edge t+5, when the
-refill reads of the last grants are done, and the spill queue drains into it.
+after that while the hold lasts. The bank writes again from edge t+5, when the
+refill reads of the last grants are done, and the spill queue moves one write
+a cycle into it from edge t+6. The last of 20 spilled writes moves at edge
+t+25, and the hold falls at that edge, so it lasts at most 24 cycles. Under a
+sustained attack on one bank the hold is set again soon after each fall, and
+grants and launches run at about a quarter of their rate (table below).
 
 **Refills.** A refill of cell X at grant edge g looks up X's link word. The
-partition launches the refill only when more than four cells of the queue
-wait, so the response of the cell four places after X, which sent X's link
-write, came before the grant, and that write was on the ``lw_`` pins at edge g
-or earlier. The lookup runs from edge g+3 to g+4 over, newest first, each
-lane's link writes from the last four edges (the input stage and three history
-registers, on the ``lw_`` pins at edges g-1 to g+2) and the refill bank's 8
-queue entries. A link write sent at edge g-1 or g is in the history. One sent
-at edge g-2 or earlier entered a queue by edge g. The grant at g needed
-``hold`` low at edge g-1, which means the spill queue was empty after edge g-1
-and the writes entering at edge g went to their bank queues. The word is
-therefore in its bank queue, or already in the bank, and the spill queue never
-has to be searched. The assertion ``refill_not_spilled`` in ``top_link_ctrl``
-checks this in simulation, and the queue search keeps the depth of 8 that
-DR-27 timed.
+partition sets ``deq_refill`` only when more than four cells of the queue wait,
+counting the responses it sampled at edge g-1 or earlier. A response sampled
+at edge g meets the grant in the same cycle and is counted after it. The
+response of the cell four places after X, which sent X's link write, is
+therefore counted, and that write was on the ``lw_`` pins at edge g or earlier.
+The lookup runs from edge g+3 to g+4 over, newest first, each lane's link
+writes on the ``lw_`` pins at edges g+2 down to g-1 (the input stage and
+history registers 1 to 3) and the refill bank's 8 queue entries. The grant at
+g needed ``hold`` low after edge g-1, so the spill queue was empty after edge
+g-1 and the writes entering at edge g went to their bank queues. A link write
+sent at edge g-2 or earlier therefore entered its bank queue by edge g and is
+there or in the bank. One sent at edges g-1 to g+2 can be in the spill queue,
+because the hold may rise at edge g, and it is in the history or the input
+stage. The spill queue never has to be searched. The assertion
+``refill_not_spilled`` in ``top_link_ctrl`` checks this in simulation, and the
+queue search keeps the depth of 8 that DR-27 timed.
+
+With the partition as built, X's link write is in history register 2 or 3 at
+the lookup (sent at edge g or g-1) or already queued. A temporary probe in the
+top's ``workload``, ``banks``, ``one_class`` and ``strict`` runs (seed 1)
+counted 172 refills forwarded from those two registers and none from the input
+stage or history register 1. These two cover a write sent up to two edges later than the
+partition sends it. History register 1 is needed for such a write, since a
+write sent at edge g+1 is in the spill queue at the lookup when the hold rose
+at edge g. ``make sim-link-worst`` sends refill words at edge g+1 and checks
+that they are found.
 
 ``scripts/sim_link_worst.sh`` drives the worst case into ``top_link_ctrl``
 alone, at the design's depths. A small bench stands in for the rest of the
-slice. While the hold lets it, it launches two link writes to bank 3 at every
-edge and grants at every edge a refill of bank 3 and a push to bank 3, with
-the latencies above. Each refill reads a word written by one of the last link
-writes before its grant, at offsets of 0 to 3 edges, and the bench checks the
-returned word. It checks that no assertion fails, that the bank queue stays
-within 8 and the spill queue within 20, that every write reaches the bank and
-that every refill returns the newest word. The hold is set again each time
-the attack resumes. The bank queue peaks at 8 entries and the spill queue at
-17, when all 20 writes of a window arrive and three of them have already moved
-on. ``make sim-link-worst`` also runs the bench on two broken copies of the
-controller, one whose forecast never sets the hold and one whose refills do
-not search the history, and requires the first to overflow a bank queue and
-the second to return a stale word.
+slice. From edge 20 to edge 520, while the hold lets it, it launches two link
+writes to bank 3 at every edge and grants at every edge a refill of bank 3 and
+a push to bank 3, with the latencies above. Each refill reads a word written
+by a link write on the pins between one edge after its grant and three edges
+before it, and the bench checks the returned word. A directed case follows, the move case
+above: link writes fill bank 3's queue to 8 by edge h while the bank is read
+after edges h-2 and h-1, one more write sets the hold at edge h and spills,
+the bank writes once, the spilled write moves in after edge h+1 while the bank
+is read again, and the freed cell of the refill granted at edge h-3 arrives as
+a push at edge h+2 while the bank is still read. The bench checks that no
+assertion fails, that the bank queue stays within 8 and the spill queue within
+20, that every write reaches the bank, that every refill returns the newest
+word, and that the directed case was reached with no grant or launch against
+the hold.
+
+.. list-table:: ``make sim-link-worst`` at the design's depths
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+   * - Bank queue peak
+     - 8 of 8
+   * - Spill queue peak
+     - 17 of 20, when all 20 writes of a window have arrived and three have
+       moved on
+   * - Longest hold
+     - 24 cycles
+   * - Grants per cycle under the attack, from the first hold
+     - 0.245
+   * - Link-write launches per lane and cycle under the attack
+     - 0.247
+   * - Refills checked
+     - 127, 4 of them in the directed case
+
+``make sim-link-worst`` also runs the bench on four broken copies of the
+controller and requires each to fail: a forecast that never sets the hold and
+one that leaves out the move overflow a bank queue (the second only in the
+directed case), and refills that skip the history, or only history register
+1, return stale words.
 
 In the workload a bank receives about a quarter of a write per cycle and can
 write in seven cycles out of eight. In the workload runs at seeds 1 to 9 the
@@ -1366,9 +1421,11 @@ README and runs/.
        hold window sent to one bank while it is read in every cycle. No
        assertion failure, bank queue within 8 and spill queue within 20, no
        lost write, every refill returns the newest word
-     - Passes at the design's depths (DR-22). Fails on a copy whose forecast
-       never sets the hold (``no_overflow``) and on one whose refills skip the
-       history registers (stale word), both run by ``make sim-link-worst``
+     - Passes at the design's depths (DR-22). Fails on copies whose forecast
+       never sets the hold or leaves out the spill queue's move
+       (``no_overflow``) and on copies whose refills skip the history
+       registers or only the first of them (stale word), all run by ``make
+       sim-link-worst``
    * - ``scripts/sim_scan.sh``
      - Traces every chain of a level's database (through the partitions at
        the top) and shifts a pseudo-random sequence through all chains at

@@ -279,8 +279,9 @@ module top_link_ctrl #(
     assign queue_full[b] = queue_occupancy[b] == (INDEX_BITS+1)'(DEPTH);
 
     // Forecast two edges ahead: the queue, the writes entering at the next
-    // edge, and those entering at the edge after (link writes on the pins and
-    // a freed cell that may become a push). Writes leaving are not counted.
+    // edge (a spill move among them), and those entering at the edge after
+    // (link writes on the pins, and a freed cell, counted whether or not it
+    // becomes a push). Writes leaving are not counted.
     assign entering = 2'(push_valid[0]) + 2'(push_valid[1]) + 2'(push_valid[2]);
     assign pinned = 2'(lw_valid[0] && lw_addr[0][10:8] == 3'(b)) + 2'(lw_valid[1] && lw_addr[1][10:8] == 3'(b))
                   + 2'(lw_valid[2] && lw_addr[2][10:8] == 3'(b)) + 2'(lw_valid[3] && lw_addr[3][10:8] == 3'(b));

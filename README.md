@@ -107,7 +107,7 @@ Open, each in signoff/pending with its figure:
 - Top electrical: 173 pins over the slew limit at SS (worst 506 ps at two register-tree leaf buffers' inputs); no repair after detailed routing in `make signoff`.
 - Top record check: t8's figures moved from the recorded t7 run, and t8 was not recorded.
 - The long-net repair change of 557ae3d (buffers off leaf nets) took them off the macro tree's leaves too and made a write-data gate's branch 248 ps late in the first start of the clean run; commit bc92fda limits it to nets that drive registers only, and t8 used that.
-- DR-22 link-write queue depth (`make sim-link-worst` fails by design), DR-24 seed 6 of the workload.
+- DR-24 seed 6 of the workload.
 - Three mutants survive the top's bench (27 of 30 and 20 of 20 caught). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A new bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) was written while looking at them and catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 24 after the start at edge 8. The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
 - Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, moves internal latencies by one core cycle, and no rule at the pins fixes those. The `half_edge_phase` assertion (which the mutant check leaves out) and `make sim-divider` check that phase; neither has been run against this mutant.
 - The partition's hold margin is 4.2 ps (p6, p7), less than the 4 to 6 ps by which flat timing has read a block's hold worse than the block alone; flat timing ran with p7 in t8, but the partition-internal hold has not been read out of its report.
@@ -131,7 +131,7 @@ flow; a link to a cache folder is fine.
 | `make bench`, `make coverage` | `signoff` bench and coverage checks |
 | `make flat-timing`, `make clock-insertion`, `make check-targets` | Flat timing with the ratio-domain report, insertion and skew across both levels, and the targets `signoff` does not measure |
 | `make sim-scan`, `make sim-divider`, `make sim-fourstate` | Scan shift through every chain, divider start, four-state reset |
-| `make formal`, `make sim-free-list`, `make sim-link-worst` | Free-list proof and collision case (DR-23), link-write queue worst case (DR-22, fails by design) |
+| `make formal`, `make sim-free-list`, `make sim-link-worst` | Free-list proof and collision case (DR-23), link-write queue worst case and hold (DR-22), each also run on broken copies that must fail |
 | `make power-sources` | Bump feed points for the top's IR-drop analysis, spliced into signoff/itm_top.toml |
 | `make model` | Murphi models of the buffer manager (outside CI) |
 
