@@ -286,21 +286,24 @@ Open after integration
        ``make sim-free-list`` pass; both fail on a copy whose read can start
        into the collision
    * - DR-24
-     - The free count falls to about 60 cells and nearly all free cells sit
-       on the lists of three banks. Each list refills its prefetch FIFO at
-       most every other cycle, so the write-pointer promise fails and
+     - The free count falls to about 60 cells and most free cells sit on the
+       lists of three banks. Each list refills its prefetch FIFO at most
+       every other cycle, so the write-pointer promise fails and
        ``wr_ready`` falls. The lost slots fill the partitions' skid FIFOs
        and ``macN_ready`` falls, although the Verification table says it
-       never does in steady state.
+       never does in steady state. The cause is that the bank choice takes
+       no account of each bank's free cells, so their spread drifts.
      - serious
-     - Open. The RTL follows the promise rule of the interface. An exact
-       rule on current counts was tried in a scratch copy and still lowered
-       ``wr_ready`` in 10 cycles. A faster refill (a second FIFO input, so
-       that a freed cell and a list read enter together) or a stated free
-       count below which ready may fall must be chosen.
-     - Workload at seed 6 fails: ``wr_ready`` low in 15 of 4,000 cycles,
-       ``macN_ready`` low in 44 port-cycles, 1,994 cells in per 1,000
-       cycles. Seeds 1 to 5 and 7 to 30 pass
+     - Fixed in the allocator. It counts the cells in use in each bank and,
+       while at least three banks qualify, searches only those with fewer
+       cells in use than the average plus four and at least three
+       prefetched pointers (the specification, Write lanes and
+       allocation). Below about 24 free cells ``wr_ready`` can still fall.
+     - Workload at seed 6 passes with 2,000 cells in and 1,000 out per
+       1,000 cycles (before: 1,994 in). Over seeds 1 to 600, 597 pass
+       against 576 before. Seed 488 (16 free cells) still loses 2
+       port-cycles, and seeds 165 and 176 fail on the link-write hold
+       (DR-22), as before the change
    * - DR-25
      - After a core reset, the ring node's clk_qtr side read its request
        synchronizer's reset value as the request falling, and then carried

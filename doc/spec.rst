@@ -253,6 +253,36 @@ collected on the lists of the other four, and a list refills its prefetch FIFO
 at most every other cycle, which starved the FIFOs and dropped ``macN_ready``.
 With the odd step every port spreads its cells over all eight banks.
 
+The pointer spreads the allocations evenly, but not the free cells. A freed
+cell goes back to its own bank in the order the queues are served, so each
+bank's free count drifts at random and nothing pulls it back. In the workload
+at seed 6 the banks already differ by 36 cells when the fresh cells run out,
+and when admission later holds the free count near 60, three banks hold none
+and most free cells (42 of 59 at cycle 7,500) sit on the lists of three
+others. Those lists refill their FIFOs at most every other cycle, the promise
+below fails and ``wr_ready`` falls (DR-24).
+
+The allocator therefore counts the cells in use in each bank, adding its pops
+and taking off the dequeues on the ``deq_`` pins, both registered first. A
+bank is preferred when its prefetch FIFO held at least three pointers at the
+last edge and it holds fewer than the average of the eight banks plus four
+cells. While at least three banks are preferred, both lanes search only those,
+and otherwise every bank with a prefetched pointer, as before. A bank that has
+fallen behind keeps its freed cells until it catches up, while the others
+supply the lanes. A bank loses at most one pointer per cycle, so a preferred
+bank still holds two, and the argument for three banks below holds for either
+set. The preference comes from registers, so only the read bank acts late.
+
+With the allowance of four cells the preferred set holds seven banks on
+average in the workload, so the rule mostly leaves out one bank. Without it
+the set held 3.7 banks on average, and over seeds 101 to 300 of the workload
+the link-write hold (see Link-write queues) acted in 36 cycles, against 7 with
+no preference and 4 with the allowance. We take this to be the new cells' link
+writes going to fewer banks. Below about 24 free cells the rule cannot even
+the banks out in time, since a bank only gains the cells that are freed in it.
+The workload falls that low in 5 of 600 seeds, and in one of them (seed 488,
+16 free cells) ``wr_ready`` still falls.
+
 ``wr_ready`` is registered one slot ahead and is high only while at least
 three banks hold prefetched pointers after the allocations already promised.
 Three is the smallest number that always serves both lanes. Lane 0 excludes the

@@ -2,7 +2,9 @@
 // ahead, only while three banks would still hold prefetched pointers after
 // every pointer that earlier promises may take. A sampled request picks a bank
 // in the next cycle, avoiding the bank read at the write edge two cycles later,
-// pops that bank's prefetched pointer and returns it to the partition.
+// pops that bank's prefetched pointer and returns it to the partition. Banks
+// with fewer cells in use than the others are searched first, so that the free
+// cells stay spread over the banks.
 module top_wr_alloc (
   input  logic               clk,
   input  logic               rst_n,
@@ -72,6 +74,15 @@ module top_wr_alloc (
   logic             promise;
 
   logic [2:0]       rotation;
+  logic [7:0]       popped;
+  logic [7:0]       dequeued;
+  logic [7:0][8:0]  bank_cells;
+  logic [11:0]      cells_total;
+  logic [1:0]       popped_count;
+  logic [7:0]       below_average;
+  logic [3:0]       below_count;
+  logic [7:0]       preferred;
+  logic             use_preferred;
   logic [7:0]       available;
   logic [7:0]       available_reversed;
   logic [7:0]       read_onehot;
@@ -223,14 +234,55 @@ module top_wr_alloc (
     end
   end
 
+  // cells in use per bank, from registered pops and dequeues
+  assign popped_count = 2'(popped[0]) + 2'(popped[1]) + 2'(popped[2]) + 2'(popped[3])
+                      + 2'(popped[4]) + 2'(popped[5]) + 2'(popped[6]) + 2'(popped[7]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= '0;
+      dequeued <= '0;
+      bank_cells <= '0;
+      cells_total <= '0;
+    end else begin
+      popped <= prefetch_pop;
+      dequeued <= read_onehot;
+      for (int b = 0; b < 8; b++) begin
+        bank_cells[b] <= bank_cells[b] + 9'(popped[b]) - 9'(dequeued[b]);
+      end
+      cells_total <= cells_total + 12'(popped_count) - 12'(dequeued != '0);
+    end
+  end
+
+  // A bank is preferred while it holds fewer cells than the average plus four
+  // and its FIFO holds at least three pointers. A bank loses at most one
+  // pointer a cycle, so it still has two when the registered choice is used.
+  always_comb begin
+    below_count = '0;
+    for (int b = 0; b < 8; b++) begin
+      below_average[b] = prefetch_count[b] >= 3'd3 && {bank_cells[b], 3'd0} < cells_total + 12'd32;
+      below_count = below_count + 4'(below_average[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      preferred <= '0;
+      use_preferred <= 1'b0;
+    end else begin
+      preferred <= below_average;
+      use_preferred <= below_count >= 4'd3;
+    end
+  end
+
   // Banks with pointers, searched from the pointer before the read bank is
   // known: the first two upwards for lane 0 and downwards for lane 1. The
   // read bank comes from the partition pins late in the cycle, so it only
   // moves a lane from its first bank to its second.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      available[b] = prefetch_count[b] != 3'd0;
-      available_reversed[b] = prefetch_count[7 - b] != 3'd0;
+      available[b] = use_preferred ? preferred[b] : prefetch_count[b] != 3'd0;
+      available_reversed[b] = use_preferred ? preferred[7 - b] : prefetch_count[7 - b] != 3'd0;
       read_onehot[b] = read_valid && read_bank == 3'(b);
     end
   end
