@@ -1018,45 +1018,84 @@ plan wants them.
   The repair after global routing keeps both corners and fixes only misses
   beyond 60 ps.
 
-At the top three more steps follow the tree (run t5).
+At the top the core clock has a trunk of our own, and the tree builder
+builds only the local trees below its taps (``flow/itm_top/clock_trunk.tcl``
+before the tree, ``flow/itm_top/clock_balance.tcl`` after it). Up to run t8
+the tree builder built one tree over the whole die and balanced it against
+the partitions' clock pins, whose Liberty carries the partitions' own
+insertion. It put six delay buffers at the root of the register tree and
+eight levels below them, and the latest register was at 813 ps at the tree
+stage (t8, estimated) and 872 ps once routed.
 
-* A BUFx16f beside the core clock mux drives the tree's roots, and the
-  divider tap's buffer stands beside it on its output
-  (``flow/itm_top/clock_root.tcl``). The mux, an AO22x2, had driven the
-  roots and the long wire to the dividers, about 34 fF with a 220 ps slew,
-  and cost every clk_core path about 100 ps.
-* The tree builder's clusters hold up to 30 registers within 80 um, with a
-  BUFx24 root and BUFx16f buffers beside BUFx12. On run t4's placement this
-  took the tree from 1,485 to 544 buffers and the partitions' clock pins from
-  375 to 420 ps down to 330 to 345 ps (slow corner, estimated).
-* The top's divided clocks are aligned with the partitions'. Each partition
-  divides clk_core itself, and its clk_half and clk_qtr flops follow its
-  clock pin by about 396 and 366 ps, while the top's divider registers hang
-  one buffer below the root. The top's own clk_half and clk_qtr flops then
-  came about 250 ps before the partitions' (run t4), and the MAC inputs'
-  budget counted from that early clk_half mean. A chain of BUFx4f buffers
-  now stands between the divider tap and the top's divider registers, added
-  one at a time until the top's divided flops reach the partitions' mean
-  (``flow/itm_top/divided_align.tcl``, 13 buffers in run t5).
+The trunk is placed from the floorplan. A BUFx24 beside the core clock mux
+drives a repeater halfway up the west channel, which feeds two hubs. The
+partition hub, level with the middle of the four partitions' clock pins,
+drives a tap halfway between each pair of pins, so every pin sees the same
+wire. The register hub, at the die's middle height, drives a hub for each half
+of the west channel and three spine hubs at the data gates' mean column, at
+a quarter, half and three quarters of the core's height. Each quarter of the
+west channel and of the spine has a tap at its registers' centre, and the
+strip south of the SRAMs has one from the root. Each data gate is moved to the
+centre of its registers and gets a tap beside it from the nearest spine hub.
+Trunk buffers are SLVT. Long trunk nets get repeaters from the same
+100 um rule as the tree's nets.
 
-Two steps were added for run t7.
+The partitions' branch has the fewest buffers, since their own trees are the
+deepest. After the tree every tap and every data gate is measured (mean
+register arrival, slow corner, estimated wires, a partition's registers
+counted as its pin's arrival plus the partition's own mean of 202 ps), and
+the early ones get BUFx4f delay buffers ahead of their tap until each lies
+within 10 ps of the latest. A register more than 30 ps after that target is
+then moved from its leaf buffer to the buffer's input net. Balancing by the
+trunk replaces the tree builder's delay buffers at the root: the delay sits
+in the branches that are short, and the longest branch has none.
 
-* Tree nets longer than 100 um are buffered after the tree
-  (``repair_clock_nets -max_wire_length 100`` in ``flow/itm_top/post_cts.tcl``).
-  The tree branches at the die's middle, in the west channel, and in run t5
-  one level-4 net crossed the link and data bank columns on M6 to eight leaf
-  buffers in the spine and the egress strip. Once routed it carried 76 fF,
-  with 162 ps of wire delay and a 537 ps slew at a leaf buffer's input, and
-  its registers were clocked at up to 794 ps against 648 ps estimated at the
-  tree stage. From run t8 the buffers that this repair puts on a leaf net
-  whose loads are all register clock pins are taken out again (in t7 one
-  such buffer alone added 167 ps to the latest register); the macro tree's
-  leaves, which drive the write-data clock gates and the data banks, keep
-  theirs.
-* ``test_mode`` selects scan_clk at every clock mux. The functional SDC holds
-  it by case analysis, which kept repair_design from buffering it (2.4 ns
-  slew at SS in run t5), so the case is lifted for that repair, as for
-  ``scan_en``.
+On run t8's placement, with the partition's SLVT tree, this gave a target of
+532 ps and registers from 510 to 585 ps at the tree stage (slow corner,
+estimated), against 813 ps for the latest register in t8. The dozen latest
+sit behind buffers that the tree builder put on long leaf nets. Moving them
+one level up was tried and made the latest sink later (596 ps), since the
+leaf net's load grew. The partition pins come at about 320 ps, in the plan's
+315 +/- 10 ps, and the partitions' registers at about 525 ps.
+
+Clock nets are globally routed on M4 to M7 at the top and M4 to M6 in the
+partition (``set_routing_layers -clock`` in ``flow/scripts/pre_grt.tcl``),
+around the M5 the tree is estimated on. In the partition this changed little:
+its clock nets carried about 7,700 um on M2 and M3 (pin access, about 1.2 um a
+sink) and 3,400 um on M4 and M5, in run p7 without the setting and in p8
+with it.
+
+The SRAM clock pins hang on the net above the nearest leaf buffer of the
+ungated tree, as before. Since the gated branches are now balanced with the
+free ones, the data banks no longer take their gate's input.
+
+The top's divided clocks are aligned with the partitions' by a chain of
+BUFx4f buffers between the divider tap and the top's divider registers
+(``flow/itm_top/divided_align.tcl``), to the partitions' pin mean plus their
+own divided-clock means (304 ps for clk_half and 292 ps for clk_qtr at the
+partition's tree stage).
+
+The ten divider registers (two in each partition and two at the top) are
+clock-generation cells. Each launches only its own divided clock and its
+toggle, and captures only ``div_start``, whose timing counts from their early
+clock, so they are left out of the clk_core insertion and skew, as the
+sign-off configurations list them under timing offsets.
+
+Tree nets longer than 100 um are buffered after the tree
+(``repair_clock_nets -max_wire_length 100``), and the buffers that this puts
+on a leaf net whose loads are all register clock pins are taken out again
+(in t7 one such buffer alone added 167 ps to the latest register).
+``test_mode`` selects scan_clk at every clock mux. The functional SDC holds it
+by case analysis, which kept repair_design from buffering it (2.4 ns slew at
+SS in run t5), so the case is lifted for that repair, as for ``scan_en``.
+
+The flow's timer reads the kit's sequential Liberty through a copy whose
+clock-gate output arcs carry no ``when`` condition
+(``flow/scripts/icg_liberty.sh``, as sign-off reads the cell). With the
+kit's Liberty and ``scan_en`` or ``test_mode`` held at 1, OpenSTA passes no
+clock through the gates, and the registers behind them were untimed in shift
+mode (t8: -169.3 ps at FF against sign-off's -184.6 ps), so shift-mode hold
+repair never saw them.
 
 ``flow/scripts/report_clocks.tcl`` reports the mean arrival, slack and latency
 range of each clock after the tree, one corner a session.

@@ -11,12 +11,13 @@ FINAL_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FINAL_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 FLAT_SDC ?= scripts/flat_clocks.sdc
 
-# Liberty of one corner, as the flow's lists with ASAP7_USE_VT = LVT SLVT. The
-# SRAMs have a typical view only, which serves both corners.
+# Liberty of one corner, as the flow's lists with ASAP7_USE_VT = LVT SLVT and
+# the sequential copies without clock-gate conditions. The SRAMs have a
+# typical view only, which serves both corners.
 CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 check_libs = $(foreach vt,LVT SLVT,$(addprefix $(CHECK_LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
-	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(ICG_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
 	$(CHECK_LIB_DIR)/fakeram7_256x256.lib $(CHECK_LIB_DIR)/fakeram7_256x32.lib
 CHECK_LIBS_slow := $(call check_libs,SS)
 CHECK_LIBS_fast := $(call check_libs,FF)
@@ -40,7 +41,7 @@ sta_session = ITM_STA_VIEW=$(call session_word,1,$(1)) ITM_MODE=$(call session_w
 
 # A session's exit status goes to its .rc file, so that every session runs and
 # flat-timing judges them together.
-$(CHECKS_OUT)/%.rc: FORCE
+$(CHECKS_OUT)/%.rc: FORCE $(ICG_LIBS)
 	@mkdir -p $(CHECKS_OUT)
 	@rm -f $(CHECKS_OUT)/summary_$*.txt
 	$(call sta_session,$*) scripts/flat_timing.tcl > $(CHECKS_OUT)/$*.log 2>&1; echo $$? > $@

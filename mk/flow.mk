@@ -33,15 +33,27 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath 
 	WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-# outline: utilization of the level's own cells, height over width, core margin in um
+# Outlines are frozen in flow/itm_*/outline.mk. `make outline` prints what
+# outline.py gives for the current netlists at these settings (utilization of
+# the level's own cells, height over width, core margin in um).
 PORT_OUTLINE := --utilization 0.58 --aspect 0.82 --margin 1.08
 TOP_OUTLINE := --utilization 0.52 --aspect 1.6 --margin 2.16
+
+# The kit's sequential Liberty with the clock-gate arcs unconditioned, as
+# sign-off reads them (flow/scripts/icg_liberty.sh): the top's flow and the
+# flat timing check read these copies.
+ICG_LIB_DIR := $(abspath $(BUILD)/liberty)
+ICG_LIBS := $(foreach vt,LVT SLVT,$(foreach corner,SS FF,$(ICG_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(ICG_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/scripts/icg_liberty.sh
+	@mkdir -p $(@D)
+	flow/scripts/icg_liberty.sh $< $@
 
 PORT_RTL := designs/itm_port.json $(shell $(FLOW_PYTHON) flow/scripts/design_files.py designs/itm_port.json)
 TOP_RTL := designs/itm_top.json $(shell $(FLOW_PYTHON) flow/scripts/design_files.py designs/itm_top.json)
 SYNTH_SCRIPTS := flow/synth/asap7_wrappers.v flow/synth/wrappers.tcl flow/synth/port.tcl flow/synth/array_names.tcl \
 	flow/scripts/design_files.py
-PLACE_SCRIPTS := flow/scripts/outline.py flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
+PLACE_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/check_place.tcl flow/scripts/report_place.tcl
 
 # Content hash of a stage's inputs and settings. The file is rewritten, and its
@@ -52,7 +64,15 @@ define content_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
 endef
 
-.PHONY: port-synth port-place port-cts port-route port-views top-synth top-place top-cts top-route top-eco FORCE
+outline: $(PORT_WORK)/stamps/synth.done $(TOP_WORK)/stamps/synth.done $(PORT_WORK)/stamps/views.done
+	$(FLOW_PYTHON) flow/scripts/outline.py --stat $(PORT_REPORTS)/synth_stat.txt \
+		--seq-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		$(PORT_OUTLINE) --out /dev/stdout
+	$(FLOW_PYTHON) flow/scripts/outline.py --stat $(TOP_REPORTS)/synth_stat.txt \
+		--seq-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		$(TOP_OUTLINE) --partition-lef $(PORT_LEF) --partitions 4 --out /dev/stdout
+
+.PHONY: outline port-synth port-place port-cts port-route port-views top-synth top-place top-cts top-route top-eco FORCE
 FORCE:
 
 # port partition: synthesis
@@ -60,7 +80,6 @@ $(PORT_WORK)/stamps/synth.hash: FORCE
 	$(call content_hash,$(PORT_RTL) $(SYNTH_SCRIPTS) flow/itm_port/config.mk flow/sdc/itm_port_func.sdc,$(ORFS_PORT))
 
 $(PORT_WORK)/stamps/synth.done: $(PORT_WORK)/stamps/synth.hash
-	touch $(PORT_WORK)/outline.mk
 	$(ORFS_PORT) clean_synth
 	$(ORFS_PORT) synth
 	$(FLOW_PYTHON) flow/scripts/synth_summary.py $(PORT_REPORTS)/synth_stat.txt | tee $(PORT_REPORTS)/synth_summary.txt
@@ -70,12 +89,9 @@ port-synth: $(PORT_WORK)/stamps/synth.done
 
 # port partition: floorplan, scan swap, placement and scan stitching
 $(PORT_WORK)/stamps/place.hash: FORCE $(PORT_WORK)/stamps/synth.done
-	$(call content_hash,$(PORT_NETLIST) $(PLACE_SCRIPTS) flow/itm_port/config.mk flow/itm_port/pins.tcl flow/itm_port/pdn.tcl flow/sdc/itm_port_func.sdc,$(ORFS_PORT) $(PORT_OUTLINE))
+	$(call content_hash,$(PORT_NETLIST) $(PLACE_SCRIPTS) flow/itm_port/config.mk flow/itm_port/outline.mk flow/itm_port/pins.tcl flow/itm_port/pdn.tcl flow/sdc/itm_port_func.sdc,$(ORFS_PORT))
 
 $(PORT_WORK)/stamps/place.done: $(PORT_WORK)/stamps/place.hash
-	$(FLOW_PYTHON) flow/scripts/outline.py --stat $(PORT_REPORTS)/synth_stat.txt \
-		--seq-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-		$(PORT_OUTLINE) --out $(PORT_WORK)/outline.mk
 	$(ORFS_PORT) clean_floorplan clean_place
 	$(ORFS_PORT) do-floorplan
 	$(ORFS_PORT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -153,7 +169,6 @@ $(TOP_WORK)/stamps/synth.hash: FORCE
 	$(call content_hash,$(TOP_RTL) $(SYNTH_SCRIPTS) flow/synth/blackboxes.tcl flow/itm_top/config.mk flow/sdc/itm_top_func.sdc,$(ORFS_TOP))
 
 $(TOP_WORK)/stamps/synth.done: $(TOP_WORK)/stamps/synth.hash
-	touch $(TOP_WORK)/outline.mk
 	$(ORFS_TOP) clean_synth
 	$(ORFS_TOP) $(TOP_NETLIST)
 	$(FLOW_PYTHON) flow/scripts/synth_summary.py $(TOP_REPORTS)/synth_stat.txt | tee $(TOP_REPORTS)/synth_summary.txt
@@ -162,14 +177,10 @@ $(TOP_WORK)/stamps/synth.done: $(TOP_WORK)/stamps/synth.hash
 top-synth: $(TOP_WORK)/stamps/synth.done
 
 # top: floorplan, macros, scan swap, placement and scan stitching
-$(TOP_WORK)/stamps/place.hash: FORCE $(TOP_WORK)/stamps/synth.done $(PORT_WORK)/stamps/views.done
-	$(call content_hash,$(TOP_NETLIST) $(PORT_LEF) $(PORT_SLOW_LIB) $(PORT_FAST_LIB) $(PLACE_SCRIPTS) flow/itm_top/config.mk flow/itm_top/pins.tcl flow/itm_top/macros.tcl flow/itm_top/pdn.tcl flow/sdc/itm_top_func.sdc,$(ORFS_TOP) $(TOP_OUTLINE))
+$(TOP_WORK)/stamps/place.hash: FORCE $(TOP_WORK)/stamps/synth.done $(PORT_WORK)/stamps/views.done $(ICG_LIBS)
+	$(call content_hash,$(TOP_NETLIST) $(PORT_LEF) $(PORT_SLOW_LIB) $(PORT_FAST_LIB) $(PLACE_SCRIPTS) flow/itm_top/config.mk flow/itm_top/outline.mk flow/itm_top/pins.tcl flow/itm_top/macros.tcl flow/itm_top/pdn.tcl flow/sdc/itm_top_func.sdc $(ICG_LIBS),$(ORFS_TOP))
 
 $(TOP_WORK)/stamps/place.done: $(TOP_WORK)/stamps/place.hash
-	$(FLOW_PYTHON) flow/scripts/outline.py --stat $(TOP_REPORTS)/synth_stat.txt \
-		--seq-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-		$(TOP_OUTLINE) --partition-lef $(PORT_LEF) --partitions 4 \
-		--out $(TOP_WORK)/outline.mk
 	$(ORFS_TOP) clean_floorplan clean_place
 	$(ORFS_TOP) do-1_synth
 	$(ORFS_TOP) do-floorplan
@@ -183,8 +194,8 @@ $(TOP_WORK)/stamps/place.done: $(TOP_WORK)/stamps/place.hash
 top-place: $(TOP_WORK)/stamps/place.done
 
 # top: resizing, detailed placement and clock tree
-TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/sdc/itm_top_shift.sdc flow/itm_top/pre_cts.tcl flow/itm_top/post_cts.tcl flow/itm_top/clock_root.tcl \
-	flow/itm_top/divided_align.tcl
+TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/sdc/itm_top_shift.sdc flow/itm_top/pre_cts.tcl flow/itm_top/post_cts.tcl flow/itm_top/clock_trunk.tcl \
+	flow/itm_top/clock_balance.tcl flow/itm_top/divided_align.tcl
 
 $(TOP_WORK)/stamps/cts.hash: FORCE $(TOP_WORK)/stamps/place.done
 	$(call content_hash,$(TOP_WORK)/stamps/place.hash $(TOP_CTS_SCRIPTS) flow/itm_top/backend.mk flow/sdc/itm_top_func.sdc,$(ORFS_TOP))

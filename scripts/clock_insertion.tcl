@@ -82,7 +82,15 @@ set sram [insertion $sram_pins clk_core]
 # named one, so each flop's own clock is read instead.
 set by_clock {}
 set unclocked 0
+set dividers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
+  # The divider registers generate the divided clocks and are clocked ahead
+  # of the tree on purpose (the specification, Clock latency plan), so they
+  # are reported apart and kept out of the clk_core insertion and skew.
+  if {[regexp {(u_divider|u_clk_div)\.(half|qtr)_phase} [get_full_name $pin]]} {
+    lappend dividers $pin
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     incr unclocked
@@ -93,6 +101,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 if {$unclocked} {
   result 0 "$unclocked flops without exactly one clock"
 }
+
+if {[llength $dividers] != 10} {
+  result 0 "divider registers: [llength $dividers] found, 10 expected"
+}
+spread "divider" [insertion $dividers clk_core]
 
 # each domain
 foreach {clock port limit} [list clk_core clk_core $core_limit clk_half clk_core $divided_limit \

@@ -33,7 +33,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan
--include $(ITM_WORK)/outline.mk
+include $(ITM_FLOW)/itm_port/outline.mk
 export PRE_IO_PLACEMENT_TCL = $(ITM_FLOW)/itm_port/pins.tcl
 export PDN_TCL = $(ITM_FLOW)/itm_port/pdn.tcl
 export POST_FLOORPLAN_TCL = $(ITM_FLOW)/scripts/scan_swap.tcl

@@ -3,18 +3,19 @@
 # clock tree and repair
 export PRE_CTS_TCL = $(ITM_FLOW)/itm_top/pre_cts.tcl
 # CTS_ARGS replaces the flow's own tree options, so they are repeated here.
-# Clusters of up to 30 registers within 80 um, a BUFx24 root and BUFx16f
-# beside BUFx12: on run t4's placement this gave 544 tree buffers against
-# 1,485, the partitions' clock pins 330 to 345 ps against 375 to 420, and
-# the registers 511 to 641 ps against 530 to 710 (slow corner, estimated,
-# with the root buffer of clock_root.tcl in both).
+# The tree builder builds only the local trees below the trunk's taps
+# (clock_trunk.tcl adds -clk_nets): clusters of up to 30 registers within
+# 80 um, a BUFx24 root and BUFx16f beside BUFx12.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
 	-sink_clustering_max_diameter 80 -root_buf BUFx24_ASAP7_75t_L -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
-# The partitions' divided-clock flops follow their clk_core pin by these
-# times (slow corner, flat timing of run t4); divided_align.tcl aligns the
-# top's divided clocks to them.
-export ITM_PORT_HALF_OFFSET_PS = 396
-export ITM_PORT_QTR_OFFSET_PS = 366
+# The partitions' registers follow their clk_core pin by these mean times
+# (slow corner, the partition's own tree stage, flow/itm_port/backend.mk's
+# tree): clock_balance.tcl balances the top's taps against the clk_core
+# figure, and divided_align.tcl aligns the top's divided clocks with the
+# others.
+export ITM_PORT_CORE_OFFSET_PS = 202
+export ITM_PORT_HALF_OFFSET_PS = 304
+export ITM_PORT_QTR_OFFSET_PS = 292
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(ITM_FLOW)/itm_top/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -28,6 +29,7 @@ export PRE_FINAL_REPORT_TCL = $(ITM_FLOW)/itm_top/layer_rc.tcl
 # left the same 14 violations; 24 rounds end it sooner.
 export DETAILED_ROUTE_END_ITERATION = 24
 export PRE_GLOBAL_ROUTE_TCL = $(ITM_FLOW)/scripts/pre_grt.tcl
+export ITM_CLOCK_LAYERS = M4-M7
 
 # Timing repair works on the worst fifth of the failing endpoints, 300
 # iterations at most. The link controller's forwarding search misses the
@@ -40,3 +42,6 @@ export ITM_REPAIR_ITERATIONS = 300
 # an SRAM clock pin may stand from its target before it gets a tap of its own
 export ITM_ECO_HOLD_MARGIN = 10
 export ITM_SRAM_TAP_TOLERANCE = 25
+
+# trunk taps are balanced to within this of the latest (clock_balance.tcl)
+export ITM_TAP_TOLERANCE_PS = 10

@@ -34,13 +34,18 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export ADDITIONAL_GDS = $(ITM_PORT_RESULTS)/6_final.gds
 
-# slow and fast corners for every repair, with the macros' views in both
+# Slow and fast corners for every repair, with the macros' views in both. The
+# sequential Liberty comes from build/liberty, where the clock gates' output
+# arcs carry no `when` (flow/scripts/icg_liberty.sh), so that the registers
+# behind them are timed in shift mode as sign-off times them.
+export ITM_LIBERTY := $(ITM_ROOT)/build/liberty
+itm_icg_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(ITM_LIBERTY)/$(notdir $(lib)),$(lib)))
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ITM_PORT_RESULTS)/itm_port_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(ITM_PORT_RESULTS)/itm_port_fast.lib
+export SLOW_LIB_FILES = $(call itm_icg_libs,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS) $(ITM_PORT_RESULTS)/itm_port_slow.lib
+export FAST_LIB_FILES = $(call itm_icg_libs,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS) $(ITM_PORT_RESULTS)/itm_port_fast.lib
 
 # floorplan
--include $(ITM_WORK)/outline.mk
+include $(ITM_FLOW)/itm_top/outline.mk
 export MACRO_PLACEMENT_TCL = $(ITM_FLOW)/itm_top/macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16

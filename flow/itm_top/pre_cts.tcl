@@ -16,3 +16,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "pre_cts: [llength $::sram_clocks] SRAM clock pins taken off the clock"
+
+source $::env(ITM_FLOW)/itm_top/clock_trunk.tcl

@@ -11,3 +11,7 @@ if {[info exists ::env(ITM_REPAIR_ITERATIONS)]} {
     ::repair_timing_helper_uncapped {*}$args -max_iterations $::env(ITM_REPAIR_ITERATIONS)
   }
 }
+
+# Clock nets' global routes are kept to the layers around the tree's M5
+# estimate. Most of their M2 and M3 wire is pin access, about 1.2 um a sink.
+set_routing_layers -clock $::env(ITM_CLOCK_LAYERS)
