@@ -1028,35 +1028,58 @@ eight levels below them, and the latest register was at 813 ps at the tree
 stage (t8, estimated) and 872 ps once routed.
 
 The trunk is placed from the floorplan. A BUFx24 beside the core clock mux
-drives a repeater halfway up the west channel, which feeds two hubs. The
-partition hub, level with the middle of the four partitions' clock pins,
-drives a tap halfway between each pair of pins, so every pin sees the same
-wire. The register hub, at the die's middle height, drives a hub for each half
-of the west channel and three spine hubs at the data gates' mean column, at
-a quarter, half and three quarters of the core's height. Each quarter of the
-west channel and of the spine has a tap at its registers' centre, and the
-strip south of the SRAMs has one from the root. Each data gate is moved to the
-centre of its registers and gets a tap beside it from the nearest spine hub.
-Trunk buffers are SLVT. Long trunk nets get repeaters from the same
-100 um rule as the tree's nets.
+drives two lines up the west channel. The partitions' line has a repeater
+level with the south pair of clock pins, which drives a tap halfway between
+that pair and a second repeater level with the middle of all four pins, which
+drives the north pair's tap, so both pins of a pair see the same wire. The
+register line's repeater feeds a register hub at the die's middle height,
+which drives a hub for each half of the west channel and three spine hubs at
+the data gates' mean column, at a quarter, half and three quarters of the
+core's height. Each quarter of the west channel and of the spine has a tap at
+its registers' centre, and the strip south of the SRAMs has one from the root.
+Each data gate is moved to the centre of its registers, upsized to ICGx4 (an
+ICGx1 drove its tree's BUFx24 root with a 108 ps slew), and gets a tap beside
+it from the nearest spine hub. Trunk buffers are SLVT. Long trunk nets get
+repeaters from the same 100 um rule as the tree's nets. Below the taps the
+tree builder clusters up to 20 registers within 40 um.
 
-The partitions' branch has the fewest buffers, since their own trees are the
-deepest. After the tree every tap and every data gate is measured (mean
-register arrival, slow corner, estimated wires, a partition's registers
-counted as its pin's arrival plus the partition's own mean of 202 ps), and
-the early ones get BUFx4f delay buffers ahead of their tap until each lies
-within 10 ps of the latest. A register more than 30 ps after that target is
-then moved from its leaf buffer to the buffer's input net. Balancing by the
-trunk replaces the tree builder's delay buffers at the root: the delay sits
-in the branches that are short, and the longest branch has none.
+After the tree every tap and every data gate is measured (mean register
+arrival, slow corner, estimated wires, a partition's registers counted as its
+pin's arrival plus the partition's own mean of 202 ps), and the early ones get
+BUFx4f delay buffers ahead of their tap until each lies within 10 ps of the
+latest. Balancing by the trunk replaces the tree builder's delay buffers at
+the root: the delay sits in the branches that are short, and the longest
+branch has none.
 
-On run t8's placement, with the partition's SLVT tree, this gave a target of
-532 ps and registers from 510 to 585 ps at the tree stage (slow corner,
-estimated), against 813 ps for the latest register in t8. The dozen latest
-sit behind buffers that the tree builder put on long leaf nets. Moving them
-one level up was tried and made the latest sink later (596 ps), since the
-leaf net's load grew. The partition pins come at about 320 ps, in the plan's
-315 +/- 10 ps, and the partitions' registers at about 525 ps.
+The structure was worked out at the tree stage on run t8's placement (slow
+corner, estimated wires, record runs/clock_trunk_r1.rst):
+
+.. list-table:: Trials of the top's clock structure on t8's placement
+   :header-rows: 1
+
+   * - Trial
+     - Target
+     - Registers and partitions
+   * - t8, one tree from the tree builder
+     - none
+     - up to 813 ps
+   * - Trunk through shared hubs, one tap a half
+     - 552 ps
+     - 501 to 610 ps
+   * - Quarter taps, gate taps, partition tree SLVT
+     - 532 ps
+     - 510 to 585 ps
+   * - Partition line, ICGx4
+     - 491 ps
+     - 472 to 548 ps
+   * - Clusters of 20 within 40 um
+     - 494 ps
+     - 474 to 520 ps
+
+The partition pins then come at about 290 ps, slightly before the plan's
+315 +/- 10 ps, and the partitions' registers at about 495 ps. With the
+constraints' 5% derate and routing, the plan's 545 +/- 35 ps is what the last
+trial should give.
 
 Clock nets are globally routed on M4 to M7 at the top and M4 to M6 in the
 partition (``set_routing_layers -clock`` in ``flow/scripts/pre_grt.tcl``),

@@ -4,10 +4,13 @@
 export PRE_CTS_TCL = $(ITM_FLOW)/itm_top/pre_cts.tcl
 # CTS_ARGS replaces the flow's own tree options, so they are repeated here.
 # The tree builder builds only the local trees below the trunk's taps
-# (clock_trunk.tcl adds -clk_nets): clusters of up to 30 registers within
-# 80 um, a BUFx24 root and BUFx16f beside BUFx12.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
-	-sink_clustering_max_diameter 80 -root_buf BUFx24_ASAP7_75t_L -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
+# (clock_trunk.tcl adds -clk_nets). Clusters of up to 20 registers within
+# 40 um, a BUFx24 root and BUFx16f beside BUFx12: on t8's placement, clusters
+# of 30 within 80 um left registers at the far ends of long leaf nets up to
+# 55 ps after their tap's mean, and the sinks spread from 472 to 548 ps
+# against 474 to 520 ps (slow corner, estimated, after balancing).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
+	-sink_clustering_max_diameter 40 -root_buf BUFx24_ASAP7_75t_L -buf_list "BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L"
 # The partitions' registers follow their clk_core pin by these mean times
 # (slow corner, the partition's own tree stage, flow/itm_port/backend.mk's
 # tree): clock_balance.tcl balances the top's taps against the clk_core

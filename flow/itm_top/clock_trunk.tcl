@@ -4,16 +4,15 @@
 # partitions' clock pins and put six delay buffers at the root of the register
 # tree (run t8). We now build the trunk here and leave the tree builder only
 # the local trees below its taps. From the root buffer beside the core clock
-# mux the trunk runs up the west channel to two hubs. The partition hub, level
-# with the middle of the four clock pins, drives a tap halfway between each
-# pair of pins, so all four pins see the same wire. The register hub, at the
-# die's middle height, drives a hub for each half of the west channel and
-# three hubs in the spine. Each quarter of the west channel and of the spine
-# gets a tap at its registers' centre, and each data gate a tap beside it, so
-# that every gated branch can be balanced with the free ones. The strip south
-# of the SRAMs, beside the root, gets a tap from the root. The partitions'
-# branch is the shortest, since their own trees are the deepest, and the
-# other taps are delayed to meet it (clock_balance.tcl).
+# mux two lines run up the west channel. The partitions' line drives a tap
+# halfway between each pair of clock pins, so that both pins of a pair see
+# the same wire. The register line's repeater feeds a register hub at the
+# die's middle height, which drives a hub for each half of the west channel
+# and three hubs in the spine. Each quarter of the west channel and of the
+# spine gets a tap at its registers' centre, and each data gate a tap beside
+# it, so that every gated branch can be balanced with the free ones. The
+# strip south of the SRAMs, beside the root, gets a tap from the root. The
+# early taps are then delayed to meet the latest (clock_balance.tcl).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -151,13 +150,21 @@ if {[llength $port_heights] != 4} {
 }
 set port_y [expr {([lindex $port_heights 0] + [lindex $port_heights end]) / 2}]
 set trunk_net [trunk_buffer clock_trunk BUFx24_ASAP7_75t_SL $channel_x [expr {($root_y + $port_y) / 2}] $root_net]
-set port_hub_net [trunk_buffer clock_hub_port BUFx24_ASAP7_75t_SL [expr {$channel_x - 2.16}] $port_y $trunk_net]
 set register_hub_net [trunk_buffer clock_hub_register BUFx24_ASAP7_75t_SL [expr {$channel_x + 2.16}] $middle_y $trunk_net]
 
+# The partitions have a line of their own beside the trunk: a repeater level
+# with the south pair's tap, which drives that tap and a second repeater
+# level with the middle of all four pins, which drives the north pair's tap.
+# Through a shared hub the north pins came at 318 ps, on this line at 277 ps
+# (estimated).
+set south_pair_y [expr {([lindex $port_heights 0] + [lindex $port_heights 1]) / 2}]
+set port_line_net [trunk_buffer clock_port_line_1 BUFx24_ASAP7_75t_SL [expr {$channel_x - 2.16}] $south_pair_y $root_net]
+set port_line_2_net [trunk_buffer clock_port_line_2 BUFx24_ASAP7_75t_SL [expr {$channel_x - 2.16}] $port_y $port_line_net]
+
 # partition taps halfway between the two pins of each pair
-foreach half {south north} pair [list [lrange $port_heights 0 1] [lrange $port_heights 2 3]] {
+foreach half {south north} pair [list [lrange $port_heights 0 1] [lrange $port_heights 2 3]] driver [list $port_line_net $port_line_2_net] {
   set y [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
-  set tap_net [trunk_buffer clock_tap_${half}_port BUFx24_ASAP7_75t_SL [expr {$port_east + 4.0}] $y $port_hub_net]
+  set tap_net [trunk_buffer clock_tap_${half}_port BUFx24_ASAP7_75t_SL [expr {$port_east + 4.0}] $y $driver]
   foreach iterm [dict get $sinks port] {
     if {[lsearch -real $pair [lindex [centre [list $iterm]] 1]] >= 0} {
       $iterm connect $tap_net
@@ -193,6 +200,8 @@ foreach iterm [dict get $sinks gate] {
   lassign [centre $loads] x y
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $gate setPlacementStatus PLACED
+  # An ICGx1 drives its tree's BUFx24 root with a 108 ps slew.
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 }
 lassign [centre [dict get $sinks gate]] spine_x gate_y
 set half_nets {}
