@@ -4,11 +4,10 @@ Leech-ITM integration notes
 The slice is delivered as one hard block, ``itm_top``, with the four port
 partitions placed inside it along its west edge. The MAC abuts the west edge,
 the scheduler is reached from the east edge, and clk_core enters at the middle
-of the south edge. The die is long side north-south, at about 1:1.6, and the
-flow sizes it from each synthesis. The planned 222 x 354 um rests on estimated
-areas, and the synthesized logic is larger (48,109 cells of the top's own logic
-at top t1), so the die will be larger than planned. The block routes signals up
-to M7 and uses M8 and M9 for power only. The cycle-by-cycle behaviour of every
+of the south edge. The die is 252.342 x 401.220 um, long side north-south at
+about 1:1.6, and the partition's 107.028 x 88.290 um; both outlines are frozen
+in the flow's configuration. The block routes signals up to M7 and uses M8 and
+M9 for power only. The cycle-by-cycle behaviour of every
 pin is defined in the Leech-ITM interface.
 
 Pins and budgets
@@ -146,11 +145,48 @@ dividers bypassed. The slice has eight scan chains from ``scan_in[k]`` to
 Pin-latency report
 ------------------
 
-A pin-latency report will come from the routed top, at SS and FF. For each
-group of ports it will list the clock latency from the clk_core pin to the port
-registers (mean, earliest and latest). It has not been produced yet. Every
-MAC and egress port register is a clk_core flop, and the MAC ones load only on
-the clk_half phase. The planned value at SS is 545 ps, within 35 ps.
+``make pin-latency`` reads the routed databases of both levels, flat with
+their extracted parasitics, one corner a session, and lists for each group of
+ports the clock latency from the clk_core pin to the port registers (minimum,
+mean and maximum), with the constraints' 5% derate as the insertion check
+counts it, the port's budget, and the difference from the 595 ps to which the
+MAC and the scheduler are balanced. The MAC registers sit in the partitions
+and the egress, credit and ``div_start_out`` registers in the top.
+
+On run t8 (runs/pin_latency_t8.txt) the SS figures were these. They come from
+the tree that run t8 built, which the top's clock trunk has since replaced, so
+they show the report's form more than the block's final values.
+
+.. list-table:: Port register latency at SS, run t8
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Mean (ps)
+     - Mean less 595 ps
+   * - ``mac0_`` to ``mac3_`` inputs
+     - 269 a port
+     - 603 to 643
+     - +8 to +48
+   * - ``egr_`` outputs
+     - 281
+     - 730 (663 to 842)
+     - +135
+   * - ``egr_credit``
+     - 8
+     - 698
+     - +103
+   * - ``div_start_out``
+     - 1
+     - 681
+     - +86
+
+The MAC and the scheduler should take the mean of each group as the slice's
+latency at that interface and balance their own registers to it, within the
+port budget's margin. At FF the groups' means lie 93 to 190 ps below
+595 ps, since 595 ps is a slow-corner figure. The top's Liberty (see Views)
+relates the MAC pins to clk_core, so the chip's timing must apply the
+multicycle constraints of the hand-off SDC.
 
 Power
 -----
@@ -163,8 +199,10 @@ and 0.8% inside each partition. The IR analysis counts each 256x256 SRAM at
 Views
 -----
 
-The Makefile builds the hand-off views from a clean checkout. None has been
-built yet.
+``make handoff`` writes the views from the final databases of both levels into
+``build/handoff`` with a manifest (file, size, sha256, commit and run). A
+missing input or a failed step stops it. The views of run t8 were built this
+way; nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -172,15 +210,23 @@ built yet.
    * - View
      - Contents
    * - GDS
-     - The slice with the four partitions and the SRAMs merged in
+     - The partition, and the slice with the four partitions and the SRAMs
+       merged in
    * - LEF
-     - Abstract of the slice, with pins and obstructions up to M7 and the
-       power pins on M9
+     - Abstract of the slice (``write_abstract_lef``), pins on the sides the
+       floorplan gives and ``clk_core`` at the middle of the south edge
    * - Liberty
-     - Timing model of the slice at SS and at FF
+     - Timing model of the slice at SS and at FF, each written in its own
+       session from an SDC without ``set_driving_cell``, and the partition's
+       models as the top reads them
    * - Netlist
-     - Verilog netlist of ``itm_top`` with its four ``itm_port`` instances
+     - Verilog netlists of ``itm_top`` and ``itm_port``
    * - SPEF
-     - Extracted parasitics of both levels
+     - Extracted parasitics of both levels at SS and FF. The kit's extraction
+       rules have one process model, so both corners' files hold the same
+       values.
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes
+     - Constraints of the ``func`` and ``shift`` modes of each level, as
+       written on the routed netlist
+   * - Pin latency
+     - The report above

@@ -196,6 +196,17 @@ and from the routed and extracted layout from p4 on.
      - 46,245
      - 7,561 cells
      - signoff_r4.rst
+   * - p8
+     - partition
+     - tree SLVT, hold margin 25 ps, clock routes on M4 to M6, outline frozen (flow at bbb756f); GDS, sign-off with --record
+     - +34.7
+     - 0
+     - +12.9 ps
+     - 0
+     - clean
+     - 36,460
+     - 6,300 cells
+     - clock_trunk_r1.rst
    * - bench r1
      - top bench
      - 11 runs

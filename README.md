@@ -65,24 +65,27 @@ Figures below are from p6/p7 and t8 (flow at bc92fda, RTL at 3612ce7) unless the
 
 The RTL was frozen at commit 37a2fa6. Later RTL changes need a reason from a
 report, a review finding or a failing test, and the runs record that gives
-it. One has been made since: the link controller's forwarding search
-(commit 3612ce7, DR-27), for the -241 ps of flat timing in run t4; the
-partition's RTL is unchanged. The top's link controller was then changed for
-DR-22, whose worst case `make sim-link-worst` showed losing link writes at 8
-entries a bank, so that a forecast sets the hold before any bank queue fills
-and a shared spill queue of 20 entries keeps the writes already committed.
+it. These have been made since, all in the top:
 
-The outlines that the specification's utilization targets give at this
-freeze, from the synthesized netlists of run p5/t4 (`flow/scripts/outline.py`):
+| Commit | Change | Reason |
+|---|---|---|
+| 3612ce7 | Link controller's forwarding search, one-step lookup (DR-27) | flat timing of run t4, -241 ps |
+| a7af511, 7299177 | Link-write hold from a forecast two edges ahead, 20-entry spill queue (DR-22) | `make sim-link-worst` lost link writes with 8-entry queues |
+| 10f29ee | Allocator prefers banks with prefetched pointers and fewer cells in use (DR-24); the top's assertions arm after 24 core edges of reset | workload seed 6 gave 1,994 cells per kcycle; random start 14 tripped `deq_follows_grant` before reset |
 
-| Level | Die (um) | Core (um) | Utilization target | At global placement |
+The RTL is frozen again at 10f29ee. The partition's RTL has not changed
+since 37a2fa6.
+
+The outlines are frozen in each level's configuration
+(`flow/itm_port/outline.mk`, `flow/itm_top/outline.mk`), as
+`flow/scripts/outline.py` computed them at the freeze (partition from run p6's
+netlist, top from t4's); `make outline` prints what the script gives for the
+current netlists. They hold the specification's die-area goals.
+
+| Level | Die (um) | Core (um) | Die area (um2) | Goal (um2) |
 |---|---|---|---|---|
-| `itm_port` | 106.596 x 88.020 | 104.436 x 85.860, from (1.080, 1.080) | 58% | 56.7% |
-| `itm_top` | 252.342 x 401.220 | 248.022 x 396.900, from (2.160, 2.160) | 52% (own cells and macros, partitions left out) | 53.1% |
-
-These outlines are proposed to join the specification's limits. The
-partition's synthesis with its register arrays named by word (p6) gives a
-slightly larger outline, a die of 107.028 x 88.290 um, from the same script.
+| `itm_port` | 107.028 x 88.290 | 104.868 x 86.130, from (1.080, 1.080) | 9,449.5 | 9,450 |
+| `itm_top` | 252.342 x 401.220 | 248.022 x 396.900, from (2.160, 2.160) | 101,244.7 | 101,250 |
 
 ## Closed and open
 
