@@ -19,34 +19,45 @@ data-bank columns around the write and read spine.
 
 ## Status
 
-**The partition is signed off; the top is not.** `make signoff` has now run
-from a clean checkout (runs p7 and t8, runs/signoff_r4.rst): the partition
-gives SIGNOFF PASS with 26 checks passing and the same figures as p6; the
-top reaches GDS with no router or DRC violation and gives SIGNOFF FAIL with
-24 checks passing. The top's run was stopped once at the tree stage and
-restarted from it at bc92fda in the same checkout (the stages before it
-matched their inputs and were not run again); flow and sign-off took about
-4 h 40 min on 8 threads. IR drop now passes (1.27% against 1.7%). Open at
-the top: timing, clocks and electrical, each in signoff/pending, and the
-record check, since t8's figures moved from the recorded t7 run. The top's
-clock tree is the cause of most of it: the latest register is at 872 ps
-against a budget of 595 ps, and hold misses follow from the spread.
+**The partition is signed off; the top is not.** The partition was rebuilt
+as run p8 (SLVT clock tree, 25 ps of hold margin in its flow, frozen outline)
+and gives SIGNOFF PASS with 27 checks passing, setup +34.7 ps and hold
++12.9 ps, recorded with `--record` (runs/signoff.csv). It was built in the
+working checkout, not from a clean one. The top's last signed-off layout is
+still run t8 (SIGNOFF FAIL, 24 checks passing, runs/signoff_r4.rst).
 
-A scripted timing ECO on the routed top (`make top-eco`, not yet part of
-`make signoff`) was tried on t7 (run t7e): func hold went from -118 to
--36 ps and the SRAM clock pins' insertion passed, but shift hold stayed at
--147 ps (SS). Two causes are recorded: the flow's timer leaves the registers behind
-the clock gates untimed in shift mode (the kit's ICG
-arcs carry `when` conditions that sign-off's Liberty copy drops), and the
-session routes every net again, which moves the clock arrivals it repaired
-against.
+Since t8 the top has changed in three ways, and run t9 is the first to carry
+all of them:
 
-Figures below are from p6/p7 and t8 (flow at bc92fda, RTL at 3612ce7) unless the run column says otherwise.
+- RTL: DR-22 is fixed (the link-write hold now comes from a forecast two
+  edges ahead, with a 20-entry spill queue; `make sim-link-worst` passes at
+  the real depth), DR-24 is fixed in the allocator, and the top's
+  assertions no longer arm before reset (random start 14). See RTL freeze.
+- Clock: the tree builder's single tree is replaced by a trunk placed from
+  the floorplan, with taps balanced after the tree (`clock_trunk.tcl`,
+  `clock_balance.tcl`; the specification, Clock tree implementation;
+  runs/clock_trunk_r1.rst). On t8's placement the tree stage went from a
+  latest register at 813 ps to sinks from 474 to 520 ps (estimated).
+- The flow times the registers behind the clock gates in shift mode: it
+  reads a copy of the kit's sequential Liberty without the gates' `when`
+  conditions, generated at run time by `flow/scripts/icg_liberty.sh`.
+
+Run t9's tree stage (its own placement, slow corner, estimated) gave a
+balance target of 558 ps and sinks from 498 to 626 ps, worse than the trial on
+t8's placement: about 580 of the link controller's registers (most of the new
+spill queue) were placed in the MAC strip west of the partitions and in the
+gaps between them, far from their taps and from the link banks. Setup after
+the tree's repair was -70.9 ps on 69 endpoints (the link controller's refill
+word and spill queue), and the hold repair at FF put in 10,908 buffers in
+func and 4,300 in shift: the data banks hang on a free-tree leaf whose
+arrival at FF came about 44 ps after their gated write-data registers. These
+are the next steps (Open, below). t9 was still in routing when this was
+written.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +37.5 ps; top -78.8 ps (342 endpoints, signoff), flat -95.1 ps; t7e -52.1 ps | p7, t8, t7e |
-| Hold at FF, both modes | partition +4.2 ps (signoff's worst hold); top -146 ps func, -185 ps shift (-190 ps at SS; routed clock spread); t7e -36 ps func, -128 ps shift (-147 ps at SS) | p7, t8, t7e |
+| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top -78.8 ps (342 endpoints, signoff), flat -95.1 ps; t7e -52.1 ps | p8, t8, t7e |
+| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top -146 ps func, -185 ps shift (-190 ps at SS; routed clock spread); t7e -36 ps func, -128 ps shift (-147 ps at SS) | p8, t8, t7e |
 | Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p7, t8 |
 | Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 653 ps, top's up to 872 ps, SRAM pins up to 748 ps (t7e: 581 ps, passes); divided up to 800 ps | t8, t7e |
 | Skew 100 ps in each domain, across both levels | clk_half 75, clk_ring 47 ps pass; clk_core 430, clk_qtr 110 ps | t8 |
@@ -91,31 +102,31 @@ current netlists. They hold the specification's die-area goals.
 
 Closed:
 
-- Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-23 is proven by `make formal`, DR-25 and DR-27 are fixed; the link queue's one-step lookup (DR-27) is proven against the walk it replaced.
-- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8; the top restarted once at the tree stage, see Status). The partition passes every sign-off check: SIGNOFF PASS. The top passes 24 checks, among them routing, DRC, LVS, rtl, equiv, gatesim, mutants, levels, goals and now IR drop.
-- Top IR drop: 1.27% against 1.7% with the grid of commit 5c50b44 (t7: 2.97% / 4.39%).
-- Top routing: 0.144 um between stacked SRAMs cleared the 13 M4 spacing violations of t5, and detailed routing ends clean after 7 rounds (capped at 24).
-- Top electrical: test_mode is buffered (t5: 2.4 ns at the clock muxes).
-- Top shift-mode constraints: the resets' budget counts from scan_clk's mean arrival and the exceptions that matched no path are gone.
-- Partition rtl check: register arrays are named word by word in synthesis (`flow/synth/array_names.tcl`); the check passes in p6's full run.
-- Top clock tree: a root buffer after the core mux, clustered tree, the top's divided clocks aligned with the partitions', long tree nets buffered (doc/spec.rst, Clock tree implementation).
+- Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
+- The partition: SIGNOFF PASS in run p8 (27 checks, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone).
+- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8). The top passed 24 checks in t8, among them routing, DRC, LVS, rtl, equiv, gatesim, mutants, levels, goals and IR drop (1.27% against 1.7%).
+- The top's clock structure: a trunk placed from the floorplan with its taps balanced after the tree (the specification, Clock tree implementation), judged at the tree stage on t8's placement (runs/clock_trunk_r1.rst).
+- Shift-mode timing the flow can see: the flow and flat timing read a sequential Liberty without the clock gates' `when` conditions (`flow/scripts/icg_liberty.sh`, seen to refuse a Liberty with none).
+- Frozen outlines in each level's configuration, within the specification's die-area goals.
+- Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, both run on t8 and seen to fail on a wrong input (doc/integration.rst, runs/pin_latency_t8.txt).
+- Top bench: assertions arm after 24 core edges of reset (random start 14 passes). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list and link-queue proofs, floorplan.
-- CI (`bash .ci/run`) passes from a clean checkout with an empty HOME (last run at 044e439: 18 steps, 20 min 51 s; the commits after it change only records and documents).
+- CI (`bash .ci/run`) passed from a clean checkout with an empty HOME at 044e439 (18 steps, 20 min 51 s). It has not been run on this session's commits.
 
 Open, each in signoff/pending with its figure:
 
-- Top timing after routing (t8): setup -78.8 ps, hold -146 ps func and -190 ps shift. The tree spreads the top's registers over 504 to 872 ps (the latest already at 813 ps at the tree stage, estimated); its depth is the next step. The timing ECO (`make top-eco`) is not in `make signoff`; on t7 it did not hold shift-mode hold (runs/signoff_r4.rst).
-- The flow's timer, and the project's flat timing, do not time the registers behind the clock gates in shift mode: the kit's ICG Liberty gives the clock arcs `when` conditions, which sign-off's copy drops. Checked on t8 at FF in shift, one session each: with the kit's Liberty a write-data register behind bank 3's gate has no clock arrival and the worst hold reads -169.3 ps (as flat timing does); with sign-off's copy it arrives at 509 ps and the worst hold reads -184.6 ps (as sign-off does). No Liberty copy without the conditions is in the flow yet, so the flow's shift-mode hold repair never saw these registers.
-- Top clocks: port-register skew 132 ps against 55.5 ps, clock-pin slew 148 ps at TT on 47 pins, insertion over 595/714 ps, clk_core skew 430 ps, clk_qtr skew 110 ps.
-- Top electrical: 173 pins over the slew limit at SS (worst 506 ps at two register-tree leaf buffers' inputs); no repair after detailed routing in `make signoff`.
-- Top record check: t8's figures moved from the recorded t7 run, and t8 was not recorded.
-- The long-net repair change of 557ae3d (buffers off leaf nets) took them off the macro tree's leaves too and made a write-data gate's branch 248 ps late in the first start of the clean run; commit bc92fda limits it to nets that drive registers only, and t8 used that.
-- DR-24 seed 6 of the workload.
-- Three mutants survive the top's bench (27 of 30 and 20 of 20 caught). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A new bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) was written while looking at them and catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 24 after the start at edge 8. The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
-- Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, moves internal latencies by one core cycle, and no rule at the pins fixes those. The `half_edge_phase` assertion (which the mutant check leaves out) and `make sim-divider` check that phase; neither has been run against this mutant.
-- The partition's hold margin is 4.2 ps (p6, p7), less than the 4 to 6 ps by which flat timing has read a block's hold worse than the block alone; flat timing ran with p7 in t8, but the partition-internal hold has not been read out of its report.
-- From random start 14 the top's RTL bench trips an assertion before the bench's reset, because `checks_on` in rtl/itm_top.sv arms on an early low reset level; not traced further.
-- Both levels are above the planned cell counts (partition 35,569 against 24,000, 36,460 with the array naming; top 46,245 against 18,000).
+- Top timing, clocks and electrical: t8's figures stand (setup -78.8 ps, hold -146 ps func and -190 ps shift, port skew 132 ps, 173 slew misses). Run t9 carries the new RTL and clock structure; at its tree stage sinks spread from 498 to 626 ps (estimated) and setup was -70.9 ps.
+- The link controller after DR-22: its refill word and spill queue miss 900 MHz (-75 and -126 ps at placement, ideal clocks), and most of the spill queue was placed in the MAC strip west of the partitions. An RTL restructuring is the next step, then keeping those registers near the link banks.
+- Data-bank clock taps: a free-tree leaf next to the bank arrives after the bank's gated write-data registers at FF, so the hold repair put in about 15,000 buffers in t9. The tap must be chosen against both corners.
+- The timing ECO (`make top-eco`) is not in `make signoff`; making its routing incremental is in hand.
+- Top record check: the top's figures move from the recorded t7 run until a passing run is recorded.
+- Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
+- Bench: the strict run fails at seeds 54 and 55 (before DR-24's change too); the other units' assertions still arm on any low reset level.
+- Three mutants survive the top's bench (27 of 30 and 20 of 20 caught). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 24 after the start at edge 8. The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
+- Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run; at the pins it makes `mac0_ready` fall 2 core cycles before the other ports' at a core reset, which the interface does not rule on.
+- The specification's utilization target for the top (52%) with the frozen outline: the RTL changes above add about 3% of cell area, which has not been measured against the target on a placed run yet.
+- `flow/scripts/pre_grt.tcl`'s clock-layer setting changed little in the partition (the specification, Clock tree implementation).
+- Both levels are above the planned cell counts (partition 36,460 against 24,000; top 53,357 against 18,000 after the RTL changes above).
 
 ## Using it
 
@@ -131,6 +142,8 @@ flow; a link to a cache folder is fine.
 | `make signoff` | Both levels from RTL to GDS, `signoff run` on both, and the own checks below; stage times in `build/signoff/stage_times.txt` |
 | `make port-route`, `make port-views`, `make top-route` | Flow stages; each reruns when the content of its inputs changes |
 | `make top-eco` | The top's timing ECO on its routed database, then fill, report and GDS (not part of `make signoff`) |
+| `make handoff`, `make pin-latency` | Hand-off views with a manifest in build/handoff, and the port registers' clock latency at SS and FF |
+| `make outline` | What `flow/scripts/outline.py` gives for the current netlists (the outlines themselves are frozen) |
 | `make bench`, `make coverage` | `signoff` bench and coverage checks |
 | `make flat-timing`, `make clock-insertion`, `make check-targets` | Flat timing with the ratio-domain report, insertion and skew across both levels, and the targets `signoff` does not measure |
 | `make sim-scan`, `make sim-divider`, `make sim-fourstate` | Scan shift through every chain, divider start, four-state reset |
