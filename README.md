@@ -11,11 +11,16 @@ once and placed four times under the top `itm_top`, which holds 8 data banks
 (`fakeram7_256x256`), 8 link banks (`fakeram7_256x32`), the crossbars, the
 free lists, the port arbiter and the ring head.
 
-![Top level layout](runs/top_final.png)
+![Top level layout](runs/top_units_t8.png)
 
-The routed top (run t8), cells and macros only: the four partitions stacked
-on the west edge, the west channel, the link-bank column and the two
-data-bank columns around the write and read spine.
+The routed top of run t8, registers coloured by unit (`scripts/layout_units_png.tcl`):
+the write crossbar green, the link controller yellow, the free lists cyan,
+the write allocator magenta, the read crossbar red, the ring head dark green
+and the register file purple. The four partitions are stacked on the west
+edge, then the west channel, the link-bank column and the two data-bank
+columns around the spine. The partition's picture of run p8 is
+runs/port_units_p8.png (ingress green, queues yellow, statistics cyan,
+retiming magenta, admission red, registers dark green, ring node purple).
 
 ## Status
 
