@@ -207,6 +207,17 @@ and from the routed and extracted layout from p4 on.
      - 36,460
      - 6,300 cells
      - clock_trunk_r1.rst
+   * - t9
+     - top
+     - new RTL (DR-22, DR-24), clock trunk, flow at bbb756f; stopped in global routing (overflow not converging)
+     - -70.9 (tree stage, estimated)
+     - -1.9 (69 endpoints)
+     - repaired at the tree (15,208 buffers)
+     - 1,015 GCells after 15 iterations
+     - not run
+     - 53,357
+     - 31,513 (synthesized)
+     - flow_t9.rst
    * - bench r1
      - top bench
      - 11 runs

@@ -56,8 +56,9 @@ the tree's repair was -70.9 ps on 69 endpoints (the link controller's refill
 word and spill queue), and the hold repair at FF put in 10,908 buffers in
 func and 4,300 in shift: the data banks hang on a free-tree leaf whose
 arrival at FF came about 44 ps after their gated write-data registers. These
-are the next steps (Open, below). t9 was still in routing when this was
-written.
+are the next steps (Open, below). Global routing's overflow stopped falling
+(1,015 GCells after 15 iterations, in the west channel and the spine at y 100
+to 200 um), and t9 was stopped there (runs/flow_t9.rst).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
