@@ -346,9 +346,11 @@ Open after integration
      - serious
      - Fixed. Each queued word keeps its parity, the parity of every
        forwarding source is formed beside it, and the queue's newest match
-       is selected in one step. ``make formal`` proves the lookup equal to
-       the old oldest-to-newest walk and fails on a copy that takes the
-       oldest match.
+       is selected in one step. Each searched register also keeps a match
+       bit, compared behind the ``deq_`` pins a cycle ahead, so the search
+       starts from registers. ``make formal`` proves the lookup, with its
+       match and live bits, equal to the old oldest-to-newest walk and fails
+       on a copy that takes the oldest match.
      - Top bench passes; run t5's worst path at placement -140 ps against
        -348 ps (t4), flat setup -19.7 ps at its clock-tree stage against
        -241 ps (estimated)

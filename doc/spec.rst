@@ -470,10 +470,11 @@ module that starts the read.
 A link bank serves, in order of priority, a refill read, then the oldest queued
 write, then a prefetch read. Every link read returns the newest value of its
 word, forwarded from the pending writes when a write to that word is still
-pending. The search for a pending write runs in the cycle of the SRAM access,
-from the registered pointer (edge 3 to 4), over the lanes' link writes of the
-last four edges (the input stage and three history registers) and the bank's
-write queue. Writes that were on the ``lw_`` pins in the request cycle are in
+pending. The search for a pending write runs in the cycle of the SRAM access
+(edge 3 to 4), over the lanes' link writes of the last four edges (the input
+stage and three history registers) and the bank's write queue. Only the
+address compares run a cycle earlier, behind the ``deq_`` pins, as described
+below. Writes that were on the ``lw_`` pins in the request cycle are in
 the input stage by then, and the bank's queue loses no entry at edge 3 because
 the bank is busy with the read, so the search sees the same writes as one made
 behind the pins. Made behind the pins, it was about 1.3 ns deep and missed the
@@ -483,17 +484,30 @@ written, because the response came two cycles before the grant. Link-write
 queues works out which history registers a refill needs while writes spill,
 and why the spill queue behind the bank queues never needs to be searched.
 
-The search is kept shallow in two ways. A queue entry holds the parity of its
+The search is kept shallow in three ways. A queue entry holds the parity of its
 word, computed when the word is queued, and so does a history register. The
 parity of each bank's read word and of each input-stage word is formed beside
 it, so that the parity is selected with the word and no parity tree follows the
 search. Within a queue the newest matching entry is found in one step: the age
 of each entry, counted from the oldest, comes from registers alone, and an
-entry is selected when it matches and no newer entry matches. ``make formal``
-proves this lookup equal to a walk from the oldest entry to the newest that
-keeps the last match, and proves the stored parity equal to the word's parity
-in every live entry. With both changes the link controller's worst path at
-placement went from -348 ps (run t4) to -140 ps (run t5).
+entry is selected when it matches and no newer entry matches. With both
+changes the link controller's worst path at placement went from -348 ps (run
+t4) to -140 ps (run t5).
+
+The third is that every searched register keeps a match bit. In the cycle
+before the search, the pointer on the ``deq_`` pins (the one that the first
+register takes at edge 3) is compared with the address that each queue entry,
+input stage and history register will hold after edge 3. An entry written at
+edge 3 is compared with its new address, and the others with the address they
+keep. The match bits are loaded at edge 3 with the first register, so the
+search starts from them, and the pointer's fanout of about a hundred compares
+sits behind the pins, where only an 8-bit or 11-bit compare follows it. A bank
+queue also keeps a live bit per entry, loaded with the same late choice between
+a busy and a free bank as its counters. ``make formal`` proves this lookup equal
+to a walk from the oldest entry to the newest that compares the addresses
+itself with the registered pointer and keeps the last match, proves each match
+and live bit equal to what it stands for, and proves the stored parity equal to
+the word's parity in every live entry.
 
 Link-write queues
 ~~~~~~~~~~~~~~~~~
@@ -502,11 +516,12 @@ Writes for a link bank come from two sources: link writes from the
 partitions, at most two per cycle for the slice (one per lane), and pushes,
 at most one per cycle. A bank whose cells are dequeued in consecutive cycles
 is read in each of them and cannot write. Each bank has a queue of 8 entries of
-34 bits (word address, link word and the word's parity) in
-``top_link_queue``, and these 8 entries are what a refill searches. Behind
-them, ``top_link_ctrl`` keeps one spill queue of 20 entries of 36 bits (bank,
-word address and link word), shared by the eight banks and never searched. It takes the writes that are
-already committed when a bank queue runs full.
+36 bits (word address, link word, the word's parity, a match bit and a live
+bit) in ``top_link_queue``, and these 8 entries are what a refill searches.
+Behind them, ``top_link_ctrl`` keeps one spill queue of 20 entries of 36 bits
+(bank, word address and link word), shared by the eight banks and never
+searched. It takes the writes that are already committed when a bank queue
+runs full.
 
 .. list-table:: Link-write storage
    :header-rows: 1
@@ -518,19 +533,19 @@ already committed when a bank queue runs full.
    * - Bank queues (``top_link_queue``)
      - 8 per bank
      - the refill bank's queue
-     - 8 x 8 x 34 = 2,176
+     - 8 x 8 x 36 = 2,304
    * - Input stage (``top_link_ctrl``)
      - 1 per lane
      - yes, newest first
-     - 2 x 37 = 74
+     - 2 x 38 = 76
    * - History registers (``top_link_ctrl``)
      - 3 per lane
      - yes, after the input stage
-     - 2 x 3 x 38 = 228
+     - 2 x 3 x 39 = 234
    * - Spill queue (``top_link_ctrl``)
      - 20, shared
      - no
-     - 20 x 36 = 720
+     - 20 x 36 + 36 = 756, with the head register
 
 A link write is committed six edges before it reaches a queue (launch,
 response, ``lw_`` register, input stage), and the top learns its bank only
@@ -539,6 +554,16 @@ queue's old tail, which the write request does not carry. Stopping link
 writes before they are committed would therefore need a change of the
 partition's pins. Instead the top keeps every bank queue within its 8
 entries and parks whatever is already on its way in the spill queue.
+
+The spill queue is a ring of 20 entries with a read and a write index. The
+writes arriving in a cycle go in at the write index, in order, whatever the
+spill queue does at its other end, so no entry waits on the move decision and
+no entry shifts. A head register holds a copy of the oldest entry. It feeds the
+bank queues and the SRAM write port and gives the bank that decides the move,
+so no mux across the ring lies in front of them. When the oldest write moves,
+the head takes the next entry of the ring, or the oldest arrival of the cycle
+if no older write stays. A bank queue is full when the top bit of its
+occupancy is set, which holds because it never passes 8 entries.
 
 **The hold.** In every cycle the link controller forecasts each bank queue two
 edges ahead. The forecast adds the entries in the queue, the writes entering

@@ -2,8 +2,11 @@
 // newest matching entry in one step (design review DR-27). The reference here
 // walks the live entries from the oldest to the newest, keeping the last
 // match, as the queue did before that change; the two must give the same word
-// in every state. The parity that an entry keeps must equal its word's parity
-// while the entry is live, so that the lookup's parity is the word's.
+// in every state. The reference compares the addresses itself, with the
+// lookup address registered here, and finds the live entries from the
+// indices, so the queue's match and live registers are checked too. The
+// parity that an entry keeps must equal its word's parity while the entry is
+// live, so that the lookup's parity is the word's.
 module link_queue_props #(
   parameter int INDEX_BITS = 3
 ) (
@@ -12,11 +15,12 @@ module link_queue_props #(
   input logic [(1<<INDEX_BITS)-1:0][7:0]       entry_address,
   input logic [(1<<INDEX_BITS)-1:0][24:0]      entry_word,
   input logic [(1<<INDEX_BITS)-1:0]            entry_parity,
+  input logic [(1<<INDEX_BITS)-1:0]            entry_match,
   input logic [INDEX_BITS-1:0]                 read_index,
   input logic [INDEX_BITS-1:0]                 write_index,
   input logic [INDEX_BITS:0]                   count,
   input logic [(1<<INDEX_BITS)-1:0]            live,
-  input logic [7:0]                            lookup_address,
+  input logic [7:0]                            next_lookup_address,
   input logic                                  lookup_hit,
   input logic [24:0]                           lookup_word,
   input logic                                  lookup_parity,
@@ -26,6 +30,7 @@ module link_queue_props #(
 
   localparam int DEPTH = 1 << INDEX_BITS;
 
+  logic [7:0]            lookup_address;
   logic                  reference_hit;
   logic [INDEX_BITS-1:0] reference_index;
   logic                  started = 1'b0;
@@ -43,6 +48,7 @@ module link_queue_props #(
   end
 
   always_ff @(posedge clk) begin
+    lookup_address <= next_lookup_address;
     if (!rst_n) begin
       started <= 1'b1;
     end
@@ -65,6 +71,8 @@ module link_queue_props #(
         assert (lookup_parity == ^entry_word[reference_index]);
       end
       for (int k = 0; k < DEPTH; k++) begin
+        assert (entry_match[k] == (entry_address[k] == lookup_address));
+        assert (live[k] == ((INDEX_BITS+1)'(INDEX_BITS'(INDEX_BITS'(k) - read_index)) < count));
         if (live[k]) begin
           assert (entry_parity[k] == ^entry_word[k]);
         end

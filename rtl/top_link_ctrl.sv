@@ -2,18 +2,19 @@
 // first, then the oldest queued link write, then a free-list read. Partition
 // link writes pass an input stage into per-bank write queues, and a refill
 // read returns the newest pending write of its word, checked for parity. The
-// pending writes are searched in the cycle of the SRAM access, from the
-// registered pointer, since the search did not fit behind the deq_ pins.
-// The parity is formed beside each source (a bank's read word, a queued
-// word's stored parity, an input-stage word) and selected with the word, so
-// that no parity tree follows the search (design review DR-27).
+// pending writes are searched in the cycle of the SRAM access. Only the
+// address compares run behind the deq_ pins, and each pending write keeps its
+// match bit in a register, so the search itself starts from registers. The
+// parity is formed beside each source and selected with the word, so that no
+// parity tree follows the search (design review DR-27).
 //
 // The hold register stops grants and launches when a forecast of any bank
 // queue two edges ahead passes its depth. While it is high, every arriving
 // write goes to a shared spill queue, which feeds the bank queues as they
 // drain and covers every write already committed (DR-22). The spill queue is
-// never searched, because the hold rule leaves a refill's word in its bank
-// queue or among the lanes' link writes of the last four edges.
+// a ring with its oldest write copied into a head register, and it is never
+// searched, because the hold rule leaves a refill's word in its bank queue or
+// among the lanes' link writes of the last four edges.
 module top_link_ctrl #(
   parameter int INDEX_BITS = 3,
   parameter int SPILL_DEPTH = 20
@@ -64,6 +65,7 @@ module top_link_ctrl #(
 
   localparam int DEPTH = 1 << INDEX_BITS;
   localparam int SPILL_BITS = $clog2(SPILL_DEPTH + 1);
+  localparam int SPILL_INDEX_BITS = $clog2(SPILL_DEPTH);
 
   logic               refill_valid;
   logic [10:0]        refill_ptr;
@@ -72,13 +74,16 @@ module top_link_ctrl #(
   logic [12:0]        dequeue_meta;
   logic [1:0]         dequeue_port;
 
+  logic [1:0][10:0]   lane_address;
   logic [1:0]         stage_valid;
   logic [1:0][10:0]   stage_address;
   logic [1:0][24:0]   stage_word;
+  logic [1:0]         stage_match;
   logic [1:0][2:0]        history_valid;
   logic [1:0][2:0][10:0]  history_address;
   logic [1:0][2:0][24:0]  history_word;
   logic [1:0][2:0]        history_parity;
+  logic [1:0][2:0]        history_match;
 
   logic [2:0]         arrival_valid;
   logic [2:0][10:0]   arrival_address;
@@ -87,10 +92,16 @@ module top_link_ctrl #(
   logic [SPILL_DEPTH-1:0][24:0] spill_word;
   logic [SPILL_BITS-1:0]        spill_count;
   logic [SPILL_BITS-1:0]        spill_count_next;
-  logic [SPILL_BITS-1:0]        spill_base;
+  logic [SPILL_INDEX_BITS-1:0]  spill_read;
+  logic [SPILL_INDEX_BITS-1:0]  spill_write;
+  logic [SPILL_INDEX_BITS-1:0]  spill_second;
   logic [2:0]                   spill_in;
-  logic [2:0][SPILL_BITS-1:0]   spill_slot;
+  logic [2:0][SPILL_INDEX_BITS-1:0] spill_slot;
   logic [1:0]                   spill_arrivals;
+  logic [10:0]                  spill_head_address;
+  logic [24:0]                  spill_head_word;
+  logic [10:0]                  spill_first_address;
+  logic [24:0]                  spill_first_word;
   logic               move;
   logic [7:0]         first_address;
   logic [24:0]        first_word;
@@ -107,8 +118,9 @@ module top_link_ctrl #(
   logic [7:0]         queue_full;
 
   logic [7:0]         queue_select;
+  logic               queue_hit_refill;
   logic [7:0]         recent_valid;
-  logic [7:0][10:0]   recent_address;
+  logic [7:0]         recent_match;
   logic [7:0][24:0]   recent_word;
   logic [7:0]         recent_parity;
   logic [7:0]         recent_hit;
@@ -162,10 +174,12 @@ module top_link_ctrl #(
     end
   end
 
+  assign lane_address[0] = lw_valid[1] ? lw_addr[1] : lw_addr[0];
+  assign lane_address[1] = lw_valid[3] ? lw_addr[3] : lw_addr[2];
+
   always_ff @(posedge clk) begin
-    stage_address[0] <= lw_valid[1] ? lw_addr[1] : lw_addr[0];
+    stage_address <= lane_address;
     stage_word[0] <= lw_valid[1] ? lw_word[1] : lw_word[0];
-    stage_address[1] <= lw_valid[3] ? lw_addr[3] : lw_addr[2];
     stage_word[1] <= lw_valid[3] ? lw_word[3] : lw_word[2];
   end
 
@@ -190,33 +204,49 @@ module top_link_ctrl #(
     end
   end
 
+  // Matches of the input stage and history against the pointer that the
+  // first register takes at the same edge, each compared with the address
+  // that its register takes there.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      stage_match[l] <= lane_address[l] == dequeue_ptr;
+      history_match[l][0] <= stage_address[l] == dequeue_ptr;
+      history_match[l][1] <= history_address[l][0] == dequeue_ptr;
+      history_match[l][2] <= history_address[l][1] == dequeue_ptr;
+    end
+  end
+
   // writes arriving for the queues: lane 0, lane 1, free-list push
   assign arrival_valid = {list_push_valid, stage_valid[1], stage_valid[0]};
   assign arrival_address = {{list_push_bank, list_push_address}, stage_address[1], stage_address[0]};
   assign arrival_word = {list_push_word, stage_word[1], stage_word[0]};
 
-  // Spill queue, written only while the hold is up. It shifts towards entry
-  // 0, so that its oldest write comes from a register and not from a wide
-  // mux in front of the bank queues and the SRAM write port.
-  assign move = hold && spill_count != '0 && !queue_full[spill_address[0][10:8]];
+  // ring index one step on, or a few steps for the arrivals of a cycle
+  function automatic logic [SPILL_INDEX_BITS-1:0] spill_step(input logic [SPILL_INDEX_BITS-1:0] index,
+                                                             input logic [1:0] steps);
+    logic [SPILL_INDEX_BITS:0] sum;
+    sum = (SPILL_INDEX_BITS+1)'(index) + (SPILL_INDEX_BITS+1)'(steps);
+    return sum >= (SPILL_INDEX_BITS+1)'(SPILL_DEPTH) ? SPILL_INDEX_BITS'(sum - (SPILL_INDEX_BITS+1)'(SPILL_DEPTH))
+                                                      : SPILL_INDEX_BITS'(sum);
+  endfunction
+
+  // Spill queue, written only while the hold is up. Arrivals go into the ring
+  // at the write index whatever the move does, so no entry waits on the move.
+  // The oldest write is also kept in a head register, which feeds the bank
+  // queues and the SRAM write port without a mux across the ring.
+  assign move = hold && spill_count != '0 && !queue_full[spill_head_address[10:8]];
   assign spill_in = arrival_valid & {3{hold}};
   assign spill_arrivals = 2'(spill_in[0]) + 2'(spill_in[1]) + 2'(spill_in[2]);
-  assign spill_base = spill_count - SPILL_BITS'(move);
-  assign spill_slot[0] = spill_base;
-  assign spill_slot[1] = spill_base + SPILL_BITS'(spill_in[0]);
-  assign spill_slot[2] = spill_base + SPILL_BITS'(spill_in[0]) + SPILL_BITS'(spill_in[1]);
-  assign spill_count_next = spill_base + SPILL_BITS'(spill_arrivals);
+  assign spill_slot[0] = spill_write;
+  assign spill_slot[1] = spill_step(spill_write, 2'(spill_in[0]));
+  assign spill_slot[2] = spill_step(spill_write, 2'(spill_in[0]) + 2'(spill_in[1]));
+  assign spill_second = spill_step(spill_read, 2'd1);
+  assign spill_count_next = spill_count - SPILL_BITS'(move) + SPILL_BITS'(spill_arrivals);
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < SPILL_DEPTH - 1; k++) begin
-      if (move) begin
-        spill_address[k] <= spill_address[k + 1];
-        spill_word[k] <= spill_word[k + 1];
-      end
-    end
     for (int k = 0; k < SPILL_DEPTH; k++) begin
       for (int i = 0; i < 3; i++) begin
-        if (spill_in[i] && spill_slot[i] == SPILL_BITS'(k)) begin
+        if (spill_in[i] && spill_slot[i] == SPILL_INDEX_BITS'(k)) begin
           spill_address[k] <= arrival_address[i];
           spill_word[k] <= arrival_word[i];
         end
@@ -227,14 +257,42 @@ module top_link_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spill_count <= '0;
+      spill_read <= '0;
+      spill_write <= '0;
     end else begin
       spill_count <= spill_count_next;
+      spill_read <= spill_step(spill_read, 2'(move));
+      spill_write <= spill_step(spill_write, spill_arrivals);
+    end
+  end
+
+  // oldest arrival of the cycle
+  always_comb begin
+    spill_first_address = arrival_address[2];
+    spill_first_word = arrival_word[2];
+    for (int i = 1; i >= 0; i--) begin
+      if (spill_in[i]) begin
+        spill_first_address = arrival_address[i];
+        spill_first_word = arrival_word[i];
+      end
+    end
+  end
+
+  // The head takes the second entry when the oldest moves, or the oldest
+  // arrival when no older write stays.
+  always_ff @(posedge clk) begin
+    if (move && spill_count != SPILL_BITS'(1)) begin
+      spill_head_address <= spill_address[spill_second];
+      spill_head_word <= spill_word[spill_second];
+    end else if (spill_count == SPILL_BITS'(move) && spill_in != '0) begin
+      spill_head_address <= spill_first_address;
+      spill_head_word <= spill_first_word;
     end
   end
 
   // a bank queue's first input is lane 0, or the moved write during a hold
-  assign first_address = hold ? spill_address[0][7:0] : stage_address[0][7:0];
-  assign first_word = hold ? spill_word[0] : stage_word[0];
+  assign first_address = hold ? spill_head_address[7:0] : stage_address[0][7:0];
+  assign first_word = hold ? spill_head_word : stage_word[0];
 
   // bank ports
   for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -250,7 +308,7 @@ module top_link_ctrl #(
 
     assign refill_bank[b] = refill_valid && refill_ptr[10:8] == 3'(b);
 
-    assign push_valid[0] = hold ? move && spill_address[0][10:8] == 3'(b)
+    assign push_valid[0] = hold ? move && spill_head_address[10:8] == 3'(b)
                                 : stage_valid[0] && stage_address[0][10:8] == 3'(b);
     assign push_valid[1] = !hold && stage_valid[1] && stage_address[1][10:8] == 3'(b);
     assign push_valid[2] = !hold && list_push_valid && list_push_bank == 3'(b);
@@ -269,14 +327,15 @@ module top_link_ctrl #(
       .write_valid     (queue_write[b]),
       .write_address   (queue_write_address[b]),
       .write_word      (queue_write_word[b]),
-      .lookup_address  (first_ptr[7:0]),
+      .next_lookup_address (dequeue_ptr[7:0]),
       .lookup_hit      (queue_hit[b]),
       .lookup_word     (queue_word[b]),
       .lookup_parity   (queue_parity[b]),
       .occupancy       (queue_occupancy[b])
     );
 
-    assign queue_full[b] = queue_occupancy[b] == (INDEX_BITS+1)'(DEPTH);
+    // a bank queue holds at most DEPTH entries, so its top bit marks it full
+    assign queue_full[b] = queue_occupancy[b][INDEX_BITS];
 
     // Forecast two edges ahead: the queue, the writes entering at the next
     // edge (a spill move among them), and those entering at the edge after
@@ -324,28 +383,30 @@ module top_link_ctrl #(
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       recent_valid[1 - l] = stage_valid[l];
-      recent_address[1 - l] = stage_address[l];
+      recent_match[1 - l] = stage_match[l];
       recent_word[1 - l] = stage_word[l];
       recent_parity[1 - l] = ^stage_word[l];
       for (int a = 0; a < 3; a++) begin
         recent_valid[2 * a + 3 - l] = history_valid[l][a];
-        recent_address[2 * a + 3 - l] = history_address[l][a];
+        recent_match[2 * a + 3 - l] = history_match[l][a];
         recent_word[2 * a + 3 - l] = history_word[l][a];
         recent_parity[2 * a + 3 - l] = history_parity[l][a];
       end
     end
   end
 
+  // A queue that does not match gives a zero word, so the bank alone selects.
   always_comb begin
     queue_forward_word = '0;
     queue_forward_parity = 1'b0;
     for (int b = 0; b < 8; b++) begin
-      queue_select[b] = first_refill && first_ptr[10:8] == 3'(b) && queue_hit[b];
+      queue_select[b] = first_ptr[10:8] == 3'(b);
       queue_forward_word = queue_forward_word | (queue_word[b] & {25{queue_select[b]}});
       queue_forward_parity = queue_forward_parity | (queue_parity[b] & queue_select[b]);
     end
+    queue_hit_refill = first_refill && queue_hit[first_ptr[10:8]];
     for (int i = 0; i < 8; i++) begin
-      recent_hit[i] = first_refill && recent_valid[i] && recent_address[i] == first_ptr;
+      recent_hit[i] = first_refill && recent_valid[i] && recent_match[i];
     end
     recent_pick = recent_hit & (~recent_hit + 8'd1);
     recent_forward_word = '0;
@@ -354,7 +415,7 @@ module top_link_ctrl #(
       recent_forward_word = recent_forward_word | (recent_word[i] & {25{recent_pick[i]}});
       recent_forward_parity = recent_forward_parity | (recent_parity[i] & recent_pick[i]);
     end
-    forward_hit = queue_select != '0 || recent_hit != '0;
+    forward_hit = queue_hit_refill || recent_hit != '0;
     if (recent_hit != '0) begin
       forward_word = recent_forward_word;
       forward_parity = recent_forward_parity;
@@ -444,12 +505,26 @@ module top_link_ctrl #(
   spill_no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     32'(spill_count) + 32'(spill_arrivals) - 32'(move) <= SPILL_DEPTH);
 
+  spill_head_copy : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    spill_count == '0 || (spill_head_address == spill_address[spill_read]
+                          && spill_head_word == spill_word[spill_read]));
+
+  spill_ring_index : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    (32'(spill_read) + 32'(spill_count)) % SPILL_DEPTH == 32'(spill_write));
+
+  // the registered matches equal a compare with the registered pointer
+  recent_match_exact : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    recent_match == {history_address[0][2] == first_ptr, history_address[1][2] == first_ptr,
+                     history_address[0][1] == first_ptr, history_address[1][1] == first_ptr,
+                     history_address[0][0] == first_ptr, history_address[1][0] == first_ptr,
+                     stage_address[0] == first_ptr, stage_address[1] == first_ptr});
+
   // a live spilled write of the refill's word
   function automatic logic spilled(input logic [10:0] address);
     logic found;
     found = 1'b0;
     for (int k = 0; k < SPILL_DEPTH; k++) begin
-      if (k < int'(spill_count) && spill_address[k] == address) begin
+      if (k < int'(spill_count) && spill_address[(int'(spill_read) + k) % SPILL_DEPTH] == address) begin
         found = 1'b1;
       end
     end
