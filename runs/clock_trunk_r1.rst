@@ -87,3 +87,18 @@ Not checked here: how much routing and extraction add to these estimates. In
 t8 the latest register moved from 813 ps (tree, estimated) to 872 ps (routed,
 flat, with the 5% derate), about 7%. Run t9 is the first full run with this
 structure.
+
+SRAM taps of their own (tried on t9's placement, withdrawn)
+-----------------------------------------------------------
+
+In run t9 a data bank's clock, hung on the net above the nearest free-tree
+leaf, came after its gated write-data registers at FF (bank 0: 353 against
+310 ps, estimated), and hold repair put in about 15,000 buffers. We tried a
+tap beside every SRAM clock pin, from the nearest spine hub for a data bank
+and from the half's hub for a link bank, balanced to 40 ps before the target.
+On t9's placement the sixteen taps loaded the hubs, whose far taps came
+40 to 60 ps later: the target rose from 558 to 619 ps, the sinks spread from
+549 to 691 ps, and the balance used 284 delay buffers. The change was taken
+back (commit ded67b0, reverted after this trial). An SRAM tap needs a driver
+of its own that does not load the register hubs, or a choice of free-tree net
+judged at both corners.

@@ -46,8 +46,5 @@ export ITM_REPAIR_ITERATIONS = 300
 export ITM_ECO_HOLD_MARGIN = 10
 export ITM_SRAM_TAP_TOLERANCE = 25
 
-# trunk taps are balanced to within this of the latest, and SRAM clock pins
-# to this much before it (clock_balance.tcl; the specification, Clock
-# latency plan)
+# trunk taps are balanced to within this of the latest (clock_balance.tcl)
 export ITM_TAP_TOLERANCE_PS = 10
-export ITM_SRAM_OFFSET_PS = 40

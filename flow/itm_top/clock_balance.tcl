@@ -4,9 +4,9 @@
 # add their own delay below the trunk. We measure the mean register arrival
 # below every tap and gate (slow corner, estimated wires), counting a
 # partition's registers as its clock pin's arrival plus
-# ITM_PORT_CORE_OFFSET_PS and an SRAM as its clock pin's arrival plus
-# ITM_SRAM_OFFSET_PS, and delay the early ones with buffers ahead of the tap
-# buffer or gate until each lies within ITM_TAP_TOLERANCE_PS of the latest.
+# ITM_PORT_CORE_OFFSET_PS, and delay the early ones with buffers ahead of the
+# tap buffer or gate until each lies within ITM_TAP_TOLERANCE_PS of the
+# latest.
 
 set block [ord::get_db_block]
 set port_offset $::env(ITM_PORT_CORE_OFFSET_PS)
@@ -50,9 +50,6 @@ foreach inst [$block getInsts] {
   if {$master eq "itm_port"} {
     set tap [tap_driver [[$inst findITerm clk_core] getNet]]
     dict lappend ::tap_pins [$tap getName] [list [$inst getName]/clk_core $port_offset]
-  } elseif {[string match fakeram7_* $master]} {
-    set tap [tap_driver [[$inst findITerm clk] getNet]]
-    dict lappend ::tap_pins [$tap getName] [list [$inst getName]/clk $::env(ITM_SRAM_OFFSET_PS)]
   } elseif {[regexp {^(DFF|SDF|DLL)} $master]} {
     set tap [tap_above $inst]
     if {$tap ne ""} {

@@ -10,10 +10,9 @@
 # die's middle height, which drives a hub for each half of the west channel
 # and three hubs in the spine. Each quarter of the west channel and of the
 # spine gets a tap at its registers' centre, and each data gate a tap beside
-# it, so that every gated branch can be balanced with the free ones, and
-# each SRAM a tap beside its clock pin. The strip south of the SRAMs, beside
-# the root, gets a tap from the root. The early taps are then delayed to meet
-# the latest (clock_balance.tcl).
+# it, so that every gated branch can be balanced with the free ones. The
+# strip south of the SRAMs, beside the root, gets a tap from the root. The
+# early taps are then delayed to meet the latest (clock_balance.tcl).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -259,32 +258,6 @@ foreach iterm [dict get $sinks gate] {
   puts [format "clock_trunk: tap gate_%d at (%.1f, %.1f) drives %s" $index $x $y [[$iterm getInst] getName]]
   incr index
 }
-
-# Each SRAM gets a tap beside its clock pin, from the nearest spine hub for a
-# data bank and from its half's hub for a link bank, which clock_balance.tcl
-# balances to ITM_SRAM_OFFSET_PS before the registers. Hung on a free-tree
-# leaf near the pin, a data bank came 44 ps after its gated write-data
-# registers at FF in run t9 (estimated), and hold repair put in about 15,000
-# buffers.
-set index 0
-foreach entry $::sram_clocks {
-  lassign $entry sram original
-  set pin [$sram findITerm clk]
-  lassign [centre [list $pin]] x y
-  if {[[$sram getMaster] getName] eq "fakeram7_256x256"} {
-    set driver [spine_at $y]
-  } else {
-    set driver [lindex $half_nets [expr {$y < $middle_y ? 0 : 2}]]
-  }
-  # outside the macro, on the side of its pins
-  set box [$sram getBBox]
-  set x [expr {abs($x - double([$box xMax]) / $dbu) < abs($x - double([$box xMin]) / $dbu) ? $x + 2.16 : $x - 2.16}]
-  set tap_net [trunk_buffer clock_tap_sram_$index BUFx12f_ASAP7_75t_SL $x $y $driver]
-  $pin connect $tap_net
-  puts [format "clock_trunk: tap sram_%d at (%.1f, %.1f) drives %s" $index $x $y [$sram getName]]
-  incr index
-}
-set ::sram_clocks {}
 
 puts "clock_trunk: $kept divider sinks left on [$root_net getName]"
 

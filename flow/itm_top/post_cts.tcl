@@ -1,10 +1,11 @@
-# Long tree nets, tap balance, then the common steps after the tree
+# SRAM clock pins on the register tree, then the common steps after the tree
 #
-# The SRAM clock pins hang on taps of their own from the trunk
-# (clock_trunk.tcl), balanced to about 40 ps before the registers that drive
-# their inputs (clock_balance.tcl; the specification, Clock latency plan).
-# Any SRAM left in ::sram_clocks is hung on the net above the nearest leaf
-# buffer of the free tree, as before the trunk.
+# Each SRAM is clocked from the net above the nearest leaf buffer of the free
+# (ungated) clk_core tree, so its clock arrives about one buffer delay before
+# the flops that drive its inputs. The SRAMs need 50 ps of hold, more than a
+# flop's clock-to-output at FF (the specification, Clock latency plan). The
+# data gates' branches are balanced with the free ones (clock_balance.tcl),
+# so the data banks need no tap of their own any more.
 
 # Tree nets longer than 100 um get buffers. In run t5 the tree branched in
 # the west channel, and one level-4 net (clknet_4_7) crossed the link and data

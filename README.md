@@ -89,7 +89,7 @@ it. These have been made since, all in the top:
 | 3612ce7 | Link controller's forwarding search, one-step lookup (DR-27) | flat timing of run t4, -241 ps |
 | a7af511, 7299177 | Link-write hold from a forecast two edges ahead, 20-entry spill queue (DR-22) | `make sim-link-worst` lost link writes with 8-entry queues |
 | 10f29ee | Allocator prefers banks with prefetched pointers and fewer cells in use (DR-24); the top's assertions arm after 24 core edges of reset | workload seed 6 gave 1,994 cells per kcycle; random start 14 tripped `deq_follows_grant` before reset |
-| (this commit) | Link controller: the spill queue a ring with a head register instead of a shift register, registered match and live bits for the refill lookup | run t9 at placement: spill queue -126 ps, refill word -75 ps (runs/flow_t9.rst) |
+| 9d4f3e6 | Link controller: the spill queue a ring with a head register instead of a shift register, registered match and live bits for the refill lookup | run t9 at placement: spill queue -126 ps, refill word -75 ps (runs/flow_t9.rst) |
 
 The RTL is frozen again at this last change. It has passed `make sim-link-worst`
 (and its four broken copies), `make formal` (the link queue's proof now on z3,
