@@ -1113,9 +1113,13 @@ its clock nets carried about 7,700 um on M2 and M3 (pin access, about 1.2 um a
 sink) and 3,400 um on M4 and M5, in run p7 without the setting and in p8
 with it.
 
-The SRAM clock pins hang on the net above the nearest leaf buffer of the
-ungated tree, as before. Since the gated branches are now balanced with the
-free ones, the data banks no longer take their gate's input.
+A link bank's clock pin hangs on the net above the nearest leaf buffer of the
+ungated tree, and a data bank's on its write-data gate's clock input, about
+90 ps (SS) before the gated registers that drive its write data. Run t9 hung
+the data banks on a free-tree leaf too: at FF that leaf came after the gated
+registers (bank 0: 353 against 310 ps, estimated), and hold repair put in
+about 15,000 buffers. A tap of its own beside each SRAM, from the trunk's
+hubs, was tried and withdrawn (runs/clock_trunk_r1.rst).
 
 The top's divided clocks are aligned with the partitions' by a chain of
 BUFx4f buffers between the divider tap and the top's divider registers

@@ -1,11 +1,11 @@
 # SRAM clock pins on the register tree, then the common steps after the tree
 #
-# Each SRAM is clocked from the net above the nearest leaf buffer of the free
-# (ungated) clk_core tree, so its clock arrives about one buffer delay before
-# the flops that drive its inputs. The SRAMs need 50 ps of hold, more than a
-# flop's clock-to-output at FF (the specification, Clock latency plan). The
-# data gates' branches are balanced with the free ones (clock_balance.tcl),
-# so the data banks need no tap of their own any more.
+# Each link bank is clocked from the net above the nearest leaf buffer of the
+# free (ungated) clk_core tree, so its clock arrives about one buffer delay
+# before the flops that drive its inputs, and each data bank from its
+# write-data clock gate's input (below). The SRAMs need 50 ps of hold, more
+# than a flop's clock-to-output at FF (the specification, Clock latency
+# plan).
 
 # Tree nets longer than 100 um get buffers. In run t5 the tree branched in
 # the west channel, and one level-4 net (clknet_4_7) crossed the link and data
@@ -147,9 +147,72 @@ if {![llength $leaves]} {
   error "post_cts: no leaf buffer on the free tree of [$root getName]"
 }
 
+# Register behind a pin, through up to four buffers or inverters
+proc source_register {net} {
+  for {set depth 0} {$depth < 5} {incr depth} {
+    set inst [driver_of $net]
+    if {$inst eq ""} {
+      return ""
+    }
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [input_net $inst]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Clock gate above a register's clock pin, through the tree's buffers
+proc gate_above {register} {
+  set net [[$register findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [input_net $driver]
+  }
+  return ""
+}
+
 foreach entry $::sram_clocks {
   lassign $entry sram original
   set pin [$sram findITerm clk]
+
+  # A data bank's write data comes from registers behind its clock gate. It
+  # is clocked from the gate's own clock input, ahead of those registers,
+  # since the gated branch itself would stop the SRAM's reads. In run t9 the
+  # nearest free-tree leaf came after those registers at FF (bank 0: 353
+  # against 310 ps, estimated), and hold repair put in about 15,000 buffers.
+  set gate ""
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![string match wd_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set register [source_register [$iterm getNet]]
+    if {$register ne ""} {
+      set gate [gate_above $register]
+    }
+    if {$gate ne ""} {
+      break
+    }
+  }
+  if {$gate ne ""} {
+    set parent [[$gate findITerm CLK] getNet]
+    $pin connect $parent
+    puts "post_cts: [$sram getName] clocked from [$parent getName], the clock input of [$gate getName]"
+    continue
+  }
 
   lassign [$pin getAvgXY] found px py
   set best ""
