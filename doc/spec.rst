@@ -1062,6 +1062,10 @@ which drives a hub for each half of the west channel and three spine hubs at
 the data gates' mean column, at a quarter, half and three quarters of the
 core's height. Each quarter of the west channel and of the spine has a tap at
 its registers' centre, and the strip south of the SRAMs has one from the root.
+Registers that the placer puts in the partitions' column get taps of their
+own, one for each quarter of the MAC strip west of the partitions and one for
+each gap between them (in run t10 about 550 of the link controller's spill
+queue sat there).
 Each data gate is moved to the centre of its registers, upsized to ICGx4 (an
 ICGx1 drove its tree's BUFx24 root with a 108 ps slew), and gets a tap beside
 it from the nearest spine hub. Trunk buffers are SLVT. Long trunk nets get
@@ -1100,6 +1104,12 @@ corner, estimated wires, record runs/clock_trunk_r1.rst):
    * - Clusters of 20 within 40 um
      - 494 ps
      - 474 to 520 ps
+   * - The same on run t10's placement
+     - 533 ps
+     - 454 to 588 ps
+   * - t10's placement, taps for the MAC strip and the partition gaps
+     - 510 ps
+     - 487 to 530 ps
 
 The partition pins then come at about 290 ps, slightly before the plan's
 315 +/- 10 ps, and the partitions' registers at about 495 ps. With the

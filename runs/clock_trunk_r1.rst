@@ -102,3 +102,18 @@ On t9's placement the sixteen taps loaded the hubs, whose far taps came
 back (commit ded67b0, reverted after this trial). An SRAM tap needs a driver
 of its own that does not load the register hubs, or a choice of free-tree net
 judged at both corners.
+
+Taps for the partitions' column (on run t10's placement)
+--------------------------------------------------------
+
+In runs t9 and t10 the placer put about 550 of the link controller's spill
+queue registers into the MAC strip west of the partitions and into the gaps
+between them. On the west channel's taps they spread those taps' registers
+over about 100 ps (t10 at the tree stage: sinks from 454 to 588 ps, target
+533 ps, estimated). A tap for each quarter of the strip, at x of about 5 um,
+and one for each gap between partitions, fed from the half hubs, brought t10's
+placement to a target of 510 ps and sinks from 487 to 530 ps (92 delay
+buffers). A first try with one tap for each quarter of the whole column
+(strip and gaps together) left those taps spread over 70 to 95 ps, since their
+registers lay in separate places. The wire from a half hub to a strip tap
+crosses a partition on M7; it has not been routed yet.

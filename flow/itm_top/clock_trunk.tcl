@@ -64,6 +64,8 @@ set core [$block getCoreArea]
 set core_south [expr {double([$core yMin]) / $dbu}]
 set core_north [expr {double([$core yMax]) / $dbu}]
 set port_east 0
+set port_west 1e9
+set port_spans {}
 set link_west 1e9
 set strip_north 1e9
 foreach inst [$block getInsts] {
@@ -71,6 +73,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {$master eq "itm_port"} {
     set port_east [expr {max($port_east, double([$box xMax]) / $dbu)}]
+    set port_west [expr {min($port_west, double([$box xMin]) / $dbu)}]
+    lappend port_spans [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
   } elseif {$master eq "fakeram7_256x32"} {
     set link_west [expr {min($link_west, double([$box xMin]) / $dbu)}]
   }
@@ -86,9 +90,10 @@ set middle_y [expr {($core_south + $core_north) / 2}]
 
 # Sinks of the core clock: the partitions' pins, the data gates, the
 # registers of the strip south of the SRAMs west of the link banks, and those
-# of the west channel and of the spine by quarter of the core's height
+# of the partitions' column, the west channel and the spine by quarter of the
+# core's height
 set sinks {}
-foreach group {port gate south_strip west_1 west_2 west_3 west_4 spine_1 spine_2 spine_3 spine_4} {
+foreach group {port gate south_strip column_1 column_2 column_3 column_4 gap_0 gap_1 gap_2 gap_3 gap_4 west_1 west_2 west_3 west_4 spine_1 spine_2 spine_3 spine_4} {
   dict set sinks $group {}
 }
 set kept 0
@@ -111,6 +116,17 @@ foreach iterm [$root_net getITerms] {
     dict lappend sinks gate $iterm
   } elseif {$x < $link_west * $dbu && $y < $strip_north * $dbu} {
     dict lappend sinks south_strip $iterm
+  } elseif {$x < $port_west * $dbu} {
+    dict lappend sinks column_$quarter $iterm
+  } elseif {$x < $port_east * $dbu} {
+    # the gap above the partition below, counted from the south
+    set gap 0
+    foreach span [lsort -real -index 0 $port_spans] {
+      if {double($y) / $dbu > [lindex $span 1]} {
+        incr gap
+      }
+    }
+    dict lappend sinks gap_$gap $iterm
   } elseif {$x < $link_west * $dbu} {
     dict lappend sinks west_$quarter $iterm
   } else {
@@ -118,7 +134,7 @@ foreach iterm [$root_net getITerms] {
   }
 }
 foreach group [dict keys $sinks] {
-  if {![llength [dict get $sinks $group]]} {
+  if {![llength [dict get $sinks $group]] && ![regexp {^(column|gap)_} $group]} {
     error "clock_trunk: no $group sinks"
   }
 }
@@ -217,6 +233,40 @@ foreach half {south north} fraction {0.25 0.75} {
 lappend spine_levels $middle_y
 lappend spine_nets [trunk_buffer clock_hub_middle_spine BUFx24_ASAP7_75t_SL $spine_x $middle_y $register_hub_net]
 
+# Registers that the placer put in the partitions' column get taps of their
+# own, in the MAC strip west of the partitions by quarter and in each gap
+# between them: in run t10 about 550 of the link controller's spill queue sat
+# there, and on the west channel's taps they spread those taps over about
+# 100 ps (estimated).
+set column_nets {}
+foreach quarter {1 2 3 4} {
+  set members [dict get $sinks column_$quarter]
+  if {![llength $members]} {
+    continue
+  }
+  lassign [centre $members] x y
+  set tap_net [trunk_buffer clock_tap_column_$quarter BUFx16f_ASAP7_75t_SL $x $y [lindex $half_nets [expr {$quarter - 1}]]]
+  foreach iterm $members {
+    $iterm connect $tap_net
+  }
+  lappend column_nets [$tap_net getName]
+  puts [format "clock_trunk: tap column_%d at (%.1f, %.1f) drives %d sinks" $quarter $x $y [llength $members]]
+}
+foreach gap {0 1 2 3 4} {
+  set members [dict get $sinks gap_$gap]
+  if {![llength $members]} {
+    continue
+  }
+  lassign [centre $members] x y
+  set half [expr {$y < $middle_y ? 0 : 2}]
+  set tap_net [trunk_buffer clock_tap_gap_$gap BUFx16f_ASAP7_75t_SL $x $y [lindex $half_nets $half]]
+  foreach iterm $members {
+    $iterm connect $tap_net
+  }
+  lappend column_nets [$tap_net getName]
+  puts [format "clock_trunk: tap gap_%d at (%.1f, %.1f) drives %d sinks" $gap $x $y [llength $members]]
+}
+
 # west channel taps at their registers' centre, a quarter of the height each
 foreach quarter {1 2 3 4} {
   set members [dict get $sinks west_$quarter]
@@ -264,7 +314,7 @@ puts "clock_trunk: $kept divider sinks left on [$root_net getName]"
 # The tree builder builds the local trees below the register taps, behind the
 # data gates, and of the divided and ring clocks. The trunk and the partition
 # taps are ours.
-set tree_nets {clock_tap_south_strip_net}
+set tree_nets [concat clock_tap_south_strip_net $column_nets]
 foreach quarter {1 2 3 4} {
   lappend tree_nets clock_tap_west_${quarter}_net clock_tap_spine_${quarter}_net
 }
