@@ -218,6 +218,17 @@ and from the routed and extracted layout from p4 on.
      - 53,357
      - 31,513 (synthesized)
      - flow_t9.rst
+   * - t10
+     - top
+     - link controller restructured (9d4f3e6), data banks on their gates' inputs (da35f67); global routing in progress at this record
+     - +27.8 at placement (ideal clocks); met after the tree's repair (estimated)
+     - 0 (tree stage)
+     - repaired at the tree (6,324 buffers)
+     - 176 GCells after 10 iterations
+     - not yet
+     - 53,348
+     - 31,553 (synthesized)
+     - README (status)
    * - bench r1
      - top bench
      - 11 runs

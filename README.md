@@ -60,6 +60,18 @@ are the next steps (Open, below). Global routing's overflow stopped falling
 (1,015 GCells after 15 iterations, in the west channel and the spine at y 100
 to 200 um), and t9 was stopped there (runs/flow_t9.rst).
 
+Run t10 (flow at da35f67, RTL at 9d4f3e6) has the link controller restructured
+for 900 MHz and the data banks clocked from their gates' inputs again. At
+placement setup was +27.8 ps with ideal clocks (t9: -126 ps); after the tree's
+repair setup was met (estimated), and hold repair at FF put in 2,079 buffers in
+func and 4,245 in shift (t9: 10,908 and 4,300). Its tree stage gave a target of
+533 ps and sinks from 454 to 588 ps, spread by the spill queue's registers,
+which were again placed in the MAC strip and the partition gaps. Global
+routing's overflow fell to 176 GCells after 10 iterations (t9: 1,092); t10
+was still routing when this was written. Taps for those registers (commit
+7f45e4a, after t10's tree stage) give sinks from 487 to 530 ps on t10's
+placement (estimated); no run has routed them yet.
+
 | Target (specification) | Measured | Run |
 |---|---|---|
 | clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top -78.8 ps (342 endpoints, signoff), flat -95.1 ps; t7e -52.1 ps | p8, t8, t7e |
