@@ -224,7 +224,7 @@ and from the routed and extracted layout from p4 on.
      - +27.8 at placement (ideal clocks); met after the tree's repair (estimated)
      - 0 (tree stage)
      - repaired at the tree (6,324 buffers)
-     - 176 GCells after 10 iterations
+     - 176 GCells after 10 iterations, 12 after 20
      - not yet
      - 53,348
      - 31,553 (synthesized)

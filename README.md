@@ -67,8 +67,9 @@ repair setup was met (estimated), and hold repair at FF put in 2,079 buffers in
 func and 4,245 in shift (t9: 10,908 and 4,300). Its tree stage gave a target of
 533 ps and sinks from 454 to 588 ps, spread by the spill queue's registers,
 which were again placed in the MAC strip and the partition gaps. Global
-routing's overflow fell to 176 GCells after 10 iterations (t9: 1,092); t10
-was still routing when this was written. Taps for those registers (commit
+routing's overflow fell to 176 GCells after 10 iterations and 12 after 20
+(t9: 1,092 and, after 15, 1,015); t10 was still in global routing when this
+was written. Taps for those registers (commit
 7f45e4a, after t10's tree stage) give sinks from 487 to 530 ps on t10's
 placement (estimated); no run has routed them yet.
 
