@@ -135,7 +135,7 @@ Closed:
 - Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, both run on t8 and seen to fail on a wrong input (doc/integration.rst, runs/pin_latency_t8.txt).
 - Top bench: assertions arm after 24 core edges of reset (random start 14 passes). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list and link-queue proofs, floorplan.
-- CI (`bash .ci/run`) passes from a clean checkout with an empty HOME (last run at 7cf16fd: 18 steps, 23 min 9 s).
+- CI (`bash .ci/run`) passes from a clean checkout with an empty HOME (last run at 49d08cf: 18 steps, 23 min 12 s; the commit after it changes records only).
 
 Open, each in signoff/pending with its figure:
 
