@@ -220,11 +220,11 @@ and from the routed and extracted layout from p4 on.
      - flow_t9.rst
    * - t10
      - top
-     - link controller restructured (9d4f3e6), data banks on their gates' inputs (da35f67); global routing in progress at this record
-     - +27.8 at placement (ideal clocks); met after the tree's repair (estimated)
+     - link controller restructured (9d4f3e6), data banks on their gates' inputs (da35f67); global routing done, its repair under way at this record
+     - +27.8 at placement (ideal clocks); met after the tree's repair (estimated); -654 with global-route parasitics (1,836 endpoints, before that stage's repair)
      - 0 (tree stage)
      - repaired at the tree (6,324 buffers)
-     - 176 GCells after 10 iterations, 12 after 20
+     - 176 GCells after 10 iterations, none after 30
      - not yet
      - 53,348
      - 31,553 (synthesized)
