@@ -220,8 +220,8 @@ and from the routed and extracted layout from p4 on.
      - flow_t9.rst
    * - t10
      - top
-     - link controller restructured (9d4f3e6), data banks on their gates' inputs (da35f67); global routing done, its repair under way at this record
-     - +27.8 at placement (ideal clocks); met after the tree's repair (estimated); -654 with global-route parasitics (1,836 endpoints, before that stage's repair)
+     - link controller restructured (9d4f3e6), data banks on their gates' inputs (da35f67); global routing and its repair done, not routed further
+     - +27.8 at placement (ideal clocks); met after the tree's repair (estimated); -654 with global-route parasitics (1,836 endpoints), -559.6 after that stage's repair (620)
      - 0 (tree stage)
      - repaired at the tree (6,324 buffers)
      - 176 GCells after 10 iterations, none after 30

@@ -69,9 +69,9 @@ func and 4,245 in shift (t9: 10,908 and 4,300). Its tree stage gave a target of
 which were again placed in the MAC strip and the partition gaps. Global
 routing's overflow fell to 176 GCells after 10 iterations and to none after
 30 (64 minutes; t9: 1,015 after 15). With global-route parasitics, though,
-setup read -654 ps at `u_port0/wr_resp_ptr[3]` with 1,836 failing endpoints
-(repair at global routing under way when this was written), so the
-congestion's detours cost far more than the tree stage showed. t10 was not
+setup read -654 ps at `u_port0/wr_resp_ptr[3]` with 1,836 failing endpoints,
+and -559.6 ps on 620 after that stage's repair, so a partition input path
+(not yet read) costs far more than the tree stage showed. t10 was not
 routed further before this stop. Taps for those registers (commit
 7f45e4a, after t10's tree stage) give sinks from 487 to 530 ps on t10's
 placement (estimated); no run has routed them yet.
