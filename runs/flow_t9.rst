@@ -78,3 +78,31 @@ What follows
   again.
 
 Not run: detailed routing, sign-off and the own checks on t9.
+
+Run t10, read after global routing
+----------------------------------
+
+Run t10 (flow at da35f67, RTL at 9d4f3e6) reached no overflow after 30
+iterations of global routing (64 minutes). With global-route parasitics its
+worst setup path, read from ``5_1_grt.odb`` after that stage's repair
+(slow corner)::
+
+    Startpoint: u_wr_alloc.wr_resp_ptr[3]$_DFF_P_
+    Endpoint: u_port0 (rising edge-triggered flip-flop clocked by clk_core)
+      2   13.04   32.66  121.32  371.94 ^ clock_hub_north/Y (BUFx24_ASAP7_75t_SL)
+      5   34.71   34.65   81.05  481.27 ^ clock_hub_north_spine/Y (BUFx24_ASAP7_75t_SL)
+                  23.68    2.10  670.25 ^ u_wr_alloc.wr_resp_ptr[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      2  157.14   35.95   34.03  846.88 ^ place17324/Y (BUFx16f_ASAP7_75t_SL)
+                3219.18 1070.80 1917.68 ^ u_port0/wr_resp_ptr[3] (itm_port)
+                                -559.58   slack (VIOLATED)
+
+Two causes show. The allocator's register sits in the north spine and drives
+partition 0's pin at the south end through one net of 157 fF, with 1,071 ps of
+wire and a 3.2 ns slew, which the repair at global routing left unbuffered.
+And the north spine's trunk is much slower with global routes than with
+placement estimates: the north half hub's net took 121 ps and the north spine
+hub's 81 ps, and that register's clock came at 670 ps against about 540 ps at
+the tree stage. The trunk's nets need routes fixed on the upper layers (a
+non-default rule or a layer range of their own), and the nets from the top
+to the partitions' pins need buffering before routing. t10 was not routed
+further before the stop.

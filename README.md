@@ -70,8 +70,11 @@ which were again placed in the MAC strip and the partition gaps. Global
 routing's overflow fell to 176 GCells after 10 iterations and to none after
 30 (64 minutes; t9: 1,015 after 15). With global-route parasitics, though,
 setup read -654 ps at `u_port0/wr_resp_ptr[3]` with 1,836 failing endpoints,
-and -559.6 ps on 620 after that stage's repair, so a partition input path
-(not yet read) costs far more than the tree stage showed. t10 was not
+and -559.6 ps on 620 after that stage's repair. The worst path
+(runs/flow_t9.rst) is one unbuffered 157 fF net from an allocator register in
+the north spine to partition 0's pin (1,071 ps of wire), clocked late because
+the north trunk hubs' nets are much slower on their global routes (121 and
+81 ps) than the placement estimate. t10 was not
 routed further before this stop. Taps for those registers (commit
 7f45e4a, after t10's tree stage) give sinks from 487 to 530 ps on t10's
 placement (estimated); no run has routed them yet.
