@@ -231,13 +231,15 @@ $(TOP_WORK)/stamps/route.done: $(TOP_WORK)/stamps/route.hash
 top-route: $(TOP_WORK)/stamps/route.done
 
 # top: timing ECO on the routed database (flow/itm_top/eco.tcl), one corner
-# and mode a session, a new route, then fill, the final report and GDS. It
-# replaces the top's 5_route.odb and 6_final files. Not yet part of
-# `make signoff`: it has not been run through to sign-off.
+# and mode a session, each after an extraction of its own; then the changed
+# nets are routed (in a new session after DRT-1231, three at most), and fill,
+# the final report and GDS follow. It replaces the top's 5_route.odb and
+# 6_final files. Not yet part of `make signoff`: it has not been run through
+# to sign-off.
 TOP_ECO_SCRIPTS := flow/itm_top/eco.tcl flow/itm_top/eco_sram_taps.tcl flow/itm_top/layer_rc.tcl \
 	flow/sdc/itm_top_func.sdc flow/sdc/itm_top_shift.sdc
 ECO_RUN = $(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/itm_top/eco.tcl) ITM_NETS=$(TOP_RESULTS)/eco_nets.txt
-ECO_STEPS := fast_func fast_shift slow_shift slow_hold slow_setup
+ECO_STEPS := slow_func fast_func fast_shift slow_shift slow_hold slow_setup
 
 $(TOP_WORK)/stamps/eco.hash: FORCE $(TOP_WORK)/stamps/route.done
 	$(call content_hash,$(TOP_WORK)/stamps/route.hash $(TOP_ECO_SCRIPTS) flow/itm_top/backend.mk,$(ECO_RUN) $(ECO_STEPS))
@@ -245,16 +247,22 @@ $(TOP_WORK)/stamps/eco.hash: FORCE $(TOP_WORK)/stamps/route.done
 $(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	rm -f $(TOP_RESULTS)/eco_nets.txt $(TOP_RESULTS)/5_eco_*
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_slow_func ITM_ECO_STEP=slow_func \
-		ITM_ODB=$(TOP_RESULTS)/5_route_pre_eco.odb ITM_OUT=$(TOP_RESULTS)/5_eco_0.odb
-	last=$(TOP_RESULTS)/5_eco_0.odb; \
+	last=$(TOP_RESULTS)/5_route_pre_eco.odb; \
 	for step in $(ECO_STEPS); do \
-		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$$step ITM_ECO_STEP=$$step \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${step}_extract ITM_ECO_STEP=extract \
+			ITM_ODB=$$last ITM_SPEF=$(TOP_RESULTS)/5_eco_$$step.spef || exit 1; \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$$step ITM_ECO_STEP=$$step ITM_SPEF=$(TOP_RESULTS)/5_eco_$$step.spef \
 			ITM_ODB=$$last ITM_OUT=$(TOP_RESULTS)/5_eco_$$step.odb || exit 1; \
 		last=$(TOP_RESULTS)/5_eco_$$step.odb; \
 	done; \
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route ITM_ECO_STEP=route ITM_ECO_DRC=$(TOP_REPORTS)/eco_drc.rpt \
-		ITM_ODB=$$last ITM_OUT=$(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/5_route.odb; \
+	for round in 1 2 3; do \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route_$$round ITM_ECO_STEP=route ITM_ECO_DRC=$(TOP_REPORTS)/eco_drc.rpt \
+			ITM_ODB=$$last ITM_RETRY=$(TOP_RESULTS)/5_eco_route_$$round.odb ITM_OUT=$(TOP_RESULTS)/5_route.odb && break; \
+		test -f $(TOP_RESULTS)/5_eco_route_$$round.odb || exit 1; \
+		last=$(TOP_RESULTS)/5_eco_route_$$round.odb; \
+	done; \
+	test -f $(TOP_RESULTS)/5_route.odb
 	grep -h '^eco:' $(TOP_LOGS)/5_4_eco_*.log > $(TOP_REPORTS)/eco_summary.txt
 	$(ORFS_TOP) do-finish
 	$(ORFS_TOP) do-gds

@@ -9,18 +9,22 @@
 #   slow_hold    SS, func: hold repair
 #   slow_setup   SS, func: setup repair again, buffers kept (the hold
 #                buffers took run t7's estimated setup from +0.6 to -24 ps)
-#   route        every signal net routed again, antennas repaired, fillers put back
+#   extract      parasitics of ITM_ODB's routed nets into ITM_SPEF, ahead of
+#                each repair session
+#   route        detailed routing of the nets without wires, antennas, fillers
 #
-# A repair session reads ITM_ODB, extracts the routed nets with the kit's
+# A repair session reads ITM_ODB and the SPEF extracted from it with the kit's
 # rules (rcx_patterns.rules, model 0), changes cells, legalizes the new and
 # changed ones with all others locked, takes the wires off every net whose
 # pins changed or moved, appends those nets to ITM_NETS and writes ITM_OUT.
-# The sessions after the first find those nets without wires; they get
-# placement estimates before the extracted SPEF is read. Whether the timer
-# keeps the estimates for nets that the SPEF leaves out has not been checked:
-# without them such a net has only its pin loads, which makes its paths
-# faster, so hold repair errs on the safe side and setup on the other. The
-# route session routes every signal net again.
+# The edits sit inside an incremental global route, which gives those nets
+# new guides and leaves every other net its wires and the guides of the
+# flow's global route. The sessions after the first find the changed nets
+# without wires; they get placement estimates before the extracted SPEF is
+# read. Whether the timer keeps the estimates for nets that the SPEF leaves
+# out has not been checked: without them such a net has only its pin loads,
+# which makes its paths faster, so hold repair errs on the safe side and
+# setup on the other.
 #
 # One corner a session: with both loaded, the divided clocks take the slow
 # latency up to their divider at the fast corner too (the flow's hold repair
@@ -32,6 +36,20 @@ proc note {text} {
   puts "eco: $text"
 }
 
+# extract_parasitics rewrites every wire of the database it reads, moving
+# wire ends by a few nm. Written out, such a database showed 36,000 violations
+# in a 20 um square to the detailed router's checker (12 before), and in run
+# t7's ECO the router reported 1.3 million by 30% of its first round. The
+# extraction therefore runs in a session of its own, which writes no database.
+if {$step eq "extract"} {
+  read_db $::env(ITM_ODB)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ITM_SPEF)
+  note "extract: [expr {[clock seconds] - $block_time}] s"
+  exit
+}
+
 if {$step eq "route"} {
   foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty $lib
@@ -39,41 +57,89 @@ if {$step eq "route"} {
   read_db $::env(ITM_ODB)
   set block [ord::get_db_block]
   source $::env(PLATFORM_DIR)/setRC.tcl
-  if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
-    source $::env(FASTROUTE_TCL)
-  }
-  # Every signal net is routed again from a new global route. Read from a
-  # database, the detailed router does not keep the wires of nets that the
-  # ECO left alone: on run t7 it reported 1.3 million violations by 30% of
-  # its first round, with the guides of those nets or without them.
+  source $::env(FASTROUTE_TCL)
+
+  # The detailed router routes the nets without wires along the guides that
+  # the repair sessions gave them and keeps all other wires, apart from
+  # neighbours that it moves to clear its violations. A net without guides
+  # it leaves unrouted.
   set listed 0
   if {[file exists $::env(ITM_NETS)]} {
-    set listed [llength [split [string trim [exec cat $::env(ITM_NETS)]] \n]]
+    set listed [llength [lsort -unique [split [string trim [exec cat $::env(ITM_NETS)]] \n]]]
   }
+  set signal 0
   set unrouted 0
-  set cleared 0
+  set clock 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
       continue
     }
+    incr signal
     if {[$net getWire] eq "NULL"} {
-      if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-        incr unrouted
+      incr unrouted
+      if {[$net getSigType] eq "CLOCK"} {
+        incr clock
       }
-    } else {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
     }
-    $net clearGuides
   }
-  note "route: $listed nets listed by the repair sessions, $unrouted without a wire, $cleared wires taken off"
-  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-    -congestion_report_file $::env(ITM_ECO_DRC).congestion.rpt
-  repair_antennas -iterations 5
-  check_placement -verbose
-  detailed_route -output_drc $::env(ITM_ECO_DRC) -verbose 1 -drc_report_iter_step 5 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  check_antennas
+  note "route: $unrouted of $signal signal nets without a wire ($clock clock nets), $listed listed by the repair sessions"
+
+  # A net that the ECO left alone can stop the router with DRT-1231 (a pin
+  # without access point). Its wires are taken off as well, and the database
+  # goes to a new session through ITM_RETRY: run again in the same session,
+  # the router on run t8 stopped working on its last 1,004 violations.
+  file delete $::env(ITM_ECO_DRC)
+  set route_args [list -output_drc $::env(ITM_ECO_DRC) -verbose 1 -drc_report_iter_step 5 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    # nets named by DRT-1231, by net or by inst/pin
+    set stuck {}
+    foreach line [split $log \n] {
+      if {![string match {*DRT-1231*} $line]} {
+        continue
+      }
+      foreach token [split $line " "] {
+        set token [string trim $token {().,:;'"}]
+        set net [$block findNet $token]
+        if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $token -> inst_name pin_name]} {
+          set inst [$block findInst $inst_name]
+          if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+        if {$net ne "NULL" && $net ni $stuck} {
+          lappend stuck $net
+        }
+      }
+    }
+    if {![llength $stuck]} {
+      error "eco: detailed_route stopped: $message"
+    }
+    foreach net $stuck {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    write_db $::env(ITM_RETRY)
+    note "route: DRT-1231 on [lmap net $stuck {$net getName}], wires taken off, [file tail $::env(ITM_RETRY)] written"
+    exit 1
+  }
+  set violations 0
+  if {[file exists $::env(ITM_ECO_DRC)]} {
+    set violations [regexp -all {violation type} [exec cat $::env(ITM_ECO_DRC)]]
+  }
+  note "route: detailed route [expr {[clock seconds] - $block_time}] s, $violations violations"
+
+  set rounds 0
+  while {[check_antennas] && $rounds < 3 && [repair_antennas]} {
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  check_antennas -report_file $::env(ITM_ECO_DRC).antennas
   if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
   }
@@ -94,22 +160,20 @@ read_db $::env(ITM_ODB)
 set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ITM_FLOW)/itm_top/layer_rc.tcl
+source $::env(FASTROUTE_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(ITM_FLOW)/sdc/itm_top_$mode.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics of the routed nets, as the sign-off extraction makes them. The
-# timer reads them from a SPEF: extract_parasitics alone leaves it without
+# timer needs them from a SPEF: extract_parasitics alone leaves it without
 # (run t7's first try read hold -7.7 ps where sign-off read -118 ps).
-# (not in the first session, whose database is routed in full: there
+# (no estimate in the first session, whose database is routed in full: there
 # repair_design stops with EST-0104 after the estimate and the SPEF)
 if {$step ne "slow_func"} {
   estimate_parasitics -placement
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ITM_OUT).spef
-read_spef $::env(ITM_OUT).spef
+read_spef $::env(ITM_SPEF)
 
 proc worst {} {
   note [format "%s: worst setup %.1f ps, worst hold %.1f ps" $::step \
@@ -141,6 +205,7 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+global_route -start_incremental
 
 if {$step eq "slow_func"} {
   source $::env(ITM_FLOW)/itm_top/eco_sram_taps.tcl
@@ -222,6 +287,7 @@ foreach inst [$block getInsts] {
     incr new_cells
   }
 }
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(ITM_OUT).congestion.rpt
 note "$step: $new_cells new cells, [llength $changed] nets to route again"
 set out [open $::env(ITM_NETS) a]
 foreach name $changed {
