@@ -1298,6 +1298,15 @@ rails.
 Figure 1. Column plan of ``itm_top``, drawn by hand from the column table
 above. It is not taken from a layout.
 
+The flow shares the width that the partitions, the link column and the data
+columns leave among the west channel, the spine and the east strip at 49%,
+42% and 9%, which gives 28.17, 24.21 and 4.82 um at the frozen outline. Up to
+run t10 the shares were 40%, 42% and 18%. The channel then held 41% of its
+area in cells and the east strip 7%, and the placer spread about 550 of the
+link controller's registers from the channel through the gaps between the
+partitions into the MAC strip. Placement blockages now close the gaps to
+cells, as the plan above intends.
+
 The west channel sits against the partitions' east pins because the dequeue
 loop runs there, and the link bank pins face it. The data banks' pins face the
 spine from both sides. M6 is the only horizontal signal layer free over the

@@ -92,7 +92,12 @@ set free [expr {$core_east - $partition_east - $link_width - $halo - 2 * $bank_w
 if {$free < 40} {
   error "macros: only $free um left for the channel, spine and egress strip"
 }
-set west_channel [expr {0.40 * $free}]
+# Run t10's placement held 3,738 um2 of cells in the 23 um west channel (41%
+# of its area), where global routing was most crowded and one net from the
+# allocator to two partitions' pins took about 950 um of routes for 220 um
+# of distance; the egress strip held 270 um2 in 10 um (7%). The channel now
+# takes half of that strip's share.
+set west_channel [expr {0.49 * $free}]
 set spine [expr {0.42 * $free}]
 
 # link banks: one column, pins on the west edge towards the channel
@@ -117,6 +122,17 @@ foreach bank $banks {
   } else {
     place $bank $bank_west $y MY
   }
+}
+
+# The gaps between the partitions carry only the ring and the rails (the
+# specification, Floorplan), and are closed to cells. In runs t9 and t10 the
+# placer spread about 550 of the link controller's registers, mostly its
+# spill queue, from the west channel through the gaps into them and on into
+# the MAC strip, and their nets then crossed the partition column.
+foreach lower [lrange $partitions 0 end-1] upper [lrange $partitions 1 end] {
+  set gap_south [[$lower getBBox] yMax]
+  set gap_north [[$upper getBBox] yMin]
+  odb::dbBlockage_create $block [expr {round($partition_west * $dbu)}] $gap_south [expr {round($partition_east * $dbu)}] $gap_north
 }
 
 puts [format "macros: strip %.2f, partitions %.2f-%.2f, channel %.2f, links %.2f, banks %.2f and %.2f, spine %.2f, egress %.2f um" \

@@ -24,6 +24,15 @@
 # 248 ps late (816 ps to its registers at the tree, slow corner, estimated).
 # The trunk's long nets (clock_trunk.tcl) get their repeaters from this
 # repair too, and clock_balance.tcl then balances the taps below.
+# The partitions' timing views carry no slew limit on their pins, so the
+# flow's repairs left long nets into those pins alone: in run t10, after
+# global routing, 138 pins were over the kit's 320 ps limit, the worst a
+# 3.2 ns slew at u_port0/wr_resp_ptr[3] at the end of about 950 um of routes,
+# which alone cost 1,071 ps of setup. The kit's limit is set on the design
+# here, so that every later repair sees those pins; the SDC written after
+# this stage carries it to global routing.
+set_max_transition 320 [current_design]
+
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
