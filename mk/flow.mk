@@ -195,7 +195,7 @@ top-place: $(TOP_WORK)/stamps/place.done
 
 # top: resizing, detailed placement and clock tree
 TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/sdc/itm_top_shift.sdc flow/itm_top/pre_cts.tcl flow/itm_top/post_cts.tcl flow/itm_top/clock_trunk.tcl \
-	flow/itm_top/clock_balance.tcl flow/itm_top/divided_align.tcl
+	flow/itm_top/clock_balance.tcl flow/itm_top/divided_align.tcl flow/itm_top/gap_cells.tcl
 
 $(TOP_WORK)/stamps/cts.hash: FORCE $(TOP_WORK)/stamps/place.done
 	$(call content_hash,$(TOP_WORK)/stamps/place.hash $(TOP_CTS_SCRIPTS) flow/itm_top/backend.mk flow/sdc/itm_top_func.sdc,$(ORFS_TOP))
@@ -203,7 +203,10 @@ $(TOP_WORK)/stamps/cts.hash: FORCE $(TOP_WORK)/stamps/place.done
 $(TOP_WORK)/stamps/cts.done: $(TOP_WORK)/stamps/cts.hash
 	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.*
 	$(ORFS_TOP) clean_cts
-	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_TOP) do-3_4_place_resized
+	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/itm_top/gap_cells.tcl) RUN_LOG_NAME_STEM=3_4_gap_cells \
+		ITM_ODB=$(TOP_RESULTS)/3_4_place_resized.odb
+	$(ORFS_TOP) do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS_TOP) do-cts
 	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/scripts/repair_hold.tcl) RUN_LOG_NAME_STEM=4_2_repair_hold \
 		ITM_ODB=$(TOP_RESULTS)/4_1_cts.odb ITM_OUT=$(TOP_RESULTS)/4_cts.odb

@@ -273,6 +273,28 @@ and from the routed and extracted layout from p4 on.
      -
      - no error found
      - model_r1.rst
+   * - bench strict r1
+     - top bench
+     - strict run, seeds 1 to 60, random starts 1 to 40
+     -
+     -
+     -
+     -
+     -
+     -
+     - 200-cycle bound: 58 of 60 and 38 of 40; the added check: 60 of 60 and 40 of 40
+     - bench_strict_r1.rst
+   * - mutant half r1
+     - top bench
+     - clk_half-inverted partition, 12 runs at starts 1 to 5, without assertions
+     -
+     -
+     -
+     -
+     -
+     -
+     - survives (59 of 60, as the real RTL); no interface rule catches it at the pins
+     - mutant_half_r1.rst
 
 Own checks, each seen to fail once on a bad input:
 

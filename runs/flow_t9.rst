@@ -1,5 +1,5 @@
 Run t9: the top with the new RTL and clock trunk, stopped at global routing
-=========================================================================
+===========================================================================
 
 Run t9 is the first top run with the link controller of DR-22, the allocator
 of DR-24, the clock trunk (``flow/itm_top/clock_trunk.tcl``,

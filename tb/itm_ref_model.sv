@@ -18,6 +18,7 @@ package itm_ref_model_pkg;
     int cell_bytes[$];
     bit cell_bad[$];
     longint cell_time[$];
+    longint cell_ahead_mark[$];
     byte cell_verdict[$];
     bit cell_steady[$];
 
@@ -102,6 +103,9 @@ package itm_ref_model_pkg;
 
     // latency and totals
     longint latency_max [PORTS][QUEUES];
+    longint strict_overrun [PORTS];
+    longint strict_overrun_wait [PORTS];
+    longint strict_overrun_ahead [PORTS];
     longint egress_total;
     longint egress_port_cells [PORTS];
     longint egress_port_bytes [PORTS];
@@ -170,6 +174,9 @@ package itm_ref_model_pkg;
           latency_max[p][q] = 0;
           egress_queue_bytes[p][q] = 0;
         end
+        strict_overrun[p] = -1000000;
+        strict_overrun_wait[p] = 0;
+        strict_overrun_ahead[p] = 0;
       end
       by_uid.delete();
       verdicts.delete();
@@ -205,6 +212,9 @@ package itm_ref_model_pkg;
           egress_queue_bytes[p][q] = 0;
           latency_max[p][q] = 0;
         end
+        strict_overrun[p] = -1000000;
+        strict_overrun_wait[p] = 0;
+        strict_overrun_ahead[p] = 0;
       end
     endfunction
 
@@ -275,6 +285,7 @@ package itm_ref_model_pkg;
       record.cell_bytes.push_back(bytes);
       record.cell_bad.push_back(bad);
       record.cell_time.push_back(now);
+      record.cell_ahead_mark.push_back(out_cells[port][record.queue]);
       record.cell_verdict.push_back(0);
       record.cell_steady.push_back(1'b0);
       offered_cells[port][record.queue]++;
@@ -489,6 +500,20 @@ package itm_ref_model_pkg;
         end
       end else if (meta_err && !parity_case) begin
         error($sformatf("port %0d packet %0d cell %0d at cycle %0d has err inside the packet", port, uid, index, now));
+      end
+
+      // Ports that offer queue 7 are granted round-robin, so each cell of its own queue ahead of a queue-7 cell
+      // holds it up for at most PORTS egress cycles, and strict_hold covers the way in from the MAC pins.
+      if (queue == QUEUES - 1) begin
+        longint wait_cycles;
+        longint ahead;
+        wait_cycles = now - record.cell_time[index];
+        ahead = out_cells[port][queue] - record.cell_ahead_mark[index];
+        if (wait_cycles - PORTS * ahead > strict_overrun[port]) begin
+          strict_overrun[port] = wait_cycles - PORTS * ahead;
+          strict_overrun_wait[port] = wait_cycles;
+          strict_overrun_ahead[port] = ahead;
+        end
       end
 
       // accounting

@@ -1124,6 +1124,20 @@ module itm_top_tb;
     end
   endtask
 
+  task automatic check_strict_wait(int port, string what);
+    $display("NOTE %s: port %0d queue 7 cells waited up to %0d cycles, %0d beyond %0d cycles a cell ahead (%0d behind %0d)",
+             what, port, model.latency_max[port][QUEUES - 1], model.strict_overrun[port], PORTS, model.strict_overrun_wait[port],
+             model.strict_overrun_ahead[port]);
+    if (model.out_cells[port][QUEUES - 1] == 0) begin
+      model.error($sformatf("%s: no cell of port %0d queue 7 left the egress", what, port));
+    end
+    if (model.strict_overrun[port] > model.strict_hold) begin
+      model.error($sformatf("%s: port %0d queue 7 cell waited %0d cycles behind %0d cells of its queue, %0d beyond %0d cycles a cell (at most %0d)",
+                            what, port, model.strict_overrun_wait[port], model.strict_overrun_ahead[port], model.strict_overrun[port],
+                            PORTS, model.strict_hold));
+    end
+  endtask
+
   // Sustained workload: all four ports at line rate, every class, mixed lengths
   task automatic test_workload();
     logic [31:0] select [PORTS];
@@ -1244,6 +1258,7 @@ module itm_top_tb;
     wait_core(5000);
     for (int p = 0; p < PORTS; p++) begin
       check_latency(p, 7, 200, "queue 7 under strict-priority load");
+      check_strict_wait(p, "queue 7 under strict-priority load");
     end
     traffic_off();
     wait_ports_idle(4000);
