@@ -99,9 +99,11 @@ The MAC must start its clk_half divider from ``div_start_out`` and not from its
 own synchronized reset. The MAC samples ``div_start_out`` with a clk_core flop,
 and its divider output rises at the clk_core edge that samples it high, the
 same edge at which all ten divider outputs of the slice rise. After each
-release of ``rst_core_n`` the pulse is high for one cycle, 8 cycles after the
-slice's synchronizer reads the pin high. A MAC divider started any other way
-can run half a clk_half period off, which leaves the MAC ports about 44 ps.
+release of ``rst_core_n`` the pulse rises at the tenth clk_core edge after the
+edge at which the slice's synchronizer first reads the pin high and is high for
+one cycle, so every divider rises at the eleventh. A MAC divider started any
+other way can run half a clk_half period off, which leaves the MAC ports about
+44 ps.
 
 Resets
 ------

@@ -27,8 +27,8 @@ Resets). The pulse reaches the top's own divider, the four partitions'
 ``div_start`` pins and the west-edge output ``div_start_out`` after the same
 number of registers, so all ten divider outputs, and a MAC divider that samples
 ``div_start_out`` at its own ``clk_core`` edge, rise on the same edge. The
-pulse is high in the cycle that ends at edge 8 of the reset sequence, and the
-dividers rise at edge 8.
+pulse is high in the cycle that ends at edge 11 of the core reset sequence
+(see Resets), and the dividers rise at edge 11.
 
 In the ``shift`` mode (``test_mode`` = 1) every divider is bypassed and every
 flop of the slice is clocked by ``scan_clk``.
@@ -585,13 +585,14 @@ Resets
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
      - Resets every flop on ``clk_core``, ``clk_half`` and ``clk_qtr``. The
-       top stretches the internal reset to 24 ``clk_core`` cycles after the
-       pin rises, issues ``div_start`` at cycle 8 of that stretch, so that the
-       divided domains see at least 4 ``clk_qtr`` edges in reset, and lowers
-       every ``macN_ready`` and ``wr_ready`` throughout. Cells in the buffer
-       and queues are lost. The ring keeps working, and a ring access to a
-       core register, including one already handed to ``clk_qtr`` when the
-       reset begins, completes with status 2
+       top holds the internal reset until edge 25 of the core reset sequence
+       below, 24 cycles after its synchronizer's output rises, and starts the
+       dividers at edge 11, so that the divided domains see at least 4
+       ``clk_qtr`` edges in reset. It lowers every ``macN_ready`` and
+       ``wr_ready`` throughout. Cells in the buffer and queues are lost. The
+       ring keeps working, and a ring access to a core register, including
+       one already handed to ``clk_qtr`` when the reset begins, completes
+       with status 2
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
      - Resets every flop on ``clk_ring``. A ring frame in flight is lost. A
@@ -607,9 +608,11 @@ reset's stretch ends. ``rst_ring_n`` has no stretch, and a ring frame whose
 first byte is at the first ``clk_ring`` edge after the pin rises is taken.
 
 The core reset sequence counts ``clk_core`` edges from the edge at which the
-top's synchronizer first reads ``rst_core_n`` high (edge 0). Every divider
-samples ``div_start`` high at edge 8, the partitions' ``rst_core_n`` pins rise
-at edge 24, and ``wr_ready`` stays low until edge 32 at the earliest.
+top's synchronizer first reads ``rst_core_n`` high (edge 0), so the
+synchronizer's output rises at edge 1. ``div_start_out`` and the partitions'
+``div_start`` pins are high from edge 10 to edge 11, and every divider samples
+``div_start`` high at edge 11. The partitions' ``rst_core_n`` pins rise at edge
+25, and ``wr_ready`` stays low until edge 34 at the earliest.
 
 After either reset, the side of a ring node's handshake that was reset raises
 or answers no request until it has seen the other side's signal low once. An

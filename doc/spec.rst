@@ -854,7 +854,7 @@ Resets
      - Clears
    * - ``rst_core_n``
      - 4 clk_core cycles
-     - Pin length plus 24 clk_core cycles
+     - Pin length plus 23 clk_core cycles
      - Every flop on clk_core, clk_half and clk_qtr, the buffer contents, the
        clk_qtr side of the ring handshakes
    * - ``rst_ring_n``
@@ -884,14 +884,22 @@ reads the pin high (edge 0).
    * - before 0
      - Every core domain is in reset, ``macN_ready``, ``wr_ready`` and
        ``egr_valid`` are low
-   * - 8
+   * - 1
+     - The synchronizer's output rises, and the stretch counter starts at the
+       next edge
+   * - 10
+     - The sequencer's second register raises ``div_start`` at the top's
+       divider, at the partitions' ``div_start`` pins and at ``div_start_out``
+       for one cycle
+   * - 11
      - ``div_start`` is sampled high at every divider and at the MAC, and all
        ten divider outputs of the slice and the MAC's divider rise
-   * - 24
+   * - 25
      - The stretched reset at the partitions' ``rst_core_n`` pins and at the
-       top's units rises
-   * - 32
-     - ``wr_ready`` may rise, after 8 cycles for the prefetch FIFOs to fill
+       top's units rises, 24 cycles after the synchronizer's output
+   * - 34
+     - ``wr_ready`` may rise, after 8 cycles for the prefetch FIFOs to fill and
+       one for its own register
 
 The stretch is long enough for every clock, pipeline and handshake that the
 core reset clears.
@@ -899,21 +907,30 @@ core reset clears.
 * clk_core. The reset reaches the farthest clk_core flop through at most four
   registers (synchronizer output, stretch, distribution and the partition's
   input register). A synchronous reset acts at the first edge, and every stage
-  keeps the length, so each flop is reset for at least 27 cycles.
+  keeps the length, so each flop is reset for at least 26 cycles.
 * Divider start. The sequencer sends the pulse so that the dividers sample it
-  at edge 8, after the reset has cleared every register on its way, so no
+  at edge 11, after the reset has cleared every register on its way, so no
   stale pulse can follow it.
-* clk_half and clk_qtr. From edge 8 to edge 24 the divided domains see 9
-  clk_half edges and 5 clk_qtr edges in reset. Each reaches its flops through
+* clk_half and clk_qtr. From edge 11 to edge 23 the divided domains see 7
+  clk_half edges and 4 clk_qtr edges in reset. A divider that is already high
+  when the pulse arrives makes no rising edge at edge 11, but it then rose at
+  edge 9 or 10, which are in reset too. Each reset reaches its flops through
   its own reset register and one fanout register, so it acts at the third edge
-  of its clock, and 4 clk_qtr edges would already leave one spare.
+  of its clock, and the 4 clk_qtr edges leave one spare.
+* Release on clk_half. Edge 25 is also a clk_half edge, so a clk_half flop
+  reads the rising reset at the edge where it changes. It takes the old value
+  in silicon, where hold is met, and the new one in RTL simulation. The
+  partitions' clk_half reset registers therefore rise at edge 27 in silicon
+  and at edge 25 in RTL simulation, and the top's ``free_cells`` register
+  leaves reset one clk_half cycle later in silicon too. The partitions' clk_qtr
+  reset registers rise at edge 27 in both.
 * Pipelines. The write lanes, responses, link writes, refills and egress are
   all on clk_core and at most 6 stages deep. Their valid flops are reset in
   one edge, and whatever they carried is dropped with the buffer.
 * Ring handshake. The ring side must see the core reset to answer core
   accesses with status 2 and to drop its request. Its two-flop synchronizer
   needs at most 3 clk_ring periods (24 ns), and the core reset lasts at least
-  27 x 1.111 = 30 ns. After the reset the clk_qtr side acts on a request only
+  26 x 1.111 = 29 ns. After the reset the clk_qtr side acts on a request only
   after it has seen the request low once, so no access from before the reset
   is carried out after it.
 * MAC and scheduler. ``macN_ready`` is low throughout, so no cell is taken
