@@ -220,12 +220,12 @@ top-cts: $(TOP_WORK)/stamps/cts.done
 
 # top: global and detailed routing, fill and GDS
 $(TOP_WORK)/stamps/route.hash: FORCE $(TOP_WORK)/stamps/cts.done
-	$(call content_hash,$(TOP_WORK)/stamps/cts.hash $(ROUTE_SCRIPTS) flow/itm_top/layer_rc.tcl flow/itm_top/backend.mk,$(ORFS_TOP))
+	$(call content_hash,$(TOP_WORK)/stamps/cts.hash $(ROUTE_SCRIPTS) flow/itm_top/pre_grt.tcl flow/itm_top/layer_rc.tcl flow/itm_top/backend.mk,$(ORFS_TOP))
 
 $(TOP_WORK)/stamps/route.done: $(TOP_WORK)/stamps/route.hash
 	rm -f $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(ORFS_TOP) clean_route clean_finish
-	$(ORFS_TOP) do-route
+	$(ORFS_TOP) do-route PRE_GLOBAL_ROUTE_TCL=$(abspath flow/itm_top/pre_grt.tcl)
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	$(ORFS_TOP) do-finish
 	$(ORFS_TOP) do-gds
