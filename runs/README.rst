@@ -228,7 +228,18 @@ and from the routed and extracted layout from p4 on.
      - not yet
      - 53,348
      - 31,553 (synthesized)
-     - README (status)
+     - flow_t9.rst
+   * - t11
+     - top
+     - west channel 28.17 um, partition gaps closed, 320 ps slew limit after the tree (flow at 49d4085); GDS and sign-off, no timing ECO
+     - -35.0 at global routing after repair; -66.3 routed (211 endpoints, signoff), flat -71.0
+     - -3.183 (signoff, SS)
+     - -69.3 ps func, -78.2 ps shift at FF
+     - none after 14 iterations (13 min)
+     - 1 router violation (M4 spacing); DRC and LVS pass
+     - 53,348
+     - 31,553 (synthesized)
+     - flow_t11.rst
    * - bench r1
      - top bench
      - 11 runs

@@ -28,74 +28,54 @@ retiming magenta, admission red, registers dark green, ring node purple).
 as run p8 (SLVT clock tree, 25 ps of hold margin in its flow, frozen outline)
 and gives SIGNOFF PASS with 27 checks passing, setup +34.7 ps and hold
 +12.9 ps, recorded with `--record` (runs/signoff.csv). It was built in the
-working checkout, not from a clean one. The top's last signed-off layout is
-still run t8 (SIGNOFF FAIL, 24 checks passing, runs/signoff_r4.rst).
+working checkout, not from a clean one. The top's latest routed layout is run
+t11 (flow at 49d4085, RTL at 9d4f3e6, partition p8, working checkout, no
+timing ECO): SIGNOFF FAIL with 24 checks passing (runs/flow_t11.rst). Figures
+below are from t11 unless a run is named.
 
-Since t8 the top has changed in three ways, and run t9 is the first to carry
-all of them:
+Since t8 the top has the fix of DR-22 (a forecast link-write hold and a
+20-entry spill queue), the allocator change of DR-24, a link controller
+restructured for 900 MHz, a clock trunk placed from the floorplan with its
+taps balanced after the tree (`clock_trunk.tcl`, `clock_balance.tcl`), and a
+flow that times the registers behind the clock gates in shift mode. Runs t9
+and t10 stopped at global routing: the placer spread about 550 of the link
+controller's registers from a crowded west channel through the gaps between
+the partitions into the MAC strip, routing detoured around the partitions,
+and nets into the partitions' pins went unbuffered, since the partitions'
+views carry no slew limit (runs/flow_t9.rst). For t11 the west channel was
+widened from 23.00 to 28.17 um at the east strip's expense, the gaps were
+closed to cells, and the flow sets the kit's 320 ps slew limit on the design
+after the tree. Global routing then took 13 minutes instead of 64 with no
+overflow, and setup at global routing was -35.0 ps after repair (t10:
+-559.6 ps).
 
-- RTL: DR-22 is fixed (the link-write hold now comes from a forecast two
-  edges ahead, with a 20-entry spill queue; `make sim-link-worst` passes at
-  the real depth), DR-24 is fixed in the allocator, and the top's
-  assertions no longer arm before reset (random start 14). See RTL freeze.
-- Clock: the tree builder's single tree is replaced by a trunk placed from
-  the floorplan, with taps balanced after the tree (`clock_trunk.tcl`,
-  `clock_balance.tcl`; the specification, Clock tree implementation;
-  runs/clock_trunk_r1.rst). On t8's placement the tree stage went from a
-  latest register at 813 ps to sinks from 474 to 520 ps (estimated).
-- The flow times the registers behind the clock gates in shift mode: it
-  reads a copy of the kit's sequential Liberty without the gates' `when`
-  conditions, generated at run time by `flow/scripts/icg_liberty.sh`.
-
-Run t9's tree stage (its own placement, slow corner, estimated) gave a
-balance target of 558 ps and sinks from 498 to 626 ps, worse than the trial on
-t8's placement: about 580 of the link controller's registers (most of the new
-spill queue) were placed in the MAC strip west of the partitions and in the
-gaps between them, far from their taps and from the link banks. Setup after
-the tree's repair was -70.9 ps on 69 endpoints (the link controller's refill
-word and spill queue), and the hold repair at FF put in 10,908 buffers in
-func and 4,300 in shift: the data banks hang on a free-tree leaf whose
-arrival at FF came about 44 ps after their gated write-data registers. These
-are the next steps (Open, below). Global routing's overflow stopped falling
-(1,015 GCells after 15 iterations, in the west channel and the spine at y 100
-to 200 um), and t9 was stopped there (runs/flow_t9.rst).
-
-Run t10 (flow at da35f67, RTL at 9d4f3e6) has the link controller restructured
-for 900 MHz and the data banks clocked from their gates' inputs again. At
-placement setup was +27.8 ps with ideal clocks (t9: -126 ps); after the tree's
-repair setup was met (estimated), and hold repair at FF put in 2,079 buffers in
-func and 4,245 in shift (t9: 10,908 and 4,300). Its tree stage gave a target of
-533 ps and sinks from 454 to 588 ps, spread by the spill queue's registers,
-which were again placed in the MAC strip and the partition gaps. Global
-routing's overflow fell to 176 GCells after 10 iterations and to none after
-30 (64 minutes; t9: 1,015 after 15). With global-route parasitics, though,
-setup read -654 ps at `u_port0/wr_resp_ptr[3]` with 1,836 failing endpoints,
-and -559.6 ps on 620 after that stage's repair. The worst path
-(runs/flow_t9.rst) is one unbuffered 157 fF net from an allocator register in
-the north spine to partition 0's pin (1,071 ps of wire), clocked late because
-the north trunk hubs' nets are much slower on their global routes (121 and
-81 ps) than the placement estimate. t10 was not
-routed further before this stop. Taps for those registers (commit
-7f45e4a, after t10's tree stage) give sinks from 487 to 530 ps on t10's
-placement (estimated); no run has routed them yet.
+Against t8, sign-off on t11 reads setup -66.3 ps (t8 -78.8), hold -69.3 ps
+func and -78.2 ps shift at FF (t8 -146 and -190), port skew 105 ps against
+55.5 (t8 132), 28 clock pins over the 60 ps slew at TT (t8 47) and 22 pins
+over the slew limit at SS (t8 173). Routing left one M4 spacing violation at
+data bank 3's pin. The top's clk_core registers are clocked at 453 to 660 ps
+and the partitions' at 463 to 525 ps (flat, slow corner), and clock
+insertion passes 5 of its 8 checks. The timing ECO on the routed database
+(`make top-eco`) has not been run on t11; its last run, on t8, is in
+runs/eco_t8_r2.rst.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top -78.8 ps (342 endpoints, signoff), flat -95.1 ps; t7e -52.1 ps | p8, t8, t7e |
-| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top -146 ps func, -185 ps shift (-190 ps at SS; routed clock spread); t7e -36 ps func, -128 ps shift (-147 ps at SS) | p8, t8, t7e |
-| Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p7, t8 |
-| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 653 ps, top's up to 872 ps, SRAM pins up to 748 ps (t7e: 581 ps, passes); divided up to 800 ps | t8, t7e |
-| Skew 100 ps in each domain, across both levels | clk_half 75, clk_ring 47 ps pass; clk_core 430, clk_qtr 110 ps | t8 |
-| Dequeue loop within 6 cycles | head slot written at edge 5 | t8 |
-| SLVT at most 28% of cells | 4.1% over the hierarchy | t8 |
-| Utilization 58% partition, 52% top | 56.8%, 52.8% | p7, t8 |
-| Channels at most 12 um, outline about 1:1.6 | 8.67 um, 1.59 | t8 |
-| Routing layers, DRC, LVS | partition clean; top routing clean, LVS and DRC pass | p7, t8 |
-| IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 1.27% (400 bump points a rail, an assumed 25 um array) | p7, t8 |
-| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 27/30, 20/20 | p7, t8 |
-| Coverage 90% of lines and branches | 99.7% / 99.0% partition (p5), 99.5% / 99.1% top (t8) | p5, t8, CI |
-| Scan shift through every chain | pass on both routed levels (the top's with the trace bound of 044e439) | p7, t8 |
-| Ten divider outputs on one clk_core edge; no unknown control output after reset | pass, pass | `sim-divider`, `sim-fourstate` |
+| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top -66.3 ps (211 endpoints, signoff), flat -71.0 ps | p8, t11 |
+| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top -69.3 ps func, -78.2 ps shift (at SS -41.0 and -53.3 ps) | p8, t11 |
+| Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p8, t11 |
+| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 525 ps, top's up to 660 ps, SRAM pins up to 600 ps; clk_half up to 638 ps and clk_qtr up to 626 ps pass | t11 |
+| Skew 100 ps in each domain, across both levels | clk_half 69, clk_qtr 83, clk_ring 57 ps pass; clk_core 207 ps | t11 |
+| Dequeue loop within 6 cycles | head slot written at edge 5 | t11 |
+| SLVT at most 28% of cells | 5.0% over the hierarchy | t11 |
+| Utilization 58% partition, 52% top | 56.8%, 54.7% (the frozen outline with the larger RTL) | p8, t11 |
+| Channels at most 12 um, outline about 1:1.6 | 8.67 um, 1.59 | t11 |
+| Routing layers, DRC, LVS | partition clean; top: one M4 spacing left by the router, DRC and LVS pass | p8, t11 |
+| IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 1.39% (400 bump points a rail, an assumed 25 um array) | p7, t11 |
+| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 | p7, t11 |
+| Coverage 90% of lines and branches | 99.7% / 99.0% partition (p5), 98.9% / 98.0% top | p5, t11 |
+| Scan shift through every chain | pass on both routed levels | p7, t11 |
+| Ten divider outputs on one clk_core edge; no unknown control output after reset | pass, pass | `sim-divider`, `sim-fourstate`, t11 |
 
 ## RTL freeze
 
@@ -133,30 +113,31 @@ current netlists. They hold the specification's die-area goals.
 Closed:
 
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
-- The partition: SIGNOFF PASS in run p8 (27 checks, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone).
-- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8). The top passed 24 checks in t8, among them routing, DRC, LVS, rtl, equiv, gatesim, mutants, levels, goals and IR drop (1.27% against 1.7%).
-- The top's clock structure: a trunk placed from the floorplan with its taps balanced after the tree (the specification, Clock tree implementation), judged at the tree stage on t8's placement (runs/clock_trunk_r1.rst).
+- The partition: SIGNOFF PASS in run p8 (27 checks, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone), and again with the present bench and RTL after t11 (28 checks; the top's levels check, which had failed on t11 because the partition's report predated the link controller's last change, then passes).
+- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8). The top passed 24 checks in t8, and 24 again in t11 (working checkout), among them DRC, LVS, rtl, equiv, gatesim, mutants, coverage, goals and IR drop (1.39% against 1.7%).
+- The top's clock structure: a trunk placed from the floorplan with its taps balanced after the tree (the specification, Clock tree implementation; runs/clock_trunk_r1.rst). Routed in t11, it passes the divided clocks' insertion and every divided skew, and brings the top's clk_core registers to 453 to 660 ps (t8: 504 to 872 ps).
+- The top's floorplan after t9 and t10: a wider west channel and closed partition gaps, with which global routing converged in 13 minutes (runs/flow_t11.rst).
 - Shift-mode timing the flow can see: the flow and flat timing read a sequential Liberty without the clock gates' `when` conditions (`flow/scripts/icg_liberty.sh`, seen to refuse a Liberty with none).
 - Frozen outlines in each level's configuration, within the specification's die-area goals.
 - Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, both run on t8 and seen to fail on a wrong input (doc/integration.rst, runs/pin_latency_t8.txt).
 - Top bench: assertions arm after 24 core edges of reset (random start 14 passes). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list and link-queue proofs, floorplan.
-- CI (`bash .ci/run`) passes from a clean checkout with an empty HOME (last run at 49d08cf: 18 steps, 23 min 12 s; the commit after it changes records only).
+- CI (`bash .ci/run`) passes from a clean checkout with an empty HOME (last run at 49d4085: 18 steps, 22 min 59 s).
 
 Open, each in signoff/pending with its figure:
 
-- Top timing, clocks and electrical: t8's figures stand (setup -78.8 ps, hold -146 ps func and -190 ps shift, port skew 132 ps, 173 slew misses). Run t9 carries the new RTL and clock structure; at its tree stage sinks spread from 498 to 626 ps (estimated) and setup was -70.9 ps.
-- The link controller after DR-22: its refill word and spill queue miss 900 MHz (-75 and -126 ps at placement, ideal clocks), and most of the spill queue was placed in the MAC strip west of the partitions. An RTL restructuring is the next step, then keeping those registers near the link banks.
-- Data-bank clock taps: a free-tree leaf next to the bank arrives after the bank's gated write-data registers at FF, so the hold repair put in about 15,000 buffers in t9. The tap must be chosen against both corners.
-- The timing ECO (`make top-eco`) is not in `make signoff`; making its routing incremental is in hand.
+- Top timing, clocks, electrical and routing (t11): setup -66.3 ps at SS (the link controller's refill word, and the partition-to-top dequeue path in flat timing), hold -69.3 ps func and -78.2 ps shift at FF, port skew 105 ps against 55.5 ps, 28 clock pins over 60 ps at TT, 22 pins over the slew limit at SS, and one M4 spacing at data bank 3's pin. The partitions' registers are clocked about 100 ps ahead of the top's mean, and the write-data registers behind data bank 2's gate latest (660 ps). The next steps are a balance of the trunk's taps on the routed clock and the timing ECO on t11 (runs/flow_t11.rst).
+- Clock insertion (t11): clk_core flops up to 660 ps and SRAM clock pins up to 600 ps against 595, clk_core skew 207 ps across the hierarchy.
+- The timing ECO (`make top-eco`) is not in `make signoff` and has not been run on t11.
+- The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Top record check: the top's figures move from the recorded t7 run until a passing run is recorded.
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
-- Bench: the strict run fails at seeds 54 and 55 (before DR-24's change too); the other units' assertions still arm on any low reset level.
-- Three mutants survive the top's bench (27 of 30 and 20 of 20 caught). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
-- Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run; at the pins it makes `mac0_ready` fall 2 core cycles before the other ports' at a core reset, which the interface does not rule on.
-- The specification's utilization target for the top (52%) with the frozen outline: the RTL changes above add about 3% of cell area, which has not been measured against the target on a placed run yet.
+- Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst). The other units' assertions still arm on any low reset level.
+- A new mutant survives the top's bench in t11: bit 0 of the allocator's cell count of a bank inverted (`rtl/top_wr_alloc.sv:251`), which steers only the bank preference of DR-24. No bench check catches it yet.
+- Three further mutants survive the top's bench (26 of 30 and 20 of 20 caught in t11, 27 of 30 in t8). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
+- Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run. At the pins it moves only the cycle in which `macN_ready` reacts, never the edge, so the interface's rule on the MAC pins' edges, which the bench checks, does not catch it, and the interface has no rule that would (runs/mutant_half_r1.rst).
 - `flow/scripts/pre_grt.tcl`'s clock-layer setting changed little in the partition (the specification, Clock tree implementation).
-- Both levels are above the planned cell counts (partition 36,460 against 24,000; top 53,357 against 18,000 after the RTL changes above).
+- Both levels are above the planned cell counts (partition 36,460 against 24,000; top 53,348 against 18,000 after the RTL changes above).
 
 ## Using it
 
