@@ -155,11 +155,12 @@ counts it, the port's budget, and the difference from the 595 ps to which the
 MAC and the scheduler are balanced. The MAC registers sit in the partitions
 and the egress, credit and ``div_start_out`` registers in the top.
 
-On run t8 (runs/pin_latency_t8.txt) the SS figures were these. They come from
-the tree that run t8 built, which the top's clock trunk has since replaced, so
-they show the report's form more than the block's final values.
+On run t11 (runs/pin_latency_t11.txt), the latest routed top, the SS
+figures are these. The top is not signed off, and its clock will be balanced
+again, so they show the report's form and the present spread rather than the
+block's final values (t8's figures are in runs/pin_latency_t8.txt).
 
-.. list-table:: Port register latency at SS, run t8
+.. list-table:: Port register latency at SS, run t11
    :header-rows: 1
 
    * - Group
@@ -168,24 +169,24 @@ they show the report's form more than the block's final values.
      - Mean less 595 ps
    * - ``mac0_`` to ``mac3_`` inputs
      - 269 a port
-     - 603 to 643
-     - +8 to +48
+     - 471 to 518
+     - -124 to -77
    * - ``egr_`` outputs
      - 281
-     - 730 (663 to 842)
-     - +135
+     - 605 (474 to 653)
+     - +10
    * - ``egr_credit``
      - 8
-     - 698
-     - +103
+     - 473
+     - -122
    * - ``div_start_out``
      - 1
-     - 681
-     - +86
+     - 581
+     - -14
 
 The MAC and the scheduler should take the mean of each group as the slice's
 latency at that interface and balance their own registers to it, within the
-port budget's margin. At FF the groups' means lie 93 to 190 ps below
+port budget's margin. At FF (run t11) the groups' means lie 153 to 315 ps below
 595 ps, since 595 ps is a slow-corner figure. The top's Liberty (see Views)
 relates the MAC pins to clk_core, so the chip's timing must apply the
 multicycle constraints of the hand-off SDC.
@@ -203,8 +204,8 @@ Views
 
 ``make handoff`` writes the views from the final databases of both levels into
 ``build/handoff`` with a manifest (file, size, sha256, commit and run). A
-missing input or a failed step stops it. The views of run t8 were built this
-way; nothing of it is committed.
+missing input or a failed step stops it. The views of runs t8 and t11 were
+built this way; nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
