@@ -93,8 +93,8 @@ it. These have been made since, all in the top:
 The RTL is frozen again at this last change. It has passed `make sim-link-worst`
 (and its four broken copies), `make formal` (the link queue's proof now on z3,
 since yices did not finish its base case), the top bench and the four-state
-simulation, and it was placed, routed and signed off as run t10 (to global
-routing) and t11 (to GDS, SIGNOFF FAIL). The partition's RTL has not changed
+simulation, and it was placed and routed in run t10 (to global
+routing) and t11 (to GDS, SIGNOFF FAIL at sign-off). The partition's RTL has not changed
 since 37a2fa6.
 
 The outlines are frozen in each level's configuration
