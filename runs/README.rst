@@ -306,6 +306,17 @@ and from the routed and extracted layout from p4 on.
      -
      - survives (59 of 60, as the real RTL); no interface rule catches it at the pins
      - mutant_half_r1.rst
+   * - mutant alloc r1
+     - top bench
+     - allocator bank count bit 0 inverted, 12 runs and workload seeds 1 to 100, without assertions
+     -
+     -
+     -
+     -
+     -
+     -
+     - survives the 12 runs; 5 of 100 workload seeds fail against it, none on the real RTL
+     - mutant_alloc_r1.rst
 
 Own checks, each seen to fail once on a bad input:
 
