@@ -16,12 +16,13 @@ include mk/handoff.mk
 model:
 	$(MAKE) -C model
 
-# proofs of the free list, one task a bank and a cover run, and of the link
-# queue's lookup (design review DR-23 and DR-27)
+# proofs of the free list, one task a bank and a cover run, of the link
+# queue's lookup (design review DR-23 and DR-27) and of the allocator's count
+# of cells in use per bank
 FORMAL_TASKS := bank0 bank1 bank2 bank3 bank4 bank5 bank6 bank7 cover
 LINK_QUEUE_TASKS := prove cover
 
-formal: formal-link-queue-refuses
+formal: formal-link-queue-refuses formal-wr-alloc-refuses
 	mkdir -p $(BUILD)/formal
 	cd formal && for task in $(FORMAL_TASKS); do \
 	  sby -f -d $(abspath $(BUILD))/formal/free_list_$$task free_list.sby $$task || exit 1; \
@@ -29,6 +30,7 @@ formal: formal-link-queue-refuses
 	cd formal && for task in $(LINK_QUEUE_TASKS); do \
 	  sby -f -d $(abspath $(BUILD))/formal/link_queue_$$task link_queue.sby $$task || exit 1; \
 	done
+	cd formal && sby -f -d $(abspath $(BUILD))/formal/wr_alloc_count wr_alloc_count.sby
 
 # The link-queue proof must fail on a copy whose lookup takes the oldest match.
 LINK_QUEUE_BAD := $(BUILD)/formal/link_queue_bad
@@ -41,6 +43,19 @@ formal-link-queue-refuses:
 	sed 's|^\.\./rtl/top_link_queue.sv|top_link_queue.sv|' formal/link_queue.sby > $(LINK_QUEUE_BAD)/link_queue.sby
 	cd $(LINK_QUEUE_BAD) && ! sby -f -d run link_queue.sby prove
 	grep -q "Assert failed" $(LINK_QUEUE_BAD)/run/logfile.txt
+
+# The count proof must fail on a copy that inverts bit 0 of bank 6's count as
+# it enters the update.
+WR_ALLOC_BAD := $(BUILD)/formal/wr_alloc_bad
+formal-wr-alloc-refuses:
+	rm -rf $(WR_ALLOC_BAD) && mkdir -p $(WR_ALLOC_BAD)
+	sed 's/bank_cells\[b\] <= bank_cells\[b\] + /bank_cells[b] <= (b == 6 ? bank_cells[b] ^ 9'"'"'d1 : bank_cells[b]) + /' \
+	  rtl/top_wr_alloc.sv > $(WR_ALLOC_BAD)/top_wr_alloc.sv
+	! cmp -s rtl/top_wr_alloc.sv $(WR_ALLOC_BAD)/top_wr_alloc.sv
+	cp formal/wr_alloc_count_props.sv $(WR_ALLOC_BAD)/
+	sed 's|^\.\./rtl/top_wr_alloc.sv|top_wr_alloc.sv|' formal/wr_alloc_count.sby > $(WR_ALLOC_BAD)/wr_alloc_count.sby
+	cd $(WR_ALLOC_BAD) && ! sby -f -d run wr_alloc_count.sby
+	grep -q "Assert failed" $(WR_ALLOC_BAD)/run/logfile.txt
 
 # testbench at both levels
 bench:
@@ -158,5 +173,5 @@ sim-free-list:
 
 .PHONY: help model bench bench-port coverage ci early-port early-top early-top-placed check-floorplan-port \
 	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate sim-link-worst sim-link-worst-refuses \
-	sim-free-list formal \
+	sim-free-list formal formal-link-queue-refuses formal-wr-alloc-refuses \
 	sim-scan sim-scan-port sim-scan-top sim-scan-placed sim-scan-refuses signoff power-sources

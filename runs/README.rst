@@ -317,6 +317,17 @@ and from the routed and extracted layout from p4 on.
      -
      - survives the 12 runs; 5 of 100 workload seeds fail against it, none on the real RTL
      - mutant_alloc_r1.rst
+   * - formal wr_alloc r1
+     - allocator
+     - bank count proof, k-induction at depth 3 (yices)
+     -
+     -
+     -
+     -
+     -
+     -
+     - proven; fails on the bank-count mutant
+     - formal_wr_alloc_r1.rst
 
 Own checks, each seen to fail once on a bad input:
 

@@ -133,7 +133,7 @@ Open, each in signoff/pending with its figure:
 - Top record check: the top's figures move from the recorded t7 run until a passing run is recorded.
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
 - Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst). The other units' assertions still arm on any low reset level.
-- A new mutant survives the top's bench in t11: bit 0 of the allocator's cell count of a bank inverted (`rtl/top_wr_alloc.sv:251`), which steers only the bank preference of DR-24. No bench check catches it yet.
+- A new mutant survives the top's bench in t11: bit 0 of the allocator's cell count of a bank inverted (`rtl/top_wr_alloc.sv:251`), which steers only the bank preference of DR-24. It shows at the pins only at 5 of 100 workload seeds, and the bench does not reach inside the design (runs/mutant_alloc_r1.rst). The specification's counting rule is now proven on the allocator by `make formal`, and the proof fails on this mutant (runs/formal_wr_alloc_r1.rst).
 - Three further mutants survive the top's bench (26 of 30 and 20 of 20 caught in t11, 27 of 30 in t8). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
 - Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run. At the pins it moves only the cycle in which `macN_ready` reacts, never the edge, so the interface's rule on the MAC pins' edges, which the bench checks, does not catch it, and the interface has no rule that would (runs/mutant_half_r1.rst).
 - `flow/scripts/pre_grt.tcl`'s clock-layer setting changed little in the partition (the specification, Clock tree implementation).
@@ -158,7 +158,7 @@ flow; a link to a cache folder is fine.
 | `make bench`, `make coverage` | `signoff` bench and coverage checks |
 | `make flat-timing`, `make clock-insertion`, `make check-targets` | Flat timing with the ratio-domain report, insertion and skew across both levels, and the targets `signoff` does not measure |
 | `make sim-scan`, `make sim-divider`, `make sim-fourstate` | Scan shift through every chain, divider start, four-state reset |
-| `make formal`, `make sim-free-list`, `make sim-link-worst` | Free-list proof and collision case (DR-23), link-write queue worst case and hold (DR-22), each also run on broken copies that must fail |
+| `make formal`, `make sim-free-list`, `make sim-link-worst` | Free-list proof and collision case (DR-23), the link queue's lookup and the allocator's bank count, link-write queue worst case and hold (DR-22), each also run on broken copies that must fail |
 | `make power-sources` | Bump feed points for the top's IR-drop analysis, spliced into signoff/itm_top.toml |
 | `make model` | Murphi models of the buffer manager (outside CI) |
 
