@@ -240,6 +240,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - 31,553 (synthesized)
      - flow_t11.rst
+   * - t11 ECO
+     - top
+     - the commands of make top-eco on a copy of t11 (separate checkout at 49d4085), sign-off without a lock to compare
+     - -92.4 (210 endpoints, signoff)
+     - -3.568 (signoff, SS)
+     - -6.4 ps func, -8.3 ps shift (worst of the corners)
+     - 
+     - 0 router violations; DRC and LVS pass
+     - 53,348
+     - 8,862 cells
+     - eco_t11_r1.rst
    * - bench r1
      - top bench
      - 11 runs

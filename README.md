@@ -55,9 +55,15 @@ func and -78.2 ps shift at FF (t8 -146 and -190), port skew 105 ps against
 over the slew limit at SS (t8 173). Routing left one M4 spacing violation at
 data bank 3's pin. The top's clk_core registers are clocked at 453 to 660 ps
 and the partitions' at 463 to 525 ps (flat, slow corner), and clock
-insertion passes 5 of its 8 checks. The timing ECO on the routed database
-(`make top-eco`) has not been run on t11; its last run, on t8, is in
-runs/eco_t8_r2.rst.
+insertion passes 5 of its 8 checks.
+
+The timing ECO's commands (`make top-eco`) were then run by hand on a copy of
+t11 in a separate checkout (runs/eco_t11_r1.rst). Sign-off of that result
+gives SIGNOFF OPEN with 25 checks passing: routing passes, hold is within
+9 ps in every mode and corner, but setup is -92.4 ps, since the ECO's first
+session moves SRAM clock pins to other taps and the later sessions repair
+against estimated clocks. That result is not in the working build and was
+not recorded, so the figures here stay those of t11.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -128,7 +134,7 @@ Open, each in signoff/pending with its figure:
 
 - Top timing, clocks, electrical and routing (t11): setup -66.3 ps at SS (the link controller's refill word, and the partition-to-top dequeue path in flat timing), hold -69.3 ps func and -78.2 ps shift at FF, port skew 105 ps against 55.5 ps, 28 clock pins over 60 ps at TT, 22 pins over the slew limit at SS, and one M4 spacing at data bank 3's pin. The partitions' registers are clocked about 100 ps ahead of the top's mean, and the write-data registers behind data bank 2's gate latest (660 ps). The next steps are a balance of the trunk's taps on the routed clock and the timing ECO on t11 (runs/flow_t11.rst).
 - Clock insertion (t11): clk_core flops up to 660 ps and SRAM clock pins up to 600 ps against 595, clk_core skew 207 ps across the hierarchy.
-- The timing ECO (`make top-eco`) is not in `make signoff` and has not been run on t11.
+- The timing ECO (`make top-eco`) is not in `make signoff`. On a copy of t11 it closed hold to within 9 ps and cleared the router's spacing, but took setup from -66.3 to -92.4 ps (runs/eco_t11_r1.rst).
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Top record check: the top's figures move from the recorded t7 run until a passing run is recorded.
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
