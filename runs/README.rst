@@ -249,7 +249,7 @@ and from the routed and extracted layout from p4 on.
      - 
      - 0 router violations; DRC and LVS pass
      - 53,348
-     - 8,862 cells
+     - 8,862 (cell area, signoff)
      - eco_t11_r1.rst
    * - bench r1
      - top bench
