@@ -38,7 +38,7 @@ Since t8 the top has the fix of DR-22 (a forecast link-write hold and a
 restructured for 900 MHz, a clock trunk placed from the floorplan with its
 taps balanced after the tree (`clock_trunk.tcl`, `clock_balance.tcl`), and a
 flow that times the registers behind the clock gates in shift mode. Runs t9
-and t10 stopped at global routing: the placer spread about 550 of the link
+and t10 were not routed to the end: the placer spread about 550 of the link
 controller's registers from a crowded west channel through the gaps between
 the partitions into the MAC strip, routing detoured around the partitions,
 and nets into the partitions' pins went unbuffered, since the partitions'
