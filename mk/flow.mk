@@ -2,7 +2,9 @@
 # A stage reruns when the content of its inputs changes, not their dates.
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 8
+# Placement, the tree and routing repeat exactly only at one thread count; the
+# signed-off partition (p8) and the top's runs since t11 ran at 7.
+FLOW_THREADS ?= 7
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 FLOW_PYTHON := python3
 
