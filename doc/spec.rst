@@ -1179,14 +1179,29 @@ repair never saw them.
 ``flow/scripts/report_clocks.tcl`` reports the mean arrival, slack and latency
 range of each clock after the tree, one corner a session.
 
-After routing, ``make top-eco`` (``flow/itm_top/eco.tcl``, not yet part of
-``make signoff``) can move an SRAM's clock pin to a buffer of its own beside
-the pin, fed from the free tree net whose estimated arrival comes nearest
-to 40 ps before the SRAM's earliest input register
-(``flow/itm_top/eco_sram_taps.tcl``), and then repairs slew, setup and hold
-one corner and mode a session before routing every net again. Tried on t7
-(run t7e), the SRAM clock pins' insertion passed; hold in shift mode did not
-close (runs table, run t7e).
+After routing, ``make top-eco`` (``flow/itm_top/eco.tcl``), which ``make
+signoff`` runs after the top's route, works in two phases on the routed
+database, one corner and mode a session, each session after an extraction of
+its own. The first phase edits the clock on the routed wires
+(``flow/itm_top/eco_clock.tcl``): a leaf buffer whose input comes more than
+30 ps after the median of its tap's leaves gets a feed of its own from its
+parent's input net; a leaf net whose latest clock pin has a slew over 65 ps
+at SS is split; and each register tap's mean register arrival is brought to
+575 ps (+/- 12 ps; slow corner, late arrival with the derate, 20 ps inside
+the 595 ps insertion limit) by adding delay buffers ahead of the tap or
+taking off those that the tree stage put there. The tree stage balanced the
+taps on estimated wires; on run t11's routed wires their means came at 480 to
+612 ps. Its nets are routed before the second phase, which sizes up the
+drivers of slew and capacitance misses (or, where no larger size may be
+used, puts a buffer after them), repairs setup at SS, then hold at FF and SS
+in both modes, then setup again, and routes the nets it changed. Sessions
+that follow a change read the changed nets from placement estimates, so a
+third phase repeats the second on the routes that those nets got (in run
+t11e, data bank 3's clock net, rerouted in the second phase, came out with
+121 ps of wire at FF and left 244 hold misses at the bank's inputs). The SRAMs' clock pins stay on the taps that the tree stage gave
+them: moving them to other taps in the ECO (runs t7e and the t11 ECO of
+runs/eco_t11_r1.rst) cost setup, since the later sessions timed their new
+clock nets from estimates only.
 
 Floorplan
 ---------

@@ -236,38 +236,61 @@ $(TOP_WORK)/stamps/route.done: $(TOP_WORK)/stamps/route.hash
 top-route: $(TOP_WORK)/stamps/route.done
 
 # top: timing ECO on the routed database (flow/itm_top/eco.tcl), one corner
-# and mode a session, each after an extraction of its own; then the changed
-# nets are routed (in a new session after DRT-1231, three at most), and fill,
+# and mode a session, each after an extraction of its own, in three phases.
+# The first edits the clock tree on the routed wires (eco_clock.tcl) and
+# routes its nets; the second repairs slew, capacitance, setup and hold on
+# the clock's extracted wires; the third repeats the second on the routes
+# that the second's nets got, which its sessions could only estimate (in run
+# t11e an SRAM clock net rerouted there came out with 121 ps of wire and left
+# 244 hold misses at FF). Each phase ends with the detailed routing of the
+# nets it changed (in a new session after DRT-1231, three at most). Fill,
 # the final report and GDS follow. It replaces the top's 5_route.odb and
-# 6_final files. Not yet part of `make signoff`: it has not been run through
-# to sign-off.
-TOP_ECO_SCRIPTS := flow/itm_top/eco.tcl flow/itm_top/eco_sram_taps.tcl flow/itm_top/layer_rc.tcl \
+# 6_final files, and make signoff runs it after the top's route.
+#   ECO_CLOCK_SETTINGS: the register taps' target mean and tolerance, the clock
+#   pin slew above which a leaf is split and the lateness at which a leaf gets
+#   a new feed (ps, slow corner, late arrivals with the derate; 575 leaves
+#   20 ps to the 595 ps insertion limit); ITM_ECO_SLEW_PS is the slew limit
+#   of the sizing in the first repair session, 20 ps below the kit's 320 ps.
+TOP_ECO_SCRIPTS := flow/itm_top/eco.tcl flow/itm_top/eco_clock.tcl flow/itm_top/layer_rc.tcl \
 	flow/sdc/itm_top_func.sdc flow/sdc/itm_top_shift.sdc
-ECO_RUN = $(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/itm_top/eco.tcl) ITM_NETS=$(TOP_RESULTS)/eco_nets.txt
+ECO_SETTINGS := ITM_ECO_CLOCK_TARGET_PS=575 ITM_ECO_CLOCK_TOLERANCE_PS=12 ITM_ECO_CLOCK_SLEW_PS=65 \
+	ITM_ECO_CLOCK_LATE_PS=30 ITM_ECO_SLEW_PS=300
+ECO_RUN = $(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/itm_top/eco.tcl) ITM_NETS=$(TOP_RESULTS)/eco_nets.txt $(ECO_SETTINGS)
+ECO_CLOCK_STEPS := clock
 ECO_STEPS := slow_func fast_func fast_shift slow_shift slow_hold slow_setup
 
 $(TOP_WORK)/stamps/eco.hash: FORCE $(TOP_WORK)/stamps/route.done
-	$(call content_hash,$(TOP_WORK)/stamps/route.hash $(TOP_ECO_SCRIPTS) flow/itm_top/backend.mk,$(ECO_RUN) $(ECO_STEPS))
+	$(call content_hash,$(TOP_WORK)/stamps/route.hash $(TOP_ECO_SCRIPTS) flow/itm_top/backend.mk,$(ECO_RUN) $(ECO_CLOCK_STEPS) / $(ECO_STEPS) / final)
 
 $(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
-	rm -f $(TOP_RESULTS)/eco_nets.txt $(TOP_RESULTS)/5_eco_*
+	rm -f $(TOP_RESULTS)/eco_nets.txt $(TOP_RESULTS)/5_eco_* $(TOP_LOGS)/5_4_eco_*
 	last=$(TOP_RESULTS)/5_route_pre_eco.odb; \
-	for step in $(ECO_STEPS); do \
-		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${step}_extract ITM_ECO_STEP=extract \
-			ITM_ODB=$$last ITM_SPEF=$(TOP_RESULTS)/5_eco_$$step.spef || exit 1; \
-		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$$step ITM_ECO_STEP=$$step ITM_SPEF=$(TOP_RESULTS)/5_eco_$$step.spef \
-			ITM_ODB=$$last ITM_OUT=$(TOP_RESULTS)/5_eco_$$step.odb || exit 1; \
-		last=$(TOP_RESULTS)/5_eco_$$step.odb; \
-	done; \
-	rm -f $(TOP_RESULTS)/5_route.odb; \
-	for round in 1 2 3; do \
-		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route_$$round ITM_ECO_STEP=route ITM_ECO_DRC=$(TOP_REPORTS)/eco_drc.rpt \
-			ITM_ODB=$$last ITM_RETRY=$(TOP_RESULTS)/5_eco_route_$$round.odb ITM_OUT=$(TOP_RESULTS)/5_route.odb && break; \
-		test -f $(TOP_RESULTS)/5_eco_route_$$round.odb || exit 1; \
-		last=$(TOP_RESULTS)/5_eco_route_$$round.odb; \
-	done; \
-	test -f $(TOP_RESULTS)/5_route.odb
+	for phase in clock repair final; do \
+		case $$phase in \
+			clock) steps="$(ECO_CLOCK_STEPS)"; out=$(TOP_RESULTS)/5_eco_clock_routed.odb ;; \
+			repair) steps="$(ECO_STEPS)"; out=$(TOP_RESULTS)/5_eco_repair_routed.odb ;; \
+			final) steps="$(ECO_STEPS)"; out=$(TOP_RESULTS)/5_route.odb ;; \
+		esac; \
+		rm -f $(TOP_RESULTS)/eco_nets.txt $$out; \
+		for step in $$steps; do \
+			$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${phase}_$${step}_extract ITM_ECO_STEP=extract \
+				ITM_ODB=$$last ITM_SPEF=$(TOP_RESULTS)/5_eco_$${phase}_$$step.spef || exit 1; \
+			$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${phase}_$$step ITM_ECO_STEP=$$step \
+				ITM_SPEF=$(TOP_RESULTS)/5_eco_$${phase}_$$step.spef \
+				ITM_ODB=$$last ITM_OUT=$(TOP_RESULTS)/5_eco_$${phase}_$$step.odb || exit 1; \
+			last=$(TOP_RESULTS)/5_eco_$${phase}_$$step.odb; \
+		done; \
+		for round in 1 2 3; do \
+			$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route_$${phase}_$$round ITM_ECO_STEP=route \
+				ITM_ECO_DRC=$(TOP_REPORTS)/eco_drc_$$phase.rpt ITM_ODB=$$last \
+				ITM_RETRY=$(TOP_RESULTS)/5_eco_route_$${phase}_$$round.odb ITM_OUT=$$out && break; \
+			test -f $(TOP_RESULTS)/5_eco_route_$${phase}_$$round.odb || exit 1; \
+			last=$(TOP_RESULTS)/5_eco_route_$${phase}_$$round.odb; \
+		done; \
+		test -f $$out || exit 1; \
+		last=$$out; \
+	done
 	grep -h '^eco:' $(TOP_LOGS)/5_4_eco_*.log > $(TOP_REPORTS)/eco_summary.txt
 	$(ORFS_TOP) do-finish
 	$(ORFS_TOP) do-gds

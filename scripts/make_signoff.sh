@@ -39,6 +39,8 @@ stage top_synth make top-synth || { wait; exit 1; }
 stage top_place make top-place || { wait; exit 1; }
 stage top_cts make top-cts || { wait; exit 1; }
 stage top_route make top-route || { wait; exit 1; }
+# timing ECO on the routed top: clock edits, then slew, setup and hold repair
+stage top_eco make top-eco || { wait; exit 1; }
 
 # The top's sign-off and the own checks read the finished layouts only.
 stage signoff_top signoff run signoff/itm_top.toml --out build/signoff/itm_top &

@@ -1,8 +1,11 @@
 # Timing ECO on the routed top: one corner and one mode a session
 #
 # ITM_ECO_STEP names the session:
-#   slow_func    SS, func: SRAM clock pins moved to a tap of their own, slew and
-#                capacitance repair, setup repair
+#   clock        SS, func: clock tree edits on the routed wires (eco_clock.tcl);
+#                its nets are routed before the repair sessions, so that those
+#                read the clock from extracted wires
+#   slow_func    SS, func: drivers of pins over the slew or capacitance limit
+#                sized up, setup repair
 #   fast_func    FF, func: hold repair
 #   fast_shift   FF, shift: hold repair
 #   slow_shift   SS, shift: hold repair
@@ -151,8 +154,8 @@ if {$step eq "route"} {
   exit
 }
 
-set corner [dict get {slow_func slow fast_func fast fast_shift fast slow_shift slow slow_hold slow slow_setup slow} $step]
-set mode [dict get {slow_func func fast_func func fast_shift shift slow_shift shift slow_hold func slow_setup func} $step]
+set corner [dict get {clock slow slow_func slow fast_func fast fast_shift fast slow_shift slow slow_hold slow slow_setup slow} $step]
+set mode [dict get {clock func slow_func func fast_func func fast_shift shift slow_shift shift slow_hold func slow_setup func} $step]
 foreach lib $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]) {
   read_liberty $lib
 }
@@ -168,9 +171,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # parasitics of the routed nets, as the sign-off extraction makes them. The
 # timer needs them from a SPEF: extract_parasitics alone leaves it without
 # (run t7's first try read hold -7.7 ps where sign-off read -118 ps).
-# (no estimate in the first session, whose database is routed in full: there
-# repair_design stops with EST-0104 after the estimate and the SPEF)
-if {$step ne "slow_func"} {
+# (no estimate in the sessions that follow a detailed route, whose database
+# is routed in full: there repair_design stopped with EST-0104 after the
+# estimate and the SPEF)
+if {$step ni {clock slow_func}} {
   estimate_parasitics -placement
 }
 read_spef $::env(ITM_SPEF)
@@ -180,6 +184,133 @@ proc worst {} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 worst
+
+# Drivers of pins over the slew or capacitance limit, sized up within their
+# family and threshold voltage. repair_design cannot serve here: without an
+# estimate it times with wire-load models (EST-0027) and sees none of the
+# misses that the extracted wires show (run t11's ECO: 22 slew misses before,
+# 23 after). ITM_ECO_SLEW_PS is the design's slew limit in this session, below
+# the kit's 320 ps, since the new cells' wires are not extracted yet.
+proc eco_bigger {master} {
+  if {![regexp {^(.+x)([0-9]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> stem size flat tail]} {
+    return ""
+  }
+  set best ""
+  set best_size 1000
+  foreach candidate [list $stem%d$flat$tail $stem%df$tail $stem%d$tail] {
+    for {set n [expr {$size + 1}]} {$n <= 24} {incr n} {
+      set name [format $candidate $n]
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set barred 1
+        }
+      }
+      if {$n < $best_size && !$barred && [[ord::get_db] findMaster $name] ne "NULL"} {
+        set best $name
+        set best_size $n
+      }
+    }
+  }
+  return $best
+}
+
+# A driver without a larger size (a scan flop, which the flow may not resize,
+# a partition's or an SRAM's pin, a cell of the largest size) gets a buffer
+# instead, a quarter of the way from it to its loads' centre, which then
+# drives the loads.
+set ::eco_buffers 0
+proc eco_buffer_driver {iterm} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {$load ne $iterm && [$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {![llength $loads]} {
+    return ""
+  }
+  set sx 0.0
+  set sy 0.0
+  foreach load $loads {
+    set box [$load getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set box [$iterm getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set x [expr {round($dx + 0.25 * ($sx / [llength $loads] - $dx))}]
+  set y [expr {round($dy + 0.25 * ($sy / [llength $loads] - $dy))}]
+  set name eco_slew_buffer_$::eco_buffers
+  incr ::eco_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
+  set new_net [odb::dbNet_create $block ${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $name
+}
+
+proc eco_size_violators {} {
+  set block [ord::get_db_block]
+  set_max_transition $::env(ITM_ECO_SLEW_PS) [current_design]
+  for {set round 0} {$round < 3} {incr round} {
+    set file $::env(ITM_OUT).violators_$round.rpt
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set drivers {}
+    set misses 0
+    foreach line [split [exec cat $file] \n] {
+      if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      incr misses
+      set pin [get_pins $pin_name]
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      }
+      if {[llength $pin] == 1} {
+        dict set drivers [get_full_name $pin] 1
+      }
+    }
+    note "$::step: round $round, $misses slew or capacitance misses at [dict size $drivers] drivers"
+    if {![dict size $drivers]} {
+      break
+    }
+    set sized 0
+    set buffered 0
+    foreach pin_name [dict keys $drivers] {
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set bigger [eco_bigger $master]
+      if {$bigger ne "" && ![string match {SDF*} $master] && ![string match {DFF*} $master]} {
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        incr sized
+      } elseif {[info exists ::eco_buffered($pin_name)]} {
+        # its net keeps the extracted load of the whole wire in this session
+        continue
+      } elseif {[set buffer [eco_buffer_driver $iterm]] ne ""} {
+        set ::eco_buffered($pin_name) $buffer
+        note "$::step: $pin_name ($master) buffered by $buffer"
+        incr buffered
+      } else {
+        note "$::step: $pin_name ($master) neither sized nor buffered"
+      }
+    }
+    note "$::step: round $round, $sized drivers sized up, $buffered buffered"
+    if {!$sized && !$buffered} {
+      break
+    }
+  }
+}
 
 # cells and net pins as they stand before the repair
 set before {}
@@ -207,9 +338,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-if {$step eq "slow_func"} {
-  source $::env(ITM_FLOW)/itm_top/eco_sram_taps.tcl
-  repair_design -verbose
+if {$step eq "clock"} {
+  source $::env(ITM_FLOW)/itm_top/eco_clock.tcl
+} elseif {$step eq "slow_func"} {
+  eco_size_violators
   worst
   repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
     -max_iterations $::env(ITM_REPAIR_ITERATIONS) -skip_buffer_removal -verbose

@@ -1,0 +1,323 @@
+# Clock ECO on the routed top: slow corner, func mode, extracted wires
+#
+# Sourced by eco.tcl in its session "clock", inside the incremental global
+# route. The tree stage balanced the trunk taps against estimated wires
+# (clock_balance.tcl); on run t11's routed wires the taps' register means
+# came at 480 to 612 ps (late arrival with the constraints' derate, slow
+# corner): the south strip 95 ps before the others, the east half of the
+# spine's second tap, where the egress registers sit, 70 ps after its west
+# half, and 28 clock pins behind data bank 5's gate over the clock slew limit
+# at TT. Three edits, in this order:
+#
+#  1. Late branches. Below each register tap, a leaf buffer whose input comes
+#     more than ITM_ECO_CLOCK_LATE_PS after the median of the tap's leaves
+#     is fed by a new buffer of its parent's size, taken from the parent's
+#     input net and placed at the centroid of such leaves (t11: the egress
+#     registers' leaves at the die's east edge, 74 ps of wire from their
+#     parent).
+#  2. Slow leaves. A leaf net whose latest register clock pin has a slew over
+#     ITM_ECO_CLOCK_SLEW_PS is split: the half of its pins farther from the
+#     leaf buffer get a copy of that buffer, fed from the same net and placed
+#     at their centroid.
+#  3. Tap balance. Each register tap's mean register arrival is brought to
+#     within ITM_ECO_CLOCK_TOLERANCE_PS of ITM_ECO_CLOCK_TARGET_PS, by adding
+#     BUFx4f delay buffers ahead of the tap (as clock_balance.tcl does) or by
+#     taking off delay buffers that clock_balance.tcl put there. Each buffer
+#     counts for the mean delay of that tap's own delay buffers (17 ps where
+#     it has none).
+#
+# Data gates' taps, the partitions' taps and the divided clocks are left as
+# they are. New nets have no wires in this session, so the figures after the
+# edits are estimates; the sessions that follow read them from extracted
+# wires after the clock nets are routed.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set origin [get_property [sta::get_port_pin [get_ports clk_core]] arrival_max_rise]
+set target $::env(ITM_ECO_CLOCK_TARGET_PS)
+set tolerance $::env(ITM_ECO_CLOCK_TOLERANCE_PS)
+set slew_limit $::env(ITM_ECO_CLOCK_SLEW_PS)
+set late_limit $::env(ITM_ECO_CLOCK_LATE_PS)
+
+
+proc ck_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc ck_arrival {iterm} {
+  set pin [ck_pin $iterm]
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value > 1e6} {
+    error "eco_clock: no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  expr {$value - $::origin}
+}
+
+# the timer's properties are in the library's units (ps)
+proc ck_slew {iterm} {
+  get_property [ck_pin $iterm] slew_max
+}
+
+proc ck_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ck_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc ck_is_register {inst} {
+  regexp {^(DFF|SDF|DLL)} [[$inst getMaster] getName]
+}
+
+proc ck_is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+proc ck_center {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {round($sx / [llength $iterms])}] [expr {round($sy / [llength $iterms])}]
+}
+
+set ::ck_added 0
+proc ck_new_buffer {master input_net location loads prefix} {
+  set block [ord::get_db_block]
+  set name ${prefix}_$::ck_added
+  incr ::ck_added
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# the register tap above a register: a clock_tap_* buffer reached through
+# buffers only (registers behind a data gate, a divider or a mux have none)
+proc ck_tap_above {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
+    set driver [ck_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set buffer [$driver getInst]
+    if {![ck_is_buffer $buffer]} {
+      return ""
+    }
+    if {[regexp {^clock_tap_(west|spine|south_strip|gap|column)} [$buffer getName]]} {
+      return $buffer
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+  return ""
+}
+
+proc ck_tap_registers {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[ck_is_register $inst]} {
+      set tap [ck_tap_above $inst]
+      if {$tap ne ""} {
+        dict lappend taps [$tap getName] [$inst findITerm CLK]
+      }
+    }
+  }
+  return $taps
+}
+
+proc ck_mean {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [ck_arrival $iterm]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+proc ck_report {label taps} {
+  foreach tap [lsort [dict keys $taps]] {
+    set values [lsort -real [lmap iterm [dict get $taps $tap] {ck_arrival $iterm}]]
+    set sum 0.0
+    foreach value $values {
+      set sum [expr {$sum + $value}]
+    }
+    note [format "clock: %-6s %-22s %5d registers %6.1f to %6.1f ps, mean %6.1f" $label $tap \
+      [llength $values] [lindex $values 0] [lindex $values end] [expr {$sum / [llength $values]}]]
+  }
+}
+
+# The edits run inside a procedure, so that their variables stay apart from
+# those of eco.tcl, which sources this file.
+proc ck_main {target tolerance slew_limit late_limit} {
+  set block [ord::get_db_block]
+  set taps [ck_tap_registers]
+  ck_report before $taps
+
+  # 1. late branches: leaf buffers (drivers of register clock pins) below each tap
+  set late_moves 0
+  dict for {tap iterms} $taps {
+    set leaves {}
+    foreach iterm $iterms {
+      set leaf [[ck_driver [$iterm getNet]] getInst]
+      dict set leaves [$leaf getName] $leaf
+    }
+    set inputs {}
+    dict for {name leaf} $leaves {
+      dict set inputs $name [ck_arrival [$leaf findITerm A]]
+    }
+    set median [lindex [lsort -real [dict values $inputs]] [expr {[dict size $inputs] / 2}]]
+    set groups {}
+    dict for {name leaf} $leaves {
+      if {[dict get $inputs $name] - $median > $late_limit} {
+        set parent [[ck_driver [[$leaf findITerm A] getNet]] getInst]
+        if {[ck_is_buffer $parent] && [$parent getName] ne $tap} {
+          dict lappend groups [$parent getName] $leaf
+        }
+      }
+    }
+    dict for {parent_name group} $groups {
+      set parent [$block findInst $parent_name]
+      set loads [lmap leaf $group {$leaf findITerm A}]
+      set inputs_before [lmap leaf $group {format %.1f [dict get $inputs [$leaf getName]]}]
+      set new [ck_new_buffer [$parent getMaster] [[$parent findITerm A] getNet] [ck_center $loads] $loads clock_eco_branch]
+      note [format "clock: %s: %d leaves of %s (inputs %s ps, median %.1f) now fed by %s" $tap [llength $group] \
+        $parent_name [join $inputs_before ,] $median [$new getName]]
+      incr late_moves
+    }
+  }
+
+  # 2. slow leaves: the farther half of the clock pins of a leaf net whose
+  # latest pin's slew is over the limit get a copy of the leaf buffer
+  set slow_splits 0
+  set seen {}
+  foreach inst [$block getInsts] {
+    if {![ck_is_register $inst]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [ck_driver $net]
+    if {$driver eq "" || ![ck_is_buffer [$driver getInst]]} {
+      continue
+    }
+    set worst 0.0
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [ck_slew $iterm])}]
+        lappend pins $iterm
+      }
+    }
+    if {$worst <= $slew_limit || [llength $pins] < 4} {
+      continue
+    }
+    set leaf [$driver getInst]
+    lassign [ck_center [list $driver]] lx ly
+    set by_distance [lsort -real -index 0 [lmap iterm $pins {
+      lassign [ck_center [list $iterm]] x y
+      list [expr {abs($x - $lx) + abs($y - $ly)}] $iterm
+    }]]
+    set far [lmap entry [lrange $by_distance [expr {[llength $pins] / 2}] end] {lindex $entry 1}]
+    set new [ck_new_buffer [$leaf getMaster] [[$leaf findITerm A] getNet] [ck_center $far] $far clock_eco_leaf]
+    note [format "clock: %s: slew %.1f ps at its latest pin; %d of %d pins now on %s" [$net getName] $worst \
+      [llength $far] [llength $pins] [$new getName]]
+    incr slow_splits
+  }
+
+  # 3. tap balance against the target
+  set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set added 0
+  set removed 0
+  set taps [ck_tap_registers]
+  foreach tap [lsort [dict keys $taps]] {
+    set buffer [$block findInst $tap]
+    set mean [ck_mean [dict get $taps $tap]]
+    # the delay buffers ahead of the tap, nearest first
+    set chain {}
+    set net [[$buffer findITerm A] getNet]
+    while {1} {
+      set driver [ck_driver $net]
+      if {$driver eq "" || ![string match clock_balance_* [[$driver getInst] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set delay_step 17.0
+    if {[llength $chain]} {
+      set first [lindex $chain end]
+      set total [expr {[ck_arrival [$buffer findITerm A]] - [ck_arrival [$first findITerm A]]}]
+      set delay_step [expr {max(10.0, $total / [llength $chain])}]
+    }
+    set gap [expr {$target - $mean}]
+    if {abs($gap) <= $tolerance} {
+      note [format "clock: %-22s mean %6.1f ps, kept (%d delay buffers)" $tap $mean [llength $chain]]
+      continue
+    }
+    if {$gap > 0} {
+      set count [expr {max(1, round($gap / $delay_step))}]
+      set input [$buffer findITerm A]
+      lassign [$buffer getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set net [odb::dbNet_create $block clock_eco_delay_net_$added]
+        $net setSigType CLOCK
+        set delay [odb::dbInst_create $block $delay_master clock_eco_delay_$added]
+        [$delay findITerm A] connect [$input getNet]
+        [$delay findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        $delay setLocation [expr {$x - 1080 * ($i + 2)}] $y
+        $delay setPlacementStatus PLACED
+        incr added
+      }
+      note [format "clock: %-22s mean %6.1f ps, %d delay buffers added (%.1f ps each)" $tap $mean $count $delay_step]
+    } else {
+      set count [expr {min([llength $chain], round(-$gap / $delay_step))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set delay [lindex $chain $i]
+        set input_net [[$delay findITerm A] getNet]
+        set output_net [[$delay findITerm Y] getNet]
+        set loads [lmap iterm [$output_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        odb::dbInst_destroy $delay
+        foreach iterm $loads {
+          $iterm connect $input_net
+        }
+        odb::dbNet_destroy $output_net
+        incr removed
+      }
+      note [format "clock: %-22s mean %6.1f ps, %d of %d delay buffers taken off (%.1f ps each)" $tap $mean \
+        $count [llength $chain] $delay_step]
+    }
+  }
+  note "clock: $late_moves late branches fed anew, $slow_splits slow leaves split, $added delay buffers added,\
+    $removed taken off"
+  ck_report after [ck_tap_registers]
+}
+
+ck_main $target $tolerance $slew_limit $late_limit
