@@ -4,8 +4,9 @@
 #   clock        SS, func: clock tree edits on the routed wires (eco_clock.tcl);
 #                its nets are routed before the repair sessions, so that those
 #                read the clock from extracted wires
-#   slow_func    SS, func: drivers of pins over the slew or capacitance limit
-#                sized up, setup repair
+#   slow_func    SS, func: clock touch-ups (slow leaves split, early port
+#                registers' leaves delayed; eco_clock.tcl), drivers of pins over
+#                the slew or capacitance limit sized up or buffered, setup repair
 #   fast_func    FF, func: hold repair
 #   fast_shift   FF, shift: hold repair
 #   slow_shift   SS, shift: hold repair
@@ -244,6 +245,9 @@ proc eco_buffer_driver {iterm} {
   set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set x [expr {round($dx + 0.25 * ($sx / [llength $loads] - $dx))}]
   set y [expr {round($dy + 0.25 * ($sy / [llength $loads] - $dy))}]
+  while {[$block findInst eco_slew_buffer_$::eco_buffers] ne "NULL"} {
+    incr ::eco_buffers
+  }
   set name eco_slew_buffer_$::eco_buffers
   incr ::eco_buffers
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] $name]
@@ -340,7 +344,10 @@ global_route -start_incremental
 
 if {$step eq "clock"} {
   source $::env(ITM_FLOW)/itm_top/eco_clock.tcl
+  ck_main $target $tolerance $slew_limit $late_limit
 } elseif {$step eq "slow_func"} {
+  source $::env(ITM_FLOW)/itm_top/eco_clock.tcl
+  ck_touch_up $slew_limit $::env(ITM_ECO_PORT_EARLY_PS)
   eco_size_violators
   worst
   repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \

@@ -96,11 +96,21 @@ proc ck_center {iterms} {
   list [expr {round($sx / [llength $iterms])}] [expr {round($sy / [llength $iterms])}]
 }
 
+# a cell name not yet taken, since each repair phase adds clock cells again
 set ::ck_added 0
-proc ck_new_buffer {master input_net location loads prefix} {
+proc ck_free_name {prefix} {
   set block [ord::get_db_block]
+  while {[$block findInst ${prefix}_$::ck_added] ne "NULL" || [$block findNet ${prefix}_$::ck_added] ne "NULL"} {
+    incr ::ck_added
+  }
   set name ${prefix}_$::ck_added
   incr ::ck_added
+  return $name
+}
+
+proc ck_new_buffer {master input_net location loads prefix} {
+  set block [ord::get_db_block]
+  set name [ck_free_name $prefix]
   set inst [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -169,48 +179,10 @@ proc ck_report {label taps} {
   }
 }
 
-# The edits run inside a procedure, so that their variables stay apart from
-# those of eco.tcl, which sources this file.
-proc ck_main {target tolerance slew_limit late_limit} {
+# The farther half of the clock pins of a leaf net whose latest pin's slew is
+# over the limit get a copy of the leaf buffer, fed from the same net.
+proc ck_split_slow_leaves {slew_limit} {
   set block [ord::get_db_block]
-  set taps [ck_tap_registers]
-  ck_report before $taps
-
-  # 1. late branches: leaf buffers (drivers of register clock pins) below each tap
-  set late_moves 0
-  dict for {tap iterms} $taps {
-    set leaves {}
-    foreach iterm $iterms {
-      set leaf [[ck_driver [$iterm getNet]] getInst]
-      dict set leaves [$leaf getName] $leaf
-    }
-    set inputs {}
-    dict for {name leaf} $leaves {
-      dict set inputs $name [ck_arrival [$leaf findITerm A]]
-    }
-    set median [lindex [lsort -real [dict values $inputs]] [expr {[dict size $inputs] / 2}]]
-    set groups {}
-    dict for {name leaf} $leaves {
-      if {[dict get $inputs $name] - $median > $late_limit} {
-        set parent [[ck_driver [[$leaf findITerm A] getNet]] getInst]
-        if {[ck_is_buffer $parent] && [$parent getName] ne $tap} {
-          dict lappend groups [$parent getName] $leaf
-        }
-      }
-    }
-    dict for {parent_name group} $groups {
-      set parent [$block findInst $parent_name]
-      set loads [lmap leaf $group {$leaf findITerm A}]
-      set inputs_before [lmap leaf $group {format %.1f [dict get $inputs [$leaf getName]]}]
-      set new [ck_new_buffer [$parent getMaster] [[$parent findITerm A] getNet] [ck_center $loads] $loads clock_eco_branch]
-      note [format "clock: %s: %d leaves of %s (inputs %s ps, median %.1f) now fed by %s" $tap [llength $group] \
-        $parent_name [join $inputs_before ,] $median [$new getName]]
-      incr late_moves
-    }
-  }
-
-  # 2. slow leaves: the farther half of the clock pins of a leaf net whose
-  # latest pin's slew is over the limit get a copy of the leaf buffer
   set slow_splits 0
   set seen {}
   foreach inst [$block getInsts] {
@@ -249,6 +221,138 @@ proc ck_main {target tolerance slew_limit late_limit} {
       [llength $far] [llength $pins] [$new getName]]
     incr slow_splits
   }
+  return $slow_splits
+}
+
+# Port registers (those that launch to egr_*, div_start_out or capture from
+# egr_credit, the ports that the sign-off port-skew check counts) whose leaf
+# comes early against the mean of all clk_core registers get delay buffers
+# ahead of their leaf buffer, enough to put the leaf 25 ps after the mean at
+# SS. A chain of delay buffers shrinks more from SS to FF than the trunk's
+# wires do: in run t11e the credit registers behind the south strip's chain
+# were 20 ps before the mean at SS, 52 at TT and 73 at FF (limit 55.5).
+proc ck_port_leaves {early} {
+  set block [ord::get_db_block]
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value ne "" && $value < 1e6 && [regexp {/CLK$} [get_full_name $pin]]} {
+      set sum [expr {$sum + $value - $::origin}]
+      incr count
+    }
+  }
+  set mean [expr {$sum / $count}]
+  set leaves {}
+  foreach {ports direction} {{egr_valid egr_data* egr_meta* div_start_out} out {egr_credit} in} {
+    set selected [get_ports $ports]
+    if {$direction eq "in"} {
+      set paths [find_timing_paths -from $selected -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    } else {
+      set paths [find_timing_paths -to $selected -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    }
+    # the paths' pins first: a timing query frees the path objects
+    set pins [lmap path $paths {get_property $path [expr {$direction eq "in" ? "endpoint" : "startpoint"}]}]
+    foreach pin $pins {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || ![ck_is_register $inst]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set driver [ck_driver [$clock_pin getNet]]
+      if {$driver eq "" || ![ck_is_buffer [$driver getInst]]} {
+        continue
+      }
+      dict lappend leaves [[$driver getInst] getName] [ck_arrival $clock_pin]
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set added 0
+  dict for {leaf_name values} $leaves {
+    set values [lsort -unique -real $values]
+    set leaf_mean [expr {[tcl::mathfunc::min {*}$values]}]
+    if {$mean - $leaf_mean <= $early} {
+      continue
+    }
+    set count [expr {round(($mean + 25.0 - $leaf_mean) / 17.0)}]
+    set leaf [$block findInst $leaf_name]
+    set input [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set name [ck_free_name clock_eco_port]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      set delay [odb::dbInst_create $block $master $name]
+      [$delay findITerm A] connect [$input getNet]
+      [$delay findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      $delay setLocation [expr {$x - 1080 * ($i + 2)}] $y
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+    note [format "clock: port leaf %s: earliest port register %.1f ps, clk_core mean %.1f ps, %d delay buffers" \
+      $leaf_name $leaf_mean $mean $count]
+  }
+  return $added
+}
+
+# Touch-ups at the start of each repair phase's first session, on the wires
+# that the phase before routed: slow leaves and early port leaves.
+proc ck_touch_up {slew_limit early} {
+  set splits [ck_split_slow_leaves $slew_limit]
+  set added [ck_port_leaves $early]
+  note "clock: touch-up: $splits slow leaves split, $added delay buffers ahead of port leaves"
+}
+
+# The edits run inside a procedure, so that their variables stay apart from
+# those of eco.tcl, which sources this file.
+proc ck_main {target tolerance slew_limit_arg late_limit} {
+  set block [ord::get_db_block]
+  set taps [ck_tap_registers]
+  ck_report before $taps
+
+  # 1. late branches: leaf buffers (drivers of register clock pins) below each tap
+  set late_moves 0
+  dict for {tap iterms} $taps {
+    set leaves {}
+    foreach iterm $iterms {
+      set leaf [[ck_driver [$iterm getNet]] getInst]
+      dict set leaves [$leaf getName] $leaf
+    }
+    set inputs {}
+    dict for {name leaf} $leaves {
+      dict set inputs $name [ck_arrival [$leaf findITerm A]]
+    }
+    set median [lindex [lsort -real [dict values $inputs]] [expr {[dict size $inputs] / 2}]]
+    set groups {}
+    dict for {name leaf} $leaves {
+      if {[dict get $inputs $name] - $median > $late_limit} {
+        set parent [[ck_driver [[$leaf findITerm A] getNet]] getInst]
+        if {[ck_is_buffer $parent] && [$parent getName] ne $tap} {
+          dict lappend groups [$parent getName] $leaf
+        }
+      }
+    }
+    dict for {parent_name group} $groups {
+      set parent [$block findInst $parent_name]
+      set loads [lmap leaf $group {$leaf findITerm A}]
+      set inputs_before [lmap leaf $group {format %.1f [dict get $inputs [$leaf getName]]}]
+      set new [ck_new_buffer [$parent getMaster] [[$parent findITerm A] getNet] [ck_center $loads] $loads clock_eco_branch]
+      note [format "clock: %s: %d leaves of %s (inputs %s ps, median %.1f) now fed by %s" $tap [llength $group] \
+        $parent_name [join $inputs_before ,] $median [$new getName]]
+      incr late_moves
+    }
+  }
+
+  # 2. slow leaves
+  set slow_splits [ck_split_slow_leaves $slew_limit_arg]
 
   # 3. tap balance against the target
   set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
@@ -285,9 +389,10 @@ proc ck_main {target tolerance slew_limit late_limit} {
       set input [$buffer findITerm A]
       lassign [$buffer getLocation] x y
       for {set i 0} {$i < $count} {incr i} {
-        set net [odb::dbNet_create $block clock_eco_delay_net_$added]
+        set name [ck_free_name clock_eco_delay]
+        set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
-        set delay [odb::dbInst_create $block $delay_master clock_eco_delay_$added]
+        set delay [odb::dbInst_create $block $delay_master $name]
         [$delay findITerm A] connect [$input getNet]
         [$delay findITerm Y] connect $net
         $input disconnect
@@ -320,4 +425,3 @@ proc ck_main {target tolerance slew_limit late_limit} {
   ck_report after [ck_tap_registers]
 }
 
-ck_main $target $tolerance $slew_limit $late_limit
