@@ -225,14 +225,47 @@ proc ck_split_slow_leaves {slew_limit} {
 }
 
 # Port registers (those that launch to egr_*, div_start_out or capture from
-# egr_credit, the ports that the sign-off port-skew check counts) whose leaf
-# comes early against the mean of all clk_core registers get delay buffers
-# ahead of their leaf buffer, enough to put the leaf 25 ps after the mean at
-# SS. A chain of delay buffers shrinks more from SS to FF than the trunk's
+# egr_credit, the ports that the sign-off port-skew check counts) that come
+# early against the mean of all clk_core registers are moved, alone, to a copy
+# of their leaf buffer behind delay buffers from the leaf's input net, enough
+# to put them 25 ps after the mean at SS. (Delaying the whole leaf, as run
+# t11f did, also delayed the link queue's read_index registers on it and cost
+# 29 ps of setup into lr_word.) A chain of delay buffers shrinks more from SS to FF than the trunk's
 # wires do: in run t11e the credit registers behind the south strip's chain
 # were 20 ps before the mean at SS, 52 at TT and 73 at FF (limit 55.5).
 proc ck_port_leaves {early} {
   set block [ord::get_db_block]
+  # Delay buffers that an earlier phase put ahead of a whole leaf (the first
+  # form of this step, run t11f) come off first, so that only port registers
+  # sit behind port delays.
+  set undone 0
+  set behind {}
+  foreach inst [$block getInsts] {
+    if {![ck_is_buffer $inst] || [string match clock_eco_port* [$inst getName]]} {
+      continue
+    }
+    set driver [ck_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "" && [regexp {^clock_eco_port_[0-9]+$} [[$driver getInst] getName]]} {
+      lappend behind $inst
+    }
+  }
+  foreach inst $behind {
+    set input [$inst findITerm A]
+    while {[set driver [ck_driver [$input getNet]]] ne ""
+           && [regexp {^clock_eco_port_[0-9]+$} [[$driver getInst] getName]]} {
+      set delay [$driver getInst]
+      set upstream [[$delay findITerm A] getNet]
+      set output [$input getNet]
+      odb::dbInst_destroy $delay
+      $input disconnect
+      $input connect $upstream
+      odb::dbNet_destroy $output
+      incr undone
+    }
+  }
+  if {$undone} {
+    note "clock: $undone delay buffers taken off ahead of whole leaves"
+  }
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
@@ -269,36 +302,35 @@ proc ck_port_leaves {early} {
       if {$driver eq "" || ![ck_is_buffer [$driver getInst]]} {
         continue
       }
-      dict lappend leaves [[$driver getInst] getName] [ck_arrival $clock_pin]
+      dict set leaves [[$driver getInst] getName] [$inst getName] [list $clock_pin [ck_arrival $clock_pin]]
     }
   }
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set added 0
-  dict for {leaf_name values} $leaves {
-    set values [lsort -unique -real $values]
-    set leaf_mean [expr {[tcl::mathfunc::min {*}$values]}]
-    if {$mean - $leaf_mean <= $early} {
+  dict for {leaf_name registers} $leaves {
+    set clock_pins [lmap entry [dict values $registers] {lindex $entry 0}]
+    set leaf_min [tcl::mathfunc::min {*}[lmap entry [dict values $registers] {lindex $entry 1}]]
+    if {$mean - $leaf_min <= $early} {
       continue
     }
-    set count [expr {round(($mean + 25.0 - $leaf_mean) / 17.0)}]
+    set count [expr {round(($mean + 25.0 - $leaf_min) / 17.0)}]
     set leaf [$block findInst $leaf_name]
-    set input [$leaf findITerm A]
+    set net [[$leaf findITerm A] getNet]
     lassign [$leaf getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
       set name [ck_free_name clock_eco_port]
+      set delay [odb::dbInst_create $block $master $name]
+      [$delay findITerm A] connect $net
       set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
-      set delay [odb::dbInst_create $block $master $name]
-      [$delay findITerm A] connect [$input getNet]
       [$delay findITerm Y] connect $net
-      $input disconnect
-      $input connect $net
       $delay setLocation [expr {$x - 1080 * ($i + 2)}] $y
       $delay setPlacementStatus PLACED
       incr added
     }
-    note [format "clock: port leaf %s: earliest port register %.1f ps, clk_core mean %.1f ps, %d delay buffers" \
-      $leaf_name $leaf_mean $mean $count]
+    set copy [ck_new_buffer [$leaf getMaster] $net [ck_center $clock_pins] $clock_pins clock_eco_port_leaf]
+    note [format "clock: port leaf %s: %d port registers from %.1f ps, clk_core mean %.1f ps, moved to %s behind %d delay buffers" \
+      $leaf_name [llength $clock_pins] $leaf_min $mean [$copy getName] $count]
   }
   return $added
 }
