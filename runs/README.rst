@@ -251,6 +251,28 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - 8,862 (cell area, signoff)
      - eco_t11_r1.rst
+   * - t11e
+     - top
+     - t11 with make top-eco's clock and repair phases in the working build (clock edits on the routed wires, then slew, setup and hold repair); GDS, sign-off FAIL (25 checks pass; the failure is a stale pending row)
+     - -34.0 (16 endpoints, signoff)
+     - -0.292 (signoff, SS)
+     - -41.5 ps at FF in both modes (data bank 3's inputs), SS passes
+     - 
+     - 0 router violations; DRC and LVS pass
+     - 53,348
+     - 8,695 (cell area, signoff)
+     - eco_t11_r2.rst
+   * - t11f
+     - top
+     - t11e with the ECO's final phase by hand (eco scripts at f215154); GDS, sign-off: slack and clocks open, routing and electrical pass
+     - -28.6 (8 endpoints, signoff), flat -52.5
+     - -0.135 (signoff, SS)
+     - passes in both modes at SS, TT and FF
+     - 
+     - 0 router violations; DRC and LVS pass
+     - 53,348
+     - see signoff_t11f.txt
+     - eco_t11_r2.rst
    * - bench r1
      - top bench
      - 11 runs

@@ -27,56 +27,58 @@ retiming magenta, admission red, registers dark green, ring node purple).
 **The partition is signed off; the top is not.** The partition was rebuilt
 as run p8 (SLVT clock tree, 25 ps of hold margin in its flow, frozen outline)
 and gives SIGNOFF PASS with 27 checks passing, setup +34.7 ps and hold
-+12.9 ps, recorded with `--record` (runs/signoff.csv). It was built in the
-working checkout, not from a clean one. The top's latest routed layout is run
-t11 (flow at 49d4085, RTL at 9d4f3e6, partition p8, working checkout, no
-timing ECO): SIGNOFF FAIL with 24 checks passing (runs/flow_t11.rst). Figures
-below are from t11 unless a run is named.
++12.9 ps, recorded with `--record` (runs/signoff.csv). A clean clone at
+857b2f0 rebuilt it with `make` to the same layout (its `6_final.def` is
+byte-identical to p8's) and its sign-off there gave SIGNOFF PASS with 27
+checks (the lock check is N/A in a clone outside the working tree).
 
-Since t8 the top has the fix of DR-22 (a forecast link-write hold and a
-20-entry spill queue), the allocator change of DR-24, a link controller
-restructured for 900 MHz, a clock trunk placed from the floorplan with its
-taps balanced after the tree (`clock_trunk.tcl`, `clock_balance.tcl`), and a
-flow that times the registers behind the clock gates in shift mode. Runs t9
-and t10 were not routed to the end: the placer spread about 550 of the link
-controller's registers from a crowded west channel through the gaps between
-the partitions into the MAC strip, routing detoured around the partitions,
-and nets into the partitions' pins went unbuffered, since the partitions'
-views carry no slew limit (runs/flow_t9.rst). For t11 the west channel was
-widened from 23.00 to 28.17 um at the east strip's expense, the gaps were
-closed to cells, and the flow sets the kit's 320 ps slew limit on the design
-after the tree. Global routing then took 13 minutes instead of 64 with no
-overflow, and setup at global routing was -35.0 ps after repair (t10:
--559.6 ps).
+The top's latest routed layout is run t11f: run t11 (flow at 49d4085, RTL at
+9d4f3e6, partition p8) with the timing ECO, whose clock and repair phases ran
+through `make top-eco` in the working build and whose final phase ran by
+hand with the ECO scripts of f215154 (runs/eco_t11_r2.rst). Its sign-off
+leaves two items open: setup -28.6 ps on 8 endpoints and 2 clock pins at
+68.6 ps of slew at TT against 60 (runs/signoff_t11f.txt). Every hold check
+passes in both modes at SS, TT and FF, and port skew, slew, capacitance,
+routing, DRC and LVS pass. Figures below are from t11f unless a run is
+named.
 
-Against t8, sign-off on t11 reads setup -66.3 ps (t8 -78.8), hold -69.3 ps
-func and -78.2 ps shift at FF (t8 -146 and -190), port skew 105 ps against
-55.5 (t8 132), 28 clock pins over the 60 ps slew at TT (t8 47) and 22 pins
-over the slew limit at SS (t8 173). Routing left one M4 spacing violation at
-data bank 3's pin. The top's clk_core registers are clocked at 453 to 660 ps
-and the partitions' at 463 to 525 ps (flat, slow corner), and clock
-insertion passes 5 of its 8 checks.
+The ECO first edits the clock on the routed wires (`flow/itm_top/eco_clock.tcl`):
+the tree stage had balanced the trunk's taps on estimated wires, and on t11's
+routed wires their register means came at 480 to 612 ps, the egress registers
+at the die's east edge 70 ps after the rest of their tap and the credit
+registers 95 ps before. A new feed for the late leaves, split slow leaves and
+delay buffers added to or taken from each tap brought the taps to 563 to
+584 ps; then come slew and capacitance sizing, setup repair and hold repair,
+one corner and mode a session on extracted wires, and a final phase on the
+routes that the repairs made. The setup miss left in t11f is of the final
+phase's own making (a port touch-up that delayed a whole leaf, and with it
+the link queue's `read_index` registers); that step now moves only the port
+registers, and its rerun (t11g) was still running when these figures were
+written. `make signoff` now runs `make top-eco` after the top's route; the
+whole of it has not yet run from a clean checkout.
 
-The timing ECO's commands (`make top-eco`) were then run by hand on a copy of
-t11 in a separate checkout (runs/eco_t11_r1.rst). Sign-off of that result
-gives SIGNOFF OPEN with 25 checks passing: routing passes, hold is within
-9 ps in every mode and corner, but setup is -92.4 ps, since the ECO's first
-session moves SRAM clock pins to other taps and the later sessions repair
-against estimated clocks. That result is not in the working build and was
-not recorded, so the figures here stay those of t11.
+Against t11, sign-off on t11f reads setup -28.6 ps (t11 -66.3), hold passing
+everywhere (t11 -69.3 ps func and -78.2 ps shift at FF), port skew passing
+(t11 105 ps against 55.5), 2 clock pins over 60 ps at TT (t11 28) and no
+slew miss (t11 22). Flat timing still fails: setup -52.5 ps from the port
+arbiter into partition 3, where the partition's abstract reads +0.1 ps, and
+small hold misses at partition 3's MAC inputs, the ring inputs and two
+`scan_in` pins (runs/flat_t11f.txt). The top's clk_core registers are clocked
+at 453 to 649 ps and the partitions' at 464 to 521 ps (flat, slow corner), and
+clock insertion passes 6 of its 8 checks.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top -66.3 ps (211 endpoints, signoff), flat -71.0 ps | p8, t11 |
-| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top -69.3 ps func, -78.2 ps shift (at SS -41.0 and -53.3 ps) | p8, t11 |
+| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top -28.6 ps (8 endpoints, signoff), flat -52.5 ps | p8, t11f |
+| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top passes in both modes at SS, TT and FF (signoff); flat -3.1 ps func and -19.6 ps shift at FF | p8, t11f |
 | Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p8, t11 |
-| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 525 ps, top's up to 660 ps, SRAM pins up to 600 ps; clk_half up to 638 ps and clk_qtr up to 626 ps pass | t11 |
-| Skew 100 ps in each domain, across both levels | clk_half 69, clk_qtr 83, clk_ring 57 ps pass; clk_core 207 ps | t11 |
+| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 521 ps, top's up to 649 ps (behind data bank 2's gate); SRAM pins up to 570 ps pass; clk_half up to 634 ps and clk_qtr up to 621 ps pass | t11f |
+| Skew 100 ps in each domain, across both levels | clk_half 63, clk_qtr 77, clk_ring 56 ps pass; clk_core 196 ps | t11f |
 | Dequeue loop within 6 cycles | head slot written at edge 5 | t11 |
 | SLVT at most 28% of cells | 5.0% over the hierarchy | t11 |
 | Utilization 58% partition, 52% top | 56.8%, 54.7% (the frozen outline with the larger RTL) | p8, t11 |
 | Channels at most 12 um, outline about 1:1.6 | 8.67 um, 1.59 | t11 |
-| Routing layers, DRC, LVS | partition clean; top: one M4 spacing left by the router, DRC and LVS pass | p8, t11 |
+| Routing layers, DRC, LVS | partition clean; top clean (routing, DRC, LVS pass) | p8, t11f |
 | IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 1.39% (400 bump points a rail, an assumed 25 um array) | p7, t11 |
 | Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 | p7, t11 |
 | Coverage 90% of lines and branches | 99.7% / 99.0% partition (p5), 98.9% / 98.0% top | p5, t11 |
@@ -120,7 +122,8 @@ Closed:
 
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
 - The partition: SIGNOFF PASS in run p8 (27 checks, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone), and again with the present bench and RTL after t11 (28 checks; the top's levels check, which had failed on t11 because the partition's report predated the link controller's last change, then passes).
-- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8). The top passed 24 checks in t8, and 24 again in t11 (working checkout), among them DRC, LVS, rtl, equiv, gatesim, mutants, coverage, goals and IR drop (1.39% against 1.7%).
+- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8); the partition again from a clean clone at 857b2f0, to p8's layout byte for byte. The top passed 24 checks in t8 and t11, and in t11f all but slack and clocks (working checkout), among them routing, electrical, DRC, LVS, rtl, equiv, gatesim, mutants, coverage, goals and IR drop.
+- The timing ECO as a stage of `make signoff` (`make top-eco`): clock edits on the routed wires, then slew, capacitance, setup and hold repair one corner and mode a session with extracted wires, each phase routed incrementally (runs/eco_t11_r2.rst). On t11 it closed hold in every mode and corner, port skew, slew and routing.
 - The top's clock structure: a trunk placed from the floorplan with its taps balanced after the tree (the specification, Clock tree implementation; runs/clock_trunk_r1.rst). Routed in t11, it passes the divided clocks' insertion and every divided skew, and brings the top's clk_core registers to 453 to 660 ps (t8: 504 to 872 ps).
 - The top's floorplan after t9 and t10: a wider west channel and closed partition gaps, with which global routing converged in 13 minutes (runs/flow_t11.rst).
 - Shift-mode timing the flow can see: the flow and flat timing read a sequential Liberty without the clock gates' `when` conditions (`flow/scripts/icg_liberty.sh`, seen to refuse a Liberty with none).
@@ -132,9 +135,10 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- Top timing, clocks, electrical and routing (t11): setup -66.3 ps at SS (the link controller's refill word, and the partition-to-top dequeue path in flat timing), hold -69.3 ps func and -78.2 ps shift at FF, port skew 105 ps against 55.5 ps, 28 clock pins over 60 ps at TT, 22 pins over the slew limit at SS, and one M4 spacing at data bank 3's pin. The partitions' registers are clocked about 100 ps ahead of the top's mean, and the write-data registers behind data bank 2's gate latest (660 ps). The next steps are a balance of the trunk's taps on the routed clock and the timing ECO on t11 (runs/flow_t11.rst).
-- Clock insertion (t11): clk_core flops up to 660 ps and SRAM clock pins up to 600 ps against 595, clk_core skew 207 ps across the hierarchy.
-- The timing ECO (`make top-eco`) is not in `make signoff`. On a copy of t11 it closed hold to within 9 ps and cleared the router's spacing, but took setup from -66.3 to -92.4 ps (runs/eco_t11_r1.rst).
+- Top slack and clocks (t11f): setup -28.6 ps at SS on 8 endpoints (the link queue's `read_index` into the refill word, after a port touch-up delayed their leaf; the corrected touch-up's run t11g had not finished), and 2 clock pins of the divider at 68.6 ps of slew at TT against 60. The t11f layout came from `make top-eco`'s first two phases and its final phase run by hand; `make signoff` with the ECO has not run from a clean checkout (a clean clone's top route was killed once by the kernel's out-of-memory handling, beside two other routes, and its rerun had not finished).
+- Clock insertion (t11f): clk_core flops up to 649 ps against 595 (the data gates' trees, 589 to 627 ps on average, which the ECO leaves alone), clk_core skew 196 ps across the hierarchy (data bank 4's clock pin at 453 ps, the partitions at 464 to 521 ps).
+- Flat timing (t11f): setup -52.5 ps from the port arbiter into partition 3, where the partition's abstract reads +0.1 ps and sign-off therefore passes it; hold -3.1 ps at partition 3's MAC inputs, -7.7 ps at the ring inputs and about -20 ps at two `scan_in` pins.
+- `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Top record check: the top's figures move from the recorded t7 run until a passing run is recorded.
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
@@ -158,7 +162,7 @@ flow; a link to a cache folder is fine.
 | `bash .ci/run` | The CI test command: `make ci` after installing what it uses |
 | `make signoff` | Both levels from RTL to GDS, `signoff run` on both, and the own checks below; stage times in `build/signoff/stage_times.txt` |
 | `make port-route`, `make port-views`, `make top-route` | Flow stages; each reruns when the content of its inputs changes |
-| `make top-eco` | The top's timing ECO on its routed database, then fill, report and GDS (not part of `make signoff`) |
+| `make top-eco` | The top's timing ECO on its routed database (clock edits, then repair, each phase routed), then fill, report and GDS; `make signoff` runs it |
 | `make handoff`, `make pin-latency` | Hand-off views with a manifest in build/handoff, and the port registers' clock latency at SS and FF |
 | `make outline` | What `flow/scripts/outline.py` gives for the current netlists (the outlines themselves are frozen) |
 | `make bench`, `make coverage` | `signoff` bench and coverage checks |
