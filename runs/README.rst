@@ -271,7 +271,7 @@ and from the routed and extracted layout from p4 on.
      - 
      - 0 router violations; DRC and LVS pass
      - 53,348
-     - see signoff_t11f.txt
+     - 8,748 (cell area, signoff)
      - eco_t11_r2.rst
    * - bench r1
      - top bench

@@ -30,7 +30,9 @@ and gives SIGNOFF PASS with 27 checks passing, setup +34.7 ps and hold
 +12.9 ps, recorded with `--record` (runs/signoff.csv). A clean clone at
 857b2f0 rebuilt it with `make` to the same layout (its `6_final.def` is
 byte-identical to p8's) and its sign-off there gave SIGNOFF PASS with 27
-checks (the lock check is N/A in a clone outside the working tree).
+checks (the lock check is N/A in a clone outside the working tree). The same
+clone then built the top through its route to t11's layout again (the same
+1,165,940 um of wire and the same single router violation).
 
 The top's latest routed layout is run t11f: run t11 (flow at 49d4085, RTL at
 9d4f3e6, partition p8) with the timing ECO, whose clock and repair phases ran
@@ -135,7 +137,7 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- Top slack and clocks (t11f): setup -28.6 ps at SS on 8 endpoints (the link queue's `read_index` into the refill word, after a port touch-up delayed their leaf; the corrected touch-up's run t11g had not finished), and 2 clock pins of the divider at 68.6 ps of slew at TT against 60. The t11f layout came from `make top-eco`'s first two phases and its final phase run by hand; `make signoff` with the ECO has not run from a clean checkout (a clean clone's top route was killed once by the kernel's out-of-memory handling, beside two other routes, and its rerun had not finished).
+- Top slack and clocks (t11f): setup -28.6 ps at SS on 8 endpoints (the link queue's `read_index` into the refill word, after a port touch-up delayed their leaf; the corrected touch-up's run t11g had not finished), and 2 clock pins of the divider at 68.6 ps of slew at TT against 60. The t11f layout came from `make top-eco`'s first two phases and its final phase run by hand; `make signoff` with the ECO has not run from a clean checkout (a clean clone at 857b2f0 reproduced t11's route after a first attempt was killed by the kernel's out-of-memory handling beside two other routes; the ECO has not run there).
 - Clock insertion (t11f): clk_core flops up to 649 ps against 595 (the data gates' trees, 589 to 627 ps on average, which the ECO leaves alone), clk_core skew 196 ps across the hierarchy (data bank 4's clock pin at 453 ps, the partitions at 464 to 521 ps).
 - Flat timing (t11f): setup -52.5 ps from the port arbiter into partition 3, where the partition's abstract reads +0.1 ps and sign-off therefore passes it; hold -3.1 ps at partition 3's MAC inputs, -7.7 ps at the ring inputs and about -20 ps at two `scan_in` pins.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
