@@ -155,12 +155,13 @@ counts it, the port's budget, and the difference from the 595 ps to which the
 MAC and the scheduler are balanced. The MAC registers sit in the partitions
 and the egress, credit and ``div_start_out`` registers in the top.
 
-On run t11 (runs/pin_latency_t11.txt), the latest routed top, the SS
-figures are these. The top is not signed off, and its clock will be balanced
-again, so they show the report's form and the present spread rather than the
-block's final values (t8's figures are in runs/pin_latency_t8.txt).
+On run t11f (runs/pin_latency_t11f.txt), the latest routed top, the SS
+figures are these. The top is not signed off, so they show the report's form
+and the present spread rather than the block's final values (t11's figures,
+before the timing ECO balanced the top's clock on its routed wires, are in
+runs/pin_latency_t11.txt, and t8's in runs/pin_latency_t8.txt).
 
-.. list-table:: Port register latency at SS, run t11
+.. list-table:: Port register latency at SS, run t11f
    :header-rows: 1
 
    * - Group
@@ -169,16 +170,16 @@ block's final values (t8's figures are in runs/pin_latency_t8.txt).
      - Mean less 595 ps
    * - ``mac0_`` to ``mac3_`` inputs
      - 269 a port
-     - 471 to 518
-     - -124 to -77
+     - 472 to 514
+     - -123 to -81
    * - ``egr_`` outputs
      - 281
-     - 605 (474 to 653)
-     - +10
+     - 583 (571 to 623)
+     - -12
    * - ``egr_credit``
      - 8
-     - 473
-     - -122
+     - 622
+     - +27
    * - ``div_start_out``
      - 1
      - 581
@@ -186,7 +187,7 @@ block's final values (t8's figures are in runs/pin_latency_t8.txt).
 
 The MAC and the scheduler should take the mean of each group as the slice's
 latency at that interface and balance their own registers to it, within the
-port budget's margin. At FF (run t11) the groups' means lie 153 to 315 ps below
+port budget's margin. At FF (run t11f) the groups' means lie 176 to 278 ps below
 595 ps, since 595 ps is a slow-corner figure. The top's Liberty (see Views)
 relates the MAC pins to clk_core, so the chip's timing must apply the
 multicycle constraints of the hand-off SDC.
