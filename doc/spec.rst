@@ -1191,12 +1191,18 @@ at SS is split; and each register tap's mean register arrival is brought to
 the 595 ps insertion limit) by adding delay buffers ahead of the tap or
 taking off those that the tree stage put there. The tree stage balanced the
 taps on estimated wires; on run t11's routed wires their means came at 480 to
-612 ps. Its nets are routed before the second phase, which sizes up the
+612 ps. Its nets are routed before the second phase, which first splits again any
+leaf that the new routes left over 65 ps of slew and moves the port
+registers (those at ``egr_*``, ``egr_credit`` and ``div_start_out``) that
+come more than 15 ps before the clk_core registers' mean to a copy of their
+leaf behind delay buffers, 25 ps after the mean at SS (delay buffers shrink
+more from SS to FF than the trunk's wires, so the credit registers, 20 ps
+early at SS in run t11e, were 73 ps early at FF), then sizes up the
 drivers of slew and capacitance misses (or, where no larger size may be
 used, puts a buffer after them), repairs setup at SS, then hold at FF and SS
 in both modes, then setup again, and routes the nets it changed. Sessions
 that follow a change read the changed nets from placement estimates, so a
-third phase repeats the second on the routes that those nets got (in run
+third phase repeats the second, touch-ups included, on the routes that those nets got (in run
 t11e, data bank 3's clock net, rerouted in the second phase, came out with
 121 ps of wire at FF and left 244 hold misses at the bank's inputs). The SRAMs' clock pins stay on the taps that the tree stage gave
 them: moving them to other taps in the ECO (runs t7e and the t11 ECO of
