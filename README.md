@@ -11,9 +11,9 @@ once and placed four times under the top `itm_top`, which holds 8 data banks
 (`fakeram7_256x256`), 8 link banks (`fakeram7_256x32`), the crossbars, the
 free lists, the port arbiter and the ring head.
 
-![Top level layout](runs/top_units_t11.png)
+![Top level layout](runs/top_units_t11f.png)
 
-The routed top of run t11, registers coloured by unit (`scripts/layout_units_png.tcl`):
+The routed top of run t11f (t11 after the timing ECO), registers coloured by unit (`scripts/layout_units_png.tcl`):
 the link controller green, the write crossbar yellow, the free lists cyan,
 the write allocator magenta, the read crossbar red, the ring head dark green
 and the register file purple. The four partitions are stacked on the west
