@@ -133,7 +133,7 @@ Closed:
 - Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, both run on t8 and seen to fail on a wrong input (doc/integration.rst, runs/pin_latency_t8.txt).
 - Top bench: assertions arm after 24 core edges of reset (random start 14 passes). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan.
-- CI (`bash .ci/run`) passes from a clean checkout with an empty HOME (last run at 8c7977e: 18 steps, 26 min 11 s, beside a sign-off run; the commits after it change records only).
+- CI (`bash .ci/run`) passes from a clean checkout with an empty HOME (last run at 8f854b7: 18 steps, 17 min 43 s, beside a routing run; the commits after it change documents and records only).
 
 Open, each in signoff/pending with its figure:
 
