@@ -273,6 +273,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - 8,748 (cell area, signoff)
      - eco_t11_r2.rst
+   * - t11g
+     - top
+     - t11f with the ECO's final phase once more by hand (eco scripts at 27d5b41); GDS, sign-off: 27 checks pass, clocks (2 clock pins' slew at TT) and record open
+     - +1.2 (signoff), flat -51.5
+     - 0 (signoff)
+     - +9.2 ps (signoff, worst of the modes and corners)
+     - 
+     - 0 router violations; DRC and LVS pass
+     - 53,348
+     - 8,754 (cell area, signoff)
+     - eco_t11_r2.rst
    * - bench r1
      - top bench
      - 11 runs

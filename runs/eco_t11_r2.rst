@@ -197,3 +197,31 @@ bank 2's gate, and clk_core skew 195.7 ps with data bank 4's clock pin at
 The port touch-up was then changed to move only the port registers to a copy
 of their leaf behind the delay buffers, taking off the whole-leaf delays that
 an earlier phase put in (run t11g).
+
+Run t11g: the final phase once more, by hand
+--------------------------------------------
+
+The final phase's commands again, by hand on t11f's routed database, with the
+eco scripts of 27d5b41. Its first session took off the 11 whole-leaf delay
+buffers of t11f, moved the port registers alone (1, 7 and 1 credit and valid
+registers of three south-strip leaves, 72 egress registers of four spine
+leaves) to copies of their leaves behind 2 or 3 delay buffers, split one
+slow leaf, and repaired setup to +0.1 ps (estimated). Hold repair put in 14
+cells at FF func and 9 at FF shift; slow_setup found +0.2 ps. 88 nets were
+routed in 36 min to 0 violations.
+
+Sign-off of t11g (runs/signoff_t11g.txt) gave SIGNOFF FAIL with 27 checks
+passing: setup +1.2 ps and hold +9.2 ps, so slack passes in every mode and
+corner, and its only failure was the pending row of slack, which was then
+removed. Open: clocks, with 2 clock pins over 60 ps of slew at TT (76.5 ps at
+``u_wr_xbar.g_bank[2].data_register[108]``, on a net of three clock pins left
+by an earlier split, and 68.6 ps at the divider's ``half_phase``, which no leaf
+buffer drives; the leaf split passed over both), and record (the recorded run
+is t7).
+
+Own checks on t11g: flat timing fails as on t11f (setup -51.5 ps into
+partition 3, which the abstract passes; hold -3.1 ps at partition 3's MAC
+inputs, -6.9 ps at the ring inputs, -36.9 ps at SS and -19.4 ps at FF at two
+``scan_in`` pins; runs/flat_t11g.txt); clock insertion passes 6 of 8
+(runs/clock_insertion_t11g.txt). The leaf split now gives a register clock
+pin over the limit on such a net a buffer of its own (run t11h).

@@ -195,7 +195,7 @@ proc ck_split_slow_leaves {slew_limit} {
     }
     dict set seen [$net getName] 1
     set driver [ck_driver $net]
-    if {$driver eq "" || ![ck_is_buffer [$driver getInst]]} {
+    if {$driver eq ""} {
       continue
     }
     set worst 0.0
@@ -206,7 +206,26 @@ proc ck_split_slow_leaves {slew_limit} {
         lappend pins $iterm
       }
     }
-    if {$worst <= $slew_limit || [llength $pins] < 4} {
+    if {$worst <= $slew_limit} {
+      continue
+    }
+    # A net of fewer than four clock pins, or one that no leaf buffer drives
+    # (t11f: a divider register; t11g: three pins left by an earlier split),
+    # gives each register clock pin over the limit a buffer of its own
+    # beside it.
+    if {[llength $pins] < 4 || ![ck_is_buffer [$driver getInst]]} {
+      foreach iterm $pins {
+        if {[$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"
+            || ![ck_is_register [$iterm getInst]] || [ck_slew $iterm] <= $slew_limit} {
+          continue
+        }
+        set slew [ck_slew $iterm]
+        set new [ck_new_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $net \
+          [ck_center [list $iterm]] [list $iterm] clock_eco_pin]
+        note [format "clock: %s: slew %.1f ps at %s, now fed by %s" [$net getName] $slew \
+          [[$iterm getInst] getName] [$new getName]]
+        incr slow_splits
+      }
       continue
     }
     set leaf [$driver getInst]
