@@ -1192,7 +1192,9 @@ the 595 ps insertion limit) by adding delay buffers ahead of the tap or
 taking off those that the tree stage put there. The tree stage balanced the
 taps on estimated wires; on run t11's routed wires their means came at 480 to
 612 ps. Its nets are routed before the second phase, which first splits again any
-leaf that the new routes left over 65 ps of slew and moves the port
+leaf that the new routes left over 65 ps of slew (a register clock pin over
+it on a net of fewer than four clock pins, or on one that no leaf buffer
+drives, gets a buffer of its own beside it) and moves the port
 registers (those at ``egr_*``, ``egr_credit`` and ``div_start_out``) that
 come more than 15 ps before the clk_core registers' mean to a copy of their
 leaf behind delay buffers, 25 ps after the mean at SS (delay buffers shrink
