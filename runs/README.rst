@@ -284,6 +284,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - 8,754 (cell area, signoff)
      - eco_t11_r2.rst
+   * - t11h
+     - top
+     - t11g with the ECO's final phase once more by hand (eco scripts at 87206fa); GDS, SIGNOFF PASS (29 checks), recorded with --record
+     - +1.0 (signoff), flat -51.6
+     - 0 (signoff)
+     - +9.2 ps (signoff, worst of the modes and corners)
+     - 
+     - 0 router violations; DRC and LVS pass
+     - 53,348
+     - 8,755 (cell area, signoff)
+     - eco_t11_r2.rst
    * - bench r1
      - top bench
      - 11 runs

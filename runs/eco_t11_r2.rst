@@ -225,3 +225,34 @@ inputs, -6.9 ps at the ring inputs, -36.9 ps at SS and -19.4 ps at FF at two
 ``scan_in`` pins; runs/flat_t11g.txt); clock insertion passes 6 of 8
 (runs/clock_insertion_t11g.txt). The leaf split now gives a register clock
 pin over the limit on such a net a buffer of its own (run t11h).
+
+Run t11h: the final phase once more, by hand; SIGNOFF PASS
+----------------------------------------------------------
+
+The final phase's commands again, by hand on t11g's routed database, with the
+eco scripts of 87206fa. Its first session gave the two slow clock pins
+(84.3 ps at SS at the divider's ``half_phase``, 82.0 ps at
+``u_wr_xbar.g_bank[2].data_register[108]``) a BUFx12f each beside them, and
+sized one driver; setup stayed +1.2 ps, and the hold sessions put in 2 cells.
+10 nets were routed in 32 min to 0 violations.
+
+``signoff run signoff/itm_top.toml --record`` on t11h, with the pending rows
+of clocks and record taken out, gave **SIGNOFF PASS** with 29 checks passing
+(record N/A, since the run recorded its figures into runs/signoff.csv):
+setup +1.0 ps, hold +9.2 ps (worst of both modes and three corners), clock-pin
+slew 54.8 ps at TT, IR drop 1.40%, cell area 8,754.5 um2, wire 1,171,672 um
+(runs/signoff_t11h.txt).
+
+Own checks on t11h: flat timing fails (setup -51.6 ps into partition 3,
+which the partition's abstract passes; ring inputs -7.0 ps at FF; two
+``scan_in`` pins at -36.8 ps at SS and -19.4 ps at FF; func hold now passes
+at FF, +4.9 ps; runs/flat_t11h.txt); clock insertion passes 6 of 8 (clk_core
+flops up to 660.4 ps, the register that got its own clock buffer; clk_core
+skew 207.0 ps; runs/clock_insertion_t11h.txt).
+
+What this does not show: t11h was not built by one ``make signoff``. Its
+ECO ran as ``make top-eco``'s first two phases (scripts as in 9e82d88 apart
+from the buffer fallback) and then the final phase three times by hand, with
+the scripts of f215154, 27d5b41 and 87206fa. The committed ``make top-eco``
+runs the three phases once with the scripts of 87206fa; that has not been
+run, in the working build or from a clean checkout.

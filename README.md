@@ -24,25 +24,34 @@ retiming magenta, admission red, registers dark green, ring node purple).
 
 ## Status
 
-**The partition is signed off; the top is not.** The partition was rebuilt
-as run p8 (SLVT clock tree, 25 ps of hold margin in its flow, frozen outline)
-and gives SIGNOFF PASS with 27 checks passing, setup +34.7 ps and hold
-+12.9 ps, recorded with `--record` (runs/signoff.csv). A clean clone at
-857b2f0 rebuilt it with `make` to the same layout (its `6_final.def` is
-byte-identical to p8's) and its sign-off there gave SIGNOFF PASS with 27
-checks (the lock check is N/A in a clone outside the working tree). The same
-clone then built the top through its route to t11's layout again (the same
-1,165,940 um of wire and the same single router violation).
+**Both levels give SIGNOFF PASS in the working checkout (partition p8, top
+t11h). The top's signed-off layout was not built by one `make signoff` (its
+ECO ran partly by hand), and the project's own flat-timing and
+clock-insertion checks still fail, so release 1.0 is not declared.**
 
-The top's latest routed layout is run t11g: run t11 (flow at 49d4085, RTL at
-9d4f3e6, partition p8) with the timing ECO, whose clock and repair phases ran
-through `make top-eco` in the working build and whose final phase then ran
-twice by hand, with the ECO scripts of f215154 (t11f) and of 27d5b41 (t11g)
-(runs/eco_t11_r2.rst). Its sign-off passes 27 checks, slack among them
-(setup +1.2 ps, hold +9.2 ps in every mode and corner), and leaves two items
-open: 2 clock pins at up to 76.5 ps of slew at TT against 60, and the record
-(runs/signoff_t11g.txt). Port skew, slew, capacitance, routing, DRC and LVS
-pass. Figures below are from t11g unless a run is named.
+The partition was rebuilt as run p8 (SLVT clock tree, 25 ps of hold margin in
+its flow, frozen outline) and gives SIGNOFF PASS with 27 checks passing,
+setup +34.7 ps and hold +12.9 ps, recorded with `--record`
+(runs/signoff.csv). A clean clone at 857b2f0 rebuilt it with `make` to the
+same layout (its `6_final.def` is byte-identical to p8's) and its sign-off
+there gave SIGNOFF PASS with 27 checks (the lock check is N/A in a clone
+outside the working tree). The same clone then built the top through its
+route to t11's layout again (the same 1,165,940 um of wire and the same
+single router violation).
+
+The top gives SIGNOFF PASS in run t11h, with 29 checks passing and its
+figures recorded with `--record` (runs/signoff_t11h.txt): setup +1.0 ps, hold
++9.2 ps in both modes at SS, TT and FF, port skew, clock-pin slew (54.8 ps at
+TT against 60), slew, capacitance, routing, DRC, LVS and IR drop (1.40%
+against 1.7%) all pass. t11h is run t11 (flow at 49d4085, RTL at 9d4f3e6,
+partition p8) with the timing ECO, whose clock and repair phases ran through
+`make top-eco` in the working build (t11e) and whose final phase then ran
+three times by hand, with the ECO scripts of f215154 (t11f), 27d5b41 (t11g)
+and 87206fa (t11h), each time on what it found (runs/eco_t11_r2.rst). The
+committed `make top-eco`, which `make signoff` runs after the top's route,
+does the three phases once with the scripts of 87206fa; it has not been run
+in that form, so t11h is not yet reproduced from committed files by make. Figures
+below are from t11h unless a run is named.
 
 The ECO first edits the clock on the routed wires (`flow/itm_top/eco_clock.tcl`):
 the tree stage had balanced the trunk's taps on estimated wires, and on t11's
@@ -54,35 +63,33 @@ delay buffers added to or taken from each tap brought the taps to 563 to
 one corner and mode a session on extracted wires, and a final phase on the
 routes that the repairs made. The first final phase (t11f) left setup at -28.6 ps, since a port
 touch-up delayed a whole leaf and with it the link queue's `read_index`
-registers; that step now moves only the port registers (t11g). The two clock
-pins left in t11g sit on nets that the leaf split passed over; it now gives
-such a pin a buffer of its own, and its run (t11h) was in progress when these
-figures were written. `make signoff` now runs `make top-eco` after the top's route; the
-whole of it has not yet run from a clean checkout.
+registers; that step now moves only the port registers (t11g, setup +1.2 ps).
+The last two clock pins over the slew limit sat on nets that the leaf split
+passed over; they now get a buffer each (t11h). 
 
-Against t11, sign-off on t11g reads setup +1.2 ps (t11 -66.3), hold passing
-everywhere (t11 -69.3 ps func and -78.2 ps shift at FF), port skew passing
-(t11 105 ps against 55.5), 2 clock pins over 60 ps at TT (t11 28) and no
-slew miss (t11 22). Flat timing still fails: setup -51.5 ps from the port
+Against t11, sign-off on t11h reads setup +1.0 ps (t11 -66.3), hold +9.2 ps
+(t11 -69.3 ps func and -78.2 ps shift at FF), port skew passing (t11 105 ps
+against 55.5), no clock pin over 60 ps at TT (t11 28) and no slew miss (t11
+22). Flat timing still fails: setup -51.6 ps from the port
 arbiter into partition 3, where the partition's abstract reads a pass, and
-small hold misses at partition 3's MAC inputs, the ring inputs and two
-`scan_in` pins (runs/flat_t11g.txt). The top's clk_core registers are clocked
-at 453 to 644 ps and the partitions' at 464 to 521 ps (flat, slow corner), and
+small hold misses at the ring inputs and two `scan_in` pins
+(runs/flat_t11h.txt). The top's clk_core registers are clocked
+at 453 to 660 ps and the partitions' at 464 to 521 ps (flat, slow corner), and
 clock insertion passes 6 of its 8 checks.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top +1.2 ps (signoff); flat -51.5 ps (into partition 3, which the partition's abstract passes) | p8, t11g |
-| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top +9.2 ps, both modes at SS, TT and FF (signoff); flat -3.1 ps func and -19.4 ps shift at FF | p8, t11g |
+| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top +1.0 ps (signoff); flat -51.6 ps (into partition 3, which the partition's abstract passes) | p8, t11h |
+| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top +9.2 ps, both modes at SS, TT and FF (signoff); flat +4.9 ps func and -19.4 ps shift at FF | p8, t11h |
 | Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p8, t11 |
-| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 521 ps, top's up to 644 ps (behind data bank 2's gate); SRAM pins up to 570 ps pass; clk_half up to 634 ps and clk_qtr up to 621 ps pass | t11g |
-| Skew 100 ps in each domain, across both levels | clk_half 64, clk_qtr 77, clk_ring 56 ps pass; clk_core 191 ps | t11g |
+| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 521 ps, top's up to 660 ps (behind data bank 2's gate); SRAM pins up to 570 ps pass; clk_half up to 634 ps and clk_qtr up to 621 ps pass | t11h |
+| Skew 100 ps in each domain, across both levels | clk_half 57, clk_qtr 74, clk_ring 56 ps pass; clk_core 207 ps | t11h |
 | Dequeue loop within 6 cycles | head slot written at edge 5 | t11 |
 | SLVT at most 28% of cells | 5.0% over the hierarchy | t11 |
 | Utilization 58% partition, 52% top | 56.8%, 54.7% (the frozen outline with the larger RTL) | p8, t11 |
 | Channels at most 12 um, outline about 1:1.6 | 8.67 um, 1.59 | t11 |
-| Routing layers, DRC, LVS | partition clean; top clean (routing, DRC, LVS pass) | p8, t11g |
-| IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 1.39% (400 bump points a rail, an assumed 25 um array) | p7, t11 |
+| Routing layers, DRC, LVS | partition clean; top clean (routing, DRC, LVS pass) | p8, t11h |
+| IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 1.40% (400 bump points a rail, an assumed 25 um array) | p7, t11h |
 | Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 | p7, t11 |
 | Coverage 90% of lines and branches | 99.7% / 99.0% partition (p5), 98.9% / 98.0% top | p5, t11 |
 | Scan shift through every chain | pass on both routed levels | p7, t11 |
@@ -125,8 +132,8 @@ Closed:
 
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
 - The partition: SIGNOFF PASS in run p8 (27 checks, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone), and again with the present bench and RTL after t11 (28 checks; the top's levels check, which had failed on t11 because the partition's report predated the link controller's last change, then passes).
-- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8); the partition again from a clean clone at 857b2f0, to p8's layout byte for byte. The top passed 24 checks in t8 and t11, and 27 in t11g, all but clocks and record (working checkout), among them routing, electrical, DRC, LVS, rtl, equiv, gatesim, mutants, coverage, goals and IR drop.
-- The timing ECO as a stage of `make signoff` (`make top-eco`): clock edits on the routed wires, then slew, capacitance, setup and hold repair one corner and mode a session with extracted wires, each phase routed incrementally (runs/eco_t11_r2.rst). On t11 it closed setup, hold in every mode and corner, port skew, slew and routing (t11g).
+- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8); the partition again from a clean clone at 857b2f0, to p8's layout byte for byte. The top passed 24 checks in t8 and t11, and gives SIGNOFF PASS (29 checks) in t11h (working checkout), among them routing, electrical, DRC, LVS, rtl, equiv, gatesim, mutants, coverage, goals and IR drop.
+- The timing ECO scripted as a stage of `make signoff` (`make top-eco`): clock edits on the routed wires, then slew, capacitance, setup and hold repair one corner and mode a session with extracted wires, each phase routed incrementally. Its phases, run on t11 (the first two by make, the final one three times by hand while the scripts changed), closed setup, hold in every mode and corner, port skew, clock and data slew and routing: t11h, SIGNOFF PASS (runs/eco_t11_r2.rst).
 - The top's clock structure: a trunk placed from the floorplan with its taps balanced after the tree (the specification, Clock tree implementation; runs/clock_trunk_r1.rst). Routed in t11, it passes the divided clocks' insertion and every divided skew, and brings the top's clk_core registers to 453 to 660 ps (t8: 504 to 872 ps).
 - The top's floorplan after t9 and t10: a wider west channel and closed partition gaps, with which global routing converged in 13 minutes (runs/flow_t11.rst).
 - Shift-mode timing the flow can see: the flow and flat timing read a sequential Liberty without the clock gates' `when` conditions (`flow/scripts/icg_liberty.sh`, seen to refuse a Liberty with none).
@@ -138,12 +145,11 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- Top clocks (t11g): 2 clock pins over 60 ps of slew at TT (76.5 ps at a write-data register of data bank 2, 68.6 ps at the divider's `half_phase`), on nets that the ECO's leaf split passed over; the fix is in `eco_clock.tcl` and its run t11h had not finished. The t11g layout came from `make top-eco`'s first two phases and its final phase run twice by hand; `make signoff` with the ECO has not run from a clean checkout (a clean clone at 857b2f0 reproduced t11's route after a first attempt was killed by the kernel's out-of-memory handling beside two other routes; the ECO has not run there).
-- Clock insertion (t11g): clk_core flops up to 644 ps against 595 (the data gates' trees, 589 to 627 ps on average, which the ECO leaves alone), clk_core skew 191 ps across the hierarchy (data bank 4's clock pin at 453 ps, the partitions at 464 to 521 ps).
-- Flat timing (t11g): setup -51.5 ps from the port arbiter into partition 3, where the partition's abstract passes and sign-off therefore passes it; hold -3.1 ps at partition 3's MAC inputs, -6.9 ps at the ring inputs and -36.9 ps (SS) and -19.4 ps (FF) at two `scan_in` pins.
+- `make signoff` with the ECO from a clean checkout: not run. The signed-off t11h came from `make top-eco`'s first two phases and its final phase run three times by hand while the ECO scripts changed (runs/eco_t11_r2.rst); the committed `make top-eco` has not been run through. A clean clone at 857b2f0 reproduced p8 and t11's route; the ECO has not run there.
+- Clock insertion (t11h): clk_core flops up to 660 ps against 595 (the data gates' trees, 589 to 627 ps on average, which the ECO leaves alone), clk_core skew 207 ps across the hierarchy (data bank 4's clock pin at 453 ps, the partitions at 464 to 521 ps).
+- Flat timing (t11h): setup -51.6 ps from the port arbiter into partition 3, where the partition's abstract passes and sign-off therefore passes it (the abstract and flat timing disagree on the partitions' grant, deq and mac_in pins); hold -7.0 ps at the ring inputs and -36.8 ps (SS) and -19.4 ps (FF) at two `scan_in` pins.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
-- Top record check: the top's figures move from the recorded t7 run until a passing run is recorded.
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
 - Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst). The other units' assertions still arm on any low reset level.
 - A new mutant survives the top's bench in t11: bit 0 of the allocator's cell count of a bank inverted (`rtl/top_wr_alloc.sv:251`), which steers only the bank preference of DR-24. It shows at the pins only at 5 of 100 workload seeds, and the bench does not reach inside the design (runs/mutant_alloc_r1.rst). The specification's counting rule is now proven on the allocator by `make formal`, and the proof fails on this mutant (runs/formal_wr_alloc_r1.rst).
