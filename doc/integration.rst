@@ -155,13 +155,14 @@ counts it, the port's budget, and the difference from the 595 ps to which the
 MAC and the scheduler are balanced. The MAC registers sit in the partitions
 and the egress, credit and ``div_start_out`` registers in the top.
 
-On run t11f (runs/pin_latency_t11f.txt), the latest routed top, the SS
-figures are these. The top is not signed off, so they show the report's form
-and the present spread rather than the block's final values (t11's figures,
+On run t11h (runs/pin_latency_t11h.txt), the routed top that gives SIGNOFF
+PASS in the working checkout, the SS figures are these. Release 1.0 is not
+declared, so they may still move (t11f's figures are in
+runs/pin_latency_t11f.txt, t11's,
 before the timing ECO balanced the top's clock on its routed wires, are in
 runs/pin_latency_t11.txt, and t8's in runs/pin_latency_t8.txt).
 
-.. list-table:: Port register latency at SS, run t11f
+.. list-table:: Port register latency at SS, run t11h
    :header-rows: 1
 
    * - Group
@@ -174,12 +175,12 @@ runs/pin_latency_t11.txt, and t8's in runs/pin_latency_t8.txt).
      - -123 to -81
    * - ``egr_`` outputs
      - 281
-     - 583 (571 to 623)
-     - -12
+     - 596 (579 to 635)
+     - +1
    * - ``egr_credit``
      - 8
-     - 622
-     - +27
+     - 624
+     - +29
    * - ``div_start_out``
      - 1
      - 581
@@ -187,7 +188,7 @@ runs/pin_latency_t11.txt, and t8's in runs/pin_latency_t8.txt).
 
 The MAC and the scheduler should take the mean of each group as the slice's
 latency at that interface and balance their own registers to it, within the
-port budget's margin. At FF (run t11f) the groups' means lie 176 to 278 ps below
+port budget's margin. At FF (run t11h) the groups' means lie 168 to 278 ps below
 595 ps, since 595 ps is a slow-corner figure. The top's Liberty (see Views)
 relates the MAC pins to clk_core, so the chip's timing must apply the
 multicycle constraints of the hand-off SDC.
