@@ -241,7 +241,9 @@ of clocks and record taken out, gave **SIGNOFF PASS** with 29 checks passing
 (record N/A, since the run recorded its figures into runs/signoff.csv):
 setup +1.0 ps, hold +9.2 ps (worst of both modes and three corners), clock-pin
 slew 54.8 ps at TT, IR drop 1.40%, cell area 8,754.5 um2, wire 1,171,672 um
-(runs/signoff_t11h.txt).
+(runs/signoff_t11h.txt). A plain ``signoff run`` (no ``--record``) on the same
+databases, after runs/signoff.csv was committed, gave SIGNOFF PASS with 30
+checks, the record check among them.
 
 Own checks on t11h: flat timing fails (setup -51.6 ps into partition 3,
 which the partition's abstract passes; ring inputs -7.0 ps at FF; two

@@ -40,7 +40,9 @@ route to t11's layout again (the same 1,165,940 um of wire and the same
 single router violation).
 
 The top gives SIGNOFF PASS in run t11h, with 29 checks passing and its
-figures recorded with `--record` (runs/signoff_t11h.txt): setup +1.0 ps, hold
+figures recorded with `--record`, and again with 30 checks, the record check
+among them, in a plain run after the figures were committed
+(runs/signoff_t11h.txt): setup +1.0 ps, hold
 +9.2 ps in both modes at SS, TT and FF, port skew, clock-pin slew (54.8 ps at
 TT against 60), slew, capacitance, routing, DRC, LVS and IR drop (1.40%
 against 1.7%) all pass. t11h is run t11 (flow at 49d4085, RTL at 9d4f3e6,
