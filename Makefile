@@ -171,7 +171,12 @@ sim-link-worst-refuses:
 sim-free-list:
 	bash scripts/sim_free_list.sh
 
+# the correction of the partition's timing views on a small view, and its
+# refusals of requests the view cannot serve (flow/scripts/view_constraints.tcl)
+test-view-constraints:
+	tclsh scripts/test_view_constraints.tcl
+
 .PHONY: help model bench bench-port coverage ci early-port early-top early-top-placed check-floorplan-port \
 	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate sim-link-worst sim-link-worst-refuses \
-	sim-free-list formal formal-link-queue-refuses formal-wr-alloc-refuses \
+	sim-free-list test-view-constraints formal formal-link-queue-refuses formal-wr-alloc-refuses \
 	sim-scan sim-scan-port sim-scan-top sim-scan-placed sim-scan-refuses signoff power-sources

@@ -1211,6 +1211,51 @@ them: moving them to other taps in the ECO (runs t7e and the t11 ECO of
 runs/eco_t11_r1.rst) cost setup, since the later sessions timed their new
 clock nets from estimates only.
 
+Partition timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top, its flow and sign-off read each partition through a Liberty view
+written from the routed partition, one corner a session
+(``flow/scripts/write_views.tcl``). OpenSTA's ``write_timing_model`` writes
+nominal delays: it leaves out the partition's derate (early 0.95, late 1.05)
+and times every pin at an ideal transition. The top's timer derates the
+view's delay arcs itself, but not its setup and hold values, which are
+checks. In run t11h the views' setup values lay 15 to 40 ps below the
+partition's own paths (``grant_valid``: 443.2 ps against 481.4 ps at SS) and
+the hold values 14 to 21 ps below, and the top's slews at the partition pins
+(up to 285 ps at SS, 91 ps at the clock pins) added up to 22 ps more. Flat
+timing of t11h failed setup by 51.6 ps into partition 3, which sign-off,
+reading the view, passed (runs/abstract_flat_r1.rst).
+
+The views are therefore corrected in the session that writes them
+(``flow/scripts/view_constraints.tcl``):
+
+* Each data input is timed again from the pin to every register it reaches,
+  with the pin at time 0 of its clock and no clock uncertainty, since the top
+  adds its own. Setup is timed with the data budget of 80 ps at the data pins
+  and an ideal clock pin, hold with ideal data pins and the clock budget of
+  100 ps at the clock pins, the worst case of each over the range. The larger
+  of this and the model's value is written. The clk_half pins (``mac_*``,
+  ``free_cells``) count their setup against one core cycle, as the model
+  does, and the top's multicycle exceptions add the second.
+* In the slow view each output's delay arcs are raised by what the clock
+  budget at the clock pin adds to its launch (11.4 ps in t11h), divided by
+  the top's late derate. The fast view, which serves hold, keeps the model's
+  delays: an ideal clock pin is the early case there.
+* Every data input states the data budget as its ``max_transition`` and each
+  clock pin the clock budget, so that the top's repair and sign-off keep the
+  slews inside the range the views were timed over.
+
+Against flat timing of t11h, views corrected this way (written from p8 in a
+scratch session, not yet by a run of the flow) read setup at SS pessimistic
+or within 3 ps on every pin group (``grant`` -54.5 ps against -51.6 ps,
+``deq`` -9.6 ps against -11.6 ps), where the model's views had read up to
+52.6 ps optimistic, and the inputs' hold pessimistic at both corners. The
+outputs' hold stays optimistic: at FF by up to 2.3 ps (``mac_ready`` 7.1 ps),
+at SS by up to 14.2 ps (``mac_ready`` 22.9 ps), since the slow view's raised
+delays serve hold there too (runs/abstract_flat_r1.rst). A view holds one
+delay for an arc; an early and a late view for each corner would remove that.
+
 Floorplan
 ---------
 

@@ -152,11 +152,18 @@ else
 PORT_VIEW_STAGE := place
 PORT_VIEW_INPUTS := ITM_ODB=$(PORT_PLACED)
 endif
+# The views' pin checks are timed from the partition's own paths over these
+# slew budgets (ps), which the views state as their pins' max_transition
+# (flow/scripts/view_constraints.tcl). The data budget lies above what a
+# short top wire gives and below the 300 ps that the top's repair allows
+# elsewhere; the clock budget covers the partitions' clock pins of run t11h
+# (91 ps at SS). The late derate is the top's (flow/sdc/itm_top_func.sdc).
+PORT_VIEW_SLEWS := ITM_VIEW_DATA_SLEW=80 ITM_VIEW_CLOCK_SLEW=100 ITM_VIEW_LATE_DERATE=1.05
 VIEW_SCRIPT = $(ORFS_PORT) run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
-	$(PORT_VIEW_INPUTS) ITM_SDC_CHECK=$(abspath flow/sdc/itm_port_func.sdc)
+	$(PORT_VIEW_INPUTS) ITM_SDC_CHECK=$(abspath flow/sdc/itm_port_func.sdc) $(PORT_VIEW_SLEWS)
 
 $(PORT_WORK)/stamps/views.hash: FORCE $(PORT_WORK)/stamps/$(PORT_VIEW_STAGE).done
-	$(call content_hash,$(PORT_WORK)/stamps/$(PORT_VIEW_STAGE).hash flow/scripts/write_views.tcl flow/sdc/itm_port_func.sdc,$(VIEW_SCRIPT))
+	$(call content_hash,$(PORT_WORK)/stamps/$(PORT_VIEW_STAGE).hash flow/scripts/write_views.tcl flow/scripts/view_constraints.tcl flow/sdc/itm_port_func.sdc,$(VIEW_SCRIPT))
 
 $(PORT_WORK)/stamps/views.done: $(PORT_WORK)/stamps/views.hash
 	$(VIEW_SCRIPT) RUN_LOG_NAME_STEM=views_slow ITM_CORNER=slow ITM_LIB=$(PORT_SLOW_LIB) ITM_LEF=$(PORT_LEF)

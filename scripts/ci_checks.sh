@@ -46,6 +46,7 @@ coverage_verdict() {
 }
 
 step lock signoff lock
+step view_constraints make test-view-constraints
 step docs python3 scripts/check_rst.py doc
 step bench_top verdict build/ci/bench_top.verdict signoff run signoff/itm_top.toml --only lock,design,bench,mutants --out build/ci/signoff_bench_top
 step coverage coverage_verdict
