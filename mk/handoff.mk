@@ -94,7 +94,7 @@ $(HANDOFF_WORK)/itm_top_func_view.sdc: flow/sdc/itm_top_func.sdc FORCE | handoff
 
 top_view = ITM_CORNER=$(1) ITM_LIBS='$(handoff_libs_top_$(1))' ITM_ODB=$(FINAL_TOP_ODB) \
 	ITM_SPEF=$(abspath $(HANDOFF_OUT)/itm_top_$(1).spef) ITM_SDC=$(abspath $(HANDOFF_WORK)/itm_top_func_view.sdc) \
-	ITM_DESIGN=itm_top ITM_LIB=$(abspath $(HANDOFF_OUT)/itm_top_$(1).lib)
+	ITM_DESIGN=itm_top ITM_LIB=$(abspath $(HANDOFF_OUT)/itm_top_$(1).lib) $(PORT_VIEW_SLEWS)
 
 # Liberty of the top, one corner a session; the slow session also writes the
 # slice LEF, whose pins must stand on the floorplan's edges.

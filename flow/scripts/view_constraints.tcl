@@ -38,15 +38,17 @@ proc view_constraints::clock_ports {} {
   return [get_ports {clk_core clk_ring}]
 }
 
-# pins: data inputs of one clock whose setup the constraints give `cycles`
-# periods; returns
+# pins: data inputs whose input delays the constraints set against `clock`
+# and whose setup they give `cycles` periods; returns
 # {pin {setup {rise entry fall entry} hold {...}}}, entry = {value v endpoint}
-# or {skip reason}
+# or {skip reason}. The input delays stay as the constraints set them (the
+# sign-off helpers refuse to replace one with a reference pin, since OpenSTA
+# can crash after it): each value is the path's slack read back against the
+# pin's own arrival, setup = cycles x period - slack - arrival, hold =
+# arrival - slack, which is the pin's check with the pin at time 0.
 proc view_constraints::paths {pins clock cycles data_slew clock_slew} {
   set period [get_property [get_clocks $clock] period]
   set found {}
-  unset_input_delay $pins
-  set_input_delay 0 -clock $clock $pins
   set_clock_uncertainty 0 [all_clocks]
   foreach {kind delay pin_slew ck_slew} [list setup max $data_slew 0 hold min 0 $clock_slew] {
     set_input_transition $pin_slew $pins
@@ -58,15 +60,24 @@ proc view_constraints::paths {pins clock cycles data_slew clock_slew} {
         if {![llength $ends]} {
           continue
         }
+        # every property of the path first: reading an arrival may search
+        # again and free the path
         set end [lindex $ends 0]
+        set launch [get_full_name [get_property $end startpoint_clock]]
         set capture [get_full_name [get_property $end endpoint_clock]]
-        if {$capture ne $clock} {
-          dict set found $name $kind $rf [list skip "captured by $capture"]
+        set slack [get_property $end slack]
+        set endpoint [get_full_name [get_property $end endpoint]]
+        unset end ends
+        if {$launch ne $clock || $capture ne $clock} {
+          dict set found $name $kind $rf [list skip "timed from $launch to $capture"]
           continue
         }
-        set slack [get_property $end slack]
-        set value [expr {$kind eq "setup" ? $cycles * $period - $slack : -$slack}]
-        dict set found $name $kind $rf [list value $value [get_full_name [get_property $end endpoint]]]
+        set arrival [get_property [sta::get_port_pin $pin] arrival_${delay}_$rf]
+        if {![string is double -strict $slack] || ![string is double -strict $arrival]} {
+          error "view_constraints: no slack or arrival at $name ($kind $rf)"
+        }
+        set value [expr {$kind eq "setup" ? $cycles * $period - $slack - $arrival : $arrival - $slack}]
+        dict set found $name $kind $rf [list value $value $endpoint]
       }
     }
   }
