@@ -52,6 +52,9 @@ check scan_port make sim-scan-port
 check scan_top make sim-scan-top
 check divider make sim-divider
 check fourstate make sim-fourstate
+# hand-off views of both levels (mk/handoff.mk); RUN_NAME names the run in
+# the manifest
+check handoff make handoff RUN_NAME="${RUN_NAME:-unknown}"
 
 # a background check's failure is its exit status
 wait $port_signoff || status=1
