@@ -1231,23 +1231,25 @@ The views are therefore corrected in the session that writes them
 (``flow/scripts/view_constraints.tcl``):
 
 * Each data input is timed again from the pin to every register it reaches,
-  with the pin at time 0 of its clock and no clock uncertainty, since the top
-  adds its own. Setup is timed with the data budget of 80 ps at the data pins
+  with no clock uncertainty, since the top adds its own, and its check is
+  read back against the pin's own arrival (the constraints' input delays
+  stay as they are: OpenSTA can crash after one with a reference pin is
+  replaced). Setup is timed with the data budget of 80 ps at the data pins
   and an ideal clock pin, hold with ideal data pins and the clock budget of
   100 ps at the clock pins, the worst case of each over the range. The larger
   of this and the model's value is written. The clk_half pins (``mac_*``,
   ``free_cells``) count their setup against one core cycle, as the model
   does, and the top's multicycle exceptions add the second.
 * In the slow view each output's delay arcs are raised by what the clock
-  budget at the clock pin adds to its launch (11.4 ps in t11h), divided by
+  budget at the clock pin adds to its launch (11.4 ps on every output of p8), divided by
   the top's late derate. The fast view, which serves hold, keeps the model's
   delays: an ideal clock pin is the early case there.
 * Every data input states the data budget as its ``max_transition`` and each
   clock pin the clock budget, so that the top's repair and sign-off keep the
   slews inside the range the views were timed over.
 
-Against flat timing of t11h, views corrected this way (written from p8 in a
-scratch session, not yet by a run of the flow) read setup at SS pessimistic
+Against flat timing of t11h, views corrected this way (written from p8 by
+the same script in a scratch session) read setup at SS pessimistic
 or within 3 ps on every pin group (``grant`` -54.5 ps against -51.6 ps,
 ``deq`` -9.6 ps against -11.6 ps), where the model's views had read up to
 52.6 ps optimistic, and the inputs' hold pessimistic at both corners. The

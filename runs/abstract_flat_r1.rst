@@ -65,7 +65,9 @@ The correction
 
 ``flow/scripts/view_constraints.tcl``, sourced by
 ``flow/scripts/write_views.tcl`` after ``write_timing_model`` (commit
-b45a0a2; the specification's Partition timing views gives the rule): each
+b45a0a2, read back against each pin's arrival from 02d04da on, with the same
+views as a result; the specification's Partition timing views gives the
+rule): each
 data input's setup and hold are timed again from the pin to every register,
 setup with 80 ps at the data pins and an ideal clock pin, hold with ideal
 data pins and 100 ps at the clock pins; the larger of that and the model's
