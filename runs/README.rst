@@ -295,6 +295,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - 8,755 (cell area, signoff)
      - eco_t11_r2.rst
+   * - t12
+     - top
+     - t11's netlist against the corrected partition views (b45a0a2, 02d04da); global routing only, detailed route, ECO and sign-off not run
+     - +0.04 (global route, after repair; -132.5 before)
+     - 0.0
+     - -212.5 ps at mac0_ready (global route, repair beyond -60 ps only)
+     - none
+     - not run
+     - 53,348
+     - not measured
+     - flow_t12.rst
    * - bench r1
      - top bench
      - 11 runs

@@ -1,0 +1,66 @@
+Run t12: the top against the corrected partition views, to global routing
+=========================================================================
+
+Run t12 is run t11's top (RTL at 9d4f3e6, partition p8, the same netlist and
+floorplan) placed and routed again after the partition's views were
+corrected (commits b45a0a2 and 02d04da; the specification, Partition timing
+views; runs/abstract_flat_r1.rst). It ran in the working build with the
+committed make targets (`make port-views`, `make top-place`, `make
+top-cts`) and then the route stage's global routing alone (ORFS
+``do-5_1_grt`` with the top's ``pre_grt.tcl``), to judge the views at global
+routing before a detailed route. Detailed routing, the ECO and sign-off have
+not run on it.
+
+The views differ from p8's earlier ones only in the pin checks, the slow
+view's output delays and the pins' ``max_transition``; the partition's
+layout is p8's.
+
+.. list-table:: t12 against t11 (t11's placement figure from runs/flow_t11.rst, the rest from the logs of the clean clone's rebuild of t11, which gave the same layout)
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - t11
+     - t12
+   * - Global placement
+     - clk_core setup, ideal clocks (est.)
+     - +24.6 ps
+     - +27.2 ps
+   * - Tree stage
+     - register taps balanced to
+     - 511.4 ps
+     - 520.0 ps (sinks 485.9 to 556.2 ps)
+   * - Tree stage
+     - clk_core mean arrival, setup (est., after repair)
+     - 465.9 ps, -4.6 ps
+     - 473.7 ps, +7.0 ps
+   * - Tree stage
+     - hold buffers at FF, func and shift
+     - 602 and 2,152
+     - 1,254 and 2,241
+   * - Global routing
+     - overflow, wire length
+     - none, 1,329,544 um
+     - none, 1,307,871 um (the whole step 18 min 53 s, beside another run)
+   * - Global routing
+     - slew misses repaired
+     - 93 (162 buffers)
+     - 62 (114 buffers)
+   * - Global routing
+     - setup before and after repair (global-route parasitics)
+     - -138.4 ps (475 endpoints), -10.2 ps
+     - -132.5 ps (1,168 endpoints), +0.04 ps
+   * - Global routing
+     - hold repair beyond -60 ps, worst left
+     - -192.8 ps at ``mac0_ready``
+     - -212.5 ps at ``mac0_ready``
+
+Reading: the corrected views cost the top nothing it could not repair at the
+tree stage and at global routing; more endpoints start negative at global
+routing (1,168 against 475, the partition inputs now carrying the derate)
+but the repair reaches +0.04 ps where t11 stopped at -10.2 ps. The fast
+view's larger hold values doubled the functional hold buffers at the tree
+stage. ``mac0_ready``'s output hold, left by the global-route repair's
+-60 ps margin, was repaired after routing in t11h as well. Whether the
+routed top with its ECO closes sign-off against these views is the next
+run's question.
