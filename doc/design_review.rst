@@ -365,3 +365,27 @@ Open after integration
        stay out of hold repair, so any miss shows at sign-off.
      - Flat timing of run t5 at its clock-tree stage: MAC pins +176 ps at
        SS and no hold miss at FF (estimated), against -128 ps in run t4
+   * - DR-29
+     - The partition's timing views come from ``write_timing_model``, which
+       writes nominal delays and times every pin at an ideal transition. The
+       top's timer derates the views' delay arcs but not their setup and
+       hold values, so the views read the partition inputs' setup up to
+       52.6 ps and their hold up to 24.9 ps optimistic against flat timing,
+       and sign-off of the top, which reads the views, passed a setup path
+       that flat timing fails by 51.6 ps (run t11h, ``grant_valid[3]`` into
+       partition 3).
+     - serious
+     - Fixed in the views: each input's setup and hold are timed again from
+       the partition's own paths over slew budgets of 80 ps (data) and
+       100 ps (clock), the slow view's output delays are raised by the
+       clock budget, and the budgets are stated as the pins'
+       ``max_transition`` (the specification, Partition timing views). The
+       outputs' hold at SS stays up to 14 ps optimistic (one delay an arc).
+       The top of run t11h, signed off on the old views, misses setup by
+       54.5 ps against the new ones; no top has been routed and signed off
+       against them yet.
+     - ``make test-view-constraints`` (CI) on a small view, with its
+       refusals; the project's flat-against-abstract check on t11h: every
+       pin group's setup pessimistic or within 2.2 ps
+       (runs/abstract_flat_r1.rst); run t12 to global routing against the
+       new views, setup +0.04 ps after repair (runs/flow_t12.rst)

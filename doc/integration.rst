@@ -223,7 +223,8 @@ built this way; nothing of it is committed.
    * - Liberty
      - Timing model of the slice at SS and at FF, each written in its own
        session from an SDC without ``set_driving_cell``, and the partition's
-       models as the top reads them
+       models as the top reads them. From commit b45a0a2 on, both are
+       corrected after ``write_timing_model`` (below)
    * - Netlist
      - Verilog netlists of ``itm_top`` and ``itm_port``
    * - SPEF
@@ -235,3 +236,19 @@ built this way; nothing of it is committed.
        written on the routed netlist
    * - Pin latency
      - The report above
+
+``write_timing_model`` writes nominal delays at ideal pin transitions, so its
+setup and hold values leave out the 5% derate and the slews that a real
+driver gives; against flat timing they read up to 52.6 ps optimistic (the
+specification, Partition timing views). From commit b45a0a2 on, the views
+are corrected in the session that writes them
+(``flow/scripts/view_constraints.tcl``): the slice's ``egr_credit`` and ring
+inputs and every data input of the partition get setup and hold timed from
+their own paths, with the derate, over a data transition of up to 80 ps and
+a clock transition of up to 100 ps; the slow views' output delays include
+the clock budget. The MAC inputs of the slice keep the model's values, since
+their constraints launch them on clk_half. Each view states the budgets as
+``max_transition`` on its input pins (80 ps) and clock pins (100 ps): drive
+the slice's pins within them, or the views' checks do not hold. Each
+``*_pins.txt`` beside a view lists the values written. Views from earlier
+commits, release 1.0's among them, are the uncorrected models.
