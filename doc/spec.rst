@@ -1186,7 +1186,11 @@ its own. The first phase edits the clock on the routed wires
 (``flow/itm_top/eco_clock.tcl``): a leaf buffer whose input comes more than
 30 ps after the median of its tap's leaves gets a feed of its own from its
 parent's input net; a leaf net whose latest clock pin has a slew over 65 ps
-at SS is split; and each register tap's mean register arrival is brought to
+at SS is split, at the widest gap of 10 um or more between its pins along
+the longer side of their bounding box (else at the median), the part farther
+from the leaf buffer going to a copy of it (a split into the pins farthest
+from the buffer put pins 134 um apart on one copy in run t11r and left a
+clock pin at 112 ps at TT); and each register tap's mean register arrival is brought to
 575 ps (+/- 12 ps; slow corner, late arrival with the derate, 20 ps inside
 the 595 ps insertion limit) by adding delay buffers ahead of the tap or
 taking off those that the tree stage put there. The tree stage balanced the

@@ -295,6 +295,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - 8,755 (cell area, signoff)
      - eco_t11_r2.rst
+   * - t11r
+     - top
+     - make signoff from a clean clone at 62e1425: nothing rebuilt up to the top's route (p8, t11), then make top-eco's three phases once (2 h 11 min); GDS, SIGNOFF FAIL (28 checks pass, clocks fails on one register clock pin at 112 ps at TT)
+     - +3.8 (signoff), flat -48.7
+     - 0 (signoff)
+     - +8.3 ps (signoff); flat -4.8 ps at FF (MAC inputs) and -22.8 ps in shift at SS (scan_in)
+     - 
+     - routing, DRC and LVS pass
+     - 53,348
+     - 8,726 (cell area, signoff)
+     - signoff_t11r.txt, flat_t11r.txt, clock_insertion_t11r.txt
    * - t12
      - top
      - t11's netlist against the corrected partition views (b45a0a2, 02d04da); global routing only, detailed route, ECO and sign-off not run

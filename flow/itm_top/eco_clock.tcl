@@ -16,9 +16,14 @@
 #     registers' leaves at the die's east edge, 74 ps of wire from their
 #     parent).
 #  2. Slow leaves. A leaf net whose latest register clock pin has a slew over
-#     ITM_ECO_CLOCK_SLEW_PS is split: the half of its pins farther from the
-#     leaf buffer get a copy of that buffer, fed from the same net and placed
-#     at their centroid.
+#     ITM_ECO_CLOCK_SLEW_PS is split in two at the widest gap (10 um or more,
+#     else at the median) between its pins along the longer side of their
+#     bounding box; the part whose centroid lies farther from the leaf buffer
+#     gets a copy of that buffer, fed from the same net and placed at that
+#     centroid. (Taking the half of the pins farthest from the buffer, as
+#     before, put pins on both sides of the buffer on one copy: in run t11r a
+#     copy between pins 134 um apart left one register clock pin at 112 ps at
+#     TT.)
 #  3. Tap balance. Each register tap's mean register arrival is brought to
 #     within ITM_ECO_CLOCK_TOLERANCE_PS of ITM_ECO_CLOCK_TARGET_PS, by adding
 #     BUFx4f delay buffers ahead of the tap (as clock_balance.tcl does) or by
@@ -181,6 +186,47 @@ proc ck_report {label taps} {
 
 # The farther half of the clock pins of a leaf net whose latest pin's slew is
 # over the limit get a copy of the leaf buffer, fed from the same net.
+# The part of a leaf's pins to move to a copy of its buffer: the pins are
+# sorted along the longer side of their bounding box and cut at the widest
+# gap between neighbours if it is 10 um or more, else at the median, and the
+# part whose centroid is farther from the buffer at (lx, ly) moves. (A cut
+# at the median alone left one of three pins 127 um away from the other two
+# on the t11r leaf above.)
+proc ck_far_half {pins lx ly} {
+  set points [lmap iterm $pins {
+    lassign [ck_center [list $iterm]] x y
+    list $x $y $iterm
+  }]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set cut [expr {[llength $sorted] / 2}]
+  set widest [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+    if {$gap >= $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  set halves [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+  set best {}
+  set best_distance -1
+  foreach half $halves {
+    set iterms [lmap point $half {lindex $point 2}]
+    lassign [ck_center $iterms] cx cy
+    set distance [expr {abs($cx - $lx) + abs($cy - $ly)}]
+    if {$distance > $best_distance} {
+      set best_distance $distance
+      set best $iterms
+    }
+  }
+  return $best
+}
+
 proc ck_split_slow_leaves {slew_limit} {
   set block [ord::get_db_block]
   set slow_splits 0
@@ -230,11 +276,7 @@ proc ck_split_slow_leaves {slew_limit} {
     }
     set leaf [$driver getInst]
     lassign [ck_center [list $driver]] lx ly
-    set by_distance [lsort -real -index 0 [lmap iterm $pins {
-      lassign [ck_center [list $iterm]] x y
-      list [expr {abs($x - $lx) + abs($y - $ly)}] $iterm
-    }]]
-    set far [lmap entry [lrange $by_distance [expr {[llength $pins] / 2}] end] {lindex $entry 1}]
+    set far [ck_far_half $pins $lx $ly]
     set new [ck_new_buffer [$leaf getMaster] [[$leaf findITerm A] getNet] [ck_center $far] $far clock_eco_leaf]
     note [format "clock: %s: slew %.1f ps at its latest pin; %d of %d pins now on %s" [$net getName] $worst \
       [llength $far] [llength $pins] [$new getName]]
