@@ -24,78 +24,78 @@ retiming magenta, admission red, registers dark green, ring node purple).
 
 ## Status
 
-**Both levels give SIGNOFF PASS in the working checkout (partition p8, top
-t11h). The top's signed-off layout was not built by one `make signoff` (its
-ECO ran partly by hand), and the project's own flat-timing and
-clock-insertion checks still fail, so release 1.0 is not declared.**
+**The block is not signed off at its targets, and release 1.0 is not
+declared.** The partition gives SIGNOFF PASS (p8, rebuilt byte for byte
+by `make signoff` from a clean clone). The top gave SIGNOFF PASS in run t11h
+(working checkout, its ECO's final phase run by hand), and SIGNOFF FAIL on
+one clock pin in run t11r, the first `make signoff` of the whole flow with
+the committed ECO from a clean clone (62e1425). Both top passes of the slack
+check rest on partition timing views that were found to be optimistic by up
+to 52.6 ps (DR-29): against corrected views the top misses setup by about
+50 ps on one path, as flat timing says. The views are corrected in the flow
+from b45a0a2 on; a top built against them (t12) has reached global routing.
+Figures below are from t11r (62e1425) and t12 (flow at 02d04da) unless
+another run is named.
 
-The partition was rebuilt as run p8 (SLVT clock tree, 25 ps of hold margin in
-its flow, frozen outline) and gives SIGNOFF PASS with 27 checks passing,
-setup +34.7 ps and hold +12.9 ps, recorded with `--record`
-(runs/signoff.csv). A clean clone at 857b2f0 rebuilt it with `make` to the
-same layout (its `6_final.def` is byte-identical to p8's) and its sign-off
-there gave SIGNOFF PASS with 27 checks (the lock check is N/A in a clone
-outside the working tree). The same clone then built the top through its
-route to t11's layout again (the same 1,165,940 um of wire and the same
-single router violation).
+What `make signoff` gave from a clean clone at 62e1425 (run t11r,
+runs/signoff_t11r.txt): the partition's stages were up to date (p8) and its
+sign-off passed (27 checks); the top's stages up to its route were up to
+date (t11's layout, rebuilt there before), and `make top-eco` ran its three
+phases once in 2 h 11 min. The top's sign-off passed 28 checks (setup
++3.8 ps, hold +8.3 ps at SS, TT and FF in both modes, port skew, data slew,
+routing, DRC, LVS, IR drop, equivalence, gate-level simulation, record) and
+failed `clocks` on one register clock pin at 112 ps at TT against 60 ps. The
+ECO's last leaf split had put that pin on a copy of its leaf buffer placed
+between pins 134 um apart, after the last touch-up that could see it; the
+split now cuts at the widest gap between the pins (88b36e7, not yet run).
+The same check passed in t11h, where the final phase had been run again by
+hand.
 
-The top gives SIGNOFF PASS in run t11h, with 29 checks passing and its
-figures recorded with `--record`, and again with 30 checks, the record check
-among them, in a plain run after the figures were committed
-(runs/signoff_t11h.txt): setup +1.0 ps, hold
-+9.2 ps in both modes at SS, TT and FF, port skew, clock-pin slew (54.8 ps at
-TT against 60), slew, capacitance, routing, DRC, LVS and IR drop (1.40%
-against 1.7%) all pass. t11h is run t11 (flow at 49d4085, RTL at 9d4f3e6,
-partition p8) with the timing ECO, whose clock and repair phases ran through
-`make top-eco` in the working build (t11e) and whose final phase then ran
-three times by hand, with the ECO scripts of f215154 (t11f), 27d5b41 (t11g)
-and 87206fa (t11h), each time on what it found (runs/eco_t11_r2.rst). The
-committed `make top-eco`, which `make signoff` runs after the top's route,
-does the three phases once with the scripts of 87206fa; it has not been run
-in that form, so t11h is not yet reproduced from committed files by make. Figures
-below are from t11h unless a run is named.
+The partition views (DR-29; the specification, Partition timing views;
+runs/abstract_flat_r1.rst). The top, its flow and sign-off read the
+partition through Liberty views written by OpenSTA's `write_timing_model`,
+which writes nominal delays at ideal pin slews. The top derates the views'
+delay arcs but not their setup and hold values, so the partition inputs'
+setup read 15 to 40 ps optimistic, and the top's slews at the partition
+pins (up to 285 ps) added up to 22 ps. That is why flat timing failed setup
+by 51.6 ps (t11h) and 48.7 ps (t11r) on `grant_valid[3]` into partition 3
+while sign-off passed it. The views are now timed again from the
+partition's own paths over slew budgets of 80 ps (data) and 100 ps (clock),
+which they state as `max_transition`; read against t11h's flat timing they
+are pessimistic or within 2.2 ps on every pin group's setup. t11h measured
+against them misses setup by 54.5 ps. Run t12 placed and routed the top
+against them to global routing: no overflow, setup +0.04 ps after repair
+(t11: -10.2 ps), twice the functional hold buffers at the tree stage
+(runs/flow_t12.rst). Its detailed route was started in the working build at
+the end of this work; the ECO and sign-off have not run on it.
 
-The ECO first edits the clock on the routed wires (`flow/itm_top/eco_clock.tcl`):
-the tree stage had balanced the trunk's taps on estimated wires, and on t11's
-routed wires their register means came at 480 to 612 ps, the egress registers
-at the die's east edge 70 ps after the rest of their tap and the credit
-registers 95 ps before. A new feed for the late leaves, split slow leaves and
-delay buffers added to or taken from each tap brought the taps to 563 to
-584 ps; then come slew and capacitance sizing, setup repair and hold repair,
-one corner and mode a session on extracted wires, and a final phase on the
-routes that the repairs made. The first final phase (t11f) left setup at -28.6 ps, since a port
-touch-up delayed a whole leaf and with it the link queue's `read_index`
-registers; that step now moves only the port registers (t11g, setup +1.2 ps).
-The last two clock pins over the slew limit sat on nets that the leaf split
-passed over; they now get a buffer each (t11h). 
-
-Against t11, sign-off on t11h reads setup +1.0 ps (t11 -66.3), hold +9.2 ps
-(t11 -69.3 ps func and -78.2 ps shift at FF), port skew passing (t11 105 ps
-against 55.5), no clock pin over 60 ps at TT (t11 28) and no slew miss (t11
-22). Flat timing still fails: setup -51.6 ps from the port
-arbiter into partition 3, where the partition's abstract reads a pass, and
-small hold misses at the ring inputs and two `scan_in` pins
-(runs/flat_t11h.txt). The top's clk_core registers are clocked
-at 453 to 660 ps and the partitions' at 464 to 521 ps (flat, slow corner), and
-clock insertion passes 6 of its 8 checks.
+Flat timing's other misses (t11r, runs/flat_t11r.txt): hold -4.8 ps at FF
+on MAC inputs into partition 2 (the old views read +10.2 ps, the corrected
+ones follow flat timing), -7.6 ps at the ring inputs at FF and -22.8 ps in
+shift at SS at `scan_in`. The last two count their port budgets from a
+partition register, which flat timing takes as the register nearest the
+mean clock arrival where sign-off takes a top register. Clock insertion
+fails 2 of 8 checks: clk_core flops up to 650.8 ps behind data bank 2's gate
+(limit 595), and clk_core skew 196.3 ps across the hierarchy (data bank 4's
+clock pin at 454.4 ps, the partitions' registers from about 464 ps).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top +1.0 ps (signoff); flat -51.6 ps (into partition 3, which the partition's abstract passes) | p8, t11h |
-| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top +9.2 ps, both modes at SS, TT and FF (signoff); flat +4.9 ps func and -19.4 ps shift at FF | p8, t11h |
+| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top +3.8 ps by sign-off through the uncorrected partition views (t11r; t11h +1.0 ps), flat -48.7 ps (t11r) into partition 3; t11h against the corrected views -54.5 ps; t12 +0.04 ps at global routing against them | p8, t11r, t11h, t12 |
+| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top +8.3 ps, both modes at SS, TT and FF (sign-off, uncorrected views); flat -4.8 ps func (MAC inputs) and -21.0 ps shift (`scan_in`) at FF | p8, t11r |
 | Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p8, t11 |
-| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | partitions' flops up to 521 ps, top's up to 660 ps (behind data bank 2's gate); SRAM pins up to 570 ps pass; clk_half up to 634 ps and clk_qtr up to 621 ps pass | t11h |
-| Skew 100 ps in each domain, across both levels | clk_half 57, clk_qtr 74, clk_ring 56 ps pass; clk_core 207 ps | t11h |
+| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | top's clk_core flops up to 651 ps (behind data bank 2's gate); SRAM pins up to 571 ps pass; clk_half up to 635 ps and clk_qtr up to 622 ps pass | t11r |
+| Skew 100 ps in each domain, across both levels | clk_half 57, clk_qtr 56, clk_ring 57 ps pass; clk_core 196 ps | t11r |
 | Dequeue loop within 6 cycles | head slot written at edge 5 | t11 |
 | SLVT at most 28% of cells | 5.0% over the hierarchy | t11 |
-| Utilization 58% partition, 52% top | 56.8%, 54.7% (the frozen outline with the larger RTL) | p8, t11 |
+| Utilization 58% partition, 52% top | 56.8%, 54.7% (the frozen outline with the larger RTL) | p8, t11r |
 | Channels at most 12 um, outline about 1:1.6 | 8.67 um, 1.59 | t11 |
-| Routing layers, DRC, LVS | partition clean; top clean (routing, DRC, LVS pass) | p8, t11h |
-| IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 1.40% (400 bump points a rail, an assumed 25 um array) | p7, t11h |
-| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 | p7, t11 |
+| Routing layers, DRC, LVS | partition clean; top clean (routing, DRC, LVS pass) | p8, t11r |
+| IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 1.39% (400 bump points a rail, an assumed 25 um array; SRAM power estimated) | p7, t11r |
+| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 | p7, t11r |
 | Coverage 90% of lines and branches | 99.7% / 99.0% partition (p5), 98.9% / 98.0% top | p5, t11 |
-| Scan shift through every chain | pass on both routed levels | p7, t11 |
-| Ten divider outputs on one clk_core edge; no unknown control output after reset | pass, pass | `sim-divider`, `sim-fourstate`, t11 |
+| Scan shift through every chain | pass on both routed levels | p8, t11r |
+| Ten divider outputs on one clk_core edge; no unknown control output after reset | pass, pass | `sim-divider`, `sim-fourstate`, t11r |
 
 ## RTL freeze
 
@@ -132,24 +132,25 @@ current netlists. They hold the specification's die-area goals.
 
 Closed:
 
-- Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
+- Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-29 (the partition views' optimism) is fixed in the flow but not yet in a routed top; DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
 - The partition: SIGNOFF PASS in run p8 (27 checks, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone), and again with the present bench and RTL after t11 (28 checks; the top's levels check, which had failed on t11 because the partition's report predated the link controller's last change, then passes).
-- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8); the partition again from a clean clone at 857b2f0, to p8's layout byte for byte. The top passed 24 checks in t8 and t11, and gives SIGNOFF PASS (29 checks) in t11h (working checkout), among them routing, electrical, DRC, LVS, rtl, equiv, gatesim, mutants, coverage, goals and IR drop.
-- The timing ECO scripted as a stage of `make signoff` (`make top-eco`): clock edits on the routed wires, then slew, capacitance, setup and hold repair one corner and mode a session with extracted wires, each phase routed incrementally. Its phases, run on t11 (the first two by make, the final one three times by hand while the scripts changed), closed setup, hold in every mode and corner, port skew, clock and data slew and routing: t11h, SIGNOFF PASS (runs/eco_t11_r2.rst).
+- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8), and at 62e1425 with the committed ECO (t11r): the partition to p8's layout byte for byte (SIGNOFF PASS, 27 checks), the top through `make top-eco` in 2 h 11 min to 28 passing checks and one failing clock pin (runs/signoff_t11r.txt).
+- The timing ECO scripted as a stage of `make signoff` (`make top-eco`): clock edits on the routed wires, then slew, capacitance, setup and hold repair one corner and mode a session with extracted wires, each phase routed incrementally. Run once by make in t11r, it closed setup (+3.8 ps), hold in every mode and corner (+8.3 ps), port skew, data slew and routing against the views of that time, and left one clock pin over the slew limit, whose cause is fixed (88b36e7, not yet run). t11h, its final phase run by hand, passed every check (runs/eco_t11_r2.rst).
 - The top's clock structure: a trunk placed from the floorplan with its taps balanced after the tree (the specification, Clock tree implementation; runs/clock_trunk_r1.rst). Routed in t11, it passes the divided clocks' insertion and every divided skew, and brings the top's clk_core registers to 453 to 660 ps (t8: 504 to 872 ps).
 - The top's floorplan after t9 and t10: a wider west channel and closed partition gaps, with which global routing converged in 13 minutes (runs/flow_t11.rst).
 - Shift-mode timing the flow can see: the flow and flat timing read a sequential Liberty without the clock gates' `when` conditions (`flow/scripts/icg_liberty.sh`, seen to refuse a Liberty with none).
 - Frozen outlines in each level's configuration, within the specification's die-area goals.
 - Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, both run on t8 and seen to fail on a wrong input (doc/integration.rst, runs/pin_latency_t8.txt).
+- The partition's timing views corrected (DR-29): `write_timing_model`'s nominal pin checks are timed again from the partition's own paths with the derate, over slew budgets of 80 ps (data) and 100 ps (clock) that the views state as `max_transition`; against t11h's flat timing every pin group's setup reads pessimistic or within 2.2 ps. The top's hand-off Liberty gets the same correction on `egr_credit` and the ring inputs. `make test-view-constraints` (in CI) checks the Liberty edits and their refusals, and failed on a copy that kept the model's values. `make signoff` now builds the hand-off folder at its end (not yet run that way).
 - Top bench: assertions arm after 24 core edges of reset (random start 14 passes). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan.
-- CI (`bash .ci/run`) passes from a clean checkout with an empty HOME (last run at 8f854b7: 18 steps, 17 min 43 s, beside a routing run; the commits after it change documents and records only).
+- CI (`bash .ci/run`) passes from a clean checkout with an empty HOME (last run at 5cb2d0e: 19 steps, 21 min 27 s, beside a routing run; the commits after it change documents, records, the ECO's leaf split and the hand-off stage of `make signoff`, which CI does not run).
 
 Open, each in signoff/pending with its figure:
 
-- `make signoff` with the ECO from a clean checkout: not run. The signed-off t11h came from `make top-eco`'s first two phases and its final phase run three times by hand while the ECO scripts changed (runs/eco_t11_r2.rst); the committed `make top-eco` has not been run through. A clean clone at 857b2f0 reproduced p8 and t11's route; the ECO has not run there.
-- Clock insertion (t11h): clk_core flops up to 660 ps against 595 (the data gates' trees, 589 to 627 ps on average, which the ECO leaves alone), clk_core skew 207 ps across the hierarchy (data bank 4's clock pin at 453 ps, the partitions at 464 to 521 ps).
-- Flat timing (t11h): setup -51.6 ps from the port arbiter into partition 3, where the partition's abstract passes and sign-off therefore passes it (the abstract and flat timing disagree on the partitions' grant, deq and mac_in pins); hold -7.0 ps at the ring inputs and -36.8 ps (SS) and -19.4 ps (FF) at two `scan_in` pins.
+- The top is not signed off. t11r (`make signoff`, clean clone at 62e1425) fails `clocks` on one register clock pin (112 ps at TT against 60): the ECO's last leaf split put it on a copy of its leaf buffer between pins 134 um apart; the split is fixed (88b36e7) and not yet run. Both t11r's and t11h's slack passes rest on the uncorrected partition views (DR-29): t11h misses setup by 54.5 ps against the corrected ones. t12, the top against the corrected views, has reached global routing (setup +0.04 ps after repair); its detailed route was started in the working build at the end of this work, and its ECO and sign-off have not run (runs/flow_t12.rst).
+- Clock insertion (t11r): clk_core flops up to 651 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 196 ps across the hierarchy (data bank 4's clock pin at 454 ps, the partitions' registers from about 464 ps). t11h: 660 ps and 207 ps.
+- Flat timing (t11r): setup -48.7 ps from the port arbiter into partition 3 (the views' optimism, DR-29); hold -4.8 ps at FF on MAC inputs into partition 2 (the old views read +10.2 ps); -7.6 ps at the ring inputs at FF and -22.8 ps (SS) and -21.0 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t11r.txt, runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
@@ -171,7 +172,7 @@ flow; a link to a cache folder is fine.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The CI test command: `make ci` after installing what it uses |
-| `make signoff` | Both levels from RTL to GDS, `signoff run` on both, and the own checks below; stage times in `build/signoff/stage_times.txt` |
+| `make signoff` | Both levels from RTL to GDS, `signoff run` on both, the own checks below and the hand-off folder; stage times in `build/signoff/stage_times.txt` |
 | `make port-route`, `make port-views`, `make top-route` | Flow stages; each reruns when the content of its inputs changes |
 | `make top-eco` | The top's timing ECO on its routed database (clock edits, then repair, each phase routed), then fill, report and GDS; `make signoff` runs it |
 | `make handoff`, `make pin-latency` | Hand-off views with a manifest in build/handoff, and the port registers' clock latency at SS and FF |
@@ -180,6 +181,7 @@ flow; a link to a cache folder is fine.
 | `make flat-timing`, `make clock-insertion`, `make check-targets` | Flat timing with the ratio-domain report, insertion and skew across both levels, and the targets `signoff` does not measure |
 | `make sim-scan`, `make sim-divider`, `make sim-fourstate` | Scan shift through every chain, divider start, four-state reset |
 | `make formal`, `make sim-free-list`, `make sim-link-worst` | Free-list proof and collision case (DR-23), the link queue's lookup and the allocator's bank count, link-write queue worst case and hold (DR-22), each also run on broken copies that must fail |
+| `make test-view-constraints` | The correction of the partition's timing views on a small view, and its refusals (in CI) |
 | `make power-sources` | Bump feed points for the top's IR-drop analysis, spliced into signoff/itm_top.toml |
 | `make model` | Murphi models of the buffer manager (outside CI) |
 
