@@ -64,3 +64,17 @@ stage. ``mac0_ready``'s output hold, left by the global-route repair's
 -60 ps margin, was repaired after routing in t11h as well. Whether the
 routed top with its ECO closes sign-off against these views is the next
 run's question.
+
+Slews at the partition pins on the globally routed database (placement
+estimates of the wires, SS): no data pin is over the views' 80 ps; the four
+partition clock pins read 108.1 to 108.7 ps against the views' 100 ps. In
+t11h the routed and extracted clock pin of partition 3 read 91.3 ps, so
+routing may bring them inside; if not, the ECO has to buffer the trunk's
+partition taps, which moves the partitions' clock and with it their
+interface timing. Setup on the same estimates: -54.7 ps at the port
+arbiter's credit counters (``outstanding``) and -19.4 ps at
+``u_port3/grant_valid``.
+
+The detailed route (``make top-route``) was started at 00:43 in the working
+build.
+
