@@ -1205,7 +1205,9 @@ leaf behind delay buffers, 25 ps after the mean at SS (delay buffers shrink
 more from SS to FF than the trunk's wires, so the credit registers, 20 ps
 early at SS in run t11e, were 73 ps early at FF), then sizes up the
 drivers of slew and capacitance misses (or, where no larger size may be
-used, puts a buffer after them), repairs setup at SS, then hold at FF and SS
+used, puts a buffer after them; a driver of a clock net is left to the clock
+touch-ups, since a data buffer after a trunk tap would move every clock pin
+behind it), repairs setup at SS, then hold at FF and SS
 in both modes, then setup again, and routes the nets it changed. Sessions
 that follow a change read the changed nets from placement estimates, so a
 third phase repeats the second, touch-ups included, on the routes that those nets got (in run

@@ -294,6 +294,14 @@ proc eco_size_violators {} {
       set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      # A clock net is the clock touch-ups' (eco_clock.tcl): a data buffer
+      # after a trunk tap would slow and move every clock pin behind it (the
+      # partitions' clock pins carry the views' max_transition since
+      # b45a0a2, and run t12 read them over it at global routing).
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+        note "$::step: $pin_name ($master) drives a clock net, left to the clock touch-ups"
+        continue
+      }
       set bigger [eco_bigger $master]
       if {$bigger ne "" && ![string match {SDF*} $master] && ![string match {DFF*} $master]} {
         $inst swapMaster [[ord::get_db] findMaster $bigger]
