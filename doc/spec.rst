@@ -1190,7 +1190,11 @@ at SS is split, at the widest gap of 10 um or more between its pins along
 the longer side of their bounding box (else at the median), the part farther
 from the leaf buffer going to a copy of it (a split into the pins farthest
 from the buffer put pins 134 um apart on one copy in run t11r and left a
-clock pin at 112 ps at TT); and each register tap's mean register arrival is brought to
+clock pin at 112 ps at TT); if a partition clock pin is over its view's
+100 ps, each partition tap is split into one copy a pin beside it (t11r's
+pins read 73 to 107 ps; on its database the split took them from 108 to
+90 ps on placement estimates and moved their arrival by under 2 ps); and
+each register tap's mean register arrival is brought to
 575 ps (+/- 12 ps; slow corner, late arrival with the derate, 20 ps inside
 the 595 ps insertion limit) by adding delay buffers ahead of the tap or
 taking off those that the tree stage put there. The tree stage balanced the

@@ -398,10 +398,77 @@ proc ck_port_leaves {early} {
 
 # Touch-ups at the start of each repair phase's first session, on the wires
 # that the phase before routed: slow leaves and early port leaves.
+# Partition clock pins over the max_transition that the partition's views
+# state (their clock budget, flow/scripts/view_constraints.tcl): if any is
+# over, each of the four gets a copy of the tap buffer that drives it,
+# placed beside the tap and fed from its input net, driving that pin's wire
+# alone, so that the four stay balanced; a tap left without loads goes. The
+# tap's wire to two pins is split into one wire a pin, and the partitions'
+# clocks move by what that changes, which the repair sessions after it see.
+# (t11r's routed and extracted partition clock pins read 73 to 107 ps at SS
+# against the corrected views' 100 ps, and t12's 108 ps at global routing
+# on placement estimates.)
+proc ck_partition_pins {} {
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -max_slew -violators} message]
+  set report [sta::redirect_string_end]
+  if {$failed} {
+    error "eco_clock: report_check_types failed: $message"
+  }
+  set over {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(u_port[0-9]+/clk_core)\s.*\(VIOLATED\)} $line -> pin_name]} {
+      lappend over $pin_name
+    }
+  }
+  if {![llength $over]} {
+    return 0
+  }
+  set pins [lsort [lmap pin [get_pins u_port*/clk_core] {get_full_name $pin}]]
+  if {[llength $pins] != 4} {
+    error "eco_clock: [llength $pins] partition clock pins, expected 4"
+  }
+  set added 0
+  foreach pin_name $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set slew [ck_slew $iterm]
+    set driver [ck_driver [$iterm getNet]]
+    if {$driver eq "" || ![ck_is_buffer [$driver getInst]]} {
+      error "eco_clock: $pin_name at $slew ps is not driven by a clock buffer"
+    }
+    set leaf [$driver getInst]
+    if {[string match clock_eco_partition* [$leaf getName]]} {
+      # a copy from an earlier phase already drives it alone
+      continue
+    }
+    # beside the tap, whose input net is short; the copy drives its pin's
+    # wire alone
+    set new [ck_new_buffer [$leaf getMaster] [[$leaf findITerm A] getNet] [$leaf getLocation] [list $iterm] clock_eco_partition]
+    note [format "clock: %s: slew %.1f ps (over the views' limit: %s), now fed by %s (%s)" $pin_name $slew \
+      [join $over ", "] [$new getName] [[$leaf getMaster] getName]]
+    incr added
+    # a tap left without loads goes, with its net
+    set left 0
+    foreach other [[$driver getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        incr left
+      }
+    }
+    if {!$left} {
+      set old_net [$driver getNet]
+      note "clock: [$leaf getName] drives nothing now and is removed"
+      odb::dbInst_destroy $leaf
+      odb::dbNet_destroy $old_net
+    }
+  }
+  return $added
+}
+
 proc ck_touch_up {slew_limit early} {
+  set partition_pins [ck_partition_pins]
   set splits [ck_split_slow_leaves $slew_limit]
   set added [ck_port_leaves $early]
-  note "clock: touch-up: $splits slow leaves split, $added delay buffers ahead of port leaves"
+  note "clock: touch-up: $partition_pins partition clock pins buffered, $splits slow leaves split, $added delay buffers ahead of port leaves"
 }
 
 # The edits run inside a procedure, so that their variables stay apart from
@@ -444,7 +511,8 @@ proc ck_main {target tolerance slew_limit_arg late_limit} {
     }
   }
 
-  # 2. slow leaves
+  # 2. slow leaves, and partition clock pins over their views' limit
+  set partition_pins [ck_partition_pins]
   set slow_splits [ck_split_slow_leaves $slew_limit_arg]
 
   # 3. tap balance against the target
@@ -513,8 +581,8 @@ proc ck_main {target tolerance slew_limit_arg late_limit} {
         $count [llength $chain] $delay_step]
     }
   }
-  note "clock: $late_moves late branches fed anew, $slow_splits slow leaves split, $added delay buffers added,\
-    $removed taken off"
+  note "clock: $late_moves late branches fed anew, $partition_pins partition clock pins buffered,\
+    $slow_splits slow leaves split, $added delay buffers added, $removed taken off"
   ck_report after [ck_tap_registers]
 }
 
