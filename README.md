@@ -148,8 +148,8 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The top is not signed off. t11r (`make signoff`, clean clone at 62e1425) fails `clocks` on one register clock pin (112 ps at TT against 60): the ECO's last leaf split put it on a copy of its leaf buffer between pins 134 um apart; the split is fixed (88b36e7) and not yet run. Both t11r's and t11h's slack passes rest on the uncorrected partition views (DR-29): t11h misses setup by 54.5 ps against the corrected ones. t12, the top against the corrected views, has reached global routing (setup +0.04 ps after repair); its detailed route was started in the working build at the end of this work, and its ECO and sign-off have not run (runs/flow_t12.rst).
-- Clock insertion (t11r): clk_core flops up to 651 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 196 ps across the hierarchy (data bank 4's clock pin at 454 ps, the partitions' registers from about 464 ps). t11h: 660 ps and 207 ps.
+- The top is not signed off. t11r (`make signoff`, clean clone at 62e1425) fails `clocks` on one register clock pin (112 ps at TT against 60): the ECO's last leaf split put it on a copy of its leaf buffer between pins 134 um apart; the split is fixed (88b36e7) and not yet run. Both t11r's and t11h's slack passes rest on the uncorrected partition views (DR-29): t11h misses setup by 54.5 ps against the corrected ones. t12, the top against the corrected views, has reached global routing (setup +0.04 ps after repair); its detailed route was started in the working build at the end of this work, and its ECO and sign-off have not run (runs/flow_t12.rst). For its ECO the clock edits now give each partition clock pin its own copy of its tap when one is over the views' 100 ps (t11r's routed pins read 73 to 107 ps), and the sizing step leaves clock nets alone (853c1a7, 8e228c0; tried on t11r's database, not run in a flow).
+- Clock insertion (t11r): clk_core flops up to 651 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 196 ps across the hierarchy (data bank 4's clock pin at 454 ps; the partitions' registers at 465 to 522 ps, the north pair's means 505 and 514 ps against the south pair's 472 and 484 ps, since their clock pins arrive 30 to 40 ps later). A 100 ps window below 595 ps needs the partitions about 30 ps later (which moves their interface timing by as much), data bank 4's clock pin about 40 ps later and the data gates' trees about 55 ps earlier; none of this is done. t11h: 660 ps and 207 ps.
 - Flat timing (t11r): setup -48.7 ps from the port arbiter into partition 3 (the views' optimism, DR-29); hold -4.8 ps at FF on MAC inputs into partition 2 (the old views read +10.2 ps); -7.6 ps at the ring inputs at FF and -22.8 ps (SS) and -21.0 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t11r.txt, runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
