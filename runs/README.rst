@@ -308,15 +308,15 @@ and from the routed and extracted layout from p4 on.
      - signoff_t11r.txt, flat_t11r.txt, clock_insertion_t11r.txt
    * - t12
      - top
-     - t11's netlist against the corrected partition views (b45a0a2, 02d04da); global routing only, detailed route, ECO and sign-off not run
-     - +0.04 (global route, after repair; -132.5 before)
-     - 0.0
-     - -212.5 ps at mac0_ready (global route, repair beyond -60 ps only)
+     - t11's netlist against the corrected partition views (b45a0a2, 02d04da); routed (GDS), before its ECO; sign-off's timing, electrical and clock checks only; the ECO started, not finished
+     - -60.7 (signoff, routed, before the ECO; +0.04 at global route after repair)
+     - 
+     - -44.8 ps func and -102.3 ps shift at FF (signoff, before the ECO)
      - none
-     - not run
+     - 0 router violations; DRC and LVS not run
      - 53,348
      - not measured
-     - flow_t12.rst
+     - flow_t12.rst, signoff_t12_route.txt
    * - bench r1
      - top bench
      - 11 runs

@@ -75,6 +75,41 @@ interface timing. Setup on the same estimates: -54.7 ps at the port
 arbiter's credit counters (``outstanding``) and -19.4 ps at
 ``u_port3/grant_valid``.
 
-The detailed route (``make top-route``) was started at 00:43 in the working
-build.
+Detailed routing (``make top-route``, which ran global routing again to the
+same result) took 62 minutes at 7 threads (peak 19.9 GB) and ended with no
+violation after 8 iterations (t11: one left), 1,147,861 um of wire (t11:
+1,165,940 um). Sign-off's timing, electrical and clock checks on the routed
+database before the ECO (runs/signoff_t12_route.txt), against the corrected
+views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - t12, routed, before the ECO
+   * - setup, func SS
+     - -60.7 ps, ``u_port3/deq_valid`` into the link queue's ``entry_word``
+       (263 endpoints)
+   * - hold, func FF
+     - -44.8 ps (1,332 endpoints)
+   * - hold, shift FF
+     - -102.3 ps (470 endpoints); ring outputs -48.5 ps
+   * - slew
+     - ``u_port1/clk_core`` 199.3 ps against the view's 100 ps; one data
+       pin (``u_port2/wr_ready``) 90.0 ps against 80 ps; 19 other pins over
+       320 ps at SS
+   * - clock-pin slew at TT
+     - 110.3 ps, 16 pins over 60 ps
+   * - port skew
+     - 73.7 ps at SS against 55.5 ps (108 of 290 port registers)
+
+These are of the kind that t11 had before its ECO (t11: setup -66.3 ps,
+hold -69.3 ps). ``u_port1``'s clock pin read 193.6 ps on the flow's own
+extraction too (t11r's 106.5 ps): its route from the south partition tap
+is the cause, which the ECO's new partition-pin edit splits off.
+
+``make top-eco`` was started on t12 at 02:08 in the working build. Its clock
+phase split the two partition taps into one copy a pin, fed the late leaves
+of ``clock_tap_spine_2`` anew, split seven slow leaves and balanced the
+register taps. Its result was not in when this record was written.
 

@@ -33,7 +33,7 @@ the committed ECO from a clean clone (62e1425). Both top passes of the slack
 check rest on partition timing views that were found to be optimistic by up
 to 52.6 ps (DR-29): against corrected views the top misses setup by about
 50 ps on one path, as flat timing says. The views are corrected in the flow
-from b45a0a2 on; a top built against them (t12) has reached global routing.
+from b45a0a2 on; a top built against them (t12) is routed and its ECO was running at landing.
 Figures below are from t11r (62e1425) and t12 (flow at 02d04da) unless
 another run is named.
 
@@ -64,10 +64,11 @@ partition's own paths over slew budgets of 80 ps (data) and 100 ps (clock),
 which they state as `max_transition`; read against t11h's flat timing they
 are pessimistic or within 2.2 ps on every pin group's setup. t11h measured
 against them misses setup by 54.5 ps. Run t12 placed and routed the top
-against them to global routing: no overflow, setup +0.04 ps after repair
-(t11: -10.2 ps), twice the functional hold buffers at the tree stage
-(runs/flow_t12.rst). Its detailed route was started in the working build at
-the end of this work; the ECO and sign-off have not run on it.
+against them: global routing without overflow, setup +0.04 ps after repair
+(t11: -10.2 ps), twice the functional hold buffers at the tree stage, and a
+detailed route without violations, where sign-off reads setup -60.7 ps and
+hold -44.8 ps at FF before the ECO (runs/flow_t12.rst). Its ECO was started
+at the end of this work and had not finished at landing.
 
 Flat timing's other misses (t11r, runs/flat_t11r.txt): hold -4.8 ps at FF
 on MAC inputs into partition 2 (the old views read +10.2 ps, the corrected
@@ -148,7 +149,7 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The top is not signed off. t11r (`make signoff`, clean clone at 62e1425) fails `clocks` on one register clock pin (112 ps at TT against 60): the ECO's last leaf split put it on a copy of its leaf buffer between pins 134 um apart; the split is fixed (88b36e7) and not yet run. Both t11r's and t11h's slack passes rest on the uncorrected partition views (DR-29): t11h misses setup by 54.5 ps against the corrected ones. t12, the top against the corrected views, has reached global routing (setup +0.04 ps after repair); its detailed route was started in the working build at the end of this work, and its ECO and sign-off have not run (runs/flow_t12.rst). For its ECO the clock edits now give each partition clock pin its own copy of its tap when one is over the views' 100 ps (t11r's routed pins read 73 to 107 ps), and the sizing step leaves clock nets alone (853c1a7, 8e228c0; tried on t11r's database, not run in a flow).
+- The top is not signed off. t11r (`make signoff`, clean clone at 62e1425) fails `clocks` on one register clock pin (112 ps at TT against 60): the ECO's last leaf split put it on a copy of its leaf buffer between pins 134 um apart; the split is fixed (88b36e7) and not yet run. Both t11r's and t11h's slack passes rest on the uncorrected partition views (DR-29): t11h misses setup by 54.5 ps against the corrected ones. t12, the top against the corrected views, is routed without violations (setup +0.04 ps at global routing after repair; before its ECO sign-off reads setup -60.7 ps on `u_port3/deq_valid` into the link queue and hold -44.8 ps at FF, as t11 did before its ECO); its ECO was started in the working build at the end of this work and had not finished at landing, and its full sign-off has not run (runs/flow_t12.rst, runs/signoff_t12_route.txt). For its ECO the clock edits now give each partition clock pin its own copy of its tap when one is over the views' 100 ps (t11r's routed pins read 73 to 107 ps), and the sizing step leaves clock nets alone (853c1a7, 8e228c0; tried on t11r's database, not run in a flow).
 - Clock insertion (t11r): clk_core flops up to 651 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 196 ps across the hierarchy (data bank 4's clock pin at 454 ps; the partitions' registers at 465 to 522 ps, the north pair's means 505 and 514 ps against the south pair's 472 and 484 ps, since their clock pins arrive 30 to 40 ps later). A 100 ps window below 595 ps needs the partitions about 30 ps later (which moves their interface timing by as much), data bank 4's clock pin about 40 ps later and the data gates' trees about 55 ps earlier; none of this is done. t11h: 660 ps and 207 ps.
 - Flat timing (t11r): setup -48.7 ps from the port arbiter into partition 3 (the views' optimism, DR-29); hold -4.8 ps at FF on MAC inputs into partition 2 (the old views read +10.2 ps); -7.6 ps at the ring inputs at FF and -22.8 ps (SS) and -21.0 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t11r.txt, runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
