@@ -82,7 +82,7 @@ clock pin at 454.4 ps, the partitions' registers from about 464 ps).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top +3.8 ps by sign-off through the uncorrected partition views (t11r; t11h +1.0 ps), flat -48.7 ps (t11r) into partition 3; t11h against the corrected views -54.5 ps; t12 +0.04 ps at global routing against them | p8, t11r, t11h, t12 |
+| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top +3.8 ps by sign-off through the uncorrected partition views (t11r; t11h +1.0 ps), flat -48.7 ps (t11r) into partition 3; t11h against the corrected views -54.5 ps; t12 against them +0.04 ps at global routing, -60.7 ps routed before its ECO (sign-off) | p8, t11r, t11h, t12 |
 | Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top +8.3 ps, both modes at SS, TT and FF (sign-off, uncorrected views); flat -4.8 ps func (MAC inputs) and -21.0 ps shift (`scan_in`) at FF | p8, t11r |
 | Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p8, t11 |
 | Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | top's clk_core flops up to 651 ps (behind data bank 2's gate); SRAM pins up to 571 ps pass; clk_half up to 635 ps and clk_qtr up to 622 ps pass | t11r |
