@@ -31,10 +31,12 @@
 #     counts for the mean delay of that tap's own delay buffers (17 ps where
 #     it has none).
 #
-# Data gates' taps, the partitions' taps and the divided clocks are left as
-# they are. New nets have no wires in this session, so the figures after the
-# edits are estimates; the sessions that follow read them from extracted
-# wires after the clock nets are routed.
+# With the slow leaves, the partitions' clock pins get a buffer each beside
+# the pin and their two taps are balanced (ck_partition_pins). Data gates'
+# taps and the divided clocks are left as they are. New nets have no wires
+# in this session, so the figures after the edits are estimates; the
+# sessions that follow read them from extracted wires after the clock nets
+# are routed.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -398,17 +400,26 @@ proc ck_port_leaves {early} {
 
 # Touch-ups at the start of each repair phase's first session, on the wires
 # that the phase before routed: slow leaves and early port leaves.
-# Partition clock pins over the max_transition that the partition's views
-# state (their clock budget, flow/scripts/view_constraints.tcl): if any is
-# over, each of the four gets a copy of the tap buffer that drives it,
-# placed beside the tap and fed from its input net, driving that pin's wire
-# alone, so that the four stay balanced; a tap left without loads goes. The
-# tap's wire to two pins is split into one wire a pin, and the partitions'
-# clocks move by what that changes, which the repair sessions after it see.
-# (t11r's routed and extracted partition clock pins read 73 to 107 ps at SS
-# against the corrected views' 100 ps, and t12's 108 ps at global routing
-# on placement estimates.)
-proc ck_partition_pins {} {
+# Partition clock pins. The partitions' views state a max_transition on their
+# clock pins (their clock budget, flow/scripts/view_constraints.tcl), and the
+# plan balances the four pins within 20 ps. If any pin is over its limit, or
+# the four arrivals spread over 20 ps, each pin gets a BUFx12f beside it, fed
+# from the tap that drove it, so that the tap's long wires end at buffer
+# inputs and each pin's own wire is a few um. With balance set (the clock
+# session), the earlier partition tap then gets BUFx4f delay buffers ahead of
+# it, as many as its gap to the later one over ITM_ECO_CLOCK_TOLERANCE_PS
+# takes at the tap's own delay step (ck_delay_step). The tap's inputs carry
+# routed, extracted wires here, and the copies are symmetric about each tap,
+# so the gap between the taps' inputs is the gap the pins will show.
+# (t12's routed and extracted pins: 83.6 to 199.3 ps at SS against the
+# views' 100 ps, from the taps' wires of 110 and 144 um to two pins; and the
+# north pair 41 ps after the south pair, the south tap's input at 230.8 ps,
+# the north tap's at 271.7 ps, since the tree stage balanced them on
+# estimated wires. A copy of the tap beside the tap, fed from its input net,
+# as in t12's ECO, left the pins at 92 to 110 ps: the wire to the pin, not
+# the driver, sets their slew.)
+proc ck_partition_pins {balance} {
+  set block [ord::get_db_block]
   sta::redirect_string_begin
   set failed [catch {report_check_types -max_slew -violators} message]
   set report [sta::redirect_string_end]
@@ -421,15 +432,19 @@ proc ck_partition_pins {} {
       lappend over $pin_name
     }
   }
-  if {![llength $over]} {
-    return 0
-  }
   set pins [lsort [lmap pin [get_pins u_port*/clk_core] {get_full_name $pin}]]
   if {[llength $pins] != 4} {
     error "eco_clock: [llength $pins] partition clock pins, expected 4"
   }
+  set arrivals [lmap pin_name $pins {ck_arrival [sta::sta_to_db_pin [get_pins $pin_name]]}]
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  if {![llength $over] && $spread <= 20.0} {
+    return 0
+  }
+  set copy_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
   set added 0
-  foreach pin_name $pins {
+  set taps {}
+  foreach pin_name $pins arrival $arrivals {
     set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
     set slew [ck_slew $iterm]
     set driver [ck_driver [$iterm getNet]]
@@ -438,34 +453,87 @@ proc ck_partition_pins {} {
     }
     set leaf [$driver getInst]
     if {[string match clock_eco_partition* [$leaf getName]]} {
-      # a copy from an earlier phase already drives it alone
+      # a copy from an earlier session already drives it alone
+      set tap [ck_driver [[$leaf findITerm A] getNet]]
+      dict set taps [[$tap getInst] getName] [$tap getInst]
       continue
     }
-    # beside the tap, whose input net is short; the copy drives its pin's
-    # wire alone
-    set new [ck_new_buffer [$leaf getMaster] [[$leaf findITerm A] getNet] [$leaf getLocation] [list $iterm] clock_eco_partition]
-    note [format "clock: %s: slew %.1f ps (over the views' limit: %s), now fed by %s (%s)" $pin_name $slew \
-      [join $over ", "] [$new getName] [[$leaf getMaster] getName]]
+    dict set taps [$leaf getName] $leaf
+    # east of the pin, outside the partition; the legalizer puts it on a site
+    set box [$iterm getBBox]
+    set location [list [expr {[$box xMax] + 1000}] [expr {max(0, [$box yMin] - 270)}]]
+    set new [ck_new_buffer $copy_master [$driver getNet] $location [list $iterm] clock_eco_partition]
+    note [format "clock: %s: slew %.1f ps, arrival %.1f ps (over the views' limit: %s; spread of the four %.1f ps), now fed by %s beside it from %s" \
+      $pin_name $slew $arrival [expr {[llength $over] ? [join $over ", "] : "none"}] $spread [$new getName] [$leaf getName]]
     incr added
-    # a tap left without loads goes, with its net
-    set left 0
-    foreach other [[$driver getNet] getITerms] {
-      if {[$other isInputSignal]} {
-        incr left
-      }
+  }
+  if {!$balance} {
+    return $added
+  }
+  set tap_arrivals {}
+  dict for {name tap} $taps {
+    dict set tap_arrivals $name [ck_arrival [$tap findITerm A]]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $tap_arrivals]]
+  dict for {name tap} $taps {
+    set gap [expr {$latest - [dict get $tap_arrivals $name]}]
+    if {$gap <= $::tolerance} {
+      note [format "clock: partition tap %s input at %.1f ps, kept" $name [dict get $tap_arrivals $name]]
+      continue
     }
-    if {!$left} {
-      set old_net [$driver getNet]
-      note "clock: [$leaf getName] drives nothing now and is removed"
-      odb::dbInst_destroy $leaf
-      odb::dbNet_destroy $old_net
-    }
+    lassign [ck_delay_step $tap] chain step
+    set count [expr {max(1, round($gap / $step))}]
+    ck_add_delays $tap $count
+    note [format "clock: partition tap %s input at %.1f ps, %.1f ps before the latest, %d delay buffers added (%.1f ps each)" \
+      $name [dict get $tap_arrivals $name] $gap $count $step]
   }
   return $added
 }
 
+# the clock_balance_* delay buffers ahead of a tap, nearest first, and the
+# mean delay of one (17 ps where it has none)
+proc ck_delay_step {buffer} {
+  set chain {}
+  set net [[$buffer findITerm A] getNet]
+  while {1} {
+    set driver [ck_driver $net]
+    if {$driver eq "" || ![string match clock_balance_* [[$driver getInst] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set delay_step 17.0
+  if {[llength $chain]} {
+    set first [lindex $chain end]
+    set total [expr {[ck_arrival [$buffer findITerm A]] - [ck_arrival [$first findITerm A]]}]
+    set delay_step [expr {max(10.0, $total / [llength $chain])}]
+  }
+  list $chain $delay_step
+}
+
+# count BUFx4f delay buffers ahead of a buffer's input, placed west of it
+proc ck_add_delays {buffer count} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set input [$buffer findITerm A]
+  lassign [$buffer getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set name [ck_free_name clock_eco_delay]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set delay [odb::dbInst_create $block $delay_master $name]
+    [$delay findITerm A] connect [$input getNet]
+    [$delay findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    $delay setLocation [expr {$x - 1080 * ($i + 2)}] $y
+    $delay setPlacementStatus PLACED
+  }
+}
+
 proc ck_touch_up {slew_limit early} {
-  set partition_pins [ck_partition_pins]
+  set partition_pins [ck_partition_pins 0]
   set splits [ck_split_slow_leaves $slew_limit]
   set added [ck_port_leaves $early]
   note "clock: touch-up: $partition_pins partition clock pins buffered, $splits slow leaves split, $added delay buffers ahead of port leaves"
@@ -511,12 +579,11 @@ proc ck_main {target tolerance slew_limit_arg late_limit} {
     }
   }
 
-  # 2. slow leaves, and partition clock pins over their views' limit
-  set partition_pins [ck_partition_pins]
+  # 2. slow leaves, and the partition clock pins' slew and balance
+  set partition_pins [ck_partition_pins 1]
   set slow_splits [ck_split_slow_leaves $slew_limit_arg]
 
   # 3. tap balance against the target
-  set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set added 0
   set removed 0
   set taps [ck_tap_registers]
@@ -524,22 +591,7 @@ proc ck_main {target tolerance slew_limit_arg late_limit} {
     set buffer [$block findInst $tap]
     set mean [ck_mean [dict get $taps $tap]]
     # the delay buffers ahead of the tap, nearest first
-    set chain {}
-    set net [[$buffer findITerm A] getNet]
-    while {1} {
-      set driver [ck_driver $net]
-      if {$driver eq "" || ![string match clock_balance_* [[$driver getInst] getName]]} {
-        break
-      }
-      lappend chain [$driver getInst]
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    set delay_step 17.0
-    if {[llength $chain]} {
-      set first [lindex $chain end]
-      set total [expr {[ck_arrival [$buffer findITerm A]] - [ck_arrival [$first findITerm A]]}]
-      set delay_step [expr {max(10.0, $total / [llength $chain])}]
-    }
+    lassign [ck_delay_step $buffer] chain delay_step
     set gap [expr {$target - $mean}]
     if {abs($gap) <= $tolerance} {
       note [format "clock: %-22s mean %6.1f ps, kept (%d delay buffers)" $tap $mean [llength $chain]]
@@ -547,21 +599,8 @@ proc ck_main {target tolerance slew_limit_arg late_limit} {
     }
     if {$gap > 0} {
       set count [expr {max(1, round($gap / $delay_step))}]
-      set input [$buffer findITerm A]
-      lassign [$buffer getLocation] x y
-      for {set i 0} {$i < $count} {incr i} {
-        set name [ck_free_name clock_eco_delay]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        set delay [odb::dbInst_create $block $delay_master $name]
-        [$delay findITerm A] connect [$input getNet]
-        [$delay findITerm Y] connect $net
-        $input disconnect
-        $input connect $net
-        $delay setLocation [expr {$x - 1080 * ($i + 2)}] $y
-        $delay setPlacementStatus PLACED
-        incr added
-      }
+      ck_add_delays $buffer $count
+      incr added $count
       note [format "clock: %-22s mean %6.1f ps, %d delay buffers added (%.1f ps each)" $tap $mean $count $delay_step]
     } else {
       set count [expr {min([llength $chain], round(-$gap / $delay_step))}]
