@@ -257,13 +257,16 @@ top-route: $(TOP_WORK)/stamps/route.done
 #   pin slew above which a leaf is split and the lateness at which a leaf gets
 #   a new feed (ps, slow corner, late arrivals with the derate; 575 leaves
 #   20 ps to the 595 ps insertion limit); ITM_ECO_SLEW_PS is the slew limit
-#   of the sizing in the first repair session, 20 ps below the kit's 320 ps;
-#   a port register's leaf more than ITM_ECO_PORT_EARLY_PS before the clk_core
-#   mean at SS is delayed in that session.
+#   of the sizing in the first repair session, 60 ps below the kit's 320 ps
+#   (in run t12 the final phase's reroutes raised a load's slew from under
+#   300 ps to 332 ps); a port register's leaf more than ITM_ECO_PORT_EARLY_PS
+#   before the clk_core mean at SS is delayed in that session, and one more
+#   than ITM_ECO_PORT_EARLY_FF_PS before it at FF in the FF hold session
+#   (sign-off's port-skew limit is 55.5 ps).
 TOP_ECO_SCRIPTS := flow/itm_top/eco.tcl flow/itm_top/eco_clock.tcl flow/itm_top/layer_rc.tcl \
 	flow/sdc/itm_top_func.sdc flow/sdc/itm_top_shift.sdc
 ECO_SETTINGS := ITM_ECO_CLOCK_TARGET_PS=575 ITM_ECO_CLOCK_TOLERANCE_PS=12 ITM_ECO_CLOCK_SLEW_PS=65 \
-	ITM_ECO_CLOCK_LATE_PS=30 ITM_ECO_SLEW_PS=300 ITM_ECO_PORT_EARLY_PS=15
+	ITM_ECO_CLOCK_LATE_PS=30 ITM_ECO_SLEW_PS=260 ITM_ECO_PORT_EARLY_PS=15 ITM_ECO_PORT_EARLY_FF_PS=45
 ECO_RUN = $(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/itm_top/eco.tcl) ITM_NETS=$(TOP_RESULTS)/eco_nets.txt $(ECO_SETTINGS)
 ECO_CLOCK_STEPS := clock
 ECO_STEPS := slow_func fast_func fast_shift slow_shift slow_hold slow_setup

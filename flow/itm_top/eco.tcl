@@ -6,8 +6,10 @@
 #                read the clock from extracted wires
 #   slow_func    SS, func: clock touch-ups (slow leaves split, early port
 #                registers' leaves delayed; eco_clock.tcl), drivers of pins over
-#                the slew or capacitance limit sized up or buffered, setup repair
-#   fast_func    FF, func: hold repair
+#                the slew or capacitance limit sized up or buffered (near
+#                their loads where the wire sets the slew), setup repair
+#   fast_func    FF, func: port registers' leaves early at FF delayed
+#                (eco_clock.tcl), hold repair
 #   fast_shift   FF, shift: hold repair
 #   slow_shift   SS, shift: hold repair
 #   slow_hold    SS, func: hold repair
@@ -165,9 +167,6 @@ set block [ord::get_db_block]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ITM_FLOW)/itm_top/layer_rc.tcl
 source $::env(FASTROUTE_TCL)
-set ::clock_tree_built 1
-read_sdc $::env(ITM_FLOW)/sdc/itm_top_$mode.sdc
-set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics of the routed nets, as the sign-off extraction makes them. The
 # timer needs them from a SPEF: extract_parasitics alone leaves it without
@@ -175,9 +174,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # (no estimate in the sessions that follow a detailed route, whose database
 # is routed in full: there repair_design stopped with EST-0104 after the
 # estimate and the SPEF)
+# They come before the SDC: its port budgets count from the register nearest
+# the clock's mean arrival (at_mean_arrival), chosen when the SDC is read. Read
+# before the SPEF, the SDC took a register 76 ps from the one sign-off takes
+# in shift mode at SS (run t12's final database: scan_in[0]'s hold +61.7 ps
+# here, -14.5 ps in sign-off; with the SPEF first, -14.5 ps here too). The
+# SPEF is read again after the SDC: with the estimate, the SPEF and then the
+# SDC, repair_timing stopped with EST-0104 (inconsistent parasitics state).
 if {$step ni {clock slow_func}} {
   estimate_parasitics -placement
 }
+read_spef $::env(ITM_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ITM_FLOW)/sdc/itm_top_$mode.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 read_spef $::env(ITM_SPEF)
 
 proc worst {} {
@@ -219,9 +229,10 @@ proc eco_bigger {master} {
 # A driver without a larger size (a scan flop, which the flow may not resize,
 # a partition's or an SRAM's pin, a cell of the largest size) gets a buffer
 # instead, a quarter of the way from it to its loads' centre, which then
-# drives the loads.
+# drives the loads. A net whose slew comes from its wire (below) gets it
+# three quarters of the way.
 set ::eco_buffers 0
-proc eco_buffer_driver {iterm} {
+proc eco_buffer_driver {iterm {fraction 0.25}} {
   set block [ord::get_db_block]
   set net [$iterm getNet]
   set loads {}
@@ -243,8 +254,8 @@ proc eco_buffer_driver {iterm} {
   set box [$iterm getBBox]
   set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set x [expr {round($dx + 0.25 * ($sx / [llength $loads] - $dx))}]
-  set y [expr {round($dy + 0.25 * ($sy / [llength $loads] - $dy))}]
+  set x [expr {round($dx + $fraction * ($sx / [llength $loads] - $dx))}]
+  set y [expr {round($dy + $fraction * ($sy / [llength $loads] - $dy))}]
   while {[$block findInst eco_slew_buffer_$::eco_buffers] ne "NULL"} {
     incr ::eco_buffers
   }
@@ -277,11 +288,15 @@ proc eco_size_violators {} {
       }
       incr misses
       set pin [get_pins $pin_name]
+      set slew [get_property $pin slew_max]
       if {[get_property $pin direction] ne "output"} {
         set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
       }
       if {[llength $pin] == 1} {
-        dict set drivers [get_full_name $pin] 1
+        set name [get_full_name $pin]
+        if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+          dict set drivers $name $slew
+        }
       }
     }
     note "$::step: round $round, $misses slew or capacitance misses at [dict size $drivers] drivers"
@@ -302,8 +317,19 @@ proc eco_size_violators {} {
         note "$::step: $pin_name ($master) drives a clock net, left to the clock touch-ups"
         continue
       }
+      # A load over the limit while the driver's own pin is below half of it:
+      # the wire sets the slew, and a larger driver changes little (run t12:
+      # a BUFx6f 110 um from its 15 loads, 24.6 ps at its pin, 332 ps and
+      # 216 ps of wire delay at the far loads after the final phase rerouted
+      # the net). A buffer near the loads takes their load off the wire.
+      set wire_slew [expr {[get_property [get_pins $pin_name] slew_max] < 0.5 * [dict get $drivers $pin_name]}]
       set bigger [eco_bigger $master]
-      if {$bigger ne "" && ![string match {SDF*} $master] && ![string match {DFF*} $master]} {
+      if {$wire_slew && ![info exists ::eco_buffered($pin_name)] && [set buffer [eco_buffer_driver $iterm 0.75]] ne ""} {
+        set ::eco_buffered($pin_name) $buffer
+        note [format "%s: %s (%s, %.1f ps at its pin, %.1f ps at a load) buffered near its loads by %s" $::step \
+          $pin_name $master [get_property [get_pins $pin_name] slew_max] [dict get $drivers $pin_name] $buffer]
+        incr buffered
+      } elseif {$bigger ne "" && ![string match {SDF*} $master] && ![string match {DFF*} $master]} {
         $inst swapMaster [[ord::get_db] findMaster $bigger]
         incr sized
       } elseif {[info exists ::eco_buffered($pin_name)]} {
@@ -380,6 +406,15 @@ if {$step eq "clock"} {
     }
   }
   note "$step: $freed nets no longer marked dont_touch"
+  if {$step eq "fast_func"} {
+    source $::env(ITM_FLOW)/itm_top/eco_clock.tcl
+    # new clock nets after the estimate: repair_timing stopped with EST-0104
+    # until the estimate and the SPEF were read again
+    if {[ck_port_leaves_fast $::env(ITM_ECO_PORT_EARLY_FF_PS)]} {
+      estimate_parasitics -placement
+      read_spef $::env(ITM_SPEF)
+    }
+  }
   repair_timing -hold -hold_margin $::env(ITM_ECO_HOLD_MARGIN) -verbose
 }
 worst

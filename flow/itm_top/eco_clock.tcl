@@ -288,6 +288,41 @@ proc ck_split_slow_leaves {slew_limit} {
 }
 
 # Port registers (those that launch to egr_*, div_start_out or capture from
+# egr_credit): a flat list of leaf buffer name, register name and clock pin
+proc ck_port_registers {} {
+  set found {}
+  foreach {ports direction} {{egr_valid egr_data* egr_meta* div_start_out} out {egr_credit} in} {
+    set selected [get_ports $ports]
+    if {$direction eq "in"} {
+      set paths [find_timing_paths -from $selected -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    } else {
+      set paths [find_timing_paths -to $selected -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    }
+    # the paths' pins first: a timing query frees the path objects
+    set pins [lmap path $paths {get_property $path [expr {$direction eq "in" ? "endpoint" : "startpoint"}]}]
+    foreach pin $pins {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL" || ![ck_is_register $inst]} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set driver [ck_driver [$clock_pin getNet]]
+      if {$driver eq "" || ![ck_is_buffer [$driver getInst]]} {
+        continue
+      }
+      lappend found [[$driver getInst] getName] [$inst getName] $clock_pin
+    }
+  }
+  return $found
+}
+
+# Port registers (those that launch to egr_*, div_start_out or capture from
 # egr_credit, the ports that the sign-off port-skew check counts) that come
 # early against the mean of all clk_core registers are moved, alone, to a copy
 # of their leaf buffer behind delay buffers from the leaf's input net, enough
@@ -340,33 +375,8 @@ proc ck_port_leaves {early} {
   }
   set mean [expr {$sum / $count}]
   set leaves {}
-  foreach {ports direction} {{egr_valid egr_data* egr_meta* div_start_out} out {egr_credit} in} {
-    set selected [get_ports $ports]
-    if {$direction eq "in"} {
-      set paths [find_timing_paths -from $selected -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint]
-    } else {
-      set paths [find_timing_paths -to $selected -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint]
-    }
-    # the paths' pins first: a timing query frees the path objects
-    set pins [lmap path $paths {get_property $path [expr {$direction eq "in" ? "endpoint" : "startpoint"}]}]
-    foreach pin $pins {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell eq ""} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $cell]
-      if {$inst eq "NULL" || ![ck_is_register $inst]} {
-        continue
-      }
-      set clock_pin [$inst findITerm CLK]
-      set driver [ck_driver [$clock_pin getNet]]
-      if {$driver eq "" || ![ck_is_buffer [$driver getInst]]} {
-        continue
-      }
-      dict set leaves [[$driver getInst] getName] [$inst getName] [list $clock_pin [ck_arrival $clock_pin]]
-    }
+  foreach {leaf_name inst_name clock_pin} [ck_port_registers] {
+    dict set leaves $leaf_name $inst_name [list $clock_pin [ck_arrival $clock_pin]]
   }
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
   set added 0
@@ -393,6 +403,62 @@ proc ck_port_leaves {early} {
     }
     set copy [ck_new_buffer [$leaf getMaster] $net [ck_center $clock_pins] $clock_pins clock_eco_port_leaf]
     note [format "clock: port leaf %s: %d port registers from %.1f ps, clk_core mean %.1f ps, moved to %s behind %d delay buffers" \
+      $leaf_name [llength $clock_pins] $leaf_min $mean [$copy getName] $count]
+  }
+  return $added
+}
+
+# Port registers early at FF. The south strip's registers hang behind a chain
+# of about 20 BUFx4f delay buffers, which shrinks more from SS to FF than the
+# mean's path does: in run t12 the credit counters u_port_arb.outstanding[1]
+# to [3] were about 13 ps before the clk_core mean at SS (inside the SS rule's
+# 15 ps) and 57.7 ps before it at FF (sign-off's port skew, limit 55.5 ps).
+# In the FF hold session, a leaf whose port registers' earliest arrival (the
+# mean of the early and the late arrival, which gave sign-off's 316.7 ps for
+# outstanding[1]) lies more than ITM_ECO_PORT_EARLY_FF_PS before the clock's
+# mean arrival at FF (mean_clock_arrival, sign-off's 374.5 ps) gets its port
+# registers moved to a copy of it behind BUFx4f delay buffers, at 9 ps a
+# buffer at FF, enough to bring them to 40 ps before the mean, three at
+# most. Each buffer adds about 19 ps at SS, where such registers sat near the
+# mean, so two would put outstanding[1] 40 ps before the mean at FF and about
+# 25 ps after it at SS.
+proc ck_port_leaves_fast {early} {
+  set block [ord::get_db_block]
+  set mean [mean_clock_arrival clk_core]
+  set leaves {}
+  foreach {leaf_name inst_name clock_pin} [ck_port_registers] {
+    set early_value [get_property [ck_pin $clock_pin] arrival_min_rise]
+    set late_value [get_property [ck_pin $clock_pin] arrival_max_rise]
+    if {$early_value eq "" || $early_value > 1e6 || $late_value eq "" || $late_value > 1e6} {
+      error "eco_clock: no clock arrival at $inst_name"
+    }
+    dict set leaves $leaf_name $inst_name [list $clock_pin [expr {($early_value + $late_value) / 2.0}]]
+  }
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set added 0
+  dict for {leaf_name registers} $leaves {
+    set clock_pins [lmap entry [dict values $registers] {lindex $entry 0}]
+    set leaf_min [tcl::mathfunc::min {*}[lmap entry [dict values $registers] {lindex $entry 1}]]
+    if {$mean - $leaf_min <= $early} {
+      continue
+    }
+    set count [expr {min(3, int(ceil(($mean - 40.0 - $leaf_min) / 9.0)))}]
+    set leaf [$block findInst $leaf_name]
+    set net [[$leaf findITerm A] getNet]
+    lassign [$leaf getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set name [ck_free_name clock_eco_port]
+      set delay [odb::dbInst_create $block $master $name]
+      [$delay findITerm A] connect $net
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$delay findITerm Y] connect $net
+      $delay setLocation [expr {$x - 1080 * ($i + 2)}] $y
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+    set copy [ck_new_buffer [$leaf getMaster] $net [ck_center $clock_pins] $clock_pins clock_eco_port_leaf]
+    note [format "clock: port leaf %s at FF: %d port registers from %.1f ps (early), clk_core mean %.1f ps, moved to %s behind %d delay buffers" \
       $leaf_name [llength $clock_pins] $leaf_min $mean [$copy getName] $count]
   }
   return $added
