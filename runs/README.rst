@@ -317,6 +317,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - not measured
      - flow_t12.rst, signoff_t12_route.txt
+   * - t12 (ECO at bcce973)
+     - top
+     - t12 with make top-eco at bcce973 (partition clock pins buffered beside the pins, the partition taps balanced), working build, 2 h 29 min; GDS, SIGNOFF FAIL (26 checks pass; slack, electrical and clocks open, record fails)
+     - -32.4 (signoff; the ECO's last session read +1.8 on an estimate of a rerouted net)
+     - 0 (signoff)
+     - -14.5 ps in shift at SS at scan_in (the ECO's sessions chose another reference register); port skew 57.7 ps at FF
+     - 
+     - routing, DRC and LVS pass; 14 loads of one net at 332.5 ps (limit 320)
+     - 53,348
+     - 8,705 (cell area, signoff)
+     - flow_t12.rst, signoff_t12.txt
    * - bench r1
      - top bench
      - 11 runs

@@ -108,8 +108,73 @@ hold -69.3 ps). ``u_port1``'s clock pin read 193.6 ps on the flow's own
 extraction too (t11r's 106.5 ps): its route from the south partition tap
 is the cause, which the ECO's new partition-pin edit splits off.
 
-``make top-eco`` was started on t12 at 02:08 in the working build. Its clock
-phase split the two partition taps into one copy a pin, fed the late leaves
-of ``clock_tap_spine_2`` anew, split seven slow leaves and balanced the
-register taps. Its result was not in when this record was written.
+``make top-eco`` was started on t12 at 02:08 in the working build and ended
+with that session. Its clock phase had given each partition clock pin a copy
+of its tap placed beside the tap; read on the phase's routed and extracted
+database, that left the pins at 92.2 to 109.9 ps of slew at SS (the view's
+limit is 100 ps) and the north pair 40 ps after the south pair (294.9 and
+289.2 ps against 336.6 and 334.1 ps): the wire from the tap to the pin, not
+the driver, set their slew, and the tree stage had balanced the two taps on
+estimated wires (tap inputs at 230.8 and 271.7 ps on the routed wires).
+
+ECO at bcce973
+--------------
+
+The clock edit was changed (bcce973): each partition clock pin gets a
+BUFx12f beside it, fed from its tap, and the earlier of the two taps gets
+delay buffers for its gap to the later (two, 18.7 ps each, ahead of the south
+tap). ``make top-eco`` then ran its three phases on t12's routed database in
+the working build (2 h 29 min at 7 threads); the final route had no
+violation. On the final database, with the flow's extraction, the four
+partition clock pins arrive at 327.0, 329.8, 332.5 and 335.7 ps at SS (8.6 ps
+apart; before the ECO 49.4 ps) with slews of 23.0 to 24.3 ps.
+
+Sign-off on it (runs/signoff_t12.txt): SIGNOFF FAIL, 26 checks pass
+(routing, DRC, LVS, IR drop, equivalence, gate-level simulation, clock-pin
+slew, clk_core port skew at SS and TT among them). Open:
+
+.. list-table:: t12 after the ECO at bcce973, sign-off's misses and their causes
+   :header-rows: 1
+
+   * - Check
+     - Sign-off
+     - Cause
+   * - setup, func SS
+     - -32.4 ps, ``u_port3/deq_valid`` into ``entry_word`` (162 endpoints)
+     - the final phase swapped a pin on a load of ``place19188`` (BUFx6f,
+       110 um north of its 15 loads), and the net's new route gave 216.5 ps
+       of wire to the far loads (182.4 ps before); the phase's last sessions
+       timed it on a placement estimate (+1.8 ps). The flow's own
+       extraction of the final database gives -32.4 ps too.
+   * - slew
+     - 14 pins at 332.5 ps against 320 ps, all loads of that net
+     - the same wire; sizing the driver cannot mend a slew that the wire
+       sets
+   * - hold, shift SS
+     - -14.5 ps, ``scan_in[0]`` into ``u_core_sync.q``
+     - the ECO sessions read the SDC before the SPEF, so ``at_mean_arrival``
+       chose its reference register without the wires: 655.6 ps there,
+       579.5 ps (another register) in sign-off. A session with the SPEF
+       read first reads sign-off's -14.5 ps and sign-off's reference pin.
+   * - port skew, FF
+     - 57.7 ps against 55.5 ps, the credit counters
+       ``u_port_arb.outstanding[1]`` to ``[3]`` 316.7 ps against the mean's
+       374.5 ps
+     - they hang behind the south strip's chain of about 20 BUFx4f delay
+       buffers, which shrinks more from SS (about 13 ps before the mean
+       there) to FF than the mean's path; the ECO's port rule looked at SS
+       only.
+
+Fixes (f98b665), each tried in a single session on t12's final database
+with the flow's extraction (no route): the sessions read the estimate, the
+SPEF, the SDC and the SPEF again (with the SDC between, repair_timing
+stopped with EST-0104); a driver whose own slew is below half its worst
+load's is buffered three quarters of the way to its loads, and the sizing
+limit is 260 ps (slow_func: setup -32.4 to +1.1 ps, 38 drivers buffered, 52
+sized); in the FF hold session, port leaves more than 45 ps before the mean
+(the mean of early and late arrival, which gave sign-off's 316.7 ps) get up
+to three BUFx4f (the two credit leaves, two each); shift hold at SS -14.5 to
++10.3 ps. The repair and final phases with these fixes were started by hand
+on the clock phase's routed database of this ECO (run t12f), and
+``make signoff`` in the clean clone at f98b665 (run t13).
 
