@@ -33,9 +33,16 @@ the committed ECO from a clean clone (62e1425). Both top passes of the slack
 check rest on partition timing views that were found to be optimistic by up
 to 52.6 ps (DR-29): against corrected views the top misses setup by about
 50 ps on one path, as flat timing says. The views are corrected in the flow
-from b45a0a2 on; a top built against them (t12) is routed and its ECO was running at landing.
-Figures below are from t11r (62e1425) and t12 (flow at 02d04da) unless
-another run is named.
+from b45a0a2 on. A top built against them (t12) went through `make top-eco`
+at bcce973 and sign-off: SIGNOFF FAIL with 26 checks passing and four
+misses, each traced to the ECO (setup -32.4 ps on one rerouted net, shift
+hold -14.5 ps from the ECO's choice of reference register, 14 loads of that
+net at 332.5 ps, port skew 57.7 ps at FF; runs/flow_t12.rst,
+runs/signoff_t12.txt). The ECO is fixed in f98b665; its repair and final
+phases are being run again on t12 (t12f), and `make signoff` from the clean
+clone at f98b665 (t13).
+Figures below are from t11r (62e1425) and t12 (flow at 02d04da, ECO at
+bcce973) unless another run is named.
 
 What `make signoff` gave from a clean clone at 62e1425 (run t11r,
 runs/signoff_t11r.txt): the partition's stages were up to date (p8) and its
@@ -82,8 +89,8 @@ clock pin at 454.4 ps, the partitions' registers from about 464 ps).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top +3.8 ps by sign-off through the uncorrected partition views (t11r; t11h +1.0 ps), flat -48.7 ps (t11r) into partition 3; t11h against the corrected views -54.5 ps; t12 against them +0.04 ps at global routing, -60.7 ps routed before its ECO (sign-off) | p8, t11r, t11h, t12 |
-| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top +8.3 ps, both modes at SS, TT and FF (sign-off, uncorrected views); flat -4.8 ps func (MAC inputs) and -21.0 ps shift (`scan_in`) at FF | p8, t11r |
+| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top +3.8 ps by sign-off through the uncorrected partition views (t11r; t11h +1.0 ps), flat -48.7 ps (t11r) into partition 3; t11h against the corrected views -54.5 ps; t12 against them +0.04 ps at global routing, -60.7 ps routed before its ECO, -32.4 ps after it (sign-off) | p8, t11r, t11h, t12 |
+| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top +8.3 ps, both modes at SS, TT and FF (sign-off, uncorrected views); flat -4.8 ps func (MAC inputs) and -21.0 ps shift (`scan_in`) at FF; t12 after its ECO: passes at FF, -14.5 ps in shift at SS (`scan_in[0]`, sign-off) | p8, t11r, t12 |
 | Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p8, t11 |
 | Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | top's clk_core flops up to 651 ps (behind data bank 2's gate); SRAM pins up to 571 ps pass; clk_half up to 635 ps and clk_qtr up to 622 ps pass | t11r |
 | Skew 100 ps in each domain, across both levels | clk_half 57, clk_qtr 56, clk_ring 57 ps pass; clk_core 196 ps | t11r |
@@ -149,7 +156,7 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The top is not signed off. t11r (`make signoff`, clean clone at 62e1425) fails `clocks` on one register clock pin (112 ps at TT against 60): the ECO's last leaf split put it on a copy of its leaf buffer between pins 134 um apart; the split is fixed (88b36e7) and not yet run. Both t11r's and t11h's slack passes rest on the uncorrected partition views (DR-29): t11h misses setup by 54.5 ps against the corrected ones. t12, the top against the corrected views, is routed without violations (setup +0.04 ps at global routing after repair; before its ECO sign-off reads setup -60.7 ps on `u_port3/deq_valid` into the link queue and hold -44.8 ps at FF, as t11 did before its ECO); its ECO was started in the working build at the end of this work and had not finished at landing, and its full sign-off has not run (runs/flow_t12.rst, runs/signoff_t12_route.txt). For its ECO the clock edits now give each partition clock pin its own copy of its tap when one is over the views' 100 ps (t11r's routed pins read 73 to 107 ps), and the sizing step leaves clock nets alone (853c1a7, 8e228c0; tried on t11r's database, not run in a flow).
+- The top is not signed off. t12, the top against the corrected partition views, after `make top-eco` at bcce973: SIGNOFF FAIL, 26 checks pass; setup -32.4 ps (`u_port3/deq_valid` into the link queue, over a BUFx6f's net 110 um long that the ECO's final phase rerouted with 216 ps of wire and then timed on an estimate), 14 loads of that net at 332.5 ps against 320, shift hold -14.5 ps at `scan_in[0]` (the ECO's sessions read the SDC before the SPEF and so counted the port budgets from another register than sign-off), and port skew 57.7 ps at FF (credit counters behind the south strip's delay chain, early at FF only). The partition clock pins, which the ECO now buffers beside each pin and balances, read 23 to 24 ps of slew and lie within 8.6 ps (before it up to 199 ps and 49 ps apart). Each cause is fixed in f98b665 and tried in single sessions on t12's final database (setup +1.1 ps, shift hold +10.3 ps, the credit leaves delayed); the repair and final phases are being run again (t12f), and `make signoff` from the clean clone at f98b665 (t13), whose partition passed again at bcce973. Earlier: t11r (clean clone at 62e1425) failed one register clock pin at 112 ps (fixed in 88b36e7; t12 passes clock-pin slew at 57.7 ps), and the slack passes of t11r and t11h rest on the uncorrected views (DR-29).
 - Clock insertion (t11r): clk_core flops up to 651 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 196 ps across the hierarchy (data bank 4's clock pin at 454 ps; the partitions' registers at 465 to 522 ps, the north pair's means 505 and 514 ps against the south pair's 472 and 484 ps, since their clock pins arrive 30 to 40 ps later). A 100 ps window below 595 ps needs the partitions about 30 ps later (which moves their interface timing by as much), data bank 4's clock pin about 40 ps later and the data gates' trees about 55 ps earlier; none of this is done. t11h: 660 ps and 207 ps.
 - Flat timing (t11r): setup -48.7 ps from the port arbiter into partition 3 (the views' optimism, DR-29); hold -4.8 ps at FF on MAC inputs into partition 2 (the old views read +10.2 ps); -7.6 ps at the ring inputs at FF and -22.8 ps (SS) and -21.0 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t11r.txt, runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
