@@ -38,9 +38,11 @@ at bcce973 and sign-off: SIGNOFF FAIL with 26 checks passing and four
 misses, each traced to the ECO (setup -32.4 ps on one rerouted net, shift
 hold -14.5 ps from the ECO's choice of reference register, 14 loads of that
 net at 332.5 ps, port skew 57.7 ps at FF; runs/flow_t12.rst,
-runs/signoff_t12.txt). The ECO is fixed in f98b665; its repair and final
-phases are being run again on t12 (t12f), and `make signoff` from the clean
-clone at f98b665 (t13).
+runs/signoff_t12.txt). The ECO is fixed in f98b665. The two runs started on it, its repair and
+final phases again on t12 (t12f) and `make signoff` from a clean clone
+(t13), were cut off unfinished when the machine was replaced, and the build
+cache went with it; t13 was started again from an empty build folder in a
+clean clone at ff45483.
 Figures below are from t11r (62e1425) and t12 (flow at 02d04da, ECO at
 bcce973) unless another run is named.
 
@@ -156,7 +158,7 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The top is not signed off. t12, the top against the corrected partition views, after `make top-eco` at bcce973: SIGNOFF FAIL, 26 checks pass; setup -32.4 ps (`u_port3/deq_valid` into the link queue, over a BUFx6f's net 110 um long that the ECO's final phase rerouted with 216 ps of wire and then timed on an estimate), 14 loads of that net at 332.5 ps against 320, shift hold -14.5 ps at `scan_in[0]` (the ECO's sessions read the SDC before the SPEF and so counted the port budgets from another register than sign-off), and port skew 57.7 ps at FF (credit counters behind the south strip's delay chain, early at FF only). The partition clock pins, which the ECO now buffers beside each pin and balances, read 23 to 24 ps of slew and lie within 8.6 ps (before it up to 199 ps and 49 ps apart). Each cause is fixed in f98b665 and tried in single sessions on t12's final database (setup +1.1 ps, shift hold +10.3 ps, the credit leaves delayed); the repair and final phases are being run again (t12f), and `make signoff` from the clean clone at f98b665 (t13), whose partition passed again at bcce973. Earlier: t11r (clean clone at 62e1425) failed one register clock pin at 112 ps (fixed in 88b36e7; t12 passes clock-pin slew at 57.7 ps), and the slack passes of t11r and t11h rest on the uncorrected views (DR-29).
+- The top is not signed off. t12, the top against the corrected partition views, after `make top-eco` at bcce973: SIGNOFF FAIL, 26 checks pass; setup -32.4 ps (`u_port3/deq_valid` into the link queue, over a BUFx6f's net 110 um long that the ECO's final phase rerouted with 216 ps of wire and then timed on an estimate), 14 loads of that net at 332.5 ps against 320, shift hold -14.5 ps at `scan_in[0]` (the ECO's sessions read the SDC before the SPEF and so counted the port budgets from another register than sign-off), and port skew 57.7 ps at FF (credit counters behind the south strip's delay chain, early at FF only). The partition clock pins, which the ECO now buffers beside each pin and balances, read 23 to 24 ps of slew and lie within 8.6 ps (before it up to 199 ps and 49 ps apart). Each cause is fixed in f98b665 and tried in single sessions on t12's final database (setup +1.1 ps, shift hold +10.3 ps, the credit leaves delayed); t12f and t13, the runs started on it, were cut off with the machine, and t13 runs again from an empty build folder (clean clone at ff45483). Earlier: t11r (clean clone at 62e1425) failed one register clock pin at 112 ps (fixed in 88b36e7; t12 passes clock-pin slew at 57.7 ps), and the slack passes of t11r and t11h rest on the uncorrected views (DR-29).
 - Clock insertion (t11r): clk_core flops up to 651 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 196 ps across the hierarchy (data bank 4's clock pin at 454 ps; the partitions' registers at 465 to 522 ps, the north pair's means 505 and 514 ps against the south pair's 472 and 484 ps, since their clock pins arrive 30 to 40 ps later). A 100 ps window below 595 ps needs the partitions about 30 ps later (which moves their interface timing by as much), data bank 4's clock pin about 40 ps later and the data gates' trees about 55 ps earlier; none of this is done. t11h: 660 ps and 207 ps.
 - Flat timing (t11r): setup -48.7 ps from the port arbiter into partition 3 (the views' optimism, DR-29); hold -4.8 ps at FF on MAC inputs into partition 2 (the old views read +10.2 ps); -7.6 ps at the ring inputs at FF and -22.8 ps (SS) and -21.0 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t11r.txt, runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
