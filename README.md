@@ -154,7 +154,7 @@ Closed:
 - The partition's timing views corrected (DR-29): `write_timing_model`'s nominal pin checks are timed again from the partition's own paths with the derate, over slew budgets of 80 ps (data) and 100 ps (clock) that the views state as `max_transition`; against t11h's flat timing every pin group's setup reads pessimistic or within 2.2 ps. The top's hand-off Liberty gets the same correction on `egr_credit` and the ring inputs. `make test-view-constraints` (in CI) checks the Liberty edits and their refusals, and failed on a copy that kept the model's values. `make signoff` now builds the hand-off folder at its end (not yet run that way).
 - Top bench: assertions arm after 24 core edges of reset (random start 14 passes). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan.
-- CI (`bash .ci/run`) passes from a clean checkout with an empty environment and HOME (last run at 9db91ba: 19 steps, 21 min 0 s, beside the t12 ECO; the commits after it change the README and signoff/pending only).
+- CI (`bash .ci/run`) passes from a clean checkout with an empty environment and HOME (last run at ff45483: 19 steps passed, 22 min 0 s, beside the partition stages of t13; the commits after it change the README, runs/ and signoff/pending only).
 
 Open, each in signoff/pending with its figure:
 
