@@ -328,6 +328,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - 8,705 (cell area, signoff)
      - flow_t12.rst, signoff_t12.txt
+   * - t13
+     - both
+     - make signoff from an empty build folder in a clean clone at ff45483 (ECO of f98b665), 7 threads: the partition rebuilt (SIGNOFF PASS, 28 checks), the top to t12's route (1,147,861 um), make top-eco once (2 h 20 min); GDS, SIGNOFF FAIL (27 checks pass; slack open; electrical and clocks fail only on their stale pending rows)
+     - -15.4 (signoff and flat; a path inside the top, read_index into lr_word; the ECO's last session read +2.0 on estimates)
+     - -0.032 (signoff)
+     - passes in both modes at SS, TT and FF (signoff); flat -0.2 ps func at FF, -3.7 ps ring at FF, -14.3 ps shift at SS (scan_in)
+     - 
+     - routing, DRC and LVS pass; no slew miss; port skew and clock-pin slew pass
+     - 53,348
+     - not read
+     - signoff_t13.txt, flat_t13.txt, clock_insertion_t13.txt
    * - bench r1
      - top bench
      - 11 runs

@@ -25,40 +25,27 @@ retiming magenta, admission red, registers dark green, ring node purple).
 ## Status
 
 **The block is not signed off at its targets, and release 1.0 is not
-declared.** The partition gives SIGNOFF PASS (p8, rebuilt byte for byte
-by `make signoff` from a clean clone). The top gave SIGNOFF PASS in run t11h
-(working checkout, its ECO's final phase run by hand), and SIGNOFF FAIL on
-one clock pin in run t11r, the first `make signoff` of the whole flow with
-the committed ECO from a clean clone (62e1425). Both top passes of the slack
-check rest on partition timing views that were found to be optimistic by up
-to 52.6 ps (DR-29): against corrected views the top misses setup by about
-50 ps on one path, as flat timing says. The views are corrected in the flow
-from b45a0a2 on. A top built against them (t12) went through `make top-eco`
-at bcce973 and sign-off: SIGNOFF FAIL with 26 checks passing and four
-misses, each traced to the ECO (setup -32.4 ps on one rerouted net, shift
-hold -14.5 ps from the ECO's choice of reference register, 14 loads of that
-net at 332.5 ps, port skew 57.7 ps at FF; runs/flow_t12.rst,
-runs/signoff_t12.txt). The ECO is fixed in f98b665. The two runs started on it, its repair and
-final phases again on t12 (t12f) and `make signoff` from a clean clone
-(t13), were cut off unfinished when the machine was replaced, and the build
-cache went with it; t13 was started again from an empty build folder in a
-clean clone at ff45483.
-Figures below are from t11r (62e1425) and t12 (flow at 02d04da, ECO at
-bcce973) unless another run is named.
-
-What `make signoff` gave from a clean clone at 62e1425 (run t11r,
-runs/signoff_t11r.txt): the partition's stages were up to date (p8) and its
-sign-off passed (27 checks); the top's stages up to its route were up to
-date (t11's layout, rebuilt there before), and `make top-eco` ran its three
-phases once in 2 h 11 min. The top's sign-off passed 28 checks (setup
-+3.8 ps, hold +8.3 ps at SS, TT and FF in both modes, port skew, data slew,
-routing, DRC, LVS, IR drop, equivalence, gate-level simulation, record) and
-failed `clocks` on one register clock pin at 112 ps at TT against 60 ps. The
-ECO's last leaf split had put that pin on a copy of its leaf buffer placed
-between pins 134 um apart, after the last touch-up that could see it; the
-split now cuts at the widest gap between the pins (88b36e7, not yet run).
-The same check passed in t11h, where the final phase had been run again by
-hand.
+declared.** Run t13 is `make signoff` from an empty build folder in a clean
+clone at ff45483 (the ECO of f98b665) on a new machine, at 7 threads:
+5 h 5 min of flow stages to the ECO's end. It rebuilt the partition (SIGNOFF PASS, 28 checks, its record check
+matching p8's recorded figures)
+and the top to t12's route (the same 1,147,861 um of wire), then ran `make
+top-eco` once (2 h 20 min). The top's sign-off fails only on setup: -15.4 ps
+at SS on 3 endpoints of one path inside the top
+(`u_link_ctrl.g_bank[2].u_queue.read_index[2]` into `u_link_ctrl.lr_word`),
+which the ECO's last session read at +2.0 ps with the nets it resized on
+placement estimates, before the final route. Hold passes in both modes at
+SS, TT and FF, and so do port skew, clock-pin and data slew, routing, DRC
+(see runs/signoff_t13.txt), LVS, IR drop, equivalence and gate-level
+simulation; t12's four misses are gone. The pending rows of the electrical
+and clock checks were removed, since nothing fails under them. A fourth
+repair pass on t13's routed database (t13e, by hand in the working build)
+is running. Earlier: t11h passed sign-off, and t11r failed one clock pin,
+both against partition views that were found optimistic by up to 52.6 ps
+(DR-29, corrected from b45a0a2 on); t12 failed setup by 32.4 ps and three
+other checks, all traced to the ECO and fixed in f98b665
+(runs/flow_t12.rst).
+Figures below are from t13 (ff45483) unless another run is named.
 
 The partition views (DR-29; the specification, Partition timing views;
 runs/abstract_flat_r1.rst). The top, its flow and sign-off read the
@@ -79,23 +66,26 @@ detailed route without violations, where sign-off reads setup -60.7 ps and
 hold -44.8 ps at FF before the ECO (runs/flow_t12.rst). Its ECO was started
 at the end of this work and had not finished at landing.
 
-Flat timing's other misses (t11r, runs/flat_t11r.txt): hold -4.8 ps at FF
-on MAC inputs into partition 2 (the old views read +10.2 ps, the corrected
-ones follow flat timing), -7.6 ps at the ring inputs at FF and -22.8 ps in
-shift at SS at `scan_in`. The last two count their port budgets from a
-partition register, which flat timing takes as the register nearest the
-mean clock arrival where sign-off takes a top register. Clock insertion
-fails 2 of 8 checks: clk_core flops up to 650.8 ps behind data bank 2's gate
-(limit 595), and clk_core skew 196.3 ps across the hierarchy (data bank 4's
-clock pin at 454.4 ps, the partitions' registers from about 464 ps).
+Own checks on t13 (runs/flat_t13.txt, runs/clock_insertion_t13.txt). Flat
+timing reads the same setup miss as sign-off (-15.4 ps), and misses hold by
+0.2 ps at FF on one partition output into the write allocator (the
+partition register's clock 91 ps before the top register's at FF; the views
+read +6.6 ps), by 3.7 ps at two ring inputs at FF, and by 14.3 ps (SS) and
+10.4 ps (FF) in shift at `scan_in`, where flat timing counts the port
+budgets from a partition register and sign-off from a top register. Clock
+insertion fails 2 of 8 checks: clk_core flops up to 676.3 ps behind data
+bank 2's gate (limit 595) and clk_core skew 225.5 ps across the hierarchy
+(data bank 4's clock pin at 450.8 ps); the partitions' registers lie at
+507.9 to 532.4 ps, within 25 ps of each other, and the divided clocks pass.
+Targets fail only the top's utilization (54.7%).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8); top +3.8 ps by sign-off through the uncorrected partition views (t11r; t11h +1.0 ps), flat -48.7 ps (t11r) into partition 3; t11h against the corrected views -54.5 ps; t12 against them +0.04 ps at global routing, -60.7 ps routed before its ECO, -32.4 ps after it (sign-off) | p8, t11r, t11h, t12 |
-| Hold at FF, both modes | partition +12.9 ps (p8, signoff's worst hold); top +8.3 ps, both modes at SS, TT and FF (sign-off, uncorrected views); flat -4.8 ps func (MAC inputs) and -21.0 ps shift (`scan_in`) at FF; t12 after its ECO: passes at FF, -14.5 ps in shift at SS (`scan_in[0]`, sign-off) | p8, t11r, t12 |
+| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8, again in t13); top -15.4 ps by sign-off and by flat timing, 3 endpoints of one path inside the top (t13); t12 -32.4 ps; t11r +3.8 ps and t11h +1.0 ps rested on the uncorrected partition views (flat -48.7 ps) | p8, t13, t12, t11r |
+| Hold at FF, both modes | partition +12.9 ps (p8); top passes in both modes at SS, TT and FF (sign-off, t13); flat -0.2 ps func at FF (one partition output), -3.7 ps at two ring inputs at FF, -10.4 ps shift at FF and -14.3 ps at SS (`scan_in`) | p8, t13 |
 | Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p8, t11 |
-| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | top's clk_core flops up to 651 ps (behind data bank 2's gate); SRAM pins up to 571 ps pass; clk_half up to 635 ps and clk_qtr up to 622 ps pass | t11r |
-| Skew 100 ps in each domain, across both levels | clk_half 57, clk_qtr 56, clk_ring 57 ps pass; clk_core 196 ps | t11r |
+| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | top's clk_core flops up to 676 ps (behind data bank 2's gate); SRAM pins up to 576 ps pass; clk_half up to 641 ps and clk_qtr up to 628 ps pass | t13 |
+| Skew 100 ps in each domain, across both levels | clk_half 48, clk_qtr 67, clk_ring 81 ps pass; clk_core 226 ps (data bank 4's clock pin at 451 ps to 676 ps) | t13 |
 | Dequeue loop within 6 cycles | head slot written at edge 5 | t11 |
 | SLVT at most 28% of cells | 5.0% over the hierarchy | t11 |
 | Utilization 58% partition, 52% top | 56.8%, 54.7% (the frozen outline with the larger RTL) | p8, t11r |
@@ -158,9 +148,9 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The top is not signed off. t12, the top against the corrected partition views, after `make top-eco` at bcce973: SIGNOFF FAIL, 26 checks pass; setup -32.4 ps (`u_port3/deq_valid` into the link queue, over a BUFx6f's net 110 um long that the ECO's final phase rerouted with 216 ps of wire and then timed on an estimate), 14 loads of that net at 332.5 ps against 320, shift hold -14.5 ps at `scan_in[0]` (the ECO's sessions read the SDC before the SPEF and so counted the port budgets from another register than sign-off), and port skew 57.7 ps at FF (credit counters behind the south strip's delay chain, early at FF only). The partition clock pins, which the ECO now buffers beside each pin and balances, read 23 to 24 ps of slew and lie within 8.6 ps (before it up to 199 ps and 49 ps apart). Each cause is fixed in f98b665 and tried in single sessions on t12's final database (setup +1.1 ps, shift hold +10.3 ps, the credit leaves delayed); t12f and t13, the runs started on it, were cut off with the machine, and t13 runs again from an empty build folder (clean clone at ff45483). Earlier: t11r (clean clone at 62e1425) failed one register clock pin at 112 ps (fixed in 88b36e7; t12 passes clock-pin slew at 57.7 ps), and the slack passes of t11r and t11h rest on the uncorrected views (DR-29).
-- Clock insertion (t11r): clk_core flops up to 651 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 196 ps across the hierarchy (data bank 4's clock pin at 454 ps; the partitions' registers at 465 to 522 ps, the north pair's means 505 and 514 ps against the south pair's 472 and 484 ps, since their clock pins arrive 30 to 40 ps later). A 100 ps window below 595 ps needs the partitions about 30 ps later (which moves their interface timing by as much), data bank 4's clock pin about 40 ps later and the data gates' trees about 55 ps earlier; none of this is done. t11h: 660 ps and 207 ps.
-- Flat timing (t11r): setup -48.7 ps from the port arbiter into partition 3 (the views' optimism, DR-29); hold -4.8 ps at FF on MAC inputs into partition 2 (the old views read +10.2 ps); -7.6 ps at the ring inputs at FF and -22.8 ps (SS) and -21.0 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t11r.txt, runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
+- The top is not signed off. t13 (`make signoff` from an empty build in a clean clone at ff45483): SIGNOFF FAIL on setup alone, -15.4 ps at SS on 3 endpoints of `u_link_ctrl.g_bank[2].u_queue.read_index[2]` into `u_link_ctrl.lr_word` inside the top; the ECO's last session read +2.0 ps before the final route, with the nets it had resized on placement estimates, the same kind of gap as t12's. t12's four misses (setup -32.4 ps on the deq path, 14 slew misses, shift hold at `scan_in[0]`, port skew at FF) are gone with the fixes of f98b665 (runs/flow_t12.rst, runs/signoff_t13.txt). A fourth repair pass on t13's routed database runs by hand (t13e). The slack passes of t11r and t11h rest on the uncorrected views (DR-29).
+- Clock insertion (t13): clk_core flops up to 676 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 226 ps across the hierarchy (data bank 4's clock pin at 451 ps; the partitions' registers at 508 to 532 ps, now within 25 ps of each other behind the buffers that the ECO puts beside their clock pins). Each data gate sits 10 to 13 cells below the clock root, and below it an ICG and a 3-level tree of 16 buffers for its 256 registers. A 100 ps window below 595 ps needs the data gates' trees about 80 ps earlier and data bank 4's clock pin about 45 ps later; moving the top's registers earlier instead would take setup from the partition-to-top paths, among them the deq and write-allocator paths that are near zero. None of this is done. t11r: 651 ps and 196 ps.
+- Flat timing (t13): setup -15.4 ps (sign-off's path); hold -0.2 ps at FF on one partition output into the write allocator (the views read +6.6 ps), -3.7 ps at two ring inputs at FF, and -14.3 ps (SS) and -10.4 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t13.txt, runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
