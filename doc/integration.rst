@@ -155,14 +155,14 @@ counts it, the port's budget, and the difference from the 595 ps to which the
 MAC and the scheduler are balanced. The MAC registers sit in the partitions
 and the egress, credit and ``div_start_out`` registers in the top.
 
-On run t11h (runs/pin_latency_t11h.txt), the routed top that gives SIGNOFF
-PASS in the working checkout, the SS figures are these. Release 1.0 is not
-declared, so they may still move (t11f's figures are in
-runs/pin_latency_t11f.txt, t11's,
-before the timing ECO balanced the top's clock on its routed wires, are in
-runs/pin_latency_t11.txt, and t8's in runs/pin_latency_t8.txt).
+On run t13 (runs/pin_latency_t13.txt), ``make signoff`` from a clean
+checkout at ff45483, whose top misses setup by 15.4 ps on one internal path,
+the SS figures are these. Release 1.0 is not declared, so they may still
+move (t11h's, the top that passed sign-off against the earlier partition
+views, are in runs/pin_latency_t11h.txt; t11f's, t11's and t8's in the
+files of those runs).
 
-.. list-table:: Port register latency at SS, run t11h
+.. list-table:: Port register latency at SS, run t13
    :header-rows: 1
 
    * - Group
@@ -171,24 +171,24 @@ runs/pin_latency_t11.txt, and t8's in runs/pin_latency_t8.txt).
      - Mean less 595 ps
    * - ``mac0_`` to ``mac3_`` inputs
      - 269 a port
-     - 472 to 514
-     - -123 to -81
+     - 516 to 525
+     - -80 to -70
    * - ``egr_`` outputs
      - 281
-     - 596 (579 to 635)
-     - +1
+     - 592 (571 to 617)
+     - -3
    * - ``egr_credit``
      - 8
-     - 624
-     - +29
+     - 609
+     - +14
    * - ``div_start_out``
      - 1
-     - 581
-     - -14
+     - 571
+     - -24
 
 The MAC and the scheduler should take the mean of each group as the slice's
 latency at that interface and balance their own registers to it, within the
-port budget's margin. At FF (run t11h) the groups' means lie 168 to 278 ps below
+port budget's margin. At FF (run t13) the groups' means lie 180 to 256 ps below
 595 ps, since 595 ps is a slow-corner figure. The top's Liberty (see Views)
 relates the MAC pins to clk_core, so the chip's timing must apply the
 multicycle constraints of the hand-off SDC.
@@ -206,8 +206,9 @@ Views
 
 ``make handoff`` writes the views from the final databases of both levels into
 ``build/handoff`` with a manifest (file, size, sha256, commit and run). A
-missing input or a failed step stops it. The views of runs t8 and t11 were
-built this way; nothing of it is committed.
+missing input or a failed step stops it. The views of runs t8, t11 and t11h
+were built this way, and those of t13 by ``make signoff`` from a clean
+checkout; nothing of it is committed.
 
 .. list-table::
    :header-rows: 1

@@ -338,7 +338,7 @@ and from the routed and extracted layout from p4 on.
      - routing, DRC and LVS pass; no slew miss; port skew and clock-pin slew pass
      - 53,348
      - not read
-     - signoff_t13.txt, flat_t13.txt, clock_insertion_t13.txt
+     - flow_t13.rst, signoff_t13.txt, flat_t13.txt, clock_insertion_t13.txt, pin_latency_t13.txt
    * - bench r1
      - top bench
      - 11 runs

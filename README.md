@@ -27,7 +27,8 @@ retiming magenta, admission red, registers dark green, ring node purple).
 **The block is not signed off at its targets, and release 1.0 is not
 declared.** Run t13 is `make signoff` from an empty build folder in a clean
 clone at ff45483 (the ECO of f98b665) on a new machine, at 7 threads:
-5 h 5 min of flow stages to the ECO's end. It rebuilt the partition (SIGNOFF PASS, 28 checks, its record check
+5 h 5 min of flow stages to the ECO's end and 5 h 45 min in all, the
+hand-off folder included (manifest naming run t13 and ff45483). It rebuilt the partition (SIGNOFF PASS, 28 checks, its record check
 matching p8's recorded figures)
 and the top to t12's route (the same 1,147,861 um of wire), then ran `make
 top-eco` once (2 h 20 min). The top's sign-off fails only on setup: -15.4 ps
@@ -140,7 +141,7 @@ Closed:
 - The top's floorplan after t9 and t10: a wider west channel and closed partition gaps, with which global routing converged in 13 minutes (runs/flow_t11.rst).
 - Shift-mode timing the flow can see: the flow and flat timing read a sequential Liberty without the clock gates' `when` conditions (`flow/scripts/icg_liberty.sh`, seen to refuse a Liberty with none).
 - Frozen outlines in each level's configuration, within the specification's die-area goals.
-- Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, both run on t8 and seen to fail on a wrong input (doc/integration.rst, runs/pin_latency_t8.txt).
+- Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, seen to fail on a wrong input, and built by `make signoff` from a clean checkout in t13 (doc/integration.rst, runs/pin_latency_t13.txt).
 - The partition's timing views corrected (DR-29): `write_timing_model`'s nominal pin checks are timed again from the partition's own paths with the derate, over slew budgets of 80 ps (data) and 100 ps (clock) that the views state as `max_transition`; against t11h's flat timing every pin group's setup reads pessimistic or within 2.2 ps. The top's hand-off Liberty gets the same correction on `egr_credit` and the ring inputs. `make test-view-constraints` (in CI) checks the Liberty edits and their refusals, and failed on a copy that kept the model's values. `make signoff` now builds the hand-off folder at its end (not yet run that way).
 - Top bench: assertions arm after 24 core edges of reset (random start 14 passes). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan.
