@@ -243,14 +243,18 @@ $(TOP_WORK)/stamps/route.done: $(TOP_WORK)/stamps/route.hash
 top-route: $(TOP_WORK)/stamps/route.done
 
 # top: timing ECO on the routed database (flow/itm_top/eco.tcl), one corner
-# and mode a session, each after an extraction of its own, in three phases.
+# and mode a session, each after an extraction of its own, in four phases.
 # The first edits the clock tree on the routed wires (eco_clock.tcl) and
 # routes its nets; the second repairs slew, capacitance, setup and hold on
 # the clock's extracted wires; the third repeats the second on the routes
 # that the second's nets got, which its sessions could only estimate (in run
 # t11e an SRAM clock net rerouted there came out with 121 ps of wire and left
-# 244 hold misses at FF). Each phase ends with the detailed routing of the
-# nets it changed (in a new session after DRT-1231, three at most). Fill,
+# 244 hold misses at FF); the fourth (close) repeats the third once more on
+# the third's routes (in run t13 the third's last session read setup +2.0 ps
+# on estimates of the 21 nets it resized, and the routed database -15.4 ps;
+# run t13e, this phase by hand on t13's database). Each phase ends with the
+# detailed routing of the nets it changed (in a new session after DRT-1231,
+# three at most). Fill,
 # the final report and GDS follow. It replaces the top's 5_route.odb and
 # 6_final files, and make signoff runs it after the top's route.
 #   ECO_CLOCK_SETTINGS: the register taps' target mean and tolerance, the clock
@@ -272,17 +276,18 @@ ECO_CLOCK_STEPS := clock
 ECO_STEPS := slow_func fast_func fast_shift slow_shift slow_hold slow_setup
 
 $(TOP_WORK)/stamps/eco.hash: FORCE $(TOP_WORK)/stamps/route.done
-	$(call content_hash,$(TOP_WORK)/stamps/route.hash $(TOP_ECO_SCRIPTS) flow/itm_top/backend.mk,$(ECO_RUN) $(ECO_CLOCK_STEPS) / $(ECO_STEPS) / final)
+	$(call content_hash,$(TOP_WORK)/stamps/route.hash $(TOP_ECO_SCRIPTS) flow/itm_top/backend.mk,$(ECO_RUN) $(ECO_CLOCK_STEPS) / $(ECO_STEPS) / final / close)
 
 $(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
 	rm -f $(TOP_RESULTS)/eco_nets.txt $(TOP_RESULTS)/5_eco_* $(TOP_LOGS)/5_4_eco_*
 	last=$(TOP_RESULTS)/5_route_pre_eco.odb; \
-	for phase in clock repair final; do \
+	for phase in clock repair final close; do \
 		case $$phase in \
 			clock) steps="$(ECO_CLOCK_STEPS)"; out=$(TOP_RESULTS)/5_eco_clock_routed.odb ;; \
 			repair) steps="$(ECO_STEPS)"; out=$(TOP_RESULTS)/5_eco_repair_routed.odb ;; \
-			final) steps="$(ECO_STEPS)"; out=$(TOP_RESULTS)/5_route.odb ;; \
+			final) steps="$(ECO_STEPS)"; out=$(TOP_RESULTS)/5_eco_final_routed.odb ;; \
+			close) steps="$(ECO_STEPS)"; out=$(TOP_RESULTS)/5_route.odb ;; \
 		esac; \
 		rm -f $(TOP_RESULTS)/eco_nets.txt $$out; \
 		for step in $$steps; do \
