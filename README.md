@@ -135,8 +135,8 @@ Closed:
 
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-29 (the partition views' optimism) is fixed in the flow but not yet in a routed top; DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
 - The partition: SIGNOFF PASS in run p8 (27 checks, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone), and again with the present bench and RTL after t11 (28 checks; the top's levels check, which had failed on t11 because the partition's report predated the link controller's last change, then passes).
-- Both levels from RTL to GDS by `make signoff` from a clean checkout (p7, t8), and at 62e1425 with the committed ECO (t11r): the partition to p8's layout byte for byte (SIGNOFF PASS, 27 checks), the top through `make top-eco` in 2 h 11 min to 28 passing checks and one failing clock pin (runs/signoff_t11r.txt).
-- The timing ECO scripted as a stage of `make signoff` (`make top-eco`): clock edits on the routed wires, then slew, capacitance, setup and hold repair one corner and mode a session with extracted wires, each phase routed incrementally. Run once by make in t11r, it closed setup (+3.8 ps), hold in every mode and corner (+8.3 ps), port skew, data slew and routing against the views of that time, and left one clock pin over the slew limit, whose cause is fixed (88b36e7, not yet run). t11h, its final phase run by hand, passed every check (runs/eco_t11_r2.rst).
+- Both levels from RTL to GDS by `make signoff` from a clean checkout: p7 and t8; t11r at 62e1425 with the committed ECO; and t13 at ff45483 from an empty build folder on a new machine (5 h 45 min at 7 threads), which rebuilt the partition (SIGNOFF PASS, 28 checks) and the top to t12's route, ran the ECO, sign-off, the own checks and the hand-off folder (runs/flow_t13.rst, runs/signoff_t13.txt).
+- The timing ECO scripted as a stage of `make signoff` (`make top-eco`): clock edits on the routed wires, then slew, capacitance, setup and hold repair one corner and mode a session with extracted wires, each phase routed incrementally, now in four phases (the fourth added after t13, not yet run by make). In t13 it closed hold in every mode and corner, port skew, clock-pin and data slew and routing against the corrected views, and left setup at -15.4 ps (runs/flow_t13.rst).
 - The top's clock structure: a trunk placed from the floorplan with its taps balanced after the tree (the specification, Clock tree implementation; runs/clock_trunk_r1.rst). Routed in t11, it passes the divided clocks' insertion and every divided skew, and brings the top's clk_core registers to 453 to 660 ps (t8: 504 to 872 ps).
 - The top's floorplan after t9 and t10: a wider west channel and closed partition gaps, with which global routing converged in 13 minutes (runs/flow_t11.rst).
 - Shift-mode timing the flow can see: the flow and flat timing read a sequential Liberty without the clock gates' `when` conditions (`flow/scripts/icg_liberty.sh`, seen to refuse a Liberty with none).
