@@ -339,6 +339,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - not read
      - flow_t13.rst, signoff_t13.txt, flat_t13.txt, clock_insertion_t13.txt, pin_latency_t13.txt
+   * - t13e
+     - top
+     - t13's ECO output with one more pass of the final phase's six sessions, route, fill and GDS, by hand in the working build (the close phase of d3c5625); SIGNOFF verdict in signoff_t13e.txt
+     - +2.0 (signoff), flat +5.0
+     - 0 (signoff)
+     - +9.9 ps, both modes at SS, TT and FF (signoff); flat +2.8 ps func at FF, -3.3 ps ring at FF, -14.1 ps shift at SS (scan_in)
+     - 
+     - routing, DRC and LVS pass
+     - 53,348
+     - 8,716 (cell area, signoff)
+     - flow_t13.rst, signoff_t13e.txt, flat_t13e.txt, clock_insertion_t13e.txt
    * - bench r1
      - top bench
      - 11 runs

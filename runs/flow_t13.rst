@@ -108,3 +108,26 @@ the make target's settings. Its sessions read: slow_func setup -15.4 to
 cells); fast_shift, slow_shift and slow_hold no change (setup +2.6 ps on
 estimates). The make target now runs this pass as a fourth phase (close);
 ``make signoff`` has not run it.
+
+The pass ended with slow_setup reading +2.6 ps and nothing to repair; its
+route took 2,385 s for the 19 nets and ended with no violation. Fill,
+report and GDS followed (``do-finish``, ``do-gds``). Sign-off on it in the
+working checkout (runs/signoff_t13e.txt): setup +2.0 ps and hold +9.9 ps
+(recorded in runs/signoff.csv with ``--record``), slack, electrical,
+clocks, routing, DRC, LVS, IR drop, equivalence, gate-level simulation and
+mutants pass. The first sign-off run on it failed ``levels`` only, since
+the partition, copied from t13's build, had no sign-off run of its own in
+that checkout; the partition's sign-off was run there again beside the
+second run. Its power check read 93.1 mW where t12's read 145.9 mW; the
+cause of that difference has not been looked into.
+
+Flat timing on t13e (runs/flat_t13e.txt): setup +5.0 ps and func hold at FF
++2.8 ps pass; hold at two ring inputs at FF -3.3 ps and at ``scan_in`` in
+shift -14.1 ps (SS) and -10.3 ps (FF) still miss. Clock insertion is t13's
+to 0.1 ps (runs/clock_insertion_t13e.txt).
+
+The risk that stays: every phase ends with sessions that time the nets
+they reroute on placement estimates, and the routes then moved setup by 17
+(t13) and 34 ps (t12) from what the last session read. The fourth phase
+reroutes few nets, so its gap should be small, but +2.0 ps leaves little
+room, and ``make signoff`` has not run the four phases.

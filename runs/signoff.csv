@@ -17,17 +17,17 @@ itm_port,timed_endpoints,13868
 itm_port,wire_length_um,186326
 itm_top,bench_egress_cells_per_kcycle,1000
 itm_top,bench_ingress_cells_per_kcycle,2000
-itm_top,cell_area_um2,8754.52
+itm_top,cell_area_um2,8716
 itm_top,core_area_um2,98439.9
 itm_top,die_area_um2,101245
 itm_top,excepted_endpoints,2544
 itm_top,exceptions,18
-itm_top,hold_slack_ns,0.00919
+itm_top,hold_slack_ns,0.009902
 itm_top,max_delays_ns,1.111
 itm_top,multicycles,3
 itm_top,period_ns,1.111
-itm_top,power_mw,146.624
-itm_top,setup_slack_ns,0.000989
+itm_top,power_mw,93.1375
+itm_top,setup_slack_ns,0.00203
 itm_top,synth_cells,53348
 itm_top,timed_endpoints,25304
-itm_top,wire_length_um,1.17167e+06
+itm_top,wire_length_um,1.15036e+06

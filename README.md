@@ -11,9 +11,9 @@ once and placed four times under the top `itm_top`, which holds 8 data banks
 (`fakeram7_256x256`), 8 link banks (`fakeram7_256x32`), the crossbars, the
 free lists, the port arbiter and the ring head.
 
-![Top level layout](runs/top_units_t11f.png)
+![Top level layout](runs/top_units_t13e.png)
 
-The routed top of run t11f (t11 after the timing ECO), registers coloured by unit (`scripts/layout_units_png.tcl`):
+The routed top of run t13e (t13 after the fourth repair pass), registers coloured by unit (`scripts/layout_units_png.tcl`):
 the link controller green, the write crossbar yellow, the free lists cyan,
 the write allocator magenta, the read crossbar red, the ring head dark green
 and the register file purple. The four partitions are stacked on the west
@@ -24,29 +24,36 @@ retiming magenta, admission red, registers dark green, ring node purple).
 
 ## Status
 
-**The block is not signed off at its targets, and release 1.0 is not
-declared.** Run t13 is `make signoff` from an empty build folder in a clean
-clone at ff45483 (the ECO of f98b665) on a new machine, at 7 threads:
-5 h 5 min of flow stages to the ECO's end and 5 h 45 min in all, the
-hand-off folder included (manifest naming run t13 and ff45483). It rebuilt the partition (SIGNOFF PASS, 28 checks, its record check
-matching p8's recorded figures)
+**The top gives SIGNOFF PASS in run t13e, a working-build run that is not
+yet reproduced by `make signoff` from a clean checkout; the block's own
+checks still miss clock insertion and skew and some flat hold, so the block
+is not signed off at all its targets, and release 1.0 is not declared.**
+
+Run t13 is `make signoff` from an empty build folder in a clean clone at
+ff45483 (the ECO of f98b665) on a new machine, at 7 threads: 5 h 5 min of
+flow stages to the ECO's end and 5 h 45 min in all, the hand-off folder
+included (manifest naming run t13 and ff45483). It rebuilt the partition
+(SIGNOFF PASS, 28 checks, its record check matching p8's recorded figures)
 and the top to t12's route (the same 1,147,861 um of wire), then ran `make
-top-eco` once (2 h 20 min). The top's sign-off fails only on setup: -15.4 ps
+top-eco` once (2 h 20 min). The top's sign-off failed only on setup: -15.4 ps
 at SS on 3 endpoints of one path inside the top
 (`u_link_ctrl.g_bank[2].u_queue.read_index[2]` into `u_link_ctrl.lr_word`),
-which the ECO's last session read at +2.0 ps with the nets it resized on
-placement estimates, before the final route. Hold passes in both modes at
-SS, TT and FF, and so do port skew, clock-pin and data slew, routing, DRC
-(see runs/signoff_t13.txt), LVS, IR drop, equivalence and gate-level
-simulation; t12's four misses are gone. The pending rows of the electrical
-and clock checks were removed, since nothing fails under them. A fourth
-repair pass on t13's routed database (t13e, by hand in the working build)
-is running. Earlier: t11h passed sign-off, and t11r failed one clock pin,
-both against partition views that were found optimistic by up to 52.6 ps
-(DR-29, corrected from b45a0a2 on); t12 failed setup by 32.4 ps and three
-other checks, all traced to the ECO and fixed in f98b665
-(runs/flow_t12.rst).
-Figures below are from t13 (ff45483) unless another run is named.
+which the ECO's last session had read at +2.0 ps with the nets it resized on
+placement estimates; every other check passed, t12's four misses among them
+(runs/signoff_t13.txt, runs/flow_t13.rst).
+
+Run t13e is one more pass of the ECO's final-phase sessions, their route,
+fill, report and GDS, run by hand on t13's ECO output in the working build
+with the committed scripts (the fourth phase that `make top-eco` now has,
+d3c5625, not yet run by make). Its sessions resized 15 nets and added 2
+hold cells; the route had no violation left. Sign-off on it, with the
+partition's sign-off run again beside it in the same checkout: see
+runs/signoff_t13e.txt (setup +2.0 ps, hold +9.9 ps, recorded with
+`--record`). Flat timing on t13e passes setup (+5.0 ps) and func hold at
+FF (+2.8 ps) and still misses hold at two ring inputs at FF (-3.3 ps) and
+at `scan_in` in shift (-14.1 ps at SS, -10.3 ps at FF); clock insertion
+still fails 2 of 8 (runs/flat_t13e.txt, runs/clock_insertion_t13e.txt).
+Figures below are from t13 (ff45483) and t13e unless another run is named.
 
 The partition views (DR-29; the specification, Partition timing views;
 runs/abstract_flat_r1.rst). The top, its flow and sign-off read the
@@ -82,11 +89,11 @@ Targets fail only the top's utilization (54.7%).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8, again in t13); top -15.4 ps by sign-off and by flat timing, 3 endpoints of one path inside the top (t13); t12 -32.4 ps; t11r +3.8 ps and t11h +1.0 ps rested on the uncorrected partition views (flat -48.7 ps) | p8, t13, t12, t11r |
-| Hold at FF, both modes | partition +12.9 ps (p8); top passes in both modes at SS, TT and FF (sign-off, t13); flat -0.2 ps func at FF (one partition output), -3.7 ps at two ring inputs at FF, -10.4 ps shift at FF and -14.3 ps at SS (`scan_in`) | p8, t13 |
+| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8, again in t13); top +2.0 ps by sign-off and +5.0 ps flat after the fourth repair pass (t13e, working build); -15.4 ps by sign-off and flat in t13 (`make signoff`, clean clone); t11r +3.8 ps and t11h +1.0 ps rested on the uncorrected partition views | p8, t13e, t13 |
+| Hold at FF, both modes | partition +12.9 ps (p8); top +9.9 ps in both modes at SS, TT and FF (sign-off, t13e; t13 passed too); flat +2.8 ps func at FF, -3.3 ps at two ring inputs at FF, -10.3 ps shift at FF and -14.1 ps at SS (`scan_in`) | p8, t13e |
 | Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p8, t11 |
-| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | top's clk_core flops up to 676 ps (behind data bank 2's gate); SRAM pins up to 576 ps pass; clk_half up to 641 ps and clk_qtr up to 628 ps pass | t13 |
-| Skew 100 ps in each domain, across both levels | clk_half 48, clk_qtr 67, clk_ring 81 ps pass; clk_core 226 ps (data bank 4's clock pin at 451 ps to 676 ps) | t13 |
+| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | top's clk_core flops up to 676 ps (behind data bank 2's gate); SRAM pins up to 576 ps pass; clk_half up to 641 ps and clk_qtr up to 628 ps pass | t13, t13e |
+| Skew 100 ps in each domain, across both levels | clk_half 49, clk_qtr 67, clk_ring 81 ps pass; clk_core 226 ps (data bank 4's clock pin at 451 ps to 676 ps) | t13, t13e |
 | Dequeue loop within 6 cycles | head slot written at edge 5 | t11 |
 | SLVT at most 28% of cells | 5.0% over the hierarchy | t11 |
 | Utilization 58% partition, 52% top | 56.8%, 54.7% (the frozen outline with the larger RTL) | p8, t11r |
@@ -149,9 +156,9 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The top is not signed off. t13 (`make signoff` from an empty build in a clean clone at ff45483): SIGNOFF FAIL on setup alone, -15.4 ps at SS on 3 endpoints of `u_link_ctrl.g_bank[2].u_queue.read_index[2]` into `u_link_ctrl.lr_word` inside the top; the ECO's last session read +2.0 ps before the final route, with the nets it had resized on placement estimates, the same kind of gap as t12's. t12's four misses (setup -32.4 ps on the deq path, 14 slew misses, shift hold at `scan_in[0]`, port skew at FF) are gone with the fixes of f98b665 (runs/flow_t12.rst, runs/signoff_t13.txt). A fourth repair pass on t13's routed database runs by hand (t13e). The slack passes of t11r and t11h rest on the uncorrected views (DR-29).
+- The top's SIGNOFF PASS (t13e) comes from a working-build run, the fourth repair pass by hand; `make signoff` from a clean checkout with that pass in `make top-eco` (d3c5625) has not run. t13, the clean-checkout run without it, failed setup by 15.4 ps on `u_link_ctrl.g_bank[2].u_queue.read_index[2]` into `u_link_ctrl.lr_word`: every phase of the ECO ends with sessions that time the nets they reroute on placement estimates, and in t12 and t13 the final route moved setup by 17 to 34 ps from what the last session read. The fourth pass touched 19 nets and its route kept setup positive (+2.0 ps), but the margin is small and the same kind of gap can come back (runs/flow_t13.rst).
 - Clock insertion (t13): clk_core flops up to 676 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 226 ps across the hierarchy (data bank 4's clock pin at 451 ps; the partitions' registers at 508 to 532 ps, now within 25 ps of each other behind the buffers that the ECO puts beside their clock pins). Each data gate sits 10 to 13 cells below the clock root, and below it an ICG and a 3-level tree of 16 buffers for its 256 registers. A 100 ps window below 595 ps needs the data gates' trees about 80 ps earlier and data bank 4's clock pin about 45 ps later; moving the top's registers earlier instead would take setup from the partition-to-top paths, among them the deq and write-allocator paths that are near zero. None of this is done. t11r: 651 ps and 196 ps.
-- Flat timing (t13): setup -15.4 ps (sign-off's path); hold -0.2 ps at FF on one partition output into the write allocator (the views read +6.6 ps), -3.7 ps at two ring inputs at FF, and -14.3 ps (SS) and -10.4 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t13.txt, runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
+- Flat timing (t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
