@@ -341,7 +341,7 @@ and from the routed and extracted layout from p4 on.
      - flow_t13.rst, signoff_t13.txt, flat_t13.txt, clock_insertion_t13.txt, pin_latency_t13.txt
    * - t13e
      - top
-     - t13's ECO output with one more pass of the final phase's six sessions, route, fill and GDS, by hand in the working build (the close phase of d3c5625); SIGNOFF FAIL on levels alone (the partition's own run missing in the checkout), 28 checks pass, levels passes alone after the partition's run
+     - t13's ECO output with one more pass of the final phase's six sessions, route, fill and GDS, by hand in the working build (the close phase of d3c5625); SIGNOFF PASS (29 checks, third run, after the partition's own run in the checkout; the first two failed levels for want of it)
      - +2.0 (signoff), flat +5.0
      - 0 (signoff)
      - +9.9 ps, both modes at SS, TT and FF (signoff); flat +2.8 ps func at FF, -3.3 ps ring at FF, -14.1 ps shift at SS (scan_in)

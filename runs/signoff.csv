@@ -26,7 +26,7 @@ itm_top,hold_slack_ns,0.009902
 itm_top,max_delays_ns,1.111
 itm_top,multicycles,3
 itm_top,period_ns,1.111
-itm_top,power_mw,93.1375
+itm_top,power_mw,145.97
 itm_top,setup_slack_ns,0.00203
 itm_top,synth_cells,53348
 itm_top,timed_endpoints,25304

@@ -25,10 +25,8 @@ retiming magenta, admission red, registers dark green, ring node purple).
 ## Status
 
 **In run t13e, a working-build run not yet reproduced by `make signoff`
-from a clean checkout, the top passes every sign-off check (28 in one run;
-levels, which that run failed for want of the partition's own run in the
-checkout, in a run of its own after it), but no single run has given it
-the verdict SIGNOFF PASS yet. The block's own checks still miss clock
+from a clean checkout, the top gives SIGNOFF PASS (29 checks, recorded),
+and the partition gives SIGNOFF PASS (28 checks). The block's own checks still miss clock
 insertion and skew and some flat hold, so the block is not signed off at
 its targets, and release 1.0 is not declared.**
 
@@ -160,7 +158,7 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The top's passing checks in t13e come from a working-build run, the fourth repair pass by hand, and no single run has given the verdict SIGNOFF PASS; `make signoff` from a clean checkout with that pass in `make top-eco` (d3c5625) has not run. t13, the clean-checkout run without it, failed setup by 15.4 ps on `u_link_ctrl.g_bank[2].u_queue.read_index[2]` into `u_link_ctrl.lr_word`: every phase of the ECO ends with sessions that time the nets they reroute on placement estimates, and in t12 and t13 the final route moved setup by 17 to 34 ps from what the last session read. The fourth pass touched 19 nets and its route kept setup positive (+2.0 ps), but the margin is small and the same kind of gap can come back (runs/flow_t13.rst).
+- The top's SIGNOFF PASS (t13e) comes from a working-build run, the fourth repair pass by hand; `make signoff` from a clean checkout with that pass in `make top-eco` (d3c5625) has not run. t13, the clean-checkout run without it, failed setup by 15.4 ps on `u_link_ctrl.g_bank[2].u_queue.read_index[2]` into `u_link_ctrl.lr_word`: every phase of the ECO ends with sessions that time the nets they reroute on placement estimates, and in t12 and t13 the final route moved setup by 17 to 34 ps from what the last session read. The fourth pass touched 19 nets and its route kept setup positive (+2.0 ps), but the margin is small and the same kind of gap can come back (runs/flow_t13.rst).
 - Clock insertion (t13): clk_core flops up to 676 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 226 ps across the hierarchy (data bank 4's clock pin at 451 ps; the partitions' registers at 508 to 532 ps, now within 25 ps of each other behind the buffers that the ECO puts beside their clock pins). Each data gate sits 10 to 13 cells below the clock root, and below it an ICG and a 3-level tree of 16 buffers for its 256 registers. A 100 ps window below 595 ps needs the data gates' trees about 80 ps earlier and data bank 4's clock pin about 45 ps later; moving the top's registers earlier instead would take setup from the partition-to-top paths, among them the deq and write-allocator paths that are near zero. None of this is done. t11r: 651 ps and 196 ps.
 - Flat timing (t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
