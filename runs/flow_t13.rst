@@ -120,8 +120,8 @@ the partition, copied from t13's build, had no sign-off run of its own in
 that checkout; the partition's sign-off was run there again (PASS, 28
 checks), started a second before the top's second run, which failed
 ``levels`` the same way. The levels check alone, run after both, passes,
-and a third full run then gave SIGNOFF PASS with 29 checks (recorded). Its power check read 93.1 mW where t12's read 145.9 mW; the
-cause of that difference has not been looked into.
+and a third full run then gave SIGNOFF PASS with 29 checks (recorded). The first run's power figure was 93.1 mW and the third's 145.97 mW (t12:
+145.9 mW); why the first differs has not been looked into.
 
 Flat timing on t13e (runs/flat_t13e.txt): setup +5.0 ps and func hold at FF
 +2.8 ps pass; hold at two ring inputs at FF -3.3 ps and at ``scan_in`` in
