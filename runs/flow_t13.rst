@@ -120,8 +120,18 @@ the partition, copied from t13's build, had no sign-off run of its own in
 that checkout; the partition's sign-off was run there again (PASS, 28
 checks), started a second before the top's second run, which failed
 ``levels`` the same way. The levels check alone, run after both, passes,
-and a third full run then gave SIGNOFF PASS with 29 checks (recorded). The first run's power figure was 93.1 mW and the third's 145.97 mW (t12:
-145.9 mW); why the first differs has not been looked into.
+and a third full run then gave SIGNOFF PASS with 29 checks (recorded).
+
+The first run's power figure was 93.1 mW and the third's 145.97 mW (t12:
+145.9 mW). The two runs' power reports (``report.json``, power check) were
+read side by side: the activity file, the annotation (100% of 231,129 pins)
+and every group but one are the same (internal 53.23 mW, switching 11.33,
+leakage 2.19, clock 7.24); the macro group is 67.46 mW in the first and
+120.29 mW in the third. The difference, 52.83 mW, is four times the 13.21 mW
+that the third run's note gives each ``itm_port`` from the partition's own
+sign-off run. The first run had no partition run in its checkout, so the
+partitions counted only what their Liberty states (no power); 145.97 mW is
+the figure with the partitions counted.
 
 Flat timing on t13e (runs/flat_t13e.txt): setup +5.0 ps and func hold at FF
 +2.8 ps pass; hold at two ring inputs at FF -3.3 ps and at ``scan_in`` in
