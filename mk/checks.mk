@@ -62,6 +62,12 @@ clock-insertion:
 	$(call sta_session,flat_func_slow) scripts/clock_insertion.tcl 2>&1 | tee $(CHECKS_OUT)/clock_insertion.log | grep -E '^(PASS|FAIL|  |clock|CLOCK|Error)'; \
 		exit $${PIPESTATUS[0]}
 
+# diagnostic: the top's register clock arrivals by unit (scripts/clock_groups.tcl)
+clock-groups:
+	@mkdir -p $(CHECKS_OUT)
+	$(call sta_session,flat_func_slow) scripts/clock_groups.tcl 2>&1 | tee $(CHECKS_OUT)/clock_groups.log | grep -v '^Warning'; \
+		exit $${PIPESTATUS[0]}
+
 check-targets:
 	openroad -python -exit scripts/check_targets.py --port-odb $(FINAL_PORT_ODB) --top-odb $(FINAL_TOP_ODB) \
 		--port-placed $(PORT_PLACED) --top-placed $(TOP_PLACED)
