@@ -120,7 +120,9 @@ These follow from the figures above; none of them has been tried.
   missed them by 80 to 130 ps.
 - A register target below 575 ps (about 545 ps), so that the taps' tails
   stay under 595 ps. The partitions' registers lie at 508 to 532 ps, so
-  this takes up to 30 ps from the paths from a partition into the top; flat
-  setup at SS was +5.0 ps in t13e, so those paths need that slack first.
+  this takes up to 30 ps from the paths from a partition into the top. In
+  t13e's flat timing at SS the worst of those had +17.7 ps
+  (``u_port0/u_sched.cand_bytes[2]`` into ``u_port_arb.offered_bytes[2]``),
+  so they need that slack first.
 - The data banks' clock pins, which stay ahead of their registers for hold,
   within 100 ps of the latest register.
