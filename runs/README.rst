@@ -349,7 +349,7 @@ and from the routed and extracted layout from p4 on.
      - routing, DRC and LVS pass
      - 53,348
      - 8,716 (cell area, signoff)
-     - flow_t13.rst, signoff_t13e.txt, flat_t13e.txt, clock_insertion_t13e.txt
+     - flow_t13.rst, signoff_t13e.txt, flat_t13e.txt, clock_insertion_t13e.txt, clock_insertion_t13e_cause.rst, clock_groups_t13e.txt
    * - bench r1
      - top bench
      - 11 runs
