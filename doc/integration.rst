@@ -155,12 +155,13 @@ counts it, the port's budget, and the difference from the 595 ps to which the
 MAC and the scheduler are balanced. The MAC registers sit in the partitions
 and the egress, credit and ``div_start_out`` registers in the top.
 
-On run t13 (runs/pin_latency_t13.txt), ``make signoff`` from a clean
-checkout at ff45483, whose top misses setup by 15.4 ps on one internal path,
-the SS figures are these. Release 1.0 is not declared, so they may still
-move (t11h's, the top that passed sign-off against the earlier partition
-views, are in runs/pin_latency_t11h.txt; t11f's, t11's and t8's in the
-files of those runs).
+On release 1.0 (run t14, ``make signoff`` at a0cf4f2,
+runs/pin_latency_t14.txt) the SS figures are those of run t13 below to
+0.1 ps. t13's top missed setup by 15.4 ps on one internal path, which the
+ECO's fourth phase closed, and the port registers' latencies moved by at most
+0.1 ps. t11h's figures, from the top that passed sign-off against the earlier
+partition views, are in runs/pin_latency_t11h.txt, and t11f's, t11's and
+t8's in the files of those runs.
 
 .. list-table:: Port register latency at SS, run t13
    :header-rows: 1
@@ -207,8 +208,8 @@ Views
 ``make handoff`` writes the views from the final databases of both levels into
 ``build/handoff`` with a manifest (file, size, sha256, commit and run). A
 missing input or a failed step stops it. The views of runs t8, t11 and t11h
-were built this way, and those of t13 by ``make signoff`` from a clean
-checkout; nothing of it is committed.
+were built this way, and those of t13 and of release 1.0 (t14) by
+``make signoff``; nothing of it is committed.
 
 .. list-table::
    :header-rows: 1

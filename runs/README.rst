@@ -350,6 +350,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - 8,716 (cell area, signoff)
      - flow_t13.rst, signoff_t13e.txt, flat_t13e.txt, clock_insertion_t13e.txt, clock_insertion_t13e_cause.rst, clock_groups_t13e.txt
+   * - t14
+     - both
+     - release run: make signoff in t13's clean clone at a0cf4f2 (7 threads); stages up to the top's route up to date from t13, the top's ECO in four phases (13,378 s), GDS identical to t13e's; SIGNOFF PASS at both levels (partition 28 checks, top 30)
+     - +2.0 (signoff), flat +5.0; partition +34.7
+     - 0 (signoff)
+     - +9.9 ps, both modes at SS, TT and FF (signoff); partition +12.9 ps; flat +2.8 ps func at FF, -3.3 ps ring at FF, -14.1 ps shift at SS (scan_in)
+     - 
+     - routing, DRC and LVS pass at both levels
+     - 53,348
+     - 8,716 (cell area, signoff)
+     - flow_t14.rst, signoff_t14.txt, checks_t14.txt
    * - bench r1
      - top bench
      - 11 runs

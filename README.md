@@ -13,7 +13,7 @@ free lists, the port arbiter and the ring head.
 
 ![Top level layout](runs/top_units_t13e.png)
 
-The routed top of run t13e (t13 after the fourth repair pass), registers coloured by unit (`scripts/layout_units_png.tcl`):
+The routed top of run t13e, the same layout as release run t14's, registers coloured by unit (`scripts/layout_units_png.tcl`):
 the link controller green, the write crossbar yellow, the free lists cyan,
 the write allocator magenta, the read crossbar red, the ring head dark green
 and the register file purple. The four partitions are stacked on the west
@@ -24,88 +24,72 @@ retiming magenta, admission red, registers dark green, ring node purple).
 
 ## Status
 
-**In run t13e, a working-build run not yet reproduced by `make signoff`
-from a clean checkout, the top gives SIGNOFF PASS (29 checks, recorded),
-and the partition gives SIGNOFF PASS (28 checks). The block's own checks still miss clock
-insertion and skew and some flat hold, so the block is not signed off at
-its targets, and release 1.0 is not declared.**
+**Release 1.0 is the design at commit a0cf4f2, built by run t14 (`make
+signoff`): SIGNOFF PASS for `itm_port` (28 checks) and for `itm_top` (30
+checks). The project's own checks still miss clock insertion and skew,
+hold at two ring inputs and at `scan_in` in flat timing, and the top's
+utilization, so the block is not signed off at all of its targets.** The
+open items are listed under Closed and open and in signoff/pending.
+Figures below are from t14 unless another run is named; the records are
+runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 
-Run t13 is `make signoff` from an empty build folder in a clean clone at
-ff45483 (the ECO of f98b665) on a new machine, at 7 threads: 5 h 5 min of
-flow stages to the ECO's end and 5 h 45 min in all, the hand-off folder
-included (manifest naming run t13 and ff45483). It rebuilt the partition
-(SIGNOFF PASS, 28 checks, its record check matching p8's recorded figures)
-and the top to t12's route (the same 1,147,861 um of wire), then ran `make
-top-eco` once (2 h 20 min). The top's sign-off failed only on setup: -15.4 ps
-at SS on 3 endpoints of one path inside the top
-(`u_link_ctrl.g_bank[2].u_queue.read_index[2]` into `u_link_ctrl.lr_word`),
-which the ECO's last session had read at +2.0 ps with the nets it resized on
-placement estimates; every other check passed, t12's four misses among them
-(runs/signoff_t13.txt, runs/flow_t13.rst).
+Run t14 ran `make signoff` in the clean clone of run t13, pulled to a0cf4f2,
+at 7 threads. t13 had built both levels there from an empty build folder at
+ff45483 on a new machine, and no input of any stage up to the top's route
+changed between the two commits, so make reran only the top's ECO (its four
+phases, 3 h 43 min), both sign-off runs, the own checks and the hand-off
+folder (manifest naming t14 and a0cf4f2). The routed top is byte for byte
+the one that run t13e had made by hand from t13 in the working build, and
+sign-off's record check passes against the figures recorded from t13e.
 
-Run t13e is one more pass of the ECO's final-phase sessions, their route,
-fill, report and GDS, run by hand on t13's ECO output in the working build
-with the committed scripts (the fourth phase that `make top-eco` now has,
-d3c5625, not yet run by make). Its sessions resized 15 nets and added 2
-hold cells; the route had no violation left. Sign-off on it, with the
-partition's sign-off run again beside it in the same checkout
-(runs/signoff_t13e.txt): 28 checks pass with setup +2.0 ps and hold
-+9.9 ps (recorded with `--record`), and levels passes in a run of its own
-once the partition's run exists. Flat timing on t13e passes setup (+5.0 ps) and func hold at
-FF (+2.8 ps) and still misses hold at two ring inputs at FF (-3.3 ps) and
-at `scan_in` in shift (-14.1 ps at SS, -10.3 ps at FF); clock insertion
-still fails 2 of 8 (runs/flat_t13e.txt, runs/clock_insertion_t13e.txt).
-Figures below are from t13 (ff45483) and t13e unless another run is named.
+| Level | Verdict (t14) | Setup at SS | Hold | Power at TT | IR drop |
+|---|---|---|---|---|---|
+| `itm_port` | SIGNOFF PASS, 28 checks | +34.7 ps | +12.9 ps | 13.21 mW | 0.31% |
+| `itm_top` | SIGNOFF PASS, 30 checks | +2.0 ps | +9.9 ps, both modes at SS, TT and FF | 145.97 mW, partitions included | 1.39% |
+
+Own checks on t14, the same as on t13e to 0.1 ps (runs/checks_t14.txt):
+
+| Check | Result |
+|---|---|
+| Flat timing, func at SS | pass, setup +5.0 ps |
+| Flat timing, func at FF | hold -3.3 ps at two ring inputs (`ring_in_data` into the ring head); clk_core hold +2.8 ps |
+| Flat timing, shift | hold -14.1 ps at SS and -10.3 ps at FF at `scan_in`, where flat timing counts the port budgets from a partition register and sign-off from a top register |
+| Flat against abstract | pass at SS and FF |
+| Clock insertion and skew | 2 of 8 fail: clk_core flops up to 676.4 ps (limit 595), clk_core skew 225.6 ps (limit 100); divided clocks and SRAM clock pins pass |
+| Targets | the top's utilization 54.7% against 52% |
+| Scan shift, divider start, four-state reset | pass |
+
+Clock insertion was read by unit on t13e (runs/clock_insertion_t13e_cause.rst):
+1,850 of the top's 8,232 clk_core registers lie over 595 ps, all registers
+behind five of the eight write-data gates and the tails of every other unit.
+The trunk reaches the spine hubs at 345 ps and a gate with its tree adds
+231 ps.
 
 The partition views (DR-29; the specification, Partition timing views;
-runs/abstract_flat_r1.rst). The top, its flow and sign-off read the
-partition through Liberty views written by OpenSTA's `write_timing_model`,
-which writes nominal delays at ideal pin slews. The top derates the views'
-delay arcs but not their setup and hold values, so the partition inputs'
-setup read 15 to 40 ps optimistic, and the top's slews at the partition
-pins (up to 285 ps) added up to 22 ps. That is why flat timing failed setup
-by 51.6 ps (t11h) and 48.7 ps (t11r) on `grant_valid[3]` into partition 3
-while sign-off passed it. The views are now timed again from the
-partition's own paths over slew budgets of 80 ps (data) and 100 ps (clock),
-which they state as `max_transition`; read against t11h's flat timing they
-are pessimistic or within 2.2 ps on every pin group's setup. t11h measured
-against them misses setup by 54.5 ps. Run t12 placed and routed the top
-against them: global routing without overflow, setup +0.04 ps after repair
-(t11: -10.2 ps), twice the functional hold buffers at the tree stage, and a
-detailed route without violations, where sign-off reads setup -60.7 ps and
-hold -44.8 ps at FF before the ECO (runs/flow_t12.rst). Its ECO was started
-at the end of this work and had not finished at landing.
-
-Own checks on t13 (runs/flat_t13.txt, runs/clock_insertion_t13.txt). Flat
-timing reads the same setup miss as sign-off (-15.4 ps), and misses hold by
-0.2 ps at FF on one partition output into the write allocator (the
-partition register's clock 91 ps before the top register's at FF; the views
-read +6.6 ps), by 3.7 ps at two ring inputs at FF, and by 14.3 ps (SS) and
-10.4 ps (FF) in shift at `scan_in`, where flat timing counts the port
-budgets from a partition register and sign-off from a top register. Clock
-insertion fails 2 of 8 checks: clk_core flops up to 676.3 ps behind data
-bank 2's gate (limit 595) and clk_core skew 225.5 ps across the hierarchy
-(data bank 4's clock pin at 450.8 ps); the partitions' registers lie at
-507.9 to 532.4 ps, within 25 ps of each other, and the divided clocks pass.
-Targets fail only the top's utilization (54.7%).
+runs/abstract_flat_r1.rst) are timed again from the partition's own paths
+with the derate, over slew budgets of 80 ps (data) and 100 ps (clock),
+because `write_timing_model` writes nominal delays at ideal pin slews. Before
+that correction flat timing failed setup by up to 51.6 ps on `grant_valid[3]`
+into partition 3 while sign-off passed it; on t14 flat timing and the views
+agree (flat against abstract passes).
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps (p8, again in t13); top +2.0 ps by sign-off and +5.0 ps flat after the fourth repair pass (t13e, working build); -15.4 ps by sign-off and flat in t13 (`make signoff`, clean clone); t11r +3.8 ps and t11h +1.0 ps rested on the uncorrected partition views | p8, t13e, t13 |
-| Hold at FF, both modes | partition +12.9 ps (p8); top +9.9 ps in both modes at SS, TT and FF (sign-off, t13e; t13 passed too); flat +2.8 ps func at FF, -3.3 ps at two ring inputs at FF, -10.3 ps shift at FF and -14.1 ps at SS (`scan_in`) | p8, t13e |
+| clk_core 900 MHz at SS with 5% OCV | partition +34.7 ps; top +2.0 ps by sign-off and +5.0 ps flat (t13 without the ECO's fourth phase: -15.4 ps) | t14 |
+| Hold at FF, both modes | partition +12.9 ps; top +9.9 ps in both modes at SS, TT and FF (sign-off); flat +2.8 ps func at FF, -3.3 ps at two ring inputs at FF, -10.3 ps shift at FF and -14.1 ps at SS (`scan_in`) | t14 |
 | Ingress 2,000 and egress 1,000 cells per kcycle | 2000 and 1000, RTL and both netlists (gatesim passes at both levels) | p8, t11 |
-| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | top's clk_core flops up to 676 ps (behind data bank 2's gate); SRAM pins up to 576 ps pass; clk_half up to 641 ps and clk_qtr up to 628 ps pass | t13, t13e |
-| Skew 100 ps in each domain, across both levels | clk_half 49, clk_qtr 67, clk_ring 81 ps pass; clk_core 226 ps (data bank 4's clock pin at 451 ps to 676 ps) | t13, t13e |
+| Insertion 595 ps (clk_core flops, SRAM pins), 714 ps (divided flops) | top's clk_core flops up to 676 ps (behind data bank 2's gate); SRAM pins up to 576 ps pass; clk_half up to 641 ps and clk_qtr up to 628 ps pass | t14 |
+| Skew 100 ps in each domain, across both levels | clk_half 49, clk_qtr 67, clk_ring 81 ps pass; clk_core 226 ps (data bank 4's clock pin at 451 ps to 676 ps) | t14 |
 | Dequeue loop within 6 cycles | head slot written at edge 5 | t11 |
 | SLVT at most 28% of cells | 5.0% over the hierarchy | t11 |
 | Utilization 58% partition, 52% top | 56.8%, 54.7% (the frozen outline with the larger RTL) | p8, t11r |
 | Channels at most 12 um, outline about 1:1.6 | 8.67 um, 1.59 | t11 |
-| Routing layers, DRC, LVS | partition clean; top clean (routing, DRC, LVS pass) | p8, t11r |
-| IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 1.39% (400 bump points a rail, an assumed 25 um array; SRAM power estimated) | p7, t11r |
-| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 | p7, t11r |
-| Coverage 90% of lines and branches | 99.7% / 99.0% partition (p5), 98.9% / 98.0% top | p5, t11 |
-| Scan shift through every chain | pass on both routed levels | p8, t11r |
-| Ten divider outputs on one clk_core edge; no unknown control output after reset | pass, pass | `sim-divider`, `sim-fourstate`, t11r |
+| Routing layers, DRC, LVS | both levels clean (routing, DRC, LVS pass) | t14 |
+| IR drop 0.8% partition, 1.7% top | 0.31%; top 1.39% (400 bump points a rail, an assumed 25 um array; SRAM power estimated) | t14 |
+| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 | t14 |
+| Coverage 90% of lines and branches | 99.7% / 99.0% partition, 98.9% / 98.0% top | t14 |
+| Scan shift through every chain | pass on both routed levels | t14 |
+| Ten divider outputs on one clk_core edge; no unknown control output after reset | pass (RTL, 4 seeds), pass | t14 |
 
 ## RTL freeze
 
@@ -142,25 +126,25 @@ current netlists. They hold the specification's die-area goals.
 
 Closed:
 
-- Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-29 (the partition views' optimism) is fixed in the flow but not yet in a routed top; DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
-- The partition: SIGNOFF PASS in run p8 (27 checks, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone), and again with the present bench and RTL after t11 (28 checks; the top's levels check, which had failed on t11 because the partition's report predated the link controller's last change, then passes).
-- Both levels from RTL to GDS by `make signoff` from a clean checkout: p7 and t8; t11r at 62e1425 with the committed ECO; and t13 at ff45483 from an empty build folder on a new machine (5 h 45 min at 7 threads), which rebuilt the partition (SIGNOFF PASS, 28 checks) and the top to t12's route, ran the ECO, sign-off, the own checks and the hand-off folder (runs/flow_t13.rst, runs/signoff_t13.txt).
-- The timing ECO scripted as a stage of `make signoff` (`make top-eco`): clock edits on the routed wires, then slew, capacitance, setup and hold repair one corner and mode a session with extracted wires, each phase routed incrementally, now in four phases (the fourth added after t13, not yet run by make). In t13 it closed hold in every mode and corner, port skew, clock-pin and data slew and routing against the corrected views, and left setup at -15.4 ps (runs/flow_t13.rst).
+- Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-29 (the partition views' optimism) is fixed, and flat timing agrees with the views on the released top (t14); DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
+- Release 1.0 (a0cf4f2, run t14): SIGNOFF PASS at both levels from `make signoff`, the partition with 28 checks (setup +34.7 ps, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone) and the top with 30 (setup +2.0 ps, hold +9.9 ps), with the hand-off folder (runs/flow_t14.rst, runs/signoff_t14.txt).
+- Both levels from RTL to GDS by `make signoff` from a clean checkout: p7 and t8; t11r at 62e1425 with the committed ECO; t13 at ff45483 from an empty build folder on a new machine (5 h 45 min at 7 threads), which rebuilt the partition (SIGNOFF PASS, 28 checks) and the top to t12's route, ran the ECO, sign-off, the own checks and the hand-off folder (runs/flow_t13.rst, runs/signoff_t13.txt); and t14 at a0cf4f2 in t13's clone, where only the top's ECO and what follows it had new inputs (4 h 22 min).
+- The timing ECO scripted as a stage of `make signoff` (`make top-eco`): clock edits on the routed wires, then slew, capacitance, setup and hold repair one corner and mode a session with extracted wires, each phase routed incrementally, in four phases. In t13 the first three closed hold in every mode and corner, port skew, clock-pin and data slew and routing against the corrected views, and left setup at -15.4 ps; in t14 the fourth brought it to +2.0 ps (runs/flow_t13.rst, runs/flow_t14.rst).
 - The top's clock structure: a trunk placed from the floorplan with its taps balanced after the tree (the specification, Clock tree implementation; runs/clock_trunk_r1.rst). Routed in t11, it passes the divided clocks' insertion and every divided skew, and brings the top's clk_core registers to 453 to 660 ps (t8: 504 to 872 ps).
 - The top's floorplan after t9 and t10: a wider west channel and closed partition gaps, with which global routing converged in 13 minutes (runs/flow_t11.rst).
 - Shift-mode timing the flow can see: the flow and flat timing read a sequential Liberty without the clock gates' `when` conditions (`flow/scripts/icg_liberty.sh`, seen to refuse a Liberty with none).
 - Frozen outlines in each level's configuration, within the specification's die-area goals.
 - Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, seen to fail on a wrong input, and built by `make signoff` from a clean checkout in t13 (doc/integration.rst, runs/pin_latency_t13.txt).
-- The partition's timing views corrected (DR-29): `write_timing_model`'s nominal pin checks are timed again from the partition's own paths with the derate, over slew budgets of 80 ps (data) and 100 ps (clock) that the views state as `max_transition`; against t11h's flat timing every pin group's setup reads pessimistic or within 2.2 ps. The top's hand-off Liberty gets the same correction on `egr_credit` and the ring inputs. `make test-view-constraints` (in CI) checks the Liberty edits and their refusals, and failed on a copy that kept the model's values. `make signoff` now builds the hand-off folder at its end (not yet run that way).
+- The partition's timing views corrected (DR-29): `write_timing_model`'s nominal pin checks are timed again from the partition's own paths with the derate, over slew budgets of 80 ps (data) and 100 ps (clock) that the views state as `max_transition`; against t11h's flat timing every pin group's setup reads pessimistic or within 2.2 ps. The top's hand-off Liberty gets the same correction on `egr_credit` and the ring inputs. `make test-view-constraints` (in CI) checks the Liberty edits and their refusals, and failed on a copy that kept the model's values. `make signoff` builds the hand-off folder at its end (t13, t14).
 - Top bench: assertions arm after 24 core edges of reset (random start 14 passes). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan.
-- CI (`bash .ci/run`) passes from a clean checkout with an empty environment and HOME (last run at ff45483: 19 steps passed, 22 min 0 s, beside the partition stages of t13; the commits after it change the README, runs/ and signoff/pending only).
+- CI (`bash .ci/run`) passes from a clean checkout with an empty environment and HOME (last run at a0cf4f2, the release commit: 19 steps passed in about 25 min, beside t14's ECO).
 
 Open, each in signoff/pending with its figure:
 
-- The top's SIGNOFF PASS (t13e) comes from a working-build run, the fourth repair pass by hand; `make signoff` from a clean checkout with that pass in `make top-eco` (d3c5625) has not run. t13, the clean-checkout run without it, failed setup by 15.4 ps on `u_link_ctrl.g_bank[2].u_queue.read_index[2]` into `u_link_ctrl.lr_word`: every phase of the ECO ends with sessions that time the nets they reroute on placement estimates, and in t12 and t13 the final route moved setup by 17 to 34 ps from what the last session read. The fourth pass touched 19 nets and its route kept setup positive (+2.0 ps), but the margin is small and the same kind of gap can come back (runs/flow_t13.rst).
-- Clock insertion (t13): clk_core flops up to 676 ps against 595 (the data gates' trees, which the ECO leaves alone), clk_core skew 226 ps across the hierarchy (data bank 4's clock pin at 451 ps; the partitions' registers at 508 to 532 ps, now within 25 ps of each other behind the buffers that the ECO puts beside their clock pins). Each data gate sits 10 to 13 cells below the clock root, and below it an ICG and a 3-level tree of 16 buffers for its 256 registers. A 100 ps window below 595 ps needs the data gates' trees about 80 ps earlier and data bank 4's clock pin about 45 ps later; moving the top's registers earlier instead would take setup from the partition-to-top paths, among them the deq and write-allocator paths that are near zero. None of this is done. t11r: 651 ps and 196 ps.
-- Flat timing (t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
+- The top's setup margin is +2.0 ps at SS (t14). Each phase of the ECO ends with sessions that time the nets they reroute on placement estimates, and in t12 and t13 the final route moved setup by 17 to 34 ps from what the last session read; the fourth phase rerouted 19 nets and kept it positive, but a change anywhere upstream can bring the gap back (runs/flow_t13.rst, runs/flow_t14.rst).
+- Clock insertion (t14, as t13 and t13e): clk_core flops up to 676.4 ps against 595 and clk_core skew 225.6 ps across the hierarchy (data bank 4's clock pin at 450.8 ps; the partitions' registers at 508 to 532 ps). 1,850 of the top's 8,232 clk_core registers lie over 595 ps: all registers behind five of the eight write-data gates, where the trunk reaches the spine hubs at 345 ps and a gate with its 3-level tree adds 231 ps, and the tails of every other unit above the ECO's tap target of 575 ps (runs/clock_insertion_t13e_cause.rst). Three structures have missed it (the tree builder's tree in t8, our trunk balanced at the tree stage in t11, the same trunk balanced again by the ECO in t12 to t14). A fourth needs a faster trunk, shorter gated branches and a lower register target, which takes up to 30 ps from the partition-to-top paths (worst +17.7 ps at SS in flat timing).
+- Flat timing (t14, as t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/checks_t14.txt, runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
