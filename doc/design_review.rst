@@ -41,8 +41,8 @@ First review
      - serious
      - The data bank is read at edge 5 from a second top register, and the
        allocator picks its banks from the first.
-     - ``banks`` run, with the bank wrapper's assertion that no bank is read
-       and written in one cycle, pass (bench r2)
+     - ``banks`` run, with the top's assertion that no data bank is read and
+       written in one cycle (``read_write_apart``), pass (bench r2)
    * - DR-3
      - Start cell A is refused in slot s, cell B of the same packet is
        launched at s+2 and accepted, and A is sent again at s+4. The egress

@@ -652,7 +652,7 @@ that they are found.
 
 ``scripts/sim_link_worst.sh`` drives the worst case into ``top_link_ctrl``
 alone, at the design's depths. A small bench stands in for the rest of the
-slice. From edge 20 to edge 520, while the hold lets it, it launches two link
+slice. From edge 45 to edge 545, while the hold lets it, it launches two link
 writes to bank 3 at every edge and grants at every edge a refill of bank 3 and
 a push to bank 3, with the latencies above. Each refill reads a word written
 by a link write on the pins between one edge after its grant and three edges

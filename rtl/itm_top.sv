@@ -572,4 +572,10 @@ module itm_top (
       $past(deq_valid[p] && deq_refill[p], 2) |-> lr_valid[p]);
   end
 
+  // the write allocator keeps reads and writes of a data bank apart
+  for (genvar b = 0; b < 8; b++) begin : g_data_check
+    read_write_apart : assert property (@(posedge core_clock) disable iff (!core_reset_n || !checks_on)
+      !(read_enable[b] && write_enable[b]));
+  end
+
 endmodule

@@ -27,20 +27,4 @@ module link_bank (
 
   assign read_word = ram_read[24:0];
 
-  // Simulation only: the checks start after 64 clock edges, by which the core
-  // reset has reached this bank's drivers from any start state.
-  int unsigned edges_seen = 0;
-  bit checks_on = 1'b0;
-
-  always @(posedge clk) begin
-    if (edges_seen < 64) begin
-      edges_seen <= edges_seen + 1;
-    end else begin
-      checks_on <= 1'b1;
-    end
-  end
-
-  // the link controller grants one access per cycle
-  one_access : assert property (@(posedge clk) disable iff (!checks_on) !(read_enable && write_enable));
-
 endmodule

@@ -345,11 +345,18 @@ module top_wr_alloc (
   end
 
   // Simulation only: the checks start once a reset has acted, since a start
-  // from random state has registers that no reset has set yet.
+  // from random state has registers that no reset has set yet. They wait for
+  // 24 edges with rst_n low, the shortest stretch that a reset gives,
+  // because rst_n can itself start low and rise on the next edge.
+  int unsigned reset_edges = 0;
   bit checks_on = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= 0;
+    end else if (reset_edges < 23) begin
+      reset_edges <= reset_edges + 1;
+    end else begin
       checks_on <= 1'b1;
     end
   end

@@ -438,6 +438,17 @@ and from the routed and extracted layout from p4 on.
      -
      - proven; fails on the bank-count mutant
      - formal_wr_alloc_r1.rst
+   * - checks arming r1
+     - both benches
+     - every unit's assertions arm after 24 edges of reset; 12 runs at random starts 1 to 40, eight copies with a broken check, unit benches
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 and 11 of 11; 478 of 480 at random starts (strict at 4 and 39); each broken copy fails
+     - checks_arming_r1.rst
 
 Own checks, each seen to fail once on a bad input:
 

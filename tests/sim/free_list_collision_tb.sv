@@ -131,7 +131,8 @@ module free_list_collision_tb;
     for (int w = 0; w < 256; w++) begin
       held[w] = 1'b0;
     end
-    repeat (3) step();
+    // 24 edges of reset, the top's shortest stretch, after which the module's checks arm
+    repeat (24) step();
     rst_n = 1'b1;
 
     // take all 256 fresh cells of bank 0

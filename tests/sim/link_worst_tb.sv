@@ -14,10 +14,10 @@ module link_worst_tb;
 
   localparam int BANK = 3;
 
-  localparam int ATTACK_START = 20;
-  localparam int ATTACK_END = 520;
-  localparam int DIRECT_HOLD = 600;
-  localparam int LAST_EDGE = 680;
+  localparam int ATTACK_START = 45;
+  localparam int ATTACK_END = 545;
+  localparam int DIRECT_HOLD = 625;
+  localparam int LAST_EDGE = 705;
 
   // launch to lw_ pins, grant to deq_ pins, grant to list push register,
   // grant to lr_ pins
@@ -316,7 +316,9 @@ module link_worst_tb;
     list_push_bank = 3'(BANK);
     list_push_address = '0;
     list_push_word = '0;
-    repeat (4) @(posedge clk);
+    // Hold the reset for 29 edges, since the controller's checks arm only after 24 and the release
+    // races the edge it is set on. The attack still starts 16 edges after the release.
+    repeat (29) @(posedge clk);
     rst_n <= 1'b1;
     wait (edge_count == LAST_EDGE + 1);
 
