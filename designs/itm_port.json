@@ -76,7 +76,8 @@
       "+test=banks",
       "+test=race",
       "+test=ring",
-      "+test=drr"
+      "+test=drr",
+      "+test=handshake"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1586,8 +1586,9 @@ Three of its survivors changed no pin in any run (a statistics sum that is
 always zero when read, a stale sum cleared before any counter can be read
 after a reset, and a ring wait state that the specified clocks never reach).
 The fourth, clk_half inverted, moves only the cycle at which ready falls,
-which no rule here fixes; the ``half_edge_phase`` assertion and the divider
-simulation check that phase, but neither has been run against the mutant.
+which no rule here fixes. The ``half_edge_phase`` assertion and the divider
+simulation both fail on it, but the mutant check runs neither, and it still
+survives now that the partition's list includes ``handshake`` (bench port r1).
 From p6 on the partition's draw leaves six survivors and the top's three; the
 README gives the reasoning for each, which for the ring-node timer and the
 ring wait state rests on a count of cycles, not a proof.

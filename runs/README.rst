@@ -449,6 +449,17 @@ and from the routed and extracted layout from p4 on.
      -
      - 12 of 12 and 11 of 11; 478 of 480 at random starts (strict at 4 and 39); each broken copy fails
      - checks_arming_r1.rst
+   * - bench port r1
+     - partition bench
+     - 12 runs, handshake added to designs/itm_port.json; the partition's mutant check
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12; mutants 26 of 30 and 18 of 20, the clk_half-inverted mutant still survives
+     - bench_port_r1.rst
 
 Own checks, each seen to fail once on a bad input:
 
