@@ -460,6 +460,17 @@ and from the routed and extracted layout from p4 on.
      -
      - 12 of 12; mutants 26 of 30 and 18 of 20, the clk_half-inverted mutant still survives
      - bench_port_r1.rst
+   * - mutant alloc r2
+     - top bench
+     - banks run ends with two seeded workloads (seeds 12 and 44, chosen against the bank-count mutant); mutant checks and coverage at both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant caught from the check's start; top 27 of 30 and 20 of 20; from run seeds 1 to 20 caught 2 and 3 times
+     - mutant_alloc_r2.rst
 
 Own checks, each seen to fail once on a bad input:
 

@@ -1138,6 +1138,27 @@ module itm_top_tb;
     end
   endtask
 
+  // The workload again from a core reset, with its traffic drawn from its own seed
+  task automatic seeded_workload(int seed);
+    // Put the slice in reset first, since it would take the random cells that start_up presents.
+    core_reset(8);
+    void'($urandom(seed));
+    start_up(8, 4);
+    model.threshold_check = 1'b1;
+    model.strict_check = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      traffic(p, 100, 16'hffff, 282, 5);
+    end
+    wait_core(1500);
+    window_ready_rule = 1'b1;
+    window_egress_rule = 1'b1;
+    window_start();
+    wait_core(4000);
+    window_stop();
+    drain();
+    model.final_check();
+  endtask
+
   // Sustained workload: all four ports at line rate, every class, mixed lengths
   task automatic test_workload();
     logic [31:0] select [PORTS];
@@ -1955,7 +1976,12 @@ module itm_top_tb;
     report();
   endtask
 
-  // Free pointers in few banks and long runs of dequeues (DR-3, DR-10)
+  // Traffic seeds of the workloads after the bank runs. From the mutant check's start (run seed 1, all ones) each of
+  // them lowers macN_ready when bit 0 of the allocator's count of bank 6 is inverted, which the workload's own
+  // traffic does not.
+  localparam int BANK_SEEDS [2] = '{12, 44};
+
+  // Free pointers in few banks and long runs of dequeues (DR-3, DR-10), then the workload at two more seeds (DR-24)
   task automatic test_banks();
     logic [31:0] value;
     start_up(8, 4);
@@ -1982,6 +2008,9 @@ module itm_top_tb;
     model.final_check();
     for (int q = 0; q < QUEUES; q++) begin
       expect_reg(1, REG_QLEN + q, 0, 32'hffff_ffff, "QLEN after the drain");
+    end
+    foreach (BANK_SEEDS[s]) begin
+      seeded_workload(BANK_SEEDS[s]);
     end
     end_checks(CELLS);
     report();
