@@ -30,6 +30,15 @@ and the partition gives SIGNOFF PASS (28 checks). The block's own checks still m
 insertion and skew and some flat hold, so the block is not signed off at
 its targets, and release 1.0 is not declared.**
 
+The three changes after t13e (1920a99, b124470, 06f6148) need both levels
+built again: the simulation checks of most RTL files, the partition's bench
+list in `designs/itm_port.json` and the bench's `banks` run. The first two are
+inputs of the synthesis stages, so every layout and sign-off figure below
+predates them, and the levels check will fail until `make signoff` rebuilds
+both levels. Only the benches, coverage, the mutant checks and the own
+simulations and proofs have been run on them (runs/checks_arming_r1.rst,
+runs/bench_port_r1.rst, runs/mutant_alloc_r2.rst).
+
 Run t13 is `make signoff` from an empty build folder in a clean clone at
 ff45483 (the ECO of f98b665) on a new machine, at 7 threads: 5 h 5 min of
 flow stages to the ECO's end and 5 h 45 min in all, the hand-off folder
@@ -102,7 +111,7 @@ Targets fail only the top's utilization (54.7%).
 | Channels at most 12 um, outline about 1:1.6 | 8.67 um, 1.59 | t11 |
 | Routing layers, DRC, LVS | partition clean; top clean (routing, DRC, LVS pass) | p8, t11r |
 | IR drop 0.8% partition, 1.7% top | 0.23% / 0.28%; top 1.39% (400 bump points a rail, an assumed 25 um array; SRAM power estimated) | p7, t11r |
-| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 | p7, t11r |
+| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 (t11r), 27/30 and 20/20 with the seeded workloads of 06f6148 (mutant check only) | p7, t11r, mutant alloc r2 |
 | Coverage 90% of lines and branches | 99.7% / 99.0% partition (p5), 98.9% / 98.0% top | p5, t11 |
 | Scan shift through every chain | pass on both routed levels | p8, t11r |
 | Ten divider outputs on one clk_core edge; no unknown control output after reset | pass, pass | `sim-divider`, `sim-fourstate`, t11r |
@@ -111,7 +120,7 @@ Targets fail only the top's utilization (54.7%).
 
 The RTL was frozen at commit 37a2fa6. Later RTL changes need a reason from a
 report, a review finding or a failing test, and the runs record that gives
-it. These have been made since, all in the top:
+it. These have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -119,13 +128,16 @@ it. These have been made since, all in the top:
 | a7af511, 7299177 | Link-write hold from a forecast two edges ahead, 20-entry spill queue (DR-22) | `make sim-link-worst` lost link writes with 8-entry queues |
 | 10f29ee | Allocator prefers banks with prefetched pointers and fewer cells in use (DR-24); the top's assertions arm after 24 core edges of reset | workload seed 6 gave 1,994 cells per kcycle; random start 14 tripped `deq_follows_grant` before reset |
 | 9d4f3e6 | Link controller: the spill queue a ring with a head register instead of a shift register, registered match and live bits for the refill lookup | run t9 at placement: spill queue -126 ps, refill word -75 ps (runs/flow_t9.rst) |
+| 1920a99 | Simulation checks only: every unit's assertions, the partition's among them, arm after 24 edges of reset, and the bank wrappers' checks move to the top and the link controller; synthesis reads the same netlist | the units' checks could arm on one low reset edge from a random start (runs/checks_arming_r1.rst) |
 
-The RTL is frozen again at this last change. It has passed `make sim-link-worst`
+The RTL was frozen again at 9d4f3e6, and 1920a99 changed only simulation
+checks. The RTL at 9d4f3e6 has passed `make sim-link-worst`
 (and its four broken copies), `make formal` (the link queue's proof now on z3,
 since yices did not finish its base case), the top bench and the four-state
 simulation, and it was placed and routed in run t10 (to global
-routing) and t11 (to GDS, SIGNOFF FAIL at sign-off). The partition's RTL has not changed
-since 37a2fa6.
+routing) and t11 (to GDS, SIGNOFF FAIL at sign-off). The partition's RTL has
+not changed since 37a2fa6 apart from the arming of its one simulation check
+in 1920a99.
 
 The outlines are frozen in each level's configuration
 (`flow/itm_port/outline.mk`, `flow/itm_top/outline.mk`), as
@@ -152,9 +164,9 @@ Closed:
 - Frozen outlines in each level's configuration, within the specification's die-area goals.
 - Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, seen to fail on a wrong input, and built by `make signoff` from a clean checkout in t13 (doc/integration.rst, runs/pin_latency_t13.txt).
 - The partition's timing views corrected (DR-29): `write_timing_model`'s nominal pin checks are timed again from the partition's own paths with the derate, over slew budgets of 80 ps (data) and 100 ps (clock) that the views state as `max_transition`; against t11h's flat timing every pin group's setup reads pessimistic or within 2.2 ps. The top's hand-off Liberty gets the same correction on `egr_credit` and the ring inputs. `make test-view-constraints` (in CI) checks the Liberty edits and their refusals, and failed on a copy that kept the model's values. `make signoff` now builds the hand-off folder at its end (not yet run that way).
-- Top bench: assertions arm after 24 core edges of reset (random start 14 passes). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
+- Assertions of every unit arm after 24 core edges of reset (random start 14 passes; 478 of 480 runs at random starts 1 to 40, the misses being the strict item; runs/checks_arming_r1.rst). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan.
-- CI (`bash .ci/run`) passes from a clean checkout with an empty environment and HOME (last run at ff45483: 19 steps passed, 22 min 0 s, beside the partition stages of t13; the commits after it change the README, runs/ and signoff/pending only).
+- CI (`bash .ci/run`) passes from a clean checkout with an empty environment and HOME (last run at ff45483: 19 steps passed, 22 min 0 s, beside the partition stages of t13; the commits after it up to a8da290 change the README, runs/ and signoff/pending only). CI has not run on 1920a99, b124470 and 06f6148, whose CI steps that need no layout (lock, docs, both benches, the top's mutants, coverage, four-state) were run alone.
 
 Open, each in signoff/pending with its figure:
 
@@ -164,10 +176,10 @@ Open, each in signoff/pending with its figure:
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
-- Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst). The other units' assertions still arm on any low reset level.
-- A new mutant survives the top's bench in t11: bit 0 of the allocator's cell count of a bank inverted (`rtl/top_wr_alloc.sv:251`), which steers only the bank preference of DR-24. It shows at the pins only at 5 of 100 workload seeds, and the bench does not reach inside the design (runs/mutant_alloc_r1.rst). The specification's counting rule is now proven on the allocator by `make formal`, and the proof fails on this mutant (runs/formal_wr_alloc_r1.rst).
-- Three further mutants survive the top's bench (26 of 30 and 20 of 20 caught in t11, 27 of 30 in t8). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
-- Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run. At the pins it moves only the cycle in which `macN_ready` reacts, never the edge, so the interface's rule on the MAC pins' edges, which the bench checks, does not catch it, and the interface has no rule that would (runs/mutant_half_r1.rst).
+- Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst).
+- The allocator's bank-count mutant of t11 (bit 0 of bank 6's count inverted, `rtl/top_wr_alloc.sv:251`), which steers only the bank preference of DR-24, is now caught by the mutant check through two workloads at the end of the `banks` run. Their traffic seeds (12 and 44) were chosen because they lower `macN_ready` against it from the check's start; from other run seeds the two catch it only 2 or 3 times in 20, so the catch rests on the check's fixed start (runs/mutant_alloc_r2.rst). The specification's counting rule is proven on the allocator by `make formal`, and the proof fails on this mutant (runs/formal_wr_alloc_r1.rst).
+- Three further mutants survive the top's bench (27 of 30 and 20 of 20 caught with the seeded workloads of 06f6148, 26 of 30 in t11, 27 of 30 in t8). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
+- Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run. At the pins it moves only the cycle in which `macN_ready` reacts, never the edge, so the interface's rule on the MAC pins' edges, which the bench checks, does not catch it, and the interface has no rule that would (runs/mutant_half_r1.rst). It still survives now that the partition's list runs `handshake` as the top's does (runs/bench_port_r1.rst).
 - `flow/scripts/pre_grt.tcl`'s clock-layer setting changed little in the partition (the specification, Clock tree implementation).
 - Both levels are above the planned cell counts (partition 36,460 against 24,000; top 53,348 against 18,000 after the RTL changes above).
 
