@@ -303,7 +303,9 @@ Open after integration
        1,000 cycles (before: 1,994 in). Over seeds 1 to 600, 597 pass
        against 576 before. Seed 488 (16 free cells) still loses 2
        port-cycles, and seeds 165 and 176 fail on the link-write hold
-       (DR-22), as before the change
+       (DR-22), as before the change. The ``banks`` run ends with the
+       workload at traffic seeds 12 and 44, which fail when bank 6's count
+       is off by one, from the mutant check's start only (mutant alloc r2)
    * - DR-25
      - After a core reset, the ring node's clk_qtr side read its request
        synchronizer's reset value as the request falling, and then carried
