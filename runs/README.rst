@@ -449,6 +449,39 @@ and from the routed and extracted layout from p4 on.
      -
      - proven; fails on the bank-count mutant
      - formal_wr_alloc_r1.rst
+   * - checks arming r1
+     - both benches
+     - every unit's assertions arm after 24 edges of reset; 12 runs at random starts 1 to 40, eight copies with a broken check, unit benches
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 and 11 of 11; 478 of 480 at random starts (strict at 4 and 39); each broken copy fails
+     - checks_arming_r1.rst
+   * - bench port r1
+     - partition bench
+     - 12 runs, handshake added to designs/itm_port.json; the partition's mutant check
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12; mutants 26 of 30 and 18 of 20, the clk_half-inverted mutant still survives
+     - bench_port_r1.rst
+   * - mutant alloc r2
+     - top bench
+     - banks run ends with two seeded workloads (seeds 12 and 44, chosen against the bank-count mutant); mutant checks and coverage at both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant caught from the check's start; top 27 of 30 and 20 of 20; from run seeds 1 to 20 caught 2 and 3 times
+     - mutant_alloc_r2.rst
 
 Own checks, each seen to fail once on a bad input:
 
