@@ -74,7 +74,7 @@ outline: $(PORT_WORK)/stamps/synth.done $(TOP_WORK)/stamps/synth.done $(PORT_WOR
 		--seq-lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
 		$(TOP_OUTLINE) --partition-lef $(PORT_LEF) --partitions 4 --out /dev/stdout
 
-.PHONY: outline port-synth port-place port-cts port-route port-views top-synth top-place top-cts top-route top-eco FORCE
+.PHONY: outline port-synth port-place port-cts port-route port-views top-synth top-place top-cts tree-groups top-route top-eco FORCE
 FORCE:
 
 # port partition: synthesis
@@ -204,10 +204,14 @@ top-place: $(TOP_WORK)/stamps/place.done
 
 # top: resizing, detailed placement and clock tree
 TOP_CTS_SCRIPTS := $(CTS_SCRIPTS) flow/sdc/itm_top_shift.sdc flow/itm_top/pre_cts.tcl flow/itm_top/post_cts.tcl flow/itm_top/clock_trunk.tcl \
-	flow/itm_top/clock_balance.tcl flow/itm_top/divided_align.tcl flow/itm_top/gap_cells.tcl
+	flow/itm_top/clock_balance.tcl flow/itm_top/divided_align.tcl flow/itm_top/gap_cells.tcl flow/itm_top/gate_tree.tcl
+
+# data gates' settings given on make's command line (flow/itm_top/backend.mk)
+TOP_GATE_SETTINGS = $(strip $(foreach name,ITM_GATE_MASTER ITM_GATE_TREE ITM_GATE_DELAY ITM_GATE_SPLIT ITM_GATE_LEAF_SIZE \
+	ITM_GATE_BRANCH_SPAN,$(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
 
 $(TOP_WORK)/stamps/cts.hash: FORCE $(TOP_WORK)/stamps/place.done
-	$(call content_hash,$(TOP_WORK)/stamps/place.hash $(TOP_CTS_SCRIPTS) flow/itm_top/backend.mk flow/sdc/itm_top_func.sdc,$(ORFS_TOP))
+	$(call content_hash,$(TOP_WORK)/stamps/place.hash $(TOP_CTS_SCRIPTS) flow/itm_top/backend.mk flow/sdc/itm_top_func.sdc,$(strip $(ORFS_TOP) $(TOP_GATE_SETTINGS)))
 
 $(TOP_WORK)/stamps/cts.done: $(TOP_WORK)/stamps/cts.hash
 	rm -f $(TOP_RESULTS)/3_4_* $(TOP_RESULTS)/3_5_* $(TOP_RESULTS)/3_place.*
@@ -226,6 +230,15 @@ $(TOP_WORK)/stamps/cts.done: $(TOP_WORK)/stamps/cts.hash
 	touch $@
 
 top-cts: $(TOP_WORK)/stamps/cts.done
+
+# diagnostic: the top's clock arrivals by group and data gate, top alone
+# (scripts/tree_groups.tcl), on TREE_ODB with TREE_PARASITICS (placement,
+# global_routing, or spef with TREE_SPEF)
+TREE_ODB ?= $(TOP_RESULTS)/4_cts.odb
+TREE_PARASITICS ?= placement
+tree-groups:
+	$(ORFS_TOP) run RUN_SCRIPT=$(abspath scripts/tree_groups.tcl) RUN_LOG_NAME_STEM=tree_groups \
+		ITM_ODB=$(abspath $(TREE_ODB)) ITM_PARASITICS=$(TREE_PARASITICS) $(if $(TREE_SPEF),ITM_SPEF=$(abspath $(TREE_SPEF)))
 
 # top: global and detailed routing, fill and GDS
 $(TOP_WORK)/stamps/route.hash: FORCE $(TOP_WORK)/stamps/cts.done

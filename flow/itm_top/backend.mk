@@ -48,3 +48,14 @@ export ITM_SRAM_TAP_TOLERANCE = 25
 
 # trunk taps are balanced to within this of the latest (clock_balance.tcl)
 export ITM_TAP_TOLERANCE_PS = 10
+
+# Data gates. ITM_GATE_TREE = script builds their trees in two levels
+# (gate_tree.tcl) in place of the tree builder's; ITM_GATE_DELAY = tap puts
+# their balancing delay ahead of the gate's tap buffer instead of the gate,
+# and ITM_GATE_SPLIT = 1 gives each branch of a script tree a gate of its own.
+export ITM_GATE_MASTER ?= ICGx4_ASAP7_75t_L
+export ITM_GATE_TREE ?= builder
+export ITM_GATE_SPLIT ?= 0
+export ITM_GATE_DELAY ?= gate
+export ITM_GATE_LEAF_SIZE ?= 24
+export ITM_GATE_BRANCH_SPAN ?= 60

@@ -115,6 +115,12 @@ for {set round 0} {$round < 6} {incr round} {
     set input [$buffer findITerm A]
     if {$input eq "NULL"} {
       set input [$buffer findITerm CLK]
+      # With ITM_GATE_DELAY = tap, a gate's delay goes ahead of its tap
+      # buffer, which then drives the gate and the SRAM clock pin.
+      if {$::env(ITM_GATE_DELAY) eq "tap"} {
+        set buffer [tap_driver [$input getNet]]
+        set input [$buffer findITerm A]
+      }
     }
     lassign [$buffer getLocation] x y
     for {set i 0} {$i < $batch} {incr i} {

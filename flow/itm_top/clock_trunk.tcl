@@ -217,7 +217,17 @@ foreach iterm [dict get $sinks gate] {
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $gate setPlacementStatus PLACED
   # An ICGx1 drives its tree's BUFx24 root with a 108 ps slew.
-  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  $gate swapMaster [[ord::get_db] findMaster $::env(ITM_GATE_MASTER)]
+}
+if {$::env(ITM_GATE_TREE) eq "script"} {
+  source $::env(ITM_FLOW)/itm_top/gate_tree.tcl
+  set gate_pins {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins $iterm
+    }
+  }
+  dict set sinks gate $gate_pins
 }
 lassign [centre [dict get $sinks gate]] spine_x gate_y
 set half_nets {}
@@ -323,7 +333,9 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
     $net rename data_gate_clock_$gate
-    lappend tree_nets [$net getName]
+    if {$::env(ITM_GATE_TREE) ne "script"} {
+      lappend tree_nets [$net getName]
+    }
     incr gate
   }
 }

@@ -203,16 +203,30 @@ foreach entry $::sram_clocks {
   # since the gated branch itself would stop the SRAM's reads. In run t9 the
   # nearest free-tree leaf came after those registers at FF (bank 0: 353
   # against 310 ps, estimated), and hold repair put in about 15,000 buffers.
+  # With split gates (ITM_GATE_SPLIT = 1) the bank's write registers lie
+  # below several gates, and the one nearest the clock pin is taken.
   set gate ""
+  set gate_distance 0
+  lassign [$pin getAvgXY] found px py
   foreach iterm [$sram getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![string match wd_in* [[$iterm getMTerm] getName]]} {
       continue
     }
     set register [source_register [$iterm getNet]]
+    set candidate ""
     if {$register ne ""} {
-      set gate [gate_above $register]
+      set candidate [gate_above $register]
     }
-    if {$gate ne ""} {
+    if {$candidate eq ""} {
+      continue
+    }
+    lassign [$candidate getLocation] gx gy
+    set distance [expr {abs($gx - $px) + abs($gy - $py)}]
+    if {$gate eq "" || $distance < $gate_distance} {
+      set gate $candidate
+      set gate_distance $distance
+    }
+    if {!$::env(ITM_GATE_SPLIT)} {
       break
     }
   }
