@@ -350,6 +350,61 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - 8,716 (cell area, signoff)
      - flow_t13.rst, signoff_t13e.txt, flat_t13e.txt, clock_insertion_t13e.txt
+   * - t13 gated A
+     - top
+     - script trees of two levels below the data gates, delay ahead of the gate taps; tree stage and global route (no repair) from t13's placement
+     - +0.7 tree, -200.2 global route before repair (estimated)
+     - -161.1 at global route
+     - not repaired
+     - none
+     - not routed
+     - 53,348
+     - not read
+     - gated_tree_r1.rst
+   * - t13 gated B
+     - top
+     - A with ICGx8DC data gates; tree stage and global route (no repair)
+     - +0.4 tree, -65.0 global route before repair (estimated)
+     - -10.9 at global route
+     - not repaired
+     - none
+     - not routed
+     - 53,348
+     - not read
+     - gated_tree_r1.rst
+   * - t13 gated C
+     - top
+     - B with a gate copied beside each register clump; tree stage and global route (no repair)
+     - -2.0 tree, -129.5 global route before repair (estimated)
+     - -37.0 at global route
+     - not repaired
+     - none
+     - not routed
+     - 53,348
+     - not read
+     - gated_tree_r1.rst
+   * - t13 gated D
+     - top
+     - the tree builder's gated trees with B's gates and tap delay; tree stage and global route (no repair)
+     - -12.6 tree, -86.8 global route before repair (estimated)
+     - -8.5 at global route
+     - not repaired
+     - none
+     - not routed
+     - 53,348
+     - not read
+     - gated_tree_r1.rst
+   * - t13 gated E
+     - top
+     - C with a split bank's clock pin on its nearest gate; tree stage and global route (no repair)
+     - -1.2 tree, -142.0 global route before repair (estimated)
+     - -74.6 at global route
+     - not repaired
+     - none
+     - not routed
+     - 53,348
+     - not read
+     - gated_tree_r1.rst
    * - bench r1
      - top bench
      - 11 runs
