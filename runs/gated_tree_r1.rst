@@ -24,7 +24,12 @@ time the global-route step ran with ``SKIP_INCREMENTAL_REPAIR=1``, so its
 slew and timing repair did not run. That repair leaves clock nets alone, but
 the trials' setup figures after global routing are before repair and t13's
 after it. A trial took 6 to 8 minutes at the tree stage and 15 to 19 at
-global route, which converged with no overflow in every trial.
+global route, which converged with no overflow in every trial. With every
+setting at its default, the same tree stage at 4 threads gave t13's own
+clock to 0.1 ps at every gate and register group (70 delay buffers, target
+520.0 ps) and its setup WNS (+7.0 ps), so the trials compare with t13's
+tree. Only its hold differed (-84.7 against -49.5 ps), since the hold
+sessions were left out.
 
 ``make tree-groups`` (``scripts/tree_groups.tcl``) reads the clock as
 ``scripts/clock_groups.tcl`` does (slow corner, late arrivals with the

@@ -29,7 +29,7 @@ switch $parasitics {
     estimate_parasitics -placement
   }
   global_routing {
-    # A database without global routes would be estimated without wires.
+    # The database must hold the global route's guides.
     set routed 0
     foreach net [$block getNets] {
       if {[llength [$net getGuides]]} {
