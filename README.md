@@ -55,7 +55,7 @@ runs/mutant_alloc_r2.rst). Main also carries the data gates' trials of
 runs/gated_tree_r1.rst (scripted trees of two levels, a gate for each clump
 of a bank's registers, ICGx8DC gates), judged at the tree stage and global
 route from t13's placement on estimated wires: they cut the gated branch
-from up to 296 ps to 64 to 106 ps. They sit behind make variables whose
+from up to 296 ps (t13 at global route) to 64 to 106 ps. They sit behind make variables whose
 defaults give the released flow, and no trial was routed in detail.
 
 | Level | Verdict (t14) | Setup at SS | Hold | Power at TT | IR drop |
