@@ -253,4 +253,4 @@ their constraints launch them on clk_half. Each view states the budgets as
 ``max_transition`` on its input pins (80 ps) and clock pins (100 ps): drive
 the slice's pins within them, or the views' checks do not hold. Each
 ``*_pins.txt`` beside a view lists the values written. Views from earlier
-commits, release 1.0's among them, are the uncorrected models.
+commits are the uncorrected models; release 1.0 (a0cf4f2) has the corrected views.
