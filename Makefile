@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 BUILD := build
 
 help:
-	@echo "targets: model formal bench bench-port coverage early ci signoff port-synth port-place top-synth top-place"
+	@echo "targets: model formal bench bench-port coverage early ci signoff port-synth port-place top-synth top-place sim-divider-netlist"
 
 include mk/flow.mk
 include mk/checks.mk
@@ -102,6 +102,10 @@ sim-divider:
 sim-fourstate:
 	bash scripts/sim_fourstate.sh
 
+# divider start on the routed netlists, both levels
+sim-divider-netlist:
+	bash scripts/sim_divider_netlist.sh --top $(FINAL_TOP_NETLIST) --port $(FINAL_PORT_NETLIST)
+
 # scan shift through every chain of both routed levels
 sim-scan: sim-scan-port sim-scan-top
 
@@ -177,6 +181,6 @@ test-view-constraints:
 	tclsh scripts/test_view_constraints.tcl
 
 .PHONY: help model bench bench-port coverage ci early-port early-top early-top-placed check-floorplan-port \
-	check-floorplan-top check-floorplan-refuses sim-divider sim-fourstate sim-link-worst sim-link-worst-refuses \
+	check-floorplan-top check-floorplan-refuses sim-divider sim-divider-netlist sim-fourstate sim-link-worst sim-link-worst-refuses \
 	sim-free-list test-view-constraints formal formal-link-queue-refuses formal-wr-alloc-refuses \
 	sim-scan sim-scan-port sim-scan-top sim-scan-placed sim-scan-refuses signoff power-sources

@@ -48,6 +48,21 @@ module divider_tb;
     end
   end
 
+`ifdef DIVIDER_NETLIST
+  // The scan flops have QN only, so each phase is the inverse of QN.
+  assign half_outputs = {~dut.\u_clk_rst.u_divider.half_phase$_SDFF_PP1_ .QN,
+                         ~dut.u_port0.\u_clk_div.half_phase$_SDFF_PP1_ .QN,
+                         ~dut.u_port1.\u_clk_div.half_phase$_SDFF_PP1_ .QN,
+                         ~dut.u_port2.\u_clk_div.half_phase$_SDFF_PP1_ .QN,
+                         ~dut.u_port3.\u_clk_div.half_phase$_SDFF_PP1_ .QN,
+                         5'b00000};
+  assign qtr_outputs = {~dut.\u_clk_rst.u_divider.qtr_phase$_SDFFE_PP1N_ .QN,
+                        ~dut.u_port0.\u_clk_div.qtr_phase$_SDFFE_PP1N_ .QN,
+                        ~dut.u_port1.\u_clk_div.qtr_phase$_SDFFE_PP1N_ .QN,
+                        ~dut.u_port2.\u_clk_div.qtr_phase$_SDFFE_PP1N_ .QN,
+                        ~dut.u_port3.\u_clk_div.qtr_phase$_SDFFE_PP1N_ .QN,
+                        5'b00000};
+`else
   assign half_outputs = {dut.u_clk_rst.u_divider.clk_half,
                          dut.u_port0.u_clk_div.clk_half, dut.u_port1.u_clk_div.clk_half,
                          dut.u_port2.u_clk_div.clk_half, dut.u_port3.u_clk_div.clk_half,
@@ -56,6 +71,7 @@ module divider_tb;
                         dut.u_port0.u_clk_div.clk_qtr, dut.u_port1.u_clk_div.clk_qtr,
                         dut.u_port2.u_clk_div.clk_qtr, dut.u_port3.u_clk_div.clk_qtr,
                         5'b00000};
+`endif
 
   task automatic check_release(int release_number);
     logic [4:0] half_before;
