@@ -51,6 +51,7 @@ check targets make check-targets
 check scan_port make sim-scan-port
 check scan_top make sim-scan-top
 check divider make sim-divider
+check divider_netlist make sim-divider-netlist
 check fourstate make sim-fourstate
 # hand-off views of both levels (mk/handoff.mk); RUN_NAME names the run in
 # the manifest

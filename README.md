@@ -73,7 +73,7 @@ Own checks on t14, the same as on t13e to 0.1 ps (runs/checks_t14.txt):
 | Flat against abstract | pass at SS and FF |
 | Clock insertion and skew | 2 of 8 fail: clk_core flops up to 676.4 ps (limit 595), clk_core skew 225.6 ps (limit 100); divided clocks and SRAM clock pins pass |
 | Targets | the top's utilization 54.7% against 52% |
-| Scan shift, divider start, four-state reset | pass |
+| Scan shift, divider start, four-state reset | pass; the divider start also on t14's routed netlists, run after t14 (runs/divider_netlist_t14.rst) |
 
 Clock insertion was read by unit on t13e (runs/clock_insertion_t13e_cause.rst):
 1,850 of the top's 8,232 clk_core registers lie over 595 ps, all registers
@@ -105,7 +105,7 @@ agree (flat against abstract passes).
 | Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 (t14); after the release, top 27/30 and 20/20 with the seeded workloads of 06f6148 (mutant check only) | t14, mutant alloc r2 |
 | Coverage 90% of lines and branches | 99.7% / 99.0% partition, 98.9% / 98.0% top | t14 |
 | Scan shift through every chain | pass on both routed levels | t14 |
-| Ten divider outputs on one clk_core edge; no unknown control output after reset | pass (RTL, 4 seeds), pass | t14 |
+| Ten divider outputs on one clk_core edge; no unknown control output after reset | pass on the RTL and on t14's routed netlists (4 seeds each, runs/divider_netlist_t14.rst), pass | t14 |
 
 ## RTL freeze
 
@@ -192,7 +192,7 @@ flow; a link to a cache folder is fine.
 | `make outline` | What `flow/scripts/outline.py` gives for the current netlists (the outlines themselves are frozen) |
 | `make bench`, `make coverage` | `signoff` bench and coverage checks |
 | `make flat-timing`, `make clock-insertion`, `make check-targets` | Flat timing with the ratio-domain report, insertion and skew across both levels, and the targets `signoff` does not measure |
-| `make sim-scan`, `make sim-divider`, `make sim-fourstate` | Scan shift through every chain, divider start, four-state reset |
+| `make sim-scan`, `make sim-divider`, `make sim-divider-netlist`, `make sim-fourstate` | Scan shift through every chain, divider start on the RTL and on the routed netlists, four-state reset |
 | `make formal`, `make sim-free-list`, `make sim-link-worst` | Free-list proof and collision case (DR-23), the link queue's lookup and the allocator's bank count, link-write queue worst case and hold (DR-22), each also run on broken copies that must fail |
 | `make test-view-constraints` | The correction of the partition's timing views on a small view, and its refusals (in CI) |
 | `make power-sources` | Bump feed points for the top's IR-drop analysis, spliced into signoff/itm_top.toml |
