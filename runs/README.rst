@@ -416,6 +416,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      - not read
      - gated_tree_r1.rst
+   * - t14 divider netlist
+     - both
+     - make sim-divider-netlist on release run t14's routed netlists (the top and four partition copies), 4 seeds; and once on a testbench copy that reads one partition's half flop uninverted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - divider_netlist_t14.rst (DIVIDER PASS at every seed; the bad copy fails every seed)
    * - bench r1
      - top bench
      - 11 runs
