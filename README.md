@@ -56,7 +56,11 @@ runs/gated_tree_r1.rst (scripted trees of two levels, a gate for each clump
 of a bank's registers, ICGx8DC gates), judged at the tree stage and global
 route from t13's placement on estimated wires: they cut the gated branch
 from up to 296 ps (t13 at global route) to 64 to 106 ps. They sit behind make variables whose
-defaults give the released flow, and no trial was routed in detail.
+defaults give the released flow, and no trial was routed in detail. `make
+signoff` now also runs the divider start on the routed netlists (`make
+sim-divider-netlist`). A rebuild of both levels from an empty build folder
+took 5 h 45 min in t13 with three ECO phases; with the fourth it should take
+about 6 h 30 min at 7 threads (t13's stages plus t14's close phase).
 
 | Level | Verdict (t14) | Setup at SS | Hold | Power at TT | IR drop |
 |---|---|---|---|---|---|
