@@ -60,7 +60,7 @@ defaults give the released flow, and no trial was routed in detail. `make
 signoff` now also runs the divider start on the routed netlists (`make
 sim-divider-netlist`). A rebuild of both levels from an empty build folder
 took 5 h 45 min in t13 with three ECO phases; with the fourth it should take
-about 6 h 30 min at 7 threads (t13's stages plus t14's close phase).
+about 6 h 40 min at 7 threads (t13's stages plus the close phase, about 55 min in t14).
 
 | Level | Verdict (t14) | Setup at SS | Hold | Power at TT | IR drop |
 |---|---|---|---|---|---|
