@@ -59,10 +59,13 @@ PLACE_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl \
 	flow/scripts/check_place.tcl flow/scripts/report_place.tcl
 
 # Content hash of a stage's inputs and settings. The file is rewritten, and its
-# date moves, only when the hash changes.
+# date moves, only when the hash changes. Paths are written relative to the
+# checkout, so a build folder copied to another checkout of the same inputs
+# is reused there. A missing input stops the stage.
 define content_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)); echo '$(2)'; } > $@.new
+	@{ sha256sum $(sort $(1)) && echo '$(2)'; } > $@.raw
+	@sed 's|$(CURDIR)/||g' $@.raw > $@.new && rm $@.raw
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(@F) changed"; fi
 endef
 
