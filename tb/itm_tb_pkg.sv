@@ -6,6 +6,12 @@ package itm_tb_pkg;
   int link_flip_bank = 0;
   int link_flip_word = 0;
 
+  // data bank accesses, counted by the SRAM models for the bank scoreboard
+  longint data_writes [8] = '{default: 0};
+  longint data_reads [8] = '{default: 0};
+  int data_write_word [8] = '{default: 0};
+  int data_banks_unnamed = 0;
+
   localparam int PORTS = 4;
   localparam int QUEUES = 8;
   localparam int CLASSES = 16;

@@ -592,6 +592,194 @@ module itm_top_tb;
     end
   end
 
+  // Bank scoreboard
+  // We count the cells in use in each data bank from the accesses that the
+  // SRAM models see: a write is a cell allocated to the bank, and a read is a
+  // dequeued cell, which the allocator counts as freed. The allocator's own
+  // count cannot be read from here, so each bank choice is held to the
+  // preference rule of the Leech-ITM specification (Write lanes and
+  // allocation) applied to our count.
+  localparam int BANKS = 8;
+  localparam int BANK_HISTORY = 6;
+  localparam int FRESH_LAST_WORD = 240;
+
+  int bank_used [BANKS];
+  int bank_last_word [BANKS];
+  int bank_used_history [BANK_HISTORY][BANKS];
+  int bank_total_history [BANK_HISTORY];
+  longint bank_writes_seen [BANKS] = '{default: 0};
+  longint bank_reads_seen [BANKS] = '{default: 0};
+  longint bank_release = 0;
+  int bank_clear_left = 0;
+  bit bank_armed = 1'b0;
+
+  function automatic void bank_clear();
+    foreach (bank_used[b]) begin
+      bank_used[b] = 0;
+      bank_last_word[b] = -1;
+    end
+    foreach (bank_used_history[h, b]) begin
+      bank_used_history[h][b] = 0;
+    end
+    foreach (bank_total_history[h]) begin
+      bank_total_history[h] = 0;
+    end
+  endfunction
+
+  // The allocator's choice counts the writes up to three edges and the reads
+  // up to four edges before the write that it causes. A bank is judged only
+  // when the rule gives the same answer at every state from two to six edges
+  // back, with one more cell in the bank and two more in the buffer allowed
+  // for.
+  function automatic bit bank_surely_under(int bank);
+    for (int h = 1; h <= 5; h++) begin
+      if (8 * (bank_used_history[h][bank] + 1) >= bank_total_history[h] + 32) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit bank_surely_over(int bank);
+    for (int h = 1; h <= 5; h++) begin
+      if (8 * bank_used_history[h][bank] < bank_total_history[h] + 2 + 32) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // While a bank still has fresh cells, its prefetch FIFO is refilled in
+  // every cycle that it has room, so it never holds fewer than three
+  // pointers. A bank under the average plus four cells is then preferred,
+  // and the lanes may pass it over only when it is the read bank. Up to six
+  // fresh pointers can be in the FIFO or on their way to the bank beyond the
+  // last word written, so we stop judging a bank well short of word 255.
+  function automatic bit bank_surely_preferred(int bank);
+    return bank_last_word[bank] <= FRESH_LAST_WORD && bank_surely_under(bank);
+  endfunction
+
+  // Two writes in one cycle come from the two lanes. One lane searched the
+  // banks between them on one side, so that side holds no available bank
+  // other than the read bank.
+  function automatic int banks_passed_over(int first, int second, int read_bank);
+    for (int step = 1; step < BANKS; step++) begin
+      int bank;
+      bank = (first + step) % BANKS;
+      if (bank == second) begin
+        return -1;
+      end
+      if (bank != read_bank && bank_surely_preferred(bank)) begin
+        return bank;
+      end
+    end
+    return -1;
+  endfunction
+
+  always @(negedge clk_core) begin
+    bit written [BANKS];
+    bit read [BANKS];
+    int read_bank;
+    int writes;
+    int first_bank;
+    int second_bank;
+    int preferred;
+    int skipped_up;
+    int skipped_down;
+
+    // accesses at the last rising edge
+    read_bank = -1;
+    writes = 0;
+    first_bank = -1;
+    second_bank = -1;
+    foreach (written[b]) begin
+      written[b] = data_writes[b] != bank_writes_seen[b];
+      read[b] = data_reads[b] != bank_reads_seen[b];
+      bank_writes_seen[b] = data_writes[b];
+      bank_reads_seen[b] = data_reads[b];
+      if (read[b]) begin
+        read_bank = b;
+      end
+      if (written[b]) begin
+        writes++;
+        if (first_bank < 0) begin
+          first_bank = b;
+        end else begin
+          second_bank = b;
+        end
+      end
+    end
+
+    // A core reset clears the allocator's counts and the fresh-cell counters.
+    // The pin reaches the core two or three edges late, so the counts are
+    // held clear a few cycles longer.
+    if (!rst_core_n) begin
+      bank_armed = 1'b1;
+      bank_clear_left = 8;
+    end
+    if (!bank_armed || bank_clear_left > 0) begin
+      bank_clear();
+      if (bank_clear_left > 0) begin
+        bank_clear_left--;
+      end
+      bank_release = core_cycle;
+    end else begin
+      if (data_banks_unnamed > 0) begin
+        model.error($sformatf("%0d data bank models found no bank number in their instance path", data_banks_unnamed));
+        data_banks_unnamed = 0;
+      end
+
+      // rule checks on the writes of this edge
+      preferred = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        preferred += int'(bank_surely_preferred(b));
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (written[b] && preferred >= 3 && bank_surely_over(b)) begin
+          model.error($sformatf("cycle %0d (%0d after the core reset): a cell went to data bank %0d with %0d of %0d cells in use, at or above the average plus four, while %0d banks were preferred",
+                                core_cycle, core_cycle - bank_release, b, bank_used_history[1][b], bank_total_history[1], preferred));
+        end
+      end
+      if (writes == 2) begin
+        skipped_up = banks_passed_over(first_bank, second_bank, read_bank);
+        skipped_down = banks_passed_over(second_bank, first_bank, read_bank);
+        if (skipped_up >= 0 && skipped_down >= 0) begin
+          model.error($sformatf("cycle %0d (%0d after the core reset): the lanes chose data banks %0d and %0d and passed over preferred banks %0d and %0d (%0d and %0d of %0d cells in use)",
+                                core_cycle, core_cycle - bank_release, first_bank, second_bank, skipped_up, skipped_down,
+                                bank_used_history[1][skipped_up], bank_used_history[1][skipped_down], bank_total_history[1]));
+        end
+      end
+
+      // count
+      foreach (bank_used[b]) begin
+        if (written[b]) begin
+          bank_used[b]++;
+          if (data_write_word[b] > bank_last_word[b]) begin
+            bank_last_word[b] = data_write_word[b];
+          end
+        end
+        if (read[b]) begin
+          bank_used[b]--;
+        end
+        if (bank_used[b] < 0 || bank_used[b] > 256) begin
+          model.error($sformatf("cycle %0d: data bank %0d has %0d cells in use", core_cycle, b, bank_used[b]));
+          bank_used[b] = bank_used[b] < 0 ? 0 : 256;
+        end
+      end
+    end
+
+    // history, newest first
+    for (int h = BANK_HISTORY - 1; h > 0; h--) begin
+      bank_used_history[h] = bank_used_history[h - 1];
+      bank_total_history[h] = bank_total_history[h - 1];
+    end
+    bank_used_history[0] = bank_used;
+    bank_total_history[0] = 0;
+    foreach (bank_used[b]) begin
+      bank_total_history[0] += bank_used[b];
+    end
+  end
+
   // Register ring host
   typedef struct {
     logic [47:0] frame;
@@ -877,7 +1065,15 @@ module itm_top_tb;
   endfunction
 
   task automatic end_checks(int free_expected);
+    int in_use;
     model.final_check();
+    in_use = 0;
+    foreach (bank_used[b]) begin
+      in_use += bank_used[b];
+    end
+    if (in_use != CELLS - free_expected) begin
+      model.error($sformatf("%0d cells in use over the data banks after the drain, expected %0d", in_use, CELLS - free_expected));
+    end
     expect_reg(NODE_TOP, REG_FREE_COUNT, free_expected, 32'hffff_ffff, "FREE_COUNT after the drain");
     expect_reg(NODE_TOP, REG_OUTSTANDING, 0, 32'hffff_ffff, "OUTSTANDING after the drain");
     expect_reg(NODE_TOP, REG_LIST_STATUS, 0, 32'hffff_ffff, "LIST_STATUS after the drain");
