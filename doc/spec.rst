@@ -1597,11 +1597,14 @@ README gives the reasoning for each, which for the ring-node timer and the
 ring wait state rests on a count of cycles, not a proof.
 
 From t11 on the top's draw also held bit 0 of the allocator's count of bank 6
-inverted, which the twelve runs did not catch. The two workloads at the end of
-``banks`` catch it from the mutant check's start. Their seeds were chosen
-because they do, and from other starts they catch it only in 2 or 3 of 20
-runs, so the catch rests on the check's fixed start. The counting rule itself
-is held by the allocator's proof (mutant alloc r2).
+inverted, which the twelve runs did not catch. The two seeded workloads at the
+end of ``banks`` caught it from the mutant check's start only (mutant alloc
+r2). In every run the bench now counts the cells in use in each data bank from
+the writes and reads that the data bank models see, clears the counts on a core
+reset, and holds each bank choice to the preference rule under Write lanes and
+allocation while the bank still has fresh cells. The mutant then fails 9 of the
+12 runs, and ``banks`` fails from every one of 60 starts (mutant alloc r3). The
+allocator's count register itself is held only by its proof.
 
 Two small Murphi models check the buffer-manager protocol, and ``make model``
 runs them outside CI. One has the messages (allocate, write response, link
