@@ -7,7 +7,7 @@ out=build/fourstate
 mkdir -p "$out"
 
 files=$(python3 -c "import json; print(' '.join(json.load(open('designs/itm_top.json'))['files']))")
-yosys -q -l "$out/yosys.log" -p "read_slang $files tb/sram/fakeram7_256x256.sv tests/sim/fakeram7_256x32_plain.sv --top itm_top --ignore-assertions; hierarchy -top itm_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $out/itm_top_rtl.v"
+yosys -q -l "$out/yosys.log" -p "read_slang $files tests/sim/fakeram7_256x256_plain.sv tests/sim/fakeram7_256x32_plain.sv --top itm_top --ignore-assertions; hierarchy -top itm_top; proc; bwmuxmap; opt_clean; write_verilog -noattr $out/itm_top_rtl.v"
 
 status=0
 for bench in reset_x; do
