@@ -106,7 +106,7 @@ agree (flat against abstract passes).
 | Channels at most 12 um, outline about 1:1.6 | 8.67 um, 1.59 | t11 |
 | Routing layers, DRC, LVS | both levels clean (routing, DRC, LVS pass) | t14 |
 | IR drop 0.8% partition, 1.7% top | 0.31%; top 1.39% (400 bump points a rail, an assumed 25 um array; SRAM power estimated) | t14 |
-| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 (t14); after the release, top 27/30 and 20/20 with the seeded workloads of 06f6148 (mutant check only) | t14, mutant alloc r2 |
+| Mutants 26/30 and 14/20 | partition 26/30, 18/20; top 26/30, 20/20 (t14); after the release, top 27/30 and 20/20, the allocator's count mutant caught by the bench's bank scoreboard in 9 of 12 runs (mutant check only) | t14, mutant alloc r3 |
 | Coverage 90% of lines and branches | 99.7% / 99.0% partition, 98.9% / 98.0% top | t14 |
 | Scan shift through every chain | pass on both routed levels | t14 |
 | Ten divider outputs on one clk_core edge; no unknown control output after reset | pass on the RTL and on t14's routed netlists (4 seeds each, runs/divider_netlist_t14.rst), pass | t14 |
@@ -172,7 +172,7 @@ Open, each in signoff/pending with its figure:
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
 - Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst).
-- The allocator's bank-count mutant of t11 (bit 0 of bank 6's count inverted, `rtl/top_wr_alloc.sv:251`), which steers only the bank preference of DR-24, is now caught by the mutant check through two workloads at the end of the `banks` run. Their traffic seeds (12 and 44) were chosen because they lower `macN_ready` against it from the check's start; from other run seeds the two catch it only 2 or 3 times in 20, so the catch rests on the check's fixed start (runs/mutant_alloc_r2.rst). The specification's counting rule is proven on the allocator by `make formal`, and the proof fails on this mutant (runs/formal_wr_alloc_r1.rst).
+- The allocator's bank-count mutant of t11 (bit 0 of bank 6's count inverted, `rtl/top_wr_alloc.sv:251`) is caught by a bench scoreboard since d6cdded: the bench counts the cells in use in each data bank from the data SRAM models' writes and reads, clears the counts on a core reset, and holds every bank choice to the preference rule of the specification (Write lanes and allocation) while the bank still has fresh cells. The mutant fails 9 of the 12 runs from the mutant check's start and the `banks` run from all 60 starts tried; the mutant check gave 27 of 30 and 20 of 20 (runs/mutant_alloc_r3.rst). What stays weak: the scoreboard judges only clear cases (a count off by one or two cells is not caught), and the count register itself is read by no bench check, since the bench may not reach inside the design; it is held by `make formal` (runs/formal_wr_alloc_r1.rst).
 - Three further mutants survive the top's bench (27 of 30 and 20 of 20 caught with the seeded workloads of 06f6148, 26 of 30 in t11, 27 of 30 in t8). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
 - Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run. At the pins it moves only the cycle in which `macN_ready` reacts, never the edge, so the interface's rule on the MAC pins' edges, which the bench checks, does not catch it, and the interface has no rule that would (runs/mutant_half_r1.rst). It still survives now that the partition's list runs `handshake` as the top's does (runs/bench_port_r1.rst).
 - `flow/scripts/pre_grt.tcl`'s clock-layer setting changed little in the partition (the specification, Clock tree implementation).
