@@ -140,6 +140,45 @@ if {$step eq "route"} {
   }
   note "route: detailed route [expr {[clock seconds] - $block_time}] s, $violations violations"
 
+  # Violations that the router leaves: the wires of the nets it names are
+  # taken off and the database goes to a new session through ITM_RETRY, as
+  # after DRT-1231, in the first two of the three rounds. In the fourth clock
+  # structure's first run (t15c) one M4 spacing violation between data bank
+  # 3's macro and g_data[5]'s read_data[40] was left by the main route and by
+  # every round of the ECO's clock phase. In the last round the violations
+  # stay, and sign-off's DRC reports them.
+  regexp {_([0-9]+)\.odb$} $::env(ITM_RETRY) -> round
+  if {$violations && $round < 3} {
+    set violating {}
+    foreach line [split [exec cat $::env(ITM_ECO_DRC)] \n] {
+      if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        continue
+      }
+      # tokens split on blanks, so that escaped names keep their backslashes
+      foreach token [split [string trim $sources] " "] {
+        if {[regexp {^net:(.+)$} $token -> name]} {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            error "eco: net $name of a violation not found"
+          }
+          if {$net ni $violating && [$net getSigType] ni {POWER GROUND}} {
+            lappend violating $net
+          }
+        }
+      }
+    }
+    if {[llength $violating]} {
+      foreach net $violating {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      write_db $::env(ITM_RETRY)
+      note "route: $violations violations on [lmap net $violating {$net getName}], wires taken off, [file tail $::env(ITM_RETRY)] written"
+      exit 1
+    }
+  }
+
   set rounds 0
   while {[check_antennas] && $rounds < 3 && [repair_antennas]} {
     detailed_route {*}$route_args
