@@ -53,9 +53,13 @@ export ITM_TAP_TOLERANCE_PS = 10
 # (gate_tree.tcl) in place of the tree builder's; ITM_GATE_DELAY = tap puts
 # their balancing delay ahead of the gate's tap buffer instead of the gate,
 # and ITM_GATE_SPLIT = 1 gives each branch of a script tree a gate of its own.
-export ITM_GATE_MASTER ?= ICGx4_ASAP7_75t_L
-export ITM_GATE_TREE ?= builder
-export ITM_GATE_SPLIT ?= 0
-export ITM_GATE_DELAY ?= gate
+# The fourth clock structure takes trial E of runs/gated_tree_r1.rst: gated
+# branches of 64 to 106 ps at global route, within 6 ps of the tree stage,
+# against 133 to 296 ps with the tree builder's trees below ICGx4 gates
+# (estimated, from t13's placement).
+export ITM_GATE_MASTER ?= ICGx8DC_ASAP7_75t_L
+export ITM_GATE_TREE ?= script
+export ITM_GATE_SPLIT ?= 1
+export ITM_GATE_DELAY ?= tap
 export ITM_GATE_LEAF_SIZE ?= 24
 export ITM_GATE_BRANCH_SPAN ?= 60
