@@ -285,8 +285,10 @@ top-route: $(TOP_WORK)/stamps/route.done
 #   (sign-off's port-skew limit is 55.5 ps).
 TOP_ECO_SCRIPTS := flow/itm_top/eco.tcl flow/itm_top/eco_clock.tcl flow/itm_top/layer_rc.tcl \
 	flow/sdc/itm_top_func.sdc flow/sdc/itm_top_shift.sdc
-ECO_SETTINGS := ITM_ECO_CLOCK_TARGET_PS=575 ITM_ECO_CLOCK_TOLERANCE_PS=12 ITM_ECO_CLOCK_SLEW_PS=65 \
-	ITM_ECO_CLOCK_LATE_PS=30 ITM_ECO_SLEW_PS=260 ITM_ECO_PORT_EARLY_PS=15 ITM_ECO_PORT_EARLY_FF_PS=45
+ECO_SETTINGS := ITM_ECO_CLOCK_TARGET_PS=555 ITM_ECO_CLOCK_TOLERANCE_PS=10 ITM_ECO_CLOCK_SLEW_PS=65 \
+	ITM_ECO_CLOCK_LATE_PS=30 ITM_ECO_LEAF_FLOOR_PS=40 ITM_ECO_LEAF_CEILING_PS=30 \
+	ITM_ECO_SRAM_LEAD_PS=20 ITM_ECO_SRAM_EARLY_PS=8 \
+	ITM_ECO_SLEW_PS=260 ITM_ECO_PORT_EARLY_PS=15 ITM_ECO_PORT_EARLY_FF_PS=45
 ECO_RUN = $(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/itm_top/eco.tcl) ITM_NETS=$(TOP_RESULTS)/eco_nets.txt $(ECO_SETTINGS)
 ECO_CLOCK_STEPS := clock
 ECO_STEPS := slow_func fast_func fast_shift slow_shift slow_hold slow_setup

@@ -7,7 +7,7 @@
 # corner): the south strip 95 ps before the others, the east half of the
 # spine's second tap, where the egress registers sit, 70 ps after its west
 # half, and 28 clock pins behind data bank 5's gate over the clock slew limit
-# at TT. Three edits, in this order:
+# at TT. Five edits, in this order:
 #
 #  1. Late branches. Below each register tap, a leaf buffer whose input comes
 #     more than ITM_ECO_CLOCK_LATE_PS after the median of the tap's leaves
@@ -31,9 +31,18 @@
 #     counts for the mean delay of that tap's own delay buffers (17 ps where
 #     it has none).
 #
+#  4. Early leaves. A leaf buffer whose earliest register lies more than
+#     ITM_ECO_LEAF_FLOOR_PS before the target gets delay buffers ahead of it,
+#     short of putting its latest register ITM_ECO_LEAF_CEILING_PS after the
+#     target (ck_leaf_floor).
+#  5. SRAM pins. An SRAM clock pin that leads the earliest register of its
+#     hold paths by more than ITM_ECO_SRAM_LEAD_PS + ITM_ECO_SRAM_EARLY_PS
+#     gets delay buffers of its own (ck_sram_delays).
+# Registers behind a data gate count for the gate's tap (clock_tap_gate_*).
+#
 # With the slow leaves, the partitions' clock pins get a buffer each beside
-# the pin and their two taps are balanced (ck_partition_pins). Data gates'
-# taps and the divided clocks are left as they are. New nets have no wires
+# the pin and their two taps are balanced (ck_partition_pins). The divided
+# clocks are left as they are. New nets have no wires
 # in this session, so the figures after the edits are estimates; the
 # sessions that follow read them from extracted wires after the clock nets
 # are routed.
@@ -133,7 +142,12 @@ proc ck_new_buffer {master input_net location loads prefix} {
 }
 
 # the register tap above a register: a clock_tap_* buffer reached through
-# buffers only (registers behind a data gate, a divider or a mux have none)
+# buffers, and through a data gate to its gate tap (clock_tap_gate_*), so
+# that the gated registers are balanced with the others (registers behind a
+# divider or a mux have none). In run t13e the gated registers were left as
+# the tree stage had balanced them, and those of five gates came at 595 to
+# 676 ps while the ECO brought the other taps to 575 ps
+# (runs/clock_insertion_t13e_cause.rst).
 proc ck_tap_above {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
@@ -142,15 +156,104 @@ proc ck_tap_above {inst} {
       return ""
     }
     set buffer [$driver getInst]
+    if {[string match ICG* [[$buffer getMaster] getName]]} {
+      set net [[$buffer findITerm CLK] getNet]
+      continue
+    }
     if {![ck_is_buffer $buffer]} {
       return ""
     }
-    if {[regexp {^clock_tap_(west|spine|south_strip|gap|column)} [$buffer getName]]} {
+    if {[regexp {^clock_tap_(west|spine|south_strip|gap|column|gate)} [$buffer getName]]} {
       return $buffer
     }
     set net [[$buffer findITerm A] getNet]
   }
   return ""
+}
+
+# SRAM clock pins and their lead. For each SRAM, the earliest clock arrival
+# of the registers that start its worst hold paths, less the pin's own
+# arrival (slow corner, late arrivals, routed wires). The specification's
+# latency plan puts an SRAM's clock about 40 ps before the registers that
+# write it, for its 50 ps of hold; a pin that leads them by much more only
+# widens the clk_core skew, which counts the SRAM pins (trial E of
+# runs/gated_tree_r1.rst: bank 2's pin 47 ps and bank 0's 73 ps before their
+# registers, 462 ps against 588 ps for the latest register).
+proc ck_sram_leads {} {
+  set leads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fakeram7_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm clk]
+    set inputs [get_pins -quiet "[$inst getName]/*"]
+    set inputs [lmap pin $inputs {expr {[get_property $pin direction] eq "input" \
+      && [get_property $pin name] ne "clk" ? $pin : [continue]}}]
+    set paths [find_timing_paths -to $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1]
+    set starts [lmap path $paths {get_property $path startpoint}]
+    set earliest ""
+    foreach pin $starts {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} {
+        continue
+      }
+      set register [sta::sta_to_db_inst $cell]
+      if {$register eq "NULL" || ![ck_is_register $register]} {
+        continue
+      }
+      set arrival [ck_arrival [$register findITerm CLK]]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    if {$earliest eq ""} {
+      error "eco_clock: no register found that writes [$inst getName]"
+    }
+    dict set leads [$inst getName] [list [ck_arrival $clock] $earliest]
+  }
+  if {[dict size $leads] != 16} {
+    error "eco_clock: [dict size $leads] SRAMs found, 16 expected"
+  }
+  return $leads
+}
+
+# An SRAM pin that leads its registers by more than lead + early gets BUFx4f
+# delay buffers of its own beside the pin, from its clock net, to bring the
+# lead back to about lead ps (17 ps a buffer).
+proc ck_sram_delays {leads lead early} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set added 0
+  dict for {name entry} $leads {
+    lassign $entry arrival earliest
+    set gap [expr {$earliest - $arrival - $lead}]
+    if {$gap <= $early} {
+      note [format "clock: SRAM %s at %.1f ps, registers from %.1f ps, lead %.1f ps, kept" $name $arrival $earliest \
+        [expr {$earliest - $arrival}]]
+      continue
+    }
+    set count [expr {max(1, round($gap / 17.0))}]
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    lassign [$pin getAvgXY] found x y
+    for {set i 0} {$i < $count} {incr i} {
+      set delay_name [ck_free_name clock_eco_sram]
+      set delay [odb::dbInst_create $block $master $delay_name]
+      [$delay findITerm A] connect $net
+      set net [odb::dbNet_create $block ${delay_name}_net]
+      $net setSigType CLOCK
+      [$delay findITerm Y] connect $net
+      $delay setLocation [expr {$x + 1080 * $i}] [expr {max(0, $y - 1620)}]
+      $delay setPlacementStatus PLACED
+      incr added
+    }
+    $pin disconnect
+    $pin connect $net
+    note [format "clock: SRAM %s at %.1f ps, registers from %.1f ps, lead %.1f ps, %d delay buffers ahead of its pin" \
+      $name $arrival $earliest [expr {$earliest - $arrival}] $count]
+  }
+  return $added
 }
 
 proc ck_tap_registers {} {
@@ -605,12 +708,61 @@ proc ck_touch_up {slew_limit early} {
   note "clock: touch-up: $partition_pins partition clock pins buffered, $splits slow leaves split, $added delay buffers ahead of port leaves"
 }
 
+# Early leaves. The tree builder's local trees below a tap spread their
+# registers over up to 100 ps (t14 before its ECO: spine_2 537 to 639 ps,
+# west_2 542 to 591 ps), so balancing tap means leaves the clk_core skew
+# over its 100 ps limit. After the tap balance, a leaf buffer below a tap
+# whose earliest register lies under the floor gets BUFx4f delay buffers
+# ahead of it (17 ps each, as many as bring it to the floor without putting
+# its latest register over the ceiling). Arrivals here are those after the
+# edits above, on routed wires for the nets that kept theirs.
+proc ck_leaf_floor {floor ceiling} {
+  set block [ord::get_db_block]
+  set added 0
+  set leaves {}
+  dict for {tap iterms} [ck_tap_registers] {
+    foreach iterm $iterms {
+      set driver [ck_driver [$iterm getNet]]
+      if {$driver eq ""} {
+        continue
+      }
+      set leaf [$driver getInst]
+      if {![ck_is_buffer $leaf] || [string match clock_tap_* [$leaf getName]]} {
+        continue
+      }
+      dict lappend leaves [$leaf getName] [ck_arrival $iterm]
+    }
+  }
+  dict for {name arrivals} $leaves {
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if {$earliest >= $floor} {
+      continue
+    }
+    set count [expr {min(int(ceil(($floor - $earliest) / 17.0)), int(floor(($ceiling - $latest) / 17.0)))}]
+    if {$count < 1} {
+      note [format "clock: leaf %s %d registers %.1f to %.1f ps, under the floor %.1f ps, no room under the ceiling" \
+        $name [llength $arrivals] $earliest $latest $floor]
+      continue
+    }
+    ck_add_delays [$block findInst $name] $count
+    incr added $count
+    note [format "clock: leaf %s %d registers %.1f to %.1f ps, %d delay buffers ahead of it" $name \
+      [llength $arrivals] $earliest $latest $count]
+  }
+  return $added
+}
+
 # The edits run inside a procedure, so that their variables stay apart from
 # those of eco.tcl, which sources this file.
 proc ck_main {target tolerance slew_limit_arg late_limit} {
   set block [ord::get_db_block]
   set taps [ck_tap_registers]
   ck_report before $taps
+  # SRAM leads on the routed wires, before any edit; the tap balance below
+  # moves a data bank's pin with its registers, since both hang below the
+  # same gate tap
+  set sram_leads [ck_sram_leads]
 
   # 1. late branches: leaf buffers (drivers of register clock pins) below each tap
   set late_moves 0
@@ -686,8 +838,13 @@ proc ck_main {target tolerance slew_limit_arg late_limit} {
         $count [llength $chain] $delay_step]
     }
   }
+  # 4. early leaves and SRAM pins
+  set floor [expr {$target - $::env(ITM_ECO_LEAF_FLOOR_PS)}]
+  set leaf_added [ck_leaf_floor $floor [expr {$target + $::env(ITM_ECO_LEAF_CEILING_PS)}]]
+  set sram_added [ck_sram_delays $sram_leads $::env(ITM_ECO_SRAM_LEAD_PS) $::env(ITM_ECO_SRAM_EARLY_PS)]
   note "clock: $late_moves late branches fed anew, $partition_pins partition clock pins buffered,\
-    $slow_splits slow leaves split, $added delay buffers added, $removed taken off"
+    $slow_splits slow leaves split, $added delay buffers added, $removed taken off,\
+    $leaf_added delay buffers ahead of early leaves, $sram_added ahead of SRAM clock pins"
   ck_report after [ck_tap_registers]
 }
 
