@@ -282,13 +282,20 @@ top-route: $(TOP_WORK)/stamps/route.done
 #   300 ps to 332 ps); a port register's leaf more than ITM_ECO_PORT_EARLY_PS
 #   before the clk_core mean at SS is delayed in that session, and one more
 #   than ITM_ECO_PORT_EARLY_FF_PS before it at FF in the FF hold session
-#   (sign-off's port-skew limit is 55.5 ps).
+#   (sign-off's port-skew limit is 55.5 ps). ITM_ECO_LEAF_FLOOR_PS and
+#   ITM_ECO_LEAF_CEILING_PS bound the registers around the target (early
+#   leaves delayed), ITM_ECO_SRAM_LEAD_PS and ITM_ECO_SRAM_EARLY_PS the SRAM
+#   clock pins' lead on their writers (eco_clock.tcl), and the ring and scan
+#   inputs' hold is repaired with ITM_ECO_PORT_HOLD_EXTRA_PS more margin
+#   (eco.tcl). The target of 555 ps was taken from the fourth structure's
+#   global route (top flops 483 to 592 ps, mean 550 ps, estimated): 40 ps
+#   below it and 30 ps above leave 95 ps for the registers and SRAM pins.
 TOP_ECO_SCRIPTS := flow/itm_top/eco.tcl flow/itm_top/eco_clock.tcl flow/itm_top/layer_rc.tcl \
 	flow/sdc/itm_top_func.sdc flow/sdc/itm_top_shift.sdc
 ECO_SETTINGS := ITM_ECO_CLOCK_TARGET_PS=555 ITM_ECO_CLOCK_TOLERANCE_PS=10 ITM_ECO_CLOCK_SLEW_PS=65 \
 	ITM_ECO_CLOCK_LATE_PS=30 ITM_ECO_LEAF_FLOOR_PS=40 ITM_ECO_LEAF_CEILING_PS=30 \
 	ITM_ECO_SRAM_LEAD_PS=20 ITM_ECO_SRAM_EARLY_PS=8 \
-	ITM_ECO_SLEW_PS=260 ITM_ECO_PORT_EARLY_PS=15 ITM_ECO_PORT_EARLY_FF_PS=45
+	ITM_ECO_SLEW_PS=260 ITM_ECO_PORT_EARLY_PS=15 ITM_ECO_PORT_EARLY_FF_PS=45 ITM_ECO_PORT_HOLD_EXTRA_PS=30
 ECO_RUN = $(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/itm_top/eco.tcl) ITM_NETS=$(TOP_RESULTS)/eco_nets.txt $(ECO_SETTINGS)
 ECO_CLOCK_STEPS := clock
 ECO_STEPS := slow_func fast_func fast_shift slow_shift slow_hold slow_setup

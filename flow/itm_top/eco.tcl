@@ -454,7 +454,21 @@ if {$step eq "clock"} {
       read_spef $::env(ITM_SPEF)
     }
   }
+  # The ring inputs (func) and the scan inputs (shift) are repaired with
+  # ITM_ECO_PORT_HOLD_EXTRA_PS more hold margin. Their budgets count from the
+  # register nearest the clock's mean arrival, and the flat check's mean
+  # takes in the partitions' registers, which the top's session sees only as
+  # views: on t14 the flat check read hold -3.3 ps at FF on ring_in_data
+  # into the ring head and -14.1 ps (SS) and -10.3 ps (FF) on scan_in in
+  # shift, where sign-off read +9.9 ps on the same layout (runs/checks_t14.txt).
+  # The tighter budget holds for this repair only and is set back after it.
+  set extra $::env(ITM_ECO_PORT_HOLD_EXTRA_PS)
+  set tightened [dict get {func {ring_clock ring_in_*} shift {scan_clock scan_in*}} $mode]
+  lassign $tightened clock_words port_pattern
+  set_input_delay {*}[set ::$clock_words] -min [expr {-$extra}] [get_ports $port_pattern]
+  note "$step: $port_pattern repaired with $extra ps more hold margin"
   repair_timing -hold -hold_margin $::env(ITM_ECO_HOLD_MARGIN) -verbose
+  set_input_delay {*}[set ::$clock_words] -min 0 [get_ports $port_pattern]
 }
 worst
 
