@@ -236,7 +236,11 @@ proc ck_sram_delays {leads lead early} {
     set inst [$block findInst $name]
     set pin [$inst findITerm clk]
     set net [$pin getNet]
+    # outside the macro, on the side of its clock pin (the west edge of an
+    # unmirrored bank, the east edge of a mirrored one); legalized later
     lassign [$pin getAvgXY] found x y
+    set box [$inst getBBox]
+    set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
     for {set i 0} {$i < $count} {incr i} {
       set delay_name [ck_free_name clock_eco_sram]
       set delay [odb::dbInst_create $block $master $delay_name]
@@ -244,7 +248,7 @@ proc ck_sram_delays {leads lead early} {
       set net [odb::dbNet_create $block ${delay_name}_net]
       $net setSigType CLOCK
       [$delay findITerm Y] connect $net
-      $delay setLocation [expr {$x + 1080 * $i}] [expr {max(0, $y - 1620)}]
+      $delay setLocation [expr {$x + $outward * 2160 * ($i + 2) - ($outward < 0 ? 1080 : 0)}] [expr {max(0, $y - 1620)}]
       $delay setPlacementStatus PLACED
       incr added
     }
