@@ -290,6 +290,17 @@ puts "post_cts: $untouched MAC input nets left to sign-off's hold check"
 # case is lifted for the repair_design of the common script, as for scan_en.
 unset_case_analysis [get_ports test_mode]
 
-source $::env(ITM_FLOW)/scripts/post_cts.tcl
+# The common script ends with detailed placement and global_connect. On the
+# head's netlist (clock4-head) its detailed placement failed with DPL-0036 on
+# three buffers that the repairs put where no row lies within the default
+# window (500 sites, 100 rows); they are placed again within 150 um.
+if {[catch {source $::env(ITM_FLOW)/scripts/post_cts.tcl} message]} {
+  if {![string match *DPL-0036* $message]} {
+    error $message
+  }
+  puts "post_cts: detailed placement failed ($message), again within 150 um"
+  detailed_placement -max_displacement {150 150}
+  global_connect
+}
 
 source $::env(ITM_FLOW)/itm_top/divided_align.tcl
