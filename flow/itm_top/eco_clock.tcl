@@ -737,6 +737,18 @@ proc ck_leaf_floor {floor ceiling} {
       dict lappend leaves [$leaf getName] [ck_arrival $iterm]
     }
   }
+  # Only true leaves, whose loads are all register clock pins: in run t15c a
+  # split copy of a level-2 buffer that drove four leaves and one register
+  # took three delay buffers for its register, and its four leaves one more
+  # each, which put 75 registers at 628 to 632 ps (routed).
+  dict for {name arrivals} $leaves {
+    foreach iterm [[[[$block findInst $name] findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && !([[$iterm getMTerm] getName] eq "CLK" && [ck_is_register [$iterm getInst]])} {
+        dict unset leaves $name
+        break
+      }
+    }
+  }
   dict for {name arrivals} $leaves {
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set latest [tcl::mathfunc::max {*}$arrivals]
@@ -763,10 +775,6 @@ proc ck_main {target tolerance slew_limit_arg late_limit} {
   set block [ord::get_db_block]
   set taps [ck_tap_registers]
   ck_report before $taps
-  # SRAM leads on the routed wires, before any edit; the tap balance below
-  # moves a data bank's pin with its registers, since both hang below the
-  # same gate tap
-  set sram_leads [ck_sram_leads]
 
   # 1. late branches: leaf buffers (drivers of register clock pins) below each tap
   set late_moves 0
@@ -820,7 +828,16 @@ proc ck_main {target tolerance slew_limit_arg late_limit} {
       continue
     }
     if {$gap > 0} {
-      set count [expr {max(1, round($gap / $delay_step))}]
+      # no more delay than keeps the tap's latest register under the
+      # ceiling: in run t15c spine_4's mean asked for one buffer and its tail
+      # went from 579 to 600 ps (routed)
+      set latest [tcl::mathfunc::max {*}[lmap iterm [dict get $taps $tap] {ck_arrival $iterm}]]
+      set ceiling [expr {$target + $::env(ITM_ECO_LEAF_CEILING_PS)}]
+      set count [expr {min(round($gap / $delay_step), int(floor(($ceiling - $latest) / $delay_step)))}]
+      if {$count < 1} {
+        note [format "clock: %-22s mean %6.1f ps, latest %6.1f ps, no delay added under the ceiling" $tap $mean $latest]
+        continue
+      }
       ck_add_delays $buffer $count
       incr added $count
       note [format "clock: %-22s mean %6.1f ps, %d delay buffers added (%.1f ps each)" $tap $mean $count $delay_step]
@@ -845,7 +862,10 @@ proc ck_main {target tolerance slew_limit_arg late_limit} {
   # 4. early leaves and SRAM pins
   set floor [expr {$target - $::env(ITM_ECO_LEAF_FLOOR_PS)}]
   set leaf_added [ck_leaf_floor $floor [expr {$target + $::env(ITM_ECO_LEAF_CEILING_PS)}]]
-  set sram_added [ck_sram_delays $sram_leads $::env(ITM_ECO_SRAM_LEAD_PS) $::env(ITM_ECO_SRAM_EARLY_PS)]
+  # SRAM leads after the edits above: in run t15c, leads read before them
+  # left data bank 6's pin 25 ps earlier once its gate tap lost a delay
+  # buffer, since its writers hang on other taps (478 ps routed)
+  set sram_added [ck_sram_delays [ck_sram_leads] $::env(ITM_ECO_SRAM_LEAD_PS) $::env(ITM_ECO_SRAM_EARLY_PS)]
   note "clock: $late_moves late branches fed anew, $partition_pins partition clock pins buffered,\
     $slow_splits slow leaves split, $added delay buffers added, $removed taken off,\
     $leaf_added delay buffers ahead of early leaves, $sram_added ahead of SRAM clock pins"
