@@ -42,25 +42,40 @@ folder (manifest naming t14 and a0cf4f2). The routed top is byte for byte
 the one that run t13e had made by hand from t13 in the working build, and
 sign-off's record check passes against the figures recorded from t13e.
 
-After release 1.0, main carries three changes that the released layouts do
-not have (1920a99, b124470, 06f6148): the simulation checks of most RTL
-files arm after 24 edges of reset, the partition's bench list runs
-`handshake`, and the bench's `banks` run ends with two seeded workloads.
-The first two change inputs of the synthesis stages (synthesis reads the
-same netlist), so `make signoff` at the present head rebuilds both levels,
-and until it has, sign-off's levels and record checks fail there. Only the
-benches, coverage, the mutant checks and the own simulations and proofs have
-been run on them (runs/checks_arming_r1.rst, runs/bench_port_r1.rst,
-runs/mutant_alloc_r2.rst). Main also carries the data gates' trials of
-runs/gated_tree_r1.rst (scripted trees of two levels, a gate for each clump
-of a bank's registers, ICGx8DC gates), judged at the tree stage and global
-route from t13's placement on estimated wires: they cut the gated branch
-from up to 296 ps (t13 at global route) to 64 to 106 ps. They sit behind make variables whose
-defaults give the released flow, and no trial was routed in detail. `make
-signoff` now also runs the divider start on the routed netlists (`make
-sim-divider-netlist`). A rebuild of both levels from an empty build folder
-took 5 h 45 min in t13 with three ECO phases; with the fourth it should take
-about 6 h 40 min at 7 threads (t13's stages plus the close phase, about 55 min in t14).
+After release 1.0, main no longer builds the released layouts. Its
+flow is the fourth clock structure (below), and its RTL carries simulation
+checks that arm after 24 edges of reset (1920a99), which change the
+partition's synthesized cell mapping, so `make signoff` at the present head
+rebuilds both levels, and until it has, sign-off's levels and record checks
+fail there. The release is tagged `release-1.0` (a0cf4f2). Also after the
+release: the partition's bench list runs `handshake` (b124470); the bench
+counts the cells in use in each data bank and holds every bank choice to the
+allocator's preference rule, which catches the allocator's count mutant in 9
+of 12 runs (d6cdded, runs/mutant_alloc_r3.rst); stage hashes name their
+inputs relative to the checkout, so a build folder copied to another
+checkout is reused (e279e80); the ECO's routing rounds reroute the nets of
+violations the router leaves (d04a89c); and `make signoff` runs the divider
+start on the routed netlists too. Only benches, coverage, the mutant checks
+and the own simulations and proofs have been run on main's RTL.
+
+The fourth clock structure (runs/clock_structure4_r1.rst, estimated: slow
+corner, SRAMs with a typical view, partitions at their pin plus 202 ps):
+trial E's gated trees at the tree stage (runs/gated_tree_r1.rst), and an ECO
+clock phase that balances every register tap, the gated ones too, to 555 ps,
+raises early leaves to a floor and holds the SRAM clock pins about 20 ps
+ahead of their writers. Run t15c (`make signoff` on the release's RTL, in a
+copy of t14's build folder) routed it: after global routing no top flop lay
+over 595 ps and the skew was 124.7 ps. Its clock phase's first edits put
+152 registers below one tap at up to 631.7 ps (skew 153.4 ps), from a
+delay step that took a split level-2 buffer for a leaf. With that corrected
+(acd1919), the same clock phase run alone from t15c's routed database
+(t15c-x) gave top flops of 506.0 to 588.1 ps and a skew of 85.1 ps on
+extracted wires, the first routed clock inside both limits. It has not yet
+gone through the ECO's repair phases, sign-off or the flat check. The head's
+netlist with this structure stopped at the tree stage with DPL-0036, now
+answered by a second placement within 150 um (d202f07). A full `make
+signoff` at the head takes about 6 h 40 min at 7 threads (t13's stages plus
+the fourth ECO phase).
 
 | Level | Verdict (t14) | Setup at SS | Hold | Power at TT | IR drop |
 |---|---|---|---|---|---|
@@ -166,7 +181,7 @@ Closed:
 Open, each in signoff/pending with its figure:
 
 - The top's setup margin is +2.0 ps at SS (t14). Each phase of the ECO ends with sessions that time the nets they reroute on placement estimates, and in t12 and t13 the final route moved setup by 17 to 34 ps from what the last session read; the fourth phase rerouted 19 nets and kept it positive, but a change anywhere upstream can bring the gap back (runs/flow_t13.rst, runs/flow_t14.rst).
-- Clock insertion (t14, as t13 and t13e): clk_core flops up to 676.4 ps against 595 and clk_core skew 225.6 ps across the hierarchy (data bank 4's clock pin at 450.8 ps; the partitions' registers at 508 to 532 ps). 1,850 of the top's 8,232 clk_core registers lie over 595 ps: all registers behind five of the eight write-data gates, where the trunk reaches the spine hubs at 345 ps and a gate with its 3-level tree adds 231 ps, and the tails of every other unit above the ECO's tap target of 575 ps (runs/clock_insertion_t13e_cause.rst). Three structures have missed it (the tree builder's tree in t8, our trunk balanced at the tree stage in t11, the same trunk balanced again by the ECO in t12 to t14). A fourth needs a faster trunk, shorter gated branches and a lower register target, which takes up to 30 ps from the partition-to-top paths (worst +17.7 ps at SS in flat timing).
+- Clock insertion (t14, as t13 and t13e): clk_core flops up to 676.4 ps against 595 and clk_core skew 225.6 ps across the hierarchy (data bank 4's clock pin at 450.8 ps; the partitions' registers at 508 to 532 ps). 1,850 of the top's 8,232 clk_core registers lie over 595 ps: all registers behind five of the eight write-data gates, where the trunk reaches the spine hubs at 345 ps and a gate with its 3-level tree adds 231 ps, and the tails of every other unit above the ECO's tap target of 575 ps (runs/clock_insertion_t13e_cause.rst). Three structures have missed it (the tree builder's tree in t8, our trunk balanced at the tree stage in t11, the same trunk balanced again by the ECO in t12 to t14). A fourth structure (trial E's gated trees, every tap balanced to 555 ps, early leaves raised to a floor, SRAM pins held about 20 ps ahead of their writers) gave top flops of 506.0 to 588.1 ps and a skew of 85.1 ps after the ECO's clock phase on t15c's routed database (t15c-x, extracted wires, partitions at their pin plus 202 ps; runs/clock_structure4_r1.rst), but has not been through the repair phases, sign-off or the flat check, and its lower target takes up to 30 ps from the partition-to-top paths.
 - Flat timing (t14, as t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/checks_t14.txt, runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
 - The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
