@@ -427,6 +427,28 @@ and from the routed and extracted layout from p4 on.
      - 
      - 
      - divider_netlist_t14.rst (DIVIDER PASS at every seed; the bad copy fails every seed)
+   * - t15c
+     - top
+     - make signoff (RUN_NAME=t15c) on the release's RTL in a copy of t14's build folder, the fourth clock structure; top's placement, tree, route and ECO rerun
+     - +0.1 global route (repaired, estimated); -65.3 routed before the ECO
+     -
+     - -1.8 global route
+     - none
+     - 1 (M4 spacing at data bank 3) after routing
+     - 53,348
+     -
+     - clock_structure4_r1.rst, clock_groups_t15c.txt (top flops 534.3 to 631.7 ps after the clock phase, 152 over 595 ps)
+   * - t15c-x
+     - top
+     - the ECO's clock phase alone with the corrected edits (acd1919), from t15c's routed database, in a work folder of its own
+     - -59.0 (extracted, before repair)
+     -
+     - +7.5
+     -
+     - 1 (the same) after the phase's routing
+     - 53,348
+     -
+     - clock_structure4_r1.rst, clock_groups_t15c.txt (top flops 506.0 to 588.1 ps, skew 85.1 ps, estimated)
    * - bench r1
      - top bench
      - 11 runs
@@ -548,6 +570,17 @@ and from the routed and extracted layout from p4 on.
      -
      - mutant caught from the check's start; top 27 of 30 and 20 of 20; from run seeds 1 to 20 caught 2 and 3 times
      - mutant_alloc_r2.rst
+   * - mutant alloc r3
+     - top bench
+     - a scoreboard of cells in use per data bank, from the data SRAM models, holding every bank choice to the preference rule; the real RTL in the 12 runs at 60 starts; the count mutant and two others
+     -
+     -
+     -
+     -
+     -
+     -
+     - real RTL 718 of 720 (the two misses are the strict item); bank-6 mutant fails 9 of 12 runs, banks from all 60 starts; mutant check 27 of 30 and 20 of 20
+     - mutant_alloc_r3.rst
 
 Own checks, each seen to fail once on a bad input:
 
