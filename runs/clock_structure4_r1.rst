@@ -147,4 +147,33 @@ What this does not show
 Run t15c after its clock phase
 ------------------------------
 
-(Filled in when its ECO, sign-off and own checks end.)
+t15c went on through the ECO's repair phases with its first clock edits
+(worst slacks as each session read them, before and after its repair; the
+sessions after the first of a phase time the rerouted nets on placement
+estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Sessions
+     - Cells added, nets rerouted
+     - Route
+   * - repair
+     - slow_func setup -63.7 to +0.3 ps; fast_func hold -30.5 to +10.0 ps
+       (2,396 cells); fast_shift -33.2 to +10.0 ps (778); slow_shift -30.7
+       to +18.7 ps; slow_hold -8.6 to +18.7 ps; slow_setup -49.3 to
+       +2.8 ps
+     - 3,224 cells, 6,685 nets
+     - 2,627 s, 0 violations (the M4 spacing violation at data bank 3 was
+       cleared here)
+   * - final
+     - slow_func -18.2 to +0.5 ps; fast_func hold +10.0 ps (37 cells);
+       fast_shift -4.6 to +10.0 ps (11); slow_shift, slow_hold, slow_setup
+       no change
+     - 53 cells, 142 nets
+     - running at this record's commit
+
+Its close phase, sign-off and own checks were still to run when this record
+was committed. Their figures will show how the repair phases fare with the
+lower target, but not the corrected clock, which t15c does not have.
