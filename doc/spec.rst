@@ -1083,11 +1083,26 @@ Registers that the placer puts in the partitions' column get taps of their
 own, one for each quarter of the MAC strip west of the partitions and one for
 each gap between them (in run t10 about 550 of the link controller's spill
 queue sat there).
-Each data gate is moved to the centre of its registers, upsized to ICGx4 (an
-ICGx1 drove its tree's BUFx24 root with a 108 ps slew), and gets a tap beside
-it from the nearest spine hub. Trunk buffers are SLVT. Long trunk nets get
+Each data gate is moved to the centre of its registers, upsized (an ICGx1
+drove its tree's BUFx24 root with a 108 ps slew), and gets a tap beside it
+from the nearest spine hub. Trunk buffers are SLVT. Long trunk nets get
 repeaters from the same 100 um rule as the tree's nets. Below the taps the
 tree builder clusters up to 20 registers within 40 um.
+
+Release 1.0 (run t14) has ICGx4 data gates with the tree builder's trees
+below them and their balancing delay between tap and gate. The fourth clock
+structure, main's flow since (runs/clock_structure4_r1.rst), has ICGx8DC
+gates, and its trees below them are scripted in two levels
+(``flow/itm_top/gate_tree.tcl``): a gate's registers are cut by height into
+leaves of at most 24, early at gaps over 10 um, each with a buffer at its
+centre, and consecutive leaves into branches no taller than 60 um, each with
+a buffer at its leaves' centre. Every branch after the first gets a copy of
+the gate beside it, on the gate's clock, enable and test enable, so that the
+wire between two clumps of a bank's registers lies ahead of the gates, and
+the balancing delay sits ahead of the gate's tap. A data bank's clock pin
+hangs on the clock input of the copy nearest it. From t13's placement the
+gated branches came at 64 to 106 ps at global route, within 6 ps of the tree
+stage, against 133 to 296 ps before (runs/gated_tree_r1.rst, estimated).
 
 After the tree every tap and every data gate is measured (mean register
 arrival, slow corner, estimated wires, a partition's registers counted as its
@@ -1197,7 +1212,16 @@ pins read 73 to 107 ps; on its database the split took them from 108 to
 each register tap's mean register arrival is brought to
 575 ps (+/- 12 ps; slow corner, late arrival with the derate, 20 ps inside
 the 595 ps insertion limit) by adding delay buffers ahead of the tap or
-taking off those that the tree stage put there. The tree stage balanced the
+taking off those that the tree stage put there. In the fourth structure the
+target is 555 ps (+/- 10 ps) and the registers behind a data gate count for
+the gate's tap; no delay is added that would put a tap's latest register
+over 585 ps; after the balance, a leaf buffer whose loads are all register
+clock pins and whose earliest register lies under 515 ps gets delay buffers
+ahead of it, short of putting its latest register over 585 ps; and an SRAM
+clock pin that leads the earliest register of its hold paths by more than
+28 ps gets delay buffers of its own, to about 20 ps. The 40 ps lead of the
+latency plan is shortened to 20 ps there, because the SRAM pins count in the
+clk_core skew, and hold repair covers the rest of the SRAMs' 50 ps hold. The tree stage balanced the
 taps on estimated wires; on run t11's routed wires their means came at 480 to
 612 ps. Its nets are routed before the second phase, which first splits again any
 leaf that the new routes left over 65 ps of slew (a register clock pin over
