@@ -1022,7 +1022,12 @@ each of about 2,460 SRAM inputs misses hold by about 20 ps (55 + 8 against
 about 40 ps), and with it each has about 17 ps of slack. Paths into the SRAMs
 lose the same 40 ps of setup, and read paths gain it. We take the SRAM clock
 pins off the macro tree and hang them on the register tree at the planned
-offset.
+offset. The fourth clock structure holds them about 20 ps ahead of their
+writers instead (Clock tree implementation), since the SRAM pins count in
+the 100 ps clk_core skew; each SRAM input then misses hold by about 3 ps at
+FF before repair (55 + 8 against about 40 + 20 ps), which the ECO's hold
+sessions repair, as they already did for the link banks, whose pins came
+after some of their writers in t14.
 
 clk_ring has no insertion limit. Its flops are few and spread along the
 partition column, and its skew is held to 100 ps like every other domain. In
