@@ -1027,7 +1027,7 @@ writers instead (Clock tree implementation), since the SRAM pins count in
 the 100 ps clk_core skew; each SRAM input then misses hold by about 3 ps at
 FF before repair (55 + 8 against about 40 + 20 ps), which the ECO's hold
 sessions repair, as they already did for the link banks, whose pins came
-after some of their writers in t14.
+after some of their writers in t14's routed database before its ECO (up to 39 ps, read by the ECO's SRAM-lead procedure).
 
 clk_ring has no insertion limit. Its flops are few and spread along the
 partition column, and its skew is held to 100 ps like every other domain. In
