@@ -142,7 +142,11 @@ What this does not show
 - The head's netlist (main's RTL) has not been routed with this structure:
   its tree stage stopped with DPL-0036 on three repair buffers out of the
   default placement window, which d202f07 answers by placing them again
-  within 150 um; its route was running when this record was written.
+  within 150 um. With it the head's top was treed and routed at 7 threads;
+  detailed routing left two M4 spacing violations where nets pass the top
+  edge of data banks 2 and 3 (y = 200.54 um, as t15c's one at bank 3),
+  which the ECO's routing rounds now reroute (d04a89c). Its ECO has not
+  run.
 
 Run t15c after its clock phase
 ------------------------------

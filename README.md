@@ -73,7 +73,10 @@ delay step that took a split level-2 buffer for a leaf. With that corrected
 extracted wires, the first routed clock inside both limits. It has not yet
 gone through the ECO's repair phases, sign-off or the flat check. The head's
 netlist with this structure stopped at the tree stage with DPL-0036, now
-answered by a second placement within 150 um (d202f07). A full `make
+answered by a second placement within 150 um (d202f07); with it the head's
+top was treed and routed (two M4 spacing violations left beside data banks 2
+and 3, which the ECO's routing rounds now reroute, d04a89c), but its ECO has
+not run. A full `make
 signoff` at the head takes about 6 h 40 min at 7 threads (t13's stages plus
 the fourth ECO phase).
 
