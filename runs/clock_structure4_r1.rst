@@ -176,8 +176,17 @@ estimates):
        fast_shift -4.6 to +10.0 ps (11); slow_shift, slow_hold, slow_setup
        no change
      - 53 cells, 142 nets
-     - running at this record's commit
+     - routed
+   * - close
+     - slow_func -14.7 to +0.4 ps (40 nets resized); every other session
+       no change (hold +10.0 ps at FF, +19.0 ps at SS)
+     - 0 cells, 40 nets
+     - stopped
 
-Its close phase, sign-off and own checks were still to run when this record
-was committed. Their figures will show how the repair phases fare with the
-lower target, but not the corrected clock, which t15c does not have.
+The run was stopped with the session, while the close phase routed its 40
+nets, so t15c has no final database, no sign-off and no own checks. Its
+setup on extracted wires came at -63.7, -18.2 and -14.7 ps at the start of
+the repair, final and close phases, where t13's first sessions of its repair
+and final phases read -74.5 and -26.1 ps and its sign-off -15.4 ps before the
+close phase existed (runs/flow_t13.rst), so the lower target did not make
+setup closure harder than in t13, as far as t15c ran.
