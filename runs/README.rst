@@ -429,7 +429,7 @@ and from the routed and extracted layout from p4 on.
      - divider_netlist_t14.rst (DIVIDER PASS at every seed; the bad copy fails every seed)
    * - t15c
      - top
-     - make signoff (RUN_NAME=t15c) on the release's RTL in a copy of t14's build folder, the fourth clock structure; top's placement, tree, route and ECO rerun
+     - make signoff (RUN_NAME=t15c) on the release's RTL in a copy of t14's build folder, the fourth clock structure; top's placement, tree, route and ECO to its close phase, stopped with the session (no sign-off)
      - +0.1 global route (repaired, estimated); -65.3 routed before the ECO
      -
      - -1.8 global route

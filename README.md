@@ -67,7 +67,9 @@ ahead of their writers. Run t15c (`make signoff` on the release's RTL, in a
 copy of t14's build folder) routed it: after global routing no top flop lay
 over 595 ps and the skew was 124.7 ps. Its clock phase's first edits put
 152 registers below one tap at up to 631.7 ps (skew 153.4 ps), from a
-delay step that took a split level-2 buffer for a leaf. With that corrected
+delay step that took a split level-2 buffer for a leaf; its repair phases
+took setup on extracted wires from -63.7 to -14.7 ps before the close phase,
+which was stopped with the session. With that corrected
 (acd1919), the same clock phase run alone from t15c's routed database
 (t15c-x) gave top flops of 506.0 to 588.1 ps and a skew of 85.1 ps on
 extracted wires, the first routed clock inside both limits. It has not yet
