@@ -181,7 +181,7 @@ Closed:
 - The partition's timing views corrected (DR-29): `write_timing_model`'s nominal pin checks are timed again from the partition's own paths with the derate, over slew budgets of 80 ps (data) and 100 ps (clock) that the views state as `max_transition`; against t11h's flat timing every pin group's setup reads pessimistic or within 2.2 ps. The top's hand-off Liberty gets the same correction on `egr_credit` and the ring inputs. `make test-view-constraints` (in CI) checks the Liberty edits and their refusals, and failed on a copy that kept the model's values. `make signoff` builds the hand-off folder at its end (t13, t14).
 - After the release (1920a99), assertions of every unit arm after 24 core edges of reset (random start 14 passes; 478 of 480 runs at random starts 1 to 40, the misses being the strict item; runs/checks_arming_r1.rst). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan.
-- CI (`bash .ci/run`) passes from a clean checkout with an empty environment and HOME: at a0cf4f2, the release commit (19 steps, about 25 min, beside t14's ECO), at 3754810, with the changes after the release (19 steps, 21 min 39 s), and at de38e8a, with the fourth clock structure's flow and the bench's bank scoreboard (19 steps, about 26 min, beside two flow runs). Later commits change the README and records only.
+- CI (`bash .ci/run`) passes from a clean checkout with an empty environment and HOME: at a0cf4f2, the release commit (19 steps, about 25 min, beside t14's ECO), at 3754810, with the changes after the release (19 steps, 21 min 39 s), and at de38e8a, with the fourth clock structure's flow and the bench's bank scoreboard (19 steps, about 26 min, beside two flow runs). Later commits change documents and records only (the specification's sources pass `scripts/check_rst.py doc`).
 
 Open, each in signoff/pending with its figure:
 
