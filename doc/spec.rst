@@ -922,7 +922,10 @@ core reset clears.
   in silicon, where hold is met, and the new one in RTL simulation. The
   partitions' clk_half reset registers therefore rise at edge 27 in silicon
   and at edge 25 in RTL simulation, and the top's ``free_cells`` register
-  leaves reset one clk_half cycle later in silicon too. The partitions' clk_qtr
+  leaves reset one clk_half cycle later in silicon too. The flat timing check
+  times every path from the top's reset registers to a clk_half register and
+  requires hold against the launch edge and setup from the core edge before,
+  which shows the silicon side on the routed netlists. The partitions' clk_qtr
   reset registers rise at edge 27 in both.
 * Pipelines. The write lanes, responses, link writes, refills and egress are
   all on clk_core and at most 6 stages deep. Their valid flops are reset in

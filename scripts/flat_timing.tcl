@@ -378,6 +378,69 @@ if {$view eq "flat"} {
     }
   }
   flush $summary
+
+  # Core reset release on clk_half (specification, Core reset, Release on
+  # clk_half): the top's reset registers release at a core edge that is also
+  # a clk_half edge. Silicon takes the old value there when every path from
+  # them to a clk_half register meets hold against that same edge, and the
+  # new value one clk_half cycle later when setup is met two core cycles on.
+  # Judged in func mode, in which the reset acts.
+  if {$mode eq "func" && $ratio_ready} {
+    set reset_cells {}
+    foreach cell [all_registers -cells] {
+      if {[regexp {^u_clk_rst\.(core|port)_reset_n} [get_full_name $cell]]} {
+        lappend reset_cells $cell
+      }
+    }
+    # Synthesis merges the RTL's four equal port_reset_n copies into one
+    # register, so that core_reset_n and port_reset_n[0] are found.
+    puts $summary "\nCore reset release on clk_half ($corner): [llength $reset_cells] reset registers ([join [lsort [lmap cell $reset_cells {get_full_name $cell}]] {, }])"
+    if {![llength $reset_cells]} {
+      lappend problems "reset release: no reset register of the top found"
+    }
+    # Setup is timed from the core edge before the clk_half edge, one core
+    # period, which is stricter than the two core periods the release edge has.
+    set core_period [get_property [get_clocks clk_core] period]
+    foreach delay $delays {
+      set check [dict get {max setup min hold} $delay]
+      set expected [format %.0f [expr {$check eq "hold" ? 0 : $core_period}]]
+      set text [capture {
+        report_checks -from $reset_cells -to [get_clocks clk_half] -path_delay $delay \
+          -group_path_count 1000 -endpoint_path_count 1 -format full -digits 1
+      }]
+      set found [edge_groups $text]
+      set ends {}
+      foreach end [regexp -all -inline {Endpoint: \S+} $text] {
+        set name [lindex $end 1]
+        lappend ends [expr {[regexp {^(u_port\d+)/rst_half_n} $name -> instance] ? $instance : $name}]
+      }
+      set partitions_reached [lsort -unique [lsearch -all -inline -regexp $ends {^u_port\d+$}]]
+      puts $summary "$check: [llength $ends] clk_half endpoints, rst_half_n in [llength $partitions_reached] partitions"
+      if {[llength $partitions_reached] != 4} {
+        lappend problems "reset release $check: rst_half_n reached in [llength $partitions_reached] partitions"
+      }
+      dict for {key value} $found {
+        lassign $key start_level end_level pair
+        lassign $value count worst
+        if {![regexp {^\S+ (\S+) \S+ -> \S+ (\S+) } $pair -> launch_time capture_time]} {
+          lappend problems "reset release $check: no edge pair in {$pair}"
+          continue
+        }
+        set separation [format %.0f [expr {$capture_time - $launch_time}]]
+        puts $summary "$check $start_level $end_level {$pair} $count $worst $separation $expected"
+        if {$separation ne $expected} {
+          lappend problems "reset release $check: edge separation $separation ps, expected $expected"
+        }
+        if {$worst < 0} {
+          lappend problems "reset release $check at $worst ps"
+        }
+      }
+      if {![dict size $found]} {
+        lappend problems "reset release $check: no path to a clk_half register"
+      }
+    }
+    flush $summary
+  }
 }
 
 # Paths through the partition pins, by pin group and clock pair, for the

@@ -180,6 +180,7 @@ Closed:
 - Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, seen to fail on a wrong input, and built by `make signoff` from a clean checkout in t13 (doc/integration.rst, runs/pin_latency_t13.txt).
 - The partition's timing views corrected (DR-29): `write_timing_model`'s nominal pin checks are timed again from the partition's own paths with the derate, over slew budgets of 80 ps (data) and 100 ps (clock) that the views state as `max_transition`; against t11h's flat timing every pin group's setup reads pessimistic or within 2.2 ps. The top's hand-off Liberty gets the same correction on `egr_credit` and the ring inputs. `make test-view-constraints` (in CI) checks the Liberty edits and their refusals, and failed on a copy that kept the model's values. `make signoff` builds the hand-off folder at its end (t13, t14).
 - After the release (1920a99), assertions of every unit arm after 24 core edges of reset (random start 14 passes; 478 of 480 runs at random starts 1 to 40, the misses being the strict item; runs/checks_arming_r1.rst). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
+- The core reset's release on clk_half (the specification, Core reset, Release on clk_half): the flat timing check now times every path from the top's reset registers to a clk_half register, and on release t14's routed netlists hold is met against the release edge itself (+96.0 ps at FF into the four partitions' `rst_half_n`, +228.1 ps into the top's `free_cells`) and setup from the core edge before (+194.9 ps at SS), so silicon takes the release one clk_half cycle after RTL simulation does, as the specification states; seen to fail with 300 ps of added hold uncertainty (runs/rst_half_release_r1.rst). Found on the way: synthesis merges the four `port_reset_n` and the four `port_div_start` copies of `rtl/top_clk_rst.sv` into one register each, although its comment says `(* keep *)` prevents it; their timing is met, and the RTL is left as it is.
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan.
 - CI (`bash .ci/run`) passes from a clean checkout with an empty environment and HOME: at a0cf4f2, the release commit (19 steps, about 25 min, beside t14's ECO), at 3754810, with the changes after the release (19 steps, 21 min 39 s), and at de38e8a, with the fourth clock structure's flow and the bench's bank scoreboard (19 steps, about 26 min, beside two flow runs). Later commits change documents and records only (the specification's sources pass `scripts/check_rst.py doc`).
 
