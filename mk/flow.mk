@@ -269,8 +269,8 @@ top-route: $(TOP_WORK)/stamps/route.done
 # the third's routes (in run t13 the third's last session read setup +2.0 ps
 # on estimates of the 21 nets it resized, and the routed database -15.4 ps;
 # run t13e, this phase by hand on t13's database). Each phase ends with the
-# detailed routing of the nets it changed (in a new session after DRT-1231,
-# three at most). Fill,
+# detailed routing of the nets it changed (in a new session after DRT-1231
+# or, in the first two, after violations; six at most). Fill,
 # the final report and GDS follow. It replaces the top's 5_route.odb and
 # 6_final files, and make signoff runs it after the top's route.
 #   ECO_CLOCK_SETTINGS: the register taps' target mean and tolerance, the clock
@@ -323,7 +323,7 @@ $(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
 				ITM_ODB=$$last ITM_OUT=$(TOP_RESULTS)/5_eco_$${phase}_$$step.odb || exit 1; \
 			last=$(TOP_RESULTS)/5_eco_$${phase}_$$step.odb; \
 		done; \
-		for round in 1 2 3; do \
+		for round in 1 2 3 4 5 6; do \
 			$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route_$${phase}_$$round ITM_ECO_STEP=route \
 				ITM_ECO_DRC=$(TOP_REPORTS)/eco_drc_$$phase.rpt ITM_ODB=$$last \
 				ITM_RETRY=$(TOP_RESULTS)/5_eco_route_$${phase}_$$round.odb ITM_OUT=$$out && break; \

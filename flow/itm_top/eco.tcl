@@ -94,7 +94,13 @@ if {$step eq "route"} {
   # A net that the ECO left alone can stop the router with DRT-1231 (a pin
   # without access point). Its wires are taken off as well, and the database
   # goes to a new session through ITM_RETRY: run again in the same session,
-  # the router on run t8 stopped working on its last 1,004 violations.
+  # the router on run t8 stopped working on its last 1,004 violations. Such a
+  # stop comes in the router's pin access, a few minutes into a round, at a
+  # different scan-enable pin each time (t15c, t16), and may come in any of
+  # the six rounds but the last. In run t16 it came in the third round of the
+  # clock phase, which was then the last, and stopped the ECO.
+  regexp {_([0-9]+)\.odb$} $::env(ITM_RETRY) -> round
+  set last_round 6
   file delete $::env(ITM_ECO_DRC)
   set route_args [list -output_drc $::env(ITM_ECO_DRC) -verbose 1 -drc_report_iter_step 5 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
@@ -122,8 +128,8 @@ if {$step eq "route"} {
         }
       }
     }
-    if {![llength $stuck]} {
-      error "eco: detailed_route stopped: $message"
+    if {![llength $stuck] || $round >= $last_round} {
+      error "eco: detailed_route stopped in round $round: $message"
     }
     foreach net $stuck {
       if {[$net getWire] ne "NULL"} {
@@ -142,12 +148,12 @@ if {$step eq "route"} {
 
   # Violations that the router leaves: the wires of the nets it names are
   # taken off and the database goes to a new session through ITM_RETRY, as
-  # after DRT-1231, in the first two of the three rounds. In the fourth clock
+  # after DRT-1231, in the first two rounds. In the fourth clock
   # structure's first run (t15c) one M4 spacing violation between data bank
   # 3's macro and g_data[5]'s read_data[40] was left by the main route and by
-  # every round of the ECO's clock phase. In the last round the violations
-  # stay, and sign-off's DRC reports them.
-  regexp {_([0-9]+)\.odb$} $::env(ITM_RETRY) -> round
+  # every round of the ECO's clock phase, and cleared by its repair phase's
+  # route. From the third round on the violations stay, for the next phase's
+  # route to clear or, after the last phase, for sign-off's DRC to report.
   if {$violations && $round < 3} {
     set violating {}
     foreach line [split [exec cat $::env(ITM_ECO_DRC)] \n] {
