@@ -269,8 +269,8 @@ top-route: $(TOP_WORK)/stamps/route.done
 # the third's routes (in run t13 the third's last session read setup +2.0 ps
 # on estimates of the 21 nets it resized, and the routed database -15.4 ps;
 # run t13e, this phase by hand on t13's database). Each phase ends with the
-# detailed routing of the nets it changed (in a new session after DRT-1231
-# or, in the first two, after violations; six at most). Fill,
+# detailed routing of the nets it changed (in a new session after DRT-1231,
+# and in the close phase after violations in the first two; six at most). Fill,
 # the final report and GDS follow. It replaces the top's 5_route.odb and
 # 6_final files, and make signoff runs it after the top's route.
 #   ECO_CLOCK_SETTINGS: the register taps' target mean and tolerance, the clock

@@ -99,7 +99,9 @@ if {$step eq "route"} {
   # different scan-enable pin each time (t15c, t16), and may come in any of
   # the six rounds but the last. In run t16 it came in the third round of the
   # clock phase, which was then the last, and stopped the ECO.
-  regexp {_([0-9]+)\.odb$} $::env(ITM_RETRY) -> round
+  if {![regexp {_eco_route_([a-z]+)_([0-9]+)\.odb$} $::env(ITM_RETRY) -> phase round]} {
+    error "eco: no phase and round in ITM_RETRY $::env(ITM_RETRY)"
+  }
   set last_round 6
   file delete $::env(ITM_ECO_DRC)
   set route_args [list -output_drc $::env(ITM_ECO_DRC) -verbose 1 -drc_report_iter_step 5 \
@@ -146,15 +148,18 @@ if {$step eq "route"} {
   }
   note "route: detailed route [expr {[clock seconds] - $block_time}] s, $violations violations"
 
-  # Violations that the router leaves: the wires of the nets it names are
-  # taken off and the database goes to a new session through ITM_RETRY, as
-  # after DRT-1231, in the first two rounds. In the fourth clock
-  # structure's first run (t15c) one M4 spacing violation between data bank
-  # 3's macro and g_data[5]'s read_data[40] was left by the main route and by
-  # every round of the ECO's clock phase, and cleared by its repair phase's
-  # route. From the third round on the violations stay, for the next phase's
-  # route to clear or, after the last phase, for sign-off's DRC to report.
-  if {$violations && $round < 3} {
+  # Violations that the router leaves after the last phase (close): the
+  # wires of the nets it names are taken off and the database goes to a new
+  # session through ITM_RETRY, as after DRT-1231, in the first two rounds;
+  # from the third round on they stay, and sign-off's DRC reports them. After
+  # an earlier phase they stay for the next phase's route, since a round
+  # costs a whole detailed route (about 40 minutes at 7 threads, whatever the
+  # number of nets) and had not cleared them: in the fourth clock structure's
+  # first run (t15c) one M4 spacing violation beside data bank 3 was left by
+  # the main route and every round of the clock phase and cleared by the
+  # repair phase's route; in t16 the clock phase's rounds 2 and 4 each left
+  # one beside data bank 4 (g_data[4]'s read_data[9]).
+  if {$violations && $round < 3 && $phase eq "close"} {
     set violating {}
     foreach line [split [exec cat $::env(ITM_ECO_DRC)] \n] {
       if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
