@@ -337,10 +337,27 @@ proc eco_size_violators {} {
         continue
       }
       incr misses
-      set pin [get_pins $pin_name]
-      set slew [get_property $pin slew_max]
-      if {[get_property $pin direction] ne "output"} {
-        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        # A top-level output port (run t16's repair phase: egr_data[26]).
+        # get_nets takes no port, so its driver comes from the database.
+        set port [get_ports -quiet $pin_name]
+        set bterm [$block findBTerm $pin_name]
+        if {$port eq "" || $bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+          error "eco: violator $pin_name is neither a pin nor a connected port"
+        }
+        set slew [get_property $port slew_max]
+        set pin {}
+        foreach iterm [[$bterm getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          }
+        }
+      } else {
+        set slew [get_property $pin slew_max]
+        if {[get_property $pin direction] ne "output"} {
+          set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        }
       }
       if {[llength $pin] == 1} {
         set name [get_full_name $pin]
