@@ -449,6 +449,17 @@ and from the routed and extracted layout from p4 on.
      - 53,348
      -
      - clock_structure4_r1.rst, clock_groups_t15c.txt (top flops 506.0 to 588.1 ps, skew 85.1 ps, estimated)
+   * - t16
+     - both
+     - make signoff (RUN_NAME=t16) at main's head (4f7320b) on the head's partition and routed top; the ECO stopped in its clock phase's third routing round (DRT-1231) and in its repair phase's first session (an output port among the slew violators), each fixed and resumed by a session-local driver from the finished stage
+     - partition +18.0; top -58.6 after the clock phase (extracted)
+     -
+     - partition +8.8
+     -
+     - 1 after the clock phase (beside data bank 4), 0 after the repair phase
+     - 36,616 (partition)
+     -
+     - flow_t16.rst, eco_clock_t16.txt (top register taps 502.2 to 586.6 ps after the clock phase, estimated); in progress at this row
    * - bench r1
      - top bench
      - 11 runs

@@ -33,6 +33,22 @@ open items are listed under Closed and open and in signoff/pending.
 Figures below are from t14 unless another run is named; the records are
 runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 
+**Run t16 (main's head, the fourth clock structure) is in progress at this
+commit**, so its figures below are partial and from its logs
+(runs/flow_t16.rst). Its partition, rebuilt from the head's RTL, passes 27
+of sign-off's checks (setup +18.0 ps, hold +8.8 ps) and failed only the
+record check against the release's figures, which the record now takes
+from t16. The top's ECO clock phase put every top register tap within
+502.2 to 586.6 ps (under the 595 ps limit, extracted wires, estimated:
+SRAMs' typical view, partitions as views). The ECO stopped twice on faults
+of its own scripts, each fixed in a commit and resumed from the stage that
+had finished, by a session-local driver calling the ECO's sessions as make
+does: a DRT-1231 stop in the clock phase's third and last routing round
+(now six rounds; 85e6e52) and an output port among the slew violators
+(c58ce33). Violations are now rerouted in new rounds only after the ECO's
+last phase, since a round costs a whole detailed route of about 40 minutes
+(efcde49). t16 is therefore not one `make signoff` at one commit.
+
 Run t14 ran `make signoff` in the clean clone of run t13, pulled to a0cf4f2,
 at 7 threads. t13 had built both levels there from an empty build folder at
 ff45483 on a new machine, and no input of any stage up to the top's route
