@@ -55,7 +55,7 @@ corrected scripts of the commits below:
    * - Repair, final and close phases, from the clock phase's database
      - c58ce33 (a violating output port is sized through its driver;
        violations rerouted in new rounds only after the close phase)
-     - (running at this commit)
+     - below
 
 So t16 is not one ``make signoff`` at one commit: its clock phase ran
 rounds 1 to 3 under 4f7320b's routing rule and round 4 under 85e6e52's,
@@ -88,3 +88,43 @@ fails only ``record``: its wire length (191,296 um) is 2.7% over the figure
 recorded from the release's partition (186,326 um, limit 2%). The record
 now holds this run's figures (85e6e52), and the top's rows were taken out
 (3d4c927), so that this run records them.
+
+The repair phases
+-----------------
+
+Worst slacks as each session read them, before and after its repair (the
+first session of a phase reads the routed database's extracted wires; the
+later ones time the nets rerouted in the phase on placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Sessions
+     - Route
+   * - repair
+     - slow_func setup -57.6 to +0.4 ps (172 drivers sized or buffered for
+       slew, 68 cells); fast_func hold -25.7 to +10.0 ps (1,980 cells);
+       fast_shift -33.4 to +10.0 ps (474); slow_shift -28.4 to +10.7 ps;
+       slow_hold no change; slow_setup -189.7 to +0.3 ps (4 cells)
+     - 5,376 nets, 3,050 s, 0 violations (the one beside data bank 4
+       cleared)
+   * - final
+     - slow_func -72.7 to +0.1 ps; fast_func hold -4.2 to +10.0 ps (132
+       cells); fast_shift +5.4 to +10.0 ps (13); slow_setup -114.1 to
+       -4.9 ps
+     - 362 nets, 2,265 s, 0 violations
+   * - close
+     - slow_func -108.7 to -32.2 ps (19 cells resized; RSZ-0062); fast_func
+       hold +4.9 to +10.0 ps (3 cells); slow_setup -17.5 to +0.6 ps
+     - running at this commit
+
+Each phase's route took setup on the extracted wires well below what its
+last session had read on estimates: +0.3 to -72.7 ps (repair), -4.9 to
+-108.7 ps (final). The worst paths after the final route (read again from
+its database and the close phase's SPEF in a separate session) run from
+``u_free_list.bank_free`` registers under the west_3 tap in the north to
+``u_free_list.free_total`` registers under west_1 in the south: the sum of
+the eight banks' free counts, with 64 to 78 ps of wire on single nets, whose
+cells the ECO may size but not move. The repair in the close phase's first
+session stopped at -32.2 ps on six such endpoints.

@@ -47,7 +47,12 @@ does: a DRT-1231 stop in the clock phase's third and last routing round
 (now six rounds; 85e6e52) and an output port among the slew violators
 (c58ce33). Violations are now rerouted in new rounds only after the ECO's
 last phase, since a round costs a whole detailed route of about 40 minutes
-(efcde49). t16 is therefore not one `make signoff` at one commit.
+(efcde49). t16 is therefore not one `make signoff` at one commit. Each of
+the ECO's routes took setup well below its last session's estimate (to
+-72.7 ps after the repair phase, -108.7 ps after the final phase), on paths
+from the free list's per-bank counts in the north to `free_total` in the
+south, which the ECO can size but not move; the close phase's first session
+stopped at -32.2 ps there.
 
 Run t14 ran `make signoff` in the clean clone of run t13, pulled to a0cf4f2,
 at 7 threads. t13 had built both levels there from an empty build folder at
