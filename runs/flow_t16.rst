@@ -117,7 +117,7 @@ later ones time the nets rerouted in the phase on placement estimates):
    * - close
      - slow_func -108.7 to -32.2 ps (19 cells resized; RSZ-0062); fast_func
        hold +4.9 to +10.0 ps (3 cells); slow_setup -17.5 to +0.6 ps
-     - running at this commit
+     - 86 nets, 2,443 s, 0 violations
 
 Each phase's route took setup on the extracted wires well below what its
 last session had read on estimates: +0.3 to -72.7 ps (repair), -4.9 to
@@ -128,3 +128,63 @@ its database and the close phase's SPEF in a separate session) run from
 the eight banks' free counts, with 64 to 78 ps of wire on single nets, whose
 cells the ECO may size but not move. The repair in the close phase's first
 session stopped at -32.2 ps on six such endpoints.
+
+After the ECO
+-------------
+
+The driver ended with fill, the final report and GDS as the recipe does
+(09:31), and wrote the ECO's stage hash and stamp, so that ``make signoff``,
+run again in the clone pulled to db6656a (documents only since c58ce33), ran
+everything after the ECO: both sign-off runs, the own checks and the hand-off
+folder.
+
+Sign-off (runs/signoff_t16.txt):
+
+- ``itm_port``: SIGNOFF PASS, 28 checks, the record check passing against
+  the figures taken from this run's first partition sign-off (setup
+  +18.0 ps at SS, hold +8.8 ps, 13.28 mW).
+- ``itm_top``: fails ``slack`` and ``electrical``. Setup -79.0 ps at SS on 5
+  of 12,357 endpoints (-0.30 ns in all), all ``u_free_list.bank_free`` to
+  ``u_free_list.free_total``; hold passes in both modes at every corner.
+  One pin over the slew limit: ``eco_slew_buffer_71/A`` at 406 ps (320 ps),
+  the input of a buffer the close phase's first session placed near the
+  loads of ``place22615`` (BUFx3) on estimates. Every other check passes,
+  among them ``clocks`` (13 of 13), ``drc``, ``lvs``, ``ir`` and ``routing``,
+  apart from two that failed on the run itself: ``levels`` ("no run of its
+  own has judged this GDS": with the ECO up to date, the partition's and the
+  top's sign-off started together, and the partition's emptied its folder;
+  ``scripts/make_signoff.sh`` now starts the top's after the partition's has
+  ended) and ``record`` (no row for the top in runs/signoff.csv, which this
+  signoff version treats as an error, not as nothing to judge). The top's
+  sign-off was therefore run again with ``--record`` once the partition's had
+  passed (below). Setup and slew are listed in signoff/pending.
+
+Own checks (runs/checks_t16.txt):
+
+- Flat timing: every hold passes, for the first time with the ring and scan
+  inputs (func at FF +1.9 ps clk_core, +16.8 ps clk_ring; shift +7.5 ps at
+  FF, +13.0 ps at SS), and flat against abstract passes at SS and FF; setup
+  -79.0 ps at SS, the same free_total paths as sign-off. The core reset's
+  release on clk_half: hold +108.9 ps at FF and +250.4 ps at SS into the
+  four ``rst_half_n``, setup +172.0 ps.
+- Clock insertion: 7 of 8 checks pass. clk_core flops up to 590.4 ps and SRAM
+  clock pins up to 556.3 ps (limit 595 ps) pass for the first time. The
+  clk_core skew across the hierarchy is 111.3 ps (limit 100 ps), from data
+  bank 5's SRAM clock pin at 479.1 ps, held about 20 ps ahead of its
+  earliest writer by the ECO, to 590.4 ps at ``u_link_ctrl.history_word``.
+  The divided clocks pass (clk_half 656.0 ps and 52.3 ps of skew, clk_qtr
+  625.8 ps and 32.8 ps, clk_ring skew 91.6 ps).
+- Targets: the top's utilization at global placement is 55.1% (52%,
+  tolerance 2 points); all other targets pass.
+
+What the run shows
+------------------
+
+The fourth clock structure meets the insertion limits on the routed top at
+both levels and every hold in flat timing, which no earlier structure did.
+What it leaves: the clk_core skew, by 11.3 ps, set by how early the SRAM
+pins are held (their lead was chosen for hold at the SRAMs, not for skew);
+and setup, which the head's placement loses on the free-list sum, with the
+ECO's routes each reading far worse than its sessions. The picture
+(runs/top_units_t16.png) shows the free list's registers in three groups,
+at the north end of the spine, along it and at its south end.

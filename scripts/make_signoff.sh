@@ -42,7 +42,11 @@ stage top_route make top-route || { wait; exit 1; }
 # timing ECO on the routed top: clock edits, then slew, setup and hold repair
 stage top_eco make top-eco || { wait; exit 1; }
 
-# The top's sign-off and the own checks read the finished layouts only.
+# The top's sign-off and the own checks read the finished layouts only. The
+# top's levels check needs the partition's own sign-off to have judged its
+# GDS, so the top's starts after it (in run t16, with the ECO up to date,
+# both started together and levels failed).
+wait $port_signoff || status=1
 stage signoff_top signoff run signoff/itm_top.toml --out build/signoff/itm_top &
 top_signoff=$!
 check flat_timing make flat-timing
@@ -58,7 +62,6 @@ check fourstate make sim-fourstate
 check handoff make handoff RUN_NAME="${RUN_NAME:-unknown}"
 
 # a background check's failure is its exit status
-wait $port_signoff || status=1
 wait $top_signoff || status=1
 
 for level in itm_port itm_top; do

@@ -33,26 +33,39 @@ open items are listed under Closed and open and in signoff/pending.
 Figures below are from t14 unless another run is named; the records are
 runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 
-**Run t16 (main's head, the fourth clock structure) is in progress at this
-commit**, so its figures below are partial and from its logs
-(runs/flow_t16.rst). Its partition, rebuilt from the head's RTL, passes 27
-of sign-off's checks (setup +18.0 ps, hold +8.8 ps) and failed only the
-record check against the release's figures, which the record now takes
-from t16. The top's ECO clock phase put every top register tap within
-502.2 to 586.6 ps (under the 595 ps limit, extracted wires, estimated:
-SRAMs' typical view, partitions as views). The ECO stopped twice on faults
-of its own scripts, each fixed in a commit and resumed from the stage that
-had finished, by a session-local driver calling the ECO's sessions as make
-does: a DRT-1231 stop in the clock phase's third and last routing round
-(now six rounds; 85e6e52) and an output port among the slew violators
-(c58ce33). Violations are now rerouted in new rounds only after the ECO's
-last phase, since a round costs a whole detailed route of about 40 minutes
-(efcde49). t16 is therefore not one `make signoff` at one commit. Each of
-the ECO's routes took setup well below its last session's estimate (to
--72.7 ps after the repair phase, -108.7 ps after the final phase), on paths
-from the free list's per-bank counts in the north to `free_total` in the
-south, which the ECO can size but not move; the close phase's first session
-stopped at -32.2 ps there.
+**Main's head, run t16 (the fourth clock structure, runs/flow_t16.rst):
+`itm_port` SIGNOFF PASS (28 checks); `itm_top` not signed off, with setup
+-79.0 ps at SS on five free-list paths and one pin over the slew limit,
+both listed in signoff/pending. Its clock meets the insertion limits at
+both levels, and flat timing's every hold passes, for the first time.**
+t16 is `make signoff` at 4f7320b in a clone whose build folder held the
+head's partition and routed top, with the top's ECO resumed twice from its
+last finished stage by a session-local driver calling the ECO's sessions as
+make does, each time after a fault of the ECO's own scripts was fixed: a
+DRT-1231 stop in the clock phase's third and last routing round (now six
+rounds, 85e6e52) and an output port among the slew violators (c58ce33).
+Violations are now rerouted in new rounds only after the ECO's last phase,
+since a round costs a whole detailed route of about 40 minutes (efcde49),
+so `make signoff` at the present head would end t16's clock phase after its
+first round; t16 is therefore not one `make signoff` at one commit. After
+the ECO, `make signoff` at db6656a ran both sign-offs, the own checks and
+the hand-off folder.
+
+| Check (t16) | Result |
+|---|---|
+| `itm_port` sign-off | SIGNOFF PASS, 28 checks: setup +18.0 ps, hold +8.8 ps, 13.28 mW, IR drop 0.37% |
+| `itm_top` sign-off | fails `slack` (setup -79.0 ps at SS, 5 of 12,357 endpoints, `u_free_list.bank_free` to `free_total`) and `electrical` (`eco_slew_buffer_71/A` 406 ps against 320 ps); hold, clocks, DRC, LVS, IR and the other checks pass; `levels` and `record` failed on the run itself (the partition's sign-off running beside it, no recorded row), and it is run again with `--record` |
+| Clock insertion and skew | 7 of 8 pass: clk_core flops up to 590.4 ps and SRAM pins up to 556.3 ps (limit 595); clk_core skew 111.3 ps fails (limit 100), from data bank 5's SRAM pin at 479.1 ps, held ahead of its writers for hold; divided clocks pass |
+| Flat timing | every hold passes (func at FF +1.9 ps, ring +16.8 ps, shift +7.5 ps at FF and +13.0 ps at SS); flat against abstract passes; setup -79.0 ps at SS (the same paths) |
+| Core reset release on clk_half | hold +108.9 ps at FF into the four `rst_half_n`, setup +172.0 ps at SS |
+| Targets | the top's utilization 55.1% against 52% |
+
+The free list's per-bank counts lie at the north end of the spine and
+`free_total` at its south end (runs/top_units_t16.png), with 64 to 78 ps of
+wire on single nets of the sum; each of the ECO's routes read setup far
+below its sessions' estimates there (to -72.7 ps after the repair phase,
+-108.7 ps after the final phase), and the ECO can size these cells but not
+move them. The release is still 1.0 (t14), below.
 
 Run t14 ran `make signoff` in the clean clone of run t13, pulled to a0cf4f2,
 at 7 threads. t13 had built both levels there from an empty build folder at
@@ -208,10 +221,13 @@ Closed:
 Open, each in signoff/pending with its figure:
 
 - The top's setup margin is +2.0 ps at SS (t14). Each phase of the ECO ends with sessions that time the nets they reroute on placement estimates, and in t12 and t13 the final route moved setup by 17 to 34 ps from what the last session read; the fourth phase rerouted 19 nets and kept it positive, but a change anywhere upstream can bring the gap back (runs/flow_t13.rst, runs/flow_t14.rst).
-- Clock insertion (t14, as t13 and t13e): clk_core flops up to 676.4 ps against 595 and clk_core skew 225.6 ps across the hierarchy (data bank 4's clock pin at 450.8 ps; the partitions' registers at 508 to 532 ps). 1,850 of the top's 8,232 clk_core registers lie over 595 ps: all registers behind five of the eight write-data gates, where the trunk reaches the spine hubs at 345 ps and a gate with its 3-level tree adds 231 ps, and the tails of every other unit above the ECO's tap target of 575 ps (runs/clock_insertion_t13e_cause.rst). Three structures have missed it (the tree builder's tree in t8, our trunk balanced at the tree stage in t11, the same trunk balanced again by the ECO in t12 to t14). A fourth structure (trial E's gated trees, every tap balanced to 555 ps, early leaves raised to a floor, SRAM pins held about 20 ps ahead of their writers) gave top flops of 506.0 to 588.1 ps and a skew of 85.1 ps after the ECO's clock phase on t15c's routed database (t15c-x, extracted wires, partitions at their pin plus 202 ps; runs/clock_structure4_r1.rst), but has not been through the repair phases, sign-off or the flat check, and its lower target takes up to 30 ps from the partition-to-top paths.
-- Flat timing (t14, as t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/checks_t14.txt, runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
+- Clock insertion: at main's head (t16) 7 of 8 checks pass, clk_core flops up to 590.4 ps and SRAM pins up to 556.3 ps, and the clk_core skew of 111.3 ps fails, from data bank 5's SRAM pin at 479.1 ps (runs/flow_t16.rst). Release t14 (as t13 and t13e): clk_core flops up to 676.4 ps against 595 and clk_core skew 225.6 ps across the hierarchy (data bank 4's clock pin at 450.8 ps; the partitions' registers at 508 to 532 ps). 1,850 of the top's 8,232 clk_core registers lie over 595 ps: all registers behind five of the eight write-data gates, where the trunk reaches the spine hubs at 345 ps and a gate with its 3-level tree adds 231 ps, and the tails of every other unit above the ECO's tap target of 575 ps (runs/clock_insertion_t13e_cause.rst). Three structures have missed it (the tree builder's tree in t8, our trunk balanced at the tree stage in t11, the same trunk balanced again by the ECO in t12 to t14). A fourth structure (trial E's gated trees, every tap balanced to 555 ps, early leaves raised to a floor, SRAM pins held about 20 ps ahead of their writers) gave top flops of 506.0 to 588.1 ps and a skew of 85.1 ps after the ECO's clock phase on t15c's routed database (t15c-x, extracted wires, partitions at their pin plus 202 ps; runs/clock_structure4_r1.rst), but has not been through the repair phases, sign-off or the flat check, and its lower target takes up to 30 ps from the partition-to-top paths.
+- Flat timing: at main's head (t16) every hold passes and setup is -79.0 ps at SS on the free-list sum, as in sign-off (itm_top:slack in signoff/pending). Release t14 (as t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/checks_t14.txt, runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
+- The top's ECO is long: every routing round is a whole detailed route of about 40 minutes at 7 threads, however few nets it changes, and each of its four phases routes at least once (t16's ran about 5.5 hours with its two stops and the clock phase's four rounds; with one round a phase, about 3.5). Each route read setup far below what the phase's last session had estimated (t16: +0.3 to -72.7 ps, -4.9 to -108.7 ps, +0.6 to -79.0 ps). The ECO is not resumable by make from a finished phase; t16 was resumed by hand (runs/flow_t16.rst).
+- The router leaves M4 spacing violations where nets pass the top edges of data banks 2 to 4 (y = 200.54 um) in the head's route and in t15c; the ECO's later routes cleared them in both runs.
+- DRT-1231 (a scan-enable pin without access point) stops one routing round of the ECO in most phases, at a different pin each time; the round is repeated with those nets' wires taken off.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
-- The top's utilization is 54.7% against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
+- The top's utilization is 54.7% (t14; 55.1% at the head, t16) against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
 - Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst).
 - The allocator's bank-count mutant of t11 (bit 0 of bank 6's count inverted, `rtl/top_wr_alloc.sv:251`) is caught by a bench scoreboard since d6cdded: the bench counts the cells in use in each data bank from the data SRAM models' writes and reads, clears the counts on a core reset, and holds every bank choice to the preference rule of the specification (Write lanes and allocation) while the bank still has fresh cells. The mutant fails 9 of the 12 runs from the mutant check's start and the `banks` run from all 60 starts tried; the mutant check gave 27 of 30 and 20 of 20 (runs/mutant_alloc_r3.rst). What stays weak: the scoreboard judges only clear cases (a count off by one or two cells is not caught), and the count register itself is read by no bench check, since the bench may not reach inside the design; it is held by `make formal` (runs/formal_wr_alloc_r1.rst).
