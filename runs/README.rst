@@ -452,14 +452,14 @@ and from the routed and extracted layout from p4 on.
    * - t16
      - both
      - make signoff (RUN_NAME=t16) at main's head (4f7320b) on the head's partition and routed top; the ECO stopped in its clock phase's third routing round (DRT-1231) and in its repair phase's first session (an output port among the slew violators), each fixed and resumed by a session-local driver from the finished stage
-     - partition +18.0; top -58.6 after the clock phase (extracted)
+     - partition +18.0 (SIGNOFF PASS); top -79.0 (sign-off and flat, free-list sum)
+     - top -0.301
+     - partition +8.8; top +9.9; flat every hold passes
      -
-     - partition +8.8
-     -
-     - 1 after the clock phase (beside data bank 4), 0 after the repair phase
-     - 36,616 (partition)
-     -
-     - flow_t16.rst, eco_clock_t16.txt (top register taps 502.2 to 586.6 ps after the clock phase, estimated); in progress at this row
+     - 0 after the ECO; sign-off DRC passes
+     - 36,616 (partition), 53,445 (top)
+     - 8,872 (top cells)
+     - flow_t16.rst, signoff_t16.txt, checks_t16.txt, eco_clock_t16.txt (clk_core flops up to 590.4 ps, SRAM pins 556.3 ps, skew 111.3 ps)
    * - bench r1
      - top bench
      - 11 runs

@@ -188,3 +188,12 @@ and setup, which the head's placement loses on the free-list sum, with the
 ECO's routes each reading far worse than its sessions. The picture
 (runs/top_units_t16.png) shows the free list's registers in three groups,
 at the north end of the spine, along it and at its south end.
+
+The top's sign-off run again with ``--record`` (after ``make signoff``
+ended): ``levels`` and every other check pass but ``slack`` and
+``electrical``, with the same figures (setup -79.0 ps, the one slew miss);
+``record`` wrote its 16 figures to runs/signoff.csv (power 147.6 mW at TT
+with the partitions counted, hold +9.9 ps). The rest of ``make signoff``:
+scan shift of both levels, the divider start on the RTL and on the routed
+netlists, and the four-state reset pass; the hand-off folder was built
+(838 s).

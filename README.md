@@ -54,7 +54,7 @@ the hand-off folder.
 | Check (t16) | Result |
 |---|---|
 | `itm_port` sign-off | SIGNOFF PASS, 28 checks: setup +18.0 ps, hold +8.8 ps, 13.28 mW, IR drop 0.37% |
-| `itm_top` sign-off | fails `slack` (setup -79.0 ps at SS, 5 of 12,357 endpoints, `u_free_list.bank_free` to `free_total`) and `electrical` (`eco_slew_buffer_71/A` 406 ps against 320 ps); hold, clocks, DRC, LVS, IR and the other checks pass; `levels` and `record` failed on the run itself (the partition's sign-off running beside it, no recorded row), and it is run again with `--record` |
+| `itm_top` sign-off | fails `slack` (setup -79.0 ps at SS, 5 of 12,357 endpoints, `u_free_list.bank_free` to `free_total`) and `electrical` (`eco_slew_buffer_71/A` 406 ps against 320 ps); hold, clocks, DRC, LVS, IR and the other checks pass; `levels` and `record` failed on the first run itself (the partition's sign-off running beside it, no recorded row); run again with `--record` after the partition's, 27 checks pass and only these two fail (runs/signoff_t16.txt); 147.6 mW at TT with the partitions |
 | Clock insertion and skew | 7 of 8 pass: clk_core flops up to 590.4 ps and SRAM pins up to 556.3 ps (limit 595); clk_core skew 111.3 ps fails (limit 100), from data bank 5's SRAM pin at 479.1 ps, held ahead of its writers for hold; divided clocks pass |
 | Flat timing | every hold passes (func at FF +1.9 ps, ring +16.8 ps, shift +7.5 ps at FF and +13.0 ps at SS); flat against abstract passes; setup -79.0 ps at SS (the same paths) |
 | Core reset release on clk_half | hold +108.9 ps at FF into the four `rst_half_n`, setup +172.0 ps at SS |
