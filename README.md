@@ -36,7 +36,8 @@ runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 **Main's head, run t16 (the fourth clock structure, runs/flow_t16.rst):
 `itm_port` SIGNOFF PASS (28 checks); `itm_top` not signed off, with setup
 -79.0 ps at SS on five free-list paths and one pin over the slew limit,
-both listed in signoff/pending. Its clock meets the insertion limits at
+both listed in signoff/pending (with those rows signoff reports the two as
+open, `--only slack,electrical`). Its clock meets the insertion limits at
 both levels, and flat timing's every hold passes, for the first time.**
 t16 is `make signoff` at 4f7320b in a clone whose build folder held the
 head's partition and routed top, with the top's ECO resumed twice from its
