@@ -280,7 +280,7 @@ proc eco_bigger {master} {
 # a partition's or an SRAM's pin, a cell of the largest size) gets a buffer
 # instead, a quarter of the way from it to its loads' centre, which then
 # drives the loads. A net whose slew comes from its wire (below) gets it
-# three quarters of the way.
+# half way, and its driver is sized up too where it can be.
 set ::eco_buffers 0
 proc eco_buffer_driver {iterm {fraction 0.25}} {
   set block [ord::get_db_block]
@@ -388,11 +388,16 @@ proc eco_size_violators {} {
       # the wire sets the slew, and a larger driver changes little (run t12:
       # a BUFx6f 110 um from its 15 loads, 24.6 ps at its pin, 332 ps and
       # 216 ps of wire delay at the far loads after the final phase rerouted
-      # the net). A buffer near the loads takes their load off the wire.
+      # the net). A buffer half way takes the loads off the far half of the
+      # wire. At three quarters of the way, run t16's close phase left the
+      # buffer's input at 406 ps behind a BUFx3 and 0.75 of the wire.
       set wire_slew [expr {[get_property [get_pins $pin_name] slew_max] < 0.5 * [dict get $drivers $pin_name]}]
       set bigger [eco_bigger $master]
-      if {$wire_slew && ![info exists ::eco_buffered($pin_name)] && [set buffer [eco_buffer_driver $iterm 0.75]] ne ""} {
+      if {$wire_slew && ![info exists ::eco_buffered($pin_name)] && [set buffer [eco_buffer_driver $iterm 0.5]] ne ""} {
         set ::eco_buffered($pin_name) $buffer
+        if {$bigger ne "" && ![string match {SDF*} $master] && ![string match {DFF*} $master]} {
+          $inst swapMaster [[ord::get_db] findMaster $bigger]
+        }
         note [format "%s: %s (%s, %.1f ps at its pin, %.1f ps at a load) buffered near its loads by %s" $::step \
           $pin_name $master [get_property [get_pins $pin_name] slew_max] [dict get $drivers $pin_name] $buffer]
         incr buffered
