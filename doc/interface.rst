@@ -179,7 +179,8 @@ Egress metadata
        link word failed parity
    * - 13:8
      - ``bytes``
-     - Valid bytes in the cell, 1 to 32
+     - Valid bytes in the cell, 1 to 32. A bad byte count is kept as given
+       (see Admission)
    * - 17:14
      - ``class``
      - Traffic class of the packet, as given on its start cell
@@ -200,13 +201,14 @@ after its grant edge. ``egr_credit`` high in the cycle that ends at edge c
 lowers the count by one from edge c, and a grant at edge c+1 can use that
 credit. For example, the scheduler samples a cell granted at edge 0 at edge 7.
 If it drives the credit from a flop at edge 8, the slice samples the credit at
-edge 9 and can use it for a grant at edge 10. A credit that would take the
-count below zero is ignored and counted in ``CREDIT_ERRORS``. A new
-``CREDIT_LIMIT`` takes effect one cycle after it reaches the arbiter, and a
-limit below the count stops grants until enough credits have returned. The
-scheduler's buffer and credit logic for this slice must be reset together with
-``rst_core_n``, and no credit for a cell sent before a reset may arrive after
-that reset ends, because the slice cannot tell an old credit from a new one.
+edge 9 and can use it for a grant at edge 10. A credit sampled while the count
+is zero is ignored and counted in ``CREDIT_ERRORS``, even at the edge of a
+grant. A new ``CREDIT_LIMIT`` takes effect one cycle after it reaches the
+arbiter, and a limit below the count stops grants until enough credits have
+returned. The scheduler's buffer and credit logic for this slice must be reset
+together with ``rst_core_n``, and no credit for a cell sent before a reset may
+arrive after that reset ends, because the slice cannot tell an old credit from
+a new one.
 
 Port partition ports
 --------------------
@@ -407,7 +409,10 @@ On the response for queue q, with ``L`` cells of q not yet granted (after any
 grant of q in the same cycle is taken away):
 
 * If ``L`` < 4, the new cell takes the next slot of q's head queue directly and
-  no link write is sent.
+  no link write is sent. In queues 6 and 7 the cell can be offered from the
+  candidate registered two edges after its response is sampled. In queues 0 to
+  5 it takes three edges, or two when the cell ahead of it is granted at the
+  edge that samples the response or at the next.
 * Otherwise the partition sends ``lw_valid`` with ``lw_addr`` set to the cell
   four places before the new one (q's oldest tail pointer) and ``lw_word``
   describing the new cell, registered one cycle after the response is sampled.
@@ -493,9 +498,14 @@ partition's ``lw_*`` pins at edge 2 or earlier. The link write that a refill
 needs is sent at edge 0 or earlier.
 
 A link word that fails parity returns ``lr_perr`` = 1. The partition then marks
-that queue failed. A failed queue is never offered again, drops every later
-cell, and its cells not yet granted are counted in ``LOST_CELLS`` until
-``rst_core_n``. The bad pointer is never used or freed.
+that queue failed at edge 5 of the table above. A failed queue is never offered
+again, drops every later cell, and its cells not yet granted are counted in
+``LOST_CELLS`` until ``rst_core_n``. The bad pointer is never used or freed. A
+grant made from a candidate registered before the failure, at edge 5 or
+earlier, is still served. The cell whose link word failed leaves with ``err``
+set, and up to three more cells of its queue can follow it on the egress bus
+within 6 cycles. No other cell of the queue leaves after them, so the last of
+them can leave its packet without an end cell.
 
 Freed cells
 -----------
@@ -548,30 +558,42 @@ Resources shared by requests
      - One at a time; a request that arrives while another is outstanding is
        discarded and counted in ``RING_STATUS``
    * - A ring access to a core register while ``rst_core_n`` is asserted
-     - Completes with status 2 (core in reset), no register is changed
+     - Status 2, with no register changed, if it meets the core reset (see
+       Resets)
+   * - A ring request soon after the previous response
+     - The request counts as arriving while the previous one is outstanding if
+       its first byte is sampled at ``ring_in_*`` up to 3 ``clk_ring`` edges
+       after the edge that puts the response's first byte on ``ring_out_*``.
+       From the fourth edge on it is taken
    * - Grants of two ports in one cycle
      - Never; the arbiter grants one port a cycle
 
 Admission
 ---------
 
-Every cell is checked on ``clk_half``. Queue q accepts a cell while
+Every cell is checked on ``clk_half`` when it leaves ingress, and counted in
+``QLEN`` if it is admitted. A packet's latest cell stays in ingress until the
+next cell arrives, unless it ends the packet. Queue q accepts a cell while
 ``QLEN[q]`` (cells admitted and not yet dequeued) is below
 ``free_cells >> SHIFT[q]``. The queue of a packet is taken from ``CLASS_MAP`` on
-its start cell and kept for the whole packet.
+its start cell and kept for the whole packet. A ``CLASS_MAP`` write applies to
+start cells that leave the skid FIFO after it reaches the partition.
 
 * A start cell that fails drops its whole packet.
 * A later cell that fails, or the first cell beyond ``MAX_PKT_CELLS``, is stored
   as the packet's end with ``err`` set, and the rest of the packet is dropped.
-* A start cell that arrives while a packet is open ends the open packet: its
-  latest cell, held in ingress until the next cell arrives, is stored as the
-  end with ``err`` set.
-* A cell without ``sop`` while no packet is open is dropped and counted.
-* A cell whose ``bytes`` is 0 or above 32, or below 32 without ``eop``, is
-  stored with ``err`` set and ends its packet.
+* A start cell that arrives while a packet is open ends the open packet, whose
+  latest cell is stored as the end with ``err`` set.
+* A cell without ``sop`` while no packet is open is dropped and sets
+  ``STATUS`` bit 8.
+* A cell whose ``bytes`` is 0 or above 32, or below 32 without ``eop``, ends its
+  packet in every case, and the packet's later cells are cells without start.
+  The cell is stored with ``err`` set, or dropped if its packet is being
+  dropped. Such a cell keeps its byte count as given, on the egress and in the
+  byte counters.
 
-No packet reaches the egress without an end cell, and a failed queue drops
-every cell offered to it.
+Only a queue that fails on a link parity error can send a packet without an end
+cell (see Dequeue loop). A failed queue drops every cell offered to it.
 
 Resets
 ------
@@ -589,10 +611,20 @@ Resets
        below, 24 cycles after its synchronizer's output rises, and starts the
        dividers at edge 11, so that the divided domains see at least 4
        ``clk_qtr`` edges in reset. It lowers every ``macN_ready`` and
-       ``wr_ready`` throughout. Cells in the buffer and queues are lost. The
-       ring keeps working, and a ring access to a core register, including
-       one already handed to ``clk_qtr`` when the reset begins, completes
-       with status 2
+       ``wr_ready`` until after the reset (see below). Cells in the buffer and
+       queues are lost. The ring keeps working. During a core reset, op 0 and
+       3 and nodes 5 to 7 get status 3, and every other request status 2,
+       including one already handed to ``clk_qtr`` when the reset begins.
+       Status 2 means that no register changed. For a request to node 0 the
+       reset ends at edge 25 of the core reset sequence. The request meets
+       the reset if its last byte is sampled at ``ring_in_*`` more than one
+       ``clk_ring`` cycle before that edge, and it is carried out if the byte
+       is sampled after the edge, even if the request began during the reset.
+       A last byte sampled less than one cycle before the edge can give
+       either outcome. For node n from 1 to 4 the reset ends at edge 31 less
+       2n ``clk_ring`` cycles, because the partition's ``clk_qtr`` side
+       signals the end at edge 31 and its node takes the request 2n cycles
+       after the top does
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
      - Resets every flop on ``clk_ring``. A ring frame in flight is lost. A
@@ -603,6 +635,10 @@ Resets
 Each reset is synchronized to its own clock inside the top. While a domain is
 in reset, no port in front of it accepts a transfer: ``macN_ready`` is low,
 ``egr_valid`` is low, ``ring_out_valid`` is low and ``ring_in_*`` is ignored.
+Counted from the edge at which the top's synchronizer first reads
+``rst_core_n`` low, ``macN_ready`` is low from the fifth ``clk_core`` edge at
+the latest (the sixth in silicon) and ``egr_valid`` from the third. A cell taken
+up to then is lost with the buffer.
 The first access after a reset ends may come in the first cycle after the
 reset's stretch ends. ``rst_ring_n`` has no stretch, and a ring frame whose
 first byte is at the first ``clk_ring`` edge after the pin rises is taken.
@@ -612,7 +648,10 @@ top's synchronizer first reads ``rst_core_n`` high (edge 0), so the
 synchronizer's output rises at edge 1. ``div_start_out`` and the partitions'
 ``div_start`` pins are high from edge 10 to edge 11, and every divider samples
 ``div_start`` high at edge 11. The partitions' ``rst_core_n`` pins rise at edge
-25, and ``wr_ready`` stays low until edge 34 at the earliest.
+25, and ``wr_ready`` stays low until edge 34 at the earliest. ``macN_ready`` can
+first be high at edge 27 in RTL simulation and at edge 29 in silicon, where the
+partitions' clk_half reset registers rise one clk_half cycle later (see the
+Leech-ITM specification, Core reset).
 
 After either reset, the side of a ring node's handshake that was reset raises
 or answers no request until it has seen the other side's signal low once. An
@@ -649,8 +688,10 @@ frame through the nodes of partitions 0, 1, 2 and 3 in that order and back.
      - Register address
    * - 2 to 5
      - 7:0
-     - Data, most significant byte first: write data in a request, read data
-       in a response to a read
+     - Data, most significant byte first, with the write data in a request
+
+A response carries its request's ``op``, ``node`` and address. Its data bytes
+are the read data of a done read and are free otherwise.
 
 A node hands an access to ``clk_qtr`` through a four-phase request and
 acknowledge between ``clk_ring`` and ``clk_qtr``, each side through a two-flop
@@ -663,8 +704,9 @@ Registers
 ~~~~~~~~~
 
 Registers are 32 bits. Bits not listed read as zero and ignore writes. Counters
-wrap and are cleared by a write of any value. All registers reset with
-``rst_core_n``.
+wrap and are cleared by a write of any value. A write to a read-only register
+completes with status 1 and changes nothing, unless the table says that a write
+clears it. All registers reset with ``rst_core_n``.
 
 Partition registers (``node`` 1 to 4):
 
@@ -705,7 +747,9 @@ Partition registers (``node`` 1 to 4):
      - ``MAX_PKT_CELLS``
      - RW
      - 288
-     - Longest packet in cells, 9 bits
+     - Longest packet in cells, 9 bits. With 0, each start cell that passes is
+       stored as its packet's end with ``err`` set. A new value applies from
+       the next cell, also in an open packet
    * - 0x06
      - ``STAT_SELECT``
      - RW

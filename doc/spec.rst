@@ -173,10 +173,11 @@ Ingress
 ~~~~~~~
 
 A MAC port presents a cell on clk_half with 256 data bits and 12 sideband bits.
-The partition takes it into the MAC input register, checks its framing, maps
-its class to a queue when it is a start cell, and writes it into the skid FIFO.
-The queue chosen on the start cell is kept for the whole packet, so a write to
-``CLASS_MAP`` in mid-packet never splits a packet over two queues.
+The partition takes it into the MAC input register and writes it into the skid
+FIFO. When the cell leaves the FIFO, the partition checks its framing and maps
+its class to a queue if it is a start cell. The queue chosen on the start cell
+is kept for the whole packet, so a write to ``CLASS_MAP`` in mid-packet never
+splits a packet over two queues.
 ``macN_ready`` is driven straight from a flop.
 
 The MAC input register and the ready flop are clk_core flops that load only
@@ -223,9 +224,10 @@ A start cell that fails drops its whole packet. A later cell that fails, or one
 beyond ``MAX_PKT_CELLS``, is stored as the packet's end with ``err`` set, and
 the rest of the packet is dropped. Ingress holds a packet's latest cell until
 the next one shows whether the packet goes on, so a packet whose end was lost
-is closed the same way when the next start cell arrives. No packet reaches the
-egress without an end, and a broken stream cannot take the buffer. The exact
-cases are listed in the Leech-ITM interface, Admission.
+is closed the same way when the next start cell arrives. Only a queue that
+fails on a link parity error can send a packet without an end, and a broken
+stream cannot take the buffer. The exact cases are listed in the Leech-ITM
+interface, Admission.
 
 Write lanes and allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -936,9 +938,9 @@ core reset clears.
   26 x 1.111 = 29 ns. After the reset the clk_qtr side acts on a request only
   after it has seen the request low once, so no access from before the reset
   is carried out after it.
-* MAC and scheduler. ``macN_ready`` is low throughout, so no cell is taken
-  while the logic behind it is in reset. The scheduler is reset with the same
-  pin and sends no old credit.
+* MAC and scheduler. ``macN_ready`` falls a few edges after the reset begins
+  and stays low until after it ends (see the Leech-ITM interface, Resets). The
+  scheduler is reset with the same pin and sends no old credit.
 
 Ring reset
 ~~~~~~~~~~
