@@ -112,7 +112,9 @@ Resets
 synchronized inside the slice. Each must be held low for at least 4 cycles of
 its own clock (4.4 ns and 32 ns). After ``rst_core_n`` rises, the slice keeps
 its core domains in reset for 24 more clk_core cycles. ``macN_ready`` and
-``egr_valid`` stay low for that time, and cells already in the buffer are lost.
+``egr_valid`` fall within 5 clk_core edges (6 in silicon) of the first edge at
+which the slice sees ``rst_core_n`` low, stay low until the stretch ends, and
+cells already in the buffer or taken before they fall are lost.
 The ring keeps working through a core reset and answers accesses to core
 registers with status 2. A ring reset leaves the core domains running, and a
 ring frame may start in the first clk_ring cycle after ``rst_ring_n`` rises. A
