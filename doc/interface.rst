@@ -69,7 +69,8 @@ Top ports
      - in
      - 1
      - async
-     - Ring reset, active low. Resets every flop on ``clk_ring``
+     - Ring reset, active low. Resets the ring head and nodes on
+       ``clk_ring``, and ``RING_STATUS`` keeps its count
    * - ``test_mode``
      - in
      - 1
@@ -595,10 +596,11 @@ Resets
        with status 2
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
-     - Resets every flop on ``clk_ring``. A ring frame in flight is lost. A
-       register access that a node had handed to ``clk_qtr`` either completes
-       or is abandoned, and a write takes effect at most once. The core
-       domains keep working
+     - Resets the ring head and nodes on ``clk_ring``. A ring frame in flight
+       is lost. A register access that a node had handed to ``clk_qtr``
+       either completes or is abandoned, and a write takes effect at most
+       once. The core domains keep working, and ``RING_STATUS`` keeps its
+       count
 
 Each reset is synchronized to its own clock inside the top. While a domain is
 in reset, no port in front of it accepts a transfer: ``macN_ready`` is low,
@@ -787,4 +789,6 @@ Top registers (``node`` 0):
      - ``RING_STATUS``
      - RO, write clears
      - 0
-     - Ring requests discarded while another was outstanding
+     - Ring requests discarded while another was outstanding. A ring reset
+       leaves it unchanged. A request discarded up to about three ``clk_qtr``
+       cycles before a core reset's stretch ends is counted after the reset

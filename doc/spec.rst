@@ -93,7 +93,8 @@ difference is the link-write queues and the two 256-bit crossbars.
    * - ``top_clk_rst``
      - top
      - clk_core
-     - Shift-mode clock muxes, reset synchronizers, divider start sequencer
+     - Shift-mode clock muxes, reset synchronizers, divider start sequencer,
+       phase register
    * - ``top_wr_alloc``
      - top
      - clk_core
@@ -207,8 +208,10 @@ Admission
 Every cell is checked, not only the start cell. Queue q accepts a cell while
 its length (cells admitted and not yet dequeued) is below
 ``free_cells >> SHIFT[q]``. The free count comes from a clk_half register in
-the top. The partition registers it like the MAC pins, with a clk_core flop on
-``half_edge`` and a copy on ``half_middle`` for the admission logic.
+the top, which loads a copy of the top's clk_core sum written at the core edge
+between two clk_half edges, for the reason given under Ingress. The partition
+registers it like the MAC pins, with a clk_core flop on ``half_edge`` and a
+copy on ``half_middle`` for the admission logic.
 
 With the reset value ``SHIFT`` = 1, n queues held at their thresholds each hold
 F/2 cells, where F is the free count. Then 2,048 - F = nF/2, so
@@ -746,6 +749,20 @@ four-phase request and acknowledge, each side through a two-flop synchronizer,
 and each register access takes effect at most once. The frame format, status
 codes and register map are in the Leech-ITM interface.
 
+The top's registers are on clk_qtr. Five of the values they read come from
+clk_core (``FREE_COUNT``, ``LIST_STATUS``, ``OUTSTANDING``, ``EGRESS_CELLS``
+and ``CREDIT_ERRORS``), and so does the core reset. For the reason given under
+Ingress, each of them changes only at the core edges between two clk_half
+edges, which a phase register in ``top_clk_rst`` marks (``half_middle``) and
+where clk_qtr never rises. The two counters are updated only at those edges,
+an event of the other cycle one cycle late, and the other values and the
+reset are read from copies written at those edges. A read therefore returns a
+value up to two core cycles older than at its clk_qtr edge, the same in RTL
+simulation and in silicon. In every bench run, the assertions named
+``*_steady`` in ``top_regs`` and ``itm_top`` check that each clk_core value
+that a clk_half or clk_qtr register of the top reads holds at every edge of
+that clock.
+
 Clocks and dividers
 -------------------
 
@@ -860,7 +877,8 @@ Resets
    * - ``rst_ring_n``
      - 4 clk_ring cycles
      - Pin length
-     - Every flop on clk_ring, including the ring side of the handshakes
+     - Every flop on clk_ring but the ring head's discard toggle, including
+       the ring side of the handshakes
 
 Each reset is asynchronous at its pin and is synchronized to its own clock by
 a two-flop synchronizer in the top. A low level that spans two edges at the
@@ -921,8 +939,9 @@ core reset clears.
   reads the rising reset at the edge where it changes. It takes the old value
   in silicon, where hold is met, and the new one in RTL simulation. The
   partitions' clk_half reset registers therefore rise at edge 27 in silicon
-  and at edge 25 in RTL simulation, and the top's ``free_cells`` register
-  leaves reset one clk_half cycle later in silicon too. The flat timing check
+  and at edge 25 in RTL simulation. The top's ``free_cells`` register has no
+  reset and loads the free count's copy (see Admission), which holds 2,048
+  through the stretch. The flat timing check
   times every path from the top's reset registers to a clk_half register and
   requires hold against the launch edge and setup from the core edge before,
   which shows the silicon side on the routed netlists. The partitions' clk_qtr
@@ -950,6 +969,15 @@ access that a node had handed to clk_qtr either completes or is abandoned,
 since the clk_qtr side acts once on a rising request. After the reset the ring
 side raises no request until it sees the acknowledge low, so the handshake
 needs no minimum length from either clock. The core domains keep working.
+
+The ring head flips a toggle for each request that it discards, and the top's
+registers count the toggle's changes on clk_qtr behind a two-flop
+synchronizer. The toggle, the synchronizer and the edge detector have no
+reset, so a ring reset, a core reset or both together never make the two sides
+differ, and ``RING_STATUS`` keeps its count through a ring reset. A core reset
+clears only the count, and a request discarded up to about three clk_qtr
+cycles before the stretch ends is counted after it. After power-up the two
+sides agree within three clk_qtr cycles, well inside the first core reset.
 
 ``ring_in_valid`` and ``ring_in_data`` pass two flops without reset before the
 ring head, as ``rst_ring_n`` passes its two-flop synchronizer. The head
@@ -1585,9 +1613,11 @@ are exercised.
      - Direct enqueue and slot order, no lost or reordered cell
      - pass
    * - ``ring``
-     - Every register on every node, ring reset mid-frame, accesses during
+     - Every register on every node, discarded requests before a ring reset,
+       a core reset and both, ring reset mid-frame, accesses during
        core reset, overlapping requests
-     - Register behaviour and status codes, counters with each event select
+     - Register behaviour and status codes, counters with each event select,
+       ``RING_STATUS`` through each reset
      - pass
    * - ``drr``
      - Quanta set differently on queues and on ports

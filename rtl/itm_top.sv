@@ -70,6 +70,7 @@ module itm_top (
   logic [3:0]         port_reset_n;
   logic               ring_reset_n;
   logic [3:0]         port_div_start;
+  logic               half_middle;
 
   logic [11:0]        free_cells;
   logic [3:0]         wr_slot;
@@ -132,7 +133,7 @@ module itm_top (
   logic               second_parity_error;
   logic               link_hold;
 
-  logic [11:0]        free_total;
+  logic [11:0]        free_count;
   logic [7:0]         list_status;
   logic [5:0]         outstanding;
   logic               credit_error;
@@ -164,7 +165,8 @@ module itm_top (
     .port_reset_n   (port_reset_n),
     .ring_reset_n   (ring_reset_n),
     .port_div_start (port_div_start),
-    .div_start_out  (div_start_out)
+    .div_start_out  (div_start_out),
+    .half_middle    (half_middle)
   );
 
   // port 0
@@ -412,6 +414,7 @@ module itm_top (
     .clk               (core_clock),
     .rst_n             (core_reset_n),
     .clk_half          (clk_half),
+    .half_middle       (half_middle),
     .prefetch_pop      (prefetch_pop),
     .prefetch_count    (prefetch_count),
     .prefetch_word     (prefetch_word),
@@ -427,7 +430,7 @@ module itm_top (
     .list_push_bank    (list_push_bank),
     .list_push_address (list_push_address),
     .list_push_word    (list_push_word),
-    .free_total        (free_total),
+    .free_count        (free_count),
     .free_cells        (free_cells),
     .list_status       (list_status)
   );
@@ -529,6 +532,7 @@ module itm_top (
     .clk_qtr            (clk_qtr),
     .clk_core           (core_clock),
     .rst_n              (core_reset_n),
+    .half_middle        (half_middle),
     .access_request     (access_request),
     .access_op          (access_op),
     .access_address     (access_address),
@@ -539,7 +543,7 @@ module itm_top (
     .discard_toggle     (discard_toggle),
     .port_quantum       (port_quantum),
     .credit_limit       (credit_limit),
-    .free_total         (free_total),
+    .free_count         (free_count),
     .list_status        (list_status),
     .outstanding        (outstanding),
     .egress_event       (egr_valid),
@@ -571,6 +575,11 @@ module itm_top (
     refill_follows_deq : assert property (@(posedge core_clock) disable iff (!core_reset_n || !checks_on)
       $past(deq_valid[p] && deq_refill[p], 2) |-> lr_valid[p]);
   end
+
+  // The top's clk_half register reads the free count from a copy that holds
+  // at every core edge where clk_half rises.
+  free_count_half_steady : assert property (@(posedge core_clock) disable iff (test_mode || !core_reset_n || !checks_on)
+    $rose(clk_half) |-> $stable(free_count));
 
   // the write allocator keeps reads and writes of a data bank apart
   for (genvar b = 0; b < 8; b++) begin : g_data_check

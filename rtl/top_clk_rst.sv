@@ -2,7 +2,8 @@
 // The synchronized core reset is stretched to 24 clk_core cycles, and one
 // div_start pulse leaves the sequencer at cycle 8 of the stretch. Every copy of
 // the pulse, for the top's divider, the partitions and the MAC, passes the same
-// two registers, so all dividers rise on one clk_core edge.
+// two registers, so all dividers rise on one clk_core edge. A phase register
+// started by the same pulse marks the core edges between clk_half edges.
 module top_clk_rst (
   input  logic       clk_core,
   input  logic       clk_ring,
@@ -20,7 +21,8 @@ module top_clk_rst (
   output logic [3:0] port_reset_n,
   output logic       ring_reset_n,
   output logic [3:0] port_div_start,
-  output logic       div_start_out
+  output logic       div_start_out,
+  output logic       half_middle
 );
 
   localparam int STRETCH = 24;
@@ -117,5 +119,20 @@ module top_clk_rst (
     .clk_half  (clk_half),
     .clk_qtr   (clk_qtr)
   );
+
+  // The phase register follows the divider from the same start pulse, and
+  // like the divider it has no reset. half_middle is high in the core cycles
+  // that end at an edge where neither clk_half nor clk_qtr rises.
+  logic phase;
+
+  always_ff @(posedge core_clock) begin
+    if (top_div_start) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  assign half_middle = !phase;
 
 endmodule

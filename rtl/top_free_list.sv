@@ -5,10 +5,13 @@
 // returns, so no state here waits on the grant of the link bank. A freed cell that finds the FIFO full is
 // pushed onto the list by a queued link write, which leaves through a
 // register. A list read that fails parity abandons the rest of that list.
+// The total of free cells reaches clk_half and the register file through a
+// copy written between clk_half edges.
 module top_free_list (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               clk_half,
+  input  logic               half_middle,
 
   // allocation
   input  logic [7:0]         prefetch_pop,
@@ -32,7 +35,7 @@ module top_free_list (
   output logic [24:0]        list_push_word,
 
   // counts and status
-  output logic [11:0]        free_total,
+  output logic [11:0]        free_count,
   output logic [11:0]        free_cells,
   output logic [7:0]         list_status
 );
@@ -60,6 +63,7 @@ module top_free_list (
   logic [7:0][7:0]       previous_head;
   logic                  push_valid;
   logic [7:0]            push_head;
+  logic [11:0]           free_total;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
 
@@ -219,7 +223,7 @@ module top_free_list (
   assign push_head = previous_head[list_push_bank];
   assign list_push_word = {^{list_push_bank, push_head}, 13'd0, list_push_bank, push_head};
 
-  // free count, then its clk_half broadcast
+  // free count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_total <= 12'd2048;
@@ -230,12 +234,19 @@ module top_free_list (
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    if (!rst_n) begin
-      free_cells <= 12'd2048;
-    end else begin
-      free_cells <= free_total;
+  // A clk_half flop would take a clk_core register that changes on its own
+  // edge with the new value in RTL simulation and the old one in silicon. The
+  // clk_half broadcast and the register file therefore read a copy written
+  // only between clk_half edges. Neither needs a reset, since the copy takes
+  // the reset count of 2048 within the reset stretch.
+  always_ff @(posedge clk) begin
+    if (half_middle) begin
+      free_count <= free_total;
     end
+  end
+
+  always_ff @(posedge clk_half) begin
+    free_cells <= free_count;
   end
 
 endmodule

@@ -2,7 +2,9 @@
 // byte to partition 0, and the frame that returns from partition 3 is passed
 // byte by byte to the host. A request for node 0 is handed to the top's
 // registers on clk_qtr by a four-phase request and acknowledge. One request is
-// served at a time, and a request left unanswered is closed with status 4.
+// served at a time, and a request left unanswered is closed with status 4. A
+// request that arrives while another is served is discarded and flips a
+// toggle, whose changes the register file counts.
 module top_ring_head #(
   parameter int TIMEOUT = 57
 ) (
@@ -126,18 +128,23 @@ module top_ring_head #(
     if (!rst_n) begin
       frame_accepted <= 1'b0;
       forwarding <= 1'b0;
-      discard_toggle <= 1'b0;
     end else begin
       if (frame_start) begin
         frame_accepted <= !busy;
         forwarding <= !busy && host_data[5:3] >= 3'd1 && host_data[5:3] <= 3'd4;
-        if (busy) begin
-          discard_toggle <= ~discard_toggle;
-        end
       end else if (!host_valid || in_count == 3'd5) begin
         frame_accepted <= 1'b0;
         forwarding <= 1'b0;
       end
+    end
+  end
+
+  // The discard toggle has no reset, like its synchronizer and edge detector
+  // in the register file, so that no reset of either side alone can make the
+  // two differ and count a discard that never happened.
+  always_ff @(posedge clk) begin
+    if (rst_n && frame_start && busy) begin
+      discard_toggle <= ~discard_toggle;
     end
   end
 

@@ -2475,9 +2475,55 @@ module itm_top_tb;
     end
     expect_reg(NODE_TOP, REG_RING_STATUS, 0, 32'hffff_ffff, "RING_STATUS after requests cut short");
 
+    // RING_STATUS across each reset after an odd number of discards: a ring reset alone keeps the count, a
+    // core reset alone or with a ring reset clears it, and the next discard counts one. The count starts
+    // from a ring reset and a clear, so that one discard is also an odd number since the last ring reset.
+    ring_reset(4);
+    wait_ring_ready();
+    reg_write(NODE_TOP, REG_RING_STATUS, 0);
+    ring_discard_top(1, "RING_STATUS after a discarded node-0 request");
+    ring_reset(4);
+    wait_ring_ready();
+    expect_reg(NODE_TOP, REG_RING_STATUS, 1, 32'hffff_ffff, "RING_STATUS after a ring reset alone");
+    ring_discard_top(2, "RING_STATUS after a discard that follows a ring reset");
+    ring_discard_top(3, "RING_STATUS after a third discard");
+    core_reset(4);
+    wait_core_ready();
+    expect_reg(NODE_TOP, REG_RING_STATUS, 0, 32'hffff_ffff, "RING_STATUS after a core reset alone");
+    ring_discard_top(1, "RING_STATUS after a discard that follows a core reset");
+    fork
+      core_reset(4);
+      ring_reset(4);
+    join
+    wait_core_ready();
+    wait_ring_ready();
+    expect_reg(NODE_TOP, REG_RING_STATUS, 0, 32'hffff_ffff, "RING_STATUS after both resets");
+    ring_discard_top(1, "RING_STATUS after a discard that follows both resets");
+    reg_write(NODE_TOP, REG_RING_STATUS, 0);
+
     drain();
     end_checks(CELLS);
     report();
+  endtask
+
+  // A node-0 read and a second request right behind it, which the busy ring head discards
+  task automatic ring_discard_top(int expected, string what);
+    while (ring_busy) begin
+      @(negedge clk_ring);
+    end
+    ring_busy = 1'b1;
+    ring_rx_q.delete();
+    ring_send(OP_READ, NODE_TOP, REG_CREDIT_LIMIT, 0);
+    ring_send(OP_READ, NODE_TOP, REG_PORT_QUANTUM, 0);
+    ring_wait_sent();
+    wait_ring(150);
+    if (ring_rx_q.size() != 1) begin
+      model.error($sformatf("two node-0 requests in a row gave %0d responses, expected one", ring_rx_q.size()));
+    end else if (ring_rx_q[0].frame[39:32] != REG_CREDIT_LIMIT || ring_rx_q[0].frame[31:0] != CREDIT_LIMIT_RESET) begin
+      model.error($sformatf("two node-0 requests in a row: the response 0x%012h is not the first request's", ring_rx_q[0].frame));
+    end
+    ring_busy = 1'b0;
+    expect_reg(NODE_TOP, REG_RING_STATUS, expected, 32'hffff_ffff, what);
   endtask
 
   // Deficit round-robin weights with two ports (DR-11)

@@ -5,6 +5,7 @@ module free_list_collision_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic clk_half = 1'b0;
+  logic half_middle = 1'b0;
 
   logic [7:0]       prefetch_pop;
   logic [7:0][2:0]  prefetch_count;
@@ -21,7 +22,7 @@ module free_list_collision_tb;
   logic [2:0]       list_push_bank;
   logic [7:0]       list_push_address;
   logic [24:0]      list_push_word;
-  logic [11:0]      free_total;
+  logic [11:0]      free_count;
   logic [11:0]      free_cells;
   logic [7:0]       list_status;
 
@@ -31,6 +32,7 @@ module free_list_collision_tb;
     .clk               (clk),
     .rst_n             (rst_n),
     .clk_half          (clk_half),
+    .half_middle       (half_middle),
     .prefetch_pop      (prefetch_pop),
     .prefetch_count    (prefetch_count),
     .prefetch_word     (prefetch_word),
@@ -46,7 +48,7 @@ module free_list_collision_tb;
     .list_push_bank    (list_push_bank),
     .list_push_address (list_push_address),
     .list_push_word    (list_push_word),
-    .free_total        (free_total),
+    .free_count        (free_count),
     .free_cells        (free_cells),
     .list_status       (list_status)
   );
