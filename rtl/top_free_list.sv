@@ -64,6 +64,7 @@ module top_free_list (
   logic                  push_valid;
   logic [7:0]            push_head;
   logic [11:0]           free_total;
+  logic [3:0][9:0]       row_free;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
 
@@ -223,14 +224,19 @@ module top_free_list (
   assign push_head = previous_head[list_push_bank];
   assign list_push_word = {^{list_push_bank, push_head}, 13'd0, list_push_bank, push_head};
 
-  // free count
+  // Free count in two steps. Banks 2r and 2r+1 face each other across the
+  // spine in row r, so each row's sum is registered beside its banks and
+  // only four short sums travel along the spine. In one step (run t16) the
+  // eight-way sum from the north rows to the south end missed setup by 79 ps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      row_free <= {4{10'd512}};
       free_total <= 12'd2048;
     end else begin
-      free_total <= 12'(bank_free[0]) + 12'(bank_free[1]) + 12'(bank_free[2])
-                  + 12'(bank_free[3]) + 12'(bank_free[4]) + 12'(bank_free[5])
-                  + 12'(bank_free[6]) + 12'(bank_free[7]);
+      for (int r = 0; r < 4; r++) begin
+        row_free[r] <= 10'(bank_free[2 * r]) + 10'(bank_free[2 * r + 1]);
+      end
+      free_total <= 12'(row_free[0]) + 12'(row_free[1]) + 12'(row_free[2]) + 12'(row_free[3]);
     end
   end
 
