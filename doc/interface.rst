@@ -431,21 +431,44 @@ Egress and credits) and the top's link-write hold low (see Freed cells).
 The port arbiter chooses among the ports that offer a candidate and were not
 granted at the edge before:
 
-1. A candidate of queue 7, then of queue 6, round-robin among the ports at
-   that level. Such a grant is never charged.
-2. A candidate of queues 0 to 5 from a port in credit (deficit above zero),
-   round-robin.
-3. Otherwise a candidate of queues 0 to 5 from a port out of credit,
-   round-robin. A cycle with a candidate, a credit and no hold is never idle.
+1. A candidate of queue 7, round-robin among the ports at that level.
+2. Otherwise a candidate of queue 6, round-robin among the ports at that
+   level.
+3. Otherwise a candidate of queues 0 to 5, from the port with the earliest
+   finish time. Of ports with equal finish times, the first in round-robin
+   order wins. A cycle with a candidate, a credit and no hold is never idle.
 
-Every grant of queues 0 to 5 charges the port's deficit with ``cand_bytes``,
-except when the deficit is already below -448.
-A new round starts only when no backlogged port is in credit, and adds each
-port's ``PORT_QUANTUM`` to its deficit, capped at one quantum. A port is
-backlogged while it offers a candidate of queues 0 to 5, and for 7 cycles
-after a grant of queues 0 to 5. A port whose candidate drops for a cycle while
-its refill is on the way therefore keeps its deficit. All levels share one
-round-robin pointer, which moves past each granted port.
+Each of the three levels has its own round-robin pointer. A grant at a level
+moves that level's pointer to the port after the granted one and leaves the
+other two pointers where they are. Grants of queues 7 and 6 are never charged.
+
+The deficit round-robin across the ports is kept as a 23-bit finish time per
+port. Finish times are compared modulo 2^23, so a is earlier than b when
+(a - b) mod 2^23 is at least 2^22. A grant of queues 0 to 5 charges the port
+``cand_bytes`` times its stride, which is 16,384 divided by the port's
+``PORT_QUANTUM`` and rounded to the nearest integer. A quantum of 0 is served
+as 1. The charge is added at the edge after the grant, when that port cannot
+be granted. Each such grant also sets the virtual time V to the winner's
+finish time, raised to its floor at that edge. At every edge, the finish time
+of a port is raised to at least V - 524,288 (32 times 16,384) while the port
+is backlogged, and to at least V - 16,384 while it is not, each floor rounded
+down to a multiple of 1,024. A port is backlogged while it offers a candidate
+of queues 0 to 5, and for 7 cycles after a grant of queues 0 to 5, so a port
+whose candidate drops for a cycle while its refill is on the way is not
+raised to the idle floor. A core reset sets every finish time and V to 0 and
+every pointer to port 0.
+
+With every port backlogged, the ports' shares of the bytes of queues 0 to 5
+are therefore in proportion to their quanta. A port is granted at most every
+other cycle, so a share above one half is capped at one half and the rest is
+shared by the same rule. Such a port falls behind V and is held at its floor,
+so it builds up no credit that it cannot use. For example, quanta of 255, 1,
+1 and 1 give shares of 0.5, 0.167, 0.167 and 0.167. Since 16,384 is one
+quantum's worth of bytes at any stride, an idle port saves at most about one
+quantum and a backlogged one about 32. The strides, being at least 64, keep
+each port's weight within 1/128 of its quantum. A new ``PORT_QUANTUM`` is in
+the strides within 80 core cycles of its write, and every grant after that is
+charged with it.
 
 .. list-table::
    :header-rows: 1
@@ -752,7 +775,8 @@ Top registers (``node`` 0):
      - ``PORT_QUANTUM``
      - RW
      - 0x40404040
-     - Deficit round-robin quantum of each port in bytes, port 0 in 7:0
+     - Deficit round-robin quantum of each port, which sets its share of the
+       bytes of queues 0 to 5 (see Dequeue loop), port 0 in 7:0
    * - 0x01
      - ``CREDIT_LIMIT``
      - RW

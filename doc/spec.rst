@@ -334,22 +334,40 @@ port in two cycles in a row, and only while credits are available and the
 link controller's ``hold`` is low. Among the eligible candidates it
 chooses in this order:
 
-1. Candidates of queue 7, then of queue 6, round-robin among the ports at the
-   same level. These grants are never charged.
-2. Candidates of queues 0 to 5 from ports in credit, round-robin.
-3. If no port in credit can be granted, a port out of credit is still granted,
-   round-robin, so no cycle idles. It is charged like any other.
+1. Candidates of queue 7, round-robin among the ports at that level.
+2. Candidates of queue 6, round-robin among the ports at that level.
+3. Candidates of queues 0 to 5, from the port with the earliest finish time,
+   ties in round-robin order, so no cycle with a candidate idles.
 
-A grant of queues 0 to 5 charges the port's deficit with the cell's byte count.
-A new round starts only when no backlogged port is in credit. It adds each
-port's ``PORT_QUANTUM`` to its deficit, capped at one quantum, so an idle port
-saves no more than one round. A port counts as backlogged while it offers a
-candidate of queues 0 to 5 or has had a grant of those queues in the last 7
-cycles. A candidate that drops for a cycle after each grant, while its refill
-is on the way, therefore keeps its deficit. Bench r1 showed the cost of the
-earlier rule, which started rounds only for ports with a candidate in that
-cycle. A port whose candidate fell after each grant lost its rounds, and port
-quanta of 96 and 32 gave a byte ratio of 0.99 instead of 3.
+Each level keeps its own round-robin pointer, which only that level's grants
+move, so that grants at one level cannot keep turning another level's order
+back to the same port.
+
+The port deficit round-robin is kept as finish times, the form of deficit
+round-robin whose shares stay exact when a port is limited to every other
+cycle. A grant of queues 0 to 5 advances the port's finish time by the cell's
+bytes times the port's stride, 16,384 over its quantum, so byte shares follow
+the quanta. The grant also sets the virtual time to the winner's finish time,
+and finish times are raised to a floor below it, a deep one while the port is
+backlogged and one quantum's worth while it is not. A port that the
+every-other-cycle limit holds back therefore gives up the credit it cannot
+use, and its unused share goes to the others by their quanta. In rounds of
+classic deficit round-robin, the credit of such a port stays unused and
+stretches every round, so that the other ports' shares no longer follow their
+quanta. Grants of queues 7 and 6 are not charged. The interface, Dequeue loop,
+gives the exact rule.
+
+A port counts as backlogged while it offers a candidate of queues 0 to 5 or
+has had a grant of those queues in the last 7 cycles. A candidate that drops
+for a cycle after each grant, while its refill is on the way, therefore keeps
+the credit that its port has saved.
+
+The strides come from one serial divider, which computes 32,768 over each
+quantum one bit per cycle, 16 cycles per port, and rounds the result to the
+stride. A new quantum is thus in use within 80 core cycles. The order of
+every pair of finish times comes from registers, so that the late candidate
+inputs meet only one AND-OR level of the shared choice on their way to the
+grant registers.
 
 .. list-table:: Dequeue loop, edges counted on clk_core from the grant
    :header-rows: 1
@@ -1544,8 +1562,10 @@ are exercised.
      - No drops, each single-class queue granted at its port's line rate
      - pass
    * - ``strict``
-     - Strict-priority traffic on every port
-     - Queues 7 and 6 served before the others, within and across ports
+     - Strict-priority traffic on every port, then queue 7 on one port and
+       queue 6 on two others, both ways round
+     - Queues 7 and 6 served before the others, within and across ports, and
+       the two ports at queue 6 sharing their cycles about equally
      - pass
    * - ``resets``
      - Each reset alone and both together at their minimum lengths, in
@@ -1590,8 +1610,12 @@ are exercised.
      - Register behaviour and status codes, counters with each event select
      - pass
    * - ``drr``
-     - Quanta set differently on queues and on ports
-     - Shares within a quantum of the weights, a port's share capped at half
+     - Quanta set differently on queues and on ports, then four backlogged
+       ports, one class each, under seven sets of ``PORT_QUANTUM``, the last
+       with short packets of cells of any length on two ports
+     - Shares within a quantum of the weights, a port's share capped at half,
+       and each port's byte share within the rule's tolerance of the
+       water-filled share of the quanta, with no idle egress cycle
      - pass
 
 All eleven runs pass in bench r2, 88 of 88 over seeds 2 to 9, and the workload

@@ -1456,6 +1456,33 @@ module itm_top_tb;
     report();
   endtask
 
+  // Queue 7 on one port and queue 6 on two others, every port at line rate. Queue 7 takes every other cycle,
+  // and the cycles between go to the two queue-6 ports, which must share them about equally. Their own
+  // round-robin order alternates them, so only cycles where a candidate is missing can tip the split, and each
+  // must get at least 45% of them.
+  task automatic strict_low_pair(int high_port, int low_first, int low_second);
+    longint pair;
+    traffic(high_port, 100, class_bit(14), 16, 0);
+    traffic(low_first, 100, class_bit(12), 16, 0);
+    traffic(low_second, 100, class_bit(12), 16, 0);
+    gen_full_cells[high_port] = 1'b1;
+    gen_full_cells[low_first] = 1'b1;
+    gen_full_cells[low_second] = 1'b1;
+    wait_core(1000);
+    window_egress_rule = 1'b1;
+    window_start();
+    wait_core(4000);
+    window_stop();
+    pair = window_port_cells[low_first] + window_port_cells[low_second];
+    $display("NOTE strict: port %0d at queue 7 took %0d cells, ports %0d and %0d at queue 6 took %0d and %0d", high_port,
+             window_port_cells[high_port], low_first, low_second, window_port_cells[low_first], window_port_cells[low_second]);
+    if (window_port_cells[low_first] * 100 < pair * 45 || window_port_cells[low_second] * 100 < pair * 45) begin
+      model.error($sformatf("port %0d at queue 7: ports %0d and %0d at queue 6 took %0d and %0d cells, expected about equal",
+                            high_port, low_first, low_second, window_port_cells[low_first], window_port_cells[low_second]));
+    end
+    drain();
+  endtask
+
   // Strict priority on every port
   task automatic test_strict();
     packet_t packet;
@@ -1493,6 +1520,10 @@ module itm_top_tb;
     credits_mode(CREDIT_AUTO);
     wait_core(800);
     drain();
+
+    // queue 6 beside queue 7 of another port, both ways round
+    strict_low_pair(0, 1, 2);
+    strict_low_pair(3, 0, 1);
     end_checks(CELLS);
     report();
   endtask
@@ -2480,6 +2511,89 @@ module itm_top_tb;
     report();
   endtask
 
+  // Water-filling: shares in proportion to the quanta, a share above one half capped at one half and the rest
+  // shared out again by the same rule. A quantum of 0 counts as 1.
+  function automatic real fair_share(int quanta [PORTS], int port);
+    bit capped [PORTS];
+    bit again;
+    real left;
+    real total;
+    left = 1.0;
+    foreach (capped[p]) begin
+      capped[p] = 1'b0;
+    end
+    do begin
+      again = 1'b0;
+      total = 0.0;
+      foreach (quanta[p]) begin
+        if (!capped[p]) begin
+          total += quanta[p] == 0 ? 1.0 : real'(quanta[p]);
+        end
+      end
+      foreach (quanta[p]) begin
+        if (!capped[p] && !again && left * (quanta[p] == 0 ? 1.0 : real'(quanta[p])) / total > 0.5) begin
+          capped[p] = 1'b1;
+          left -= 0.5;
+          again = 1'b1;
+        end
+      end
+    end while (again);
+    if (capped[port]) begin
+      return 0.5;
+    end
+    return left * (quanta[port] == 0 ? 1.0 : real'(quanta[port])) / total;
+  endfunction
+
+  // Byte shares of four backlogged ports, one class each, against PORT_QUANTUM, with a tolerance taken from
+  // the rule. The rounded strides move each weight by at most 1/128 of itself, and so a share s by at most
+  // 2 s (1 - s) / 128, below 0.004. Finish times of two ports that the every-other-cycle limit does not hold
+  // back differ by at most one cell's charge each at either end of the window, so a port's bytes can be off by
+  // two of its own cells and by two of another's at their quantum ratio, 64 (1 + ratio) bytes of the window's
+  // total. A port held at the limit takes exactly half of the bytes while every cell is full.
+  task automatic port_share_row(int quanta [PORTS], logic [PORTS-1:0] full_cells);
+    longint total;
+    int weight;
+    int smallest;
+    int largest;
+    real tolerance;
+    real share [PORTS];
+    real expected [PORTS];
+    reg_write(NODE_TOP, REG_PORT_QUANTUM, {8'(quanta[3]), 8'(quanta[2]), 8'(quanta[1]), 8'(quanta[0])});
+    foreach (gen_full_cells[p]) begin
+      gen_full_cells[p] = full_cells[p];
+    end
+    wait_core(1000);
+    window_egress_rule = 1'b1;
+    window_start();
+    wait_core(8000);
+    window_stop();
+    total = 0;
+    smallest = 256;
+    largest = 1;
+    foreach (quanta[p]) begin
+      total += window_port_bytes[p];
+      expected[p] = fair_share(quanta, p);
+      weight = quanta[p] == 0 ? 1 : quanta[p];
+      if (expected[p] < 0.5) begin
+        smallest = weight < smallest ? weight : smallest;
+        largest = weight > largest ? weight : largest;
+      end
+    end
+    tolerance = 0.004 + 64.0 * (1.0 + real'(largest) / real'(smallest)) / real'(total);
+    foreach (quanta[p]) begin
+      share[p] = real'(window_port_bytes[p]) / real'(total);
+    end
+    $display("NOTE drr: port quanta %0d %0d %0d %0d, byte shares %.4f %.4f %.4f %.4f, expected %.4f %.4f %.4f %.4f within %.4f",
+             quanta[0], quanta[1], quanta[2], quanta[3], share[0], share[1], share[2], share[3], expected[0], expected[1],
+             expected[2], expected[3], tolerance);
+    foreach (quanta[p]) begin
+      if (share[p] < expected[p] - tolerance || share[p] > expected[p] + tolerance) begin
+        model.error($sformatf("port quanta %0d %0d %0d %0d: port %0d took %.4f of %0d bytes, expected %.4f within %.4f", quanta[0],
+                              quanta[1], quanta[2], quanta[3], p, share[p], total, expected[p], tolerance));
+      end
+    end
+  endtask
+
   // Deficit round-robin weights with two ports (DR-11)
   task automatic test_drr();
     longint ratio;
@@ -2666,6 +2780,27 @@ module itm_top_tb;
       reg_write(p + 1, REG_QUANTUM, QUANTUM_RESET);
       reg_write(p + 1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
     end
+
+    // Port shares with every port backlogged, one class each on queues 0, 1, 2 and 5 and credits returned at
+    // once: full cells, a quantum of 0, and then short packets of cells of any length on ports 2 and 3, whose
+    // byte shares must still follow the quanta.
+    credits_mode(CREDIT_AUTO);
+    traffic(0, 100, class_bit(0), 16, 0);
+    traffic(1, 100, class_bit(2), 16, 0);
+    traffic(2, 100, class_bit(4), 16, 0);
+    traffic(3, 100, class_bit(10), 16, 0);
+    port_share_row('{96, 64, 32, 32}, 4'b1111);
+    port_share_row('{112, 48, 32, 64}, 4'b1111);
+    port_share_row('{255, 1, 1, 1}, 4'b1111);
+    port_share_row('{32, 128, 33, 77}, 4'b1111);
+    port_share_row('{8, 16, 4, 24}, 4'b1111);
+    port_share_row('{0, 1, 2, 255}, 4'b1111);
+    gen_length_max[2] = 2;
+    gen_length_max[3] = 2;
+    port_share_row('{96, 32, 64, 48}, 4'b0011);
+    traffic_off();
+    drain();
+    reg_write(NODE_TOP, REG_PORT_QUANTUM, PORT_QUANTUM_RESET);
     end_checks(CELLS);
     report();
   endtask
