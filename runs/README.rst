@@ -592,6 +592,17 @@ and from the routed and extracted layout from p4 on.
      -
      - real RTL 718 of 720 (the two misses are the strict item); bank-6 mutant fails 9 of 12 runs, banks from all 60 starts; mutant check 27 of 30 and 20 of 20
      - mutant_alloc_r3.rst
+   * - ci r1
+     - both benches, flow to placement
+     - CI with the partition's mutant check, flow and source checks in two lanes; a copy without the partition's drr run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19 of 19 steps pass from a clean clone in 13 min 59 s (15 cores) and 13 min 39 s (8 cores); partition 26 of 30 and 18 of 20; the copy fails CI at 24 of 30
+     - ci_r1.rst
 
 Own checks, each seen to fail once on a bad input:
 
