@@ -318,6 +318,14 @@ module itm_port
     .popped_bytes       (popped_bytes)
   );
 
+  // The clk_qtr status register reads the failed queues from the copy too.
+  logic [QUEUES-1:0] regs_failed;
+
+  assign regs_failed = failed_half;
+
+  regs_failed_steady : assert property (@(posedge clk_core) disable iff (test_mode || !rst_local_n || !checks_on)
+    $rose(clk_qtr) |-> $stable(regs_failed));
+
   // Dequeues and failed queues for clk_half, updated between its edges.
   // Grants of one port are at least two cycles apart, so a clk_half cycle
   // holds one dequeue at most.
@@ -427,7 +435,7 @@ module itm_port
     .quantum       (quantum),
     .max_pkt_cells (max_pkt_cells),
     .stat_select   (stat_select),
-    .failed        (failed),
+    .failed        (regs_failed),
     .no_start_seen (no_start_seen),
     .queue_length  (queue_length),
     .clear_valid   (clear_valid),
