@@ -428,6 +428,22 @@ queue. The other candidates share the egress by deficit round-robin over the
 ports with the quanta in ``PORT_QUANTUM``. A grant also needs a credit (see
 Egress and credits) and the top's link-write hold low (see Freed cells).
 
+In a partition, a queue of 0 to 5 takes its quantum when its turn starts, and
+so does every queue with a head-queue entry that the turn passes over. The
+queue is offered while its deficit, counting every cell granted before, is
+above zero, and then the turn moves on. A deficit is therefore never below -31,
+and a debt is carried into the queue's next turn. A queue that runs empty loses
+any credit but keeps its debt. While every queue of 0 to 5 with a head-queue
+entry has a quantum below 32, all quanta are doubled alike until the largest of
+those reaches 32 or more, so the queues share the bytes in proportion to their
+quanta for any value from 1 to 255. A queue whose quantum is 0 takes nothing
+while a queue with a nonzero quantum has a head-queue entry, so it is offered
+only when those have none, and queues whose quanta are all 0 share equally. A
+queue of 0 to 5 is offered from the second edge after its head-queue entry
+arrives, one edge later than queues 7 and 6. From then on the partition
+registers a candidate at every edge while a queue holds a head-queue entry not
+yet granted.
+
 The port arbiter chooses among the ports that offer a candidate and were not
 granted at the edge before:
 

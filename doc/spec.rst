@@ -326,8 +326,35 @@ Dequeue loop
 
 Each partition offers one candidate per cycle. ``port_sched`` serves queue 7,
 then queue 6, by strict priority, and queues 0 to 5 by deficit round-robin with
-the quanta in ``QUANTUM``. The grant pins also feed the candidate logic, so the
-candidate registered after a grant already counts it.
+the quanta in ``QUANTUM``, by the rule in the interface (Dequeue loop). The
+grant pins also feed the candidate logic, so the candidate registered after a
+grant already counts it.
+
+The round-robin turn is worked out a cycle ahead from registers, as a first and
+a second choice. The second is the queue that takes the turn next, and the
+candidate falls back to it when the first has no head entry after the grant or
+has used up its deficit. Each choice carries whether it stays above zero if the
+candidate offered in the cycle before, or the one registered at the edge
+before, is granted. The top never grants a port at two edges in a row, so at
+most one of them is, and the grant pins only choose between two registered
+bits. A queue then overdraws by the cell it sends at most. A grant is charged
+when it is sampled, from a copy of the offered queue's deficit that takes over
+in the next cycle, so the pins reach only the candidate register. A candidate
+taken from the second choice starts that queue's turn, and the next decision
+takes it up with the quantum that the offer counted on.
+
+Quanta below a cell would leave every queue with a head entry in debt for
+several rounds, and the partition without a candidate. We therefore double the
+quanta of all queues alike until the largest of those with a head entry reaches
+32 bytes, so that this queue can always take the turn, and the ratios stay as
+written. The scale is registered twice, for the queues with a head entry now
+and as if the offered queue is granted and runs empty, and the sampled grant
+picks one. A queue that arrives joins the scale a cycle late, which can only
+make the quanta larger for that cycle. When the only queue that can take the
+turn may run empty with its pending grant, the second choice is the next queue
+on the quantum level below, with its quantum scaled as it will be. Two
+assertions in ``port_sched`` check that no deficit falls below -31 and that no
+two grants of a port come at consecutive edges.
 
 The top arbiter (``top_port_arb``) grants one port per cycle, never the same
 port in two cycles in a row, and only while credits are available and the
@@ -1590,8 +1617,15 @@ are exercised.
      - Register behaviour and status codes, counters with each event select
      - pass
    * - ``drr``
-     - Quanta set differently on queues and on ports
-     - Shares within a quantum of the weights, a port's share capped at half
+     - Quanta set differently on queues and on ports. One port alone at line
+       rate on two and on six queues, at the reset quanta and at quanta below a
+       cell, with a backlog. Six backlogged queues of one port with quanta
+       below a cell, of 1 beside larger ones, and of 0
+     - Shares within a quantum of the weights, a port's share capped at half.
+       The port alone sends exactly one cell every other cycle. Each queue's
+       bytes within 3 scaled quanta plus 31 bytes, plus its share of 186 bytes,
+       of its share of the total, and none for a quantum of 0 beside nonzero
+       ones
      - pass
 
 All eleven runs pass in bench r2, 88 of 88 over seeds 2 to 9, and the workload
@@ -1616,8 +1650,15 @@ bypass is used only with ``test_mode`` high, which no bench run sets. The
 top now catches 27 of 30 and 20 of 20. The partition's own draw caught 24 of
 30 until two checks were added: each queue's admission threshold with its own
 SHIFT in the ``framing`` run, and a queue emptied between two turns that may
-not keep its credit in the ``drr`` run. It now catches 26 of 30 and 18 of 20.
-Three of its survivors changed no pin in any run (a statistics sum that is
+not keep its credit in the ``drr`` run. The draw now takes five of its 30 from
+``port_sched`` and catches 22 of 30 and 18 of 20, below the bar of 26.
+Two of the new survivors lie in the search for the next queue and change the
+order of turns now and then, but no throughput and no share beyond the ``drr``
+bounds. The other two each disable one of the two paths that carry the credit
+a second choice counted on into its turn. The two paths act together in every
+case the runs reach, so neither alone changes a pin there. Of the older
+survivors, three changed no pin in any
+run (a statistics sum that is
 always zero when read, a stale sum cleared before any counter can be read
 after a reset, and a ring wait state that the specified clocks never reach).
 The fourth, clk_half inverted, moves only the cycle at which ready falls,

@@ -1,12 +1,13 @@
 // Candidate selection of one port on clk_core. Queues 7 and 6 are served by
-// strict priority and queues 0 to 5 by deficit round-robin over bytes. The
-// round-robin order is worked out one cycle ahead from registered queue views,
-// as a first and a second choice, and the final choice only checks which of
-// them is still ready after the grant on the pins. A grant is always of the
-// candidate registered at the edge before it, so the granted queue comes from
-// a register and the pins only say whether it was taken. The deficit of a
-// granted cell is charged one cycle after the grant, so a queue can overdraw
-// by at most one cell, and the overdraft is carried into its next turn.
+// strict priority, and queues 0 to 5 by deficit round-robin over bytes: a
+// queue takes its quantum when its turn starts or passes it by, keeps the turn
+// while its deficit is above zero, and is charged each cell when its grant is
+// sampled. While the quanta of all queues with a head entry are below one cell,
+// they are doubled alike until the largest reaches a cell. The turn is worked
+// out a cycle ahead as a first and a second choice, each with whether it stays
+// above zero after the grant still pending, so a cell is offered only while
+// its queue's deficit, counting every earlier grant, is above zero, and a
+// deficit never falls below one byte less than a cell.
 module port_sched
   import itm_pkg::*;
 (
@@ -24,9 +25,6 @@ module port_sched
   output logic                               grant_taken,
   output logic [QUEUE_BITS-1:0]              granted_queue,
   output logic [QUEUES-1:0]                  granted_onehot,
-  input  logic                               popped_valid,
-  input  logic [QUEUE_BITS-1:0]              popped_queue,
-  input  logic [BYTE_BITS-1:0]               popped_bytes,
 
   input  logic [DRR_QUEUES*QUANTUM_BITS-1:0] quantum,
 
@@ -36,163 +34,520 @@ module port_sched
 );
 
   localparam int TURN_BITS = QUEUE_BITS;
+  localparam int CELL_SHIFT = $clog2(CELL_BYTES);
+  localparam int WIDE_BITS = DEFICIT_BITS + 1;
   localparam logic signed [DEFICIT_BITS-1:0] DEFICIT_CAP = DEFICIT_BITS'(1 << (DEFICIT_BITS - 2));
+  localparam logic signed [DEFICIT_BITS-1:0] DEFICIT_FLOOR = DEFICIT_BITS'(1 - CELL_BYTES);
 
-  // quanta on this clock
-  logic signed [DEFICIT_BITS-1:0] quantum_sampled [DRR_QUEUES];
-  logic signed [DEFICIT_BITS-1:0] popped_charge;
+  function automatic logic signed [WIDE_BITS-1:0] widen(logic signed [DEFICIT_BITS-1:0] value);
+    return {{(WIDE_BITS - DEFICIT_BITS){value[DEFICIT_BITS-1]}}, value};
+  endfunction
+
+  // highest set bit, as a one-hot
+  function automatic logic [QUANTUM_BITS-1:0] top_bit(logic [QUANTUM_BITS-1:0] value);
+    logic [QUANTUM_BITS-1:0] result;
+    result = '0;
+    for (int b = 0; b < QUANTUM_BITS; b++) begin
+      if (value[b]) begin
+        result = QUANTUM_BITS'(1) << b;
+      end
+    end
+    return result;
+  endfunction
+
+  // Doubled until it reaches a cell, and 255 at most
+  function automatic logic [QUANTUM_BITS-1:0] scaled_to(logic [QUANTUM_BITS-1:0] value, logic [QUANTUM_BITS-1:0] level);
+    logic [QUANTUM_BITS+CELL_SHIFT-1:0] result;
+    result = (QUANTUM_BITS + CELL_SHIFT)'(value);
+    for (int b = 0; b < CELL_SHIFT; b++) begin
+      if (level[b]) begin
+        result = result << (CELL_SHIFT - b);
+      end
+    end
+    if (result[QUANTUM_BITS+CELL_SHIFT-1:QUANTUM_BITS] != '0) begin
+      return '1;
+    end
+    return result[QUANTUM_BITS-1:0];
+  endfunction
+
+  // Queues strictly after start and before stop going up, every queue but
+  // start when the two are equal
+  function automatic logic between(logic [TURN_BITS-1:0] start, logic [TURN_BITS-1:0] stop, int q);
+    if (start < stop) begin
+      return (q > int'(start)) && (q < int'(stop));
+    end
+    return (q > int'(start)) || (q < int'(stop));
+  endfunction
+
+  // quanta on this clock, with their levels (highest bit)
+  logic [QUANTUM_BITS-1:0] quantum_sampled [DRR_QUEUES];
+  logic [QUANTUM_BITS-1:0] level [DRR_QUEUES];
 
   always_ff @(posedge clk_core) begin
     for (int q = 0; q < DRR_QUEUES; q++) begin
-      quantum_sampled[q] <= {{(DEFICIT_BITS - QUANTUM_BITS){1'b0}}, quantum[q * QUANTUM_BITS +: QUANTUM_BITS]};
+      quantum_sampled[q] <= quantum[q * QUANTUM_BITS +: QUANTUM_BITS];
+      level[q] <= top_bit(quantum[q * QUANTUM_BITS +: QUANTUM_BITS]);
     end
   end
-
-  assign popped_charge = {{(DEFICIT_BITS - BYTE_BITS){1'b0}}, popped_bytes};
 
   // grant of the previous candidate
   logic                  offered_valid;
   logic [QUEUE_BITS-1:0] offered_queue;
+  logic [BYTE_BITS-1:0]  offered_bytes;
   logic [QUEUES-1:0]     cand_onehot;
   logic [QUEUES-1:0]     offered_onehot;
+  logic                  granted_before;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       offered_valid <= 1'b0;
       offered_onehot <= '0;
+      granted_before <= 1'b0;
     end else begin
       offered_valid <= cand_valid;
       offered_onehot <= cand_onehot;
+      granted_before <= grant_taken;
     end
   end
 
   always_ff @(posedge clk_core) begin
     offered_queue <= cand_queue;
+    offered_bytes <= cand_bytes;
   end
 
   assign grant_taken = grant_valid & offered_valid & (grant_queue == offered_queue);
   assign granted_queue = offered_queue;
   assign granted_onehot = offered_onehot;
 
-  // deficit round-robin state
-  logic [TURN_BITS-1:0]           turn;
-  logic                           quantum_due;
-  logic signed [DEFICIT_BITS-1:0] deficit [DRR_QUEUES];
-  logic [DRR_QUEUES-1:0]          fits;
-  logic [DRR_QUEUES-1:0]          positive;
+  // Quantum levels of the queues with a head entry. While all of their
+  // quanta are below one cell, every quantum is doubled until the largest
+  // reaches a cell, so the queue with the largest quantum can always take the
+  // turn. With all of them 0, each queue takes one cell.
+  logic [QUANTUM_BITS-1:0] level_present;
+  logic [QUANTUM_BITS-1:0] level_left;
 
   always_comb begin
+    level_present = '0;
+    level_left = '0;
     for (int q = 0; q < DRR_QUEUES; q++) begin
-      positive[q] = deficit[q] > 0;
+      if (head_ready[q]) begin
+        level_present = level_present | level[q];
+      end
+      if (head_ready[q] & !(offered_onehot[q] & !next_ready[q])) begin
+        level_left = level_left | level[q];
+      end
     end
   end
 
-  // next ready queue after each possible turn, the turn's own queue last
+  // The levels are registered, as they stand now and as they stand if the
+  // offered queue is granted and leaves, and the grant sampled at the edge
+  // picks one. A queue that arrives is counted a cycle late, which can only
+  // make the quanta larger for that cycle. The rest level is the one below
+  // the top.
+  logic [QUANTUM_BITS-1:0] top_kept;
+  logic [QUANTUM_BITS-1:0] top_left;
+  logic [QUANTUM_BITS-1:0] rest_kept;
+  logic [QUANTUM_BITS-1:0] rest_left;
+  logic [QUANTUM_BITS-1:0] level_top;
+  logic [QUANTUM_BITS-1:0] level_rest;
+  logic [QUANTUM_BITS-1:0] quantum_scaled [DRR_QUEUES];
+  logic                    quantum_nonzero_present;
+  logic [QUANTUM_BITS-1:0] quantum_now [DRR_QUEUES];
+
+  always_ff @(posedge clk_core) begin
+    top_kept <= top_bit(level_present);
+    top_left <= top_bit(level_left);
+    rest_kept <= top_bit(level_present & ~top_bit(level_present));
+    rest_left <= top_bit(level_left & ~top_bit(level_left));
+  end
+
+  assign level_top = granted_before ? top_left : top_kept;
+  assign level_rest = granted_before ? rest_left : rest_kept;
+
+  always_comb begin
+    quantum_nonzero_present = 1'b0;
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      quantum_nonzero_present = quantum_nonzero_present | (head_ready[q] & (level[q] != '0));
+      if (level_top == '0) begin
+        quantum_scaled[q] = QUANTUM_BITS'(CELL_BYTES);
+      end else begin
+        quantum_scaled[q] = scaled_to(quantum_sampled[q], level_top);
+      end
+    end
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      quantum_now[q] = ((level[q] == '0) & quantum_nonzero_present) ? '0 : quantum_scaled[q];
+    end
+  end
+
+  // Deficits. The grant on the pins is charged a cycle late, from a copy of
+  // the offered queue's deficit with the charge, so that the pins reach only
+  // the candidate. The copy takes over in the cycle after the grant.
+  logic signed [DEFICIT_BITS-1:0] deficit_kept [DRR_QUEUES];
+  logic signed [DEFICIT_BITS-1:0] deficit_charged;
+  logic [QUEUES-1:0]              charged_onehot;
+  logic signed [DEFICIT_BITS-1:0] deficit [DRR_QUEUES];
+
+  always_comb begin
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      deficit[q] = (granted_before & charged_onehot[q]) ? deficit_charged : deficit_kept[q];
+    end
+  end
+
+  // deficit round-robin state
+  logic [TURN_BITS-1:0]           turn;
+  logic                           turn_started;
+  logic                           moved;
+  logic [TURN_BITS-1:0]           moved_queue;
+  logic [QUANTUM_BITS-1:0]        moved_quantum;
+  logic                           second_valid;
+  logic [QUEUE_BITS-1:0]          second_queue;
+  logic [QUANTUM_BITS-1:0]        second_quantum;
+
+  // A candidate taken from the second choice starts that queue's turn, which
+  // is taken up here a cycle later, unless the turn has just started there.
+  logic move_credit;
+
+  assign move_credit = moved & !(turn_started & (moved_queue == turn));
+
+  // Credits and which queues can take the turn. A queue's credit is its
+  // scaled quantum, but the queue that the last decision's second choice
+  // counted on, and the queue whose move is taken up now, take at least the
+  // amount that their offer counted on, whatever the scale has become. A debt
+  // is below one cell (deficit_floor). A quantum doubled k times exceeds a debt
+  // exactly when it exceeds the debt halved k times, so each level is compared
+  // before the top level is known.
+  logic                        moved_fits;
+  logic                        promised_fits;
+  logic [DRR_QUEUES-1:0]       moving;
+  logic [DRR_QUEUES-1:0]       promised;
+  logic [QUANTUM_BITS-1:0]     amount [DRR_QUEUES];
+  logic signed [WIDE_BITS-1:0] credited [DRR_QUEUES];
+  logic [DRR_QUEUES-1:0]       positive;
+  logic [DRR_QUEUES-1:0]       fits;
+  logic [DRR_QUEUES-1:0]       eligible;
+
+  always_comb begin
+    logic [CELL_SHIFT-1:0]   moved_debt;
+    logic [CELL_SHIFT-1:0]   promised_debt;
+    logic                    moved_positive;
+    logic                    promised_positive;
+    logic [QUANTUM_BITS-1:0] moved_scaled;
+    logic [QUANTUM_BITS-1:0] promised_scaled;
+    logic                    moved_keeps;
+    logic                    promised_keeps;
+    moved_debt = '0;
+    promised_debt = '0;
+    moved_positive = 1'b0;
+    promised_positive = 1'b0;
+    moved_scaled = '0;
+    promised_scaled = '0;
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      if (moved_queue == TURN_BITS'(q)) begin
+        moved_debt = CELL_SHIFT'(-deficit[q]);
+        moved_positive = deficit[q] > 0;
+        moved_scaled = quantum_now[q];
+      end
+      if (second_queue == QUEUE_BITS'(q)) begin
+        promised_debt = CELL_SHIFT'(-deficit[q]);
+        promised_positive = deficit[q] > 0;
+        promised_scaled = quantum_now[q];
+      end
+    end
+    moved_fits = moved_positive | (moved_quantum > QUANTUM_BITS'(moved_debt));
+    promised_fits = promised_positive | (second_quantum > QUANTUM_BITS'(promised_debt));
+    moved_keeps = moved_quantum > moved_scaled;
+    promised_keeps = (second_quantum > promised_scaled)
+                   & !(move_credit & (moved_queue == second_queue) & (moved_quantum > second_quantum));
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      logic [CELL_SHIFT-1:0]   debt;
+      logic [QUANTUM_BITS-1:0] fits_at;
+      debt = CELL_SHIFT'(-deficit[q]);
+      for (int b = 0; b < QUANTUM_BITS; b++) begin
+        fits_at[b] = quantum_sampled[q] > QUANTUM_BITS'(debt >> ((b < CELL_SHIFT) ? (CELL_SHIFT - b) : 0));
+      end
+      moving[q] = move_credit & (moved_queue == TURN_BITS'(q));
+      promised[q] = second_valid & (second_queue == QUEUE_BITS'(q));
+      if (promised[q] & promised_keeps) begin
+        amount[q] = second_quantum;
+      end else if (moving[q] & moved_keeps) begin
+        amount[q] = moved_quantum;
+      end else begin
+        amount[q] = quantum_now[q];
+      end
+      positive[q] = deficit[q] > 0;
+      fits[q] = positive[q] | (moving[q] & moved_fits) | (promised[q] & promised_fits)
+              | (((level_top == '0) | ((fits_at & level_top) != '0)) & !((level[q] == '0) & quantum_nonzero_present));
+      eligible[q] = head_ready[q] & fits[q];
+      credited[q] = widen(deficit[q]) + $signed({1'b0, amount[q]});
+    end
+  end
+
+  // For each start: the next and the second next queue that can take the
+  // turn, the start itself last, and the queues up to the next one
   logic [DRR_QUEUES-1:0] found_after;
   logic [TURN_BITS-1:0]  choice_after [DRR_QUEUES];
+  logic [TURN_BITS-1:0]  choice_two_after [DRR_QUEUES];
+  logic [DRR_QUEUES-1:0] reach_after [DRR_QUEUES];
 
   always_comb begin
     for (int c = 0; c < DRR_QUEUES; c++) begin
+      logic found_two;
       found_after[c] = 1'b0;
+      found_two = 1'b0;
       choice_after[c] = TURN_BITS'(c);
-      for (int i = DRR_QUEUES; i >= 1; i--) begin
-        if (head_ready[(c + i) % DRR_QUEUES]) begin
-          found_after[c] = 1'b1;
-          choice_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
+      choice_two_after[c] = TURN_BITS'(c);
+      reach_after[c] = '0;
+      for (int i = 1; i <= DRR_QUEUES; i++) begin
+        if (!found_after[c]) begin
+          reach_after[c][(c + i) % DRR_QUEUES] = 1'b1;
+        end
+        if (eligible[(c + i) % DRR_QUEUES]) begin
+          if (!found_after[c]) begin
+            found_after[c] = 1'b1;
+            choice_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
+          end else if (!found_two) begin
+            found_two = 1'b1;
+            choice_two_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
+          end
+        end
+      end
+      if (!found_two) begin
+        choice_two_after[c] = choice_after[c];
+      end
+    end
+  end
+
+  // Stand-in for a second choice. When one queue alone can take the turn, it
+  // holds the largest quantum level, and if it has no second cell, its
+  // pending grant may empty it. The others are then scaled without it, so the
+  // stand-in is the next queue after it on the next level down, which takes
+  // its quantum doubled to a cell, or one cell when all the others are 0.
+  logic [DRR_QUEUES-1:0]   stand_in_ready;
+  logic [QUANTUM_BITS-1:0] stand_in_amount [DRR_QUEUES];
+  logic [DRR_QUEUES-1:0]   stand_in_found;
+  logic [TURN_BITS-1:0]    stand_in_after [DRR_QUEUES];
+
+  always_comb begin
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      stand_in_ready[q] = head_ready[q] & ((level[q] & level_top) == '0)
+                        & ((level_rest == '0) | ((level[q] & level_rest) != '0));
+      if (level_rest == '0) begin
+        stand_in_amount[q] = QUANTUM_BITS'(CELL_BYTES);
+      end else begin
+        stand_in_amount[q] = scaled_to(quantum_sampled[q], level[q]);
+      end
+    end
+    for (int c = 0; c < DRR_QUEUES; c++) begin
+      stand_in_found[c] = 1'b0;
+      stand_in_after[c] = TURN_BITS'(c);
+      for (int i = DRR_QUEUES - 1; i >= 1; i--) begin
+        if (stand_in_ready[(c + i) % DRR_QUEUES]) begin
+          stand_in_found[c] = 1'b1;
+          stand_in_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
         end
       end
     end
   end
 
+  // deficit round-robin turn
+  logic [TURN_BITS-1:0] base;
   logic                 stay;
   logic                 found;
   logic [TURN_BITS-1:0] choice;
-  logic                 choice_fits;
-  logic                 advance;
-  logic [TURN_BITS-1:0] later;
-  logic                 later_fits;
+  logic [TURN_BITS-1:0] choice_two;
 
-  assign stay = head_ready[turn] & (quantum_due | positive[turn]);
-  assign found = found_after[turn];
-  assign choice = choice_after[turn];
-  assign choice_fits = found & fits[choice];
-  assign advance = !stay & found;
-  assign later = choice_after[choice];
-  assign later_fits = found_after[choice] & (later != choice) & fits[later];
+  assign base = moved ? moved_queue : turn;
+  assign stay = head_ready[base] & (move_credit ? fits[base] : positive[base]);
+  assign found = found_after[base];
+  assign choice = choice_after[base];
+  assign choice_two = choice_two_after[base];
+
+  logic                 first_valid_next;
+  logic [TURN_BITS-1:0] first_queue_next;
+  logic                 first_credit;
+  logic                 second_valid_next;
+  logic [TURN_BITS-1:0] second_queue_next;
+
+  assign first_valid_next = stay | found;
+  assign first_queue_next = stay ? base : choice;
+  assign first_credit = stay ? move_credit : 1'b1;
+
+  // A second choice equal to a first choice whose turn starts at this edge is
+  // a further turn of that queue, so its offer counts on both quanta.
+  logic [TURN_BITS-1:0] second_turn;
+  logic                 second_again;
+  logic                 stand_in;
+  logic [TURN_BITS-1:0] stand_in_queue;
+
+  assign second_turn = stay ? choice : choice_two;
+  assign second_again = (second_turn == first_queue_next) & first_credit;
+  assign stand_in_queue = stand_in_after[first_queue_next];
+  assign stand_in = (second_turn == first_queue_next) & !next_ready[first_queue_next] & stand_in_found[first_queue_next];
+  assign second_valid_next = found;
+  assign second_queue_next = stand_in ? stand_in_queue : second_turn;
+
+  // Quanta of this edge: the queue whose turn starts and every queue with a
+  // head entry that the turn passes over
+  logic [DRR_QUEUES-1:0] credit;
+
+  always_comb begin
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      logic moved_over;
+      logic advanced_over;
+      moved_over = move_credit & (between(turn, base, q) | (base == TURN_BITS'(q)));
+      advanced_over = !stay & found & reach_after[base][q];
+      credit[q] = head_ready[q] & (moved_over | advanced_over) & (deficit[q] < DEFICIT_CAP);
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       turn <= '0;
-      quantum_due <= 1'b0;
+      turn_started <= 1'b0;
     end else begin
-      if (advance) begin
-        turn <= choice;
-      end
-      quantum_due <= advance;
+      turn <= first_valid_next ? first_queue_next : base;
+      turn_started <= first_valid_next & first_credit;
     end
   end
 
-  // Deficits take the quantum on a new turn and the cell bytes one cycle
-  // after the grant. An empty queue out of its turn keeps no credit.
-  logic signed [DEFICIT_BITS-1:0] deficit_next [DRR_QUEUES];
+  // Whether a choice stays above zero after a grant of the candidate offered
+  // now (older) or of the one registered now (newer), without its queue's
+  // credit, with it, and with it twice. A debt after a grant is below two
+  // cells. The older grant's deficit is also kept for the charge.
+  logic                        older_positive;
+  logic                        older_fits;
+  logic                        older_fits_twice;
+  logic                        newer_positive;
+  logic                        newer_fits;
+  logic                        newer_fits_twice;
+  logic signed [WIDE_BITS-1:0] older_charged;
+  logic signed [WIDE_BITS-1:0] older_credited;
 
   always_comb begin
+    logic signed [WIDE_BITS-1:0] older_debt;
+    logic signed [WIDE_BITS-1:0] newer_debt;
+    logic [QUANTUM_BITS-1:0]     older_quantum;
+    logic [QUANTUM_BITS-1:0]     newer_quantum;
+    logic signed [WIDE_BITS-1:0] older_deficit;
+    logic signed [WIDE_BITS-1:0] newer_deficit;
+    logic [QUANTUM_BITS-1:0]     older_amount;
+    logic                        older_promised;
+    logic                        older_moving;
+    logic                        newer_promised;
+    logic                        newer_moving;
+    older_deficit = '0;
+    newer_deficit = '0;
+    older_quantum = '0;
+    newer_quantum = '0;
+    older_amount = '0;
     for (int q = 0; q < DRR_QUEUES; q++) begin
-      logic signed [DEFICIT_BITS-1:0] credit;
-      logic signed [DEFICIT_BITS-1:0] charge;
-      credit = (quantum_due & (turn == TURN_BITS'(q)) & (deficit[q] < DEFICIT_CAP)) ? quantum_sampled[q] : '0;
-      charge = (popped_valid & (popped_queue == QUEUE_BITS'(q))) ? popped_charge : '0;
-      if (queue_empty[q] & (turn != TURN_BITS'(q)) & positive[q]) begin
-        deficit_next[q] = '0;
+      if (offered_queue == QUEUE_BITS'(q)) begin
+        older_deficit = widen(deficit[q]);
+        older_quantum = quantum_now[q];
+        older_amount = amount[q];
+      end
+      if (cand_queue == QUEUE_BITS'(q)) begin
+        newer_deficit = widen(deficit[q]);
+        newer_quantum = quantum_now[q];
+      end
+    end
+    older_promised = second_valid & (second_queue == offered_queue);
+    older_moving = move_credit & (moved_queue == offered_queue);
+    newer_promised = second_valid & (second_queue == cand_queue);
+    newer_moving = move_credit & (moved_queue == cand_queue);
+    older_debt = $signed({1'b0, offered_bytes}) - older_deficit;
+    newer_debt = $signed({1'b0, cand_bytes}) - newer_deficit;
+    older_charged = older_deficit - $signed({1'b0, offered_bytes});
+    older_credited = older_deficit + $signed({1'b0, older_amount}) - $signed({1'b0, offered_bytes});
+    older_positive = older_debt < 0;
+    older_fits = older_positive | ($signed({1'b0, older_quantum}) > older_debt)
+               | (older_promised & ($signed({1'b0, second_quantum}) > older_debt))
+               | (older_moving & ($signed({1'b0, moved_quantum}) > older_debt));
+    older_fits_twice = older_positive | ($signed({1'b0, older_quantum, 1'b0}) > older_debt)
+                     | (older_promised & ($signed({1'b0, second_quantum, 1'b0}) > older_debt))
+                     | (older_moving & ($signed({1'b0, moved_quantum, 1'b0}) > older_debt));
+    newer_positive = newer_debt < 0;
+    newer_fits = newer_positive | ($signed({1'b0, newer_quantum}) > newer_debt)
+               | (newer_promised & ($signed({1'b0, second_quantum}) > newer_debt))
+               | (newer_moving & ($signed({1'b0, moved_quantum}) > newer_debt));
+    newer_fits_twice = newer_positive | ($signed({1'b0, newer_quantum, 1'b0}) > newer_debt)
+                     | (newer_promised & ($signed({1'b0, second_quantum, 1'b0}) > newer_debt))
+                     | (newer_moving & ($signed({1'b0, moved_quantum, 1'b0}) > newer_debt));
+  end
+
+  // Deficits take this edge's quanta. An empty queue keeps no credit, but
+  // keeps its debt.
+  always_ff @(posedge clk_core) begin
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      if (!rst_core_n) begin
+        deficit_kept[q] <= '0;
+      end else if (queue_empty[q] & positive[q]) begin
+        deficit_kept[q] <= '0;
       end else begin
-        deficit_next[q] = deficit[q] + credit - charge;
+        deficit_kept[q] <= credit[q] ? DEFICIT_BITS'(credited[q]) : deficit[q];
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    for (int q = 0; q < DRR_QUEUES; q++) begin
-      if (!rst_core_n) begin
-        deficit[q] <= '0;
-        fits[q] <= 1'b0;
-      end else begin
-        deficit[q] <= deficit_next[q];
-        fits[q] <= (deficit[q] + quantum_sampled[q]) > 0;
-      end
+    if (!rst_core_n) begin
+      charged_onehot <= '0;
+    end else begin
+      charged_onehot <= offered_onehot;
     end
+  end
+
+  logic older_credit;
+
+  assign older_credit = (credit & offered_onehot[DRR_QUEUES-1:0]) != '0;
+
+  always_ff @(posedge clk_core) begin
+    deficit_charged <= DEFICIT_BITS'(older_credit ? older_credited : older_charged);
   end
 
   // round-robin choices for the next cycle
   logic                  first_valid;
   logic [QUEUE_BITS-1:0] first_queue;
-  logic                  second_valid;
-  logic [QUEUE_BITS-1:0] second_queue;
+  logic                  first_older;
+  logic                  first_newer;
+  logic                  second_older;
+  logic                  second_newer;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       first_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      first_valid <= stay | choice_fits;
-      if (stay) begin
-        second_valid <= choice_fits & (choice != turn);
-      end else begin
-        second_valid <= choice_fits & later_fits;
-      end
+      first_valid <= first_valid_next;
+      second_valid <= second_valid_next;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    first_queue <= stay ? turn : choice;
-    second_queue <= stay ? choice : later;
+    first_queue <= first_queue_next;
+    first_older <= (first_queue_next != offered_queue) | (first_credit ? older_fits : older_positive);
+    first_newer <= (first_queue_next != cand_queue) | (first_credit ? newer_fits : newer_positive);
+    second_queue <= second_queue_next;
+    if (stand_in) begin
+      second_quantum <= stand_in_amount[stand_in_queue];
+      second_older <= stand_in_queue != offered_queue;
+      second_newer <= stand_in_queue != cand_queue;
+    end else begin
+      second_quantum <= amount[second_turn];
+      second_older <= (second_turn != offered_queue) | (second_again ? older_fits_twice : older_fits);
+      second_newer <= (second_turn != cand_queue) | (second_again ? newer_fits_twice : newer_fits);
+    end
   end
 
-  // Each option is ready and has its byte count both without and with the
-  // grant of the offered queue, so the pins only pick between the two.
+  // Each option is ready and allowed, with its byte count, both without and
+  // with the grant of the offered queue, so the pins only pick between the
+  // two. Without it, the grant sampled at the last edge may have used up the
+  // deficit of a round-robin choice.
   localparam int OPTIONS = 4;
 
   logic [QUEUE_BITS-1:0] option_queue [OPTIONS];
-  logic [OPTIONS-1:0]    option_allowed;
+  logic [OPTIONS-1:0]    option_allowed_kept;
+  logic [OPTIONS-1:0]    option_allowed_granted;
   logic [OPTIONS-1:0]    option_ready_kept;
   logic [OPTIONS-1:0]    option_ready_granted;
   logic [BYTE_BITS-1:0]  option_bytes_kept [OPTIONS];
@@ -202,19 +557,20 @@ module port_sched
   assign option_queue[1] = QUEUE_BITS'(QUEUES - 2);
   assign option_queue[2] = first_queue;
   assign option_queue[3] = second_queue;
-  assign option_allowed = {second_valid, first_valid, 2'b11};
+  assign option_allowed_kept = {second_valid & (!granted_before | second_older), first_valid & (!granted_before | first_older), 2'b11};
+  assign option_allowed_granted = {second_valid & second_newer, first_valid & first_newer, 2'b11};
 
   always_comb begin
     for (int i = 0; i < OPTIONS; i++) begin
       logic [QUEUE_BITS-1:0] q;
       q = option_queue[i];
-      option_ready_kept[i] = option_allowed[i] & head_ready[q];
+      option_ready_kept[i] = option_allowed_kept[i] & head_ready[q];
       option_bytes_kept[i] = head_bytes[q * BYTE_BITS +: BYTE_BITS];
       if (offered_onehot[q]) begin
-        option_ready_granted[i] = option_allowed[i] & next_ready[q];
+        option_ready_granted[i] = option_allowed_granted[i] & next_ready[q];
         option_bytes_granted[i] = next_bytes[q * BYTE_BITS +: BYTE_BITS];
       end else begin
-        option_ready_granted[i] = option_ready_kept[i];
+        option_ready_granted[i] = option_allowed_granted[i] & head_ready[q];
         option_bytes_granted[i] = option_bytes_kept[i];
       end
     end
@@ -252,15 +608,50 @@ module port_sched
     if (!rst_core_n) begin
       cand_valid <= 1'b0;
       cand_onehot <= '0;
+      moved <= 1'b0;
     end else begin
       cand_valid <= |option_ready;
       cand_onehot <= choose_onehot;
+      moved <= option_pick[3];
     end
   end
 
   always_ff @(posedge clk_core) begin
     cand_queue <= choose_queue;
     cand_bytes <= choose_bytes;
+    moved_queue <= second_queue;
+    moved_quantum <= second_quantum;
   end
+
+  // Simulation only: the checks start once a reset has acted, since a start
+  // from random state has registers that no reset has set yet. They wait for
+  // 24 edges with rst_core_n low, the shortest stretch that a reset gives,
+  // because rst_core_n can itself start low and rise on the next edge.
+  int unsigned reset_edges = 0;
+  bit checks_on = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) begin
+      reset_edges <= 0;
+    end else if (reset_edges < 23) begin
+      reset_edges <= reset_edges + 1;
+    end else begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  logic deficit_low;
+
+  always_comb begin
+    deficit_low = 1'b0;
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      deficit_low = deficit_low | (deficit[q] < DEFICIT_FLOOR);
+    end
+  end
+
+  // The allowed bits count one pending grant at most.
+  grants_apart : assert property (@(posedge clk_core) disable iff (!rst_core_n || !checks_on) !(granted_before & grant_taken));
+
+  deficit_floor : assert property (@(posedge clk_core) disable iff (!rst_core_n || !checks_on) !deficit_low);
 
 endmodule

@@ -2480,6 +2480,132 @@ module itm_top_tb;
     report();
   endtask
 
+  // Turn changes at line rate. A port alone at line rate is not oversubscribed, and the top grants it at most
+  // every other cycle, so a candidate missing in any cycle costs a grant for good. Credits are held at first so
+  // that the queues hold a backlog, and then returned at once. With a candidate in every cycle exactly one cell
+  // leaves every other cycle, half the cycles of the window, and the backlog stays. Queues 0 and 1, then
+  // queues 0 to 5, each at the reset quanta and then at quanta below a cell beside a large one, where the
+  // queues that can take the turn keep running empty.
+  task automatic drr_line_rate();
+    logic [15:0] class_sets [4];
+    logic [31:0] quanta_low [4];
+    logic [31:0] quanta_high [4];
+    class_sets = '{16'h0005, 16'h0555, 16'h0005, 16'h0555};
+    quanta_low = '{QUANTUM_RESET, QUANTUM_RESET, 32'h0101_0160, 32'h041f_1008};
+    quanta_high = '{QUANTUM_HI_RESET, QUANTUM_HI_RESET, 32'h0000_0101, 32'h0000_0c18};
+    foreach (class_sets[k]) begin
+      reg_write(1, REG_QUANTUM, quanta_low[k]);
+      reg_write(1, REG_QUANTUM_HI, quanta_high[k]);
+      model.no_drops = 1'b1;
+      traffic(0, 100, class_sets[k], 64, 0);
+      gen_full_cells[0] = 1'b1;
+      credits_mode(CREDIT_HOLD);
+      wait_core(300);
+      credit_delay_min = 1;
+      credit_delay_max = 1;
+      credits_mode(CREDIT_AUTO);
+      wait_core(500);
+      window_ready_rule = 1'b1;
+      window_start();
+      wait_core(4000);
+      window_stop();
+      $display("NOTE drr line rate, classes 0x%04h, quanta 0x%08h 0x%04h: %0d cells in and %0d out in %0d cycles", class_sets[k],
+               quanta_low[k], quanta_high[k][15:0], window_in, window_port_cells[0], window_cycles);
+      if (window_port_cells[0] != window_cycles / 2) begin
+        model.error($sformatf("drr line rate, classes 0x%04h, quanta 0x%08h 0x%04h: %0d cells out of port 0 in %0d cycles, expected %0d",
+                              class_sets[k], quanta_low[k], quanta_high[k][15:0], window_port_cells[0], window_cycles, window_cycles / 2));
+      end
+      drain();
+      model.no_drops = 1'b0;
+    end
+    reg_write(1, REG_QUANTUM, QUANTUM_RESET);
+    reg_write(1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
+  endtask
+
+  // Quanta as the scheduler applies them: while every backlogged queue's quantum is below one cell, all of
+  // them are doubled until the largest reaches a cell, and with every quantum 0 each queue takes one cell.
+  function automatic void scaled_quanta(int quanta [6], output int scaled [6]);
+    int largest;
+    int factor;
+    largest = 0;
+    foreach (quanta[q]) begin
+      if (quanta[q] > largest) begin
+        largest = quanta[q];
+      end
+    end
+    factor = 1;
+    while (largest > 0 && largest * factor < 32) begin
+      factor *= 2;
+    end
+    foreach (quanta[q]) begin
+      scaled[q] = largest == 0 ? 32 : quanta[q] * factor;
+    end
+  endfunction
+
+  // Byte shares of queues 0 to 5 of port 0, all backlogged with 32-byte cells, against their quanta. A credit
+  // comes back every third cycle, so grants come about as often as three ports at line rate give them. Queue q
+  // gets 0.8 of its expected share of the arrivals plus 1/30, at least 1/5 more than it can be served, so
+  // every queue stays backlogged. In a window, queue q takes its scaled quantum S(q) once a round, within one
+  // round of every other queue, and its deficit stays between -31 and S(q). Its bytes then differ from
+  // S(q)/sum(S) of the total by at most 3 S(q) + 31 bytes plus its share of 6 x 31 bytes, compared here in
+  // whole numbers, so a quantum of 0 beside nonzero ones may take no cell.
+  task automatic drr_shares(int quanta [6], string what);
+    int scaled [6];
+    int scaled_sum;
+    longint total;
+    longint expected;
+    longint deviation;
+    longint tolerance;
+    scaled_quanta(quanta, scaled);
+    scaled_sum = 0;
+    foreach (scaled[q]) begin
+      scaled_sum += scaled[q];
+    end
+    reg_write(1, REG_QUANTUM, {8'(quanta[3]), 8'(quanta[2]), 8'(quanta[1]), 8'(quanta[0])});
+    reg_write(1, REG_QUANTUM_HI, {16'd0, 8'(quanta[5]), 8'(quanta[4])});
+    credit_spacing = 3;
+    credits_mode(CREDIT_SPACED);
+    traffic(0, 100, 16'h0555, 4, 0);
+    for (int q = 0; q < 6; q++) begin
+      gen_weight[0][2 * q] = 24 * scaled[q] + scaled_sum;
+    end
+    gen_full_cells[0] = 1'b1;
+    wait_core(1500);
+    window_start();
+    wait_core(8000);
+    window_stop();
+    total = 0;
+    for (int q = 0; q < 6; q++) begin
+      total += window_port_queue_bytes[0][q];
+    end
+    $display("NOTE drr %s: quanta %0d %0d %0d %0d %0d %0d, queue bytes %0d %0d %0d %0d %0d %0d of %0d", what, quanta[0], quanta[1],
+             quanta[2], quanta[3], quanta[4], quanta[5], window_port_queue_bytes[0][0], window_port_queue_bytes[0][1],
+             window_port_queue_bytes[0][2], window_port_queue_bytes[0][3], window_port_queue_bytes[0][4],
+             window_port_queue_bytes[0][5], total);
+    for (int q = 0; q < 6; q++) begin
+      expected = total * scaled[q] / scaled_sum;
+      deviation = window_port_queue_bytes[0][q] * scaled_sum - total * scaled[q];
+      tolerance = (3 * scaled[q] + 31) * scaled_sum + 6 * 31 * scaled[q];
+      if (deviation > tolerance || -deviation > tolerance) begin
+        model.error($sformatf("drr %s: queue %0d with quantum %0d took %0d of %0d bytes, expected %0d within %0d", what, q, quanta[q],
+                              window_port_queue_bytes[0][q], total, expected, tolerance / scaled_sum));
+      end
+    end
+    traffic_off();
+    drain();
+  endtask
+
+  // Quanta below a cell, a quantum of 1 beside larger ones, quanta of 0, and every quantum 0
+  task automatic drr_small_quanta();
+    drr_shares('{32, 32, 32, 32, 32, 1}, "small quanta");
+    drr_shares('{96, 1, 1, 1, 1, 1}, "small quanta");
+    drr_shares('{8, 16, 31, 4, 24, 12}, "small quanta");
+    drr_shares('{0, 64, 0, 0, 5, 0}, "zero quanta");
+    drr_shares('{0, 0, 0, 0, 0, 0}, "zero quanta");
+    reg_write(1, REG_QUANTUM, QUANTUM_RESET);
+    reg_write(1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
+  endtask
+
   // Deficit round-robin weights with two ports (DR-11)
   task automatic test_drr();
     longint ratio;
@@ -2489,6 +2615,9 @@ module itm_top_tb;
     start_up(8, 4);
     model.threshold_check = 1'b1;
     model.strict_check = 1'b1;
+
+    drr_line_rate();
+    drr_small_quanta();
 
     // a port's share stays at most half, whatever its weight
     reg_write(NODE_TOP, REG_PORT_QUANTUM, 32'h4040_01ff);
