@@ -1,0 +1,74 @@
+Run t17: both levels laid out again after the seven mends
+=========================================================
+
+Run t17 is ``make signoff`` (``RUN_NAME=t17``, ``FLOW_THREADS=10``) in a
+clean clone of main at 85b7574, whose RTL holds the mends of the port
+arbiter, the partition scheduler, the ring head's discard count and the
+clk_half and clk_qtr copies of both levels, and the free count summed over
+two core cycles (README, RTL freeze). The build folder started empty. The
+partition's stages and the top's synthesis were started by hand at
+10 threads on the same inputs while the partition scheduler's last commit was
+being written, and ``make signoff`` found them up to date (its stage times
+read 0 to 1 s for them).
+
+The run had not finished when this record was written: the session ended
+it after the stages below. Nothing of it has been signed off.
+
+Stage times
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Partition synthesis to views
+     - about 47 min (routing about 30 min)
+     - 40,013 synthesized cells (36,460 before the mends), 0 routing violations
+   * - Partition sign-off (beside the top's flow)
+     - 542 s
+     - SIGNOFF FAIL: slack, mutants, record (below)
+   * - Top synthesis
+     - 130 s
+     - 54,905 cells (53,445 in t16)
+   * - Top placement
+     - 660 s
+     - setup -2.7 ps at placement on one endpoint (``egr_credit`` to the arbiter's ``outstanding``); no free-list path among the misses
+   * - [TOP_LATER]
+     -
+     -
+
+The partition
+-------------
+
+Sign-off of the routed partition (runs/signoff_port_t17.txt): 24 checks
+pass, among them DRC, LVS, gate-level simulation, equivalence, IR drop
+(0.37%) and hold (+11.2 ps, shift at FF). Three fail:
+
+* ``slack``: setup -20.2 ps at SS on 4 of 6,709 endpoints, all from
+  ``u_sched.granted_before`` to ``u_sched.deficit_charged``. The path is 33
+  cells deep with about 990 ps of logic and little wire, so it is the
+  scheduler's new deficit update itself, which the flow's repair did not
+  bring under the clock (-5.4 ps after the tree's repair, estimated).
+* ``mutants``: 20 of 30 caught in the general draw (bar 85%), with 1 proved
+  equivalent. Before the scheduler's rewrite the partition caught 26. Four
+  survivors lie in ``rtl/port_sched.sv`` (two in the search for the next
+  queue, two on the paths that carry a second choice's credit).
+* ``record``: cell area 6,774.2 um2 and power 13.87 mW against the figures
+  recorded for the released partition (6,300.2 um2, 13.28 mW). The figures
+  are recorded once a new layout signs off.
+
+Utilization at global placement (runs/targets_t17_place.txt) is 61.8% for
+the partition against its 58% target, up from 57.0% in t16, and 55.2% for the
+top (55.1% in t16). The dequeue loop's register stages, read from the
+netlists by the same check, still close at edge 6 after the grant.
+
+What the run shows
+------------------
+
+The free count's two-step sum left no free-list path among the top's misses
+at placement. The partition needs its scheduler's deficit update shortened
+before it can sign off, and its utilization target is missed by the
+scheduler's extra cells. Both levels must be laid out again once the
+scheduler is changed, since the top reads the partition's views.
