@@ -33,7 +33,34 @@ open items are listed under Closed and open and in signoff/pending.
 Figures below are from t14 unless another run is named; the records are
 runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 
-**Main's head, run t16 (the fourth clock structure, runs/flow_t16.rst):
+**Main's head is not signed off.** After run t16, seven design faults
+found by tests at the pins were mended in the RTL of both levels (table
+below), and the free count's sum was split over two core cycles for the
+setup miss t16 left. Both benches, the mutant checks and the own
+simulations and proofs pass on the head's RTL, but both levels must be laid
+out and signed off again. Run t17 (`make signoff` at 10 threads in a clean
+clone of 85b7574, runs/flow_t17.rst) laid out and signed off the partition,
+which fails setup by 20.2 ps at SS in the new scheduler's deficit update,
+catches 20 of 30 mutants and fills 61.8% of its core against 58%. The top
+was placed (no free-list path among its misses) and its tree was being
+built when this was written. Release 1.0 carries the seven faults.
+
+| Commit | Fault mended (level) | Test that fails before and passes after |
+|---|---|---|
+| b31f503 | One round-robin pointer for every level starved a port at queue 6 (top) | `strict`: port 0 at queue 7, ports 1 and 2 at queue 6, and the reverse; 2,000 and 0 grants before, 1,000 and 1,000 after |
+| b31f503 | Port shares did not follow `PORT_QUANTUM`, and a port below a deficit of -448 was served free (top) | `drr`: the five quanta rows of the fault report and four more, byte shares against the water-filled shares within a tolerance taken from the rule; 25 share errors before, none after (worst 0.0006) |
+| 5139b15 | The partition's candidate dropped at a deficit round-robin turn (partition) | `drr`, line rate on one port: 1,999 of 2,000 cells out on queues 0 and 1 and 1,981 on queues 0 to 5 before, 2,000 after |
+| 5139b15 | The partition's deficit round-robin ignored small quanta, and its deficit wrapped (partition) | `drr`, six queues of one port: quanta 32, 32, 32, 32, 32 and 1 gave queue 5 5,280 bytes where 530 ± 35 were due, and 96 and five of 1 gave queue 0 57,504 where 81,119 ± 496 were due; inside the bounds after |
+| dd620e8 | A ring reset alone added a discard to `RING_STATUS` (top) | `ring`: `RING_STATUS` read 2 where 1 was due after a ring reset alone, and 1 where 0 was due after both resets; both right after |
+| dd620e8 | The top's clk_half free count and clk_qtr register reads loaded clk_core registers on their own edges (top) | assertions `free_count_half_steady` and `*_steady` in `top_regs`: 11 of 12 bench runs failed before, none after |
+| d6c08f5 | The partition's clk_qtr status register read the failed queues on their own edges (partition) | assertion `regs_failed_steady`: the parity run failed before, none after |
+
+The port arbiter now serves queues 0 to 5 by finish times per port (the
+interface, Dequeue loop), which adds about 1,460 cells to the top. The run
+t16 below is the last layout of the RTL before these changes.
+
+**Run t16 (the fourth clock structure, runs/flow_t16.rst), on the RTL before
+the mends:
 `itm_port` SIGNOFF PASS (28 checks); `itm_top` not signed off, with setup
 -79.0 ps at SS on five free-list paths and one pin over the slew limit,
 both listed in signoff/pending (with those rows signoff reports the two as
@@ -179,15 +206,19 @@ it. These have been made since:
 | 10f29ee | Allocator prefers banks with prefetched pointers and fewer cells in use (DR-24); the top's assertions arm after 24 core edges of reset | workload seed 6 gave 1,994 cells per kcycle; random start 14 tripped `deq_follows_grant` before reset |
 | 9d4f3e6 | Link controller: the spill queue a ring with a head register instead of a shift register, registered match and live bits for the refill lookup | run t9 at placement: spill queue -126 ps, refill word -75 ps (runs/flow_t9.rst) |
 | 1920a99 | Simulation checks only: every unit's assertions, the partition's among them, arm after 24 edges of reset, and the bank wrappers' checks move to the top and the link controller; synthesis reads the same netlist | the units' checks could arm on one low reset edge from a random start (runs/checks_arming_r1.rst) |
+| b31f503 | Port arbiter: a round-robin pointer per level, and the shares of queues 0 to 5 kept as finish times per port | the bench's `strict` and `drr` runs (fault report at the pins: a port starved at queue 6, shares off the quanta) |
+| 5139b15 | Partition scheduler: a queue takes its quantum when its turn starts or passes it, is offered while its deficit is above zero, and carries a debt of at most 31 bytes; quanta below a cell scaled alike | the `drr` run's line-rate and small-quanta checks (a candidate dropped at a turn, quanta below a cell ignored, a deficit that wrapped) |
+| dd620e8, d6c08f5 | RING_STATUS's discard toggle kept through a ring reset; every clk_half and clk_qtr register of both levels reads clk_core values from copies written between clk_half edges | the `ring` run and the `*_steady` assertions (RTL simulation and silicon took different values) |
+| f685aa9 | Free count summed over each row's two banks, then over the rows | run t16's sign-off: setup -79.0 ps at SS on the eight-way sum |
 
 The RTL was frozen again at 9d4f3e6, and 1920a99 changed only simulation
-checks. The RTL at 9d4f3e6 has passed `make sim-link-worst`
+checks, until the faults above were mended after run t16. The RTL at 9d4f3e6 has passed `make sim-link-worst`
 (and its four broken copies), `make formal` (the link queue's proof now on z3,
 since yices did not finish its base case), the top bench and the four-state
 simulation, and it was placed and routed in run t10 (to global
-routing) and t11 (to GDS, SIGNOFF FAIL at sign-off). The partition's RTL has
-not changed since 37a2fa6 apart from the arming of its one simulation check
-in 1920a99.
+routing) and t11 (to GDS, SIGNOFF FAIL at sign-off). The partition's RTL
+changed after 37a2fa6 only in the arming of its one simulation check
+(1920a99) until the scheduler and status mends (5139b15, d6c08f5).
 
 The outlines are frozen in each level's configuration
 (`flow/itm_port/outline.mk`, `flow/itm_top/outline.mk`), as
@@ -204,6 +235,8 @@ current netlists. They hold the specification's die-area goals.
 
 Closed:
 
+- Seven faults found at the pins after run t16, mended in the RTL with a check each that fails before and passes after (Status table): the port arbiter's pointer and shares, the partition scheduler's dropped candidate and small quanta, `RING_STATUS` after a ring reset, and the clk_half and clk_qtr registers that read clk_core values on their own edges, at both levels. `make bench` and `make bench-port` pass (12 runs each); the layout is open (below).
+- The interface and specification state the outcomes at the pins that they left open (frame fields of a response, writes to read-only registers, status codes during a core reset and when an access meets it, two ring requests in a row, bad byte counts, `MAX_PKT_CELLS` of 0, when a cell is counted, grants across a parity failure, direct enqueue, credits at zero, `macN_ready` around a core reset), and three false statements were corrected, among them that a failed link word ends its queue (up to three more cells of the queue can follow it).
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-29 (the partition views' optimism) is fixed, and flat timing agrees with the views on the released top (t14); DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
 - Release 1.0 (a0cf4f2, run t14): SIGNOFF PASS at both levels from `make signoff`, the partition with 28 checks (setup +34.7 ps, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone) and the top with 30 (setup +2.0 ps, hold +9.9 ps), with the hand-off folder (runs/flow_t14.rst, runs/signoff_t14.txt).
 - Both levels from RTL to GDS by `make signoff` from a clean checkout: p7 and t8; t11r at 62e1425 with the committed ECO; t13 at ff45483 from an empty build folder on a new machine (5 h 45 min at 7 threads), which rebuilt the partition (SIGNOFF PASS, 28 checks) and the top to t12's route, ran the ECO, sign-off, the own checks and the hand-off folder (runs/flow_t13.rst, runs/signoff_t13.txt); and t14 at a0cf4f2 in t13's clone, where only the top's ECO and what follows it had new inputs (4 h 22 min).
@@ -221,6 +254,12 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
+- The head's layout: run t17 has not finished, so neither level of the head's RTL is signed off. Its partition fails setup by 20.2 ps at SS on the scheduler's deficit update (`u_sched.granted_before` to `u_sched.deficit_charged`, 33 cells deep), which needs a shorter update in the RTL, and its `record` check fails on figures recorded for the released partition (runs/flow_t17.rst).
+- The partition's mutant check: 20 of 30 caught in t17's sign-off (26 before the scheduler's rewrite). Four survivors lie in `rtl/port_sched.sv`: two in the search for the next queue, which reorder turns now and then without costing throughput or shares beyond the `drr` bounds, and two that each disable one of two paths carrying a second choice's credit, which acted together in every case the benches reached. CI's partition step fails on it until a check catches them.
+- The partition's utilization: 61.8% at t17's placement against 58% (57.0% in t16), from the rewritten scheduler (about 2,460 more cells in `port_sched`).
+- A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
+- The port arbiter keeps a finish time per port rather than a round and a deficit, since with a port granted at most every other cycle, rounds of deficit round-robin did not give the stated shares (the interface, Dequeue loop). Near the every-other-cycle limit with cells of mixed lengths, a port's share was seen 0.0025 above the water-filled share, inside the bench's tolerance but not explained by it.
+- Found by reading, not run: the top's request synchronizer in `top_regs` is reset with the core, so after the shortest core reset a node-0 write from before it might be carried out while status 2 is reported, in a corner with metastability; a cell taken in the cycles before `macN_ready` falls at the start of a core reset is lost (the interface says so); the clk_half and clk_qtr reset registers of the partitions take the top's clk_core reset on their own edges when a reset starts (harmless, since the reset is held for 24 cycles); `sim-fourstate` leaves `RING_STATUS`'s discard toggle unknown in Icarus, so that count is not exercised there; a `half_middle` stuck-high mutant of the top would survive the mutant check, which runs without assertions.
 - The top's setup margin is +2.0 ps at SS (t14). Each phase of the ECO ends with sessions that time the nets they reroute on placement estimates, and in t12 and t13 the final route moved setup by 17 to 34 ps from what the last session read; the fourth phase rerouted 19 nets and kept it positive, but a change anywhere upstream can bring the gap back (runs/flow_t13.rst, runs/flow_t14.rst).
 - Clock insertion: at main's head (t16) 7 of 8 checks pass, clk_core flops up to 590.4 ps and SRAM pins up to 556.3 ps, and the clk_core skew of 111.3 ps fails, from data bank 5's SRAM pin at 479.1 ps (runs/flow_t16.rst). Release t14 (as t13 and t13e): clk_core flops up to 676.4 ps against 595 and clk_core skew 225.6 ps across the hierarchy (data bank 4's clock pin at 450.8 ps; the partitions' registers at 508 to 532 ps). 1,850 of the top's 8,232 clk_core registers lie over 595 ps: all registers behind five of the eight write-data gates, where the trunk reaches the spine hubs at 345 ps and a gate with its 3-level tree adds 231 ps, and the tails of every other unit above the ECO's tap target of 575 ps (runs/clock_insertion_t13e_cause.rst). Three structures have missed it (the tree builder's tree in t8, our trunk balanced at the tree stage in t11, the same trunk balanced again by the ECO in t12 to t14). A fourth structure (trial E's gated trees, every tap balanced to 555 ps, early leaves raised to a floor, SRAM pins held about 20 ps ahead of their writers) gave top flops of 506.0 to 588.1 ps and a skew of 85.1 ps after the ECO's clock phase on t15c's routed database (t15c-x, extracted wires, partitions at their pin plus 202 ps; runs/clock_structure4_r1.rst), but has not been through the repair phases, sign-off or the flat check, and its lower target takes up to 30 ps from the partition-to-top paths.
 - Flat timing: at main's head (t16) every hold passes and setup is -79.0 ps at SS on the free-list sum, as in sign-off (itm_top:slack in signoff/pending). Release t14 (as t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/checks_t14.txt, runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
@@ -233,7 +272,7 @@ Open, each in signoff/pending with its figure:
 - Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst).
 - The allocator's bank-count mutant of t11 (bit 0 of bank 6's count inverted, `rtl/top_wr_alloc.sv:251`) is caught by a bench scoreboard since d6cdded: the bench counts the cells in use in each data bank from the data SRAM models' writes and reads, clears the counts on a core reset, and holds every bank choice to the preference rule of the specification (Write lanes and allocation) while the bank still has fresh cells. The mutant fails 9 of the 12 runs from the mutant check's start and the `banks` run from all 60 starts tried; the mutant check gave 27 of 30 and 20 of 20 (runs/mutant_alloc_r3.rst). What stays weak: the scoreboard judges only clear cases (a count off by one or two cells is not caught), and the count register itself is read by no bench check, since the bench may not reach inside the design; it is held by `make formal` (runs/formal_wr_alloc_r1.rst).
 - Three further mutants survive the top's bench (27 of 30 and 20 of 20 caught with the seeded workloads of 06f6148, 26 of 30 in t11, 27 of 30 in t8). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
-- Six mutants survive the partition's bench (26 of 30 and 18 of 20 caught). Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run. At the pins it moves only the cycle in which `macN_ready` reacts, never the edge, so the interface's rule on the MAC pins' edges, which the bench checks, does not catch it, and the interface has no rule that would (runs/mutant_half_r1.rst). It still survives now that the partition's list runs `handshake` as the top's does (runs/bench_port_r1.rst). The partition meets its bar of 26 exactly, and CI runs its mutant check, so a change that lets one more survive fails CI.
+- Before the scheduler's rewrite, six mutants survived the partition's bench (26 of 30 and 18 of 20 caught); the draw at the head is described above. Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run. At the pins it moves only the cycle in which `macN_ready` reacts, never the edge, so the interface's rule on the MAC pins' edges, which the bench checks, does not catch it, and the interface has no rule that would (runs/mutant_half_r1.rst). It still survives now that the partition's list runs `handshake` as the top's does (runs/bench_port_r1.rst). CI runs the partition's mutant check, so its step fails while the count is under the bar of 26.
 - `flow/scripts/pre_grt.tcl`'s clock-layer setting changed little in the partition (the specification, Clock tree implementation).
 - Both levels are above the planned cell counts (partition 36,460 against 24,000; top 53,348 against 18,000 after the RTL changes above).
 
