@@ -35,8 +35,8 @@ Stage times
    * - Top placement
      - 660 s
      - setup -2.7 ps at placement on one endpoint (``egr_credit`` to the arbiter's ``outstanding``); no free-list path among the misses
-   * - [TOP_LATER]
-     -
+   * - Top tree and route
+     - running when recorded
      -
 
 The partition
