@@ -460,6 +460,17 @@ and from the routed and extracted layout from p4 on.
      - 36,616 (partition), 53,445 (top)
      - 8,872 (top cells)
      - flow_t16.rst, signoff_t16.txt, checks_t16.txt, eco_clock_t16.txt (clk_core flops up to 590.4 ps, SRAM pins 556.3 ps, skew 111.3 ps)
+   * - t17
+     - both
+     - make signoff (RUN_NAME=t17, 10 threads) at 85b7574, the RTL with the seven mends, from an empty build folder; the partition routed and signed off, the top placed, the rest unfinished
+     - partition -20.2 (sign-off, u_sched deficit update); top -2.7 at placement
+     - partition -0.037
+     - partition +11.2
+     -
+     - partition 0, sign-off DRC passes
+     - 40,013 (partition), 54,905 (top)
+     - 6,774.2 (partition cells)
+     - flow_t17.rst, signoff_port_t17.txt, targets_t17_place.txt (partition 61.8%, top 55.2%)
    * - bench r1
      - top bench
      - 11 runs
