@@ -119,6 +119,16 @@ module port_sched
   assign granted_queue = offered_queue;
   assign granted_onehot = offered_onehot;
 
+  // The grant decoded apart from grant_taken for the debt and scale
+  // registers, so that their loads stay off the candidate's path
+  logic [QUEUES-1:0] charge;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      charge[q] = grant_valid & (grant_queue == QUEUE_BITS'(q)) & offered_onehot[q];
+    end
+  end
+
   // Quantum levels of the queues with a head entry. While all of their
   // quanta are below one cell, every quantum is doubled until the largest
   // reaches a cell, so the queue with the largest quantum can always take the
@@ -139,57 +149,60 @@ module port_sched
     end
   end
 
-  // The levels are registered, as they stand now and as they stand if the
-  // offered queue is granted and leaves, and the grant sampled at the edge
-  // picks one. A queue that arrives is counted a cycle late, which can only
-  // make the quanta larger for that cycle. The rest level is the one below
-  // the top.
+  // The scale is registered as it stands now and as it stands if the offered
+  // queue is granted and leaves, with the grant at the edge picking one, so
+  // that the quanta are scaled a cycle ahead. A queue that arrives is counted
+  // a cycle late, which can only make the quanta larger for that cycle. The
+  // rest level is the one below the top.
+  logic                    scale_left;
   logic [QUANTUM_BITS-1:0] top_kept;
   logic [QUANTUM_BITS-1:0] top_left;
-  logic [QUANTUM_BITS-1:0] rest_kept;
-  logic [QUANTUM_BITS-1:0] rest_left;
   logic [QUANTUM_BITS-1:0] level_top;
   logic [QUANTUM_BITS-1:0] level_rest;
   logic [QUANTUM_BITS-1:0] quantum_scaled [DRR_QUEUES];
   logic                    quantum_nonzero_present;
   logic [QUANTUM_BITS-1:0] quantum_now [DRR_QUEUES];
 
-  always_ff @(posedge clk_core) begin
-    top_kept <= top_bit(level_present);
-    top_left <= top_bit(level_left);
-    rest_kept <= top_bit(level_present & ~top_bit(level_present));
-    rest_left <= top_bit(level_left & ~top_bit(level_left));
-  end
+  assign scale_left = rst_core_n & (charge != '0);
+  assign top_kept = top_bit(level_present);
+  assign top_left = top_bit(level_left);
 
-  assign level_top = granted_before ? top_left : top_kept;
-  assign level_rest = granted_before ? rest_left : rest_kept;
+  always_ff @(posedge clk_core) begin
+    level_top <= scale_left ? top_left : top_kept;
+    level_rest <= scale_left ? top_bit(level_left & ~top_left) : top_bit(level_present & ~top_kept);
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      logic [QUANTUM_BITS-1:0] scaled_kept;
+      logic [QUANTUM_BITS-1:0] scaled_left;
+      scaled_kept = (top_kept == '0) ? QUANTUM_BITS'(CELL_BYTES) : scaled_to(quantum[q * QUANTUM_BITS +: QUANTUM_BITS], top_kept);
+      scaled_left = (top_left == '0) ? QUANTUM_BITS'(CELL_BYTES) : scaled_to(quantum[q * QUANTUM_BITS +: QUANTUM_BITS], top_left);
+      quantum_scaled[q] <= scale_left ? scaled_left : scaled_kept;
+    end
+  end
 
   always_comb begin
     quantum_nonzero_present = 1'b0;
     for (int q = 0; q < DRR_QUEUES; q++) begin
       quantum_nonzero_present = quantum_nonzero_present | (head_ready[q] & (level[q] != '0));
-      if (level_top == '0) begin
-        quantum_scaled[q] = QUANTUM_BITS'(CELL_BYTES);
-      end else begin
-        quantum_scaled[q] = scaled_to(quantum_sampled[q], level_top);
-      end
     end
     for (int q = 0; q < DRR_QUEUES; q++) begin
       quantum_now[q] = ((level[q] == '0) & quantum_nonzero_present) ? '0 : quantum_scaled[q];
     end
   end
 
-  // Deficits. The grant on the pins is charged a cycle late, from a copy of
-  // the offered queue's deficit with the charge, so that the pins reach only
-  // the candidate. The copy takes over in the cycle after the grant.
-  logic signed [DEFICIT_BITS-1:0] deficit_kept [DRR_QUEUES];
-  logic signed [DEFICIT_BITS-1:0] deficit_charged;
-  logic [QUEUES-1:0]              charged_onehot;
+  // Deficits are kept negated, as debts, so that the sign and the five low
+  // bits that the fits tests read come straight from the register. The grant
+  // at the edge picks between the offered queue's charged debt and its debt
+  // as kept, both worked out before it.
+  logic signed [DEFICIT_BITS-1:0] debt [DRR_QUEUES];
   logic signed [DEFICIT_BITS-1:0] deficit [DRR_QUEUES];
+  logic [CELL_SHIFT-1:0]          debt_low [DRR_QUEUES];
+  logic [DRR_QUEUES-1:0]          positive;
 
   always_comb begin
     for (int q = 0; q < DRR_QUEUES; q++) begin
-      deficit[q] = (granted_before & charged_onehot[q]) ? deficit_charged : deficit_kept[q];
+      deficit[q] = -debt[q];
+      debt_low[q] = debt[q][CELL_SHIFT-1:0];
+      positive[q] = debt[q] < 0;
     end
   end
 
@@ -213,72 +226,61 @@ module port_sched
   // scaled quantum, but the queue that the last decision's second choice
   // counted on, and the queue whose move is taken up now, take at least the
   // amount that their offer counted on, whatever the scale has become. A debt
-  // is below one cell (deficit_floor). A quantum doubled k times exceeds a debt
-  // exactly when it exceeds the debt halved k times, so each level is compared
-  // before the top level is known.
-  logic                        moved_fits;
-  logic                        promised_fits;
-  logic [DRR_QUEUES-1:0]       moving;
-  logic [DRR_QUEUES-1:0]       promised;
-  logic [QUANTUM_BITS-1:0]     amount [DRR_QUEUES];
-  logic signed [WIDE_BITS-1:0] credited [DRR_QUEUES];
-  logic [DRR_QUEUES-1:0]       positive;
-  logic [DRR_QUEUES-1:0]       fits;
-  logic [DRR_QUEUES-1:0]       eligible;
+  // is below one cell (deficit_floor), so its five low bits are compared. The
+  // debt after each credit is worked out beside the decision.
+  logic [DRR_QUEUES-1:0]          moving;
+  logic [DRR_QUEUES-1:0]          promised;
+  logic                           moved_keeps;
+  logic                           promised_keeps;
+  logic [QUANTUM_BITS-1:0]        amount [DRR_QUEUES];
+  logic signed [DEFICIT_BITS-1:0] promised_credited;
+  logic signed [DEFICIT_BITS-1:0] moved_credited;
+  logic signed [DEFICIT_BITS-1:0] credited [DRR_QUEUES];
+  logic [DRR_QUEUES-1:0]          fits;
+  logic [DRR_QUEUES-1:0]          eligible;
 
   always_comb begin
-    logic [CELL_SHIFT-1:0]   moved_debt;
-    logic [CELL_SHIFT-1:0]   promised_debt;
-    logic                    moved_positive;
-    logic                    promised_positive;
-    logic [QUANTUM_BITS-1:0] moved_scaled;
-    logic [QUANTUM_BITS-1:0] promised_scaled;
-    logic                    moved_keeps;
-    logic                    promised_keeps;
-    moved_debt = '0;
-    promised_debt = '0;
-    moved_positive = 1'b0;
-    promised_positive = 1'b0;
+    logic [QUANTUM_BITS-1:0]        moved_scaled;
+    logic [QUANTUM_BITS-1:0]        promised_scaled;
+    logic signed [DEFICIT_BITS-1:0] moved_debt;
+    logic signed [DEFICIT_BITS-1:0] promised_debt;
     moved_scaled = '0;
     promised_scaled = '0;
+    moved_debt = '0;
+    promised_debt = '0;
     for (int q = 0; q < DRR_QUEUES; q++) begin
       if (moved_queue == TURN_BITS'(q)) begin
-        moved_debt = CELL_SHIFT'(-deficit[q]);
-        moved_positive = deficit[q] > 0;
         moved_scaled = quantum_now[q];
+        moved_debt = debt[q];
       end
       if (second_queue == QUEUE_BITS'(q)) begin
-        promised_debt = CELL_SHIFT'(-deficit[q]);
-        promised_positive = deficit[q] > 0;
         promised_scaled = quantum_now[q];
+        promised_debt = debt[q];
       end
     end
-    moved_fits = moved_positive | (moved_quantum > QUANTUM_BITS'(moved_debt));
-    promised_fits = promised_positive | (second_quantum > QUANTUM_BITS'(promised_debt));
     moved_keeps = moved_quantum > moved_scaled;
     promised_keeps = (second_quantum > promised_scaled)
                    & !(move_credit & (moved_queue == second_queue) & (moved_quantum > second_quantum));
+    moved_credited = moved_debt - $signed({3'b0, moved_quantum});
+    promised_credited = promised_debt - $signed({3'b0, second_quantum});
     for (int q = 0; q < DRR_QUEUES; q++) begin
-      logic [CELL_SHIFT-1:0]   debt;
-      logic [QUANTUM_BITS-1:0] fits_at;
-      debt = CELL_SHIFT'(-deficit[q]);
-      for (int b = 0; b < QUANTUM_BITS; b++) begin
-        fits_at[b] = quantum_sampled[q] > QUANTUM_BITS'(debt >> ((b < CELL_SHIFT) ? (CELL_SHIFT - b) : 0));
-      end
+      logic scaled_fits;
       moving[q] = move_credit & (moved_queue == TURN_BITS'(q));
       promised[q] = second_valid & (second_queue == QUEUE_BITS'(q));
       if (promised[q] & promised_keeps) begin
         amount[q] = second_quantum;
+        credited[q] = promised_credited;
       end else if (moving[q] & moved_keeps) begin
         amount[q] = moved_quantum;
+        credited[q] = moved_credited;
       end else begin
         amount[q] = quantum_now[q];
+        credited[q] = debt[q] - $signed({3'b0, quantum_now[q]});
       end
-      positive[q] = deficit[q] > 0;
-      fits[q] = positive[q] | (moving[q] & moved_fits) | (promised[q] & promised_fits)
-              | (((level_top == '0) | ((fits_at & level_top) != '0)) & !((level[q] == '0) & quantum_nonzero_present));
+      scaled_fits = (quantum_scaled[q] > QUANTUM_BITS'(debt_low[q])) & !((level[q] == '0) & quantum_nonzero_present);
+      fits[q] = positive[q] | (moving[q] & (moved_quantum > QUANTUM_BITS'(debt_low[q])))
+              | (promised[q] & (second_quantum > QUANTUM_BITS'(debt_low[q]))) | scaled_fits;
       eligible[q] = head_ready[q] & fits[q];
-      credited[q] = widen(deficit[q]) + $signed({1'b0, amount[q]});
     end
   end
 
@@ -413,41 +415,39 @@ module port_sched
   // Whether a choice stays above zero after a grant of the candidate offered
   // now (older) or of the one registered now (newer), without its queue's
   // credit, with it, and with it twice. A debt after a grant is below two
-  // cells. The older grant's deficit is also kept for the charge.
-  logic                        older_positive;
-  logic                        older_fits;
-  logic                        older_fits_twice;
-  logic                        newer_positive;
-  logic                        newer_fits;
-  logic                        newer_fits_twice;
-  logic signed [WIDE_BITS-1:0] older_charged;
-  logic signed [WIDE_BITS-1:0] older_credited;
+  // cells. The older grant's debt is also worked out for the charge.
+  logic                           older_positive;
+  logic                           older_fits;
+  logic                           older_fits_twice;
+  logic                           newer_positive;
+  logic                           newer_fits;
+  logic                           newer_fits_twice;
+  logic signed [DEFICIT_BITS-1:0] older_charged;
+  logic signed [DEFICIT_BITS-1:0] older_credited;
 
   always_comb begin
-    logic signed [WIDE_BITS-1:0] older_debt;
-    logic signed [WIDE_BITS-1:0] newer_debt;
-    logic [QUANTUM_BITS-1:0]     older_quantum;
-    logic [QUANTUM_BITS-1:0]     newer_quantum;
-    logic signed [WIDE_BITS-1:0] older_deficit;
-    logic signed [WIDE_BITS-1:0] newer_deficit;
-    logic [QUANTUM_BITS-1:0]     older_amount;
-    logic                        older_promised;
-    logic                        older_moving;
-    logic                        newer_promised;
-    logic                        newer_moving;
-    older_deficit = '0;
-    newer_deficit = '0;
+    logic signed [WIDE_BITS-1:0]    older_debt;
+    logic signed [WIDE_BITS-1:0]    newer_debt;
+    logic [QUANTUM_BITS-1:0]        older_quantum;
+    logic [QUANTUM_BITS-1:0]        newer_quantum;
+    logic signed [DEFICIT_BITS-1:0] older_held;
+    logic signed [DEFICIT_BITS-1:0] newer_held;
+    logic signed [DEFICIT_BITS-1:0] older_scaled_credited;
+    logic                           older_promised;
+    logic                           older_moving;
+    logic                           newer_promised;
+    logic                           newer_moving;
+    older_held = '0;
+    newer_held = '0;
     older_quantum = '0;
     newer_quantum = '0;
-    older_amount = '0;
     for (int q = 0; q < DRR_QUEUES; q++) begin
       if (offered_queue == QUEUE_BITS'(q)) begin
-        older_deficit = widen(deficit[q]);
+        older_held = debt[q];
         older_quantum = quantum_now[q];
-        older_amount = amount[q];
       end
       if (cand_queue == QUEUE_BITS'(q)) begin
-        newer_deficit = widen(deficit[q]);
+        newer_held = debt[q];
         newer_quantum = quantum_now[q];
       end
     end
@@ -455,10 +455,20 @@ module port_sched
     older_moving = move_credit & (moved_queue == offered_queue);
     newer_promised = second_valid & (second_queue == cand_queue);
     newer_moving = move_credit & (moved_queue == cand_queue);
-    older_debt = $signed({1'b0, offered_bytes}) - older_deficit;
-    newer_debt = $signed({1'b0, cand_bytes}) - newer_deficit;
-    older_charged = older_deficit - $signed({1'b0, offered_bytes});
-    older_credited = older_deficit + $signed({1'b0, older_amount}) - $signed({1'b0, offered_bytes});
+    older_debt = $signed({1'b0, offered_bytes}) + widen(older_held);
+    newer_debt = $signed({1'b0, cand_bytes}) + widen(newer_held);
+
+    // charge with each amount the credit can take
+    older_charged = DEFICIT_BITS'(older_debt);
+    older_scaled_credited = older_charged - $signed({3'b0, older_quantum});
+    if (older_promised & promised_keeps) begin
+      older_credited = promised_credited + $signed({5'b0, offered_bytes});
+    end else if (older_moving & moved_keeps) begin
+      older_credited = moved_credited + $signed({5'b0, offered_bytes});
+    end else begin
+      older_credited = older_scaled_credited;
+    end
+
     older_positive = older_debt < 0;
     older_fits = older_positive | ($signed({1'b0, older_quantum}) > older_debt)
                | (older_promised & ($signed({1'b0, second_quantum}) > older_debt))
@@ -475,34 +485,21 @@ module port_sched
                      | (newer_moving & ($signed({1'b0, moved_quantum, 1'b0}) > newer_debt));
   end
 
-  // Deficits take this edge's quanta. An empty queue keeps no credit, but
-  // keeps its debt.
+  // Debts take this edge's quanta and the grant sampled at the edge. An empty
+  // queue keeps no credit, but keeps its debt. The credit of the offered
+  // queue picks its charged debt without waiting for a reduction.
   always_ff @(posedge clk_core) begin
     for (int q = 0; q < DRR_QUEUES; q++) begin
       if (!rst_core_n) begin
-        deficit_kept[q] <= '0;
+        debt[q] <= '0;
+      end else if (charge[q]) begin
+        debt[q] <= credit[q] ? older_credited : older_charged;
       end else if (queue_empty[q] & positive[q]) begin
-        deficit_kept[q] <= '0;
+        debt[q] <= '0;
       end else begin
-        deficit_kept[q] <= credit[q] ? DEFICIT_BITS'(credited[q]) : deficit[q];
+        debt[q] <= credit[q] ? credited[q] : debt[q];
       end
     end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      charged_onehot <= '0;
-    end else begin
-      charged_onehot <= offered_onehot;
-    end
-  end
-
-  logic older_credit;
-
-  assign older_credit = (credit & offered_onehot[DRR_QUEUES-1:0]) != '0;
-
-  always_ff @(posedge clk_core) begin
-    deficit_charged <= DEFICIT_BITS'(older_credit ? older_credited : older_charged);
   end
 
   // round-robin choices for the next cycle
