@@ -345,8 +345,9 @@ candidate offered in the cycle before, or the one registered at the edge
 before, is granted. The top never grants a port at two edges in a row, so at
 most one of them is, and the grant pins only choose between two registered
 bits. A queue then overdraws by the cell it sends at most. A grant is charged
-when it is sampled, from a copy of the offered queue's deficit that takes over
-in the next cycle, so the pins reach only the candidate register. A candidate
+when it is sampled. Each queue keeps its deficit as a registered debt, and the
+sampled grant only picks, at that edge, between the offered queue's charged
+debt and its kept one, both worked out in the cycle before. A candidate
 taken from the second choice starts that queue's turn, and the next decision
 takes it up with the quantum that the offer counted on.
 
@@ -354,9 +355,9 @@ Quanta below a cell would leave every queue with a head entry in debt for
 several rounds, and the partition without a candidate. We therefore double the
 quanta of all queues alike until the largest of those with a head entry reaches
 32 bytes, so that this queue can always take the turn, and the ratios stay as
-written. The scale is registered twice, for the queues with a head entry now
-and as if the offered queue is granted and runs empty, and the sampled grant
-picks one. A queue that arrives joins the scale a cycle late, which can only
+written. The scale is worked out a cycle ahead for the queues with a head
+entry now and as if the offered queue is granted and runs empty, and the
+sampled grant picks one before the scale's register. A queue that arrives joins the scale a cycle late, which can only
 make the quanta larger for that cycle. When the only queue that can take the
 turn may run empty with its pending grant, the second choice is the next queue
 on the quantum level below, with its quantum scaled as it will be. Two
