@@ -210,6 +210,7 @@ it. These have been made since:
 | 5139b15 | Partition scheduler: a queue takes its quantum when its turn starts or passes it, is offered while its deficit is above zero, and carries a debt of at most 31 bytes; quanta below a cell scaled alike | the `drr` run's line-rate and small-quanta checks (a candidate dropped at a turn, quanta below a cell ignored, a deficit that wrapped) |
 | dd620e8, d6c08f5 | RING_STATUS's discard toggle kept through a ring reset; every clk_half and clk_qtr register of both levels reads clk_core values from copies written between clk_half edges | the `ring` run and the `*_steady` assertions (RTL simulation and silicon took different values) |
 | f685aa9 | Free count summed over each row's two banks, then over the rows | run t16's sign-off: setup -79.0 ps at SS on the eight-way sum |
+| bafde6b | Partition scheduler: each queue's deficit kept as a registered debt that the sampled grant picks, the quanta's scale worked out a cycle ahead | run t17's partition sign-off: setup -20.2 ps at SS on the deficit update, 33 cells deep; same outputs as 5139b15 on every cycle of 600 random runs of the module alone (a scratch harness, not committed), and about 200 ps shorter alone at SS |
 
 The RTL was frozen again at 9d4f3e6, and 1920a99 changed only simulation
 checks, until the faults above were mended after run t16. The RTL at 9d4f3e6 has passed `make sim-link-worst`
