@@ -35,7 +35,10 @@ Stage times
    * - Top placement
      - 660 s
      - setup -2.7 ps at placement on one endpoint (``egr_credit`` to the arbiter's ``outstanding``); no free-list path among the misses
-   * - Top tree and route
+   * - Top tree
+     - 596 s
+     - setup -24.4 ps and hold -0.7 ps at the tree (estimated, slow corner), mean clk_core arrival 480.3 ps
+   * - Top route
      - running when recorded
      -
 
@@ -63,6 +66,17 @@ Utilization at global placement (runs/targets_t17_place.txt) is 61.8% for
 the partition against its 58% target, up from 57.0% in t16, and 55.2% for the
 top (55.1% in t16). The dequeue loop's register stages, read from the
 netlists by the same check, still close at edge 6 after the grant.
+
+The top's tree
+--------------
+
+After the tree the worst setup path (``report_clocks.log``, estimated) runs
+from partition 3's ``cand_queue`` pin, which its view gives 505 ps after the
+partition's clock pin, through the port arbiter's shared-level decode to
+``u_port_arb.charge_stride[8]`` (-24.4 ps), with three hold buffers that the
+tree stage's hold repair put on it. The next is the old grant path into
+partition 3 (-10.1 ps). Both are left to the ECO's repair phases, which the
+run did not reach.
 
 What the run shows
 ------------------
