@@ -423,6 +423,101 @@ module itm_top_tb;
   int turn_bytes = 0;
   int turn_run_bytes [$];
 
+  // Turn order of queues 0 to 5 of port 0 by the rule of the interface (Dequeue loop), for rounds whose cells are
+  // all in their queues before the first grant, so that a queue has a head-queue entry exactly while it holds a
+  // cell not yet granted
+  bit order_watch = 1'b0;
+  bit order_failed = 1'b0;
+  int order_turn = 0;
+  int order_quantum [6];
+  int order_deficit [6];
+  int order_bytes [6][64];
+  int order_first [6];
+  int order_last [6];
+
+  function automatic int order_left(int queue);
+    return order_last[queue] - order_first[queue];
+  endfunction
+
+  function automatic void order_add(int queue, int bytes);
+    order_bytes[queue][order_last[queue] % 64] = bytes;
+    order_last[queue]++;
+  endfunction
+
+  function automatic int order_total();
+    int total;
+    total = 0;
+    for (int q = 0; q < 6; q++) begin
+      total += order_left(q);
+    end
+    return total;
+  endfunction
+  int order_log [$];
+
+  // Quantum of a queue when its turn starts or passes it by, scaled by the queues with a cell left
+  function automatic int order_scaled(int queue);
+    int largest;
+    int factor;
+    largest = -1;
+    for (int q = 0; q < 6; q++) begin
+      if (order_left(q) > 0 && order_quantum[q] > largest) begin
+        largest = order_quantum[q];
+      end
+    end
+    if (largest <= 0) begin
+      return 32;
+    end
+    if (order_quantum[queue] == 0) begin
+      return 0;
+    end
+    factor = 1;
+    while (largest * factor < 32) begin
+      factor *= 2;
+    end
+    return order_quantum[queue] * factor > 255 ? 255 : order_quantum[queue] * factor;
+  endfunction
+
+  // Queue whose cell is granted next: the turn stays while its deficit is above zero, and otherwise moves on,
+  // every queue with a cell that it reaches taking its quantum
+  function automatic int order_next();
+    if (order_left(order_turn) > 0 && order_deficit[order_turn] > 0) begin
+      return order_turn;
+    end
+    for (int i = 1; i <= 6; i++) begin
+      int q;
+      q = (order_turn + i) % 6;
+      if (order_left(q) > 0) begin
+        order_deficit[q] += order_scaled(q);
+        if (order_deficit[q] > 0) begin
+          order_turn = q;
+          return q;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void order_egress(int queue, int bytes);
+    int expected;
+    if (order_failed) begin
+      return;
+    end
+    expected = order_next();
+    order_log.push_back(queue);
+    if (expected != queue || order_left(queue) == 0 || order_bytes[queue][order_first[queue] % 64] != bytes) begin
+      model.error($sformatf("drr turn order: cell %0d of port 0 came from queue %0d with %0d bytes, expected queue %0d with %0d (deficits %0d %0d %0d %0d %0d %0d)",
+                            order_log.size(), queue, bytes, expected, order_left(queue) > 0 ? order_bytes[queue][order_first[queue] % 64] : -1,
+                            order_deficit[0], order_deficit[1], order_deficit[2], order_deficit[3], order_deficit[4], order_deficit[5]));
+      order_failed = 1'b1;
+      return;
+    end
+    order_deficit[queue] -= bytes;
+    order_first[queue]++;
+    if (order_left(queue) == 0 && order_deficit[queue] > 0) begin
+      order_deficit[queue] = 0;
+    end
+  endfunction
+
   // Every core cycle, at the falling edge: sample, check, then drive.
   always @(negedge clk_core) begin
     bit half_rises;
@@ -506,6 +601,9 @@ module itm_top_tb;
           turn_run_bytes.push_back(turn_bytes);
           turn_bytes = 0;
         end
+      end
+      if (order_watch && egr_meta[1:0] == 2'd0 && egr_meta[4:2] < 3'd6) begin
+        order_egress(int'(egr_meta[4:2]), int'(egr_meta[13:8]));
       end
       if (sched_active) begin
         cells_seen++;
@@ -2766,6 +2864,121 @@ module itm_top_tb;
     reg_write(1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
   endtask
 
+  // Exact turn order of port 0 over rounds drawn at random. In each round the egress is stopped by 24 cells of
+  // port 1 whose credits are held, port 0's queues are filled with cells of any length, and the credits are then
+  // returned, so that the queues only run empty. The first queue to get a cell has a quantum of 0 or a power of
+  // two up to 32, so that it takes 32 bytes whether or not the scale counts it yet, and it takes the turn
+  // before the others arrive. Deficits and the turn carry over from one round to the next, from the reset.
+  task automatic drr_turn_order(int rounds);
+    int first_quanta [7] = '{0, 1, 2, 4, 8, 16, 32};
+    order_turn = 0;
+    foreach (order_deficit[q]) begin
+      order_deficit[q] = 0;
+      order_first[q] = 0;
+      order_last[q] = 0;
+    end
+    order_log.delete();
+    order_failed = 1'b0;
+    order_watch = 1'b1;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    for (int r = 0; r < rounds && !order_failed; r++) begin
+      int counts [6];
+      int first;
+      bit all_zero;
+      int present;
+      int order [$];
+      present = 0;
+      for (int q = 0; q < 6; q++) begin
+        int draw;
+        draw = $urandom_range(9, 0);
+        order_quantum[q] = draw == 0 ? 0 : draw == 1 ? 1 : draw == 2 ? $urandom_range(31, 2)
+                         : draw == 3 ? first_quanta[$urandom_range(6, 1)] : draw == 4 ? 255
+                         : draw < 7 ? $urandom_range(96, 32) : $urandom_range(255, 1);
+        counts[q] = $urandom_range(2, 0) == 0 ? 0 : $urandom_range(8, 1);
+        present += counts[q] > 0 ? 1 : 0;
+      end
+      if (present == 0) begin
+        counts[$urandom_range(5, 0)] = 1;
+      end
+      all_zero = $urandom_range(7, 0) == 0;
+      if (all_zero) begin
+        foreach (order_quantum[q]) begin
+          order_quantum[q] = 0;
+        end
+      end
+      first = -1;
+      for (int q = 0; q < 6; q++) begin
+        if (counts[q] > 0 && (all_zero || order_quantum[q] inside {1, 2, 4, 8, 16, 32}) && (first < 0 || $urandom_range(1, 0) == 1)) begin
+          first = q;
+        end
+      end
+      if (first < 0) begin
+        do begin
+          first = $urandom_range(5, 0);
+        end while (counts[first] == 0);
+        order_quantum[first] = first_quanta[$urandom_range(6, 1)];
+      end
+      reg_write(1, REG_QUANTUM, {8'(order_quantum[3]), 8'(order_quantum[2]), 8'(order_quantum[1]), 8'(order_quantum[0])});
+      reg_write(1, REG_QUANTUM_HI, {16'd0, 8'(order_quantum[5]), 8'(order_quantum[4])});
+
+      // stop the egress
+      credits_mode(CREDIT_HOLD);
+      repeat (6) begin
+        send(1, make_packet(2, 4, 32));
+      end
+      wait_ports_idle(1000);
+      wait_outstanding(credit_limit_now, 1000);
+
+      // fill the queues, the first queue alone at first
+      for (int q = 0; q < 6; q++) begin
+        for (int k = 0; k < counts[q]; k++) begin
+          if (q == first) begin
+            int bytes;
+            bytes = $urandom_range(1, 0) == 1 ? 32 : $urandom_range(31, 1);
+            order_add(q, bytes);
+            send(0, make_packet(2 * q, 1, bytes));
+          end else begin
+            order.push_back(q);
+          end
+        end
+      end
+      order.shuffle();
+      wait_ports_idle(1000);
+      wait_core(30);
+      order_deficit[first] += 32;
+      order_turn = first;
+      foreach (order[k]) begin
+        int queue;
+        int bytes;
+        queue = order[k];
+        bytes = $urandom_range(1, 0) == 1 ? 32 : $urandom_range(31, 1);
+        order_add(queue, bytes);
+        send(0, make_packet(2 * queue, 1, bytes));
+      end
+      wait_ports_idle(1000);
+      wait_core(30);
+
+      // release, and wait until every cell of port 0 is out
+      credits_mode(CREDIT_AUTO);
+      for (int waited = 0; waited < 2000; waited++) begin
+        if (order_total() == 0 || order_failed) begin
+          break;
+        end
+        @(negedge clk_core);
+      end
+      if (!order_failed && order_total() != 0) begin
+        model.error($sformatf("drr turn order: round %0d, cells of port 0 still queued after 2000 cycles", r));
+        order_failed = 1'b1;
+      end
+      wait_outstanding(0, 1000);
+    end
+    $display("NOTE drr turn order: %0d cells of port 0 in the rule's order", order_log.size());
+    order_watch = 1'b0;
+    reg_write(1, REG_QUANTUM, QUANTUM_RESET);
+    reg_write(1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
+  endtask
+
   // Deficit round-robin weights with two ports (DR-11)
   task automatic test_drr();
     longint ratio;
@@ -2776,6 +2989,7 @@ module itm_top_tb;
     model.threshold_check = 1'b1;
     model.strict_check = 1'b1;
 
+    drr_turn_order(40);
     drr_line_rate();
     drr_small_quanta();
 
