@@ -358,9 +358,16 @@ quanta of all queues alike until the largest of those with a head entry reaches
 written. The scale is worked out a cycle ahead for the queues with a head
 entry now and as if the offered queue is granted and runs empty, and the
 sampled grant picks one before the scale's register. A queue that arrives joins the scale a cycle late, which can only
-make the quanta larger for that cycle. When the only queue that can take the
-turn may run empty with its pending grant, the second choice is the next queue
-on the quantum level below, with its quantum scaled as it will be. Two
+make the quanta larger for that cycle, and a queue that arrives while no other
+is counted takes its own quantum doubled to a cell. The second choice counts
+on the quantum scaled now, so a queue that waits as the second choice while the
+scale changes takes the new quantum. A queue that the turn passes over at the
+edge where the first choice is worked out takes the turn next only if two
+quanta lift it above zero, since the lap after the first choice credits it
+again. When the first choice alone holds the largest quantum level and may
+run empty with its pending grant, the second choice is the next queue that the
+quanta scaled without it lift above zero, with its quantum scaled as it will
+be. Two
 assertions in ``port_sched`` check that no deficit falls below -31 and that no
 two grants of a port come at consecutive edges.
 

@@ -173,8 +173,11 @@ module port_sched
     for (int q = 0; q < DRR_QUEUES; q++) begin
       logic [QUANTUM_BITS-1:0] scaled_kept;
       logic [QUANTUM_BITS-1:0] scaled_left;
-      scaled_kept = (top_kept == '0) ? QUANTUM_BITS'(CELL_BYTES) : scaled_to(quantum[q * QUANTUM_BITS +: QUANTUM_BITS], top_kept);
-      scaled_left = (top_left == '0) ? QUANTUM_BITS'(CELL_BYTES) : scaled_to(quantum[q * QUANTUM_BITS +: QUANTUM_BITS], top_left);
+      logic [QUANTUM_BITS-1:0] scaled_alone;
+      scaled_alone = (quantum[q * QUANTUM_BITS +: QUANTUM_BITS] == '0) ? QUANTUM_BITS'(CELL_BYTES)
+                   : scaled_to(quantum[q * QUANTUM_BITS +: QUANTUM_BITS], top_bit(quantum[q * QUANTUM_BITS +: QUANTUM_BITS]));
+      scaled_kept = (top_kept == '0) ? scaled_alone : scaled_to(quantum[q * QUANTUM_BITS +: QUANTUM_BITS], top_kept);
+      scaled_left = (top_left == '0) ? scaled_alone : scaled_to(quantum[q * QUANTUM_BITS +: QUANTUM_BITS], top_left);
       quantum_scaled[q] <= scale_left ? scaled_left : scaled_kept;
     end
   end
@@ -238,6 +241,7 @@ module port_sched
   logic signed [DEFICIT_BITS-1:0] credited [DRR_QUEUES];
   logic [DRR_QUEUES-1:0]          fits;
   logic [DRR_QUEUES-1:0]          eligible;
+  logic [DRR_QUEUES-1:0]          eligible_fresh;
 
   always_comb begin
     logic [QUANTUM_BITS-1:0]        moved_scaled;
@@ -281,21 +285,46 @@ module port_sched
       fits[q] = positive[q] | (moving[q] & (moved_quantum > QUANTUM_BITS'(debt_low[q])))
               | (promised[q] & (second_quantum > QUANTUM_BITS'(debt_low[q]))) | scaled_fits;
       eligible[q] = head_ready[q] & fits[q];
+      eligible_fresh[q] = head_ready[q] & (positive[q] | scaled_fits);
+    end
+  end
+
+  // Queues that a move taken up now passes over, and which queues two
+  // credits lift above zero. A queue credited at this edge takes its next
+  // turn only with a second credit, in the lap after the new turn. A later
+  // turn takes the quantum scaled now, not one that an earlier offer counted
+  // on.
+  logic [DRR_QUEUES-1:0] passed;
+  logic [DRR_QUEUES-1:0] eligible_twice;
+  logic [DRR_QUEUES-1:0] eligible_after_pass;
+
+  always_comb begin
+    logic [TURN_BITS-1:0] moved_to;
+    moved_to = moved ? moved_queue : turn;
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      passed[q] = move_credit & (between(turn, moved_to, q) | (moved_to == TURN_BITS'(q)));
+      eligible_twice[q] = eligible[q] | (head_ready[q] & ({quantum_now[q], 1'b0} > (QUANTUM_BITS + 1)'(debt_low[q])));
+      eligible_after_pass[q] = passed[q] ? eligible_twice[q] : eligible_fresh[q];
     end
   end
 
   // For each start: the next and the second next queue that can take the
   // turn, the start itself last, and the queues up to the next one
   logic [DRR_QUEUES-1:0] found_after;
+  logic [DRR_QUEUES-1:0] found_two_after;
   logic [TURN_BITS-1:0]  choice_after [DRR_QUEUES];
   logic [TURN_BITS-1:0]  choice_two_after [DRR_QUEUES];
+  logic [TURN_BITS-1:0]  stay_choice_after [DRR_QUEUES];
   logic [DRR_QUEUES-1:0] reach_after [DRR_QUEUES];
 
   always_comb begin
     for (int c = 0; c < DRR_QUEUES; c++) begin
       logic found_two;
+      logic found_stay;
       found_after[c] = 1'b0;
       found_two = 1'b0;
+      found_stay = 1'b0;
+      stay_choice_after[c] = TURN_BITS'(c);
       choice_after[c] = TURN_BITS'(c);
       choice_two_after[c] = TURN_BITS'(c);
       reach_after[c] = '0;
@@ -303,19 +332,44 @@ module port_sched
         if (!found_after[c]) begin
           reach_after[c][(c + i) % DRR_QUEUES] = 1'b1;
         end
-        if (eligible[(c + i) % DRR_QUEUES]) begin
-          if (!found_after[c]) begin
-            found_after[c] = 1'b1;
-            choice_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
-          end else if (!found_two) begin
-            found_two = 1'b1;
-            choice_two_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
-          end
+        if (eligible[(c + i) % DRR_QUEUES] & !found_after[c]) begin
+          found_after[c] = 1'b1;
+          choice_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
+        end else if (eligible_after_pass[(c + i) % DRR_QUEUES] & found_after[c] & !found_two) begin
+          found_two = 1'b1;
+          choice_two_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
+        end
+        if (eligible_after_pass[(c + i) % DRR_QUEUES] & !found_stay) begin
+          found_stay = 1'b1;
+          stay_choice_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
         end
       end
+      found_two_after[c] = found_two;
       if (!found_two) begin
         choice_two_after[c] = choice_after[c];
       end
+    end
+  end
+
+  // A turn that moves on credits the queues it passes over, and the lap after
+  // the new turn credits them again before it comes back. For each start: the
+  // first queue that two credits lift above zero, which is only of use when it
+  // comes before the next queue that one credit lifts.
+  logic [DRR_QUEUES-1:0] lifted_after;
+  logic [TURN_BITS-1:0]  lifted_choice_after [DRR_QUEUES];
+
+  always_comb begin
+    for (int c = 0; c < DRR_QUEUES; c++) begin
+      logic found_lifted;
+      found_lifted = 1'b0;
+      lifted_choice_after[c] = TURN_BITS'(c);
+      for (int i = 1; i < DRR_QUEUES; i++) begin
+        if (eligible_twice[(c + i) % DRR_QUEUES] & !found_lifted) begin
+          found_lifted = 1'b1;
+          lifted_choice_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
+        end
+      end
+      lifted_after[c] = found_lifted & (lifted_choice_after[c] != choice_after[c]);
     end
   end
 
@@ -364,6 +418,49 @@ module port_sched
   assign choice = choice_after[base];
   assign choice_two = choice_two_after[base];
 
+  // Second choice for a first choice that alone holds the top quantum level
+  // and may run empty with its pending grant. The others then take their
+  // quanta scaled by the rest level, and the first queue after it that this
+  // lifts above zero takes the turn, counting a credit at this edge.
+  logic [DRR_QUEUES-1:0]   on_top;
+  logic [DRR_QUEUES-1:0]   alone_top;
+  logic [QUANTUM_BITS-1:0] quantum_left [DRR_QUEUES];
+  logic [DRR_QUEUES-1:0]   eligible_left;
+  logic [DRR_QUEUES-1:0]   eligible_left_credited;
+  logic                    advancing;
+  logic [DRR_QUEUES-1:0]   left_found_after;
+  logic [TURN_BITS-1:0]    left_choice_after [DRR_QUEUES];
+
+  assign advancing = !stay & found;
+
+  always_comb begin
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      on_top[q] = head_ready[q] & ((level[q] & level_top) != '0);
+      if (level_rest == '0) begin
+        quantum_left[q] = QUANTUM_BITS'(CELL_BYTES);
+      end else if (level[q] == '0) begin
+        quantum_left[q] = '0;
+      end else begin
+        quantum_left[q] = scaled_to(quantum_sampled[q], level_rest);
+      end
+      eligible_left[q] = head_ready[q] & (positive[q] | (quantum_left[q] > QUANTUM_BITS'(debt_low[q])));
+      eligible_left_credited[q] = head_ready[q] & ((credited[q] < 0) | (quantum_left[q] > QUANTUM_BITS'(credited[q][CELL_SHIFT-1:0])));
+    end
+    for (int c = 0; c < DRR_QUEUES; c++) begin
+      alone_top[c] = on_top[c] & ((on_top & ~(DRR_QUEUES'(1) << c)) == '0);
+      left_found_after[c] = 1'b0;
+      left_choice_after[c] = TURN_BITS'(c);
+      for (int i = 1; i < DRR_QUEUES; i++) begin
+        logic credited_now;
+        credited_now = passed[(c + i) % DRR_QUEUES] | (advancing & between(base, TURN_BITS'(c), (c + i) % DRR_QUEUES));
+        if ((credited_now ? eligible_left_credited[(c + i) % DRR_QUEUES] : eligible_left[(c + i) % DRR_QUEUES]) & !left_found_after[c]) begin
+          left_found_after[c] = 1'b1;
+          left_choice_after[c] = TURN_BITS'((c + i) % DRR_QUEUES);
+        end
+      end
+    end
+  end
+
   logic                 first_valid_next;
   logic [TURN_BITS-1:0] first_queue_next;
   logic                 first_credit;
@@ -381,12 +478,22 @@ module port_sched
   logic                 stand_in;
   logic [TURN_BITS-1:0] stand_in_queue;
 
-  assign second_turn = stay ? choice : choice_two;
+  logic                 second_lifted;
+  logic                 second_twice;
+
+  assign second_lifted = !stay & !found_two_after[base] & lifted_after[base];
+  assign second_turn = stay ? stay_choice_after[base] : (second_lifted ? lifted_choice_after[base] : choice_two);
   assign second_again = (second_turn == first_queue_next) & first_credit;
+  assign second_twice = second_again | second_lifted | (passed[second_turn] & (second_turn != first_queue_next));
   assign stand_in_queue = stand_in_after[first_queue_next];
   assign stand_in = (second_turn == first_queue_next) & !next_ready[first_queue_next] & stand_in_found[first_queue_next];
+  logic                 left;
+  logic [TURN_BITS-1:0] left_queue;
+
+  assign left_queue = left_choice_after[first_queue_next];
+  assign left = alone_top[first_queue_next] & !next_ready[first_queue_next] & left_found_after[first_queue_next];
   assign second_valid_next = found;
-  assign second_queue_next = stand_in ? stand_in_queue : second_turn;
+  assign second_queue_next = left ? left_queue : stand_in ? stand_in_queue : second_turn;
 
   // Quanta of this edge: the queue whose turn starts and every queue with a
   // head entry that the turn passes over
@@ -419,6 +526,8 @@ module port_sched
   logic                           older_positive;
   logic                           older_fits;
   logic                           older_fits_twice;
+  logic                           older_fits_fresh;
+  logic                           newer_fits_fresh;
   logic                           newer_positive;
   logic                           newer_fits;
   logic                           newer_fits_twice;
@@ -473,6 +582,8 @@ module port_sched
     older_fits = older_positive | ($signed({1'b0, older_quantum}) > older_debt)
                | (older_promised & ($signed({1'b0, second_quantum}) > older_debt))
                | (older_moving & ($signed({1'b0, moved_quantum}) > older_debt));
+    older_fits_fresh = $signed({1'b0, older_quantum}) > older_debt;
+    newer_fits_fresh = $signed({1'b0, newer_quantum}) > newer_debt;
     older_fits_twice = older_positive | ($signed({1'b0, older_quantum, 1'b0}) > older_debt)
                      | (older_promised & ($signed({1'b0, second_quantum, 1'b0}) > older_debt))
                      | (older_moving & ($signed({1'b0, moved_quantum, 1'b0}) > older_debt));
@@ -525,14 +636,20 @@ module port_sched
     first_older <= (first_queue_next != offered_queue) | (first_credit ? older_fits : older_positive);
     first_newer <= (first_queue_next != cand_queue) | (first_credit ? newer_fits : newer_positive);
     second_queue <= second_queue_next;
-    if (stand_in) begin
+    if (left) begin
+      second_quantum <= quantum_left[left_queue];
+      second_older <= left_queue != offered_queue;
+      second_newer <= left_queue != cand_queue;
+    end else if (stand_in) begin
       second_quantum <= stand_in_amount[stand_in_queue];
       second_older <= stand_in_queue != offered_queue;
       second_newer <= stand_in_queue != cand_queue;
     end else begin
-      second_quantum <= amount[second_turn];
-      second_older <= (second_turn != offered_queue) | (second_again ? older_fits_twice : older_fits);
-      second_newer <= (second_turn != cand_queue) | (second_again ? newer_fits_twice : newer_fits);
+      second_quantum <= second_twice ? amount[second_turn] : quantum_now[second_turn];
+      second_older <= (second_turn != offered_queue)
+                    | (second_twice ? older_fits_twice : (older_positive | older_fits_fresh));
+      second_newer <= (second_turn != cand_queue)
+                    | (second_twice ? newer_fits_twice : (newer_positive | newer_fits_fresh));
     end
   end
 
