@@ -49,8 +49,8 @@ built when this was written. Release 1.0 carries the seven faults.
 |---|---|---|
 | b31f503 | One round-robin pointer for every level starved a port at queue 6 (top) | `strict`: port 0 at queue 7, ports 1 and 2 at queue 6, and the reverse; 2,000 and 0 grants before, 1,000 and 1,000 after |
 | b31f503 | Port shares did not follow `PORT_QUANTUM`, and a port below a deficit of -448 was served free (top) | `drr`: the five quanta rows of the fault report and four more, byte shares against the water-filled shares within a tolerance taken from the rule; 25 share errors before, none after (worst 0.0006) |
-| 5139b15 | The partition's candidate dropped at a deficit round-robin turn (partition) | `drr`, line rate on one port: 1,999 of 2,000 cells out on queues 0 and 1 and 1,981 on queues 0 to 5 before, 2,000 after |
-| 5139b15 | The partition's deficit round-robin ignored small quanta, and its deficit wrapped (partition) | `drr`, six queues of one port: quanta 32, 32, 32, 32, 32 and 1 gave queue 5 5,280 bytes where 530 ± 35 were due, and 96 and five of 1 gave queue 0 57,504 where 81,119 ± 496 were due; inside the bounds after |
+| 5139b15, decd7eb | The partition's candidate dropped at a deficit round-robin turn (partition) | `drr`, line rate on one port: 1,999 of 2,000 cells out on queues 0 and 1 and 1,981 on queues 0 to 5 before, 2,000 after |
+| 5139b15, decd7eb | The partition's deficit round-robin ignored small quanta, and its deficit wrapped (partition) | `drr`, six queues of one port: quanta 32, 32, 32, 32, 32 and 1 gave queue 5 5,280 bytes where 530 ± 35 were due, and 96 and five of 1 gave queue 0 57,504 where 81,119 ± 496 were due; inside the bounds after |
 | dd620e8 | A ring reset alone added a discard to `RING_STATUS` (top) | `ring`: `RING_STATUS` read 2 where 1 was due after a ring reset alone, and 1 where 0 was due after both resets; both right after |
 | dd620e8 | The top's clk_half free count and clk_qtr register reads loaded clk_core registers on their own edges (top) | assertions `free_count_half_steady` and `*_steady` in `top_regs`: 11 of 12 bench runs failed before, none after |
 | d6c08f5 | The partition's clk_qtr status register read the failed queues on their own edges (partition) | assertion `regs_failed_steady`: the parity run failed before, none after |
@@ -211,6 +211,7 @@ it. These have been made since:
 | dd620e8, d6c08f5 | RING_STATUS's discard toggle kept through a ring reset; every clk_half and clk_qtr register of both levels reads clk_core values from copies written between clk_half edges | the `ring` run and the `*_steady` assertions (RTL simulation and silicon took different values) |
 | f685aa9 | Free count summed over each row's two banks, then over the rows | run t16's sign-off: setup -79.0 ps at SS on the eight-way sum |
 | bafde6b | Partition scheduler: each queue's deficit kept as a registered debt that the sampled grant picks, the quanta's scale worked out a cycle ahead | run t17's partition sign-off: setup -20.2 ps at SS on the deficit update, 33 cells deep; same outputs as 5139b15 on every cycle of 600 random runs of the module alone (a scratch harness, not committed), and about 200 ps shorter alone at SS |
+| decd7eb | Partition scheduler: a waiting second choice takes the quantum scaled now, a queue passed over at the decision edge needs two credits, an idle arrival takes its own quantum doubled to a cell, and the second choice is picked under the scale without a first choice that runs empty | the `drr` run's exact turn-order check (3af329b), which failed at egress cell 7 (a queue of quantum 67 sent 118 bytes in one turn) and passes after at seeds 1 to 6 |
 
 The RTL was frozen again at 9d4f3e6, and 1920a99 changed only simulation
 checks, until the faults above were mended after run t16. The RTL at 9d4f3e6 has passed `make sim-link-worst`
@@ -256,7 +257,8 @@ Closed:
 Open, each in signoff/pending with its figure:
 
 - The head's layout: run t17 has not finished, so neither level of the head's RTL is signed off. Its partition fails setup by 20.2 ps at SS on the scheduler's deficit update (`u_sched.granted_before` to `u_sched.deficit_charged`, 33 cells deep), which needs a shorter update in the RTL, and its `record` check fails on figures recorded for the released partition (runs/flow_t17.rst).
-- The partition's mutant check: 20 of 30 caught in t17's sign-off (26 before the scheduler's rewrite). Four survivors lie in `rtl/port_sched.sv`: two in the search for the next queue, which reorder turns now and then without costing throughput or shares beyond the `drr` bounds, and two that each disable one of two paths carrying a second choice's credit, which acted together in every case the benches reached. CI's partition step fails on it until a check catches them.
+- The partition's mutant check: 19 of 30 caught at the head (20 in t17's sign-off, 26 before the scheduler's rewrite). Seven survivors lie in `rtl/port_sched.sv`, some in the stand-in second choice, which the turn-order mends left almost unused. The exact turn-order check in `drr` (3af329b) found the rule departures mended in decd7eb, but no check yet catches these mutants. CI reads the partition's mutant check as open through its signoff/pending row.
+- The partition scheduler's timing at the head: decd7eb's second choice is about 260 ps deeper than bafde6b's at an 800 ps stress clock, and `port_sched` synthesized alone keeps only +1.5 ps at 1,111 ps (estimates), so its second choice needs a register stage or a simpler search before the partition is laid out again. An arriving queue still joins the quanta's scale one edge late, which the interface does not state.
 - The partition's utilization: 61.8% at t17's placement against 58% (57.0% in t16), from the rewritten scheduler (about 2,460 more cells in `port_sched`).
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
 - The port arbiter keeps a finish time per port rather than a round and a deficit, since with a port granted at most every other cycle, rounds of deficit round-robin did not give the stated shares (the interface, Dequeue loop). Near the every-other-cycle limit with cells of mixed lengths, a port's share was seen 0.0025 above the water-filled share, inside the bench's tolerance but not explained by it.
