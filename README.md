@@ -36,9 +36,9 @@ runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 **Main's head is not signed off.** After run t16, seven design faults
 found by tests at the pins were mended in the RTL of both levels (table
 below), and the free count's sum was split over two core cycles for the
-setup miss t16 left. Both benches, the mutant checks and the own
-simulations and proofs pass on the head's RTL, but both levels must be laid
-out and signed off again. Run t17 (`make signoff` at 10 threads in a clean
+setup miss t16 left. Both benches and the top's mutant check pass on the
+head's RTL, the partition's mutant check does not (19 of 30, below), and both
+levels must be laid out and signed off again. Run t17 (`make signoff` at 10 threads in a clean
 clone of 85b7574, runs/flow_t17.rst) laid out and signed off the partition,
 which fails setup by 20.2 ps at SS in the new scheduler's deficit update,
 catches 20 of 30 mutants and fills 61.8% of its core against 58%. The top
