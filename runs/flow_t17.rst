@@ -38,7 +38,10 @@ Stage times
    * - Top tree
      - 596 s
      - setup -24.4 ps and hold -0.7 ps at the tree (estimated, slow corner), mean clk_core arrival 480.3 ps
-   * - Top route
+   * - Top global route with its repair
+     - 1,800 s
+     - no overflow (1,417,136 um); setup -130.5 ps before the repair (``u_link_ctrl`` bank paths and ``u_free_list.free_total`` among the first), -25.4 ps after it on ``u_link_ctrl.g_bank[2]``; hold -215.9 ps at ``u_free_list.free_cells[8]`` after 163 hold buffers (RSZ-0064, the stage's hold margin is -60 ps and the ECO repairs hold), all estimated
+   * - Top detailed route
      - running when recorded
      -
 
@@ -77,6 +80,14 @@ partition's clock pin, through the port arbiter's shared-level decode to
 tree stage's hold repair put on it. The next is the old grant path into
 partition 3 (-10.1 ps). Both are left to the ECO's repair phases, which the
 run did not reach.
+
+The hold figure at global routing was read from the repair's log and not
+traced further. ``free_cells`` is the clk_half register that loads the free
+count's copy, written only at the core edges between clk_half edges, so its
+same-edge hold check is met in operation by a core cycle; the constraints
+still time it at the same edge, and the ECO's hold repair or a hold
+multicycle with the ``free_count_half_steady`` assertion as its proof must
+settle it.
 
 What the run shows
 ------------------
