@@ -42,8 +42,10 @@ levels must be laid out and signed off again. Run t17 (`make signoff` at 10 thre
 clone of 85b7574, runs/flow_t17.rst) laid out and signed off the partition,
 which fails setup by 20.2 ps at SS in the new scheduler's deficit update,
 catches 20 of 30 mutants and fills 61.8% of its core against 58%. The top
-was placed (no free-list path among its misses) and its tree was being
-built when this was written. Release 1.0 carries the seven faults.
+was placed (no free-list path among its misses), treed and globally routed
+without overflow, and was in detailed routing when this was written. Run t18
+lays out the partition alone at bafde6b, the shorter deficit update, to see
+what it buys (runs/flow_t17.rst). Release 1.0 carries the seven faults.
 
 | Commit | Fault mended (level) | Test that fails before and passes after |
 |---|---|---|
