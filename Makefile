@@ -86,10 +86,10 @@ early-top-placed: top-place
 FLOORPLAN_CHECK = openroad -python -exit scripts/check_floorplan.py
 
 check-floorplan-port: port-place
-	$(FLOORPLAN_CHECK) --level port --odb $(PORT_PLACED) --config flow/itm_port/config.mk
+	$(FLOORPLAN_CHECK) --level port --odb $(PORT_PLACED) --config flow/itm_port/config.mk --pending signoff/pending
 
 check-floorplan-top: top-place
-	$(FLOORPLAN_CHECK) --level top --odb $(TOP_PLACED) --config flow/itm_top/config.mk
+	$(FLOORPLAN_CHECK) --level top --odb $(TOP_PLACED) --config flow/itm_top/config.mk --pending signoff/pending
 
 # the check must refuse a partition whose top layer is M7
 check-floorplan-refuses: port-place

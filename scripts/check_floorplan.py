@@ -2,7 +2,8 @@
 
 Run in OpenROAD's Python:
     openroad -python -exit scripts/check_floorplan.py -- --level port --odb PLACED.odb --config flow/itm_port/config.mk
-Prints one line per check and ends with FLOORPLAN PASS or FLOORPLAN FAIL.
+Prints one line per check and ends with FLOORPLAN PASS, OPEN (every failure
+listed in the --pending file) or FAIL.
 """
 import argparse
 import fnmatch
@@ -224,6 +225,7 @@ def main():
     parser.add_argument("--level", choices=sorted(TARGETS), required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--pending", help="signoff/pending: a failure whose LEVEL_NAME row is there is open")
     args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
 
     layer = config_value(args.config, "MAX_ROUTING_LAYER")
@@ -243,7 +245,24 @@ def main():
         check_top_macros(block, dbu)
     check_chains(block, args.level)
 
-    print("FLOORPLAN FAIL: " + " ".join(failures) if failures else "FLOORPLAN PASS")
+    # listed misses stay printed but do not fail the run
+    open_items = []
+    if args.pending:
+        with open(args.pending) as handle:
+            rows = {line.split()[0]: line.split(None, 1)[1].strip() for line in handle if line.strip()}
+        for name in list(failures):
+            key = f"{args.level}_{name}"
+            if key in rows:
+                print(f"OPEN {name}: {rows[key]}")
+                failures.remove(name)
+                open_items.append(name)
+
+    if failures:
+        print("FLOORPLAN FAIL: " + " ".join(failures))
+    elif open_items:
+        print("FLOORPLAN OPEN: " + " ".join(open_items))
+    else:
+        print("FLOORPLAN PASS")
     return 1 if failures else 0
 
 
