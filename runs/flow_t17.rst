@@ -89,6 +89,21 @@ still time it at the same edge, and the ECO's hold repair or a hold
 multicycle with the ``free_count_half_steady`` assertion as its proof must
 settle it.
 
+Run t18: the partition at bafde6b
+---------------------------------
+
+Run t18 built the partition alone (``make port-views`` at 5 flow threads,
+then ``signoff run signoff/itm_port.toml``) in a clean clone of bafde6b,
+whose scheduler keeps each deficit as a registered debt that the grant picks
+and works out the quanta's scale a cycle ahead, with the same outputs as
+5139b15 on every cycle of a scratch comparison. Setup at SS now passes with
++14.8 ps (t17: -20.2 ps) and hold with +20.6 ps at FF, read from the
+sign-off's timing reports; sign-off's slack check then failed only on its
+pending row, which no longer had a miss under it. The rest of that sign-off
+had not finished when this was written. The head's scheduler (decd7eb) makes
+the turns follow the interface's rule and is deeper again in its second
+choice (estimated), and has not been laid out.
+
 What the run shows
 ------------------
 
