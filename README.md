@@ -44,8 +44,11 @@ which fails setup by 20.2 ps at SS in the new scheduler's deficit update,
 catches 20 of 30 mutants and fills 61.8% of its core against 58%. The top
 was placed (no free-list path among its misses), treed and globally routed
 without overflow, and was in detailed routing when this was written. Run t18
-lays out the partition alone at bafde6b, the shorter deficit update, to see
-what it buys (runs/flow_t17.rst). Release 1.0 carries the seven faults.
+laid out the partition alone at bafde6b, where the deficit update is kept as
+registered debts, and met setup with +14.8 ps at SS and hold with +20.6 ps
+at FF (runs/flow_t17.rst). The head's scheduler (decd7eb), which makes the
+turns follow the interface's rule, is deeper in its second choice and has
+not been laid out. Release 1.0 carries the seven faults.
 
 | Commit | Fault mended (level) | Test that fails before and passes after |
 |---|---|---|
