@@ -99,8 +99,9 @@ and works out the quanta's scale a cycle ahead, with the same outputs as
 5139b15 on every cycle of a scratch comparison. Setup at SS now passes with
 +14.8 ps (t17: -20.2 ps) and hold with +20.6 ps at FF, read from the
 sign-off's timing reports; sign-off's slack check then failed only on its
-pending row, which no longer had a miss under it. The rest of that sign-off
-had not finished when this was written. The head's scheduler (decd7eb) makes
+pending row, which no longer had a miss under it (runs/signoff_port_t18.txt).
+The other 24 checks pass but for mutants (18 of 30 in the general draw) and
+record, both open through their rows. The head's scheduler (decd7eb) makes
 the turns follow the interface's rule and is deeper again in its second
 choice (estimated), and has not been laid out.
 
