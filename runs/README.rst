@@ -471,6 +471,17 @@ and from the routed and extracted layout from p4 on.
      - 40,013 (partition), 54,905 (top)
      - 6,774.2 (partition cells)
      - flow_t17.rst, signoff_port_t17.txt, targets_t17_place.txt (partition 61.8%, top 55.2%)
+   * - t18
+     - partition
+     - make port-views (5 threads) and signoff run in a clean clone of bafde6b, the scheduler's deficit update kept as registered debts
+     - +14.8 (sign-off)
+     - 0
+     - +20.6 at FF
+     -
+     - 0, sign-off DRC passes
+     - 39,993
+     - 6,676.1 (cells)
+     - flow_t17.rst, signoff_port_t18.txt
    * - bench r1
      - top bench
      - 11 runs
