@@ -410,10 +410,8 @@ On the response for queue q, with ``L`` cells of q not yet granted (after any
 grant of q in the same cycle is taken away):
 
 * If ``L`` < 4, the new cell takes the next slot of q's head queue directly and
-  no link write is sent. In queues 6 and 7 the cell can be offered from the
-  candidate registered two edges after its response is sampled. In queues 0 to
-  5 it takes three edges, or two when the cell ahead of it is granted at the
-  edge that samples the response or at the next.
+  no link write is sent. The cell can be offered from the candidate
+  registered two edges after its response is sampled, in every queue.
 * Otherwise the partition sends ``lw_valid`` with ``lw_addr`` set to the cell
   four places before the new one (q's oldest tail pointer) and ``lw_word``
   describing the new cell, registered one cycle after the response is sampled.
@@ -445,8 +443,8 @@ those reaches 32 or more, so the queues share the bytes in proportion to their
 quanta for any value from 1 to 255. A queue whose quantum is 0 takes nothing
 while a queue with a nonzero quantum has a head-queue entry, so it is offered
 only when those have none, and queues whose quanta are all 0 share equally. A
-queue of 0 to 5 is offered from the second edge after its head-queue entry
-arrives, one edge later than queues 7 and 6. From then on the partition
+queue can be offered from the first edge after its head-queue entry arrives,
+in queues 0 to 5 when the turn reaches it. From then on the partition
 registers a candidate at every edge while a queue holds a head-queue entry not
 yet granted.
 

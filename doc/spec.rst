@@ -337,37 +337,23 @@ the quanta in ``QUANTUM``, by the rule in the interface (Dequeue loop). The
 grant pins also feed the candidate logic, so the candidate registered after a
 grant already counts it.
 
-The round-robin turn is worked out a cycle ahead from registers, as a first and
-a second choice. The second is the queue that takes the turn next, and the
-candidate falls back to it when the first has no head entry after the grant or
-has used up its deficit. Each choice carries whether it stays above zero if the
-candidate offered in the cycle before, or the one registered at the edge
-before, is granted. The top never grants a port at two edges in a row, so at
-most one of them is, and the grant pins only choose between two registered
-bits. A queue then overdraws by the cell it sends at most. A grant is charged
-when it is sampled. Each queue keeps its deficit as a registered debt, and the
-sampled grant only picks, at that edge, between the offered queue's charged
-debt and its kept one, both worked out in the cycle before. A candidate
-taken from the second choice starts that queue's turn, and the next decision
-takes it up with the quantum that the offer counted on.
+Each cycle the turn is worked out twice from the registered debts and turn,
+once as they stand and once as if the offered candidate is granted, with its
+queue charged and its head entry replaced by the next one. The grant on the
+pins picks one of the two at the edge, for the turn, the debts and the
+candidate alike. The decision need not count the grant still pending for the
+candidate on the pins, since the top never grants a port at two edges in a
+row: the candidate registered now is granted only if that one is not. A queue
+is therefore offered only while its deficit, counting every grant, is above
+zero, and it overdraws by the cell it sends at most. Each queue keeps its
+deficit as a registered debt.
 
 Quanta below a cell would leave every queue with a head entry in debt for
 several rounds, and the partition without a candidate. We therefore double the
 quanta of all queues alike until the largest of those with a head entry reaches
-32 bytes, so that this queue can always take the turn, and the ratios stay as
-written. The scale is worked out a cycle ahead for the queues with a head
-entry now and as if the offered queue is granted and runs empty, and the
-sampled grant picks one before the scale's register. A queue that arrives joins the scale a cycle late, which can only
-make the quanta larger for that cycle, and a queue that arrives while no other
-is counted takes its own quantum doubled to a cell. The second choice counts
-on the quantum scaled now, so a queue that waits as the second choice while the
-scale changes takes the new quantum. A queue that the turn passes over at the
-edge where the first choice is worked out takes the turn next only if two
-quanta lift it above zero, since the lap after the first choice credits it
-again. When the first choice alone holds the largest quantum level and may
-run empty with its pending grant, the second choice is the next queue that the
-quanta scaled without it lift above zero, with its quantum scaled as it will
-be. Two
+32 bytes, so that one lap of the turn always lifts that queue above zero, and
+the ratios stay as written. Each of the two decisions takes the scale from the
+head entries present in it, so a queue that arrives counts at once. Two
 assertions in ``port_sched`` check that no deficit falls below -31 and that no
 two grants of a port come at consecutive edges.
 
