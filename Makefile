@@ -175,6 +175,28 @@ sim-link-worst-refuses:
 sim-free-list:
 	bash scripts/sim_free_list.sh
 
+# the partition scheduler alone, against the interface's turn order
+sim-sched:
+	bash scripts/sim_sched.sh
+
+# The scheduler check must fail on a copy that never charges a granted cell
+# and on one that credits a passed-over queue twice, both on the turn order.
+SCHED_BAD := $(BUILD)/sched_bad
+sim-sched-refuses:
+	rm -rf $(SCHED_BAD) && mkdir -p $(SCHED_BAD)
+	sed 's/held\[1\]\[q\] = offered_onehot\[q\] ? .*;/held[1][q] = held[0][q];/' \
+	  rtl/port_sched.sv > $(SCHED_BAD)/no_charge.sv
+	! cmp -s rtl/port_sched.sv $(SCHED_BAD)/no_charge.sv
+	! SCHED_RTL=$(SCHED_BAD)/no_charge.sv SCHED_OUT=$(SCHED_BAD)/no_charge \
+	  bash scripts/sim_sched.sh > $(SCHED_BAD)/no_charge.log 2>&1
+	grep -q '^SCHED FAIL: .*order in ' $(SCHED_BAD)/no_charge.log
+	sed 's/? held\[s\]\[q\] - \(\$$signed({3.b0, scaled\[s\]\[q\]})\) :/? held[s][q] - \1 - (found[s] \&\& turn_next[s] == q ? 0 : \1) :/' \
+	  rtl/port_sched.sv > $(SCHED_BAD)/twice.sv
+	! cmp -s rtl/port_sched.sv $(SCHED_BAD)/twice.sv
+	! SCHED_RTL=$(SCHED_BAD)/twice.sv SCHED_OUT=$(SCHED_BAD)/twice \
+	  bash scripts/sim_sched.sh > $(SCHED_BAD)/twice.log 2>&1
+	grep -q '^SCHED FAIL: .*order in ' $(SCHED_BAD)/twice.log
+
 # the correction of the partition's timing views on a small view, and its
 # refusals of requests the view cannot serve (flow/scripts/view_constraints.tcl)
 test-view-constraints:
@@ -182,5 +204,5 @@ test-view-constraints:
 
 .PHONY: help model bench bench-port coverage ci early-port early-top early-top-placed check-floorplan-port \
 	check-floorplan-top check-floorplan-refuses sim-divider sim-divider-netlist sim-fourstate sim-link-worst sim-link-worst-refuses \
-	sim-free-list test-view-constraints formal formal-link-queue-refuses formal-wr-alloc-refuses \
+	sim-free-list sim-sched sim-sched-refuses test-view-constraints formal formal-link-queue-refuses formal-wr-alloc-refuses \
 	sim-scan sim-scan-port sim-scan-top sim-scan-placed sim-scan-refuses signoff power-sources

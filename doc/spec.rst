@@ -1831,6 +1831,17 @@ README and runs/.
    * - ``make formal``, ``scripts/sim_free_list.sh``
      - The free-list rule of DR-23 (see Free lists)
      - Fail on a copy whose list read can start into the collision
+   * - ``scripts/sim_sched.sh``
+     - Verilator on ``port_sched`` alone in 612 seeded runs, fed from
+       modelled head queues with late entries, arrivals, quantum changes
+       and core resets, and granted as the top grants, never at two edges in
+       a row. Its assertions hold, each candidate has its head entry and
+       byte count as the edge saw them, every edge that saw an entry
+       registers a candidate, queues 7 and 6 come first, and in rounds of
+       cells that arrive together queues 0 to 5 follow the turn order of the
+       interface (Dequeue loop). A queue's parity failure is not modelled
+     - Passes. Fails on copies that never charge a granted cell or that
+       credit a passed-over queue twice (``make sim-sched-refuses``)
    * - ``scripts/check_floorplan.py``
      - Placed-level floorplan and scan targets (utilization, keep-outs, pin
        sides, macro orientation, chains, routing layers)

@@ -71,6 +71,7 @@ source_lane() {
   step divider make sim-divider
   step formal make formal
   step free_list make sim-free-list
+  step sched make sim-sched
 }
 
 # The two lanes share no files, so they run side by side. We assume at least
