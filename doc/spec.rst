@@ -1679,18 +1679,27 @@ are exercised.
        ``RING_STATUS`` through each reset
      - pass
    * - ``drr``
-     - Quanta set differently on queues and on ports. One port alone at line
+     - Quanta set differently on queues and on ports. Rounds of cells of any
+       length in the queues of one port, 40 with quanta drawn from 0 to 255
+       and, from another core reset, 16 with every quantum below a cell (every
+       third round with quanta of 0 and 1 alone). One port alone at line
        rate on two and on six queues, at the reset quanta and at quanta below a
        cell, with a backlog. Six backlogged queues of one port with quanta
        below a cell, of 1 beside larger ones, and of 0. Then four backlogged
        ports, one class each, under seven sets of ``PORT_QUANTUM``, the last
-       with short packets of cells of any length on two ports
-     - Shares within a quantum of the weights, a port's share capped at half.
+       with short packets of cells of any length on two ports. Last, a queue
+       with a quantum of 255 fed a cell every sixth cycle, so that it keeps
+       credit far above its quantum, beside two backlogged queues with
+       quanta of 32
+     - Every cell of the rounds in the order of the turn rule. Shares within a
+       quantum of the weights, a port's share capped at half.
        The port alone sends exactly one cell every other cycle. Each queue's
        bytes within 3 scaled quanta plus 31 bytes, plus its share of 186 bytes,
        of its share of the total, and none for a quantum of 0 beside nonzero
        ones. Each port's byte share within the rule's tolerance of the
-       water-filled share of the quanta, with no idle egress cycle
+       water-filled share of the quanta, with no idle egress cycle. One cell
+       per turn of a backlogged queue with a quantum of 32 beside the queue
+       that keeps its credit
      - pass
 
 All eleven runs pass in bench r2, 88 of 88 over seeds 2 to 9, and the workload
@@ -1715,14 +1724,11 @@ bypass is used only with ``test_mode`` high, which no bench run sets. The
 top now catches 27 of 30 and 20 of 20. The partition's own draw caught 24 of
 30 until two checks were added: each queue's admission threshold with its own
 SHIFT in the ``framing`` run, and a queue emptied between two turns that may
-not keep its credit in the ``drr`` run. The draw now takes five of its 30 from
-``port_sched`` and catches 22 of 30 and 18 of 20, below the bar of 26.
-Two of the new survivors lie in the search for the next queue and change the
-order of turns now and then, but no throughput and no share beyond the ``drr``
-bounds. The other two each disable one of the two paths that carry the credit
-a second choice counted on into its turn. The two paths act together in every
-case the runs reach, so neither alone changes a pin there. Of the older
-survivors, three changed no pin in any
+not keep its credit in the ``drr`` run. With the scheduler as it stands, the
+draw catches 25 of 30 and 18 of 20, below the bar of 26. Its one survivor in
+``port_sched`` sets a low bit beside the highest one in the scale's one-hot
+level, and the scale reads the highest bit first, so no output changes. The
+other four survivors are older. Three change no pin in any
 run (a statistics sum that is
 always zero when read, a stale sum cleared before any counter can be read
 after a reset, and a ring wait state that the specified clocks never reach).

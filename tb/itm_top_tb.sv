@@ -428,6 +428,7 @@ module itm_top_tb;
   // cell not yet granted
   bit order_watch = 1'b0;
   bit order_failed = 1'b0;
+  string order_what = "turn order";
   int order_turn = 0;
   int order_quantum [6];
   int order_deficit [6];
@@ -505,8 +506,8 @@ module itm_top_tb;
     expected = order_next();
     order_log.push_back(queue);
     if (expected != queue || order_left(queue) == 0 || order_bytes[queue][order_first[queue] % 64] != bytes) begin
-      model.error($sformatf("drr turn order: cell %0d of port 0 came from queue %0d with %0d bytes, expected queue %0d with %0d (deficits %0d %0d %0d %0d %0d %0d)",
-                            order_log.size(), queue, bytes, expected, order_left(queue) > 0 ? order_bytes[queue][order_first[queue] % 64] : -1,
+      model.error($sformatf("drr %s: cell %0d of port 0 came from queue %0d with %0d bytes, expected queue %0d with %0d (deficits %0d %0d %0d %0d %0d %0d)",
+                            order_what, order_log.size(), queue, bytes, expected, order_left(queue) > 0 ? order_bytes[queue][order_first[queue] % 64] : -1,
                             order_deficit[0], order_deficit[1], order_deficit[2], order_deficit[3], order_deficit[4], order_deficit[5]));
       order_failed = 1'b1;
       return;
@@ -2869,8 +2870,11 @@ module itm_top_tb;
   // returned, so that the queues only run empty. The first queue to get a cell has a quantum of 0 or a power of
   // two up to 32, so that it takes 32 bytes whether or not the scale counts it yet, and it takes the turn
   // before the others arrive. Deficits and the turn carry over from one round to the next, from the reset.
-  task automatic drr_turn_order(int rounds);
+  // With below_cell set, every quantum is below a cell, so the scale decides every turn, and every third round has
+  // quanta of 0 and 1 alone.
+  task automatic drr_turn_order(int rounds, bit below_cell, string what);
     int first_quanta [7] = '{0, 1, 2, 4, 8, 16, 32};
+    order_what = what;
     order_turn = 0;
     foreach (order_deficit[q]) begin
       order_deficit[q] = 0;
@@ -2892,9 +2896,15 @@ module itm_top_tb;
       for (int q = 0; q < 6; q++) begin
         int draw;
         draw = $urandom_range(9, 0);
-        order_quantum[q] = draw == 0 ? 0 : draw == 1 ? 1 : draw == 2 ? $urandom_range(31, 2)
-                         : draw == 3 ? first_quanta[$urandom_range(6, 1)] : draw == 4 ? 255
-                         : draw < 7 ? $urandom_range(96, 32) : $urandom_range(255, 1);
+        if (!below_cell) begin
+          order_quantum[q] = draw == 0 ? 0 : draw == 1 ? 1 : draw == 2 ? $urandom_range(31, 2)
+                           : draw == 3 ? first_quanta[$urandom_range(6, 1)] : draw == 4 ? 255
+                           : draw < 7 ? $urandom_range(96, 32) : $urandom_range(255, 1);
+        end else if (r % 3 == 0) begin
+          order_quantum[q] = draw < 4 ? 0 : 1;
+        end else begin
+          order_quantum[q] = draw < 2 ? 0 : draw < 4 ? 1 : draw < 6 ? first_quanta[$urandom_range(5, 1)] : $urandom_range(31, 2);
+        end
         counts[q] = $urandom_range(2, 0) == 0 ? 0 : $urandom_range(8, 1);
         present += counts[q] > 0 ? 1 : 0;
       end
@@ -2917,7 +2927,7 @@ module itm_top_tb;
         do begin
           first = $urandom_range(5, 0);
         end while (counts[first] == 0);
-        order_quantum[first] = first_quanta[$urandom_range(6, 1)];
+        order_quantum[first] = first_quanta[$urandom_range(below_cell ? 5 : 6, 1)];
       end
       reg_write(1, REG_QUANTUM, {8'(order_quantum[3]), 8'(order_quantum[2]), 8'(order_quantum[1]), 8'(order_quantum[0])});
       reg_write(1, REG_QUANTUM_HI, {16'd0, 8'(order_quantum[5]), 8'(order_quantum[4])});
@@ -2968,13 +2978,65 @@ module itm_top_tb;
         @(negedge clk_core);
       end
       if (!order_failed && order_total() != 0) begin
-        model.error($sformatf("drr turn order: round %0d, cells of port 0 still queued after 2000 cycles", r));
+        model.error($sformatf("drr %s: round %0d, cells of port 0 still queued after 2000 cycles", what, r));
         order_failed = 1'b1;
       end
       wait_outstanding(0, 1000);
     end
-    $display("NOTE drr turn order: %0d cells of port 0 in the rule's order", order_log.size());
+    $display("NOTE drr %s: %0d cells of port 0 in the rule's order", what, order_log.size());
     order_watch = 1'b0;
+    reg_write(1, REG_QUANTUM, QUANTUM_RESET);
+    reg_write(1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
+  endtask
+
+  // A queue that loses its head entry with credit left keeps the credit, and takes its quantum again at its
+  // next turn, so its deficit can climb far above its quantum. Queue 0 of port 0, with a quantum of 255, gets
+  // full cells every sixth cycle and is served as they come, so it often loses its head entry with credit
+  // left. Queues 1 and 2, with quanta of 32 and backlogs of full cells, end each turn with one cell, and queue
+  // 1 always comes between two turns of queue 2, so queue 2 sends one cell at most between cells of the others.
+  task automatic drr_kept_credit();
+    int longest;
+    reg_write(1, REG_QUANTUM, 32'h0020_20ff);
+    reg_write(1, REG_QUANTUM_HI, 32'h0000_0000);
+    credits_mode(CREDIT_HOLD);
+    repeat (25) begin
+      send(0, make_packet(4, 8, 32));
+    end
+    repeat (25) begin
+      send(0, make_packet(2, 8, 32));
+    end
+    wait_ports_idle(4000);
+    wait_outstanding(credit_limit_now, 1000);
+    gen_inner_gap[0] = 2;
+    repeat (2) begin
+      send(0, make_packet(0, 64, 32));
+    end
+    wait_core(20);
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    credits_mode(CREDIT_AUTO);
+    turn_port = 0;
+    turn_queue = 2;
+    turn_run_bytes.delete();
+    turn_bytes = 0;
+    turn_watch = 1'b1;
+    wait_ports_idle(2000);
+    wait_core(40);
+    turn_watch = 1'b0;
+    gen_inner_gap[0] = 0;
+    longest = 0;
+    foreach (turn_run_bytes[k]) begin
+      if (turn_run_bytes[k] > longest) begin
+        longest = turn_run_bytes[k];
+      end
+    end
+    $display("NOTE drr kept credit: %0d runs of queue 2 between cells of queues 0 and 1, the longest %0d bytes", turn_run_bytes.size(),
+             longest);
+    if (turn_run_bytes.size() < 100 || longest > 32) begin
+      model.error($sformatf("drr kept credit: %0d runs of queue 2 of port 0 between cells of queues 0 and 1, the longest %0d bytes, expected 100 or more of 32 bytes at most",
+                            turn_run_bytes.size(), longest));
+    end
+    drain();
     reg_write(1, REG_QUANTUM, QUANTUM_RESET);
     reg_write(1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
   endtask
@@ -2989,7 +3051,7 @@ module itm_top_tb;
     model.threshold_check = 1'b1;
     model.strict_check = 1'b1;
 
-    drr_turn_order(40);
+    drr_turn_order(40, 1'b0, "turn order");
     drr_line_rate();
     drr_small_quanta();
 
@@ -3190,6 +3252,12 @@ module itm_top_tb;
     traffic_off();
     drain();
     reg_write(NODE_TOP, REG_PORT_QUANTUM, PORT_QUANTUM_RESET);
+    drr_kept_credit();
+
+    // exact turn order with quanta below a cell, from another reset
+    core_reset(8);
+    start_up(8, 4);
+    drr_turn_order(16, 1'b1, "turn order, quanta below a cell");
     end_checks(CELLS);
     report();
   endtask
