@@ -37,7 +37,7 @@ runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 found by tests at the pins were mended in the RTL of both levels (table
 below), and the free count's sum was split over two core cycles for the
 setup miss t16 left. Both benches and the top's mutant check pass on the
-head's RTL, the partition's mutant check does not (19 of 30, below), and both
+head's RTL, the partition's mutant check does not (25 of 30, below), and both
 levels must be laid out and signed off again. Run t17 (`make signoff` at 10 threads in a clean
 clone of 85b7574, runs/flow_t17.rst) laid out and signed off the partition,
 which fails setup by 20.2 ps at SS in the new scheduler's deficit update,
@@ -262,7 +262,7 @@ Closed:
 Open, each in signoff/pending with its figure:
 
 - The head's layout: run t17 has not finished, so neither level of the head's RTL is signed off. Its partition fails setup by 20.2 ps at SS on the scheduler's deficit update (`u_sched.granted_before` to `u_sched.deficit_charged`, 33 cells deep), which needs a shorter update in the RTL, and its `record` check fails on figures recorded for the released partition (runs/flow_t17.rst).
-- The partition's mutant check: 19 of 30 caught at the head (20 in t17's sign-off, 26 before the scheduler's rewrite). Seven survivors lie in `rtl/port_sched.sv`, some in the stand-in second choice, which the turn-order mends left almost unused. The exact turn-order check in `drr` (3af329b) found the rule departures mended in decd7eb, but no check yet catches these mutants. CI reads the partition's mutant check as open through its signoff/pending row.
+- The partition's mutant check: 25 of 30 caught at the head (20 in t17's sign-off, 26 before the scheduler's rewrite), against a bar of 26, and 18 of 20 in the control draw. Four of the five survivors change no pin in specified operation. The one in `rtl/port_sched.sv` adds a low bit beside the highest one in the scale's one-hot level, which the scale reads first. The `half_bytes` sum at `rtl/port_stats.sv:67`, queue 6's dequeue sum and the ring node's wait state are the older survivors described below. The fifth is the partition's `clk_half` inverted. CI reads the partition's mutant check as open through its signoff/pending row.
 - The partition scheduler's timing at the head: decd7eb's second choice is about 260 ps deeper than bafde6b's at an 800 ps stress clock, and `port_sched` synthesized alone keeps only +1.5 ps at 1,111 ps (estimates), so its second choice needs a register stage or a simpler search before the partition is laid out again. An arriving queue still joins the quanta's scale one edge late, which the interface does not state.
 - The partition's utilization: 61.8% at t17's placement against 58% (57.0% in t16), from the rewritten scheduler (about 2,460 more cells in `port_sched`).
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
