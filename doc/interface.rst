@@ -437,7 +437,9 @@ so does every queue with a head-queue entry that the turn passes over. The
 queue is offered while its deficit, counting every cell granted before, is
 above zero, and then the turn moves on. A deficit is therefore never below -31,
 and a debt is carried into the queue's next turn. A queue that runs empty loses
-any credit but keeps its debt. While every queue of 0 to 5 with a head-queue
+any credit but keeps its debt. A queue whose head-queue entry is late while
+cells of it wait keeps its credit when the turn moves on, and takes no quantum
+while its deficit is 512 or more. While every queue of 0 to 5 with a head-queue
 entry has a quantum below 32, all quanta are doubled alike until the largest of
 those reaches 32 or more, so the queues share the bytes in proportion to their
 quanta for any value from 1 to 255. A queue whose quantum is 0 takes nothing
