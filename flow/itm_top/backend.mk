@@ -41,10 +41,8 @@ export ITM_CLOCK_LAYERS = M4-M7
 export TNS_END_PERCENT = 20
 export ITM_REPAIR_ITERATIONS = 300
 
-# timing ECO on the routed database (eco.tcl): hold margin in ps, and how far
-# an SRAM clock pin may stand from its target before it gets a tap of its own
+# timing ECO on the routed database (eco.tcl): hold margin in ps
 export ITM_ECO_HOLD_MARGIN = 10
-export ITM_SRAM_TAP_TOLERANCE = 25
 
 # trunk taps are balanced to within this of the latest (clock_balance.tcl)
 export ITM_TAP_TOLERANCE_PS = 10

@@ -41,17 +41,21 @@ foreach inst [$block getInsts] {
 }
 
 set west [ports_matching $block {div_start_out}]
-set east [ports_matching $block {egr_*}]
+set east [lsearch -all -inline -not -exact [ports_matching $block {egr_*}] egr_credit]
 set south [ports_matching $block {ring_* clk_ring scan_clk rst_core_n rst_ring_n test_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -region left:* -pin_names $west
 set_io_pin_constraint -region right:* -pin_names $east
+# The credit return feeds the port arbiter by the south channel. Left to the
+# pin placer it went to the north end of the east edge (run t19), and its
+# 500 um to the arbiter missed setup by 138 ps after repair at global route.
+set_io_pin_constraint -region "right:4-24" -pin_names egr_credit
 set_io_pin_constraint -region bottom:* -pin_names $south
 
 # clk_core within 5 um of the middle of the south edge
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
 set_io_pin_constraint -region "bottom:[expr {$middle - 5}]-[expr {$middle + 5}]" -pin_names clk_core
 
-lappend placed {*}$west {*}$east {*}$south clk_core
+lappend placed {*}$west {*}$east {*}$south clk_core egr_credit
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
     error "pins: port [$bterm getName] has no edge"
