@@ -114,7 +114,9 @@ its own clock (4.4 ns and 32 ns). After ``rst_core_n`` rises, the slice keeps
 its core domains in reset for 24 more clk_core cycles. ``macN_ready`` and
 ``egr_valid`` fall within 5 clk_core edges (6 in silicon) of the first edge at
 which the slice sees ``rst_core_n`` low, stay low until the stretch ends, and
-cells already in the buffer or taken before they fall are lost.
+cells already in the buffer or taken before they fall are lost. The reset does
+not act on ``macN_ready`` before the fourth of those edges (the fifth in
+silicon).
 The ring keeps working through a core reset and answers accesses to core
 registers with status 2. A ring reset leaves the core domains running, and a
 ring frame may start in the first clk_ring cycle after ``rst_ring_n`` rises. A

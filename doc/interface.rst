@@ -116,7 +116,9 @@ Top ports
      - 1
      - ``clk_half``
      - Registered. The slice takes the cell at a ``clk_half`` edge where
-       ``macN_valid`` and ``macN_ready`` are both high
+       ``macN_valid`` and ``macN_ready`` are both high. Outside a core reset,
+       ``macN_ready`` falls only at the ``clk_half`` edge after one that took a
+       cell or raised ``macN_ready``
    * - ``div_start_out``
      - out
      - 1
@@ -677,9 +679,14 @@ Each reset is synchronized to its own clock inside the top. While a domain is
 in reset, no port in front of it accepts a transfer: ``macN_ready`` is low,
 ``egr_valid`` is low, ``ring_out_valid`` is low and ``ring_in_*`` is ignored.
 Counted from the edge at which the top's synchronizer first reads
-``rst_core_n`` low, ``macN_ready`` is low from the fifth ``clk_core`` edge at
-the latest (the sixth in silicon) and ``egr_valid`` from the third. A cell taken
-up to then is lost with the buffer.
+``rst_core_n`` low (edge 0), ``egr_valid`` is low from edge 3. The reset does
+not act on ``macN_ready`` before edge 4, and lowers it at the first ``clk_half``
+edge from edge 4 on, which is edge 4 or 5. In silicon the same holds from edge 5,
+so ``macN_ready`` falls at edge 5 or 6, because a partition's ``clk_half``
+reset register that reads its ``rst_core_n`` pin at the edge where the pin
+falls takes the old value there (see the Leech-ITM specification, Core reset).
+The silicon figures are read from the RTL and the clocking, not simulated. A
+cell taken up to the fall is lost with the buffer.
 The first access after a reset ends may come in the first cycle after the
 reset's stretch ends. ``rst_ring_n`` has no stretch, and a ring frame whose
 first byte is at the first ``clk_ring`` edge after the pin rises is taken.

@@ -1624,8 +1624,9 @@ are exercised.
      - Each reset alone and both together at their minimum lengths, in
        mid-traffic, from a random start state, in each cycle of a transfer
        between clocks
-     - Behaviour in reset, an access in the first cycle after each reset,
-       all divider outputs rising on the MAC's edge
+     - Behaviour in reset, the edge at which ``macN_ready`` falls, an access
+       in the first cycle after each reset, all divider outputs rising on the
+       MAC's edge
      - pass
    * - ``framing``
      - Jumbo frames over the threshold, missing ends and starts, bad byte
@@ -1711,17 +1712,15 @@ top now catches 27 of 30 and 20 of 20. The partition's own draw caught 24 of
 30 until two checks were added: each queue's admission threshold with its own
 SHIFT in the ``framing`` run, and a queue emptied between two turns that may
 not keep its credit in the ``drr`` run. With the scheduler as it stands, the
-draw catches 25 of 30 and 18 of 20, below the bar of 26. Its one survivor in
+draw catches 26 of 30 and 18 of 20, at the bar of 26. Its one survivor in
 ``port_sched`` sets a low bit beside the highest one in the scale's one-hot
 level, and the scale reads the highest bit first, so no output changes. The
-other four survivors are older. Three change no pin in any
-run (a statistics sum that is
-always zero when read, a stale sum cleared before any counter can be read
-after a reset, and a ring wait state that the specified clocks never reach).
-The fourth, clk_half inverted, moves only the cycle at which ready falls,
-which no rule here fixes. The ``half_edge_phase`` assertion and the divider
-simulation both fail on it, but the mutant check runs neither, and it still
-survives now that the partition's list includes ``handshake`` (bench port r1).
+other three survivors are older and change no pin in any run (a statistics
+sum that is always zero when read, a stale sum cleared before any counter can
+be read after a reset, and a ring wait state that the specified clocks never
+reach). The partition's clk_half inverted lowers ``macN_ready`` at edge 3 of a
+core reset in one phase of clk_half, one edge before the interface allows
+(Resets), and the bench catches it in 6 of its 12 runs (mutant half r2).
 From p6 on the partition's draw leaves six survivors and the top's three; the
 README gives the reasoning for each, which for the ring-node timer and the
 ring wait state rests on a count of cycles, not a proof.

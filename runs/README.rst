@@ -625,6 +625,17 @@ and from the routed and extracted layout from p4 on.
      -
      - 19 of 19 steps pass from a clean clone in 13 min 59 s (15 cores) and 13 min 39 s (8 cores); partition 26 of 30 and 18 of 20; the copy fails CI at 24 of 30
      - ci_r1.rst
+   * - mutant half r2
+     - top bench
+     - the edge at which a core reset lowers macN_ready, measured in both clk_half phases and checked in every run; the real RTL, the clk_half-inverted copy and two other broken copies; the partition's mutant check
+     -
+     -
+     -
+     -
+     -
+     -
+     - real RTL 12 of 12 (119 of 120 at random starts, the strict item); clk_half inverted fails 6 of 12; mutants 26 of 30 and 18 of 20
+     - mutant_half_r2.rst
 
 Own checks, each seen to fail once on a bad input:
 

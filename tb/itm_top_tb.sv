@@ -157,6 +157,9 @@ module itm_top_tb;
   bit ready_before [PORTS];
   bit half_before = 1'b0;
   bit phase_known = 1'b0;
+  bit took_next [PORTS];
+  bit took_half_before [PORTS];
+  bit rose_half_before [PORTS];
   longint transfers_port [PORTS];
   longint last_transfer_cycle [PORTS];
   int unsigned last_transfer_uid [PORTS];
@@ -260,6 +263,7 @@ module itm_top_tb;
   function automatic void mac_decide(int port);
     bit took;
     took = mac_valid[port] && ready_now[port];
+    took_next[port] = took;
     if (took) begin
       if (checks_on) begin
         model.mac_cell(port, mac_sop[port], mac_eop[port], int'(mac_class[port]), int'(mac_bytes[port]),
@@ -395,6 +399,15 @@ module itm_top_tb;
   bit ring_reset_done = 1'b0;
   bit ring_garbage = 1'b0;
 
+  // Edge 0 of a core reset is the clk_core edge at which the top's synchronizer first reads rst_core_n low.
+  bit core_pin_at_edge = 1'b1;
+  bit core_pin_edge_before = 1'b1;
+  longint core_edge_zero = -1000;
+
+  always @(posedge clk_core) begin
+    core_pin_at_edge = rst_core_n;
+  end
+
   function automatic bit core_quiet();
     return checks_on && flush_at >= 0 && core_cycle >= flush_at && (!rst_core_n || core_cycle <= core_rise + 22);
   endfunction
@@ -522,6 +535,7 @@ module itm_top_tb;
   // Every core cycle, at the falling edge: sample, check, then drive.
   always @(negedge clk_core) begin
     bit half_rises;
+    longint reset_edge;
     core_cycle++;
     foreach (ready_now[p]) begin
       ready_now[p] = mac_ready[p];
@@ -571,6 +585,39 @@ module itm_top_tb;
       end
     end
     half_before = mac_half;
+
+    // A core reset lowers macN_ready at the first clk_half edge from its edge 4 on and no earlier, and from edge 10
+    // the check of ready in reset below takes over. Otherwise ready falls only at the clk_half edge after one that
+    // took a cell or at which it rose.
+    if (!core_pin_at_edge && core_pin_edge_before) begin
+      core_edge_zero = core_cycle;
+    end
+    core_pin_edge_before = core_pin_at_edge;
+    reset_edge = core_cycle - core_edge_zero;
+    if (checks_on && phase_known) begin
+      foreach (ready_now[p]) begin
+        if (half_rises && ready_before[p] && !ready_now[p] && reset_edge != 4 && reset_edge != 5 && !took_half_before[p]
+            && !rose_half_before[p]) begin
+          if (reset_edge >= 0 && reset_edge < 4) begin
+            model.error($sformatf("mac%0d_ready fell at edge %0d of a core reset, before the first clk_half edge from edge 4",
+                                  p, reset_edge));
+          end else begin
+            model.error($sformatf("mac%0d_ready fell at cycle %0d, after a clk_half edge that took no cell and did not raise it",
+                                  p, core_cycle));
+          end
+        end
+        if (((reset_edge == 4 && half_rises) || (reset_edge >= 5 && reset_edge <= 10)) && ready_now[p]) begin
+          model.error($sformatf("mac%0d_ready high after edge %0d of a core reset, past the first clk_half edge from edge 4", p,
+                                reset_edge));
+        end
+      end
+    end
+    if (half_rises) begin
+      foreach (ready_now[p]) begin
+        took_half_before[p] = took_next[p];
+        rose_half_before[p] = ready_now[p] && !ready_before[p];
+      end
+    end
 
     // nothing moves while the core is in reset
     if (core_quiet()) begin

@@ -36,8 +36,8 @@ runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 **Main's head is not signed off.** After run t16, seven design faults
 found by tests at the pins were mended in the RTL of both levels (table
 below), and the free count's sum was split over two core cycles for the
-setup miss t16 left. Both benches and the top's mutant check pass on the
-head's RTL, the partition's mutant check does not (25 of 30, below), and both
+setup miss t16 left. Both benches and both mutant checks pass on the
+head's RTL (the partition's at 26 of 30, its bar, below), and both
 levels must be laid out and signed off again. Run t17 (`make signoff` at 10 threads in a clean
 clone of 85b7574, runs/flow_t17.rst) laid out and signed off the partition,
 which fails setup by 20.2 ps at SS in the new scheduler's deficit update,
@@ -254,7 +254,8 @@ Closed:
 - Frozen outlines in each level's configuration, within the specification's die-area goals.
 - Hand-off: `make handoff` (GDS, slice LEF, the top's Liberty at SS and FF, netlists, SPEF, SDC, manifest) and `make pin-latency`, seen to fail on a wrong input, and built by `make signoff` from a clean checkout in t13 (doc/integration.rst, runs/pin_latency_t13.txt).
 - The partition's timing views corrected (DR-29): `write_timing_model`'s nominal pin checks are timed again from the partition's own paths with the derate, over slew budgets of 80 ps (data) and 100 ps (clock) that the views state as `max_transition`; against t11h's flat timing every pin group's setup reads pessimistic or within 2.2 ps. The top's hand-off Liberty gets the same correction on `egr_credit` and the ring inputs. `make test-view-constraints` (in CI) checks the Liberty edits and their refusals, and failed on a copy that kept the model's values. `make signoff` builds the hand-off folder at its end (t13, t14).
-- After the release (1920a99), assertions of every unit arm after 24 core edges of reset (random start 14 passes; 478 of 480 runs at random starts 1 to 40, the misses being the strict item; runs/checks_arming_r1.rst). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (signoff/pending, half_inverted_mutant).
+- After the release (1920a99), assertions of every unit arm after 24 core edges of reset (random start 14 passes; 478 of 480 runs at random starts 1 to 40, the misses being the strict item; runs/checks_arming_r1.rst). The partition's `clk_half`-inverted mutant was run against `half_edge_phase` and `make sim-divider`: both fail on it (runs/mutant_half_r1.rst).
+- The edge at which a core reset lowers `macN_ready` (the interface, Resets). Counted from the edge at which the top's synchronizer first reads `rst_core_n` low, the reset does not act on ready before edge 4 and lowers it at the first clk_half edge from edge 4 on (edge 4 or 5, and 5 or 6 in silicon as read from the RTL). Every bench run checks this at each core reset and port, together with the rule that ready otherwise falls only at the clk_half edge after one that took a cell or raised it. The partition's `clk_half` inverted lowers ready at edge 3 in one MAC phase and fails 6 of the 12 runs, so the partition's mutant check catches 26 of 30 (bar 26) and 18 of 20 at the head (runs/mutant_half_r2.rst). The four survivors change no pin in specified operation. The one in `rtl/port_sched.sv` adds a low bit beside the highest one in the scale's one-hot level, which the scale reads first. The `half_bytes` sum at `rtl/port_stats.sv:67`, queue 6's dequeue sum and the ring node's wait state are the older survivors described below.
 - The core reset's release on clk_half (the specification, Core reset, Release on clk_half): the flat timing check now times every path from the top's reset registers to a clk_half register, and on release t14's routed netlists hold is met against the release edge itself (+96.0 ps at FF into the four partitions' `rst_half_n`, +228.1 ps into the top's `free_cells`) and setup from the core edge before (+194.9 ps at SS), so silicon takes the release one clk_half cycle after RTL simulation does, as the specification states; seen to fail with 300 ps of added hold uncertainty (runs/rst_half_release_r1.rst). Found on the way: synthesis merges the four `port_reset_n` and the four `port_div_start` copies of `rtl/top_clk_rst.sv` into one register each, although its comment says `(* keep *)` prevents it; their timing is met, and the RTL is left as it is.
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan, partition scheduler.
 - CI (`bash .ci/run`) runs its 20 steps in two lanes side by side: the flow through the partition's placement with the checks on its results, and the checks on the sources, among them `signoff run --only lock,design,bench,mutants` at both levels. From a clean checkout of ef7fe58 with an empty environment and HOME it passed in 13 min 59 s on this machine's 15 cores, and in 13 min 39 s when held to 8 of them, against the 20 minutes that CI aims at (runs/ci_r1.rst). It assumes at least 8 cores. At 35003d8, the head's RTL, a clean clone with an empty environment and HOME passed all 19 steps in 1,570 s (26 min 10 s) while two layout runs shared the machine; there the partition's mutant check (19 of 30) and its floorplan utilization (64.0%) are read as open through their signoff/pending rows.
@@ -262,7 +263,6 @@ Closed:
 Open, each in signoff/pending with its figure:
 
 - The head's layout: run t17 has not finished, so neither level of the head's RTL is signed off. Its partition fails setup by 20.2 ps at SS on the scheduler's deficit update (`u_sched.granted_before` to `u_sched.deficit_charged`, 33 cells deep), which needs a shorter update in the RTL, and its `record` check fails on figures recorded for the released partition (runs/flow_t17.rst).
-- The partition's mutant check: 25 of 30 caught at the head (20 in t17's sign-off, 26 before the scheduler's rewrite), against a bar of 26, and 18 of 20 in the control draw. Four of the five survivors change no pin in specified operation. The one in `rtl/port_sched.sv` adds a low bit beside the highest one in the scale's one-hot level, which the scale reads first. The `half_bytes` sum at `rtl/port_stats.sv:67`, queue 6's dequeue sum and the ring node's wait state are the older survivors described below. The fifth is the partition's `clk_half` inverted. CI reads the partition's mutant check as open through its signoff/pending row.
 - The partition scheduler's timing at the head: decd7eb's second choice is about 260 ps deeper than bafde6b's at an 800 ps stress clock, and `port_sched` synthesized alone keeps only +1.5 ps at 1,111 ps (estimates), so its second choice needs a register stage or a simpler search before the partition is laid out again. An arriving queue still joins the quanta's scale one edge late, which the interface does not state.
 - The partition's utilization: 61.8% at t17's placement against 58% (57.0% in t16), from the rewritten scheduler (about 2,460 more cells in `port_sched`).
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
@@ -280,7 +280,7 @@ Open, each in signoff/pending with its figure:
 - Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst).
 - The allocator's bank-count mutant of t11 (bit 0 of bank 6's count inverted, `rtl/top_wr_alloc.sv:251`) is caught by a bench scoreboard since d6cdded: the bench counts the cells in use in each data bank from the data SRAM models' writes and reads, clears the counts on a core reset, and holds every bank choice to the preference rule of the specification (Write lanes and allocation) while the bank still has fresh cells. The mutant fails 9 of the 12 runs from the mutant check's start and the `banks` run from all 60 starts tried; the mutant check gave 27 of 30 and 20 of 20 (runs/mutant_alloc_r3.rst). What stays weak: the scoreboard judges only clear cases (a count off by one or two cells is not caught), and the count register itself is read by no bench check, since the bench may not reach inside the design; it is held by `make formal` (runs/formal_wr_alloc_r1.rst).
 - Three further mutants survive the top's bench (27 of 30 and 20 of 20 caught with the seeded workloads of 06f6148, 26 of 30 in t11, 27 of 30 in t8). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
-- Before the scheduler's rewrite, six mutants survived the partition's bench (26 of 30 and 18 of 20 caught); the draw at the head is described above. Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run. At the pins it moves only the cycle in which `macN_ready` reacts, never the edge, so the interface's rule on the MAC pins' edges, which the bench checks, does not catch it, and the interface has no rule that would (runs/mutant_half_r1.rst). It still survives now that the partition's list runs `handshake` as the top's does (runs/bench_port_r1.rst). CI runs the partition's mutant check, so its step fails while the count is under the bar of 26.
+- Before the scheduler's rewrite, six mutants survived the partition's bench (26 of 30 and 18 of 20 caught); the draw at the head is described above. Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run. At the pins it moves only the cycle in which `macN_ready` reacts, never the edge (runs/mutant_half_r1.rst), and the bench catches it since it checks the edge at which a core reset lowers `macN_ready` (runs/mutant_half_r2.rst).
 - `flow/scripts/pre_grt.tcl`'s clock-layer setting changed little in the partition (the specification, Clock tree implementation).
 - Both levels are above the planned cell counts (partition 36,460 against 24,000; top 53,348 against 18,000 after the RTL changes above).
 
