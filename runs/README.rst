@@ -482,6 +482,17 @@ and from the routed and extracted layout from p4 on.
      - 39,993
      - 6,676.1 (cells)
      - flow_t17.rst, signoff_port_t18.txt
+   * - t19
+     - both
+     - make signoff (RUN_NAME=t19, 10 threads) from an empty build folder, the partition at d33cac1 (the rewritten scheduler), the top again from its floorplan at 003f109 (egr_credit's pin moved); partition SIGNOFF PASS at 29d3004, the top in its flow when recorded
+     - partition +12.5 (sign-off); top -35.4 at the tree (estimated)
+     - 0 (partition)
+     - partition +17.8 at FF
+     - partition 0
+     - partition 0, sign-off DRC passes
+     - 37,927 (partition)
+     - 6,493.3 (partition cells)
+     - flow_t19.rst, signoff_port_t19.txt, port_units_t19.png (partition utilization 59.0%)
    * - bench r1
      - top bench
      - 11 runs

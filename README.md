@@ -33,29 +33,29 @@ open items are listed under Closed and open and in signoff/pending.
 Figures below are from t14 unless another run is named; the records are
 runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 
-**Main's head is not signed off.** After run t16, seven design faults
-found by tests at the pins were mended in the RTL of both levels (table
-below), and the free count's sum was split over two core cycles for the
-setup miss t16 left. Both benches and both mutant checks pass on the
-head's RTL (the partition's at 26 of 30, its bar, below), and both
-levels must be laid out and signed off again. Run t17 (`make signoff` at 10 threads in a clean
-clone of 85b7574, runs/flow_t17.rst) laid out and signed off the partition,
-which fails setup by 20.2 ps at SS in the new scheduler's deficit update,
-catches 20 of 30 mutants and fills 61.8% of its core against 58%. The top
-was placed (no free-list path among its misses), treed and globally routed
-without overflow, and was in detailed routing when this was written. Run t18
-laid out the partition alone at bafde6b, where the deficit update is kept as
-registered debts, and met setup with +14.8 ps at SS and hold with +20.6 ps
-at FF (runs/flow_t17.rst). The head's scheduler (decd7eb), which makes the
-turns follow the interface's rule, is deeper in its second choice and has
-not been laid out. Release 1.0 carries the seven faults.
+**At main's head the partition `itm_port` is SIGNOFF PASS (28 checks, run
+t19, the lock compared at 29d3004); the top `itm_top` is being laid out
+again and is not signed off.** After run t16, seven design faults found by
+tests at the pins were mended in the RTL of both levels (table below), the
+free count's sum was split over two core cycles for the setup miss t16 left,
+and the partition's scheduler was rewritten (560ec0b) so that each cycle
+works out the deficit round-robin turn twice from registered debts, once as
+they stand and once with the offered candidate granted, and the grant picks
+one. Run t19 (`make signoff` at 10 threads from an empty build folder,
+runs/flow_t19.rst) laid out the partition at d33cac1: setup +12.5 ps at SS,
+hold +17.8 ps at FF, 13.30 mW at TT, IR drop 0.29%, 59.0% of its core
+against 58%, 26 of 30 and 18 of 20 mutants (runs/signoff_port_t19.txt,
+figures recorded in runs/signoff.csv). The top, started again at 003f109
+after the credit return's pin was moved beside the port arbiter, had passed
+its placement and tree when this was written. Release 1.0 carries the seven
+faults.
 
 | Commit | Fault mended (level) | Test that fails before and passes after |
 |---|---|---|
 | b31f503 | One round-robin pointer for every level starved a port at queue 6 (top) | `strict`: port 0 at queue 7, ports 1 and 2 at queue 6, and the reverse; 2,000 and 0 grants before, 1,000 and 1,000 after |
 | b31f503 | Port shares did not follow `PORT_QUANTUM`, and a port below a deficit of -448 was served free (top) | `drr`: the five quanta rows of the fault report and four more, byte shares against the water-filled shares within a tolerance taken from the rule; 25 share errors before, none after (worst 0.0006) |
-| 5139b15, decd7eb | The partition's candidate dropped at a deficit round-robin turn (partition) | `drr`, line rate on one port: 1,999 of 2,000 cells out on queues 0 and 1 and 1,981 on queues 0 to 5 before, 2,000 after |
-| 5139b15, decd7eb | The partition's deficit round-robin ignored small quanta, and its deficit wrapped (partition) | `drr`, six queues of one port: quanta 32, 32, 32, 32, 32 and 1 gave queue 5 5,280 bytes where 530 ± 35 were due, and 96 and five of 1 gave queue 0 57,504 where 81,119 ± 496 were due; inside the bounds after |
+| 5139b15, 560ec0b | The partition's candidate dropped at a deficit round-robin turn (partition) | `drr`, line rate on one port: 1,999 of 2,000 cells out on queues 0 and 1 and 1,981 on queues 0 to 5 before, 2,000 after |
+| 5139b15, 560ec0b | The partition's deficit round-robin ignored small quanta, and its deficit wrapped (partition) | `drr`, six queues of one port: quanta 32, 32, 32, 32, 32 and 1 gave queue 5 5,280 bytes where 530 ± 35 were due, and 96 and five of 1 gave queue 0 57,504 where 81,119 ± 496 were due; inside the bounds after |
 | dd620e8 | A ring reset alone added a discard to `RING_STATUS` (top) | `ring`: `RING_STATUS` read 2 where 1 was due after a ring reset alone, and 1 where 0 was due after both resets; both right after |
 | dd620e8 | The top's clk_half free count and clk_qtr register reads loaded clk_core registers on their own edges (top) | assertions `free_count_half_steady` and `*_steady` in `top_regs`: 11 of 12 bench runs failed before, none after |
 | d6c08f5 | The partition's clk_qtr status register read the failed queues on their own edges (partition) | assertion `regs_failed_steady`: the parity run failed before, none after |
@@ -217,6 +217,7 @@ it. These have been made since:
 | f685aa9 | Free count summed over each row's two banks, then over the rows | run t16's sign-off: setup -79.0 ps at SS on the eight-way sum |
 | bafde6b | Partition scheduler: each queue's deficit kept as a registered debt that the sampled grant picks, the quanta's scale worked out a cycle ahead | run t17's partition sign-off: setup -20.2 ps at SS on the deficit update, 33 cells deep; same outputs as 5139b15 on every cycle of 600 random runs of the module alone (a scratch harness, not committed), and about 200 ps shorter alone at SS |
 | decd7eb | Partition scheduler: a waiting second choice takes the quantum scaled now, a queue passed over at the decision edge needs two credits, an idle arrival takes its own quantum doubled to a cell, and the second choice is picked under the scale without a first choice that runs empty | the `drr` run's exact turn-order check (3af329b), which failed at egress cell 7 (a queue of quantum 67 sent 118 bytes in one turn) and passes after at seeds 1 to 6 |
+| 560ec0b | Partition scheduler rewritten: each cycle the turn is worked out twice from the registered debts and turn, as they stand and with the offered candidate granted, and the grant picks one; queues 0 to 5 offered one edge sooner | decd7eb's second choice was about 260 ps deeper at an 800 ps stress clock (+1.5 ps for `port_sched` alone at 1,111 ps) and the partition filled 64.0% of its core; alone at SS the rewrite takes 286 um2 against 571 and meets a 900 ps clock; both benches and the exact turn-order check pass, and run t19 signed it off |
 
 The RTL was frozen again at 9d4f3e6, and 1920a99 changed only simulation
 checks, until the faults above were mended after run t16. The RTL at 9d4f3e6 has passed `make sim-link-worst`
@@ -242,6 +243,7 @@ current netlists. They hold the specification's die-area goals.
 
 Closed:
 
+- The partition at the head, run t19: SIGNOFF PASS with 28 checks at 29d3004, the lock compared (runs/signoff_port_t19.txt): setup +12.5 ps at SS, hold +17.8 ps at FF, 59.0% utilization against 58%, 26 of 30 and 18 of 20 mutants, its figures recorded. The rewritten scheduler (560ec0b) halved `port_sched` (286 um2 alone against 571 at decd7eb) and is checked alone by `make sim-sched` (612 seeded runs against the interface's turn rule, in CI), which failed on two broken copies.
 - Seven faults found at the pins after run t16, mended in the RTL with a check each that fails before and passes after (Status table): the port arbiter's pointer and shares, the partition scheduler's dropped candidate and small quanta, `RING_STATUS` after a ring reset, and the clk_half and clk_qtr registers that read clk_core values on their own edges, at both levels. `make bench` and `make bench-port` pass (12 runs each); the layout is open (below).
 - The interface and specification state the outcomes at the pins that they left open (frame fields of a response, writes to read-only registers, status codes during a core reset and when an access meets it, two ring requests in a row, bad byte counts, `MAX_PKT_CELLS` of 0, when a cell is counted, grants across a parity failure, direct enqueue, credits at zero, `macN_ready` around a core reset), and three false statements were corrected, among them that a failed link word ends its queue (up to three more cells of the queue can follow it).
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-29 (the partition views' optimism) is fixed, and flat timing agrees with the views on the released top (t14); DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
@@ -262,9 +264,8 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The head's layout: run t17 has not finished, so neither level of the head's RTL is signed off. Its partition fails setup by 20.2 ps at SS on the scheduler's deficit update (`u_sched.granted_before` to `u_sched.deficit_charged`, 33 cells deep), which needs a shorter update in the RTL, and its `record` check fails on figures recorded for the released partition (runs/flow_t17.rst).
-- The partition scheduler's timing at the head: decd7eb's second choice is about 260 ps deeper than bafde6b's at an 800 ps stress clock, and `port_sched` synthesized alone keeps only +1.5 ps at 1,111 ps (estimates), so its second choice needs a register stage or a simpler search before the partition is laid out again. An arriving queue still joins the quanta's scale one edge late, which the interface does not state.
-- The partition's utilization: 61.8% at t17's placement against 58% (57.0% in t16), from the rewritten scheduler (about 2,460 more cells in `port_sched`).
+- The head's top: run t19 was laying it out again at 003f109 when this was written (runs/flow_t19.rst), so `itm_top` is not signed off at the head. The partition at the head is signed off (run t19).
+- The partition's mutant check passes at its bar (26 of 30). Its four survivors change no pin in specified operation, by reading, not by proof: a low bit set beside the highest one of the scale's one-hot level, which the scale reads first (the sign-off's own proof stopped undecided after 8 cycles), the `half_bytes` sum read where it is always zero, queue 6's stale dequeue sum after a reset, and the ring node's wait state. The top's draw mutates one partition (`u_port3`), and its control survivor, `fits` stuck at 1 in that partition's scheduler, changes the turn order of port 3 only, which the `drr` run's exact turn-order check does not watch (it watches port 0); 27 of 30 and 19 of 20 caught, above the bars.
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
 - The port arbiter keeps a finish time per port rather than a round and a deficit, since with a port granted at most every other cycle, rounds of deficit round-robin did not give the stated shares (the interface, Dequeue loop). Near the every-other-cycle limit with cells of mixed lengths, a port's share was seen 0.0025 above the water-filled share, inside the bench's tolerance but not explained by it.
 - Found by reading, not run: the top's request synchronizer in `top_regs` is reset with the core, so after the shortest core reset a node-0 write from before it might be carried out while status 2 is reported, in a corner with metastability; a cell taken in the cycles before `macN_ready` falls at the start of a core reset is lost (the interface says so); the clk_half and clk_qtr reset registers of the partitions take the top's clk_core reset on their own edges when a reset starts (harmless, since the reset is held for 24 cycles); `sim-fourstate` leaves `RING_STATUS`'s discard toggle unknown in Icarus, so that count is not exercised there; a `half_middle` stuck-high mutant of the top would survive the mutant check, which runs without assertions.
@@ -279,10 +280,10 @@ Open, each in signoff/pending with its figure:
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
 - Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst).
 - The allocator's bank-count mutant of t11 (bit 0 of bank 6's count inverted, `rtl/top_wr_alloc.sv:251`) is caught by a bench scoreboard since d6cdded: the bench counts the cells in use in each data bank from the data SRAM models' writes and reads, clears the counts on a core reset, and holds every bank choice to the preference rule of the specification (Write lanes and allocation) while the bank still has fresh cells. The mutant fails 9 of the 12 runs from the mutant check's start and the `banks` run from all 60 starts tried; the mutant check gave 27 of 30 and 20 of 20 (runs/mutant_alloc_r3.rst). What stays weak: the scoreboard judges only clear cases (a count off by one or two cells is not caught), and the count register itself is read by no bench check, since the bench may not reach inside the design; it is held by `make formal` (runs/formal_wr_alloc_r1.rst).
-- Three further mutants survive the top's bench (27 of 30 and 20 of 20 caught with the seeded workloads of 06f6148, 26 of 30 in t11, 27 of 30 in t8). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
+- Three further mutants survive the top's bench (27 of 30 and 19 of 20 caught at the head, 27 of 30 and 20 of 20 with the seeded workloads of 06f6148, 26 of 30 in t11, 27 of 30 in t8). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
 - Before the scheduler's rewrite, six mutants survived the partition's bench (26 of 30 and 18 of 20 caught); the draw at the head is described above. Five change no pin. The `half_bytes` sum read at `rtl/port_stats.sv:67` is always zero there, because every edge without a snapshot follows one that cleared it. The misdirected reset write of queue 6's dequeue sum leaves a stale sum that reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells. `half_edge` stuck at 1 on the input data register only adds loads that the next `half_edge` load overwrites before the `half_middle` copy reads it. `rst_half_n` stuck at 1 on the enqueue sums lets them run through the reset, where the first snapshot edge clears them and no event follows. The ring state bit acts only when a request reaches the node while its previous acknowledge is still high, which one request at a time and the specified clocks do not allow by a count of cycles (not a proof). The sixth, the partition's `clk_half` inverted, is caught by `half_edge_phase` (fails at 25 ns) and by `make sim-divider` (all 4 seeds), which the mutant check does not run. At the pins it moves only the cycle in which `macN_ready` reacts, never the edge (runs/mutant_half_r1.rst), and the bench catches it since it checks the edge at which a core reset lowers `macN_ready` (runs/mutant_half_r2.rst).
 - `flow/scripts/pre_grt.tcl`'s clock-layer setting changed little in the partition (the specification, Clock tree implementation).
-- Both levels are above the planned cell counts (partition 36,460 against 24,000; top 53,348 against 18,000 after the RTL changes above).
+- Both levels are above the planned cell counts (partition 37,927 against 24,000 in t19; top 54,905 against 18,000 in t17 and t19, after the RTL changes above).
 
 ## Using it
 
