@@ -300,39 +300,59 @@ ECO_RUN = $(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/itm_top/eco.tcl) ITM_NETS=$(
 ECO_CLOCK_STEPS := clock
 ECO_STEPS := slow_func fast_func fast_shift slow_shift slow_hold slow_setup
 
-$(TOP_WORK)/stamps/eco.hash: FORCE $(TOP_WORK)/stamps/route.done
-	$(call content_hash,$(TOP_WORK)/stamps/route.hash $(TOP_ECO_SCRIPTS) flow/itm_top/backend.mk,$(ECO_RUN) $(ECO_CLOCK_STEPS) / $(ECO_STEPS) / final / close)
+# Each phase is a stage of its own, so that a run stopped in a later phase
+# resumes from the last finished one. A phase's hash takes in the hash of the
+# phase before it.
+ECO_PHASES := clock repair final close
+ECO_AFTER_clock := route
+ECO_AFTER_repair := eco_clock
+ECO_AFTER_final := eco_repair
+ECO_AFTER_close := eco_final
+ECO_IN_clock := $(TOP_RESULTS)/5_route_pre_eco.odb
+ECO_IN_repair := $(TOP_RESULTS)/5_eco_clock_routed.odb
+ECO_IN_final := $(TOP_RESULTS)/5_eco_repair_routed.odb
+ECO_IN_close := $(TOP_RESULTS)/5_eco_final_routed.odb
+ECO_OUT_clock := $(TOP_RESULTS)/5_eco_clock_routed.odb
+ECO_OUT_repair := $(TOP_RESULTS)/5_eco_repair_routed.odb
+ECO_OUT_final := $(TOP_RESULTS)/5_eco_final_routed.odb
+ECO_OUT_close := $(TOP_RESULTS)/5_route.odb
+ECO_STEPS_clock := $(ECO_CLOCK_STEPS)
+ECO_STEPS_repair := $(ECO_STEPS)
+ECO_STEPS_final := $(ECO_STEPS)
+ECO_STEPS_close := $(ECO_STEPS)
 
-$(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco.hash
+define eco_phase_rules
+$(TOP_WORK)/stamps/eco_$(1).hash: FORCE $(TOP_WORK)/stamps/$(ECO_AFTER_$(1)).done
+	$$(call content_hash,$(TOP_WORK)/stamps/$(ECO_AFTER_$(1)).hash $(TOP_ECO_SCRIPTS) flow/itm_top/backend.mk,$(ECO_RUN) $(1): $(ECO_STEPS_$(1)))
+
+$(TOP_WORK)/stamps/eco_$(1).done: $(TOP_WORK)/stamps/eco_$(1).hash
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
-	rm -f $(TOP_RESULTS)/eco_nets.txt $(TOP_RESULTS)/5_eco_* $(TOP_LOGS)/5_4_eco_*
-	last=$(TOP_RESULTS)/5_route_pre_eco.odb; \
-	for phase in clock repair final close; do \
-		case $$phase in \
-			clock) steps="$(ECO_CLOCK_STEPS)"; out=$(TOP_RESULTS)/5_eco_clock_routed.odb ;; \
-			repair) steps="$(ECO_STEPS)"; out=$(TOP_RESULTS)/5_eco_repair_routed.odb ;; \
-			final) steps="$(ECO_STEPS)"; out=$(TOP_RESULTS)/5_eco_final_routed.odb ;; \
-			close) steps="$(ECO_STEPS)"; out=$(TOP_RESULTS)/5_route.odb ;; \
-		esac; \
-		rm -f $(TOP_RESULTS)/eco_nets.txt $$out; \
-		for step in $$steps; do \
-			$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${phase}_$${step}_extract ITM_ECO_STEP=extract \
-				ITM_ODB=$$last ITM_SPEF=$(TOP_RESULTS)/5_eco_$${phase}_$$step.spef || exit 1; \
-			$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$${phase}_$$step ITM_ECO_STEP=$$step \
-				ITM_SPEF=$(TOP_RESULTS)/5_eco_$${phase}_$$step.spef \
-				ITM_ODB=$$last ITM_OUT=$(TOP_RESULTS)/5_eco_$${phase}_$$step.odb || exit 1; \
-			last=$(TOP_RESULTS)/5_eco_$${phase}_$$step.odb; \
-		done; \
-		for round in 1 2 3 4 5 6; do \
-			$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route_$${phase}_$$round ITM_ECO_STEP=route \
-				ITM_ECO_DRC=$(TOP_REPORTS)/eco_drc_$$phase.rpt ITM_ODB=$$last \
-				ITM_RETRY=$(TOP_RESULTS)/5_eco_route_$${phase}_$$round.odb ITM_OUT=$$out && break; \
-			test -f $(TOP_RESULTS)/5_eco_route_$${phase}_$$round.odb || exit 1; \
-			last=$(TOP_RESULTS)/5_eco_route_$${phase}_$$round.odb; \
-		done; \
-		test -f $$out || exit 1; \
-		last=$$out; \
-	done
+	test -f $(ECO_IN_$(1))
+	rm -f $(TOP_RESULTS)/eco_nets.txt $(ECO_OUT_$(1)) $(TOP_RESULTS)/5_eco_$(1)_* $(TOP_RESULTS)/5_eco_route_$(1)_* \
+		$(TOP_LOGS)/5_4_eco_$(1)_* $(TOP_LOGS)/5_4_eco_route_$(1)_*
+	last=$(ECO_IN_$(1)); \
+	for step in $(ECO_STEPS_$(1)); do \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$$$${step}_extract ITM_ECO_STEP=extract \
+			ITM_ODB=$$$$last ITM_SPEF=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.spef || exit 1; \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$$$$step ITM_ECO_STEP=$$$$step \
+			ITM_SPEF=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.spef \
+			ITM_ODB=$$$$last ITM_OUT=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.odb || exit 1; \
+		last=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.odb; \
+	done; \
+	for round in 1 2 3 4 5 6; do \
+		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_route_$(1)_$$$$round ITM_ECO_STEP=route \
+			ITM_ECO_DRC=$(TOP_REPORTS)/eco_drc_$(1).rpt ITM_ODB=$$$$last \
+			ITM_RETRY=$(TOP_RESULTS)/5_eco_route_$(1)_$$$$round.odb ITM_OUT=$(ECO_OUT_$(1)) && break; \
+		test -f $(TOP_RESULTS)/5_eco_route_$(1)_$$$$round.odb || exit 1; \
+		last=$(TOP_RESULTS)/5_eco_route_$(1)_$$$$round.odb; \
+	done; \
+	test -f $(ECO_OUT_$(1))
+	touch $$@
+endef
+
+$(foreach phase,$(ECO_PHASES),$(eval $(call eco_phase_rules,$(phase))))
+
+$(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco_close.done
 	grep -h '^eco:' $(TOP_LOGS)/5_4_eco_*.log > $(TOP_REPORTS)/eco_summary.txt
 	$(ORFS_TOP) do-finish
 	$(ORFS_TOP) do-gds

@@ -272,7 +272,7 @@ Open, each in signoff/pending with its figure:
 - The top's setup margin is +2.0 ps at SS (t14). Each phase of the ECO ends with sessions that time the nets they reroute on placement estimates, and in t12 and t13 the final route moved setup by 17 to 34 ps from what the last session read; the fourth phase rerouted 19 nets and kept it positive, but a change anywhere upstream can bring the gap back (runs/flow_t13.rst, runs/flow_t14.rst).
 - Clock insertion: at main's head (t16) 7 of 8 checks pass, clk_core flops up to 590.4 ps and SRAM pins up to 556.3 ps, and the clk_core skew of 111.3 ps fails, from data bank 5's SRAM pin at 479.1 ps (runs/flow_t16.rst). Release t14 (as t13 and t13e): clk_core flops up to 676.4 ps against 595 and clk_core skew 225.6 ps across the hierarchy (data bank 4's clock pin at 450.8 ps; the partitions' registers at 508 to 532 ps). 1,850 of the top's 8,232 clk_core registers lie over 595 ps: all registers behind five of the eight write-data gates, where the trunk reaches the spine hubs at 345 ps and a gate with its 3-level tree adds 231 ps, and the tails of every other unit above the ECO's tap target of 575 ps (runs/clock_insertion_t13e_cause.rst). Three structures have missed it (the tree builder's tree in t8, our trunk balanced at the tree stage in t11, the same trunk balanced again by the ECO in t12 to t14). A fourth structure (trial E's gated trees, every tap balanced to 555 ps, early leaves raised to a floor, SRAM pins held about 20 ps ahead of their writers) gave top flops of 506.0 to 588.1 ps and a skew of 85.1 ps after the ECO's clock phase on t15c's routed database (t15c-x, extracted wires, partitions at their pin plus 202 ps; runs/clock_structure4_r1.rst), but has not been through the repair phases, sign-off or the flat check, and its lower target takes up to 30 ps from the partition-to-top paths.
 - Flat timing: at main's head (t16) every hold passes and setup is -79.0 ps at SS on the free-list sum, as in sign-off (itm_top:slack in signoff/pending). Release t14 (as t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/checks_t14.txt, runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
-- The top's ECO is long: every routing round is a whole detailed route of about 40 minutes at 7 threads, however few nets it changes, and each of its four phases routes at least once (t16's ran about 5.5 hours with its two stops and the clock phase's four rounds; with one round a phase, about 3.5). Each route read setup far below what the phase's last session had estimated (t16: +0.3 to -72.7 ps, -4.9 to -108.7 ps, +0.6 to -79.0 ps). The ECO is not resumable by make from a finished phase; t16 was resumed by hand (runs/flow_t16.rst).
+- The top's ECO is long: every routing round is a whole detailed route of about 40 minutes at 7 threads, however few nets it changes, and each of its four phases routes at least once (t16's ran about 5.5 hours with its two stops and the clock phase's four rounds; with one round a phase, about 3.5). Each route read setup far below what the phase's last session had estimated (t16: +0.3 to -72.7 ps, -4.9 to -108.7 ps, +0.6 to -79.0 ps). While the phases were one stage, t16 was resumed by hand (runs/flow_t16.rst); each phase is now a stage of its own (`stamps/eco_clock.done` to `eco_close.done`), so a stopped run resumes from the last finished phase.
 - The router leaves M4 spacing violations where nets pass the top edges of data banks 2 to 4 (y = 200.54 um) in the head's route and in t15c; the ECO's later routes cleared them in both runs.
 - DRT-1231 (a scan-enable pin without access point) stops one routing round of the ECO in most phases, at a different pin each time; the round is repeated with those nets' wires taken off.
 - `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
