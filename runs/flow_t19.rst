@@ -84,3 +84,6 @@ Second start, at 003f109:
    * - Tree
      - 916 s
      - setup -35.4 ps (partition 3's candidate into ``u_port_arb.charge_stride``, as in t17), hold +7.6 ps, estimated
+   * - Global route with its repair
+     - 48 min 21 s (with CI's run on the machine)
+     - no overflow (1,435,628 um); setup -7.8 ps after repair on one endpoint (``u_port1/grant_valid``), estimated; hold -220.1 ps at ``u_regs.access_read_data[0]`` after 326 hold buffers (RSZ-0064, the stage's hold margin is -60 ps and the ECO repairs hold one corner a session)
