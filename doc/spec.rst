@@ -1667,9 +1667,11 @@ are exercised.
      - pass
    * - ``drr``
      - Quanta set differently on queues and on ports. Rounds of cells of any
-       length in the queues of one port, 40 with quanta drawn from 0 to 255
-       and, from another core reset, 16 with every quantum below a cell (every
-       third round with quanta of 0 and 1 alone). One port alone at line
+       length in the queues of all four ports at once, 40 with quanta drawn
+       from 0 to 255 and, from another core reset, 16 with every quantum below
+       a cell (every third set of a port's quanta of 0 and 1 alone). Every
+       port gets new quanta in the first round, and one port in each later
+       round, in turn. One port alone at line
        rate on two and on six queues, at the reset quanta and at quanta below a
        cell, with a backlog. Six backlogged queues of one port with quanta
        below a cell, of 1 beside larger ones, and of 0. Then four backlogged
@@ -1678,7 +1680,8 @@ are exercised.
        with a quantum of 255 fed a cell every sixth cycle, so that it keeps
        credit far above its quantum, beside two backlogged queues with
        quanta of 32
-     - Every cell of the rounds in the order of the turn rule. Shares within a
+     - Every cell of the rounds in the order of the turn rule, with a turn
+       and deficits kept for each port. Shares within a
        quantum of the weights, a port's share capped at half.
        The port alone sends exactly one cell every other cycle. Each queue's
        bytes within 3 scaled quanta plus 31 bytes, plus its share of 186 bytes,

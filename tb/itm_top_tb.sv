@@ -436,74 +436,77 @@ module itm_top_tb;
   int turn_bytes = 0;
   int turn_run_bytes [$];
 
-  // Turn order of queues 0 to 5 of port 0 by the rule of the interface (Dequeue loop), for rounds whose cells are
-  // all in their queues before the first grant, so that a queue has a head-queue entry exactly while it holds a
-  // cell not yet granted
+  // Turn order of queues 0 to 5 of every port by the rule of the interface (Dequeue loop), for rounds whose cells
+  // are all in their queues before the first grant, so that a queue has a head-queue entry exactly while it holds
+  // a cell not yet granted. Each port keeps its own turn and deficits, since a partition's turn depends only on
+  // its own grants and not on how the top interleaves the ports.
   bit order_watch = 1'b0;
   bit order_failed = 1'b0;
   string order_what = "turn order";
-  int order_turn = 0;
-  int order_quantum [6];
-  int order_deficit [6];
-  int order_bytes [6][64];
-  int order_first [6];
-  int order_last [6];
+  int order_turn [PORTS];
+  int order_quantum [PORTS][6];
+  int order_deficit [PORTS][6];
+  int order_bytes [PORTS][6][64];
+  int order_first [PORTS][6];
+  int order_last [PORTS][6];
+  int order_cells [PORTS];
 
-  function automatic int order_left(int queue);
-    return order_last[queue] - order_first[queue];
+  function automatic int order_left(int port, int queue);
+    return order_last[port][queue] - order_first[port][queue];
   endfunction
 
-  function automatic void order_add(int queue, int bytes);
-    order_bytes[queue][order_last[queue] % 64] = bytes;
-    order_last[queue]++;
+  function automatic void order_add(int port, int queue, int bytes);
+    order_bytes[port][queue][order_last[port][queue] % 64] = bytes;
+    order_last[port][queue]++;
   endfunction
 
   function automatic int order_total();
     int total;
     total = 0;
-    for (int q = 0; q < 6; q++) begin
-      total += order_left(q);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < 6; q++) begin
+        total += order_left(p, q);
+      end
     end
     return total;
   endfunction
-  int order_log [$];
 
-  // Quantum of a queue when its turn starts or passes it by, scaled by the queues with a cell left
-  function automatic int order_scaled(int queue);
+  // Quantum of a queue when its turn starts or passes it by, scaled by the queues of its port with a cell left
+  function automatic int order_scaled(int port, int queue);
     int largest;
     int factor;
     largest = -1;
     for (int q = 0; q < 6; q++) begin
-      if (order_left(q) > 0 && order_quantum[q] > largest) begin
-        largest = order_quantum[q];
+      if (order_left(port, q) > 0 && order_quantum[port][q] > largest) begin
+        largest = order_quantum[port][q];
       end
     end
     if (largest <= 0) begin
       return 32;
     end
-    if (order_quantum[queue] == 0) begin
+    if (order_quantum[port][queue] == 0) begin
       return 0;
     end
     factor = 1;
     while (largest * factor < 32) begin
       factor *= 2;
     end
-    return order_quantum[queue] * factor > 255 ? 255 : order_quantum[queue] * factor;
+    return order_quantum[port][queue] * factor > 255 ? 255 : order_quantum[port][queue] * factor;
   endfunction
 
-  // Queue whose cell is granted next: the turn stays while its deficit is above zero, and otherwise moves on,
-  // every queue with a cell that it reaches taking its quantum
-  function automatic int order_next();
-    if (order_left(order_turn) > 0 && order_deficit[order_turn] > 0) begin
-      return order_turn;
+  // Queue of a port whose cell is granted next: the turn stays while its deficit is above zero, and otherwise
+  // moves on, every queue with a cell that it reaches taking its quantum
+  function automatic int order_next(int port);
+    if (order_left(port, order_turn[port]) > 0 && order_deficit[port][order_turn[port]] > 0) begin
+      return order_turn[port];
     end
     for (int i = 1; i <= 6; i++) begin
       int q;
-      q = (order_turn + i) % 6;
-      if (order_left(q) > 0) begin
-        order_deficit[q] += order_scaled(q);
-        if (order_deficit[q] > 0) begin
-          order_turn = q;
+      q = (order_turn[port] + i) % 6;
+      if (order_left(port, q) > 0) begin
+        order_deficit[port][q] += order_scaled(port, q);
+        if (order_deficit[port][q] > 0) begin
+          order_turn[port] = q;
           return q;
         end
       end
@@ -511,24 +514,26 @@ module itm_top_tb;
     return -1;
   endfunction
 
-  function automatic void order_egress(int queue, int bytes);
+  function automatic void order_egress(int port, int queue, int bytes);
     int expected;
     if (order_failed) begin
       return;
     end
-    expected = order_next();
-    order_log.push_back(queue);
-    if (expected != queue || order_left(queue) == 0 || order_bytes[queue][order_first[queue] % 64] != bytes) begin
-      model.error($sformatf("drr %s: cell %0d of port 0 came from queue %0d with %0d bytes, expected queue %0d with %0d (deficits %0d %0d %0d %0d %0d %0d)",
-                            order_what, order_log.size(), queue, bytes, expected, order_left(queue) > 0 ? order_bytes[queue][order_first[queue] % 64] : -1,
-                            order_deficit[0], order_deficit[1], order_deficit[2], order_deficit[3], order_deficit[4], order_deficit[5]));
+    expected = order_next(port);
+    order_cells[port]++;
+    if (expected != queue || order_left(port, queue) == 0 || order_bytes[port][queue][order_first[port][queue] % 64] != bytes) begin
+      model.error($sformatf("drr %s: cell %0d of port %0d came from queue %0d with %0d bytes, expected queue %0d with %0d (deficits %0d %0d %0d %0d %0d %0d)",
+                            order_what, order_cells[port], port, queue, bytes, expected,
+                            order_left(port, queue) > 0 ? order_bytes[port][queue][order_first[port][queue] % 64] : -1,
+                            order_deficit[port][0], order_deficit[port][1], order_deficit[port][2], order_deficit[port][3],
+                            order_deficit[port][4], order_deficit[port][5]));
       order_failed = 1'b1;
       return;
     end
-    order_deficit[queue] -= bytes;
-    order_first[queue]++;
-    if (order_left(queue) == 0 && order_deficit[queue] > 0) begin
-      order_deficit[queue] = 0;
+    order_deficit[port][queue] -= bytes;
+    order_first[port][queue]++;
+    if (order_left(port, queue) == 0 && order_deficit[port][queue] > 0) begin
+      order_deficit[port][queue] = 0;
     end
   endfunction
 
@@ -650,8 +655,8 @@ module itm_top_tb;
           turn_bytes = 0;
         end
       end
-      if (order_watch && egr_meta[1:0] == 2'd0 && egr_meta[4:2] < 3'd6) begin
-        order_egress(int'(egr_meta[4:2]), int'(egr_meta[13:8]));
+      if (order_watch && egr_meta[4:2] < 3'd6) begin
+        order_egress(int'(egr_meta[1:0]), int'(egr_meta[4:2]), int'(egr_meta[13:8]));
       end
       if (sched_active) begin
         cells_seen++;
@@ -2912,111 +2917,148 @@ module itm_top_tb;
     reg_write(1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
   endtask
 
-  // Exact turn order of port 0 over rounds drawn at random. In each round the egress is stopped by 24 cells of
-  // port 1 whose credits are held, port 0's queues are filled with cells of any length, and the credits are then
-  // returned, so that the queues only run empty. The first queue to get a cell has a quantum of 0 or a power of
-  // two up to 32, so that it takes 32 bytes whether or not the scale counts it yet, and it takes the turn
-  // before the others arrive. Deficits and the turn carry over from one round to the next, from the reset.
-  // With below_cell set, every quantum is below a cell, so the scale decides every turn, and every third round has
-  // quanta of 0 and 1 alone.
+  // A queue whose first cell in a round, alone in its port, takes exactly 32 bytes, whether or not the scale counts
+  // it yet: a quantum that is a power of two up to 32, or any queue while every quantum of the port is 0
+  function automatic bit order_lone_32(int port, int queue);
+    bit all_zero;
+    all_zero = 1'b1;
+    for (int q = 0; q < 6; q++) begin
+      if (order_quantum[port][q] != 0) begin
+        all_zero = 1'b0;
+      end
+    end
+    return all_zero || order_quantum[port][queue] inside {1, 2, 4, 8, 16, 32};
+  endfunction
+
+  // Exact turn order of every port over rounds drawn at random. In each round the egress is stopped by 24 cells
+  // of queue 7 of port 1 whose credits are held, which the turn rule leaves out, the queues of every port are
+  // filled with cells of any length, and the credits are then returned, so that the queues only run empty. In
+  // each port the first queue to get a cell takes 32 bytes alone (order_lone_32), and it takes the turn before
+  // the others arrive. Deficits and the turn carry over from one round to the next, from the reset. Every port
+  // gets new quanta in the first round, and after that one port in each round, in turn, so that a round costs
+  // two ring writes. With below_cell set, every quantum is below a cell, so the scale decides every turn, and
+  // every third set of quanta of a port has quanta of 0 and 1 alone.
   task automatic drr_turn_order(int rounds, bit below_cell, string what);
     int first_quanta [7] = '{0, 1, 2, 4, 8, 16, 32};
+    int draws [PORTS];
     order_what = what;
-    order_turn = 0;
-    foreach (order_deficit[q]) begin
-      order_deficit[q] = 0;
-      order_first[q] = 0;
-      order_last[q] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      draws[p] = 0;
+      order_turn[p] = 0;
+      order_cells[p] = 0;
+      for (int q = 0; q < 6; q++) begin
+        order_deficit[p][q] = 0;
+        order_first[p][q] = 0;
+        order_last[p][q] = 0;
+      end
     end
-    order_log.delete();
     order_failed = 1'b0;
     order_watch = 1'b1;
     credit_delay_min = 1;
     credit_delay_max = 1;
     for (int r = 0; r < rounds && !order_failed; r++) begin
-      int counts [6];
-      int first;
-      bit all_zero;
-      int present;
-      int order [$];
-      present = 0;
-      for (int q = 0; q < 6; q++) begin
-        int draw;
-        draw = $urandom_range(9, 0);
-        if (!below_cell) begin
-          order_quantum[q] = draw == 0 ? 0 : draw == 1 ? 1 : draw == 2 ? $urandom_range(31, 2)
-                           : draw == 3 ? first_quanta[$urandom_range(6, 1)] : draw == 4 ? 255
-                           : draw < 7 ? $urandom_range(96, 32) : $urandom_range(255, 1);
-        end else if (r % 3 == 0) begin
-          order_quantum[q] = draw < 4 ? 0 : 1;
-        end else begin
-          order_quantum[q] = draw < 2 ? 0 : draw < 4 ? 1 : draw < 6 ? first_quanta[$urandom_range(5, 1)] : $urandom_range(31, 2);
+      int counts [PORTS][6];
+      int first [PORTS];
+      int order [PORTS][$];
+
+      // new quanta, with at least one queue that takes 32 bytes alone
+      for (int p = 0; p < PORTS; p++) begin
+        bit lone;
+        if (r > 0 && p != r % PORTS) begin
+          continue;
         end
-        counts[q] = $urandom_range(2, 0) == 0 ? 0 : $urandom_range(8, 1);
-        present += counts[q] > 0 ? 1 : 0;
+        for (int q = 0; q < 6; q++) begin
+          int draw;
+          draw = $urandom_range(9, 0);
+          if (!below_cell) begin
+            order_quantum[p][q] = draw == 0 ? 0 : draw == 1 ? 1 : draw == 2 ? $urandom_range(31, 2)
+                                : draw == 3 ? first_quanta[$urandom_range(6, 1)] : draw == 4 ? 255
+                                : draw < 7 ? $urandom_range(96, 32) : $urandom_range(255, 1);
+          end else if (draws[p] % 3 == 0) begin
+            order_quantum[p][q] = draw < 4 ? 0 : 1;
+          end else begin
+            order_quantum[p][q] = draw < 2 ? 0 : draw < 4 ? 1 : draw < 6 ? first_quanta[$urandom_range(5, 1)] : $urandom_range(31, 2);
+          end
+        end
+        if ($urandom_range(7, 0) == 0) begin
+          for (int q = 0; q < 6; q++) begin
+            order_quantum[p][q] = 0;
+          end
+        end
+        lone = 1'b0;
+        for (int q = 0; q < 6; q++) begin
+          lone |= order_lone_32(p, q);
+        end
+        if (!lone) begin
+          order_quantum[p][$urandom_range(5, 0)] = first_quanta[$urandom_range(below_cell ? 5 : 6, 1)];
+        end
+        draws[p]++;
+        reg_write(p + 1, REG_QUANTUM, {8'(order_quantum[p][3]), 8'(order_quantum[p][2]), 8'(order_quantum[p][1]), 8'(order_quantum[p][0])});
+        reg_write(p + 1, REG_QUANTUM_HI, {16'd0, 8'(order_quantum[p][5]), 8'(order_quantum[p][4])});
       end
-      if (present == 0) begin
-        counts[$urandom_range(5, 0)] = 1;
-      end
-      all_zero = $urandom_range(7, 0) == 0;
-      if (all_zero) begin
-        foreach (order_quantum[q]) begin
-          order_quantum[q] = 0;
+
+      // cell counts, and the first queue of each port
+      for (int p = 0; p < PORTS; p++) begin
+        for (int q = 0; q < 6; q++) begin
+          counts[p][q] = $urandom_range(2, 0) == 0 ? 0 : $urandom_range(8, 1);
+        end
+        first[p] = -1;
+        for (int q = 0; q < 6; q++) begin
+          if (counts[p][q] > 0 && order_lone_32(p, q) && (first[p] < 0 || $urandom_range(1, 0) == 1)) begin
+            first[p] = q;
+          end
+        end
+        if (first[p] < 0) begin
+          do begin
+            first[p] = $urandom_range(5, 0);
+          end while (!order_lone_32(p, first[p]));
+          counts[p][first[p]] = $urandom_range(8, 1);
         end
       end
-      first = -1;
-      for (int q = 0; q < 6; q++) begin
-        if (counts[q] > 0 && (all_zero || order_quantum[q] inside {1, 2, 4, 8, 16, 32}) && (first < 0 || $urandom_range(1, 0) == 1)) begin
-          first = q;
-        end
-      end
-      if (first < 0) begin
-        do begin
-          first = $urandom_range(5, 0);
-        end while (counts[first] == 0);
-        order_quantum[first] = first_quanta[$urandom_range(below_cell ? 5 : 6, 1)];
-      end
-      reg_write(1, REG_QUANTUM, {8'(order_quantum[3]), 8'(order_quantum[2]), 8'(order_quantum[1]), 8'(order_quantum[0])});
-      reg_write(1, REG_QUANTUM_HI, {16'd0, 8'(order_quantum[5]), 8'(order_quantum[4])});
 
       // stop the egress
       credits_mode(CREDIT_HOLD);
       repeat (6) begin
-        send(1, make_packet(2, 4, 32));
+        send(1, make_packet(14, 4, 32));
       end
       wait_ports_idle(1000);
       wait_outstanding(credit_limit_now, 1000);
 
-      // fill the queues, the first queue alone at first
-      for (int q = 0; q < 6; q++) begin
-        for (int k = 0; k < counts[q]; k++) begin
-          if (q == first) begin
-            int bytes;
-            bytes = $urandom_range(1, 0) == 1 ? 32 : $urandom_range(31, 1);
-            order_add(q, bytes);
-            send(0, make_packet(2 * q, 1, bytes));
-          end else begin
-            order.push_back(q);
+      // fill the queues, the first queue of each port alone at first
+      for (int p = 0; p < PORTS; p++) begin
+        order[p].delete();
+        for (int q = 0; q < 6; q++) begin
+          for (int k = 0; k < counts[p][q]; k++) begin
+            if (q == first[p]) begin
+              int bytes;
+              bytes = $urandom_range(1, 0) == 1 ? 32 : $urandom_range(31, 1);
+              order_add(p, q, bytes);
+              send(p, make_packet(2 * q, 1, bytes));
+            end else begin
+              order[p].push_back(q);
+            end
           end
         end
+        order[p].shuffle();
       end
-      order.shuffle();
       wait_ports_idle(1000);
       wait_core(30);
-      order_deficit[first] += 32;
-      order_turn = first;
-      foreach (order[k]) begin
-        int queue;
-        int bytes;
-        queue = order[k];
-        bytes = $urandom_range(1, 0) == 1 ? 32 : $urandom_range(31, 1);
-        order_add(queue, bytes);
-        send(0, make_packet(2 * queue, 1, bytes));
+      for (int p = 0; p < PORTS; p++) begin
+        order_deficit[p][first[p]] += 32;
+        order_turn[p] = first[p];
+        foreach (order[p][k]) begin
+          int queue;
+          int bytes;
+          queue = order[p][k];
+          bytes = $urandom_range(1, 0) == 1 ? 32 : $urandom_range(31, 1);
+          order_add(p, queue, bytes);
+          send(p, make_packet(2 * queue, 1, bytes));
+        end
       end
       wait_ports_idle(1000);
       wait_core(30);
 
-      // release, and wait until every cell of port 0 is out
+      // release, and wait until every cell of the round is out
       credits_mode(CREDIT_AUTO);
       for (int waited = 0; waited < 2000; waited++) begin
         if (order_total() == 0 || order_failed) begin
@@ -3025,15 +3067,18 @@ module itm_top_tb;
         @(negedge clk_core);
       end
       if (!order_failed && order_total() != 0) begin
-        model.error($sformatf("drr %s: round %0d, cells of port 0 still queued after 2000 cycles", what, r));
+        model.error($sformatf("drr %s: round %0d, cells still queued after 2000 cycles", what, r));
         order_failed = 1'b1;
       end
       wait_outstanding(0, 1000);
     end
-    $display("NOTE drr %s: %0d cells of port 0 in the rule's order", what, order_log.size());
+    $display("NOTE drr %s: %0d, %0d, %0d and %0d cells of ports 0 to 3 in the rule's order", what, order_cells[0], order_cells[1],
+             order_cells[2], order_cells[3]);
     order_watch = 1'b0;
-    reg_write(1, REG_QUANTUM, QUANTUM_RESET);
-    reg_write(1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(p + 1, REG_QUANTUM, QUANTUM_RESET);
+      reg_write(p + 1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
+    end
   endtask
 
   // A queue that loses its head entry with credit left keeps the credit, and takes its quantum again at its

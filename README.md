@@ -265,7 +265,7 @@ Closed:
 Open, each in signoff/pending with its figure:
 
 - The head's top: run t19 was laying it out again at 003f109 when this was written (runs/flow_t19.rst), so `itm_top` is not signed off at the head. The partition at the head is signed off (run t19).
-- The partition's mutant check passes at its bar (26 of 30). Its four survivors change no pin in specified operation, by reading, not by proof: a low bit set beside the highest one of the scale's one-hot level, which the scale reads first (the sign-off's own proof stopped undecided after 8 cycles), the `half_bytes` sum read where it is always zero, queue 6's stale dequeue sum after a reset, and the ring node's wait state. The top's draw mutates one partition (`u_port3`), and its control survivor, `fits` stuck at 1 in that partition's scheduler, changes the turn order of port 3 only, which the `drr` run's exact turn-order check does not watch (it watches port 0); 27 of 30 and 19 of 20 caught, above the bars.
+- The partition's mutant check passes at its bar (26 of 30). Its four survivors change no pin in specified operation, by reading, not by proof: a low bit set beside the highest one of the scale's one-hot level, which the scale reads first (the sign-off's own proof stopped undecided after 8 cycles), the `half_bytes` sum read where it is always zero, queue 6's stale dequeue sum after a reset, and the ring node's wait state. The top's draw mutates one partition (`u_port3`) and catches 27 of 30 and 19 of 20, above the bars. Its control survivor holds `fits` at 1 in `u_port3`'s scheduler, and read from the mutated netlist it does so at the third step of the scan in the scenario where nothing is granted. The `drr` run's exact turn-order check follows all four ports, each with its own turn and deficits. It fails on copies of the RTL that hold `fits` at 1 in `u_port3` at every step of both scenarios, or of the granted scenario alone, but a copy that holds it at 1 at every step of the scenario without a grant passes all twelve runs. By reading, not by a run, that scenario moves the turn past a queue with a head entry only when the queue holding the turn loses its entry without a grant, which a parity failure does, and the next edge undoes the wrong choice unless the top grants that candidate at once.
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
 - The port arbiter keeps a finish time per port rather than a round and a deficit, since with a port granted at most every other cycle, rounds of deficit round-robin did not give the stated shares (the interface, Dequeue loop). Near the every-other-cycle limit with cells of mixed lengths, a port's share was seen 0.0025 above the water-filled share, inside the bench's tolerance but not explained by it.
 - Found by reading, not run: the top's request synchronizer in `top_regs` is reset with the core, so after the shortest core reset a node-0 write from before it might be carried out while status 2 is reported, in a corner with metastability; a cell taken in the cycles before `macN_ready` falls at the start of a core reset is lost (the interface says so); the clk_half and clk_qtr reset registers of the partitions take the top's clk_core reset on their own edges when a reset starts (harmless, since the reset is held for 24 cycles); `sim-fourstate` leaves `RING_STATUS`'s discard toggle unknown in Icarus, so that count is not exercised there; a `half_middle` stuck-high mutant of the top would survive the mutant check, which runs without assertions.
