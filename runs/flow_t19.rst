@@ -87,3 +87,16 @@ Second start, at 003f109:
    * - Global route with its repair
      - 48 min 21 s (with CI's run on the machine)
      - no overflow (1,435,628 um); setup -7.8 ps after repair on one endpoint (``u_port1/grant_valid``), estimated; hold -220.1 ps at ``u_regs.access_read_data[0]`` after 326 hold buffers (RSZ-0064, the stage's hold margin is -60 ps and the ECO repairs hold one corner a session)
+   * - Detailed route
+     - 71 min 35 s (24 rounds at most)
+     - 2 M4 spacing violations left where nets pass the top edges of data banks 2 and 3 (y = 200.54 um), as in t15c and the head's earlier route; the ECO's routing rounds reroute the nets of violations the router leaves
+
+``make signoff``'s route stage, with fill, the final report and GDS, took
+7,813 s in all. The top's ECO started at 003f109's successor ddeeb37 (the
+clone was pulled before the ECO stage began; the top's stage inputs up to
+the route are the same), with its four phases now stages of their own. Its
+clock session read setup -80.4 ps and hold -10.7 ps before its edits
+(estimated, slow corner) and moved the four partitions' clk_core pins onto
+feeds of their own (pin arrivals 318.8 to 394.0 ps, spread 75.1 ps, before
+the edit). The ECO was in its clock phase's first routing round when this
+record was written. Nothing of the top has been signed off in t19.
