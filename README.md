@@ -262,7 +262,7 @@ Closed:
 - The edge at which a core reset lowers `macN_ready` (the interface, Resets). Counted from the edge at which the top's synchronizer first reads `rst_core_n` low, the reset does not act on ready before edge 4 and lowers it at the first clk_half edge from edge 4 on (edge 4 or 5, and 5 or 6 in silicon as read from the RTL). Every bench run checks this at each core reset and port, together with the rule that ready otherwise falls only at the clk_half edge after one that took a cell or raised it. The partition's `clk_half` inverted lowers ready at edge 3 in one MAC phase and fails 6 of the 12 runs, so the partition's mutant check catches 26 of 30 (bar 26) and 18 of 20 at the head (runs/mutant_half_r2.rst). The four survivors change no pin in specified operation. The one in `rtl/port_sched.sv` adds a low bit beside the highest one in the scale's one-hot level, which the scale reads first. The `half_bytes` sum at `rtl/port_stats.sv:67`, queue 6's dequeue sum and the ring node's wait state are the older survivors described below.
 - The core reset's release on clk_half (the specification, Core reset, Release on clk_half): the flat timing check now times every path from the top's reset registers to a clk_half register, and on release t14's routed netlists hold is met against the release edge itself (+96.0 ps at FF into the four partitions' `rst_half_n`, +228.1 ps into the top's `free_cells`) and setup from the core edge before (+194.9 ps at SS), so silicon takes the release one clk_half cycle after RTL simulation does, as the specification states; seen to fail with 300 ps of added hold uncertainty (runs/rst_half_release_r1.rst). Found on the way: synthesis merges the four `port_reset_n` and the four `port_div_start` copies of `rtl/top_clk_rst.sv` into one register each, although its comment says `(* keep *)` prevents it; their timing is met, and the RTL is left as it is.
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan, partition scheduler.
-- CI (`bash .ci/run`) runs its 20 steps in two lanes side by side: the flow through the partition's placement with the checks on its results, and the checks on the sources, among them `signoff run --only lock,design,bench,mutants` at both levels. From a clean checkout of ef7fe58 with an empty environment and HOME it passed in 13 min 59 s on this machine's 15 cores, and in 13 min 39 s when held to 8 of them, against the 20 minutes that CI aims at (runs/ci_r1.rst). It assumes at least 8 cores. At 3dfb162 (the head's RTL and checks) a clean clone with an empty environment and HOME passed all 20 steps in 1,363 s (22 min 43 s) while run t19's top used 10 cores of the machine, over the 20-minute aim on that loaded machine.
+- CI (`bash .ci/run`) runs its 20 steps in two lanes side by side: the flow through the partition's placement with the checks on its results, and the checks on the sources, among them `signoff run --only lock,design,bench,mutants` at both levels. From a clean checkout of ef7fe58 with an empty environment and HOME it passed in 13 min 59 s on this machine's 15 cores, and in 13 min 39 s when held to 8 of them, against the 20 minutes that CI aims at (runs/ci_r1.rst). It assumes at least 8 cores. At 4c76162 (the head's RTL and checks) a clean clone with an empty environment and HOME passed all 20 steps in 1,341 s (22 min 21 s) while run t19's top used 10 cores of the machine, over the 20-minute aim on that loaded machine (3dfb162: 1,363 s).
 
 Open, each in signoff/pending with its figure:
 
