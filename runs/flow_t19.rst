@@ -98,5 +98,8 @@ the route are the same), with its four phases now stages of their own. Its
 clock session read setup -80.4 ps and hold -10.7 ps before its edits
 (estimated, slow corner) and moved the four partitions' clk_core pins onto
 feeds of their own (pin arrivals 318.8 to 394.0 ps, spread 75.1 ps, before
-the edit). The ECO was in its clock phase's first routing round when this
+the edit). The clock phase's first routing round stopped with DRT-1231 on
+one net, whose wires were taken off; the second routed in 2,250 s with 2
+violations left for the later phases' rounds, and the phase's stamp was
+written (``stamps/eco_clock.done``). The repair phase had begun when this
 record was written. Nothing of the top has been signed off in t19.

@@ -48,8 +48,8 @@ against 58%, 26 of 30 and 18 of 20 mutants (runs/signoff_port_t19.txt,
 figures recorded in runs/signoff.csv). The top, started again at 003f109
 after the credit return's pin was moved beside the port arbiter, was globally
 routed without overflow (setup -7.8 ps after repair, estimated), detailed
-routed with two M4 spacing violations for the ECO's routing rounds, and was
-in the ECO's clock phase when this was written. Release 1.0 carries the seven
+routed with two M4 spacing violations for the ECO's routing rounds, and had
+finished the ECO's clock phase when this was written. Release 1.0 carries the seven
 faults.
 
 | Commit | Fault mended (level) | Test that fails before and passes after |
@@ -266,7 +266,7 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The head's top: run t19 was in the top's ECO (clock phase) at ddeeb37 when this was written (runs/flow_t19.rst), so `itm_top` is not signed off at the head. The partition at the head is signed off (run t19).
+- The head's top: run t19 had finished the top ECO's clock phase and begun its repair phase at ddeeb37 when this was written (runs/flow_t19.rst), so `itm_top` is not signed off at the head. The partition at the head is signed off (run t19).
 - The partition's mutant check passes at its bar (26 of 30). Its four survivors change no pin in specified operation, by reading, not by proof: a low bit set beside the highest one of the scale's one-hot level, which the scale reads first (the sign-off's own proof stopped undecided after 8 cycles), the `half_bytes` sum read where it is always zero, queue 6's stale dequeue sum after a reset, and the ring node's wait state. The top's draw mutates one partition (`u_port3`) and catches 27 of 30 and 19 of 20, above the bars. Its control survivor holds `fits` at 1 in `u_port3`'s scheduler, and read from the mutated netlist it does so at the third step of the scan in the scenario where nothing is granted. The `drr` run's exact turn-order check follows all four ports, each with its own turn and deficits. It fails on copies of the RTL that hold `fits` at 1 in `u_port3` at every step of both scenarios, or of the granted scenario alone, but a copy that holds it at 1 at every step of the scenario without a grant passes all twelve runs. By reading, not by a run, that scenario moves the turn past a queue with a head entry only when the queue holding the turn loses its entry without a grant, which a parity failure does, and the next edge undoes the wrong choice unless the top grants that candidate at once.
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
 - The port arbiter keeps a finish time per port rather than a round and a deficit, since with a port granted at most every other cycle, rounds of deficit round-robin did not give the stated shares (the interface, Dequeue loop). Near the every-other-cycle limit with cells of mixed lengths, a port's share was seen 0.0025 above the water-filled share, inside the bench's tolerance but not explained by it.
