@@ -190,7 +190,7 @@ sim-sched-refuses:
 	! SCHED_RTL=$(SCHED_BAD)/no_charge.sv SCHED_OUT=$(SCHED_BAD)/no_charge \
 	  bash scripts/sim_sched.sh > $(SCHED_BAD)/no_charge.log 2>&1
 	grep -q '^SCHED FAIL: .*order in ' $(SCHED_BAD)/no_charge.log
-	sed 's/? held\[s\]\[q\] - \(\$$signed({3.b0, scaled\[s\]\[q\]})\) :/? held[s][q] - \1 - (found[s] \&\& turn_next[s] == q ? 0 : \1) :/' \
+	sed 's/? held\[s\]\[q\] - \(\$$signed({3.b0, scaled\[s\]\[q\]})\) :/? held[s][q] - \1 - (turn_next[s][q] ? 0 : \1) :/' \
 	  rtl/port_sched.sv > $(SCHED_BAD)/twice.sv
 	! cmp -s rtl/port_sched.sv $(SCHED_BAD)/twice.sv
 	! SCHED_RTL=$(SCHED_BAD)/twice.sv SCHED_OUT=$(SCHED_BAD)/twice \

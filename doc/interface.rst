@@ -437,8 +437,12 @@ Egress and credits) and the top's link-write hold low (see Freed cells).
 In a partition, a queue of 0 to 5 takes its quantum when its turn starts, and
 so does every queue with a head-queue entry that the turn passes over. The
 queue is offered while its deficit, counting every cell granted before, is
-above zero, and then the turn moves on. A deficit is therefore never below -31,
-and a debt is carried into the queue's next turn. A queue that runs empty loses
+above zero, and then the turn moves on. A deficit is therefore never below
+1 - b for the longest cell of b bytes (-31 with cells of 32 bytes or fewer,
+-62 with the 63 bytes that a cell with an error can carry), and a debt is
+carried into the queue's next turn. If the turn passes every queue with a
+head-queue entry and none is lifted above zero, it goes round again and each
+of them takes its quantum again. A queue that runs empty loses
 any credit but keeps its debt. A queue whose head-queue entry is late while
 cells of it wait keeps its credit when the turn moves on, and takes no quantum
 while its deficit is 512 or more. While every queue of 0 to 5 with a head-queue

@@ -345,17 +345,23 @@ candidate alike. The decision need not count the grant still pending for the
 candidate on the pins, since the top never grants a port at two edges in a
 row: the candidate registered now is granted only if that one is not. A queue
 is therefore offered only while its deficit, counting every grant, is above
-zero, and it overdraws by the cell it sends at most. Each queue keeps its
-deficit as a registered debt.
+zero, and it overdraws by the cell it sends at most, so a debt is 62 bytes at
+most (31 while no cell carries more than 32 bytes). Each queue keeps its
+deficit as a registered debt, and the turn as a one-hot register, from which
+the queues that the turn reaches before each queue are decoded ahead of the
+search.
 
 Quanta below a cell would leave every queue with a head entry in debt for
 several rounds, and the partition without a candidate. We therefore double the
 quanta of all queues alike until the largest of those with a head entry reaches
-32 bytes, so that one lap of the turn always lifts that queue above zero, and
-the ratios stay as written. Each of the two decisions takes the scale from the
-head entries present in it, so a queue that arrives counts at once. Two
-assertions in ``port_sched`` check that no deficit falls below -31 and that no
-two grants of a port come at consecutive edges.
+32 bytes, and the ratios stay as written. One lap of the turn then lifts that
+queue above a debt of 31, and two laps lift it above one of 62, which only a
+cell of more than 32 bytes leaves. Each decision searches both laps at once
+and takes the second only when the first lifts no queue, so the partition has
+a candidate at every edge whatever the byte counts. Each of the two decisions
+takes the scale from the head entries present in it, so a queue that arrives
+counts at once. Two assertions in ``port_sched`` check that no deficit falls
+below -62 and that no two grants of a port come at consecutive edges.
 
 The top arbiter (``top_port_arb``) grants one port per cycle, never the same
 port in two cycles in a row, and only while credits are available and the
@@ -1840,16 +1846,21 @@ README and runs/.
      - The free-list rule of DR-23 (see Free lists)
      - Fail on a copy whose list read can start into the collision
    * - ``scripts/sim_sched.sh``
-     - Verilator on ``port_sched`` alone in 612 seeded runs, fed from
+     - Verilator on ``port_sched`` alone in 918 seeded runs, fed from
        modelled head queues with late entries, arrivals, quantum changes
        and core resets, and granted as the top grants, never at two edges in
-       a row. Its assertions hold, each candidate has its head entry and
+       a row. In 306 of the runs 1% to 50% of the cells carry 0 or 33 to 63
+       bytes. Its assertions hold, each candidate has its head entry and
        byte count as the edge saw them, every edge that saw an entry
        registers a candidate, queues 7 and 6 come first, and in rounds of
        cells that arrive together queues 0 to 5 follow the turn order of the
-       interface (Dequeue loop). A queue's parity failure is not modelled
+       interface (Dequeue loop), turns of two laps among them. A queue's
+       parity failure is not modelled
      - Passes. Fails on copies that never charge a granted cell or that
-       credit a passed-over queue twice (``make sim-sched-refuses``)
+       credit a passed-over queue twice (``make sim-sched-refuses``), and
+       on the scheduler that judged a debt by its five low bits (its
+       assertion in the runs with long cells, and the turn order in 152
+       runs without it)
    * - ``scripts/check_floorplan.py``
      - Placed-level floorplan and scan targets (utilization, keep-outs, pin
        sides, macro orientation, chains, routing layers)

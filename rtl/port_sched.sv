@@ -31,11 +31,11 @@ module port_sched
   output logic [BYTE_BITS-1:0]               cand_bytes
 );
 
-  localparam int TURN_BITS = QUEUE_BITS;
   localparam int CELL_SHIFT = $clog2(CELL_BYTES);
   localparam int SCENARIOS = 2;
   localparam logic signed [DEFICIT_BITS-1:0] DEBT_CAP = -DEFICIT_BITS'(1 << (DEFICIT_BITS - 2));
-  localparam logic signed [DEFICIT_BITS-1:0] DEFICIT_FLOOR = DEFICIT_BITS'(1 - CELL_BYTES);
+  localparam int LONGEST_CELL = (1 << BYTE_BITS) - 1;
+  localparam logic signed [DEFICIT_BITS-1:0] DEFICIT_FLOOR = DEFICIT_BITS'(1 - LONGEST_CELL);
 
   // highest set bit, as a one-hot
   function automatic logic [QUANTUM_BITS-1:0] top_bit(logic [QUANTUM_BITS-1:0] value);
@@ -90,10 +90,27 @@ module port_sched
   assign granted_onehot = offered_onehot;
 
   // Deficits are kept negated, as debts. A queue is offered only while its
-  // deficit is above zero, and a cell is 32 bytes at most, so a debt is 31 at
-  // most and its five low bits decide whether a quantum lifts it.
+  // deficit is above zero, and a cell carries 63 bytes at most, so a debt is
+  // 62 at most and its six low bits decide whether a quantum lifts it.
   logic signed [DEFICIT_BITS-1:0] debt [DRR_QUEUES];
-  logic [TURN_BITS-1:0]           turn;
+  logic [DRR_QUEUES-1:0]          turn;
+
+  // Queues that the turn reaches before each queue, from the registered
+  // turn: ahead[q][r] is set when r comes after the turn and before q.
+  logic [DRR_QUEUES-1:0] ahead [DRR_QUEUES];
+
+  always_comb begin
+    for (int q = 0; q < DRR_QUEUES; q++) begin
+      ahead[q] = '0;
+      for (int t = 0; t < DRR_QUEUES; t++) begin
+        for (int r = 0; r < DRR_QUEUES; r++) begin
+          if ((r - t - 1 + 2 * DRR_QUEUES) % DRR_QUEUES < (q - t - 1 + 2 * DRR_QUEUES) % DRR_QUEUES) begin
+            ahead[q][r] = ahead[q][r] | turn[t];
+          end
+        end
+      end
+    end
+  end
 
   // Scenario 0: nothing granted. Scenario 1: the offered candidate granted.
   logic [QUEUES-1:0]              present [SCENARIOS];
@@ -116,12 +133,15 @@ module port_sched
 
   // Each scenario's turn. While the quanta of all queues with a head-queue
   // entry are below one cell, they are doubled alike until the largest
-  // reaches a cell, so no shifted quantum of such a queue exceeds 63.
+  // reaches a cell, so no shifted quantum of such a queue exceeds 63. The
+  // largest scaled quantum is then 32 or more, so one lap of the turn lifts
+  // its queue above a debt of 31, and a second lap above one of 62, which
+  // only a cell of more than 32 bytes leaves. Both laps are searched at once.
   logic [QUANTUM_BITS-1:0]        scaled [SCENARIOS][DRR_QUEUES];
   logic [DRR_QUEUES-1:0]          fits [SCENARIOS];
-  logic [DRR_QUEUES-1:0]          credit [SCENARIOS];
+  logic [DRR_QUEUES-1:0]          fits_twice [SCENARIOS];
   logic                           found [SCENARIOS];
-  logic [TURN_BITS-1:0]           turn_next [SCENARIOS];
+  logic [DRR_QUEUES-1:0]          turn_next [SCENARIOS];
   logic signed [DEFICIT_BITS-1:0] debt_next [SCENARIOS][DRR_QUEUES];
 
   always_comb begin
@@ -129,7 +149,11 @@ module port_sched
       logic [QUANTUM_BITS-1:0] levels;
       logic [QUANTUM_BITS-1:0] top;
       logic                    stay;
-      logic                    reached;
+      logic                    lap_one;
+      logic [DRR_QUEUES-1:0]   first;
+      logic [DRR_QUEUES-1:0]   second;
+      logic [DRR_QUEUES-1:0]   reached_first;
+      logic [DRR_QUEUES-1:0]   reached_second;
       levels = '0;
       for (int q = 0; q < DRR_QUEUES; q++) begin
         if (present[s][q]) begin
@@ -137,6 +161,7 @@ module port_sched
         end
       end
       top = top_bit(levels);
+      stay = 1'b0;
       for (int q = 0; q < DRR_QUEUES; q++) begin
         if (levels == '0) begin
           scaled[s][q] = QUANTUM_BITS'(CELL_BYTES);
@@ -149,62 +174,84 @@ module port_sched
           end
         end
         fits[s][q] = present[s][q]
-                   & (held[s][q][DEFICIT_BITS-1] | (scaled[s][q] > QUANTUM_BITS'(held[s][q][CELL_SHIFT-1:0])));
+                   & (held[s][q][DEFICIT_BITS-1] | (scaled[s][q] > QUANTUM_BITS'(held[s][q][CELL_SHIFT:0])));
+        fits_twice[s][q] = present[s][q]
+                         & (held[s][q][DEFICIT_BITS-1] | (scaled[s][q] > QUANTUM_BITS'(held[s][q][CELL_SHIFT:1])));
+        // the turn stays while its deficit is above zero
+        stay = stay | (turn[q] & present[s][q] & held[s][q][DEFICIT_BITS-1]);
       end
 
-      // the turn stays while its deficit is above zero
-      stay = present[s][turn] & held[s][turn][DEFICIT_BITS-1];
-      found[s] = stay;
-      turn_next[s] = turn;
-      credit[s] = '0;
-      reached = stay;
-      // otherwise every queue with an entry that the turn reaches takes its
-      // quantum, and the first that this lifts above zero takes the turn
-      for (int i = 1; i <= DRR_QUEUES; i++) begin
-        logic [TURN_BITS-1:0] q;
-        q = TURN_BITS'((int'(turn) + i) % DRR_QUEUES);
-        if (!reached & present[s][q]) begin
-          credit[s][q] = held[s][q] > DEBT_CAP;
-          if (fits[s][q]) begin
-            reached = 1'b1;
-            found[s] = 1'b1;
-            turn_next[s] = q;
-          end
-        end
-      end
+      // Otherwise every queue with an entry that the turn reaches takes its
+      // quantum, and the first that this lifts above zero takes the turn. If
+      // the first lap lifts none, every such queue has taken one quantum and
+      // still owes, and the second lap goes on alike.
       for (int q = 0; q < DRR_QUEUES; q++) begin
-        debt_next[s][q] = credit[s][q] ? held[s][q] - $signed({3'b0, scaled[s][q]}) : held[s][q];
+        reached_first[q] = present[s][q] & !(|(fits[s] & ahead[q]));
+        reached_second[q] = present[s][q] & !(|(fits_twice[s] & ahead[q]));
+        first[q] = fits[s][q] & reached_first[q];
+        second[q] = fits_twice[s][q] & reached_second[q];
+      end
+      lap_one = |fits[s];
+      found[s] = |fits_twice[s];
+      turn_next[s] = stay ? turn : lap_one ? first : found[s] ? second : turn;
+      for (int q = 0; q < DRR_QUEUES; q++) begin
+        if (stay) begin
+          debt_next[s][q] = held[s][q];
+        end else if (lap_one) begin
+          debt_next[s][q] = (reached_first[q] & (held[s][q] > DEBT_CAP)) ? held[s][q] - $signed({3'b0, scaled[s][q]}) : held[s][q];
+        end else if (reached_second[q]) begin
+          // a queue there owes from its quantum to 62, so six bits hold both
+          debt_next[s][q] = DEFICIT_BITS'($signed({2'b0, held[s][q][CELL_SHIFT:0]}) - $signed({1'b0, scaled[s][q][CELL_SHIFT:0], 1'b0}));
+        end else if (present[s][q]) begin
+          debt_next[s][q] = held[s][q] - $signed({3'b0, scaled[s][q]});
+        end else begin
+          debt_next[s][q] = held[s][q];
+        end
       end
     end
   end
 
-  // each scenario's candidate
-  logic                  choose_valid [SCENARIOS];
-  logic [QUEUE_BITS-1:0] choose_queue [SCENARIOS];
+  // each scenario's candidate, one-hot
+  logic [QUEUES-1:0] choose [SCENARIOS];
 
   always_comb begin
     for (int s = 0; s < SCENARIOS; s++) begin
       if (present[s][QUEUES-1]) begin
-        choose_valid[s] = 1'b1;
-        choose_queue[s] = QUEUE_BITS'(QUEUES - 1);
+        choose[s] = QUEUES'(1) << (QUEUES - 1);
       end else if (present[s][QUEUES-2]) begin
-        choose_valid[s] = 1'b1;
-        choose_queue[s] = QUEUE_BITS'(QUEUES - 2);
+        choose[s] = QUEUES'(1) << (QUEUES - 2);
       end else begin
-        choose_valid[s] = found[s];
-        choose_queue[s] = turn_next[s];
+        choose[s] = found[s] ? QUEUES'(turn_next[s]) : '0;
       end
     end
   end
 
-  // the grant picks the scenario
-  logic picked;
+  // each scenario's queue number and byte count, then the grant picks one
+  logic [QUEUE_BITS-1:0] choose_queue [SCENARIOS];
+  logic [BYTE_BITS-1:0]  choose_bytes [SCENARIOS];
+
+  always_comb begin
+    for (int s = 0; s < SCENARIOS; s++) begin
+      choose_queue[s] = '0;
+      choose_bytes[s] = '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (choose[s][q]) begin
+          choose_queue[s] = choose_queue[s] | QUEUE_BITS'(q);
+          choose_bytes[s] = choose_bytes[s] | bytes[s][q];
+        end
+      end
+    end
+  end
+
+  logic              picked;
+  logic [QUEUES-1:0] chosen;
 
   assign picked = grant_taken;
+  assign chosen = choose[picked];
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      turn <= '0;
+      turn <= DRR_QUEUES'(1);
       cand_valid <= 1'b0;
       cand_onehot <= '0;
       for (int q = 0; q < DRR_QUEUES; q++) begin
@@ -212,8 +259,8 @@ module port_sched
       end
     end else begin
       turn <= turn_next[picked];
-      cand_valid <= choose_valid[picked];
-      cand_onehot <= choose_valid[picked] ? QUEUES'(1) << choose_queue[picked] : '0;
+      cand_valid <= |chosen;
+      cand_onehot <= chosen;
       for (int q = 0; q < DRR_QUEUES; q++) begin
         debt[q] <= debt_next[picked][q];
       end
@@ -222,7 +269,7 @@ module port_sched
 
   always_ff @(posedge clk_core) begin
     cand_queue <= choose_queue[picked];
-    cand_bytes <= bytes[picked][choose_queue[picked]];
+    cand_bytes <= choose_bytes[picked];
   end
 
   // Simulation only: the checks start once a reset has acted, since a start

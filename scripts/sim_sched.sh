@@ -16,13 +16,17 @@ verilator --binary --timing --assert --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-li
 
 # Seeds 1 to 600 of 4,000 edges and 1001 to 1012 of 100,000. The seed picks
 # the run kind (random traffic, rounds) and the grant mode (by chance, every
-# chance, even edges), so that each pair gets a sixth of the runs.
+# chance, even edges), so that each pair gets a sixth of the runs. Seeds 2001
+# to 2300 of 4,000 edges and 3001 to 3006 of 100,000 add cells of 0 and of 33
+# to 63 bytes, from 1% to 50% of the cells by seed.
 run() {
   local seed=$1
   local cycles=$2
+  local long=0
   local log="$out/runs/$seed.log"
+  [ "$seed" -gt 2000 ] && long=$((seed % 50 + 1))
   timeout 300 "$out/obj/Vsched_tb" +seed="$seed" +cycles="$cycles" +kind=$((seed % 2)) +grant_mode=$((seed / 2 % 3)) \
-    +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1
+    +long_cells="$long" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1
   echo "$?" > "$out/runs/$seed.status"
 }
 
@@ -32,8 +36,13 @@ for seed in $(seq 1 600); do
   seeds+=("$seed")
   [ $((seed % 2)) -eq 0 ] && wait
 done
-for seed in $(seq 1001 1012); do
+for seed in $(seq 1001 1012) $(seq 3001 3006); do
   run "$seed" 100000 &
+  seeds+=("$seed")
+  [ $((seed % 2)) -eq 0 ] && wait
+done
+for seed in $(seq 2001 2300); do
+  run "$seed" 4000 &
   seeds+=("$seed")
   [ $((seed % 2)) -eq 0 ] && wait
 done
@@ -46,6 +55,7 @@ failed=0
 edges=0
 grants=0
 ordered=0
+laps=0
 resets=0
 declare -A reasons=()
 failed_seeds=()
@@ -58,13 +68,14 @@ for seed in "${seeds[@]}"; do
   if [ -z "$summary" ]; then
     why+=("no summary")
   else
-    read -r run_edges run_grants run_ordered run_resets < <(echo "$summary" | awk '{
+    read -r run_edges run_grants run_ordered run_laps run_resets < <(echo "$summary" | awk '{
       for (i = 3; i < NF; i += 2) value[$i] = $(i + 1)
-      print value["edges"], value["grants"], value["ordered"], value["resets"] }')
-    if [[ "$run_edges $run_grants $run_ordered $run_resets" =~ ^[0-9]+\ [0-9]+\ [0-9]+\ [0-9]+$ ]]; then
+      print value["edges"], value["grants"], value["ordered"], value["laps"], value["resets"] }')
+    if [[ "$run_edges $run_grants $run_ordered $run_laps $run_resets" =~ ^[0-9]+\ [0-9]+\ [0-9]+\ [0-9]+\ [0-9]+$ ]]; then
       edges=$((edges + run_edges))
       grants=$((grants + run_grants))
       ordered=$((ordered + run_ordered))
+      laps=$((laps + run_laps))
       resets=$((resets + run_resets))
     else
       why+=("unreadable summary")
@@ -92,8 +103,8 @@ for seed in "${seeds[@]}"; do
   fi
 done
 
-if [ "$runs" -ne 612 ]; then
-  echo "SCHED FAIL: $runs runs where 612 were due"
+if [ "$runs" -ne 918 ]; then
+  echo "SCHED FAIL: $runs runs where 918 were due"
   exit 1
 fi
 if [ "$failed" -gt 0 ]; then
@@ -101,4 +112,9 @@ if [ "$failed" -gt 0 ]; then
   echo "SCHED FAIL: $failed of $runs runs failed ($list), seeds ${failed_seeds[*]:0:10}"
   exit 1
 fi
-echo "SCHED PASS: $runs runs, $edges edges, $grants grants, $ordered cells checked for turn order, $resets resets"
+# the rounds must reach turns that take a second lap
+if [ "$laps" -eq 0 ]; then
+  echo "SCHED FAIL: no turn in the rounds took a second lap"
+  exit 1
+fi
+echo "SCHED PASS: $runs runs, $edges edges, $grants grants, $ordered cells checked for turn order ($laps turns of two laps), $resets resets"

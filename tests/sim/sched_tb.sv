@@ -152,18 +152,24 @@ module sched_tb;
 
   // Queue whose cell is granted next: the turn stays while its deficit is above zero, and otherwise moves on,
   // every queue with a cell that it reaches taking its quantum
+  // every queue with a cell that it reaches taking its quantum, lap after lap
+  longint order_laps = 0;   // turns that took more than one lap
+
   function automatic int order_next();
     if (order_left(order_turn) > 0 && order_deficit[order_turn] > 0) begin
       return order_turn;
     end
-    for (int i = 1; i <= 6; i++) begin
-      int q;
-      q = (order_turn + i) % 6;
-      if (order_left(q) > 0) begin
-        order_deficit[q] += order_scaled(q);
-        if (order_deficit[q] > 0) begin
-          order_turn = q;
-          return q;
+    for (int lap = 0; lap < 64; lap++) begin
+      for (int i = 1; i <= 6; i++) begin
+        int q;
+        q = (order_turn + i) % 6;
+        if (order_left(q) > 0) begin
+          order_deficit[q] += order_scaled(q);
+          if (order_deficit[q] > 0) begin
+            order_turn = q;
+            order_laps += lap > 0;
+            return q;
+          end
         end
       end
     end
@@ -206,7 +212,14 @@ module sched_tb;
     endcase
   endfunction
 
+  // Cells of 0 and of 33 to 63 bytes, which the pins carry for cells with an
+  // error, come only in runs with +long_cells (percent of cells).
+  int long_cells = 0;
+
   function automatic int random_bytes();
+    if (long_cells > 0 && $urandom_range(99, 0) < long_cells) begin
+      return $urandom_range(9, 0) == 0 ? 0 : $urandom_range(63, 33);
+    end
     return $urandom_range(1, 0) == 1 ? 32 : $urandom_range(31, 1);
   endfunction
 
@@ -334,6 +347,7 @@ module sched_tb;
     void'($value$plusargs("kind=%d", run_kind));
     grant_mode = $urandom_range(2, 0);
     void'($value$plusargs("grant_mode=%d", grant_mode));
+    void'($value$plusargs("long_cells=%d", long_cells));
     grant_percent = $urandom_range(100, 20);
     if (run_kind == 0) begin
       gap_percent = $urandom_range(2, 0) == 0 ? $urandom_range(40, 1) : 0;
@@ -382,9 +396,9 @@ module sched_tb;
     grant_valid = 1'b0;
     grant_queue = '0;
     drive_queues(0);
-    $display("seed %0d kind %0d grant_mode %0d grant_percent %0d gap_percent %0d gap_longest %0d quantum_per_mille %0d reset_chance %0d round_quanta_change %0d round_strict %0d",
+    $display("seed %0d kind %0d grant_mode %0d grant_percent %0d gap_percent %0d gap_longest %0d quantum_per_mille %0d reset_chance %0d round_quanta_change %0d round_strict %0d long_cells %0d",
              seed, run_kind, grant_mode, grant_percent, gap_percent, gap_longest, quantum_per_mille, reset_chance,
-             round_quanta_change, round_strict);
+             round_quanta_change, round_strict, long_cells);
 
     // first reset
     repeat (31) @(negedge clk_core);
@@ -558,9 +572,9 @@ module sched_tb;
         print_trace();
       end
     end
-    $display("SCHED %s seed %0d edges %0d checked %0d offered %0d grants %0d arrivals %0d resets %0d rounds %0d ordered %0d failures %0d",
+    $display("SCHED %s seed %0d edges %0d checked %0d offered %0d grants %0d arrivals %0d resets %0d rounds %0d ordered %0d laps %0d failures %0d",
              failures == 0 ? "PASS" : "FAIL", seed, edge_count, checked_edges, offer_edges, grants, arrivals, resets, rounds,
-             order_cells, failures);
+             order_cells, order_laps, failures);
   endtask
 
 endmodule

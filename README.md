@@ -307,7 +307,7 @@ flow; a link to a cache folder is fine.
 | `make flat-timing`, `make clock-insertion`, `make check-targets` | Flat timing with the ratio-domain report, insertion and skew across both levels, and the targets `signoff` does not measure |
 | `make sim-scan`, `make sim-divider`, `make sim-divider-netlist`, `make sim-fourstate` | Scan shift through every chain, divider start on the RTL and on the routed netlists, four-state reset |
 | `make formal`, `make sim-free-list`, `make sim-link-worst` | Free-list proof and collision case (DR-23), the link queue's lookup and the allocator's bank count, link-write queue worst case and hold (DR-22), each also run on broken copies that must fail |
-| `make sim-sched`, `make sim-sched-refuses` | The partition scheduler alone in 612 seeded runs (in CI): its assertions, each candidate's entry and byte count, a candidate in every cycle with an entry, strict priority of queues 7 and 6, and the turn order of queues 0 to 5 in rounds of cells that arrive together. The head queues are modelled, so a queue's parity failure is not covered. The refusal runs it on copies that never charge a grant or credit a passed-over queue twice, which must fail |
+| `make sim-sched`, `make sim-sched-refuses` | The partition scheduler alone in 918 seeded runs (in CI), 306 of them with cells of 0 and 33 to 63 bytes: its assertions, each candidate's entry and byte count, a candidate in every cycle with an entry, strict priority of queues 7 and 6, and the turn order of queues 0 to 5 in rounds of cells that arrive together, turns of two laps among them. The head queues are modelled, so a queue's parity failure is not covered. The refusal runs it on copies that never charge a grant or credit a passed-over queue twice, which must fail |
 | `make test-view-constraints` | The correction of the partition's timing views on a small view, and its refusals (in CI) |
 | `make power-sources` | Bump feed points for the top's IR-drop analysis, spliced into signoff/itm_top.toml |
 | `make model` | Murphi models of the buffer manager (outside CI) |
