@@ -1685,7 +1685,10 @@ are exercised.
        with short packets of cells of any length on two ports. Last, a queue
        with a quantum of 255 fed a cell every sixth cycle, so that it keeps
        credit far above its quantum, beside two backlogged queues with
-       quanta of 32
+       quanta of 32. From two more core resets, cells of 0 and of 33 to 63
+       bytes, which carry an error: a 63-byte cell at the reset quanta,
+       queues with quanta of 40 and 10 holding 120 cells of 32 and of 63
+       bytes, and 8 rounds in which a quarter of the cells carry such counts
      - Every cell of the rounds in the order of the turn rule, with a turn
        and deficits kept for each port. Shares within a
        quantum of the weights, a port's share capped at half.
@@ -1695,7 +1698,11 @@ are exercised.
        ones. Each port's byte share within the rule's tolerance of the
        water-filled share of the quanta, with no idle egress cycle. One cell
        per turn of a backlogged queue with a quantum of 32 beside the queue
-       that keeps its credit
+       that keeps its credit. The 63-byte cell's debt of 62 carried into its
+       queue's next turn, a byte share of 0.2 within 94 bytes of the total
+       (the bound that the range of a deficit gives) for quanta of 40 and 10,
+       and the rounds with long cells in the turn order, turns of two laps
+       among them
      - pass
 
 All eleven runs pass in bench r2, 88 of 88 over seeds 2 to 9, and the workload

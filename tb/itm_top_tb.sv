@@ -436,6 +436,13 @@ module itm_top_tb;
   int turn_bytes = 0;
   int turn_run_bytes [$];
 
+  // Cells and bytes of queues 0 and 1 of one port at the egress, until either has sent share_limit cells
+  bit share_watch = 1'b0;
+  int share_port = 0;
+  int share_limit = 0;
+  int share_cells [2];
+  int share_bytes [2];
+
   // Turn order of queues 0 to 5 of every port by the rule of the interface (Dequeue loop), for rounds whose cells
   // are all in their queues before the first grant, so that a queue has a head-queue entry exactly while it holds
   // a cell not yet granted. Each port keeps its own turn and deficits, since a partition's turn depends only on
@@ -495,19 +502,24 @@ module itm_top_tb;
   endfunction
 
   // Queue of a port whose cell is granted next: the turn stays while its deficit is above zero, and otherwise
-  // moves on, every queue with a cell that it reaches taking its quantum
+  // moves on, every queue with a cell that it reaches taking its quantum, lap after lap
+  longint order_laps = 0;   // turns that took more than one lap
+
   function automatic int order_next(int port);
     if (order_left(port, order_turn[port]) > 0 && order_deficit[port][order_turn[port]] > 0) begin
       return order_turn[port];
     end
-    for (int i = 1; i <= 6; i++) begin
-      int q;
-      q = (order_turn[port] + i) % 6;
-      if (order_left(port, q) > 0) begin
-        order_deficit[port][q] += order_scaled(port, q);
-        if (order_deficit[port][q] > 0) begin
-          order_turn[port] = q;
-          return q;
+    for (int lap = 0; lap < 64; lap++) begin
+      for (int i = 1; i <= 6; i++) begin
+        int q;
+        q = (order_turn[port] + i) % 6;
+        if (order_left(port, q) > 0) begin
+          order_deficit[port][q] += order_scaled(port, q);
+          if (order_deficit[port][q] > 0) begin
+            order_turn[port] = q;
+            order_laps += lap > 0;
+            return q;
+          end
         end
       end
     end
@@ -657,6 +669,13 @@ module itm_top_tb;
       end
       if (order_watch && egr_meta[4:2] < 3'd6) begin
         order_egress(int'(egr_meta[1:0]), int'(egr_meta[4:2]), int'(egr_meta[13:8]));
+      end
+      if (share_watch && int'(egr_meta[1:0]) == share_port && egr_meta[4:2] < 3'd2) begin
+        share_cells[egr_meta[2]]++;
+        share_bytes[egr_meta[2]] += int'(egr_meta[13:8]);
+        if (share_cells[egr_meta[2]] == share_limit) begin
+          share_watch = 1'b0;
+        end
       end
       if (sched_active) begin
         cells_seen++;
@@ -2930,15 +2949,38 @@ module itm_top_tb;
     return all_zero || order_quantum[port][queue] inside {1, 2, 4, 8, 16, 32};
   endfunction
 
+  // Egress stopped by 24 cells of queue 7 of port 1 whose credits are held
+  task automatic hold_egress();
+    credits_mode(CREDIT_HOLD);
+    repeat (6) begin
+      send(1, make_packet(14, 4, 32));
+    end
+    wait_ports_idle(1000);
+    wait_outstanding(credit_limit_now, 1000);
+  endtask
+
+  // Cell bytes of a turn-order round, 1 to 32, and with long_percent above 0 that share of cells with 0 or 33
+  // to 63 bytes, which a cell with an error carries and is charged
+  function automatic int order_draw_bytes(int long_percent);
+    if (long_percent > 0) begin
+      if ($urandom_range(99, 0) < long_percent) begin
+        return $urandom_range(9, 0) == 0 ? 0 : $urandom_range(63, 33);
+      end
+    end
+    return $urandom_range(1, 0) == 1 ? 32 : $urandom_range(31, 1);
+  endfunction
+
   // Exact turn order of every port over rounds drawn at random. In each round the egress is stopped by 24 cells
   // of queue 7 of port 1 whose credits are held, which the turn rule leaves out, the queues of every port are
   // filled with cells of any length, and the credits are then returned, so that the queues only run empty. In
-  // each port the first queue to get a cell takes 32 bytes alone (order_lone_32), and it takes the turn before
-  // the others arrive. Deficits and the turn carry over from one round to the next, from the reset. Every port
-  // gets new quanta in the first round, and after that one port in each round, in turn, so that a round costs
-  // two ring writes. With below_cell set, every quantum is below a cell, so the scale decides every turn, and
-  // every third set of quanta of a port has quanta of 0 and 1 alone.
-  task automatic drr_turn_order(int rounds, bit below_cell, string what);
+  // each port the first queue to get a cell takes 32 bytes alone (order_lone_32), lap after lap until it is
+  // above zero, and it takes the turn before the others arrive. Deficits and the turn carry over from one round
+  // to the next, from the reset. Every port gets new quanta in the first round, and after that one port in each
+  // round, in turn, so that a round costs two ring writes. With below_cell set, every quantum is below a cell,
+  // so the scale decides every turn, and every third set of quanta of a port has quanta of 0 and 1 alone. With
+  // long_percent above 0, that share of the cells carries 0 or 33 to 63 bytes (one-cell packets with an error),
+  // so debts reach 62 and a turn can need a second lap.
+  task automatic drr_turn_order(int rounds, bit below_cell, int long_percent, string what);
     int first_quanta [7] = '{0, 1, 2, 4, 8, 16, 32};
     int draws [PORTS];
     order_what = what;
@@ -2953,6 +2995,7 @@ module itm_top_tb;
       end
     end
     order_failed = 1'b0;
+    order_laps = 0;
     order_watch = 1'b1;
     credit_delay_min = 1;
     credit_delay_max = 1;
@@ -3017,12 +3060,7 @@ module itm_top_tb;
       end
 
       // stop the egress
-      credits_mode(CREDIT_HOLD);
-      repeat (6) begin
-        send(1, make_packet(14, 4, 32));
-      end
-      wait_ports_idle(1000);
-      wait_outstanding(credit_limit_now, 1000);
+      hold_egress();
 
       // fill the queues, the first queue of each port alone at first
       for (int p = 0; p < PORTS; p++) begin
@@ -3031,7 +3069,7 @@ module itm_top_tb;
           for (int k = 0; k < counts[p][q]; k++) begin
             if (q == first[p]) begin
               int bytes;
-              bytes = $urandom_range(1, 0) == 1 ? 32 : $urandom_range(31, 1);
+              bytes = order_draw_bytes(long_percent);
               order_add(p, q, bytes);
               send(p, make_packet(2 * q, 1, bytes));
             end else begin
@@ -3044,13 +3082,15 @@ module itm_top_tb;
       wait_ports_idle(1000);
       wait_core(30);
       for (int p = 0; p < PORTS; p++) begin
-        order_deficit[p][first[p]] += 32;
+        do begin
+          order_deficit[p][first[p]] += 32;
+        end while (order_deficit[p][first[p]] <= 0);
         order_turn[p] = first[p];
         foreach (order[p][k]) begin
           int queue;
           int bytes;
           queue = order[p][k];
-          bytes = $urandom_range(1, 0) == 1 ? 32 : $urandom_range(31, 1);
+          bytes = order_draw_bytes(long_percent);
           order_add(p, queue, bytes);
           send(p, make_packet(2 * queue, 1, bytes));
         end
@@ -3072,8 +3112,11 @@ module itm_top_tb;
       end
       wait_outstanding(0, 1000);
     end
-    $display("NOTE drr %s: %0d, %0d, %0d and %0d cells of ports 0 to 3 in the rule's order", what, order_cells[0], order_cells[1],
-             order_cells[2], order_cells[3]);
+    $display("NOTE drr %s: %0d, %0d, %0d and %0d cells of ports 0 to 3 in the rule's order, %0d turns of two laps or more", what,
+             order_cells[0], order_cells[1], order_cells[2], order_cells[3], order_laps);
+    if (long_percent > 0 && !order_failed && order_laps == 0) begin
+      model.error($sformatf("drr %s: no turn took a second lap, so none was checked", what));
+    end
     order_watch = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       reg_write(p + 1, REG_QUANTUM, QUANTUM_RESET);
@@ -3133,6 +3176,117 @@ module itm_top_tb;
     reg_write(1, REG_QUANTUM_HI, QUANTUM_HI_RESET);
   endtask
 
+  // A debt of 62 carried into the queue's next turn, from a core reset and at the reset quanta of 64. Queue 1 of
+  // port 0 gets its cells alone first, so it takes the turn with 64 bytes: a packet of 32 and 31 bytes, a
+  // one-cell packet of 63 bytes with an error, and six cells of 32. Queue 0 then gets eight cells of 32, and
+  // the port is granted at every chance. The 63-byte cell leaves queue 1 at -62, so its next turn lifts it to
+  // 2 and ends after one cell, where a scheduler that dropped the debt would send two. Every cell is checked in
+  // the turn order and by the reference model.
+  task automatic drr_long_debt();
+    for (int q = 0; q < 6; q++) begin
+      order_quantum[0][q] = 64;
+      order_deficit[0][q] = 0;
+      order_first[0][q] = 0;
+      order_last[0][q] = 0;
+    end
+    order_turn[0] = 0;
+    order_cells[0] = 0;
+    order_failed = 1'b0;
+    order_laps = 0;
+    order_what = "long cells, debt of 62";
+    order_watch = 1'b1;
+    model.no_drops = 1'b1;
+
+    hold_egress();
+
+    // queue 1 alone takes the turn and its quantum
+    send(0, make_packet(2, 2, 31));
+    order_add(0, 1, 32);
+    order_add(0, 1, 31);
+    send(0, make_packet(2, 1, 63));
+    order_add(0, 1, 63);
+    repeat (6) begin
+      send(0, make_packet(2, 1, 32));
+      order_add(0, 1, 32);
+    end
+    wait_ports_idle(1000);
+    wait_core(30);
+    order_deficit[0][1] = 64;
+    order_turn[0] = 1;
+    repeat (8) begin
+      send(0, make_packet(0, 1, 32));
+      order_add(0, 0, 32);
+    end
+    wait_ports_idle(1000);
+    wait_core(30);
+
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    credits_mode(CREDIT_AUTO);
+    for (int waited = 0; waited < 1000 && order_total() != 0 && !order_failed; waited++) begin
+      @(negedge clk_core);
+    end
+    if (!order_failed && order_total() != 0) begin
+      model.error($sformatf("drr long cells, debt of 62: %0d cells still queued after 1000 cycles", order_total()));
+    end
+    wait_outstanding(0, 1000);
+    order_watch = 1'b0;
+    model.no_drops = 1'b0;
+    $display("NOTE drr long cells, debt of 62: %0d cells of port 0 in the rule's order", order_cells[0]);
+  endtask
+
+  // Byte shares with long cells. Queue 0 of port 0, with a quantum of 40, gets 120 one-cell packets of 32 bytes,
+  // and queue 1, with a quantum of 10, 120 of 63 bytes with an error, while the grants are held. The port is
+  // then granted at every chance, and the bytes are counted until one queue has sent all its cells. Each queue
+  // takes its quantum Q once a lap, so the two are within one lap of each other, and a deficit stays between
+  // 1 - 63 and Q. Against the laps N of either queue, a queue's bytes therefore differ from N Q by at most
+  // 2 Q + 62, and queue 1's bytes differ from Q(1) / (Q(0) + Q(1)) of the total by at most
+  // 4 Q(0) Q(1) / (Q(0) + Q(1)) + 62, 94 bytes here.
+  task automatic drr_long_share();
+    int quantum [2];
+    longint deviation;
+    longint tolerance;
+    int total;
+    quantum = '{40, 10};
+    reg_write(1, REG_QUANTUM, {16'h4040, 8'(quantum[1]), 8'(quantum[0])});
+    model.no_drops = 1'b1;
+    hold_egress();
+    repeat (120) begin
+      send(0, make_packet(0, 1, 32));
+      send(0, make_packet(2, 1, 63));
+    end
+    wait_ports_idle(2000);
+    wait_core(30);
+
+    share_port = 0;
+    share_limit = 120;
+    share_cells = '{0, 0};
+    share_bytes = '{0, 0};
+    share_watch = 1'b1;
+    credit_delay_min = 1;
+    credit_delay_max = 1;
+    credits_mode(CREDIT_AUTO);
+    for (int waited = 0; waited < 2000 && share_watch; waited++) begin
+      @(negedge clk_core);
+    end
+    total = share_bytes[0] + share_bytes[1];
+    $display("NOTE drr long cells, quanta 40 and 10: queue 0 sent %0d cells and %0d bytes, queue 1 %0d cells and %0d bytes, share %.4f",
+             share_cells[0], share_bytes[0], share_cells[1], share_bytes[1], total == 0 ? 0.0 : real'(share_bytes[1]) / real'(total));
+    deviation = longint'(share_bytes[1]) * (quantum[0] + quantum[1]) - longint'(total) * quantum[1];
+    tolerance = 4 * quantum[0] * quantum[1] + 62 * (quantum[0] + quantum[1]);
+    if (share_watch) begin
+      model.error($sformatf("drr long cells, quanta 40 and 10: %0d and %0d cells out after 2000 cycles, expected %0d of one queue",
+                            share_cells[0], share_cells[1], share_limit));
+      share_watch = 1'b0;
+    end else if (deviation > tolerance || -deviation > tolerance) begin
+      model.error($sformatf("drr long cells, quanta 40 and 10: queue 1 took %0d of %0d bytes, expected %0d within %0d", share_bytes[1],
+                            total, total * quantum[1] / (quantum[0] + quantum[1]), tolerance / (quantum[0] + quantum[1])));
+    end
+    drain();
+    model.no_drops = 1'b0;
+    reg_write(1, REG_QUANTUM, QUANTUM_RESET);
+  endtask
+
   // Deficit round-robin weights with two ports (DR-11)
   task automatic test_drr();
     longint ratio;
@@ -3143,7 +3297,7 @@ module itm_top_tb;
     model.threshold_check = 1'b1;
     model.strict_check = 1'b1;
 
-    drr_turn_order(40, 1'b0, "turn order");
+    drr_turn_order(40, 1'b0, 0, "turn order");
     drr_line_rate();
     drr_small_quanta();
 
@@ -3349,7 +3503,17 @@ module itm_top_tb;
     // exact turn order with quanta below a cell, from another reset
     core_reset(8);
     start_up(8, 4);
-    drr_turn_order(16, 1'b1, "turn order, quanta below a cell");
+    drr_turn_order(16, 1'b1, 0, "turn order, quanta below a cell");
+    end_checks(CELLS);
+
+    // cells of 0 and of 33 to 63 bytes, from two more resets
+    core_reset(8);
+    start_up(8, 4);
+    drr_long_debt();
+    drr_long_share();
+    core_reset(8);
+    start_up(8, 4);
+    drr_turn_order(8, 1'b0, 25, "turn order, long cells");
     end_checks(CELLS);
     report();
   endtask
