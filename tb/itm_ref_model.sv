@@ -471,7 +471,8 @@ package itm_ref_model_pkg;
       if (meta_class != record.cls) begin
         error($sformatf("port %0d packet %0d cell %0d at cycle %0d has class %0d, sent %0d", port, uid, index, now, meta_class, record.cls));
       end
-      if (!record.cell_bad[index] && meta_bytes != record.cell_bytes[index]) begin
+      // every cell keeps its byte count as given, one with a bad count too
+      if (meta_bytes != record.cell_bytes[index]) begin
         error($sformatf("port %0d packet %0d cell %0d at cycle %0d has %0d bytes, sent %0d",
                         port, uid, index, now, meta_bytes, record.cell_bytes[index]));
       end

@@ -151,7 +151,6 @@ module sched_tb;
   endfunction
 
   // Queue whose cell is granted next: the turn stays while its deficit is above zero, and otherwise moves on,
-  // every queue with a cell that it reaches taking its quantum
   // every queue with a cell that it reaches taking its quantum, lap after lap
   longint order_laps = 0;   // turns that took more than one lap
 
