@@ -61,6 +61,7 @@ faults.
 | dd620e8 | A ring reset alone added a discard to `RING_STATUS` (top) | `ring`: `RING_STATUS` read 2 where 1 was due after a ring reset alone, and 1 where 0 was due after both resets; both right after |
 | dd620e8 | The top's clk_half free count and clk_qtr register reads loaded clk_core registers on their own edges (top) | assertions `free_count_half_steady` and `*_steady` in `top_regs`: 11 of 12 bench runs failed before, none after |
 | d6c08f5 | The partition's clk_qtr status register read the failed queues on their own edges (partition) | assertion `regs_failed_steady`: the parity run failed before, none after |
+| cb8575a | A cell of 33 to 63 bytes took a queue's debt past 31, which the scheduler read by its five low bits, so the queue was offered below zero and the assertion `deficit_floor` stopped the simulation (partition) | `make sim-sched`, 306 runs with cells of 0 and 33 to 63 bytes: 305 failed on `deficit_floor` before (152 on the turn order with the assertion taken out), all pass after; `drr`, quanta 40 and 10 with cells of 32 and 63 bytes: queue 1's byte share 0.337 before (assertion taken out), 0.208 after against 0.200 ± 94 bytes; `drr`, a debt of 62 carried into the next turn and 8 turn-order rounds with long cells: fail before, pass after |
 
 The port arbiter now serves queues 0 to 5 by finish times per port (the
 interface, Dequeue loop), which adds about 1,460 cells to the top. The run
@@ -220,6 +221,7 @@ it. These have been made since:
 | bafde6b | Partition scheduler: each queue's deficit kept as a registered debt that the sampled grant picks, the quanta's scale worked out a cycle ahead | run t17's partition sign-off: setup -20.2 ps at SS on the deficit update, 33 cells deep; same outputs as 5139b15 on every cycle of 600 random runs of the module alone (a scratch harness, not committed), and about 200 ps shorter alone at SS |
 | decd7eb | Partition scheduler: a waiting second choice takes the quantum scaled now, a queue passed over at the decision edge needs two credits, an idle arrival takes its own quantum doubled to a cell, and the second choice is picked under the scale without a first choice that runs empty | the `drr` run's exact turn-order check (3af329b), which failed at egress cell 7 (a queue of quantum 67 sent 118 bytes in one turn) and passes after at seeds 1 to 6 |
 | 560ec0b | Partition scheduler rewritten: each cycle the turn is worked out twice from the registered debts and turn, as they stand and with the offered candidate granted, and the grant picks one; queues 0 to 5 offered one edge sooner | decd7eb's second choice was about 260 ps deeper at an 800 ps stress clock (+1.5 ps for `port_sched` alone at 1,111 ps) and the partition filled 64.0% of its core; alone at SS the rewrite takes 286 um2 against 571 and meets a 900 ps clock; both benches and the exact turn-order check pass, and run t19 signed it off |
+| cb8575a | Partition scheduler: debts of up to 62 bytes read on six bits, a second lap of the turn searched beside the first, the turn kept one-hot with the queues ahead of each decoded from it | a cell with an error can carry 63 bytes, and the scheduler stopped on its own assertion (`make sim-sched` and the `drr` run with long cells); alone at SS with a 900 ps clock +37.1 ps register to register against +6.3, 344 um2 against 286 (quick synthesis and repair) |
 
 The RTL was frozen again at 9d4f3e6, and 1920a99 changed only simulation
 checks, until the faults above were mended after run t16. The RTL at 9d4f3e6 has passed `make sim-link-worst`
@@ -277,7 +279,6 @@ Open, each in signoff/pending with its figure:
 - The top's ECO is long: every routing round is a whole detailed route of about 40 minutes at 7 threads, however few nets it changes, and each of its four phases routes at least once (t16's ran about 5.5 hours with its two stops and the clock phase's four rounds; with one round a phase, about 3.5). Each route read setup far below what the phase's last session had estimated (t16: +0.3 to -72.7 ps, -4.9 to -108.7 ps, +0.6 to -79.0 ps). While the phases were one stage, t16 was resumed by hand (runs/flow_t16.rst); each phase is now a stage of its own (`stamps/eco_clock.done` to `eco_close.done`), so a stopped run resumes from the last finished phase.
 - The router leaves M4 spacing violations where nets pass the top edges of data banks 2 to 4 (y = 200.54 um) in the head's route and in t15c; the ECO's later routes cleared them in both runs.
 - DRT-1231 (a scan-enable pin without access point) stops one routing round of the ECO in most phases, at a different pin each time; the round is repeated with those nets' wires taken off.
-- `flow/itm_top/backend.mk` still sets `ITM_SRAM_TAP_TOLERANCE`, which no script reads since the SRAM-tap step left the ECO; the file is an input of the top's tree and route stages, so it is left until the top is run again from the tree.
 - The top's utilization is 54.7% (t14; 55.1% at the head, t16) against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
 - Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst).
