@@ -211,8 +211,9 @@ its length (cells admitted and not yet dequeued) is below
 ``free_cells >> SHIFT[q]``. The free count comes from a clk_half register in
 the top, which loads a copy of the top's clk_core sum written at the core edge
 between two clk_half edges, for the reason given under Ingress. The sum takes
-two core cycles, first over the two banks of each row and then over the four
-rows, because the banks span the whole spine. The partition
+three core cycles, over the two banks of each row, then over each pair of
+neighbouring rows, and then over both pairs, because the banks span the whole
+spine. The partition
 registers it like the MAC pins, with a clk_core flop on ``half_edge`` and a
 copy on ``half_middle`` for the admission logic.
 

@@ -65,6 +65,7 @@ module top_free_list (
   logic [7:0]            push_head;
   logic [11:0]           free_total;
   logic [3:0][9:0]       row_free;
+  logic [1:0][10:0]      pair_free;
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
 
@@ -224,19 +225,24 @@ module top_free_list (
   assign push_head = previous_head[list_push_bank];
   assign list_push_word = {^{list_push_bank, push_head}, 13'd0, list_push_bank, push_head};
 
-  // Free count in two steps. Banks 2r and 2r+1 face each other across the
-  // spine in row r, so each row's sum is registered beside its banks and
-  // only four short sums travel along the spine. In one step (run t16) the
-  // eight-way sum from the north rows to the south end missed setup by 79 ps.
+  // Free count in three steps. Banks 2r and 2r+1 face each other across the
+  // spine in row r, so each row's sum is registered beside its banks, then
+  // each pair of neighbouring rows, and only two sums travel the spine. In
+  // one step (run t16) the eight-way sum missed setup by 79 ps at SS, and the
+  // four-way sum of the rows was 212 ps short after run t20's placement.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_free <= {4{10'd512}};
+      pair_free <= {2{11'd1024}};
       free_total <= 12'd2048;
     end else begin
       for (int r = 0; r < 4; r++) begin
         row_free[r] <= 10'(bank_free[2 * r]) + 10'(bank_free[2 * r + 1]);
       end
-      free_total <= 12'(row_free[0]) + 12'(row_free[1]) + 12'(row_free[2]) + 12'(row_free[3]);
+      for (int p = 0; p < 2; p++) begin
+        pair_free[p] <= 11'(row_free[2 * p]) + 11'(row_free[2 * p + 1]);
+      end
+      free_total <= 12'(pair_free[0]) + 12'(pair_free[1]);
     end
   end
 
