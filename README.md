@@ -18,9 +18,9 @@ the link controller green, the write crossbar yellow, the free lists cyan,
 the write allocator magenta, the read crossbar red, the ring head dark green
 and the register file purple. The four partitions are stacked on the west
 edge, then the west channel, the link-bank column and the two data-bank
-columns around the spine. The partition's picture of run p8 is
-runs/port_units_p8.png (ingress green, queues yellow, statistics cyan,
-retiming magenta, admission red, registers dark green, ring node purple).
+columns around the spine. The partition's picture of run t20 is
+runs/port_units_t20.png (ingress green, queues yellow, statistics cyan,
+retiming magenta, admission red, registers dark green, scheduler purple).
 
 ## Status
 
@@ -33,23 +33,24 @@ open items are listed under Closed and open and in signoff/pending.
 Figures below are from t14 unless another run is named; the records are
 runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 
-**At main's head the partition `itm_port` is SIGNOFF PASS (28 checks, run
-t19, the lock compared at 29d3004); the top `itm_top` is being laid out
-again and is not signed off.** After run t16, seven design faults found by
-tests at the pins were mended in the RTL of both levels (table below), the
-free count's sum was split over two core cycles for the setup miss t16 left,
-and the partition's scheduler was rewritten (560ec0b) so that each cycle
-works out the deficit round-robin turn twice from registered debts, once as
-they stand and once with the offered candidate granted, and the grant picks
-one. Run t19 (`make signoff` at 10 threads from an empty build folder,
-runs/flow_t19.rst) laid out the partition at d33cac1: setup +12.5 ps at SS,
-hold +17.8 ps at FF, 13.30 mW at TT, IR drop 0.29%, 59.0% of its core
-against 58%, 26 of 30 and 18 of 20 mutants (runs/signoff_port_t19.txt,
-figures recorded in runs/signoff.csv). The top, started again at 003f109
-after the credit return's pin was moved beside the port arbiter, was globally
-routed without overflow (setup -7.8 ps after repair, estimated), detailed
-routed with two M4 spacing violations for the ECO's routing rounds, and had
-finished the ECO's clock phase when this was written. Release 1.0 carries the seven
+**At main's head the partition `itm_port` is SIGNOFF PASS (27 checks, run
+t20, the lock compared at d3fbcef); the top `itm_top` is being laid out
+again and is not signed off.** After run t16, eight design faults found by
+tests at the pins were mended in the RTL of both levels (table below), and
+the partition's scheduler was rewritten (560ec0b) so that each cycle works
+out the deficit round-robin turn twice from registered debts, once as they
+stand and once with the offered candidate granted, and the grant picks one.
+Since cb8575a it reads a debt of up to 62 bytes, which a cell with an error
+can leave, and searches a second lap of the turn beside the first. Run t20
+(runs/flow_t20.rst) laid out that partition at 10 threads from an empty
+build folder: setup +17.7 ps at SS, hold +17.8 ps at FF, 13.55 mW at TT, IR
+drop 0.27%, 59.7% of its core against 58%, 27 of 30 and 18 of 20 mutants
+(runs/signoff_port_t20.txt, figures recorded in runs/signoff.csv). The top's
+first placement in t20 missed setup by 212 ps on the free count's sum of the
+four rows, which now takes three core cycles (dd7c2a6), and the top was
+started again from synthesis. Run t19's top, laid out around the partition
+before cb8575a, was stopped in its ECO's repair phase, whose routing rounds
+had stopped twice on DRT-1231 (runs/flow_t19.rst). Release 1.0 carries the
 faults.
 
 | Commit | Fault mended (level) | Test that fails before and passes after |
@@ -218,6 +219,7 @@ it. These have been made since:
 | 5139b15 | Partition scheduler: a queue takes its quantum when its turn starts or passes it, is offered while its deficit is above zero, and carries a debt of at most 31 bytes; quanta below a cell scaled alike | the `drr` run's line-rate and small-quanta checks (a candidate dropped at a turn, quanta below a cell ignored, a deficit that wrapped) |
 | dd620e8, d6c08f5 | RING_STATUS's discard toggle kept through a ring reset; every clk_half and clk_qtr register of both levels reads clk_core values from copies written between clk_half edges | the `ring` run and the `*_steady` assertions (RTL simulation and silicon took different values) |
 | f685aa9 | Free count summed over each row's two banks, then over the rows | run t16's sign-off: setup -79.0 ps at SS on the eight-way sum |
+| dd7c2a6 | Free count summed over each row's two banks, then over pairs of neighbouring rows, then over both pairs | run t20's top placement: setup -212.0 ps at SS on the four-way sum of the rows (estimated; -3.5 ps in t19's placement of the same RTL) |
 | bafde6b | Partition scheduler: each queue's deficit kept as a registered debt that the sampled grant picks, the quanta's scale worked out a cycle ahead | run t17's partition sign-off: setup -20.2 ps at SS on the deficit update, 33 cells deep; same outputs as 5139b15 on every cycle of 600 random runs of the module alone (a scratch harness, not committed), and about 200 ps shorter alone at SS |
 | decd7eb | Partition scheduler: a waiting second choice takes the quantum scaled now, a queue passed over at the decision edge needs two credits, an idle arrival takes its own quantum doubled to a cell, and the second choice is picked under the scale without a first choice that runs empty | the `drr` run's exact turn-order check (3af329b), which failed at egress cell 7 (a queue of quantum 67 sent 118 bytes in one turn) and passes after at seeds 1 to 6 |
 | 560ec0b | Partition scheduler rewritten: each cycle the turn is worked out twice from the registered debts and turn, as they stand and with the offered candidate granted, and the grant picks one; queues 0 to 5 offered one edge sooner | decd7eb's second choice was about 260 ps deeper at an 800 ps stress clock (+1.5 ps for `port_sched` alone at 1,111 ps) and the partition filled 64.0% of its core; alone at SS the rewrite takes 286 um2 against 571 and meets a 900 ps clock; both benches and the exact turn-order check pass, and run t19 signed it off |
@@ -247,8 +249,8 @@ current netlists. They hold the specification's die-area goals.
 
 Closed:
 
-- The partition at the head, run t19: SIGNOFF PASS with 28 checks at 29d3004, the lock compared (runs/signoff_port_t19.txt): setup +12.5 ps at SS, hold +17.8 ps at FF, 59.0% utilization against 58%, 26 of 30 and 18 of 20 mutants, its figures recorded. The rewritten scheduler (560ec0b) halved `port_sched` (286 um2 alone against 571 at decd7eb) and is checked alone by `make sim-sched` (612 seeded runs against the interface's turn rule, in CI), which failed on two broken copies.
-- Seven faults found at the pins after run t16, mended in the RTL with a check each that fails before and passes after (Status table): the port arbiter's pointer and shares, the partition scheduler's dropped candidate and small quanta, `RING_STATUS` after a ring reset, and the clk_half and clk_qtr registers that read clk_core values on their own edges, at both levels. `make bench` and `make bench-port` pass (12 runs each); the layout is open (below).
+- The partition at the head, run t20: SIGNOFF PASS with 27 checks at d3fbcef, the lock compared, with `--record` (runs/signoff_port_t20.txt): setup +17.7 ps at SS, hold +17.8 ps at FF, 59.7% utilization against 58%, 27 of 30 and 18 of 20 mutants, its figures recorded. The rewritten scheduler (560ec0b, with the second lap of cb8575a) takes 344 um2 alone against 571 at decd7eb and is checked alone by `make sim-sched` (918 seeded runs against the interface's turn rule, 306 of them with cells of 0 and 33 to 63 bytes, in CI), which failed on two broken copies and on the scheduler before cb8575a.
+- Eight faults found at the pins after run t16, mended in the RTL with a check each that fails before and passes after (Status table): the port arbiter's pointer and shares, the partition scheduler's dropped candidate, small quanta and debts past 31 bytes, `RING_STATUS` after a ring reset, and the clk_half and clk_qtr registers that read clk_core values on their own edges, at both levels. `make bench` and `make bench-port` pass (12 runs each, the lock compared, at dd7c2a6); the bench's reference model now checks the egress byte count of every cell, a bad count too (it failed on a copy that sends 32 for any count above 32). The top's layout is open (below).
 - The interface and specification state the outcomes at the pins that they left open (frame fields of a response, writes to read-only registers, status codes during a core reset and when an access meets it, two ring requests in a row, bad byte counts, `MAX_PKT_CELLS` of 0, when a cell is counted, grants across a parity failure, direct enqueue, credits at zero, `macN_ready` around a core reset), and three false statements were corrected, among them that a failed link word ends its queue (up to three more cells of the queue can follow it).
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-29 (the partition views' optimism) is fixed, and flat timing agrees with the views on the released top (t14); DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
 - Release 1.0 (a0cf4f2, run t14): SIGNOFF PASS at both levels from `make signoff`, the partition with 28 checks (setup +34.7 ps, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone) and the top with 30 (setup +2.0 ps, hold +9.9 ps), with the hand-off folder (runs/flow_t14.rst, runs/signoff_t14.txt).
@@ -268,8 +270,8 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The head's top: run t19 had finished the top ECO's clock phase and begun its repair phase at ddeeb37 when this was written (runs/flow_t19.rst), so `itm_top` is not signed off at the head. The partition at the head is signed off (run t19).
-- The partition's mutant check passes at its bar (26 of 30). Its four survivors change no pin in specified operation, by reading, not by proof: a low bit set beside the highest one of the scale's one-hot level, which the scale reads first (the sign-off's own proof stopped undecided after 8 cycles), the `half_bytes` sum read where it is always zero, queue 6's stale dequeue sum after a reset, and the ring node's wait state. The top's draw mutates one partition (`u_port3`) and catches 27 of 30 and 19 of 20, above the bars. Its control survivor holds `fits` at 1 in `u_port3`'s scheduler, and read from the mutated netlist it does so at the third step of the scan in the scenario where nothing is granted. The `drr` run's exact turn-order check follows all four ports, each with its own turn and deficits. It fails on copies of the RTL that hold `fits` at 1 in `u_port3` at every step of both scenarios, or of the granted scenario alone, but a copy that holds it at 1 at every step of the scenario without a grant passes all twelve runs. By reading, not by a run, that scenario moves the turn past a queue with a head entry only when the queue holding the turn loses its entry without a grant, which a parity failure does, and the next edge undoes the wrong choice unless the top grants that candidate at once.
+- The head's top: run t20 is laying it out again from synthesis at dd7c2a6 (runs/flow_t20.rst), so `itm_top` is not signed off at the head. A full top run from synthesis through the ECO and sign-off takes about 8 hours on this machine (t19: placement to detailed route 2 h 40 min, and an ECO of 3.5 to 4.5 hours), more than one working session; its stages resume from the last one finished. The partition at the head is signed off (run t20).
+- The partition's mutant check passes above its bars (27 of 30 and 18 of 20, run t20). Four of its survivors change no pin in specified operation, by reading, not by proof: the `half_bytes` sum read where it is always zero, the ring node's wait state, and of the control draw `half_edge` and `rst_half_n` stuck at 1, described below. The fifth, bit 1 of a write address of the statistics' `core_cells` inverted, has not been read or run against a check. Before cb8575a the top's draw mutated one partition (`u_port3`) and caught 27 of 30 and 19 of 20, above the bars. Its control survivor holds `fits` at 1 in `u_port3`'s scheduler, and read from the mutated netlist it does so at the third step of the scan in the scenario where nothing is granted. The `drr` run's exact turn-order check follows all four ports, each with its own turn and deficits. It fails on copies of the RTL that hold `fits` at 1 in `u_port3` at every step of both scenarios, or of the granted scenario alone, but a copy that holds it at 1 at every step of the scenario without a grant passes all twelve runs. By reading, not by a run, that scenario moves the turn past a queue with a head entry only when the queue holding the turn loses its entry without a grant, which a parity failure does, and the next edge undoes the wrong choice unless the top grants that candidate at once.
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
 - The port arbiter keeps a finish time per port rather than a round and a deficit, since with a port granted at most every other cycle, rounds of deficit round-robin did not give the stated shares (the interface, Dequeue loop). Near the every-other-cycle limit with cells of mixed lengths, a port's share was seen 0.0025 above the water-filled share, inside the bench's tolerance but not explained by it.
 - Found by reading, not run: the top's request synchronizer in `top_regs` is reset with the core, so after the shortest core reset a node-0 write from before it might be carried out while status 2 is reported, in a corner with metastability; a cell taken in the cycles before `macN_ready` falls at the start of a core reset is lost (the interface says so); the clk_half and clk_qtr reset registers of the partitions take the top's clk_core reset on their own edges when a reset starts (harmless, since the reset is held for 24 cycles); `sim-fourstate` leaves `RING_STATUS`'s discard toggle unknown in Icarus, so that count is not exercised there; a `half_middle` stuck-high mutant of the top would survive the mutant check, which runs without assertions.
