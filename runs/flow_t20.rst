@@ -81,3 +81,6 @@ Second start, at dd7c2a6:
    * - Synthesis
      - 162 s
      -
+   * - Placement
+     - 842 s
+     - setup +34.4 ps at SS, no failing endpoint (estimated); utilization 55.2% of the 60,642 um2 outside the partitions (``scripts/check_floorplan.py``; target 52%, listed in signoff/pending)

@@ -266,12 +266,12 @@ Closed:
 - The edge at which a core reset lowers `macN_ready` (the interface, Resets). Counted from the edge at which the top's synchronizer first reads `rst_core_n` low, the reset does not act on ready before edge 4 and lowers it at the first clk_half edge from edge 4 on (edge 4 or 5, and 5 or 6 in silicon as read from the RTL). Every bench run checks this at each core reset and port, together with the rule that ready otherwise falls only at the clk_half edge after one that took a cell or raised it. The partition's `clk_half` inverted lowers ready at edge 3 in one MAC phase and fails 6 of the 12 runs, so the partition's mutant check catches 26 of 30 (bar 26) and 18 of 20 at the head (runs/mutant_half_r2.rst). The four survivors change no pin in specified operation. The one in `rtl/port_sched.sv` adds a low bit beside the highest one in the scale's one-hot level, which the scale reads first. The `half_bytes` sum at `rtl/port_stats.sv:67`, queue 6's dequeue sum and the ring node's wait state are the older survivors described below.
 - The core reset's release on clk_half (the specification, Core reset, Release on clk_half): the flat timing check now times every path from the top's reset registers to a clk_half register, and on release t14's routed netlists hold is met against the release edge itself (+96.0 ps at FF into the four partitions' `rst_half_n`, +228.1 ps into the top's `free_cells`) and setup from the core edge before (+194.9 ps at SS), so silicon takes the release one clk_half cycle after RTL simulation does, as the specification states; seen to fail with 300 ps of added hold uncertainty (runs/rst_half_release_r1.rst). Found on the way: synthesis merges the four `port_reset_n` and the four `port_div_start` copies of `rtl/top_clk_rst.sv` into one register each, although its comment says `(* keep *)` prevents it; their timing is met, and the RTL is left as it is.
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan, partition scheduler.
-- CI (`bash .ci/run`) runs its 20 steps in two lanes side by side: the flow through the partition's placement with the checks on its results, and the checks on the sources, among them `signoff run --only lock,design,bench,mutants` at both levels. From a clean checkout of ef7fe58 with an empty environment and HOME it passed in 13 min 59 s on this machine's 15 cores, and in 13 min 39 s when held to 8 of them, against the 20 minutes that CI aims at (runs/ci_r1.rst). It assumes at least 8 cores. At 4c76162 (the head's RTL and checks) a clean clone with an empty environment and HOME passed all 20 steps in 1,341 s (22 min 21 s) while run t19's top used 10 cores of the machine, over the 20-minute aim on that loaded machine (3dfb162: 1,363 s).
+- CI (`bash .ci/run`) runs its 20 steps in two lanes side by side: the flow through the partition's placement with the checks on its results, and the checks on the sources, among them `signoff run --only lock,design,bench,mutants` at both levels. From a clean checkout of ef7fe58 with an empty environment and HOME it passed in 13 min 59 s on this machine's 15 cores, and in 13 min 39 s when held to 8 of them, against the 20 minutes that CI aims at (runs/ci_r1.rst). It assumes at least 8 cores. At 4c76162 (the head's RTL and checks) a clean clone with an empty environment and HOME passed all 20 steps in 1,341 s (22 min 21 s) while run t19's top used 10 cores of the machine, over the 20-minute aim on that loaded machine (3dfb162: 1,363 s). At dd7c2a6 a clean clone with an empty environment and HOME passed all 20 steps in 1,233 s (20 min 33 s) while run t20's top was placed beside it.
 
 Open, each in signoff/pending with its figure:
 
 - The head's top: run t20 is laying it out again from synthesis at dd7c2a6 (runs/flow_t20.rst), so `itm_top` is not signed off at the head. A full top run from synthesis through the ECO and sign-off takes about 8 hours on this machine (t19: placement to detailed route 2 h 40 min, and an ECO of 3.5 to 4.5 hours), more than one working session; its stages resume from the last one finished. The partition at the head is signed off (run t20).
-- The partition's mutant check passes above its bars (27 of 30 and 18 of 20, run t20). Four of its survivors change no pin in specified operation, by reading, not by proof: the `half_bytes` sum read where it is always zero, the ring node's wait state, and of the control draw `half_edge` and `rst_half_n` stuck at 1, described below. The fifth, bit 1 of a write address of the statistics' `core_cells` inverted, has not been read or run against a check. Before cb8575a the top's draw mutated one partition (`u_port3`) and caught 27 of 30 and 19 of 20, above the bars. Its control survivor holds `fits` at 1 in `u_port3`'s scheduler, and read from the mutated netlist it does so at the third step of the scan in the scenario where nothing is granted. The `drr` run's exact turn-order check follows all four ports, each with its own turn and deficits. It fails on copies of the RTL that hold `fits` at 1 in `u_port3` at every step of both scenarios, or of the granted scenario alone, but a copy that holds it at 1 at every step of the scenario without a grant passes all twelve runs. By reading, not by a run, that scenario moves the turn past a queue with a head entry only when the queue holding the turn loses its entry without a grant, which a parity failure does, and the next edge undoes the wrong choice unless the top grants that candidate at once.
+- The partition's mutant check passes above its bars (27 of 30 and 18 of 20, run t20). Four of its survivors change no pin in specified operation, by reading, not by proof: the `half_bytes` sum read where it is always zero, the ring node's wait state, and of the control draw `half_edge` and `rst_half_n` stuck at 1, described below. The fifth inverts bit 1 of a constant write address of the statistics' dequeue sums (`core_cells`), the kind of the misdirected reset write described below; which of the three writes it hits has not been read. The top's draw at dd7c2a6 catches 27 of 30 and 20 of 20 (CI), its three survivors the ring node's timer bit, the retime launch toggle and the divider's clock-mux input described below. Before cb8575a it caught 27 of 30 and 19 of 20. Its control survivor then holds `fits` at 1 in `u_port3`'s scheduler, and read from the mutated netlist it does so at the third step of the scan in the scenario where nothing is granted. The `drr` run's exact turn-order check follows all four ports, each with its own turn and deficits. It fails on copies of the RTL that hold `fits` at 1 in `u_port3` at every step of both scenarios, or of the granted scenario alone, but a copy that holds it at 1 at every step of the scenario without a grant passes all twelve runs. By reading, not by a run, that scenario moves the turn past a queue with a head entry only when the queue holding the turn loses its entry without a grant, which a parity failure does, and the next edge undoes the wrong choice unless the top grants that candidate at once.
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
 - The port arbiter keeps a finish time per port rather than a round and a deficit, since with a port granted at most every other cycle, rounds of deficit round-robin did not give the stated shares (the interface, Dequeue loop). Near the every-other-cycle limit with cells of mixed lengths, a port's share was seen 0.0025 above the water-filled share, inside the bench's tolerance but not explained by it.
 - Found by reading, not run: the top's request synchronizer in `top_regs` is reset with the core, so after the shortest core reset a node-0 write from before it might be carried out while status 2 is reported, in a corner with metastability; a cell taken in the cycles before `macN_ready` falls at the start of a core reset is lost (the interface says so); the clk_half and clk_qtr reset registers of the partitions take the top's clk_core reset on their own edges when a reset starts (harmless, since the reset is held for 24 cycles); `sim-fourstate` leaves `RING_STATUS`'s discard toggle unknown in Icarus, so that count is not exercised there; a `half_middle` stuck-high mutant of the top would survive the mutant check, which runs without assertions.
