@@ -101,5 +101,21 @@ feeds of their own (pin arrivals 318.8 to 394.0 ps, spread 75.1 ps, before
 the edit). The clock phase's first routing round stopped with DRT-1231 on
 one net, whose wires were taken off; the second routed in 2,250 s with 2
 violations left for the later phases' rounds, and the phase's stamp was
-written (``stamps/eco_clock.done``). The repair phase had begun when this
-record was written. Nothing of the top has been signed off in t19.
+written (``stamps/eco_clock.done``).
+
+The repair phase resumed from that stamp in a later session. Its sessions
+read (estimated, with the placement estimate for new cells): slow func setup
+-95.9 to -3.6 ps after sizing and buffering; fast func hold -33.8 to +10.0 ps
+with 3,144 hold cells; shift hold at both corners repaired with 30 ps more
+margin at ``scan_in``; slow setup -255.7 ps after the hold cells, repaired to
+-5.3 ps (21 new cells). Its first two routing rounds stopped on DRT-1231
+(``u_wr_xbar.lane_late[397]``'s pin, then ``net26447``), about 15 minutes in
+each, and the third was at 20% when the run was stopped: the partition it was
+laid out around had been superseded by cb8575a, and run t20 lays out both
+levels again. Nothing of the top has been signed off in t19. The top's
+stages on the same top RTL placed at dd7c2a6 in run t20 are in
+runs/flow_t20.rst.
+
+On the first round's input database, OpenROAD's ``pin_access`` alone (8 min
+at 4 threads) passed without DRT-1231, so the stop cannot be found ahead of
+a routing round that way (a scratch script, not committed).
