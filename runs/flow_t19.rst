@@ -112,9 +112,8 @@ margin at ``scan_in``; slow setup -255.7 ps after the hold cells, repaired to
 (``u_wr_xbar.lane_late[397]``'s pin, then ``net26447``), about 15 minutes in
 each, and the third was at 20% when the run was stopped: the partition it was
 laid out around had been superseded by cb8575a, and run t20 lays out both
-levels again. Nothing of the top has been signed off in t19. The top's
-stages on the same top RTL placed at dd7c2a6 in run t20 are in
-runs/flow_t20.rst.
+levels again. Nothing of the top has been signed off in t19. Run t20 lays
+out the top again (runs/flow_t20.rst).
 
 On the first round's input database, OpenROAD's ``pin_access`` alone (8 min
 at 4 threads) passed without DRT-1231, so the stop cannot be found ahead of
