@@ -84,3 +84,6 @@ Second start, at dd7c2a6:
    * - Placement
      - 842 s
      - setup +34.4 ps at SS, no failing endpoint (estimated); utilization 55.2% of the 60,642 um2 outside the partitions (``scripts/check_floorplan.py``; target 52%, listed in signoff/pending)
+   * - Tree
+     - 743 s
+     - setup -3.6 ps after repair on one endpoint (``u_port3/grant_valid``), estimated; t19: -35.4 ps
