@@ -87,3 +87,6 @@ Second start, at dd7c2a6:
    * - Tree
      - 743 s
      - setup -3.6 ps after repair on one endpoint (``u_port3/grant_valid``), estimated; t19: -35.4 ps
+   * - Global route with its repair
+     - 31 min 18 s
+     - no overflow (1,352,682 um); setup +0.3 ps after repair (``u_link_ctrl.lr_word``), estimated; hold -170.5 ps at ``mac0_ready`` after 745 hold buffers (RSZ-0064; with both corners loaded the stage's hold is read against the slow corner's latency up to the dividers, and the ECO repairs hold one corner a session)
