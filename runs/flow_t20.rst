@@ -90,3 +90,11 @@ Second start, at dd7c2a6:
    * - Global route with its repair
      - 31 min 18 s
      - no overflow (1,352,682 um); setup +0.3 ps after repair (``u_link_ctrl.lr_word``), estimated; hold -170.5 ps at ``mac0_ready`` after 745 hold buffers (RSZ-0064; with both corners loaded the stage's hold is read against the slow corner's latency up to the dividers, and the ECO repairs hold one corner a session)
+   * - Detailed route, fill, final report and GDS
+     - route stage 7,083 s in all
+     - 0 violations
+
+The ECO (``make top-eco``, 10 threads) followed at once and had finished its
+clock and repair phases (``stamps/eco_clock.done``, ``eco_repair.done``) and
+begun its final phase when this record was written; its figures are read
+when it ends. Nothing of the top has been signed off in t20.

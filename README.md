@@ -270,7 +270,7 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The head's top: run t20 is laying it out again from synthesis at dd7c2a6 (runs/flow_t20.rst), so `itm_top` is not signed off at the head. A full top run from synthesis through the ECO and sign-off takes about 8 hours on this machine (t19: placement to detailed route 2 h 40 min, and an ECO of 3.5 to 4.5 hours), more than one working session; its stages resume from the last one finished. The partition at the head is signed off (run t20).
+- The head's top: run t20 laid it out again from synthesis at dd7c2a6 through detailed route with no violations, and its ECO had finished the clock and repair phases when this was written (runs/flow_t20.rst), so `itm_top` is not signed off at the head. A full top run from synthesis through the ECO and sign-off takes about 8 hours on this machine (t19: placement to detailed route 2 h 40 min, and an ECO of 3.5 to 4.5 hours), more than one working session; its stages resume from the last one finished. The partition at the head is signed off (run t20).
 - The partition's mutant check passes above its bars (27 of 30 and 18 of 20, run t20). Four of its survivors change no pin in specified operation, by reading, not by proof: the `half_bytes` sum read where it is always zero, the ring node's wait state, and of the control draw `half_edge` and `rst_half_n` stuck at 1, described below. The fifth inverts bit 1 of a constant write address of the statistics' dequeue sums (`core_cells`), the kind of the misdirected reset write described below; which of the three writes it hits has not been read. The top's draw at dd7c2a6 catches 27 of 30 and 20 of 20 (CI), its three survivors the ring node's timer bit, the retime launch toggle and the divider's clock-mux input described below. Before cb8575a it caught 27 of 30 and 19 of 20. Its control survivor then holds `fits` at 1 in `u_port3`'s scheduler, and read from the mutated netlist it does so at the third step of the scan in the scenario where nothing is granted. The `drr` run's exact turn-order check follows all four ports, each with its own turn and deficits. It fails on copies of the RTL that hold `fits` at 1 in `u_port3` at every step of both scenarios, or of the granted scenario alone, but a copy that holds it at 1 at every step of the scenario without a grant passes all twelve runs. By reading, not by a run, that scenario moves the turn past a queue with a head entry only when the queue holding the turn loses its entry without a grant, which a parity failure does, and the next edge undoes the wrong choice unless the top grants that candidate at once.
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
 - The port arbiter keeps a finish time per port rather than a round and a deficit, since with a port granted at most every other cycle, rounds of deficit round-robin did not give the stated shares (the interface, Dequeue loop). Near the every-other-cycle limit with cells of mixed lengths, a port's share was seen 0.0025 above the water-filled share, inside the bench's tolerance but not explained by it.
