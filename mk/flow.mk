@@ -318,12 +318,20 @@ ECO_OUT_final := $(TOP_RESULTS)/5_eco_final_routed.odb
 ECO_OUT_close := $(TOP_RESULTS)/5_route.odb
 ECO_STEPS_clock := $(ECO_CLOCK_STEPS)
 ECO_STEPS_repair := $(ECO_STEPS)
-ECO_STEPS_final := $(ECO_STEPS)
-ECO_STEPS_close := $(ECO_STEPS)
+ECO_STEPS_final := repeaters $(ECO_STEPS)
+ECO_STEPS_close := repeaters $(ECO_STEPS)
+# The final and close phases start with a session of eco_repeaters.tcl, which
+# spaces the repeaters of a path that misses setup at a partition's input pin
+# along the shortest way to it (run t20: u_port3/grant_valid at -44.0 ps after
+# the repair phase, 356 um from its register through repeaters placed along
+# 470 um). Its script and settings count in those phases' hashes only.
+ECO_EXTRA_final := flow/itm_top/eco_repeaters.tcl
+ECO_EXTRA_close := flow/itm_top/eco_repeaters.tcl
+REPEATER_SETTINGS := RUN_SCRIPT=$(abspath flow/itm_top/eco_repeaters.tcl) ITM_REPEATER_MASTERS=itm_port
 
 define eco_phase_rules
 $(TOP_WORK)/stamps/eco_$(1).hash: FORCE $(TOP_WORK)/stamps/$(ECO_AFTER_$(1)).done
-	$$(call content_hash,$(TOP_WORK)/stamps/$(ECO_AFTER_$(1)).hash $(TOP_ECO_SCRIPTS) flow/itm_top/backend.mk,$(ECO_RUN) $(1): $(ECO_STEPS_$(1)))
+	$$(call content_hash,$(TOP_WORK)/stamps/$(ECO_AFTER_$(1)).hash $(TOP_ECO_SCRIPTS) $(ECO_EXTRA_$(1)) flow/itm_top/backend.mk,$(ECO_RUN) $(1): $(ECO_STEPS_$(1))$(if $(ECO_EXTRA_$(1)), $(REPEATER_SETTINGS)))
 
 $(TOP_WORK)/stamps/eco_$(1).done: $(TOP_WORK)/stamps/eco_$(1).hash
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
@@ -334,7 +342,8 @@ $(TOP_WORK)/stamps/eco_$(1).done: $(TOP_WORK)/stamps/eco_$(1).hash
 	for step in $(ECO_STEPS_$(1)); do \
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$$$${step}_extract ITM_ECO_STEP=extract \
 			ITM_ODB=$$$$last ITM_SPEF=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.spef || exit 1; \
-		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$$$$step ITM_ECO_STEP=$$$$step \
+		extra=; test $$$$step = repeaters && extra="$(REPEATER_SETTINGS)"; \
+		$(ECO_RUN) $$$$extra RUN_LOG_NAME_STEM=5_4_eco_$(1)_$$$$step ITM_ECO_STEP=$$$$step \
 			ITM_SPEF=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.spef \
 			ITM_ODB=$$$$last ITM_OUT=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.odb || exit 1; \
 		last=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.odb; \
