@@ -271,7 +271,7 @@ Closed:
 Open, each in signoff/pending with its figure:
 
 - The head's top: run t20 laid it out again from synthesis at dd7c2a6 through detailed route with no violations, and its ECO had finished the clock and repair phases when this was written (runs/flow_t20.rst), so `itm_top` is not signed off at the head. A full top run from synthesis through the ECO and sign-off takes about 8 hours on this machine (t19: placement to detailed route 2 h 40 min, and an ECO of 3.5 to 4.5 hours), more than one working session; its stages resume from the last one finished. The partition at the head is signed off (run t20).
-- The partition's mutant check passes above its bars (27 of 30 and 18 of 20, run t20). Four of its survivors change no pin in specified operation, by reading, not by proof: the `half_bytes` sum read where it is always zero, the ring node's wait state, and of the control draw `half_edge` and `rst_half_n` stuck at 1, described below. The fifth inverts bit 1 of a constant write address of the statistics' dequeue sums (`core_cells`), the kind of the misdirected reset write described below; which of the three writes it hits has not been read. The top's draw at dd7c2a6 catches 27 of 30 and 20 of 20 (CI), its three survivors the ring node's timer bit, the retime launch toggle and the divider's clock-mux input described below. Before cb8575a it caught 27 of 30 and 19 of 20. Its control survivor then holds `fits` at 1 in `u_port3`'s scheduler, and read from the mutated netlist it does so at the third step of the scan in the scenario where nothing is granted. The `drr` run's exact turn-order check follows all four ports, each with its own turn and deficits. It fails on copies of the RTL that hold `fits` at 1 in `u_port3` at every step of both scenarios, or of the granted scenario alone, but a copy that holds it at 1 at every step of the scenario without a grant passes all twelve runs. By reading, not by a run, that scenario moves the turn past a queue with a head entry only when the queue holding the turn loses its entry without a grant, which a parity failure does, and the next edge undoes the wrong choice unless the top grants that candidate at once.
+- The partition's mutant check passes above its bars (27 of 30 and 18 of 20, run t20). Four of its survivors change no pin in specified operation, by reading, not by proof: the `half_bytes` sum read where it is always zero, the ring node's wait state, and of the control draw `half_edge` and `rst_half_n` stuck at 1, described below. The fifth inverts bit 1 of a constant write address of the statistics' dequeue cell sums (`core_cells`): read from the mutated netlist of run t20's sign-off, it sends queue 6's reset write to queue 4's entry, so queue 6's dequeue cell sum keeps its value through a core reset, the kind of the misdirected reset write described below (the stale sum reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells; by a count of cycles, not a proof). The top's draw at dd7c2a6 catches 27 of 30 and 20 of 20 (CI), its three survivors the ring node's timer bit, the retime launch toggle and the divider's clock-mux input described below. Before cb8575a it caught 27 of 30 and 19 of 20. Its control survivor then holds `fits` at 1 in `u_port3`'s scheduler, and read from the mutated netlist it does so at the third step of the scan in the scenario where nothing is granted. The `drr` run's exact turn-order check follows all four ports, each with its own turn and deficits. It fails on copies of the RTL that hold `fits` at 1 in `u_port3` at every step of both scenarios, or of the granted scenario alone, but a copy that holds it at 1 at every step of the scenario without a grant passes all twelve runs. By reading, not by a run, that scenario moves the turn past a queue with a head entry only when the queue holding the turn loses its entry without a grant, which a parity failure does, and the next edge undoes the wrong choice unless the top grants that candidate at once.
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
 - The port arbiter keeps a finish time per port rather than a round and a deficit, since with a port granted at most every other cycle, rounds of deficit round-robin did not give the stated shares (the interface, Dequeue loop). Near the every-other-cycle limit with cells of mixed lengths, a port's share was seen 0.0025 above the water-filled share, inside the bench's tolerance but not explained by it.
 - Found by reading, not run: the top's request synchronizer in `top_regs` is reset with the core, so after the shortest core reset a node-0 write from before it might be carried out while status 2 is reported, in a corner with metastability; a cell taken in the cycles before `macN_ready` falls at the start of a core reset is lost (the interface says so); the clk_half and clk_qtr reset registers of the partitions take the top's clk_core reset on their own edges when a reset starts (harmless, since the reset is held for 24 cycles); `sim-fourstate` leaves `RING_STATUS`'s discard toggle unknown in Icarus, so that count is not exercised there; a `half_middle` stuck-high mutant of the top would survive the mutant check, which runs without assertions.
@@ -282,7 +282,7 @@ Open, each in signoff/pending with its figure:
 - The router leaves M4 spacing violations where nets pass the top edges of data banks 2 to 4 (y = 200.54 um) in the head's route and in t15c; the ECO's later routes cleared them in both runs.
 - DRT-1231 (a scan-enable pin without access point) stops one routing round of the ECO in most phases, at a different pin each time; the round is repeated with those nets' wires taken off.
 - The top's utilization is 54.7% (t14; 55.1% at the head, t16) against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
-- Workload seeds: 597 of seeds 1 to 600 pass after DR-24's fix; seed 488 gives 1,999 cells per kcycle, and seeds 165 and 176 lose cells to the link-write hold.
+- Workload seeds: at the head's RTL 599 of Verilator seeds 1 to 600 pass the workload run; seed 33 lowers `macN_ready` in 2 port-cycles of the steady-state window (1,999 cells per kcycle), cause not traced (runs/workload_seeds_r1.rst). Before the RTL changes after run t16, 597 passed (seeds 488, 165 and 176 failed).
 - Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst).
 - The allocator's bank-count mutant of t11 (bit 0 of bank 6's count inverted, `rtl/top_wr_alloc.sv:251`) is caught by a bench scoreboard since d6cdded: the bench counts the cells in use in each data bank from the data SRAM models' writes and reads, clears the counts on a core reset, and holds every bank choice to the preference rule of the specification (Write lanes and allocation) while the bank still has fresh cells. The mutant fails 9 of the 12 runs from the mutant check's start and the `banks` run from all 60 starts tried; the mutant check gave 27 of 30 and 20 of 20 (runs/mutant_alloc_r3.rst). What stays weak: the scoreboard judges only clear cases (a count off by one or two cells is not caught), and the count register itself is read by no bench check, since the bench may not reach inside the design; it is held by `make formal` (runs/formal_wr_alloc_r1.rst).
 - Three further mutants survive the top's bench (27 of 30 and 19 of 20 caught at the head, 27 of 30 and 20 of 20 with the seeded workloads of 06f6148, 26 of 30 in t11, 27 of 30 in t8). No check at the pins that would catch them has been found; for the timer bit the argument below rests on a count of cycles, not a proof. A bench check (operations 0 and 3 answered with status 3 during a core reset, as the interface states) catches none of them. The retime launch toggle inverted (`u_port2`) changes no pin: the toggle is read only at the `half_middle` edges, where the inverted flop gives the same value as long as the partition's reset ends an even number of core edges after `div_start`, and the top's reset sequence always ends it at edge 25 after the start at edge 11 (14 edges). The ring-node timer bit stuck at 1 shortens only the node's own time-out, from 24 to about 8 `clk_ring` cycles after the request. The acknowledge always comes within about 5, so only the status-2 answer to an access that met a core reset leaves earlier, with the same status and well inside the interface's 64 cycles. The clock-mux input inverted in the top's divider acts only with `test_mode` high, and the RTL has no scan chains to shift.
