@@ -303,23 +303,27 @@ ECO_STEPS := slow_func fast_func fast_shift slow_shift slow_hold slow_setup
 # Each phase is a stage of its own, so that a run stopped in a later phase
 # resumes from the last finished one. A phase's hash takes in the hash of the
 # phase before it.
-ECO_PHASES := clock repair final close
+ECO_PHASES := clock repair final close patch
 ECO_AFTER_clock := route
 ECO_AFTER_repair := eco_clock
 ECO_AFTER_final := eco_repair
 ECO_AFTER_close := eco_final
+ECO_AFTER_patch := eco_close
 ECO_IN_clock := $(TOP_RESULTS)/5_route_pre_eco.odb
 ECO_IN_repair := $(TOP_RESULTS)/5_eco_clock_routed.odb
 ECO_IN_final := $(TOP_RESULTS)/5_eco_repair_routed.odb
 ECO_IN_close := $(TOP_RESULTS)/5_eco_final_routed.odb
+ECO_IN_patch := $(TOP_RESULTS)/5_eco_close_routed.odb
 ECO_OUT_clock := $(TOP_RESULTS)/5_eco_clock_routed.odb
 ECO_OUT_repair := $(TOP_RESULTS)/5_eco_repair_routed.odb
 ECO_OUT_final := $(TOP_RESULTS)/5_eco_final_routed.odb
-ECO_OUT_close := $(TOP_RESULTS)/5_route.odb
+ECO_OUT_close := $(TOP_RESULTS)/5_eco_close_routed.odb
+ECO_OUT_patch := $(TOP_RESULTS)/5_route.odb
 ECO_STEPS_clock := $(ECO_CLOCK_STEPS)
 ECO_STEPS_repair := $(ECO_STEPS)
 ECO_STEPS_final := repeaters $(ECO_STEPS)
 ECO_STEPS_close := repeaters $(ECO_STEPS)
+ECO_STEPS_patch := wires
 # The final and close phases start with a session of eco_repeaters.tcl, which
 # spaces the repeaters of a path that misses setup at a partition's input pin
 # along the shortest way to it (run t20: u_port3/grant_valid at -44.0 ps after
@@ -328,10 +332,20 @@ ECO_STEPS_close := repeaters $(ECO_STEPS)
 ECO_EXTRA_final := flow/itm_top/eco_repeaters.tcl
 ECO_EXTRA_close := flow/itm_top/eco_repeaters.tcl
 REPEATER_SETTINGS := RUN_SCRIPT=$(abspath flow/itm_top/eco_repeaters.tcl) ITM_REPEATER_MASTERS=itm_port
+# The patch phase after the close phase buffers long wires that gates drive
+# on paths that still miss setup (eco_wires.tcl; run t20's close phase left
+# -50.4 ps at SS on u_link_ctrl.lr_word, two gates each driving about 27 fF
+# of wire with 50 ps of wire delay), and routes them.
+ECO_EXTRA_patch := flow/itm_top/eco_wires.tcl
+WIRE_SETTINGS := RUN_SCRIPT=$(abspath flow/itm_top/eco_wires.tcl) ITM_WIRE_PATHS=200 ITM_WIRE_SLEW_PS=150 \
+	ITM_WIRE_DELAY_PS=20 ITM_WIRE_BUFFER=BUFx12f_ASAP7_75t_SL
+ECO_EXTRA_SETTINGS_final := $(REPEATER_SETTINGS)
+ECO_EXTRA_SETTINGS_close := $(REPEATER_SETTINGS)
+ECO_EXTRA_SETTINGS_patch := $(WIRE_SETTINGS)
 
 define eco_phase_rules
 $(TOP_WORK)/stamps/eco_$(1).hash: FORCE $(TOP_WORK)/stamps/$(ECO_AFTER_$(1)).done
-	$$(call content_hash,$(TOP_WORK)/stamps/$(ECO_AFTER_$(1)).hash $(TOP_ECO_SCRIPTS) $(ECO_EXTRA_$(1)) flow/itm_top/backend.mk,$(ECO_RUN) $(1): $(ECO_STEPS_$(1))$(if $(ECO_EXTRA_$(1)), $(REPEATER_SETTINGS)))
+	$$(call content_hash,$(TOP_WORK)/stamps/$(ECO_AFTER_$(1)).hash $(TOP_ECO_SCRIPTS) $(ECO_EXTRA_$(1)) flow/itm_top/backend.mk,$(ECO_RUN) $(1): $(ECO_STEPS_$(1))$(if $(ECO_EXTRA_$(1)), $(ECO_EXTRA_SETTINGS_$(1))))
 
 $(TOP_WORK)/stamps/eco_$(1).done: $(TOP_WORK)/stamps/eco_$(1).hash
 	test -f $(TOP_RESULTS)/5_route_pre_eco.odb || cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_pre_eco.odb
@@ -343,6 +357,7 @@ $(TOP_WORK)/stamps/eco_$(1).done: $(TOP_WORK)/stamps/eco_$(1).hash
 		$(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_$(1)_$$$${step}_extract ITM_ECO_STEP=extract \
 			ITM_ODB=$$$$last ITM_SPEF=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.spef || exit 1; \
 		extra=; test $$$$step = repeaters && extra="$(REPEATER_SETTINGS)"; \
+		test $$$$step = wires && extra="$(WIRE_SETTINGS)"; \
 		$(ECO_RUN) $$$$extra RUN_LOG_NAME_STEM=5_4_eco_$(1)_$$$$step ITM_ECO_STEP=$$$$step \
 			ITM_SPEF=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.spef \
 			ITM_ODB=$$$$last ITM_OUT=$(TOP_RESULTS)/5_eco_$(1)_$$$$step.odb || exit 1; \
@@ -361,7 +376,7 @@ endef
 
 $(foreach phase,$(ECO_PHASES),$(eval $(call eco_phase_rules,$(phase))))
 
-$(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco_close.done
+$(TOP_WORK)/stamps/eco.done: $(TOP_WORK)/stamps/eco_patch.done
 	grep -h '^eco:' $(TOP_LOGS)/5_4_eco_*.log > $(TOP_REPORTS)/eco_summary.txt
 	$(ORFS_TOP) do-finish
 	$(ORFS_TOP) do-gds
