@@ -94,7 +94,51 @@ Second start, at dd7c2a6:
      - route stage 7,083 s in all
      - 0 violations
 
-The ECO (``make top-eco``, 10 threads) followed at once and had finished its
-clock and repair phases (``stamps/eco_clock.done``, ``eco_repair.done``) and
-begun its final phase when this record was written; its figures are read
-when it ends. Nothing of the top has been signed off in t20.
+The ECO (``make top-eco``, 10 threads)
+--------------------------------------
+
+Figures are the sessions' own (``eco:`` lines of the ECO's logs): each
+repair session times the routed nets from a SPEF extracted with the kit's
+rules and the nets it changed on placement estimates, so its last figure is
+an estimate; the routes after it are read by the next phase's first session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Sessions (worst setup at SS, worst hold, before and after)
+     - Route
+   * - Clock
+     - setup -72.8 to -73.1 ps, hold -28.3 to +4.1 ps; 40 new cells, 4 partition clock pins buffered, 9 delay buffers added and 8 taken off at the taps
+     - 73 clock nets, 2,137 s, 0 violations
+   * - Repair
+     - slow_func -75.6 to -69.1 ps (slew and capacitance repair in three rounds, then repair_timing); fast_func hold -35.5 to +10.0 ps (2,775 cells); fast_shift hold -48.4 to +10.0 ps (973 cells); slow_hold and slow_setup -307.4 to -71.4 ps
+     - rounds 1 and 2 stopped on DRT-1231 (``_05819_``, ``_16035_``), round 3 1,937 s, 0 violations
+   * - Final, first try (stopped by hand)
+     - slow_func -59.1 to -44.0 ps at ``u_port3/grant_valid``, where repair_timing stopped on the grant register's output with RSZ-0075 and left -44.0 ps; slow_setup -53.2 to -52.2 ps, same endpoint
+     - stopped in its first round to add the repeaters session (5f5b4f3)
+   * - Final
+     - repeaters: ``u_port3/grant_valid`` (-44.0 ps) and ``u_port1/grant_valid`` (-13.1 ps), 8 repeaters spaced along the shortest way from their sources (356.9 um, where the flow had placed the chain along 474.4 um, and 196.4 um); slow_func -57.7 to +0.3 ps; fast_func hold -9.4 to +10.1 ps (42 cells); slow_setup -50.7 to +0.4 ps
+     - 249 nets, 1,831 s, 0 violations
+   * - Close
+     - repeaters: no partition input pin misses setup; slow_func -53.2 to +0.3 ps (``u_link_ctrl.lr_word``, repair_timing stopped on ``_77290_/Y`` and a link queue's ``read_index[2]`` with RSZ-0075); fast_func hold +3.8 to +10.1 ps; slow_setup -29.2 to +0.3 ps
+     - 154 nets, 1,832 s, 0 violations
+
+The ECO took 5,900 s from the final phase's second start to the GDS.
+
+Sign-off of the close phase's layout (``signoff run signoff/itm_top.toml
+--record`` in a clean clone of 0017612 whose build folder is t20's, the lock
+compared; runs/signoff_top_t20.txt): setup -50.4 ps at SS on 13 endpoints
+(-0.40 ns in all), ``u_link_ctrl.g_bank[0].u_queue.read_index[2]`` to
+``u_link_ctrl.lr_word[71]``. On that path two gates in a row, OA21x2
+``_76678_`` and OA211x2 ``_76696_``, each drive about 27 fF of wire from the
+south strip towards the west channel, which reaches their loads with 234 and
+210 ps of slew and 50 ps of wire delay each; a hold buffer (HB4xp67, 76 ps)
+sits on the register's output ahead of the branch. Every other check that had
+run by then passed, electrical among them (its pending row was removed).
+
+The patch phase (15f7275) follows the close phase: a session buffers, half
+way along its wire, each gate on a failing path whose net reaches a load of
+the path with more than 150 ps of slew and 20 ps of wire delay. On the close
+phase's layout it put eight BUFx12f and read +0.8 ps at worst with the new
+nets estimated (a trial run outside the flow).
