@@ -495,15 +495,15 @@ and from the routed and extracted layout from p4 on.
      - flow_t19.rst, signoff_port_t19.txt, port_units_t19.png (partition utilization 59.0%)
    * - t20
      - both
-     - make port-views and the top's stages (RUN_NAME=t20, 10 threads) from an empty build folder, the partition at cb8575a (the scheduler's second lap); the top's first placement at cb8575a missed the free count's sum, and the top started again from synthesis at dd7c2a6; partition SIGNOFF PASS at d3fbcef
-     - partition +17.7 (sign-off); top -212.0 at the first placement (estimated)
-     - 0 (partition)
-     - partition +17.8 at FF
-     - partition 0
-     - partition 0, sign-off DRC passes
-     - 38,108 (partition)
-     - 6,550.6 (partition cells)
-     - flow_t20.rst, signoff_port_t20.txt, port_units_t20.png (partition utilization 59.7%)
+     - make port-views and the top's stages (RUN_NAME=t20, 10 threads) from an empty build folder, the partition at cb8575a (the scheduler's second lap); the top's first placement at cb8575a missed the free count's sum, and the top started again from synthesis at dd7c2a6; its ECO with the repeaters session (5f5b4f3) and the patch phase (15f7275); SIGNOFF PASS at both levels (partition 28 checks at 15f7275, top 29 at f07523d)
+     - partition +17.7, top +0.9 (sign-off; the top's on an SRAM path, estimate); top -212.0 at the first placement (estimated)
+     - 0 (both)
+     - partition +17.8 at FF, top +7.1
+     - 0 (both)
+     - 0 (both), sign-off DRC passes
+     - 38,108 (partition), 55,012 (top)
+     - 6,550.6 (partition cells), 9,132.4 (top cells)
+     - flow_t20.rst, signoff_port_t20.txt, signoff_port_t20_final.txt, signoff_top_t20.txt, signoff_top_t20_final.txt, checks_t20.txt, port_units_t20.png, top_units_t20.png (partition utilization 59.7%, top 55.2%)
    * - bench r1
      - top bench
      - 11 runs

@@ -140,5 +140,28 @@ run by then passed, electrical among them (its pending row was removed).
 The patch phase (15f7275) follows the close phase: a session buffers, half
 way along its wire, each gate on a failing path whose net reaches a load of
 the path with more than 150 ps of slew and 20 ps of wire delay. On the close
-phase's layout it put eight BUFx12f and read +0.8 ps at worst with the new
-nets estimated (a trial run outside the flow).
+phase's layout it put eight BUFx12f (``eco_wire_buffer_0`` to ``_7``) and read
++0.8 ps at worst with the new nets estimated (a trial outside the flow), and
+in the flow (``make top-eco``, the close phase's output kept as
+``5_eco_close_routed.odb``) it did the same: 16 nets routed in 2,138 s with
+0 violations, the ECO to GDS in 2,635 s.
+
+Sign-off after the patch phase (``signoff run signoff/itm_top.toml --record``
+in a clean clone of f07523d, build folder t20's, the lock compared;
+runs/signoff_top_t20_final.txt): SIGNOFF PASS with 29 checks. Setup +0.9 ps
+at SS on ``u_link_ctrl.g_bank[5].u_link_bank.u_ram/addr_in[2]`` from a link
+queue's occupancy register, a path into an SRAM whose view is typical only
+(an estimate), the next +1.8 ps (the same bank's address) and +1.9 ps
+(``u_link_ctrl.lr_word[17]``); hold +7.1 ps; 149.03 mW; 55,012 synthesized
+cells. An earlier run of the same check on this layout, with the setup row
+still in signoff/pending, failed only on that row and was stopped.
+
+The partition's plain sign-off at 15f7275 (its figures compared with the
+record): SIGNOFF PASS with 28 checks (runs/signoff_port_t20_final.txt).
+
+Own checks on the patched top (runs/checks_t20.txt): flat timing misses by
+2.0 ps of setup at the ``egr_valid`` output and 1.9 ps of hold at the
+``egr_credit`` input, and passes flat against abstract and in shift; clock
+insertion passes 5 of 8 (clk_core flops up to 607.5 ps, clk_core skew 109.3
+ps and clk_ring skew 102.3 ps fail); the top's utilization is 55.2% against
+52%.

@@ -17,17 +17,17 @@ itm_port,timed_endpoints,13952
 itm_port,wire_length_um,210918
 itm_top,bench_egress_cells_per_kcycle,1000
 itm_top,bench_ingress_cells_per_kcycle,2000
-itm_top,cell_area_um2,8871.73
+itm_top,cell_area_um2,9132.4
 itm_top,core_area_um2,98439.9
 itm_top,die_area_um2,101245
 itm_top,excepted_endpoints,2544
 itm_top,exceptions,18
-itm_top,hold_slack_ns,0.009889
+itm_top,hold_slack_ns,0.007069
 itm_top,max_delays_ns,1.111
 itm_top,multicycles,3
 itm_top,period_ns,1.111
-itm_top,power_mw,147.604
-itm_top,setup_slack_ns,-0.079039
-itm_top,synth_cells,53445
-itm_top,timed_endpoints,25320
-itm_top,wire_length_um,1.28227e+06
+itm_top,power_mw,149.025
+itm_top,setup_slack_ns,0.000937
+itm_top,synth_cells,55012
+itm_top,timed_endpoints,25848
+itm_top,wire_length_um,1.19683e+06

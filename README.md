@@ -33,25 +33,39 @@ open items are listed under Closed and open and in signoff/pending.
 Figures below are from t14 unless another run is named; the records are
 runs/flow_t14.rst, runs/signoff_t14.txt and runs/checks_t14.txt.
 
-**At main's head the partition `itm_port` is SIGNOFF PASS (27 checks, run
-t20, the lock compared at d3fbcef); the top `itm_top` is being laid out
-again and is not signed off.** After run t16, eight design faults found by
-tests at the pins were mended in the RTL of both levels (table below), and
-the partition's scheduler was rewritten (560ec0b) so that each cycle works
-out the deficit round-robin turn twice from registered debts, once as they
-stand and once with the offered candidate granted, and the grant picks one.
-Since cb8575a it reads a debt of up to 62 bytes, which a cell with an error
-can leave, and searches a second lap of the turn beside the first. Run t20
-(runs/flow_t20.rst) laid out that partition at 10 threads from an empty
-build folder: setup +17.7 ps at SS, hold +17.8 ps at FF, 13.55 mW at TT, IR
-drop 0.27%, 59.7% of its core against 58%, 27 of 30 and 18 of 20 mutants
-(runs/signoff_port_t20.txt, figures recorded in runs/signoff.csv). The top's
-first placement in t20 missed setup by 212 ps on the free count's sum of the
-four rows, which now takes three core cycles (dd7c2a6), and the top was
-started again from synthesis. Run t19's top, laid out around the partition
-before cb8575a, was stopped in its ECO's repair phase, whose routing rounds
-had stopped twice on DRT-1231 (runs/flow_t19.rst). Release 1.0 carries the
-faults.
+**At main's head both levels are SIGNOFF PASS from run t20: `itm_port`
+with 28 checks and the recorded figures compared (at 15f7275), `itm_top`
+with 29 checks at f07523d, the lock compared, its figures recorded
+(runs/signoff_port_t20_final.txt, runs/signoff_top_t20_final.txt). The
+project's own checks still miss clock insertion and skew, setup and hold by
+about 2 ps at two top ports in flat timing, and the top's utilization, so
+the block is not signed off at all of its targets.** After run t16, eight
+design faults found by tests at the pins were mended in the RTL of both
+levels (table below), and the partition's scheduler was rewritten (560ec0b)
+so that each cycle works out the deficit round-robin turn twice from
+registered debts, once as they stand and once with the offered candidate
+granted, and the grant picks one. Since cb8575a it reads a debt of up to 62
+bytes, which a cell with an error can leave, and searches a second lap of
+the turn beside the first. Run t20 (runs/flow_t20.rst) laid out that
+partition at 10 threads from an empty build folder: setup +17.7 ps at SS,
+hold +17.8 ps at FF, 13.54 mW at TT, IR drop 0.27%, 59.7% of its core
+against 58%, 27 of 30 and 18 of 20 mutants. The top's free count sums its
+four rows in three core cycles since dd7c2a6, after t20's first placement
+missed setup by 212 ps on the four-way sum. The top, laid out again from
+synthesis at dd7c2a6, came out of its ECO's close phase at -50.4 ps (SS, 13
+endpoints of the link read words); two ECO sessions written here closed it:
+one spaces the repeaters of a path that misses setup at a partition pin
+along the shortest way to it (the grant to partition 3 had been placed
+along 474 um for 356 um, -44.0 ps), and a patch phase after the close phase
+buffers long wires that gates drive on failing paths (8 buffers). Sign-off
+then read setup +0.9 ps at SS, on a path into link bank 5's address, whose
+SRAM timing rests on a typical-only model (an estimate), and hold +7.1 ps. Release 1.0 (a0cf4f2) carries the faults.
+
+![Top level layout, run t20](runs/top_units_t20.png)
+
+The routed top of run t20 after its patch phase, coloured as above: the
+port arbiter (dark green) stands in the south strip under partition 0,
+from where its grant registers reach partitions 1 to 3 up the west channel.
 
 | Commit | Fault mended (level) | Test that fails before and passes after |
 |---|---|---|
@@ -249,7 +263,7 @@ current netlists. They hold the specification's die-area goals.
 
 Closed:
 
-- The partition at the head, run t20: SIGNOFF PASS with 27 checks at d3fbcef, the lock compared, with `--record` (runs/signoff_port_t20.txt): setup +17.7 ps at SS, hold +17.8 ps at FF, 59.7% utilization against 58%, 27 of 30 and 18 of 20 mutants, its figures recorded. The rewritten scheduler (560ec0b, with the second lap of cb8575a) takes 344 um2 alone against 571 at decd7eb and is checked alone by `make sim-sched` (918 seeded runs against the interface's turn rule, 306 of them with cells of 0 and 33 to 63 bytes, in CI), which failed on two broken copies and on the scheduler before cb8575a.
+- Both levels at the head, run t20. The top: SIGNOFF PASS with 29 checks at f07523d, the lock compared, with `--record` (runs/signoff_top_t20_final.txt): setup +0.9 ps at SS (an SRAM address path, estimate), hold +7.1 ps, after the ECO's repeaters session and patch phase (runs/flow_t20.rst). The partition: SIGNOFF PASS with 28 checks at 15f7275, the recorded figures compared (runs/signoff_port_t20_final.txt), and with 27 checks at d3fbcef with `--record` (runs/signoff_port_t20.txt): setup +17.7 ps at SS, hold +17.8 ps at FF, 59.7% utilization against 58%, 27 of 30 and 18 of 20 mutants, its figures recorded. The rewritten scheduler (560ec0b, with the second lap of cb8575a) takes 344 um2 alone against 571 at decd7eb and is checked alone by `make sim-sched` (918 seeded runs against the interface's turn rule, 306 of them with cells of 0 and 33 to 63 bytes, in CI), which failed on two broken copies and on the scheduler before cb8575a.
 - Eight faults found at the pins after run t16, mended in the RTL with a check each that fails before and passes after (Status table): the port arbiter's pointer and shares, the partition scheduler's dropped candidate, small quanta and debts past 31 bytes, `RING_STATUS` after a ring reset, and the clk_half and clk_qtr registers that read clk_core values on their own edges, at both levels. `make bench` and `make bench-port` pass (12 runs each, the lock compared, at dd7c2a6); the bench's reference model now checks the egress byte count of every cell, a bad count too (it failed on a copy that sends 32 for any count above 32). The top's layout is open (below).
 - The interface and specification state the outcomes at the pins that they left open (frame fields of a response, writes to read-only registers, status codes during a core reset and when an access meets it, two ring requests in a row, bad byte counts, `MAX_PKT_CELLS` of 0, when a cell is counted, grants across a parity failure, direct enqueue, credits at zero, `macN_ready` around a core reset), and three false statements were corrected, among them that a failed link word ends its queue (up to three more cells of the queue can follow it).
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-29 (the partition views' optimism) is fixed, and flat timing agrees with the views on the released top (t14); DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
@@ -270,18 +284,19 @@ Closed:
 
 Open, each in signoff/pending with its figure:
 
-- The head's top: run t20 laid it out again from synthesis at dd7c2a6 through detailed route with no violations, and its ECO had finished the clock and repair phases when this was written (runs/flow_t20.rst), so `itm_top` is not signed off at the head. A full top run from synthesis through the ECO and sign-off takes about 8 hours on this machine (t19: placement to detailed route 2 h 40 min, and an ECO of 3.5 to 4.5 hours), more than one working session; its stages resume from the last one finished. The partition at the head is signed off (run t20).
+- The top's setup margin at the head is +0.9 ps at SS (t20), on link bank 5's address, whose SRAM view is typical only, so the figure is an estimate. Each phase of the ECO reads setup on estimates for the nets it changes, and each route read it 30 to 55 ps lower (runs/flow_t20.rst); the patch phase's buffers were judged only by sign-off. The patch phase's route has no retry on violations (the ECO's route step retries them only in the close phase); its route in t20 had none. A full top run from synthesis through the ECO and sign-off takes about 8 hours on this machine, more than one working session; its stages resume from the last one finished.
+- The partition's SDC and sign-off configuration say that the top's grant register stands in the west channel beside the grant pins (which is why the top's side of `grant_*` is 333 ps); in t20 the placer put the port arbiter, grant registers included, in the south strip under partition 0, and the grant to partition 3 met its budget only after the ECO's repeaters session. The top's placement does not keep those registers near the pins.
+- The ECO's sessions that repair setup stop with RSZ-0075 (makeBufferedNet failed) on routed nets here, so long wires are handled by the project's repeaters and patch sessions instead.
 - The partition's mutant check passes above its bars (27 of 30 and 18 of 20, run t20). Four of its survivors change no pin in specified operation, by reading, not by proof: the `half_bytes` sum read where it is always zero, the ring node's wait state, and of the control draw `half_edge` and `rst_half_n` stuck at 1, described below. The fifth inverts bit 1 of a constant write address of the statistics' dequeue cell sums (`core_cells`): read from the mutated netlist of run t20's sign-off, it sends queue 6's reset write to queue 4's entry, so queue 6's dequeue cell sum keeps its value through a core reset, the kind of the misdirected reset write described below (the stale sum reaches the counters for one `clk_qtr` cycle after the reset, while STAT_SELECT still holds its reset value, which counts only enqueued and dropped cells; by a count of cycles, not a proof). The top's draw at dd7c2a6 catches 27 of 30 and 20 of 20 (CI), its three survivors the ring node's timer bit, the retime launch toggle and the divider's clock-mux input described below. Before cb8575a it caught 27 of 30 and 19 of 20. Its control survivor then holds `fits` at 1 in `u_port3`'s scheduler, and read from the mutated netlist it does so at the third step of the scan in the scenario where nothing is granted. The `drr` run's exact turn-order check follows all four ports, each with its own turn and deficits. It fails on copies of the RTL that hold `fits` at 1 in `u_port3` at every step of both scenarios, or of the granted scenario alone, but a copy that holds it at 1 at every step of the scenario without a grant passes all twelve runs. By reading, not by a run, that scenario moves the turn past a queue with a head entry only when the queue holding the turn loses its entry without a grant, which a parity failure does, and the next edge undoes the wrong choice unless the top grants that candidate at once.
 - A quantum of 0 acts differently at the two levels: the partition serves such a queue only while no queue with a nonzero quantum has a head entry, and the port arbiter serves it as 1 (the interface, Dequeue loop).
 - The port arbiter keeps a finish time per port rather than a round and a deficit, since with a port granted at most every other cycle, rounds of deficit round-robin did not give the stated shares (the interface, Dequeue loop). Near the every-other-cycle limit with cells of mixed lengths, a port's share was seen 0.0025 above the water-filled share, inside the bench's tolerance but not explained by it.
 - Found by reading, not run: the top's request synchronizer in `top_regs` is reset with the core, so after the shortest core reset a node-0 write from before it might be carried out while status 2 is reported, in a corner with metastability; a cell taken in the cycles before `macN_ready` falls at the start of a core reset is lost (the interface says so); the clk_half and clk_qtr reset registers of the partitions take the top's clk_core reset on their own edges when a reset starts (harmless, since the reset is held for 24 cycles); `sim-fourstate` leaves `RING_STATUS`'s discard toggle unknown in Icarus, so that count is not exercised there; a `half_middle` stuck-high mutant of the top would survive the mutant check, which runs without assertions.
-- The top's setup margin is +2.0 ps at SS (t14). Each phase of the ECO ends with sessions that time the nets they reroute on placement estimates, and in t12 and t13 the final route moved setup by 17 to 34 ps from what the last session read; the fourth phase rerouted 19 nets and kept it positive, but a change anywhere upstream can bring the gap back (runs/flow_t13.rst, runs/flow_t14.rst).
-- Clock insertion: at main's head (t16) 7 of 8 checks pass, clk_core flops up to 590.4 ps and SRAM pins up to 556.3 ps, and the clk_core skew of 111.3 ps fails, from data bank 5's SRAM pin at 479.1 ps (runs/flow_t16.rst). Release t14 (as t13 and t13e): clk_core flops up to 676.4 ps against 595 and clk_core skew 225.6 ps across the hierarchy (data bank 4's clock pin at 450.8 ps; the partitions' registers at 508 to 532 ps). 1,850 of the top's 8,232 clk_core registers lie over 595 ps: all registers behind five of the eight write-data gates, where the trunk reaches the spine hubs at 345 ps and a gate with its 3-level tree adds 231 ps, and the tails of every other unit above the ECO's tap target of 575 ps (runs/clock_insertion_t13e_cause.rst). Three structures have missed it (the tree builder's tree in t8, our trunk balanced at the tree stage in t11, the same trunk balanced again by the ECO in t12 to t14). A fourth structure (trial E's gated trees, every tap balanced to 555 ps, early leaves raised to a floor, SRAM pins held about 20 ps ahead of their writers) gave top flops of 506.0 to 588.1 ps and a skew of 85.1 ps after the ECO's clock phase on t15c's routed database (t15c-x, extracted wires, partitions at their pin plus 202 ps; runs/clock_structure4_r1.rst), but has not been through the repair phases, sign-off or the flat check, and its lower target takes up to 30 ps from the partition-to-top paths.
-- Flat timing: at main's head (t16) every hold passes and setup is -79.0 ps at SS on the free-list sum, as in sign-off (itm_top:slack in signoff/pending). Release t14 (as t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/checks_t14.txt, runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
+- Clock insertion: at main's head (t20, runs/checks_t20.txt) 5 of 8 checks pass; clk_core flops reach 607.5 ps at `u_port_arb.pointer_high[3]` (limit 595 ps), the clk_core skew is 109.3 ps (partition 0's scheduler at 498.1 ps to that register) and the clk_ring skew 102.3 ps (partition 2's ring node at 275.0 ps to the ring head at 377.3 ps), against 100 ps; SRAM pins up to 560.5 ps pass. Run t16: 7 of 8, the clk_core skew of 111.3 ps failing (runs/flow_t16.rst). Release t14 (as t13 and t13e): clk_core flops up to 676.4 ps against 595 and clk_core skew 225.6 ps across the hierarchy (data bank 4's clock pin at 450.8 ps; the partitions' registers at 508 to 532 ps). 1,850 of the top's 8,232 clk_core registers lie over 595 ps: all registers behind five of the eight write-data gates, where the trunk reaches the spine hubs at 345 ps and a gate with its 3-level tree adds 231 ps, and the tails of every other unit above the ECO's tap target of 575 ps (runs/clock_insertion_t13e_cause.rst). Three structures have missed it (the tree builder's tree in t8, our trunk balanced at the tree stage in t11, the same trunk balanced again by the ECO in t12 to t14). A fourth structure (trial E's gated trees, every tap balanced to 555 ps, early leaves raised to a floor, SRAM pins held about 20 ps ahead of their writers) gave top flops of 506.0 to 588.1 ps and a skew of 85.1 ps after the ECO's clock phase on t15c's routed database (t15c-x, extracted wires, partitions at their pin plus 202 ps; runs/clock_structure4_r1.rst), but has not been through the repair phases, sign-off or the flat check, and its lower target takes up to 30 ps from the partition-to-top paths.
+- Flat timing: at main's head (t20, runs/checks_t20.txt) flat against abstract passes, shift passes, and the functional mode misses by about 2 ps at two top ports: setup -2.0 ps at SS from `u_rd_xbar.egr_valid` to the `egr_valid` output and hold -1.9 ps at FF from `egr_credit` to `u_port_arb.credit_error`, where sign-off reads both passing; the port budgets count from the clock's mean arrival, which flat timing takes over the partitions' registers too, as for the ring and scan inputs before, but these two ports were not traced; at t16 every hold passed and setup was -79.0 ps on the free-list sum. Release t14 (as t13e): setup +5.0 ps and func hold +2.8 ps at FF pass; hold -3.3 ps at two ring inputs at FF, and -14.1 ps (SS) and -10.3 ps (FF) at `scan_in` in shift, where flat timing counts the port budgets from a partition register and sign-off from a top register (runs/checks_t14.txt, runs/flat_t13e.txt; t13: setup -15.4 ps, func hold -0.2 ps at FF, runs/flat_t13.txt; runs/abstract_flat_r1.rst). The corrected views still read the outputs' hold at SS up to 14 ps optimistic (one delay an arc), and the slice's hand-off Liberty keeps the model's values on the MAC inputs.
 - The top's ECO is long: every routing round is a whole detailed route of about 40 minutes at 7 threads, however few nets it changes, and each of its four phases routes at least once (t16's ran about 5.5 hours with its two stops and the clock phase's four rounds; with one round a phase, about 3.5). Each route read setup far below what the phase's last session had estimated (t16: +0.3 to -72.7 ps, -4.9 to -108.7 ps, +0.6 to -79.0 ps). While the phases were one stage, t16 was resumed by hand (runs/flow_t16.rst); each phase is now a stage of its own (`stamps/eco_clock.done` to `eco_close.done`), so a stopped run resumes from the last finished phase.
 - The router leaves M4 spacing violations where nets pass the top edges of data banks 2 to 4 (y = 200.54 um) in the head's route and in t15c; the ECO's later routes cleared them in both runs.
 - DRT-1231 (a scan-enable pin without access point) stops one routing round of the ECO in most phases, at a different pin each time; the round is repeated with those nets' wires taken off.
-- The top's utilization is 54.7% (t14; 55.1% at the head, t16) against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
+- The top's utilization is 55.2% at the head (t20; 54.7% in t14) against the specification's 52%: the outline is frozen at the die-area goal and the RTL grew (53,348 synthesized cells against 46,245 in t8).
 - Workload seeds: at the head's RTL 599 of Verilator seeds 1 to 600 pass the workload run; seed 33 lowers `macN_ready` in 2 port-cycles of the steady-state window (1,999 cells per kcycle), cause not traced (runs/workload_seeds_r1.rst). Before the RTL changes after run t16, 597 passed (seeds 488, 165 and 176 failed).
 - Bench: the strict run's 200-cycle bound on queue-7 waits fails at seeds 54 and 55 and random starts 4 and 39. The waits come from bursts of queue-7 traffic served round-robin as the interface prescribes, and the specification bounds no such wait, so the bound misstates it; it stays in, beside a check of 4 egress cycles for each cell ahead that passes at 60 seeds and 40 starts (runs/bench_strict_r1.rst).
 - The allocator's bank-count mutant of t11 (bit 0 of bank 6's count inverted, `rtl/top_wr_alloc.sv:251`) is caught by a bench scoreboard since d6cdded: the bench counts the cells in use in each data bank from the data SRAM models' writes and reads, clears the counts on a core reset, and holds every bank choice to the preference rule of the specification (Write lanes and allocation) while the bank still has fresh cells. The mutant fails 9 of the 12 runs from the mutant check's start and the `banks` run from all 60 starts tried; the mutant check gave 27 of 30 and 20 of 20 (runs/mutant_alloc_r3.rst). What stays weak: the scoreboard judges only clear cases (a count off by one or two cells is not caught), and the count register itself is read by no bench check, since the bench may not reach inside the design; it is held by `make formal` (runs/formal_wr_alloc_r1.rst).
