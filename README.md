@@ -264,7 +264,7 @@ current netlists. They hold the specification's die-area goals.
 Closed:
 
 - Both levels at the head, run t20. The top: SIGNOFF PASS with 29 checks at f07523d, the lock compared, with `--record` (runs/signoff_top_t20_final.txt): setup +0.9 ps at SS (an SRAM address path, estimate), hold +7.1 ps, after the ECO's repeaters session and patch phase (runs/flow_t20.rst). The partition: SIGNOFF PASS with 28 checks at 15f7275, the recorded figures compared (runs/signoff_port_t20_final.txt), and with 27 checks at d3fbcef with `--record` (runs/signoff_port_t20.txt): setup +17.7 ps at SS, hold +17.8 ps at FF, 59.7% utilization against 58%, 27 of 30 and 18 of 20 mutants, its figures recorded. The rewritten scheduler (560ec0b, with the second lap of cb8575a) takes 344 um2 alone against 571 at decd7eb and is checked alone by `make sim-sched` (918 seeded runs against the interface's turn rule, 306 of them with cells of 0 and 33 to 63 bytes, in CI), which failed on two broken copies and on the scheduler before cb8575a.
-- Eight faults found at the pins after run t16, mended in the RTL with a check each that fails before and passes after (Status table): the port arbiter's pointer and shares, the partition scheduler's dropped candidate, small quanta and debts past 31 bytes, `RING_STATUS` after a ring reset, and the clk_half and clk_qtr registers that read clk_core values on their own edges, at both levels. `make bench` and `make bench-port` pass (12 runs each, the lock compared, at dd7c2a6); the bench's reference model now checks the egress byte count of every cell, a bad count too (it failed on a copy that sends 32 for any count above 32). The top's layout is open (below).
+- Eight faults found at the pins after run t16, mended in the RTL with a check each that fails before and passes after (Status table): the port arbiter's pointer and shares, the partition scheduler's dropped candidate, small quanta and debts past 31 bytes, `RING_STATUS` after a ring reset, and the clk_half and clk_qtr registers that read clk_core values on their own edges, at both levels. `make bench` and `make bench-port` pass (12 runs each, the lock compared, at dd7c2a6); the bench's reference model now checks the egress byte count of every cell, a bad count too (it failed on a copy that sends 32 for any count above 32). Both levels are laid out and signed off with these mends in run t20.
 - The interface and specification state the outcomes at the pins that they left open (frame fields of a response, writes to read-only registers, status codes during a core reset and when an access meets it, two ring requests in a row, bad byte counts, `MAX_PKT_CELLS` of 0, when a cell is counted, grants across a parity failure, direct enqueue, credits at zero, `macN_ready` around a core reset), and three false statements were corrected, among them that a failed link word ends its queue (up to three more cells of the queue can follow it).
 - Specification, interface and design review table (doc/), with every serious finding naming its test or run. DR-22, DR-24, DR-25 and DR-27 are fixed; DR-29 (the partition views' optimism) is fixed, and flat timing agrees with the views on the released top (t14); DR-23 is proven by `make formal`; the link queue's one-step lookup (DR-27) is proven against the walk it replaced. DR-22's design was worked through once more from the requirements, specification and interface alone, and the points found were settled in the documents and the bench (`make sim-link-worst` now also refuses four broken copies).
 - Release 1.0 (a0cf4f2, run t14): SIGNOFF PASS at both levels from `make signoff`, the partition with 28 checks (setup +34.7 ps, hold +12.9 ps, more than the 4 to 6 ps by which flat timing has read a block's hold worse than alone) and the top with 30 (setup +2.0 ps, hold +9.9 ps), with the hand-off folder (runs/flow_t14.rst, runs/signoff_t14.txt).
@@ -280,7 +280,7 @@ Closed:
 - The edge at which a core reset lowers `macN_ready` (the interface, Resets). Counted from the edge at which the top's synchronizer first reads `rst_core_n` low, the reset does not act on ready before edge 4 and lowers it at the first clk_half edge from edge 4 on (edge 4 or 5, and 5 or 6 in silicon as read from the RTL). Every bench run checks this at each core reset and port, together with the rule that ready otherwise falls only at the clk_half edge after one that took a cell or raised it. The partition's `clk_half` inverted lowers ready at edge 3 in one MAC phase and fails 6 of the 12 runs, so the partition's mutant check catches 26 of 30 (bar 26) and 18 of 20 at the head (runs/mutant_half_r2.rst). The four survivors change no pin in specified operation. The one in `rtl/port_sched.sv` adds a low bit beside the highest one in the scale's one-hot level, which the scale reads first. The `half_bytes` sum at `rtl/port_stats.sv:67`, queue 6's dequeue sum and the ring node's wait state are the older survivors described below.
 - The core reset's release on clk_half (the specification, Core reset, Release on clk_half): the flat timing check now times every path from the top's reset registers to a clk_half register, and on release t14's routed netlists hold is met against the release edge itself (+96.0 ps at FF into the four partitions' `rst_half_n`, +228.1 ps into the top's `free_cells`) and setup from the core edge before (+194.9 ps at SS), so silicon takes the release one clk_half cycle after RTL simulation does, as the specification states; seen to fail with 300 ps of added hold uncertainty (runs/rst_half_release_r1.rst). Found on the way: synthesis merges the four `port_reset_n` and the four `port_div_start` copies of `rtl/top_clk_rst.sv` into one register each, although its comment says `(* keep *)` prevents it; their timing is met, and the RTL is left as it is.
 - Own checks, each seen to fail once on a bad input: scan shift, flat timing with the ratio-domain report, clock insertion and skew, targets, divider start, four-state reset, free-list, link-queue and allocator-count proofs, floorplan, partition scheduler.
-- CI (`bash .ci/run`) runs its 20 steps in two lanes side by side: the flow through the partition's placement with the checks on its results, and the checks on the sources, among them `signoff run --only lock,design,bench,mutants` at both levels. From a clean checkout of ef7fe58 with an empty environment and HOME it passed in 13 min 59 s on this machine's 15 cores, and in 13 min 39 s when held to 8 of them, against the 20 minutes that CI aims at (runs/ci_r1.rst). It assumes at least 8 cores. At 4c76162 (the head's RTL and checks) a clean clone with an empty environment and HOME passed all 20 steps in 1,341 s (22 min 21 s) while run t19's top used 10 cores of the machine, over the 20-minute aim on that loaded machine (3dfb162: 1,363 s). At dd7c2a6 a clean clone with an empty environment and HOME passed all 20 steps in 1,233 s (20 min 33 s) while run t20's top was placed beside it.
+- CI (`bash .ci/run`) runs its 20 steps in two lanes side by side: the flow through the partition's placement with the checks on its results, and the checks on the sources, among them `signoff run --only lock,design,bench,mutants` at both levels. From a clean checkout of ef7fe58 with an empty environment and HOME it passed in 13 min 59 s on this machine's 15 cores, and in 13 min 39 s when held to 8 of them, against the 20 minutes that CI aims at (runs/ci_r1.rst). It assumes at least 8 cores. At 4c76162 (the head's RTL and checks) a clean clone with an empty environment and HOME passed all 20 steps in 1,341 s (22 min 21 s) while run t19's top used 10 cores of the machine, over the 20-minute aim on that loaded machine (3dfb162: 1,363 s). At dd7c2a6 a clean clone with an empty environment and HOME passed all 20 steps in 1,233 s (20 min 33 s) while run t20's top was placed beside it. At a88e566 (both levels signed off from run t20) a clean clone with an empty environment and HOME passed all 20 steps in 944 s (15 min 45 s) on an otherwise idle machine.
 
 Open, each in signoff/pending with its figure:
 
